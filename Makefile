@@ -73,15 +73,15 @@ $(STAMPS)/pdn.hash: $(BUILD_DIR)/scan.odb FORCE
 	  PDN_MACRO_STRAP_PITCH=$(PDN_MACRO_STRAP_PITCH)
 
 $(STAMPS)/global_place.hash: $(BUILD_DIR)/pdn.odb FORCE
-	@$(STAMP) $@ $< flow/global_place.tcl flow/read_libraries.tcl flow/read_constraints.tcl $(FLOW_SDC) \
-	  PLACE_DENSITY=$(PLACE_DENSITY) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	@$(STAMP) $@ $< flow/global_place.tcl flow/channels.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
+	  $(FLOW_SDC) MACRO_HALO=$(MACRO_HALO) PLACE_DENSITY=$(PLACE_DENSITY) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) "ROUTING_LAYER_ADJUSTMENTS=$(ROUTING_LAYER_ADJUSTMENTS)"
 
 $(STAMPS)/scan_stitch.hash: $(BUILD_DIR)/global_place.odb FORCE
 	@$(STAMP) $@ $< flow/scan_stitch.tcl flow/global_connect.tcl
 
 $(STAMPS)/detail_place.hash: $(BUILD_DIR)/scan_stitch.odb FORCE
-	@$(STAMP) $@ $< flow/detail_place.tcl flow/read_libraries.tcl flow/read_constraints.tcl $(FLOW_SDC)
+	@$(STAMP) $@ $< flow/detail_place.tcl flow/channels.tcl flow/read_libraries.tcl flow/read_constraints.tcl $(FLOW_SDC)
 
 $(STAMPS)/place_timing.hash: $(BUILD_DIR)/detail_place.odb FORCE
 	@$(STAMP) $@ $< flow/report_timing.tcl flow/read_libraries.tcl flow/read_constraints.tcl $(ALL_SDC)
@@ -93,16 +93,26 @@ $(STAMPS)/cts.hash: $(BUILD_DIR)/detail_place.odb FORCE
 	  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)"
 
 $(STAMPS)/global_route.hash: $(BUILD_DIR)/cts.odb FORCE
-	@$(STAMP) $@ $< flow/global_route.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl \
+	@$(STAMP) $@ $< flow/global_route.tcl flow/channels.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl \
 	  flow/global_connect.tcl $(FLOW_SDC) DIODE_CELL=$(DIODE_CELL) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
-	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) "GLOBAL_ROUTE_ADJUSTMENTS=$(GLOBAL_ROUTE_ADJUSTMENTS)"
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) "GLOBAL_ROUTE_ADJUSTMENTS=$(GLOBAL_ROUTE_ADJUSTMENTS)" \
+	  TNS_END_PERCENT=$(TNS_END_PERCENT) SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES)
 
 $(STAMPS)/detail_route.hash: $(BUILD_DIR)/global_route.odb FORCE
 	@$(STAMP) $@ $< flow/detail_route.tcl flow/global_connect.tcl "FILL_CELLS=$(FILL_CELLS)" \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
-	  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
+	  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) ROUTE_CORES=$(ROUTE_CORES)
 
-$(STAMPS)/final.hash: $(BUILD_DIR)/detail_route.odb FORCE
+$(STAMPS)/eco_slow.hash: $(BUILD_DIR)/detail_route.odb FORCE
+	@$(STAMP) $@ $< flow/eco.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl \
+	  flow/global_connect.tcl $(FLOW_SDC) TNS_END_PERCENT=$(TNS_END_PERCENT) \
+	  SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DIODE_CELL=$(DIODE_CELL) \
+	  "FILL_CELLS=$(FILL_CELLS)" "DONT_USE_CELLS=$(DONT_USE_CELLS)" DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
+
+$(STAMPS)/eco_fast.hash: $(BUILD_DIR)/eco_slow.odb $(STAMPS)/eco_slow.hash FORCE
+	@$(STAMP) $@ $^
+
+$(STAMPS)/final.hash: $(BUILD_DIR)/eco_fast.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl $(ALL_SDC)
 
 $(BUILD_DIR)/%.odb: $(STAMPS)/%.hash
@@ -113,6 +123,16 @@ $(BUILD_DIR)/%.odb: $(STAMPS)/%.hash
 $(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash
 	mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/detail_route.log flow/detail_route.tcl
+
+# Timing ECO on the routed database, one corner a session: setup and hold at the slow corner, then hold at
+# the fast one
+$(BUILD_DIR)/eco_slow.odb: $(STAMPS)/eco_slow.hash
+	CORNERS=slow ECO_INPUT=detail_route openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) \
+	  -log $(LOGS)/eco_slow.log flow/eco.tcl
+
+$(BUILD_DIR)/eco_fast.odb: $(STAMPS)/eco_fast.hash
+	CORNERS=fast ECO_INPUT=eco_slow openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) \
+	  -log $(LOGS)/eco_fast.log flow/eco.tcl
 
 # GDS from the final database: DEF, stream with every cell layout merged, seal ring, then fill
 GDS_DIR := $(BUILD_DIR)/gds

@@ -97,4 +97,7 @@ export GLOBAL_ROUTE_ADJUSTMENTS     = Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 
 export DIODE_CELL                   = sg13g2_antennanp
 export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export DETAILED_ROUTE_END_ITERATION = 64
-export ROUTE_CORES                 ?= 8
+
+# Timing ECO on the routed database
+export ECO_HOLD_MARGIN = 0.05
+export ROUTE_CORES                 ?= 12

@@ -286,6 +286,12 @@ set_false_path -hold -to [get_ports {host_data[*] host_tag[*] host_valid}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_corner_slack "Hold repaired"
 
+# Repair setup again, then hold. Hold repair can put a delay cell on a register output that also starts
+# long paths, and setup repair then splits the loads.
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_corner_slack "Setup and hold repaired again"
+
 # Legalize
 detailed_placement
 optimize_mirroring

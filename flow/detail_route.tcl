@@ -8,9 +8,8 @@ source $::env(FLOW_DIR)/global_connect.tcl
 check_placement -verbose
 
 # Route on the global-route guides
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt \
   -verbose 1

@@ -11,86 +11,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Find the pin channels, the gaps between two macros that face each other across less than 200 um. Each
-# channel reaches 1 um into both macros, so that it holds their pins.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [$inst getBBox]
-  }
+# Split again the nets that the tree and the repairs left reaching several history channels
+source $::env(FLOW_DIR)/channels.tcl
+set channels [history_channels $block]
+puts "Channel buffers inserted: [split_channel_nets $block $channels sg13g2_buf_4 channel_route]"
+set crossing [channel_crossing_nets $block $channels]
+foreach item $crossing {
+  puts "Net across history channels: [[lindex $item 0] getName]"
 }
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set channels {}
-foreach lower $macros {
-  foreach upper $macros {
-    set gap [expr {[$upper yMin] - [$lower yMax]}]
-    set left [expr {max([$lower xMin], [$upper xMin])}]
-    set right [expr {min([$lower xMax], [$upper xMax])}]
-    if {$gap > 0 && $gap < 200 * $dbu && $right > $left} {
-      lappend channels [list $left [expr {[$lower yMax] - $dbu}] $right [expr {[$upper yMin] + $dbu}]]
-    }
-  }
-}
-puts "Macro pin channels: [llength $channels]"
-
-proc channel_of {x y} {
-  set index 0
-  foreach channel $::channels {
-    lassign $channel x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return $index
-    }
-    incr index
-  }
-  return -1
-}
-
-# Move out of its channel every cell that shares a net with a pin in another channel. Such a net would
-# otherwise cross the macros between the channels, where no vertical layer is free. Each cell goes to the
-# nearer mouth of its channel, just outside the macros, at the same height.
-set moved 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isPad] || [$inst isFixed]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set home [channel_of $x $y]
-  if {$home < 0} {
-    continue
-  }
-  set shared 0
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      lassign [$other getAvgXY] ok ox oy
-      set there [channel_of $ox $oy]
-      if {$there >= 0 && $there != $home} {
-        set shared 1
-        break
-      }
-    }
-    if {$shared} {
-      break
-    }
-  }
-  if {!$shared} {
-    continue
-  }
-  lassign [lindex $channels $home] x0 y0 x1 y1
-  set margin [expr {20 * $dbu}]
-  if {$x - $x0 < $x1 - $x} {
-    set x [expr {$x0 - $margin - [$master getWidth]}]
-  } else {
-    set x [expr {$x1 + $margin}]
-  }
-  $inst setLocation $x $y
-  incr moved
-}
-puts "Cells moved out of the macro channels: $moved"
+puts "Nets across history channels: [llength $crossing]"
 
 # Put a diode beside every macro input and every gate that a macro drives. The router's antenna check sees
 # only what the macro views state, so nets across a macro edge are protected whether or not it flags them.
@@ -153,6 +82,22 @@ global_route \
   -congestion_iterations 30 \
   -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt \
   -verbose
+
+# Repair slew, capacitance and fanout with global-route parasitics, then setup, and route again the nets
+# that the repairs and legalization changed
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
+
+# Leave the host outputs out of setup repair. With both corners in one session OpenSTA mixes the forwarded
+# clock's latency across them (about 11 ns of false setup miss). Sign-off times one corner at a time.
+set_false_path -setup -to [get_ports {host_data[*] host_tag[*] host_valid}]
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
 
 # Repair antennas by the technology rules
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 10

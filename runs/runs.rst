@@ -80,6 +80,15 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 10,579
      - 
      - 
+   * - Global route, history channels blocked in placement (route_fenced.rst)
+     - this change
+     - global route, no overflow
+     - -0.201 (tree)
+     - -0.730 (tree)
+     - -0.300 (tree)
+     - 0
+     - 
+     - 
 
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at

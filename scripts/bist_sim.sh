@@ -59,7 +59,7 @@ echo "Physical-only cells without a model: $(grep -c '^module' "$work/physical_c
 echo "Compiling $netlist"
 start=$(date +%s)
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-  +define+FUNCTIONAL --x-assign unique --x-initial unique --top-module bist_sim_tb -Mdir "$work/obj" \
+  +define+FUNCTIONAL -I"$root/scripts" --x-assign unique --x-initial unique --top-module bist_sim_tb -Mdir "$work/obj" \
   "$work/liberty_cells.v" "$root/scripts/sim_cells.v" "$work/physical_cells.v" $macros $cores \
   "$netlist" "$root/scripts/bist_sim_tb.sv" > "$work/compile.log" 2>&1 ||
   { tail -20 "$work/compile.log"; fail "verilator could not build the netlist"; }

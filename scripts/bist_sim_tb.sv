@@ -4,9 +4,8 @@
 
 module bist_sim_tb;
 
-  localparam realtime CORE_PERIOD = 8.474;
-  localparam realtime SAMPLE_PERIOD = 93.75;
-  localparam realtime TCK_PERIOD = 100.0;
+  `include "own_check_harness.svh"
+
   localparam int RESULTS = 20;
   localparam int STATUS_BITS = 203;
   localparam logic [31:0] IDCODE = 32'h1C15_4001;
@@ -15,82 +14,15 @@ module bist_sim_tb;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam realtime RUN_LIMIT = 400_000.0;
 
-  logic        clk_core;
-  logic        rst_n;
-  logic        smp_clk;
-  wire  [7:0]  host_data;
-  wire  [4:0]  host_tag;
-  wire         host_valid;
-  wire         host_clk;
-  wire         spi_miso;
-  wire         irq;
-  logic        jtag_tck;
-  logic        jtag_tms;
-  logic        jtag_tdi;
-  wire         jtag_tdo;
-  logic        jtag_trst_n;
-
-  cashew_rx dut (
-    .clk_core    (clk_core),
-    .rst_n       (rst_n),
-    .smp_data    (24'd0),
-    .smp_frame   (1'b0),
-    .smp_valid   (1'b0),
-    .smp_clk     (smp_clk),
-    .host_data   (host_data),
-    .host_tag    (host_tag),
-    .host_valid  (host_valid),
-    .host_clk    (host_clk),
-    .spi_sclk    (1'b0),
-    .spi_cs_n    (1'b1),
-    .spi_mosi    (1'b0),
-    .spi_miso    (spi_miso),
-    .irq         (irq),
-    .jtag_tck    (jtag_tck),
-    .jtag_tms    (jtag_tms),
-    .jtag_tdi    (jtag_tdi),
-    .jtag_tdo    (jtag_tdo),
-    .jtag_trst_n (jtag_trst_n),
-    .test_mode   (1'b0),
-    .scan_en     (1'b0)
-  );
-
   logic [STATUS_BITS-1:0] status;
   int failures;
 
-  // Run the clocks at unrelated phases
-  initial begin
-    clk_core = 1'b0;
-    #1.37;
-    forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
-  end
-
-  initial begin
-    smp_clk = 1'b0;
-    #11.31;
-    forever #(SAMPLE_PERIOD / 2.0) smp_clk = ~smp_clk;
-  end
-
-  initial begin
-    jtag_tck = 1'b0;
-    #37.93;
-    forever #(TCK_PERIOD / 2.0) jtag_tck = ~jtag_tck;
-  end
-
+  // Give up after the run limit
   initial begin
     #(RUN_LIMIT);
     $display("BIST SIM FAIL: no result after %0.0f ns", RUN_LIMIT);
     $fatal(1);
   end
-
-  // Move the TAP one TCK cycle, returning TDO at the rising edge
-  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
-    @(negedge jtag_tck);
-    jtag_tms = tms;
-    jtag_tdi = tdi;
-    @(posedge jtag_tck);
-    tdo = jtag_tdo;
-  endtask
 
   // Load an instruction from Run-Test/Idle and return there
   task automatic load_instruction(input logic [3:0] instruction);
@@ -144,13 +76,7 @@ module bist_sim_tb;
     bit seen_busy;
 
     // Reset the core and the TAP together
-    jtag_tms = 1'b1;
-    jtag_tdi = 1'b0;
-    jtag_trst_n = 1'b0;
-    rst_n = 1'b0;
-    #400;
-    rst_n = 1'b1;
-    jtag_trst_n = 1'b1;
+    pulse_resets();
     $display("[%0.1f ns] resets released", $realtime);
     repeat (20) @(posedge clk_core);
 

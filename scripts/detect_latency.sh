@@ -36,7 +36,7 @@ sram=$kit/sg13g2_sram/verilog
 echo "Compiling the RTL"
 start=$(date +%s)
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
-  --top-module detect_latency_tb -Mdir "$work/obj" \
+  -I"$root/scripts" --top-module detect_latency_tb -Mdir "$work/obj" \
   "$root/rtl/rx_pkg.sv" $(ls "$root"/rtl/*.sv | grep -v '/rx_pkg.sv$') \
   $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \

@@ -2,58 +2,16 @@
 
 `timescale 1ns / 1ps
 
+`define OWN_CHECK_TCK_DELAY 0.0
+
 module detect_latency_tb;
 
-  localparam realtime CORE_PERIOD = 8.474;
-  localparam realtime SAMPLE_PERIOD = 93.75;
-  localparam realtime SCLK_PERIOD = 100.0;
+  `include "own_check_harness.svh"
+
   localparam int LIMIT = 16;
   localparam int MAX_WORDS = 40000;
   localparam int MAX_WRITES = 64;
   localparam logic [1:0] REC_DETECT = 2'd0;
-
-  logic        clk_core;
-  logic        rst_n;
-  logic [23:0] smp_data;
-  logic        smp_frame;
-  logic        smp_valid;
-  logic        smp_clk;
-  wire  [7:0]  host_data;
-  wire  [4:0]  host_tag;
-  wire         host_valid;
-  wire         host_clk;
-  logic        spi_sclk;
-  logic        spi_cs_n;
-  logic        spi_mosi;
-  wire         spi_miso;
-  wire         irq;
-  logic        jtag_tck;
-  wire         jtag_tdo;
-
-  cashew_rx dut (
-    .clk_core    (clk_core),
-    .rst_n       (rst_n),
-    .smp_data    (smp_data),
-    .smp_frame   (smp_frame),
-    .smp_valid   (smp_valid),
-    .smp_clk     (smp_clk),
-    .host_data   (host_data),
-    .host_tag    (host_tag),
-    .host_valid  (host_valid),
-    .host_clk    (host_clk),
-    .spi_sclk    (spi_sclk),
-    .spi_cs_n    (spi_cs_n),
-    .spi_mosi    (spi_mosi),
-    .spi_miso    (spi_miso),
-    .irq         (irq),
-    .jtag_tck    (jtag_tck),
-    .jtag_tms    (1'b1),
-    .jtag_tdi    (1'b0),
-    .jtag_tdo    (jtag_tdo),
-    .jtag_trst_n (rst_n),
-    .test_mode   (1'b0),
-    .scan_en     (1'b0)
-  );
 
   logic [25:0] words [MAX_WORDS];
   logic [23:0] writes [MAX_WRITES];
@@ -65,24 +23,6 @@ module detect_latency_tb;
   int measured;
   int worst;
   int failures;
-
-  // Run the clocks at unrelated phases
-  initial begin
-    clk_core = 1'b0;
-    #1.37;
-    forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
-  end
-
-  initial begin
-    smp_clk = 1'b0;
-    #11.31;
-    forever #(SAMPLE_PERIOD / 2.0) smp_clk = ~smp_clk;
-  end
-
-  initial begin
-    jtag_tck = 1'b0;
-    forever #50.0 jtag_tck = ~jtag_tck;
-  end
 
   // Note the edge that registers the last tap of each lane's window. A lane holds its own
   // tap control one cycle behind the lane before it, and its window ends at the sample
@@ -132,27 +72,12 @@ module detect_latency_tb;
     end
   end
 
-  // Write one SPI register, mode 0
-  task automatic spi_write(input logic [23:0] word);
-    spi_cs_n = 1'b0;
-    for (int bit_index = 23; bit_index >= 0; bit_index--) begin
-      spi_mosi = word[bit_index];
-      #(SCLK_PERIOD / 2.0);
-      spi_sclk = 1'b1;
-      #(SCLK_PERIOD / 2.0);
-      spi_sclk = 1'b0;
-    end
-    #(SCLK_PERIOD / 2.0);
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
-    #300;
-  endtask
-
   initial begin
     string scenario;
     int word_count;
     int write_count;
     int counts [6];
+    logic [23:0] reply;
 
     if (!$value$plusargs("scenario=%s", scenario)) begin
       scenario = "alldetect";
@@ -173,25 +98,14 @@ module detect_latency_tb;
     end
     $display("Scenario %s: %0d sample words, %0d register writes", scenario, word_count, write_count);
 
-    // Reset, configure, then stream the samples
-    smp_data = '0;
-    smp_frame = 1'b0;
-    smp_valid = 1'b0;
-    spi_sclk = 1'b0;
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
-    rst_n = 1'b0;
-    #400;
-    rst_n = 1'b1;
+    // Reset the core and the TAP together, configure, then stream the samples
+    pulse_resets();
     #1000;
     for (int index = 0; index < write_count; index++) begin
-      spi_write(writes[index]);
+      spi_transfer(writes[index], reply);
     end
     for (int index = 0; index < word_count; index++) begin
-      @(negedge smp_clk);
-      smp_valid = words[index][25];
-      smp_frame = words[index][24];
-      smp_data = words[index][23:0];
+      send_sample(words[index]);
       if (index % 4000 == 0) begin
         $display("  sample word %0d of %0d, %0d detect events timed", index, word_count, measured);
       end

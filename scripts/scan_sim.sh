@@ -50,7 +50,7 @@ echo "Physical-only cells without a model: $(grep -c '^module' "$work/physical_c
 echo "Compiling $netlist"
 start=$(date +%s)
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-  --x-assign unique --x-initial unique --top-module scan_sim_tb -Mdir "$work/obj" \
+  -I"$root/scripts" --x-assign unique --x-initial unique --top-module scan_sim_tb -Mdir "$work/obj" \
   "$work"/liberty_*.v "$root/scripts/sim_cells.v" "$work/physical_cells.v" "$netlist" "$root/scripts/scan_sim_tb.sv" \
   > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; fail "verilator could not build the netlist"; }
 echo "Compiled in $(( $(date +%s) - start )) s"

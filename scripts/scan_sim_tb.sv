@@ -2,58 +2,20 @@
 
 `timescale 1ns / 1ps
 
+`define OWN_CHECK_SHIFT
+
 module scan_sim_tb;
 
   localparam int CHAINS = 8;
   localparam int EXTRA = 512;
-  localparam realtime PERIOD = 40.0;
 
-  logic        clk_core;
-  logic        rst_n;
-  logic [23:0] smp_data;
-  wire  [7:0]  host_data;
-  wire  [4:0]  host_tag;
-  wire         host_valid;
-  wire         host_clk;
-  wire         spi_miso;
-  wire         irq;
-  wire         jtag_tdo;
-
-  cashew_rx dut (
-    .clk_core    (clk_core),
-    .rst_n       (rst_n),
-    .smp_data    (smp_data),
-    .smp_frame   (1'b0),
-    .smp_valid   (1'b0),
-    .smp_clk     (1'b0),
-    .host_data   (host_data),
-    .host_tag    (host_tag),
-    .host_valid  (host_valid),
-    .host_clk    (host_clk),
-    .spi_sclk    (1'b0),
-    .spi_cs_n    (1'b1),
-    .spi_mosi    (1'b0),
-    .spi_miso    (spi_miso),
-    .irq         (irq),
-    .jtag_tck    (1'b0),
-    .jtag_tms    (1'b1),
-    .jtag_tdi    (1'b0),
-    .jtag_tdo    (jtag_tdo),
-    .jtag_trst_n (1'b1),
-    .test_mode   (1'b1),
-    .scan_en     (1'b1)
-  );
+  `include "own_check_harness.svh"
 
   int shift [CHAINS];
   int cycles;
   bit [CHAINS-1:0] sent [];
   bit [CHAINS-1:0] seen [];
   int failures;
-
-  initial begin
-    clk_core = 1'b0;
-    forever #(PERIOD / 2.0) clk_core = ~clk_core;
-  end
 
   initial begin
     string text;
@@ -75,21 +37,20 @@ module scan_sim_tb;
     seen = new[cycles];
 
     // Reset every flop through rst_n, which test mode hands to all resets
-    smp_data = '0;
     rst_n = 1'b0;
-    #(3 * PERIOD);
+    #(3 * CORE_PERIOD);
     rst_n = 1'b1;
-    #(2 * PERIOD);
+    #(2 * CORE_PERIOD);
 
     // Drive each bit 18 ns after the rising edge, at the end of the tester's 45% budget, and strobe the
     // outputs 5 ns before the next edge. A falling-edge flop at a chain head takes the bit 2 ns later.
-    $display("Shifting %0d cycles at %0.1f ns through %0d chains", cycles, PERIOD, CHAINS);
+    $display("Shifting %0d cycles at %0.1f ns through %0d chains", cycles, CORE_PERIOD, CHAINS);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(posedge clk_core);
-      #(PERIOD * 0.45);
+      #(CORE_PERIOD * 0.45);
       sent[cycle] = CHAINS'($urandom);
       smp_data[CHAINS-1:0] = sent[cycle];
-      #(PERIOD * 0.425);
+      #(CORE_PERIOD * 0.425);
       seen[cycle] = host_data;
       if (cycle % 500 == 0) begin
         $display("  cycle %0d of %0d", cycle, cycles);

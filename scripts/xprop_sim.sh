@@ -61,7 +61,7 @@ echo "Cells given an empty model: $(grep -c '^module' "$work/physical_cells.v" |
 notes='ifnone with an edge-sensitive path'
 echo "Compiling $netlist with Icarus"
 start=$(date +%s)
-if ! iverilog -g2012 -DFUNCTIONAL -o "$work/xprop.vvp" -s xprop_sim_tb $models "$work/physical_cells.v" \
+if ! iverilog -g2012 -DFUNCTIONAL -I "$root/scripts" -o "$work/xprop.vvp" -s xprop_sim_tb $models "$work/physical_cells.v" \
     "$netlist" "$root/scripts/xprop_sim_tb.sv" > "$work/compile.log" 2>&1; then
   grep -Ev "$notes" "$work/compile.log" | head -40 | sed 's/^/  /'
   fail "Icarus could not compile the netlist (log $work/compile.log)"

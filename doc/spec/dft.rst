@@ -117,7 +117,8 @@ Every check has an input under ``tests/cases`` on which it must fail.
        check reports the missing latch and the unstitched flip-flop
    * - ``scripts/scan_sim.sh BAD.v REPORT``
      - Chain 5 gives its pattern back one cycle early
-   * - ``scripts/xprop_sim.sh tests/cases/xprop_bad_sync_reset.sv``
-     - The reset synchronizer never asserts, so the host clock divider and the host outputs stay unknown
+   * - ``scripts/xprop_sim.sh BAD.v``, where ``tests/cases/cut_pin.awk`` ties the ``RESET_B`` pin of the host
+       clock divider's ``divider[1]`` register to 1
+     - The divider never resets, so the host clock and the host outputs stay unknown
    * - ``scripts/detect_latency.sh noise``
      - No detect record reaches the pads

@@ -108,16 +108,16 @@ output registers, the BIST comparators, the hold delay cells and the tie cells o
    * - ``g_hist[0]`` to ``g_hist[7]``
      - MX, R0 in turn
      - One column from x = 110 um, four pairs of channels 0 and 1, 2 and 3, 4 and 5, 6 and 7 from the
-       south, with an 80 um channel inside each pair and 20 um between pairs, centred on the core height
+       south, with a 130 um channel inside each pair and 20 um between pairs, centred on the core height
    * - ``u_fft_buf0``, ``u_fft_buf1``
      - MX, R0
-     - North-east corner, ``u_fft_buf1`` against the north and east edges, a 100 um channel below it
+     - North-east corner, ``u_fft_buf1`` against the north and east edges, a 130 um channel below it
    * - ``u_surv_mem``
      - MX
      - South-east corner, pins up
    * - ``u_ctx_mem``
      - R0
-     - Against the east edge, facing ``u_surv_mem`` across an 80 um channel
+     - Against the east edge, facing ``u_surv_mem`` across a 110 um channel
 
 The history column follows the data. The 110 um strip west of it holds the sample-domain registers, the
 FIFO and the capture logic, next to the sample pads. The capture writes enter each channel from its west
@@ -132,6 +132,20 @@ um gaps between history pairs are blocked, because they hold no pins. A 30 um so
 of each history channel, and at the west mouth of the FFT channel, keeps global placement from filling the
 entrances through which every channel's nets pass. Detailed placement and repair buffers may still use
 them.
+
+Global placement sees the four history channels as hard blockages, so no capture, correlator or other
+shared logic can settle in them. Left open, they filled with about 4,700 such cells, whose nets then
+joined one channel to the next straight across the macros, where no vertical layer is free (710 nets on
+the placement of runs/route_first.rst). After global placement ``flow/global_place.tcl`` lifts the
+blockages and moves each cell of the memory wrappers (``g_hist[*].u_hist``, 714 cells a channel) into
+the channel that its two macros face, at the mean of the macro pins and wrapper cells that it shares nets
+with. The output registers then stand at their DOUT pins. The placer's own fences cannot serve here,
+because it counts every macro of the die against each fence and stops (GPL-0304).
+
+A net that still reaches several channels, such as a capture write bit, a BIST broadcast bit or a scan
+link, gets a buffer of its own for each channel at the channel mouth nearer its driver
+(``flow/channels.tcl``). Detailed placement does this before its electrical repair, and global routing
+again after the clock tree and hold repair, so that no net is routed across a macro.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -266,15 +280,8 @@ each step, the latency and skew of every clock at each corner and the tree's buf
 Routing
 ~~~~~~~
 
-``flow/global_route.tcl`` reads ``cts.odb`` and first clears shared logic out of the macro pin channels.
-Global placement puts cells that serve several history channels, such as the capture multiplexers and the
-buffers of the BIST broadcast nets, inside one channel next to the macro pins they drive. Their nets then
-have to reach pins in the other channels, and the macros between the channels leave no vertical layer to
-cross them. A global route with two congestion iterations ended with 13,802 overflowing edges, 12,604 of
-them vertical edges of zero capacity over the history column. The stage therefore moves every cell in a
-channel that shares a net with a pin in another channel, macro pins included, to the nearer mouth of its
-channel, 20 um outside the macros (830 cells on the current placement). Its nets then enter each channel from a mouth. A channel is
-taken to reach 1 um into both of its macros, so that it holds their pins.
+``flow/global_route.tcl`` reads ``cts.odb``, gives a channel buffer to every net that the tree and the
+repairs left reaching several history channels, and stops if any net still does.
 
 The stage next puts an antenna diode (``sg13g2_antennanp``) beside every macro input pin and beside every
 gate input that a macro output drives (4,232 diodes). The router's antenna check sees only what the macro
@@ -289,14 +296,10 @@ a time, each time restarting its overflow iterations. The stage stops with an er
 remains, writes the congestion report ``reports/congestion.rpt`` and otherwise repairs antennas by the
 technology rules, reports timing with global-route parasitics and writes ``global_route.odb``.
 
-On the current placement global routing still overflows, all of it in the history column. The last
-full run of the stage, which did not yet count macro pins and moved 795 cells, ended after 30 congestion
-iterations with 11,575 overflowing edges, 6,794 of them vertical edges over the macros and 3,736
-horizontal edges of zero capacity over the macros next to their channels, where a VDD and VSS pair of
-Metal5 macro straps with their TopMetal1 vias covers most of a 7.2 um global-routing cell. More congestion iterations did not lower
-it. The nets that remain are mostly broadcast nets with pins on macros in several channels, such as the
-BIST write enables, and the capture nets that enter every channel. They need a buffer of their own at
-the mouth of each channel, or a macro strap pattern that leaves Metal5 free across the channel ends.
+After global routing the stage repairs slew, capacitance and fanout with global-route parasitics, then
+setup for a bounded number of passes, and routes the changed nets again after each repair. The host
+outputs are left out of that setup repair, because with both corners loaded OpenSTA mixes the forwarded
+clock's latency across them and reports a false miss of about 11 ns.
 
 ``flow/detail_route.tcl`` fills the rows with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` (no decap cells),
 connects their supplies and routes with the detailed router at a pinned thread count (``ROUTE_CORES``,

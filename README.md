@@ -19,8 +19,9 @@ and the plan review in [doc/design_review.rst](doc/design_review.rst). Run recor
 The design is **not signed off**. The RTL of every unit is complete, the top-level testbench passes on it in
 ten runs, and the chip is synthesized, floorplanned with its pad ring, macros and power grid, scan-stitched,
 placed and given its clock tree. Placed timing meets the 118 MHz target in every mode, and the mutant and
-coverage bars are met. Global routing overflows inside the history macro column, so nothing is routed yet,
-and no GDS of the chip or whole sign-off run exists. The GDS steps (stream, seal ring, fill) and the own
+coverage bars are met. Global routing passes with no overflow since global placement keeps shared logic out
+of the history pin channels. Detailed routing, the timing ECO, the GDS of the chip and a whole sign-off run
+are not yet done. The GDS steps (stream, seal ring, fill) and the own
 checks on the final netlist are written and were tried on earlier databases and netlists.
 
 | Target | Limit | Measured | Source |
@@ -39,7 +40,7 @@ checks on the final netlist are written and were tried on earlier databases and 
 | Detect latency to the east pads | at most 16 core cycles | 11 to 15 cycles in RTL simulation | `scripts/detect_latency.sh`, commit a5507d0 |
 | Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | 1.67 to 2.14 ns, largest port skew 0.94 ns of 100 ns on TCK, 61.7% | `scripts/clock_figures.tcl`, 19542f7 settings |
 | Scan chains | 8, lengths within 10 flops | 1,560 to 1,561 flops, 6 lockup latches | `flow/scan_stitch.tcl`, commit 328746d |
-| Global routing | no overflow | 10,579, inside the history macros | [runs/route_first.rst](runs/route_first.rst), 19542f7 settings |
+| Global routing | no overflow | 0, with the history channels blocked in global placement (10,579 before) | [runs/route_fenced.rst](runs/route_fenced.rst), this commit |
 | Setup and hold in every mode, signed off | no negative slack | not run | |
 | Static IR drop | 1.6% per rail | not run | |
 | DRC and LVS | clean | not run on the chip; GDS steps tried on the placed database | [doc/spec/floorplan.rst](doc/spec/floorplan.rst) |
