@@ -40,6 +40,28 @@ if {$corner eq "slow"} {
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 report_corner_slack "Repaired"
 
+# Put a delay cell in front of each hold miss that the repair left (RSZ-0064), where the pin has at least
+# 1 ns of setup slack, for two rounds
+set delay_cells 0
+for {set round 0} {$round < 2} {incr round} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    lappend misses [get_property $path endpoint]
+  }
+  foreach pin $misses {
+    set setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
+    if {$setup eq "" || $setup < 1.0} {
+      puts "eco: hold miss at [get_full_name $pin] left, setup slack $setup ns"
+      continue
+    }
+    set name hold_eco_${corner}_$delay_cells
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name $name -net_name ${name}_net
+    incr delay_cells
+  }
+}
+puts "Delay cells put in front of hold misses: $delay_cells"
+report_corner_slack "Delay cells added"
+
 # Legalize only the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
@@ -77,16 +99,35 @@ dict for {name net} $touched {
 }
 puts "ECO at the $corner corner: [dict size $touched] nets to route again"
 
-# Route the touched nets, repair their antennas and fill the rows again
-global_route -end_incremental
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 10
+# Route the touched nets, repair their antennas and fill the rows again. The incremental global route
+# counts the detailed wires of every other net against its capacity and reports congestion around the new
+# cells, which the detailed router then resolves, so congestion is allowed here and judged by the router's
+# violation count.
+if {[dict size $touched] == 0} {
+  filler_placement $::env(FILL_CELLS)
+  source $::env(FLOW_DIR)/global_connect.tcl
+  write_db $::env(BUILD_DIR)/eco_$corner.odb
+  exit
+}
+global_route -end_incremental -allow_congestion
 detailed_route \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -output_drc $::env(BUILD_DIR)/reports/eco_${corner}_drc.rpt \
   -verbose 1
+
+# Repair the antennas that the routed wires break, and route again, up to three times
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas $::env(DIODE_CELL) -ratio_margin 10
+  detailed_route \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -output_drc $::env(BUILD_DIR)/reports/eco_${corner}_drc.rpt \
+    -verbose 1
+}
+check_antennas -report_file $::env(BUILD_DIR)/reports/eco_${corner}_antennas.rpt
+
+# Fill the rows again
 filler_placement $::env(FILL_CELLS)
 source $::env(FLOW_DIR)/global_connect.tcl
 check_placement -verbose
-check_antennas -report_file $::env(BUILD_DIR)/reports/eco_${corner}_antennas.rpt
 
 write_db $::env(BUILD_DIR)/eco_$corner.odb

@@ -41,7 +41,7 @@ clock tree and hold repair, in ``flow/global_route.tcl``, which then counts no n
 The placer's own fences were tried first and stopped at once, because it counts every macro of the die
 against each fence (``GPL-0304 RePlAce diverged at initial iteration``).
 
-The router's own lines, on the uncommitted flow of this change::
+The router's own lines, on the flow of commit d0f6019::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
    Metal2          847752        297789           35.13%             0 /  0 /  0

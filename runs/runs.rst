@@ -80,8 +80,17 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 10,579
      - 
      - 
+   * - Detailed route (route_detailed.rst)
+     - d0f6019
+     - detailed route, 0 router violations, 50 antenna nets; ECO stopped at DRT-0352
+     - 0.000 (ECO, slow, flow constraints, host outputs left out)
+     - 
+     - -1.836 routed, 0.000 after ECO repair (slow)
+     - 0
+     - 0
+     - 
    * - Global route, history channels blocked in placement (route_fenced.rst)
-     - this change
+     - d0f6019
      - global route, no overflow
      - -0.201 (tree)
      - -0.730 (tree)

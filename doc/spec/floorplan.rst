@@ -304,7 +304,18 @@ clock's latency across them and reports a false miss of about 11 ns.
 ``flow/detail_route.tcl`` fills the rows with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` (no decap cells),
 connects their supplies and routes with the detailed router at a pinned thread count (``ROUTE_CORES``,
 8). It writes the router's violations to ``reports/route_drc.rpt``, runs ``check_antennas`` and saves
-``detail_route.odb``. ``flow/final.tcl`` stops on any unrouted net, writes ``final.odb``, the netlist
+``detail_route.odb``.
+
+The timing ECO (``flow/eco.tcl``) then runs twice on the routed database, once with the slow corner
+loaded and once with the fast one, because a session with both corners mixes the clock latencies across
+them. Each run extracts the wires, repairs setup (slow corner only) and hold with a margin of 0.05 ns
+(``ECO_HOLD_MARGIN``), and puts one ``sg13g2_dlygate4sd3_1`` in front of each hold miss that the repair
+leaves, where the pin has at least 1 ns of setup slack. Only the new and resized cells are legalized.
+The wires of every net whose pins changed are removed and routed again, antennas are repaired with up to
+three more detailed routes, and the rows are filled again. A run with nothing to repair writes the
+database unchanged. The results are ``eco_slow.odb`` and ``eco_fast.odb``.
+
+``flow/final.tcl`` reads ``eco_fast.odb``, stops on any unrouted net, writes ``final.odb``, the netlist
 ``final.v`` without physical cells and ``final_pg.v`` with every cell and its supply pins, then extracts
 parasitics, writes ``final.spef`` and reports timing with the flow constraints.
 

@@ -18,11 +18,13 @@ and the plan review in [doc/design_review.rst](doc/design_review.rst). Run recor
 
 The design is **not signed off**. The RTL of every unit is complete, the top-level testbench passes on it in
 ten runs, and the chip is synthesized, floorplanned with its pad ring, macros and power grid, scan-stitched,
-placed and given its clock tree. Placed timing meets the 118 MHz target in every mode, and the mutant and
-coverage bars are met. Global routing passes with no overflow since global placement keeps shared logic out
-of the history pin channels. Detailed routing, the timing ECO, the GDS of the chip and a whole sign-off run
-are not yet done. The GDS steps (stream, seal ring, fill) and the own
-checks on the final netlist are written and were tried on earlier databases and netlists.
+placed, given its clock tree and routed. Global routing has no overflow since global placement keeps shared
+logic out of the history pin channels, and detailed routing ends with no router violation but 50 nets
+over the antenna rule. The timing ECO on the routed database stopped before its incremental route, so
+there is no final database, no GDS of the chip and no whole sign-off run yet.
+
+RTL freeze is declared at commit 601744c, the last change to `rtl/`. Later RTL changes need a reason from a
+report, a review finding or a failing test, named in the commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -36,11 +38,13 @@ checks on the final netlist are written and were tried on earlier databases and 
 | Starting utilization | 52% | 51.9% | `flow/floorplan.tcl`, commit 601744c |
 | Setup at placement, func and bist, slow corner | WNS no worse than -0.42 ns | +0.353 ns, TNS 0 | `make place`, commit 601744c, [runs/place_pipelined.rst](runs/place_pipelined.rst) |
 | Setup at placement, shift and capture, slow corner | no negative slack | +15.04 ns | as above |
-| Setup after the clock tree, func, slow corner | no negative slack | -0.191 ns (density 0.62), -0.433 ns (density 0.50), estimates with placement parasitics | `make cts`, commits 601744c and 19542f7 settings, [runs/route_first.rst](runs/route_first.rst) |
+| Setup after the clock tree, func, slow corner | no negative slack | -0.201 ns, hold -0.300 ns, estimates with placement parasitics (-0.433 ns before the channels were blocked) | `make cts`, commit d0f6019, [runs/route_fenced.rst](runs/route_fenced.rst) |
 | Detect latency to the east pads | at most 16 core cycles | 11 to 15 cycles in RTL simulation | `scripts/detect_latency.sh`, commit a5507d0 |
 | Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | 1.67 to 2.14 ns, largest port skew 0.94 ns of 100 ns on TCK, 61.7% | `scripts/clock_figures.tcl`, 19542f7 settings |
 | Scan chains | 8, lengths within 10 flops | 1,560 to 1,561 flops, 6 lockup latches | `flow/scan_stitch.tcl`, commit 328746d |
-| Global routing | no overflow | 0, with the history channels blocked in global placement (10,579 before) | [runs/route_fenced.rst](runs/route_fenced.rst), this commit |
+| Global routing | no overflow | 0, with the history channels blocked in global placement (10,579 before) | [runs/route_fenced.rst](runs/route_fenced.rst), commit d0f6019 |
+| Detailed routing | no router violation, no antenna violation | 0 router violations, 50 antenna nets | [runs/route_detailed.rst](runs/route_detailed.rst), commit d0f6019 |
+| Hold after routing, slow corner, flow constraints | no negative slack | -1.836 ns routed, 0.000 after the ECO repair (not yet routed again) | [runs/route_detailed.rst](runs/route_detailed.rst), commit d0f6019 |
 | Setup and hold in every mode, signed off | no negative slack | not run | |
 | Static IR drop | 1.6% per rail | not run | |
 | DRC and LVS | clean | not run on the chip; GDS steps tried on the placed database | [doc/spec/floorplan.rst](doc/spec/floorplan.rst) |
