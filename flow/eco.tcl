@@ -99,23 +99,19 @@ dict for {name net} $touched {
 }
 puts "ECO at the $corner corner: [dict size $touched] nets to route again"
 
-# Route the touched nets, repair their antennas and fill the rows again. The incremental global route
-# counts the detailed wires of every other net against its capacity and reports congestion around the new
-# cells, which the detailed router then resolves, so congestion is allowed here and judged by the router's
-# violation count.
-if {[dict size $touched] == 0} {
-  filler_placement $::env(FILL_CELLS)
-  source $::env(FLOW_DIR)/global_connect.tcl
-  write_db $::env(BUILD_DIR)/eco_$corner.odb
-  exit
-}
+# Route the touched nets. The incremental global route counts the detailed wires of every other net
+# against its capacity and reports congestion around the new cells, which the detailed router then
+# resolves, so congestion is allowed here and judged by the router's violation count.
 global_route -end_incremental -allow_congestion
-detailed_route \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -output_drc $::env(BUILD_DIR)/reports/eco_${corner}_drc.rpt \
-  -verbose 1
+if {[dict size $touched] > 0} {
+  detailed_route \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -output_drc $::env(BUILD_DIR)/reports/eco_${corner}_drc.rpt \
+    -verbose 1
+}
 
-# Repair the antennas that the routed wires break, and route again, up to three times
+# Repair the antennas that the routed wires break, also those left by detailed routing, and route again,
+# up to three times
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas $::env(DIODE_CELL) -ratio_margin 10
   detailed_route \

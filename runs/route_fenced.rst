@@ -84,3 +84,9 @@ runs with both corners loaded and reports no hold miss at the slow corner, so on
 mixes the corners. The timing ECO on the routed database (``flow/eco.tcl``) therefore loads one corner
 per session. The -0.665 ns after global routing is reported by the flow's two-corner session, on
 ``u_fft/sum_re[13]``, and has not been read in one-corner sessions.
+
+The placement picture (runs/placement.png, this placement) shows the wrapper cells of each channel packed
+in a wedge at the middle of the channel, where the mean of the macro pins puts the BIST comparator trees
+and the cells that share nets with pins along the whole edge. Detailed placement legalized them and the
+design routed, but the wedge lengthens the comparator nets, and spreading those cells along the edge was
+not tried.

@@ -303,7 +303,7 @@ clock's latency across them and reports a false miss of about 11 ns.
 
 ``flow/detail_route.tcl`` fills the rows with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` (no decap cells),
 connects their supplies and routes with the detailed router at a pinned thread count (``ROUTE_CORES``,
-8). It writes the router's violations to ``reports/route_drc.rpt``, runs ``check_antennas`` and saves
+12). It writes the router's violations to ``reports/route_drc.rpt``, runs ``check_antennas`` and saves
 ``detail_route.odb``.
 
 The timing ECO (``flow/eco.tcl``) then runs twice on the routed database, once with the slow corner
@@ -312,8 +312,8 @@ them. Each run extracts the wires, repairs setup (slow corner only) and hold wit
 (``ECO_HOLD_MARGIN``), and puts one ``sg13g2_dlygate4sd3_1`` in front of each hold miss that the repair
 leaves, where the pin has at least 1 ns of setup slack. Only the new and resized cells are legalized.
 The wires of every net whose pins changed are removed and routed again, antennas are repaired with up to
-three more detailed routes, and the rows are filled again. A run with nothing to repair writes the
-database unchanged. The results are ``eco_slow.odb`` and ``eco_fast.odb``.
+three more detailed routes, and the rows are filled again. The antenna repair also covers the nets that
+detailed routing left over the rule, so it runs even when timing needs no change. The results are ``eco_slow.odb`` and ``eco_fast.odb``.
 
 ``flow/final.tcl`` reads ``eco_fast.odb``, stops on any unrouted net, writes ``final.odb``, the netlist
 ``final.v`` without physical cells and ``final_pg.v`` with every cell and its supply pins, then extracts
