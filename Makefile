@@ -20,7 +20,7 @@ ALL_SDC := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/mission.sdc constraints/flow.sdc
 
 .PHONY: all synth floorplan place cts route final gds final-timing check-io-fill-bad check-gds-via-bad ci check-floorplan check-floorplan-bad check-scan picture run clean FORCE
-all: place
+all: gds
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/pdn.odb
@@ -104,7 +104,7 @@ $(STAMPS)/detail_route.hash: $(BUILD_DIR)/global_route.odb FORCE
 	  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) ROUTE_CORES=$(ROUTE_CORES)
 
 $(STAMPS)/eco_slow.hash: $(BUILD_DIR)/detail_route.odb FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl \
+	@$(STAMP) $@ $< flow/eco_edit.tcl flow/eco_route.tcl flow/eco_netlist.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl \
 	  flow/global_connect.tcl $(FLOW_SDC) TNS_END_PERCENT=$(TNS_END_PERCENT) \
 	  SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DIODE_CELL=$(DIODE_CELL) \
 	  "FILL_CELLS=$(FILL_CELLS)" "DONT_USE_CELLS=$(DONT_USE_CELLS)" DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
@@ -125,14 +125,20 @@ $(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash
 	openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/detail_route.log flow/detail_route.tcl
 
 # Timing ECO on the routed database, one corner a session: setup and hold at the slow corner, then hold at
-# the fast one
+# the fast one. Each corner takes two sessions: timing repair written as netlist changes, and the replay of
+# those changes on the routed database with their routing.
+define eco_recipe
+	ECO_CHANGES=$(BUILD_DIR)/eco_$(1)_changes.tcl CORNERS=$(1) ECO_INPUT=$(2) \
+	  $(OPENROAD) -log $(LOGS)/eco_$(1)_edit.log flow/eco_edit.tcl
+	ECO_CHANGES=$(BUILD_DIR)/eco_$(1)_changes.tcl CORNERS=$(1) ECO_INPUT=$(2) \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/eco_$(1)_route.log flow/eco_route.tcl
+endef
+
 $(BUILD_DIR)/eco_slow.odb: $(STAMPS)/eco_slow.hash
-	CORNERS=slow ECO_INPUT=detail_route openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) \
-	  -log $(LOGS)/eco_slow.log flow/eco.tcl
+	$(call eco_recipe,slow,detail_route)
 
 $(BUILD_DIR)/eco_fast.odb: $(STAMPS)/eco_fast.hash
-	CORNERS=fast ECO_INPUT=eco_slow openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) \
-	  -log $(LOGS)/eco_fast.log flow/eco.tcl
+	$(call eco_recipe,fast,eco_slow)
 
 # GDS from the final database: DEF, stream with every cell layout merged, seal ring, then fill
 GDS_DIR := $(BUILD_DIR)/gds
@@ -296,8 +302,8 @@ xprop-sim: $(OWN_NETLIST)
 scan-sim: $(OWN_NETLIST)
 	scripts/scan_sim.sh $< $(BUILD_DIR)/reports/scan_chains.rpt $(BUILD_DIR)/scan_sim
 
-clock-figures: $(BUILD_DIR)/cts.odb
-	CHECK_DB=$< CORNERS=slow $(OPENROAD) -log $(LOGS)/clock_figures.log scripts/clock_figures.tcl
+clock-figures: $(BUILD_DIR)/final.odb
+	CHECK_DB=$< SPEF=$(BUILD_DIR)/final.spef CORNERS=slow $(OPENROAD) -log $(LOGS)/clock_figures.log scripts/clock_figures.tcl
 
 check-scan-final: $(BUILD_DIR)/final.odb
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$<

@@ -38,7 +38,14 @@ if {$tree_buffers == 0} {
   puts "CLOCK FIGURES FAIL: no clock tree in the database"
   exit 1
 }
-estimate_parasitics -placement
+# Routed parasitics where the database has them, else the placement estimate
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  puts "Parasitics: $::env(SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "Parasitics: placement estimate"
+}
 set_propagated_clock [all_clocks]
 
 # Give the insertion delay at a register clock pin, from the clock edge that makes it active. A pin

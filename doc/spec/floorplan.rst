@@ -306,14 +306,18 @@ connects their supplies and routes with the detailed router at a pinned thread c
 12). It writes the router's violations to ``reports/route_drc.rpt``, runs ``check_antennas`` and saves
 ``detail_route.odb``.
 
-The timing ECO (``flow/eco.tcl``) then runs twice on the routed database, once with the slow corner
-loaded and once with the fast one, because a session with both corners mixes the clock latencies across
-them. Each run extracts the wires, repairs setup (slow corner only) and hold with a margin of 0.05 ns
-(``ECO_HOLD_MARGIN``), and puts one ``sg13g2_dlygate4sd3_1`` in front of each hold miss that the repair
-leaves, where the pin has at least 1 ns of setup slack. Only the new and resized cells are legalized.
-The wires of every net whose pins changed are removed and routed again, antennas are repaired with up to
-three more detailed routes, and the rows are filled again. The antenna repair also covers the nets that
-detailed routing left over the rule, so it runs even when timing needs no change. The results are ``eco_slow.odb`` and ``eco_fast.odb``.
+The timing ECO then runs twice on the routed database, once with the slow corner loaded and once with the
+fast one, because a session with both corners mixes the clock latencies across them. Each run takes two
+sessions. ``flow/eco_edit.tcl`` extracts the wires, repairs setup (slow corner only) and hold with a margin
+of 0.05 ns (``ECO_HOLD_MARGIN``), and puts one ``sg13g2_dlygate4sd3_1`` in front of each hold miss that the
+repair leaves, where the pin has at least 1 ns of setup slack. Only the new and resized cells are
+legalized. It writes the changes of netlist and placement as replay commands (``flow/eco_netlist.tcl``).
+``flow/eco_route.tcl`` replays them on a fresh copy of the routed database, removes the wires of every net
+that they touch and routes those nets again, repairs antennas with up to three more detailed routes and
+fills the rows again. The routing needs its own session because extraction rewrites the wires in memory
+(it drops the router's patches), and the detailed router stops on the non-orthogonal segments that it
+leaves (DRT-1010). The antenna repair also covers the nets that detailed routing left over the rule, so it
+runs even when timing needs no change. The results are ``eco_slow.odb`` and ``eco_fast.odb``.
 
 ``flow/final.tcl`` reads ``eco_fast.odb``, stops on any unrouted net, writes ``final.odb``, the netlist
 ``final.v`` without physical cells and ``final_pg.v`` with every cell and its supply pins, then extracts

@@ -1,0 +1,53 @@
+# Timing ECO on the routed database, second session: replay the changes of flow/eco_edit.tcl and route them
+#
+# Reads a fresh copy of the routed database, replays the netlist and placement changes, removes the wires
+# of every net that they touch, routes those nets again, repairs antennas (also those that detailed
+# routing left) and fills the rows.
+
+set corner $::env(CORNERS)
+read_db $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
+source $::env(FLOW_DIR)/read_libraries.tcl
+source $::env(FLOW_DIR)/eco_netlist.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+remove_fillers
+global_route -start_incremental
+source $::env(ECO_CHANGES)
+dict for {name _} $::eco_touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO at the $corner corner: [dict size $::eco_touched] nets to route again"
+
+# Route the touched nets. The incremental global route counts the detailed wires of every other net
+# against its capacity and reports congestion around the new cells, which the detailed router then
+# resolves, so congestion is allowed here and judged by the router's violation count.
+global_route -end_incremental -allow_congestion
+proc route_detail {} {
+  detailed_route \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -output_drc $::env(BUILD_DIR)/reports/eco_${::corner}_drc.rpt \
+    -verbose 1
+}
+if {[dict size $::eco_touched] > 0} {
+  route_detail
+}
+
+# Repair the antennas that the routed wires break, also those left by detailed routing, and route again,
+# up to three times
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas $::env(DIODE_CELL) -ratio_margin 10
+  route_detail
+}
+check_antennas -report_file $::env(BUILD_DIR)/reports/eco_${corner}_antennas.rpt
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+source $::env(FLOW_DIR)/global_connect.tcl
+check_placement -verbose
+
+write_db $::env(BUILD_DIR)/eco_$corner.odb
