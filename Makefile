@@ -110,7 +110,7 @@ $(STAMPS)/eco_slow.hash: $(BUILD_DIR)/detail_route.odb FORCE
 	  "FILL_CELLS=$(FILL_CELLS)" "DONT_USE_CELLS=$(DONT_USE_CELLS)" DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
 
 $(STAMPS)/eco_fast.hash: $(BUILD_DIR)/eco_slow.odb $(STAMPS)/eco_slow.hash FORCE
-	@$(STAMP) $@ $^
+	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(STAMPS)/final.hash: $(BUILD_DIR)/eco_fast.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl $(ALL_SDC)
