@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ALL_SDC := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/mission.sdc constraints/flow.sdc
 
-.PHONY: all synth floorplan place cts route final gds final-timing check-io-fill-bad check-gds-via-bad ci check-floorplan check-floorplan-bad check-scan picture run clean FORCE
+.PHONY: all synth floorplan place cts route final gds final-timing check-io-fill-bad check-gds-via-bad ci check-floorplan check-floorplan-bad check-scan picture layout-picture run clean FORCE
 all: gds
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -244,6 +244,11 @@ picture: $(BUILD_DIR)/detail_place.odb
 	$(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl
 	klayout -zz -r flow/picture.py -rd shapes_file=$(BUILD_DIR)/reports/place_shapes.txt \
 	  -rd png_file=runs/placement.png
+
+# Routed layout picture, the signal metals of the sealed GDS before fill
+layout-picture: $(BUILD_DIR)/final.gds
+	klayout -zz -r flow/layout_picture.py -rd gds_file=$(GDS_DIR)/sealed.gds \
+	  -rd lyp_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png_file=runs/layout.png
 
 # Run an OpenROAD script of your own with the flow's settings
 run:

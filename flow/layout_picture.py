@@ -1,11 +1,12 @@
-# Routed layout picture: the chip's GDS with the kit's layer colours, routing and top metals only
+# Routed layout picture: the chip's GDS with the kit's layer colours, signal routing metals only
 #
 # klayout -zz -r flow/layout_picture.py -rd gds_file=GDS -rd lyp_file=LYP -rd png_file=PNG
 
 import pya
 
-# Metal1 to Metal5, TopMetal1, TopMetal2 (drawing purpose), shown from the top down
-SHOWN = {(8, 0), (10, 0), (30, 0), (50, 0), (67, 0), (126, 0), (134, 0)}
+# Signal routing layers Metal2 to Metal5 (drawing purpose); the supply straps above and the Metal1 rails
+# would hide them
+SHOWN = {(10, 0), (30, 0), (50, 0), (67, 0)}
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")

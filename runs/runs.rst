@@ -98,6 +98,33 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0
      - 
      - 
+   * - First ECO to the end, timed without wire parasitics (eco_first.rst)
+     - cbae564
+     - final database
+     - 
+     - 
+     - 0.000 (its own view)
+     - 
+     - 0 router
+     - 
+   * - First whole sign-off run (signoff_first.rst)
+     - cbae564
+     - GDS with seal ring and fill
+     - -0.906 (signed off, extracted)
+     - -6.98
+     - -0.152 (fast)
+     - 
+     - see record
+     - 
+   * - ECO with extracted parasitics and slew repair (eco_first.rst, last part)
+     - after cbae564
+     - repair done, detailed route not converged
+     - -0.240 (its own view)
+     - -0.449
+     - 0.000 (slow)
+     - 
+     - 707 router
+     - 
 
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at

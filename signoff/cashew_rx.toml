@@ -62,8 +62,11 @@ sdc = ["constraints/test.sdc", "constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/test.sdc", "constraints/capture.sdc"]
 
+# The all-macro BIST run draws more than the eight-channel workload (116.94 against 115.06 mW, build of
+# commit cbae564, runs/signoff_first.rst), so power and IR drop are judged on it
 [power]
-workload = "test=workload"
+workload = "test=bist"
+mode = "bist"
 
 # Output pads drive the 10 pF board load, above their Liberty limit but inside their tables
 [[timing.macro_pin]]

@@ -1,0 +1,75 @@
+First timing ECO to the end, and what it was blind to
+=====================================================
+
+Flow of commit c4c3150 (with the stamp fix of the commit after it), on ``detail_route.odb`` of
+runs/route_detailed.rst. One corner a session, slow then fast.
+
+Two stops on the way
+--------------------
+
+The single-session ECO of runs/route_detailed.rst, with its antenna repair moved after the detailed route,
+extracted, repaired, replaced the 400 touched wires and then stopped in the detailed router::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2368.32, 2704.17) end=(2368.8, 2719.08), layer Metal2 on net net1155
+   Error: eco.tcl, 111 DRT-1010
+
+A trial that only read ``detail_route.odb``, extracted it and started the detailed router gave 54 of the
+same errors with no edit at all. Extraction rewrites the wires in memory (a wire of 12 points had 5 after
+it). The ECO now takes two sessions: ``flow/eco_edit.tcl`` makes the repairs and writes them as netlist and
+placement changes (``flow/eco_netlist.tcl``), and ``flow/eco_route.tcl`` replays them on a fresh copy of the
+routed database and routes them.
+
+Timing read from a SPEF in the repair session failed three ways: with the incremental global route active
+the setup repair stopped with ``RSZ-0074`` (a net whose global route it could not rebuild), after a
+placement estimate it stopped with ``EST-0104`` (inconsistent parasitics state), and with the SPEF alone it
+crashed (signal 11). The repair session therefore kept the in-session extraction.
+
+Results
+-------
+
+.. list-table:: ECO sessions, flow constraints, host outputs left out after the first line
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Slow corner
+     - Fast corner
+   * - Before repair, setup WNS; hold WNS, TNS (ns)
+     - -6.028; -1.836, -123.6
+     - -5.633; -1.030, -26.7
+   * - After hold repair (``RSZ-0064`` both times)
+     - 0.000; -0.358, -9.56
+     - 0.000; 0.000
+   * - Delay cells in front of the remaining misses
+     - 62
+     - 0
+   * - Changes replayed, nets routed again
+     - 1,015 changes, 400 nets (200 new cells)
+     - 1,779 changes, 780 nets (342 new cells, 43 resized)
+   * - Router violations after the ECO route and the antenna rounds
+     - 0 (antennas 51, 5, 0 nets over three rounds)
+     - 0 (1 antenna net, then 0)
+
+Total wire after the slow ECO: 7,205,983 um, 764,006 vias.
+
+What sign-off saw
+-----------------
+
+Sign-off's timing group on ``eco_slow.odb`` (``--only timing``, its own extraction with the kit's OpenRCX
+rules and the capacitance scaled by corner) read setup -0.864 ns at the slow corner
+(``u_core/u_fft_buf0/dout[18]`` to ``u_core/u_fft/sum_re[12]``, 27 endpoints, -6.76 ns in all), hold -0.070
+ns (slow) and -0.152 ns (fast, before the fast ECO), 2,022 pins over the slew limit and 148 over the
+capacitance limit at the slow corner (history macro outputs up to 516 fF against 64 fF).
+
+The repair session had seen none of it. Reading the same database in the same way without any wire
+parasitics gives exactly its "routed" line (setup -6.028, hold -1.836 ns, TNS -123.6 at the slow corner):
+``extract_parasitics`` in that session annotated nothing that the timer used. The first ECO thus repaired
+hold against ideal wires and never saw the slew, capacitance and setup misses of the routed nets.
+
+A probe on ``eco_slow.odb`` with sign-off's slow-corner SPEF showed the way: a global route over the
+routed guides (5 s), ``estimate_parasitics -global_routing`` and then ``read_spef`` give the resizer an
+estimate for changed nets and the extracted values on all others. The timer then read -0.864 ns setup, as
+sign-off did, and ``repair_design`` (433 slew, 130 capacitance, 21 fanout violations; 304 buffers),
+``repair_timing -setup`` (to -0.204 ns) and ``repair_timing -hold`` (to 0.000) ran without error. The ECO
+stage was changed to that scheme, with its own extraction session (kit rules, capacitance x1.12 at the
+slow corner and x0.88 at the fast one); see runs/runs.rst for the run of that version.

@@ -8,7 +8,9 @@ and the FSK preamble, a detector picks peaks and schedules frames, and one demod
 them. Detect events, headers and payload bytes leave on the east pads. The core clock is 118 MHz at the
 slow corner, with twelve SRAM macros and a 76-pad ring.
 
-![Placed chip](runs/placement.png)
+![Routed chip, signal metals Metal2 to Metal5, build of commit cbae564](runs/layout.png)
+
+The placement of the same build, with the macros and the supply straps, is [runs/placement.png](runs/placement.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the pins and registers are in
 [doc/interface.rst](doc/interface.rst), board and test integration in [doc/integration.rst](doc/integration.rst),
@@ -18,10 +20,19 @@ and the plan review in [doc/design_review.rst](doc/design_review.rst). Run recor
 
 The design is **not signed off**. The RTL of every unit is complete, the top-level testbench passes on it in
 ten runs, and the chip is synthesized, floorplanned with its pad ring, macros and power grid, scan-stitched,
-placed, given its clock tree and routed. Global routing has no overflow since global placement keeps shared
-logic out of the history pin channels, and detailed routing ends with no router violation but 50 nets
-over the antenna rule. The timing ECO on the routed database stopped before its incremental route, so
-there is no final database, no GDS of the chip and no whole sign-off run yet.
+placed, given its clock tree, routed, repaired by a timing ECO on the routed database and streamed to GDS
+with seal ring and fill. The first whole sign-off run of that GDS (build of commit cbae564,
+[runs/signoff_first.rst](runs/signoff_first.rst)) passes placement, grid, routing, antennas, equivalence,
+gate-level simulation, crossings, power, IR drop and LVS, and misses setup (-0.906 ns), hold (-0.152 ns),
+slew and capacitance on the history macro outputs, clock-pin slew and port skew, and the RTL comparison of
+88 FFT registers. Those misses are listed in [signoff/pending](signoff/pending).
+
+The ECO of that build timed the routed database without wire parasitics, so it repaired hold only
+([runs/eco_first.rst](runs/eco_first.rst)). The ECO now reads its own extraction with the kit's rules and
+repairs slew, capacitance, setup and hold against it; its repair session reached the sign-off figures
+(slow corner setup -0.240 ns, hold 0 after repair), but its incremental detailed route had not converged
+when this was written (707 router violations after 15 iterations), so the current flow has no final
+database yet.
 
 RTL freeze is declared at commit 601744c, the last change to `rtl/`. Later RTL changes need a reason from a
 report, a review finding or a failing test, named in the commit.
@@ -40,14 +51,14 @@ report, a review finding or a failing test, named in the commit.
 | Setup at placement, shift and capture, slow corner | no negative slack | +15.04 ns | as above |
 | Setup after the clock tree, func, slow corner | no negative slack | -0.201 ns, hold -0.300 ns, estimates with placement parasitics (-0.433 ns before the channels were blocked) | `make cts`, commit d0f6019, [runs/route_fenced.rst](runs/route_fenced.rst) |
 | Detect latency to the east pads | at most 16 core cycles | 11 to 15 cycles in RTL simulation | `scripts/detect_latency.sh`, commit a5507d0 |
-| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | 1.67 to 2.14 ns, largest port skew 0.94 ns of 100 ns on TCK, 61.7% | `scripts/clock_figures.tcl`, 19542f7 settings |
-| Scan chains | 8, lengths within 10 flops | 1,560 to 1,561 flops, 6 lockup latches | `flow/scan_stitch.tcl`, commit 328746d |
+| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed: core insertion 2.48 to 3.94 ns (over), spi_* skew 0.175 ns against 0.127 ns (over), other port groups within, 62.6% | `make own-checks` (`scripts/clock_figures.tcl` on final.odb with final.spef), build of commit cbae564 |
+| Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,560 to 1,561 flops, 6 lockup latches; the chain check fails since the pipelined RTL: the TDO register behind its own clock mux, and six falling-edge host registers after rising-edge core registers without a lockup latch | `scripts/check_scan.tcl`, detail_place.odb to final.odb of commit cbae564 |
 | Global routing | no overflow | 0, with the history channels blocked in global placement (10,579 before) | [runs/route_fenced.rst](runs/route_fenced.rst), commit d0f6019 |
-| Detailed routing | no router violation, no antenna violation | 0 router violations, 50 antenna nets | [runs/route_detailed.rst](runs/route_detailed.rst), commit d0f6019 |
-| Hold after routing, slow corner, flow constraints | no negative slack | -1.836 ns routed, 0.000 after the ECO repair (not yet routed again) | [runs/route_detailed.rst](runs/route_detailed.rst), commit d0f6019 |
-| Setup and hold in every mode, signed off | no negative slack | not run | |
-| Static IR drop | 1.6% per rail | not run | |
-| DRC and LVS | clean | not run on the chip; GDS steps tried on the placed database | [doc/spec/floorplan.rst](doc/spec/floorplan.rst) |
+| Detailed routing | no router violation, no antenna violation | 0 router violations and 0 antenna nets after the ECO (50 antenna nets before it); sign-off `routing` and `antenna` pass | [runs/eco_first.rst](runs/eco_first.rst), [runs/signoff_first.rst](runs/signoff_first.rst), commit cbae564 |
+| Scan shift, BIST and four-state simulations of the final netlist | pass | all eight chains, all twenty BIST results, no unknown control output after reset | `make own-checks`, build of commit cbae564 |
+| Setup and hold in every mode, signed off | no negative slack | setup -0.906 ns (slow, func, bist, jtag; 27 endpoints), hold -0.070 slow, -0.059 typical, -0.152 ns fast; shift and capture pass | whole sign-off run, build of commit cbae564, [runs/signoff_first.rst](runs/signoff_first.rst) |
+| Static IR drop | 1.6% per rail | 0.63% VDD (7.5 mV), 0.54% VSS, fed at the pads, at the eight-channel workload (115.06 mW); the BIST workload draws 116.94 mW and is now configured | whole sign-off run, build of commit cbae564 |
+| DRC and LVS | clean | LVS clean; DRC: see [runs/signoff_first.rst](runs/signoff_first.rst) | whole sign-off run, build of commit cbae564 |
 
 Open items stand in [signoff/pending](signoff/pending).
 
@@ -59,9 +70,10 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy
 
 | Command | What it does |
 |---|---|
+| `make` | Every stage from synthesis to the GDS |
 | `make test` | The project's test: model vectors, sign-off's function checks with coverage and mutants, the flow through global placement with its checks, the bad-floorplan check, and an early sign-off run |
 | `make place` | Synthesis, floorplan with pad ring and macros, scan replacement, power grid, global placement, scan stitching, detailed placement, timing in every mode |
-| `make cts`, `make route`, `make final` | Clock tree and timing repair, global and detailed routing, the final database, netlists and parasitics |
+| `make cts`, `make route`, `make final` | Clock tree and timing repair, global and detailed routing, the timing ECO (extraction, repair and replayed routing, slow then fast corner), the final database, netlists and parasitics |
 | `make gds` | DEF, stream with every cell layout, seal ring and fill |
 | `make signoff` | Everything above, the whole sign-off run and the project's own checks |
 | `make own-checks`, `make own-checks-bad` | BIST, four-state and scan shift simulations of the final netlist, clock figures, chain check and detect latency, and each check on its bad input |
