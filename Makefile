@@ -104,10 +104,11 @@ $(STAMPS)/detail_route.hash: $(BUILD_DIR)/global_route.odb FORCE
 	  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) ROUTE_CORES=$(ROUTE_CORES)
 
 $(STAMPS)/eco_slow.hash: $(BUILD_DIR)/detail_route.odb FORCE
-	@$(STAMP) $@ $< flow/eco_edit.tcl flow/eco_route.tcl flow/eco_netlist.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl \
+	@$(STAMP) $@ $< flow/eco_edit.tcl flow/eco_route.tcl flow/eco_netlist.tcl flow/extract.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl \
 	  flow/global_connect.tcl $(FLOW_SDC) TNS_END_PERCENT=$(TNS_END_PERCENT) \
 	  SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DIODE_CELL=$(DIODE_CELL) \
-	  "FILL_CELLS=$(FILL_CELLS)" "DONT_USE_CELLS=$(DONT_USE_CELLS)" DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
+	  "FILL_CELLS=$(FILL_CELLS)" "DONT_USE_CELLS=$(DONT_USE_CELLS)" DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
+	  ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_C_SCALE_slow=$(ECO_C_SCALE_slow) ECO_C_SCALE_fast=$(ECO_C_SCALE_fast)
 
 $(STAMPS)/eco_fast.hash: $(BUILD_DIR)/eco_slow.odb $(STAMPS)/eco_slow.hash FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -125,10 +126,12 @@ $(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash
 	openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/detail_route.log flow/detail_route.tcl
 
 # Timing ECO on the routed database, one corner a session: setup and hold at the slow corner, then hold at
-# the fast one. Each corner takes two sessions: timing repair written as netlist changes, and the replay of
-# those changes on the routed database with their routing.
+# the fast one. Each corner takes three sessions: extraction, repair written as netlist changes, and the replay
+# of those changes on the routed database with their routing.
 define eco_recipe
-	ECO_CHANGES=$(BUILD_DIR)/eco_$(1)_changes.tcl CORNERS=$(1) ECO_INPUT=$(2) \
+	EXTRACT_INPUT=$(BUILD_DIR)/$(2).odb EXTRACT_SPEF=$(BUILD_DIR)/eco_$(1)_input.spef CORNERS=$(1) \
+	  $(OPENROAD) -log $(LOGS)/eco_$(1)_extract.log flow/extract.tcl
+	ECO_SPEF=$(BUILD_DIR)/eco_$(1)_input.spef ECO_CHANGES=$(BUILD_DIR)/eco_$(1)_changes.tcl CORNERS=$(1) ECO_INPUT=$(2) \
 	  $(OPENROAD) -log $(LOGS)/eco_$(1)_edit.log flow/eco_edit.tcl
 	ECO_CHANGES=$(BUILD_DIR)/eco_$(1)_changes.tcl CORNERS=$(1) ECO_INPUT=$(2) \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/eco_$(1)_route.log flow/eco_route.tcl

@@ -98,6 +98,11 @@ export DIODE_CELL                   = sg13g2_antennanp
 export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export DETAILED_ROUTE_END_ITERATION = 64
 
-# Timing ECO on the routed database
+# Timing ECO on the routed database. Parasitics come from the kit's OpenRCX rules with the technology LEF's
+# cut resistances, and the capacitance is scaled by corner: maximum RC at the slow corner, minimum at the
+# fast one, about 12% from nominal.
 export ECO_HOLD_MARGIN = 0.05
+export ECO_RCX_RULES   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export ECO_C_SCALE_slow = 1.12
+export ECO_C_SCALE_fast = 0.88
 export ROUTE_CORES                 ?= 12

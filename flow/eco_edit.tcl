@@ -1,11 +1,16 @@
 # Timing ECO on the routed database, first session: timing repairs, written as netlist changes
 #
-# Reads the routed database, extracts its parasitics, repairs timing and legalizes the changed cells, then
+# Reads the routed database and the parasitics that flow/extract.tcl wrote from it for this corner,
+# repairs slew, capacitance and fanout, then setup (slow corner) and hold, legalizes the changed cells, and
 # writes the netlist and placement changes to ECO_CHANGES for flow/eco_route.tcl, which replays them on a
-# fresh copy of the database and routes them. The routing runs in a session of its own because extraction
-# rewrites the wires in memory (it drops the router's patches), and the detailed router then stops on the
-# non-orthogonal segments that it leaves (DRT-1010). Timing read from a SPEF in place of the extraction
-# crashed the setup repair (signal 11).
+# fresh copy of the routed database and routes them. The routing runs in a session of its own because
+# extraction rewrites the wires in memory (it drops the router's patches), and the detailed router then
+# stops on the non-orthogonal segments that it leaves (DRT-1010).
+#
+# The resizer needs an estimate for the nets that it changes. A global route over the routed database's
+# guides gives that, and the SPEF then replaces the estimate on every routed net. Without the global-route
+# estimate the setup repair crashed on the SPEF alone (signal 11), and before that extraction in this
+# session gave the STA no wire parasitics at all.
 
 # Load one corner only. With two corners in one session the generated and forwarded clocks mix their
 # latencies across corners, which hides hold misses and invents setup misses.
@@ -26,17 +31,26 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints flow
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_corner_slack "Routed"
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+report_corner_slack "Without wires"
 
 # Note the netlist without the fillers, to find what the repairs change
 remove_fillers
 set before [eco_snapshot $block]
 
-# Repair setup at the slow corner, then hold, with the host outputs out of both repairs. The host
-# outputs launch on the falling host edge, and their budgets are judged at sign-off.
+# Estimate from the global routes, then the extracted parasitics on every routed net
+global_route -allow_congestion
+estimate_parasitics -global_routing
+read_spef $::env(ECO_SPEF)
+report_corner_slack "Routed"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+
+# Repair slew, capacitance and fanout, setup at the slow corner, then hold, with the host outputs out of
+# the timing repairs. The host outputs launch on the falling host edge, and their budgets are judged at
+# sign-off.
 set_false_path -to [get_ports {host_data[*] host_tag[*] host_valid}]
+repair_design
+report_corner_slack "Slew, capacitance and fanout repaired"
 if {$corner eq "slow"} {
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp
 }

@@ -73,3 +73,33 @@ sign-off did, and ``repair_design`` (433 slew, 130 capacitance, 21 fanout violat
 ``repair_timing -setup`` (to -0.204 ns) and ``repair_timing -hold`` (to 0.000) ran without error. The ECO
 stage was changed to that scheme, with its own extraction session (kit rules, capacitance x1.12 at the
 slow corner and x0.88 at the fast one); see runs/runs.rst for the run of that version.
+
+The ECO with extracted parasitics
+---------------------------------
+
+The changed stage (``flow/extract.tcl`` and ``flow/eco_edit.tcl`` after commit 08ff438) ran at the slow
+corner on ``detail_route.odb`` in a build folder of its own. Its repair session read::
+
+   Without wires slow: setup WNS -6.028 TNS -46.174, hold WNS -1.836 TNS -123.599
+   Routed slow: setup WNS -5.448 TNS -47.811, hold WNS -2.858 TNS -24.302
+   [INFO RSZ-0034] Found 437 slew violations.
+   [INFO RSZ-0036] Found 130 capacitance violations.
+   [INFO RSZ-0038] Inserted 300 buffers in 570 nets.
+   Slew, capacitance and fanout repaired slow: setup WNS -0.777 TNS -5.840, hold WNS -0.334 TNS -7.179
+   [INFO RSZ-0032] Inserted 66 hold buffers.
+   Repaired slow: setup WNS -0.240 TNS -0.449, hold WNS 0.000 TNS 0.000
+   ECO at the slow corner: 2616 netlist and placement changes written to .../eco_slow_changes.tcl
+
+(the "Routed" line includes the host outputs, which the repairs leave out). Its routing session replayed
+401 new cells and 221 resized ones and routed 1,418 nets again, but the detailed router did not converge::
+
+   [INFO DRT-0199]   Number of violations = 707.
+   Viol/Layer      Metal4   Via4 Metal5
+   Cut Spacing          0      9      0
+   Metal Spacing       57      0     39
+   Short              513      0     89
+   Total wire length = 8178673 um.
+
+after 15 iterations of about 6 minutes each, with 0.97 m more wire than before the ECO (7.21 m). The
+cause is not yet found; the shorts lie on Metal4 and Metal5 only, where the history macros' pins and the
+channel buffers meet. This version has no final database yet.

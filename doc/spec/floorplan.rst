@@ -307,17 +307,25 @@ connects their supplies and routes with the detailed router at a pinned thread c
 ``detail_route.odb``.
 
 The timing ECO then runs twice on the routed database, once with the slow corner loaded and once with the
-fast one, because a session with both corners mixes the clock latencies across them. Each run takes two
-sessions. ``flow/eco_edit.tcl`` extracts the wires, repairs setup (slow corner only) and hold with a margin
-of 0.05 ns (``ECO_HOLD_MARGIN``), and puts one ``sg13g2_dlygate4sd3_1`` in front of each hold miss that the
-repair leaves, where the pin has at least 1 ns of setup slack. Only the new and resized cells are
-legalized. It writes the changes of netlist and placement as replay commands (``flow/eco_netlist.tcl``).
-``flow/eco_route.tcl`` replays them on a fresh copy of the routed database, removes the wires of every net
-that they touch and routes those nets again, repairs antennas with up to three more detailed routes and
-fills the rows again. The routing needs its own session because extraction rewrites the wires in memory
-(it drops the router's patches), and the detailed router stops on the non-orthogonal segments that it
-leaves (DRT-1010). The antenna repair also covers the nets that detailed routing left over the rule, so it
-runs even when timing needs no change. The results are ``eco_slow.odb`` and ``eco_fast.odb``.
+fast one, because a session with both corners mixes the clock latencies across them. Each run takes three
+sessions. ``flow/extract.tcl`` extracts the routed database with the kit's OpenRCX rules
+(``ECO_RCX_RULES``) and the technology LEF's cut resistances, scales the capacitance to the corner's RC
+(x1.12 at the slow corner, x0.88 at the fast one: maximum and minimum RC, about 12% from nominal) and writes
+a SPEF. ``flow/eco_edit.tcl`` runs a global route over the routed guides for the resizer's estimate of
+changed nets, reads the SPEF over it, and repairs slew, capacitance and fanout, setup (slow corner only) and
+hold with a margin of 0.05 ns (``ECO_HOLD_MARGIN``); it puts one ``sg13g2_dlygate4sd3_1`` in front of each
+hold miss that the repair leaves, where the pin has at least 1 ns of setup slack. Only the new and resized
+cells are legalized. It writes the changes of netlist and placement as replay commands
+(``flow/eco_netlist.tcl``). ``flow/eco_route.tcl`` replays them on a fresh copy of the routed database,
+removes the wires of every net that they touch and routes those nets again, repairs antennas with up to
+three more detailed routes and fills the rows again. The results are ``eco_slow.odb`` and ``eco_fast.odb``.
+
+Three sessions are needed because extraction rewrites the wires in memory (it drops the router's patches),
+and the detailed router stops on the non-orthogonal segments it leaves (DRT-1010); and because the resizer
+did not work from a SPEF alone (a crash in setup repair) nor with the incremental global route as its
+estimate (RSZ-0074). Extraction within the repair session gave the timer no wire parasitics at all, which
+the first ECO did not notice (runs/eco_first.rst). The antenna repair also covers the nets that detailed
+routing left over the rule, so it runs even when timing needs no change.
 
 ``flow/final.tcl`` reads ``eco_fast.odb``, stops on any unrouted net, writes ``final.odb``, the netlist
 ``final.v`` without physical cells and ``final_pg.v`` with every cell and its supply pins, then extracts
