@@ -1,8 +1,7 @@
 # Timing ECO on the routed database, second session: replay the changes of flow/eco_edit.tcl and route them
 #
-# Reads a fresh copy of the routed database, replays the netlist and placement changes, removes the wires
-# of every net that they touch, routes those nets again, repairs antennas (also those that detailed
-# routing left) and fills the rows.
+# Reads a fresh copy of the routed database, replays the netlist and placement changes, routes the chip or
+# the touched nets again, repairs antennas (also those that detailed routing left) and fills the rows.
 
 set corner $::env(CORNERS)
 read_db $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
@@ -12,29 +11,57 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
+# Replay the changes. With ECO_FULL_ROUTE set, every signal wire is then removed and the whole chip routed
+# again with the settings of the global and detailed route stages: after a slew repair, an incremental route
+# of some 1,400 nets left 707 router violations after 15 iterations and 0.97 m more wire, for a cause not yet
+# found (runs/eco_first.rst). Otherwise only the touched nets are routed again.
+set full [expr {$::env(ECO_FULL_ROUTE) == 1}]
 remove_fillers
-global_route -start_incremental
-source $::env(ECO_CHANGES)
-dict for {name _} $::eco_touched {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+if {!$full} {
+  global_route -start_incremental
 }
-puts "ECO at the $corner corner: [dict size $::eco_touched] nets to route again"
-
-# Route the touched nets. The incremental global route counts the detailed wires of every other net
-# against its capacity and reports congestion around the new cells, which the detailed router then
-# resolves, so congestion is allowed here and judged by the router's violation count.
-global_route -end_incremental -allow_congestion
+source $::env(ECO_CHANGES)
 proc route_detail {} {
   detailed_route \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -output_drc $::env(BUILD_DIR)/reports/eco_${::corner}_drc.rpt \
     -verbose 1
 }
-if {[dict size $::eco_touched] > 0} {
+if {$full} {
+  set removed 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "ECO at the $corner corner: [dict size $::eco_touched] nets touched, all $removed routed nets routed again"
+  foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route \
+    -congestion_iterations 30 \
+    -congestion_report_file $::env(BUILD_DIR)/reports/eco_${corner}_congestion.rpt \
+    -verbose
   route_detail
+} else {
+  dict for {name _} $::eco_touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO at the $corner corner: [dict size $::eco_touched] nets to route again"
+
+  # The incremental global route counts the detailed wires of every other net against its capacity and
+  # reports congestion around the new cells, which the detailed router then resolves, so congestion is
+  # allowed here and judged by the router's violation count.
+  global_route -end_incremental -allow_congestion
+  if {[dict size $::eco_touched] > 0} {
+    route_detail
+  }
 }
 
 # Repair the antennas that the routed wires break, also those left by detailed routing, and route again,

@@ -316,9 +316,11 @@ changed nets, reads the SPEF over it, and repairs slew, capacitance and fanout, 
 hold with a margin of 0.05 ns (``ECO_HOLD_MARGIN``); it puts one ``sg13g2_dlygate4sd3_1`` in front of each
 hold miss that the repair leaves, where the pin has at least 1 ns of setup slack. Only the new and resized
 cells are legalized. It writes the changes of netlist and placement as replay commands
-(``flow/eco_netlist.tcl``). ``flow/eco_route.tcl`` replays them on a fresh copy of the routed database,
-removes the wires of every net that they touch and routes those nets again, repairs antennas with up to
-three more detailed routes and fills the rows again. The results are ``eco_slow.odb`` and ``eco_fast.odb``.
+(``flow/eco_netlist.tcl``). ``flow/eco_route.tcl`` replays them on a fresh copy of the routed database.
+With ``ECO_FULL_ROUTE`` = 1 (the setting) it then removes every signal wire and routes the chip again with
+the global route stage's layer adjustments and the detailed router, because an incremental route of the
+1,418 nets that the slew repair touched did not converge (runs/eco_first.rst); with 0 it routes only the
+touched nets again. It repairs antennas with up to three more detailed routes and fills the rows again. The results are ``eco_slow.odb`` and ``eco_fast.odb``.
 
 Three sessions are needed because extraction rewrites the wires in memory (it drops the router's patches),
 and the detailed router stops on the non-orthogonal segments it leaves (DRT-1010); and because the resizer
