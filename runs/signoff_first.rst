@@ -4,7 +4,12 @@ First whole sign-off run of the routed chip
 ``signoff run signoff/cashew_rx.toml --out build/signoff/whole`` on the build of commit cbae564: the
 final database after the first timing ECO (runs/eco_first.rst), ``final.gds`` from ``make gds`` (DEF,
 stream with every cell layout, seal ring, metal and front-end fill) and the final netlist. Every mode
-(func, bist, jtag, shift, capture) at the slow, typical and fast corners.
+(func, bist, jtag, shift, capture) at the slow, typical and fast corners. It took 88 minutes (DRC alone
+from minute 19 to 88). Its last line::
+
+   SIGNOFF FAIL cashew_rx (not signed off): 10 passed; failed: gatesim, equiv, structure, crossings,
+   placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, rebuilt; open: rtl, drc,
+   slack, clocks, electrical, record; not applicable: frozen, levels, faults
 
 Results by check
 ----------------
@@ -34,7 +39,10 @@ Results by check
      - setup -0.906 ns at the slow corner in func, bist and jtag (``u_core/u_fft_buf0/dout[18]$_DFF_PN0_/Q
        to u_core/u_fft/sum_re[12]$_DFFE_PN0P_/D``, 27 of 14,277 endpoints, -6.98 ns in all); hold -0.070 ns
        slow (3 endpoints, ``u_core/u_capture/hist_a_addr[44]`` to ``g_hist[4]`` A_ADDR[8]), -0.059 ns typical,
-       -0.152 ns fast (18 endpoints, ``u_core/u_capture/previous_angle[11]`` to ``angle_last[1]``)
+       -0.152 ns fast (18 endpoints, ``u_core/u_capture/previous_angle[11]`` to ``angle_last[1]``). In shift
+       and capture, hold misses from input ports: -2.488 ns slow, -1.601 ns typical, -1.111 ns fast
+       (``spi_sclk`` to ``u_core/u_spi/u_pad_sync/meta[2]``, 51 to 87 of 26,748 endpoints); the ECO repairs
+       only with the flow constraints, which leave the test modes out
    * - electrical
      - open
      - slow corner: 2,012 pins over the slew limit (worst 4.219 ns against 0.75 ns at
@@ -47,8 +55,10 @@ Results by check
        arrive up to 1.639 ns from the mean (``u_core/u_host/host_tag[3]`` at 4.602 ns, mean 2.963 ns) against
        1.2 ns, 6 of 69
    * - drc
-     - see below
-     -
+     - open
+     - only the density rules: ``M2.j`` (global Metal2 density under 35%, 1), ``M2Fil.h`` (20 windows of
+       800 x 800 um under 25% Metal2 coverage), ``M3Fil.h`` (10), ``M4Fil.h`` (8). Sign-off leaves out 912
+       recommended-rule markers (``Pad.fR``) inside black boxes where a bond pad meets its I/O cell
    * - record
      - fail
      - the run was made without ``--record``, so there is no runs/signoff.csv yet
@@ -68,7 +78,7 @@ run of its own with a copy of the configuration that names ``test=bist`` in mode
      - eight-channel workload
      - all-macro BIST
    * - total
-     - see below
+     - 115.06
      - 116.94
    * - clock
      -
@@ -92,3 +102,7 @@ shared complex multiplier (``rx_fft_cmul``) plus a rounding constant, while ``eq
 netlist equal to the synthesized one. The fault thus lies between the RTL and synthesis; the first suspect
 is an expression whose width or signedness synthesis settles otherwise than the simulator. Not yet
 examined.
+
+Wire length 7,209,900 um, cell area 1.766 mm² in a core of 5.276 mm², 158,830 timed endpoints (sign-off's
+figures). The eight-channel workload's power (115.06 mW) gave the IR drop of the table in the README; the
+BIST workload now configured draws 1.6% more.

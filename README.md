@@ -23,7 +23,7 @@ ten runs, and the chip is synthesized, floorplanned with its pad ring, macros an
 placed, given its clock tree, routed, repaired by a timing ECO on the routed database and streamed to GDS
 with seal ring and fill. The first whole sign-off run of that GDS (build of commit cbae564,
 [runs/signoff_first.rst](runs/signoff_first.rst)) passes placement, grid, routing, antennas, equivalence,
-gate-level simulation, crossings, power, IR drop and LVS, and misses setup (-0.906 ns), hold (-0.152 ns),
+gate-level simulation, crossings, power, IR drop and LVS, and misses setup (-0.906 ns), hold (-0.152 ns, and -2.488 ns from input ports in the scan modes), metal density,
 slew and capacitance on the history macro outputs, clock-pin slew and port skew, and the RTL comparison of
 88 FFT registers. Those misses are listed in [signoff/pending](signoff/pending).
 
@@ -56,9 +56,9 @@ report, a review finding or a failing test, named in the commit.
 | Global routing | no overflow | 0, with the history channels blocked in global placement (10,579 before) | [runs/route_fenced.rst](runs/route_fenced.rst), commit d0f6019 |
 | Detailed routing | no router violation, no antenna violation | 0 router violations and 0 antenna nets after the ECO (50 antenna nets before it); sign-off `routing` and `antenna` pass | [runs/eco_first.rst](runs/eco_first.rst), [runs/signoff_first.rst](runs/signoff_first.rst), commit cbae564 |
 | Scan shift, BIST and four-state simulations of the final netlist | pass | all eight chains, all twenty BIST results, no unknown control output after reset | `make own-checks`, build of commit cbae564 |
-| Setup and hold in every mode, signed off | no negative slack | setup -0.906 ns (slow, func, bist, jtag; 27 endpoints), hold -0.070 slow, -0.059 typical, -0.152 ns fast; shift and capture pass | whole sign-off run, build of commit cbae564, [runs/signoff_first.rst](runs/signoff_first.rst) |
+| Setup and hold in every mode, signed off | no negative slack | setup -0.906 ns (slow, func, bist, jtag; 27 endpoints), hold -0.070 slow, -0.059 typical, -0.152 ns fast; in shift and capture, hold from input ports -2.488 ns (`spi_sclk` to its synchronizer, 51 endpoints) | whole sign-off run, build of commit cbae564, [runs/signoff_first.rst](runs/signoff_first.rst) |
 | Static IR drop | 1.6% per rail | 0.63% VDD (7.5 mV), 0.54% VSS, fed at the pads, at the eight-channel workload (115.06 mW); the BIST workload draws 116.94 mW and is now configured | whole sign-off run, build of commit cbae564 |
-| DRC and LVS | clean | LVS clean; DRC: see [runs/signoff_first.rst](runs/signoff_first.rst) | whole sign-off run, build of commit cbae564 |
+| DRC and LVS | clean | LVS clean; DRC misses only Metal2 to Metal4 density (M2.j, and 20, 10 and 8 windows under 25% coverage) | whole sign-off run, build of commit cbae564 |
 
 Open items stand in [signoff/pending](signoff/pending).
 
