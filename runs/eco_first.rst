@@ -103,3 +103,20 @@ corner on ``detail_route.odb`` in a build folder of its own. Its repair session 
 after 15 iterations of about 6 minutes each, with 0.97 m more wire than before the ECO (7.21 m). The
 cause is not yet found; the shorts lie on Metal4 and Metal5 only, where the history macros' pins and the
 channel buffers meet. This version has no final database yet.
+
+With ``ECO_FULL_ROUTE`` = 1 the routing session replayed the same changes, removed every signal wire and
+routed the chip again (12 router threads, while other runs shared the machine)::
+
+   ECO at the slow corner: 1418 nets touched, all 102086 routed nets routed again
+   Total          5155798       1000517           19.41%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 9379634 um
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 7320188 um.
+   Total number of vias = 765444.
+   [INFO DRT-0267] cpu time = 03:40:02, elapsed time = 00:24:50, memory = 6800.22 (MB), peak = 7620.12 (MB)
+   [INFO ANT-0002] Found 270 net violations.
+
+The global route has no overflow and the detailed route no violation after 25 minutes, with 0.11 m more
+wire than before the ECO. The antenna rounds that follow had not ended when this was written. (The
+session was started by hand with the recipe's settings, and loaded both corners' libraries, which routing
+does not use.)

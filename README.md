@@ -29,10 +29,11 @@ slew and capacitance on the history macro outputs, clock-pin slew and port skew,
 
 The ECO of that build timed the routed database without wire parasitics, so it repaired hold only
 ([runs/eco_first.rst](runs/eco_first.rst)). The ECO now reads its own extraction with the kit's rules and
-repairs slew, capacitance, setup and hold against it; its repair session reached the sign-off figures
-(slow corner setup -0.240 ns, hold 0 after repair), but its incremental detailed route had not converged
-when this was written (707 router violations after 15 iterations), so the current flow has no final
-database yet.
+repairs slew, capacitance, setup and hold against it; its repair session read the sign-off figures and
+repaired them in its own view (slow corner setup -0.777 to -0.240 ns, hold to 0). An incremental detailed
+route of its 1,418 touched nets did not converge (707 router violations after 15 iterations), so the
+routing session now routes the whole chip again after the replay (global route with no overflow). That
+route had not ended when this was written, so the current flow has no final database yet.
 
 RTL freeze is declared at commit 601744c, the last change to `rtl/`. Later RTL changes need a reason from a
 report, a review finding or a failing test, named in the commit.
