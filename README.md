@@ -32,8 +32,10 @@ The ECO of that build timed the routed database without wire parasitics, so it r
 repairs slew, capacitance, setup and hold against it; its repair session read the sign-off figures and
 repaired them in its own view (slow corner setup -0.777 to -0.240 ns, hold to 0). An incremental detailed
 route of its 1,418 touched nets did not converge (707 router violations after 15 iterations), so the
-routing session now routes the whole chip again after the replay (global route with no overflow). That
-route had not ended when this was written, so the current flow has no final database yet.
+routing session now routes the whole chip again after the replay: at the slow corner that gave no global
+overflow and no detailed-route violation in 25 minutes, with 7.32 m of wire, and the antenna rounds for its
+270 antenna nets had not ended at this commit. The current flow therefore has no final database and no
+sign-off run yet; the figures below come from the build of commit cbae564 unless they say otherwise.
 
 RTL freeze is declared at commit 601744c, the last change to `rtl/`. Later RTL changes need a reason from a
 report, a review finding or a failing test, named in the commit.
@@ -58,6 +60,7 @@ report, a review finding or a failing test, named in the commit.
 | Detailed routing | no router violation, no antenna violation | 0 router violations and 0 antenna nets after the ECO (50 antenna nets before it); sign-off `routing` and `antenna` pass | [runs/eco_first.rst](runs/eco_first.rst), [runs/signoff_first.rst](runs/signoff_first.rst), commit cbae564 |
 | Scan shift, BIST and four-state simulations of the final netlist | pass | all eight chains, all twenty BIST results, no unknown control output after reset | `make own-checks`, build of commit cbae564 |
 | Setup and hold in every mode, signed off | no negative slack | setup -0.906 ns (slow, func, bist, jtag; 27 endpoints), hold -0.070 slow, -0.059 typical, -0.152 ns fast; in shift and capture, hold from input ports -2.488 ns (`spi_sclk` to its synchronizer, 51 endpoints) | whole sign-off run, build of commit cbae564, [runs/signoff_first.rst](runs/signoff_first.rst) |
+| Power at the signed-off period | measured for the IR drop | 116.94 mW with the all-macro BIST workload (57.5 mW of it clock), 115.06 mW with the eight-channel workload | sign-off `power`, build of commit cbae564, [runs/signoff_first.rst](runs/signoff_first.rst) |
 | Static IR drop | 1.6% per rail | 0.63% VDD (7.5 mV), 0.54% VSS, fed at the pads, at the eight-channel workload (115.06 mW); the BIST workload draws 116.94 mW and is now configured | whole sign-off run, build of commit cbae564 |
 | DRC and LVS | clean | LVS clean; DRC misses only Metal2 to Metal4 density (M2.j, and 20, 10 and 8 windows under 25% coverage) | whole sign-off run, build of commit cbae564 |
 
