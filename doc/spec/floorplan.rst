@@ -320,7 +320,8 @@ cells are legalized. It writes the changes of netlist and placement as replay co
 With ``ECO_FULL_ROUTE`` = 1 (the setting) it then removes every signal wire and routes the chip again with
 the global route stage's layer adjustments and the detailed router, because an incremental route of the
 1,418 nets that the slew repair touched did not converge (runs/eco_first.rst); with 0 it routes only the
-touched nets again. It repairs antennas with up to three more detailed routes and fills the rows again. The results are ``eco_slow.odb`` and ``eco_fast.odb``.
+touched nets again. It repairs antennas with up to three more detailed routes and fills the rows again.
+The results are ``eco_slow.odb`` and ``eco_fast.odb``.
 
 Three sessions are needed because extraction rewrites the wires in memory (it drops the router's patches),
 and the detailed router stops on the non-orthogonal segments it leaves (DRT-1010); and because the resizer
