@@ -1,16 +1,21 @@
 # Timing ECO on the routed database, first session: timing repairs, written as netlist changes
 #
 # Reads the routed database and the parasitics that flow/extract.tcl wrote from it for this corner,
-# repairs slew, capacitance and fanout, then setup (slow corner) and hold, legalizes the changed cells, and
-# writes the netlist and placement changes to ECO_CHANGES for flow/eco_route.tcl, which replays them on a
-# fresh copy of the routed database and routes them. The routing runs in a session of its own because
-# extraction rewrites the wires in memory (it drops the router's patches), and the detailed router then
-# stops on the non-orthogonal segments that it leaves (DRT-1010).
+# replays the changes of the sessions before it (ECO_PRIOR), repairs for one corner and one set of
+# constraints, legalizes the changed cells, and writes the netlist and placement changes to ECO_CHANGES.
+# flow/eco_route.tcl replays every session's changes on a fresh copy of the routed database and routes the
+# chip again. The routing runs in a session of its own because extraction rewrites the wires in memory (it
+# drops the router's patches), and the detailed router then stops on the non-orthogonal segments that it
+# leaves (DRT-1010).
+#
+# ECO_MODE flow: the flow constraints; slew, capacitance and fanout, setup at the slow corner, then hold.
+# ECO_MODE test: test mode on with the tester's timing, scan enable free; hold only. The flow constraints
+# leave the pad paths of the scan modes out (flow.sdc), so their hold misses are repaired here.
 #
 # The resizer needs an estimate for the nets that it changes. A global route over the routed database's
-# guides gives that, and the SPEF then replaces the estimate on every routed net. Without the global-route
-# estimate the setup repair crashed on the SPEF alone (signal 11), and before that extraction in this
-# session gave the STA no wire parasitics at all.
+# guides gives that, and the SPEF then replaces the estimate on every routed net that no earlier session
+# changed. Without the global-route estimate the setup repair crashed on the SPEF alone (signal 11), and
+# before that extraction in this session gave the STA no wire parasitics at all.
 
 # Load one corner only. With two corners in one session the generated and forwarded clocks mix their
 # latencies across corners, which hides hold misses and invents setup misses.
@@ -18,6 +23,10 @@ if {[llength $::env(CORNERS)] != 1} {
   error "eco_edit: run with one corner, not $::env(CORNERS)"
 }
 set corner $::env(CORNERS)
+set mode $::env(ECO_MODE)
+if {$mode ni {flow test}} {
+  error "eco_edit: no ECO mode $mode"
+}
 read_db $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
 source $::env(FLOW_DIR)/read_libraries.tcl
 source $::env(FLOW_DIR)/read_constraints.tcl
@@ -27,12 +36,38 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# Replay the changes of the sessions before this one, and keep the extracted parasitics of the nets that
+# they left alone
+foreach file $::env(ECO_PRIOR) {
+  source $file
+}
+
+# Remove the old wires of the changed nets, so that the global route below routes them to their new pins.
+# With the old wires left in, the resizer found one pin of eight on a changed net's route (RSZ-0074).
+dict for {name _} $::eco_touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set spef $::env(ECO_SPEF)
+if {[dict size $::eco_touched] > 0} {
+  set spef [file rootname $::env(ECO_CHANGES)]_kept.spef
+  eco_spef_without $::env(ECO_SPEF) $spef $::eco_touched
+}
+
 # Time the routed wires
 set ::clock_tree_built 1
-read_constraints flow
+if {$mode eq "flow"} {
+  read_constraints flow
+} else {
+  read_sdc constraints/test.sdc
+  set_case_analysis 1 [get_ports test_mode]
+  # Scan enable is static through each shift and capture
+  set_false_path -hold -from [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-report_corner_slack "Without wires"
 
 # Note the netlist without the fillers, to find what the repairs change
 remove_fillers
@@ -41,17 +76,21 @@ set before [eco_snapshot $block]
 # Estimate from the global routes, then the extracted parasitics on every routed net
 global_route -allow_congestion
 estimate_parasitics -global_routing
-read_spef $::env(ECO_SPEF)
+read_spef $spef
 report_corner_slack "Routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 
-# Repair slew, capacitance and fanout, setup at the slow corner, then hold, with the host outputs out of
-# the timing repairs. The host outputs launch on the falling host edge, and their budgets are judged at
-# sign-off.
-set_false_path -to [get_ports {host_data[*] host_tag[*] host_valid}]
-repair_design
-report_corner_slack "Slew, capacitance and fanout repaired"
-if {$corner eq "slow"} {
+# Repair slew, capacitance and fanout, then setup, at the slow corner with the flow constraints, with the
+# host outputs out of the timing repairs. The host outputs launch on the falling host edge, and their
+# budgets are judged at sign-off. The slow corner has the largest slews. At the fast corner, after the slow
+# corner's changes were replayed, repair_design stopped on a net that no session had changed (RSZ-0074, its
+# global route reached 1 of 8 pins), so the later sessions repair hold only.
+if {$mode eq "flow"} {
+  set_false_path -to [get_ports {host_data[*] host_tag[*] host_valid}]
+}
+if {$mode eq "flow" && $corner eq "slow"} {
+  repair_design
+  report_corner_slack "Slew, capacitance and fanout repaired"
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -71,7 +110,7 @@ for {set round 0} {$round < 2} {incr round} {
       puts "eco_edit: hold miss at [get_full_name $pin] left, setup slack $setup ns"
       continue
     }
-    set name hold_eco_${corner}_$delay_cells
+    set name hold_eco_${corner}_${mode}_$delay_cells
     insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name $name -net_name ${name}_net
     incr delay_cells
   }
@@ -96,4 +135,4 @@ foreach inst $locked {
 }
 
 set changes [eco_write_changes $before [eco_snapshot $block] $::env(ECO_CHANGES)]
-puts "ECO at the $corner corner: $changes netlist and placement changes written to $::env(ECO_CHANGES)"
+puts "ECO at the $corner corner, $mode constraints: $changes netlist and placement changes written to $::env(ECO_CHANGES)"

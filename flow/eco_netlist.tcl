@@ -144,3 +144,47 @@ proc eco_remove_net {name} {
   dict unset ::eco_touched $name
   odb::dbNet_destroy [eco_find Net $name]
 }
+
+# Copy a SPEF without the nets in the dict `drop`, whose wires an earlier session's changes made stale.
+# Names compare without their escapes. Returns the count of nets left out.
+proc eco_spef_without {in out drop} {
+  set names [dict create]
+  dict for {name _} $drop {
+    dict set names [string map {\\ {}} $name] 1
+  }
+  set map [dict create]
+  set fin [open $in r]
+  set fout [open $out w]
+  set section header
+  set dropped 0
+  set skip 0
+  while {[gets $fin line] >= 0} {
+    if {$line eq "*NAME_MAP"} {
+      set section map
+    } elseif {$section eq "map" && [string match {\*[0-9]*} $line]} {
+      dict set map [lindex [split $line] 0] [string map {\\ {}} [string range $line [string first " " $line]+1 end]]
+    } elseif {[string match {\*D_NET *} $line]} {
+      set section nets
+      set key [lindex [split $line] 1]
+      if {$key eq ""} {
+        error "eco_spef_without: no net on line: $line"
+      }
+      set name [expr {[dict exists $map $key] ? [dict get $map $key] : [string map {\\ {}} $key]}]
+      set skip [dict exists $names $name]
+      incr dropped $skip
+    }
+    if {!$skip} {
+      puts $fout $line
+    }
+    if {$skip && $line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $fin
+  close $fout
+  if {$section ne "nets"} {
+    error "eco_spef_without: no *D_NET in $in"
+  }
+  puts "eco_spef_without: $dropped of [dict size $drop] changed nets left out of $out"
+  return $dropped
+}

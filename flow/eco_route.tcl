@@ -1,9 +1,10 @@
-# Timing ECO on the routed database, second session: replay the changes of flow/eco_edit.tcl and route them
+# Timing ECO on the routed database, last session: replay the changes of the flow/eco_edit.tcl sessions and
+# route them
 #
-# Reads a fresh copy of the routed database, replays the netlist and placement changes, routes the chip or
-# the touched nets again, repairs antennas (also those that detailed routing left) and fills the rows.
+# Reads a fresh copy of the routed database, replays the netlist and placement changes of every repair
+# session in their order, routes the chip or the touched nets again, repairs antennas (also those that
+# detailed routing left) and fills the rows.
 
-set corner $::env(CORNERS)
 read_db $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
 source $::env(FLOW_DIR)/read_libraries.tcl
 source $::env(FLOW_DIR)/eco_netlist.tcl
@@ -20,11 +21,13 @@ remove_fillers
 if {!$full} {
   global_route -start_incremental
 }
-source $::env(ECO_CHANGES)
+foreach file $::env(ECO_CHANGES) {
+  source $file
+}
 proc route_detail {} {
   detailed_route \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -output_drc $::env(BUILD_DIR)/reports/eco_${::corner}_drc.rpt \
+    -output_drc $::env(BUILD_DIR)/reports/eco_drc.rpt \
     -verbose 1
 }
 if {$full} {
@@ -36,15 +39,20 @@ if {$full} {
       incr removed
     }
   }
-  puts "ECO at the $corner corner: [dict size $::eco_touched] nets touched, all $removed routed nets routed again"
+  puts "ECO: [dict size $::eco_touched] nets touched, all $removed routed nets routed again"
   foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   pin_access
   global_route \
     -congestion_iterations 30 \
-    -congestion_report_file $::env(BUILD_DIR)/reports/eco_${corner}_congestion.rpt \
+    -congestion_report_file $::env(BUILD_DIR)/reports/eco_congestion.rpt \
     -verbose
+  # Repair antennas on the global routes first, as the global route stage does. Without it the new routes
+  # left 270 antenna nets, and diodes put in after detailed routing took the router more than an hour to
+  # route around.
+  repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 10
+  check_placement -verbose
   route_detail
 } else {
   dict for {name _} $::eco_touched {
@@ -53,7 +61,7 @@ if {$full} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO at the $corner corner: [dict size $::eco_touched] nets to route again"
+  puts "ECO: [dict size $::eco_touched] nets to route again"
 
   # The incremental global route counts the detailed wires of every other net against its capacity and
   # reports congestion around the new cells, which the detailed router then resolves, so congestion is
@@ -70,11 +78,11 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas $::env(DIODE_CELL) -ratio_margin 10
   route_detail
 }
-check_antennas -report_file $::env(BUILD_DIR)/reports/eco_${corner}_antennas.rpt
+check_antennas -report_file $::env(BUILD_DIR)/reports/eco_antennas.rpt
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
 source $::env(FLOW_DIR)/global_connect.tcl
 check_placement -verbose
 
-write_db $::env(BUILD_DIR)/eco_$corner.odb
+write_db $::env(BUILD_DIR)/eco.odb

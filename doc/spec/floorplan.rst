@@ -306,31 +306,47 @@ connects their supplies and routes with the detailed router at a pinned thread c
 12). It writes the router's violations to ``reports/route_drc.rpt``, runs ``check_antennas`` and saves
 ``detail_route.odb``.
 
-The timing ECO then runs twice on the routed database, once with the slow corner loaded and once with the
-fast one, because a session with both corners mixes the clock latencies across them. Each run takes three
-sessions. ``flow/extract.tcl`` extracts the routed database with the kit's OpenRCX rules
-(``ECO_RCX_RULES``) and the technology LEF's cut resistances, scales the capacitance to the corner's RC
-(x1.12 at the slow corner, x0.88 at the fast one: maximum and minimum RC, about 12% from nominal) and writes
-a SPEF. ``flow/eco_edit.tcl`` runs a global route over the routed guides for the resizer's estimate of
-changed nets, reads the SPEF over it, and repairs slew, capacitance and fanout, setup (slow corner only) and
-hold with a margin of 0.05 ns (``ECO_HOLD_MARGIN``); it puts one ``sg13g2_dlygate4sd3_1`` in front of each
-hold miss that the repair leaves, where the pin has at least 1 ns of setup slack. Only the new and resized
-cells are legalized. It writes the changes of netlist and placement as replay commands
-(``flow/eco_netlist.tcl``). ``flow/eco_route.tcl`` replays them on a fresh copy of the routed database.
-With ``ECO_FULL_ROUTE`` = 1 (the setting) it then removes every signal wire and routes the chip again with
-the global route stage's layer adjustments and the detailed router, because an incremental route of the
-1,418 nets that the slew repair touched did not converge (runs/eco_first.rst); with 0 it routes only the
-touched nets again. It repairs antennas with up to three more detailed routes and fills the rows again.
-The results are ``eco_slow.odb`` and ``eco_fast.odb``.
+The timing ECO then repairs the routed database in four sessions, each with one corner and one set of
+constraints loaded, because a session with both corners mixes the clock latencies across them and a
+session cannot swap its constraints. ``flow/extract.tcl`` first extracts the routed database for each
+corner with the kit's OpenRCX rules (``ECO_RCX_RULES``) and the technology LEF's cut resistances, scales
+the capacitance to the corner's RC (x1.12 at the slow corner, x0.88 at the fast one: maximum and minimum
+RC, about 12% from nominal) and writes a SPEF. ``flow/eco_edit.tcl`` then runs, in this order:
 
-Three sessions are needed because extraction rewrites the wires in memory (it drops the router's patches),
-and the detailed router stops on the non-orthogonal segments it leaves (DRT-1010); and because the resizer
-did not work from a SPEF alone (a crash in setup repair) nor with the incremental global route as its
-estimate (RSZ-0074). Extraction within the repair session gave the timer no wire parasitics at all, which
-the first ECO did not notice (runs/eco_first.rst). The antenna repair also covers the nets that detailed
-routing left over the rule, so it runs even when timing needs no change.
+- slow corner, flow constraints: slew, capacitance and fanout, setup, then hold;
+- slow corner, test constraints (``constraints/test.sdc`` with test mode on and scan enable free): hold
+  only. The flow constraints drop the pad paths of the scan modes (``constraints/flow.sdc``), so the hold
+  from the tester's inputs, at 0 ns minimum input delay against some 3 ns of clock insertion, is repaired
+  here;
+- fast corner, flow constraints: hold;
+- fast corner, test constraints: hold.
 
-``flow/final.tcl`` reads ``eco_fast.odb``, stops on any unrouted net, writes ``final.odb``, the netlist
+Slew, capacitance and fanout are repaired at the slow corner only, where the slews are largest. At the fast
+corner, with the slow corner's changes replayed, the resizer's slew repair stopped on a net that no session
+had changed, because its global route reached 1 of its 8 pins (``RSZ-0074``).
+
+Each session replays the changes of those before it (``ECO_PRIOR``), removes the old wires of the nets they
+changed, runs a global route for the resizer's estimate of changed nets, and reads over it the SPEF without
+the nets that the earlier sessions changed. Hold is repaired with a margin of 0.05 ns (``ECO_HOLD_MARGIN``), and one
+``sg13g2_dlygate4sd3_1`` goes in front of each hold miss that the repair leaves, where the pin has at least
+1 ns of setup slack. Only the new and resized cells are legalized. Each session writes its changes of
+netlist and placement as replay commands (``flow/eco_netlist.tcl``). ``flow/eco_route.tcl`` replays all
+four on a fresh copy of the routed database. With ``ECO_FULL_ROUTE`` = 1 (the setting) it then removes
+every signal wire and routes the chip again with the global route stage's layer adjustments, repairs
+antennas on the global routes and runs the detailed router, because an incremental route of the 1,418
+nets that the slew repair touched did not converge (runs/eco_first.rst); with 0 it routes only the touched
+nets again. It repairs the antennas left after detailed routing with up to three more detailed routes,
+fills the rows again and writes ``eco.odb``.
+
+Extraction and routing are sessions of their own because extraction rewrites the wires in memory (it drops the
+router's patches), and the detailed router stops on the non-orthogonal segments it leaves (DRT-1010); the
+global-route estimate is needed because the resizer did not work from a SPEF alone (a crash in setup repair)
+nor with the incremental global route as its estimate (RSZ-0074). Extraction within the repair session gave
+the timer no wire parasitics at all, which the first ECO did not notice (runs/eco_first.rst). The antenna
+repair also covers the nets that detailed routing left over the rule, so it runs even when timing needs no
+change.
+
+``flow/final.tcl`` reads ``eco.odb``, stops on any unrouted net, writes ``final.odb``, the netlist
 ``final.v`` without physical cells and ``final_pg.v`` with every cell and its supply pins, then extracts
 parasitics, writes ``final.spef`` and reports timing with the flow constraints.
 
