@@ -13,17 +13,28 @@ NO_METAL_FILL = (160, 0)
 TILE = 250.0
 MARGIN = 25.0
 
-# Metal fill: drawn layer, fill box (w, h), pitch (x, y), space to drawn metal, space to TRANS
+# Metal fill: drawn layer, fill box (w, h), pitch (x, y), space to drawn metal, space to TRANS, gap fill direction
 METALS = {
-    "Metal1": ((8, 0), (5.0, 2.0), (6.0, 3.0), 0.6, 1.0),
-    "Metal2": ((10, 0), (5.0, 2.0), (6.0, 3.0), 0.6, 1.0),
-    "Metal3": ((30, 0), (5.0, 2.0), (6.0, 3.0), 0.6, 1.0),
-    "Metal4": ((50, 0), (5.0, 2.0), (6.0, 3.0), 0.6, 1.0),
-    "Metal5": ((67, 0), (5.0, 2.0), (6.0, 3.0), 0.6, 1.0),
-    "TopMetal1": ((126, 0), (5.0, 10.0), (8.1, 13.1), 3.1, 4.9),
-    "TopMetal2": ((134, 0), (5.0, 10.0), (8.1, 13.1), 3.1, 4.9),
+    "Metal1": ((8, 0), (5.0, 2.0), (6.0, 3.0), 0.6, 1.0, None),
+    "Metal2": ((10, 0), (5.0, 2.0), (5.6, 2.6), 0.42, 1.0, "vertical"),
+    "Metal3": ((30, 0), (5.0, 2.0), (6.0, 3.0), 0.42, 1.0, "horizontal"),
+    "Metal4": ((50, 0), (5.0, 2.0), (6.0, 3.0), 0.42, 1.0, "vertical"),
+    "Metal5": ((67, 0), (5.0, 2.0), (6.0, 3.0), 0.6, 1.0, None),
+    "TopMetal1": ((126, 0), (5.0, 10.0), (8.1, 13.1), 3.1, 4.9, None),
+    "TopMetal2": ((134, 0), (5.0, 10.0), (8.1, 13.1), 3.1, 4.9, None),
 }
 MACRO_BLOCKED = ("Metal1", "Metal2", "Metal3", "Metal4")
+
+# The routed logic leaves Metal2 to Metal4 too little open space for the 5 x 2 um pattern, so the gaps
+# between wires take a second pass of narrower boxes, long side along the routing direction. These layers
+# go down to the kit's filler minima: 0.42 um to drawn metal (MFil.c), 1.0 um width (MFil.a1) and
+# 0.42 um between boxes (MFil.b). Metal2 also takes the main grid at a closer pitch (69% of open area
+# against 56%), because the logic stays under 30% even with the gap boxes and the open areas must lift
+# the whole die to the 35% global minimum.
+GAP_BOXES = ((5.0, 2.0), (5.0, 1.5), (5.0, 1.0), (3.0, 1.0), (2.0, 1.0), (1.5, 1.0), (1.0, 1.0))
+GAP_SPACE = 0.42
+GAP_SHIFTS = (6, 2)
+MANUFACTURING_GRID = 0.005
 
 # Cells whose outline is kept out whole, so their own shapes need not be read
 PAD_PATTERNS = ("sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*", "bondpad_*")
@@ -53,6 +64,10 @@ def um(value):
     return round(value / layout.dbu)
 
 
+def on_grid(value):
+    return round(value / MANUFACTURING_GRID) * MANUFACTURING_GRID
+
+
 def shapes_near(layer_pair, clip, skip=()):
     """Flatten one layer of the top cell's tree inside a box, leaving out the cells that match skip."""
     index = layout.find_layer(*layer_pair)
@@ -64,26 +79,61 @@ def shapes_near(layer_pair, clip, skip=()):
     return db.Region(iterator)
 
 
-def grid_fill(tile, allowed, box, pitch, offset):
-    """Return the grid points in the tile whose fill box lies wholly inside the allowed region."""
+def grid_boxes(area, allowed, box, pitch, offset):
+    """Return the boxes of one grid over the area that lie wholly inside the allowed region."""
     width, height = um(box[0]), um(box[1])
     step_x, step_y = um(pitch[0]), um(pitch[1])
     shift_x, shift_y = um(offset[0]), um(offset[1])
-    candidates = db.Region()
+    first_x = shift_x + ((area.left - shift_x) // step_x) * step_x
+    first_y = shift_y + ((area.bottom - shift_y) // step_y) * step_y
+    columns = (area.right - first_x) // step_x + 1
+    rows = (area.top - first_y) // step_y + 1
+    scratch = db.Layout()
+    scratch.dbu = layout.dbu
+    index = scratch.layer(1, 0)
+    cell = scratch.create_cell("BOX")
+    cell.shapes(index).insert(db.Box(0, 0, width, height))
+    holder = scratch.create_cell("GRID")
+    holder.insert(db.CellInstArray(cell.cell_index(), db.Trans(first_x, first_y),
+                                   db.Vector(step_x, 0), db.Vector(0, step_y), columns, rows))
+    candidates = db.Region(holder.begin_shapes_rec(index))
     candidates.merged_semantics = False
-    first_x = -((shift_x - tile.left) // step_x)
-    first_y = -((shift_y - tile.bottom) // step_y)
-    column = first_x
-    while shift_x + column * step_x < tile.right:
-        x = shift_x + column * step_x
-        row = first_y
-        while shift_y + row * step_y < tile.top:
-            y = shift_y + row * step_y
-            candidates.insert(db.Box(x, y, x + width, y + height))
-            row += 1
-        column += 1
-    kept = candidates.inside(allowed)
-    return [(polygon.bbox().left, polygon.bbox().bottom) for polygon in kept.each()]
+    return candidates.inside(allowed)
+
+
+def gap_fill(tile, allowed, direction):
+    """Fill what the main grid left open with narrower boxes, largest first, on shifted grids."""
+    space = um(GAP_SPACE)
+    remaining = allowed & db.Region(tile.enlarged(-space // 2, -space // 2))
+    placed = db.Region()
+    placed.merged_semantics = False
+    for length, width in GAP_BOXES:
+        # Leave out the slivers that no box of this size fits in, which also keeps the open areas cheap
+        half = um(width / 2)
+        fits = remaining.sized(-half).sized(half)
+        box = (width, length) if direction == "vertical" else (length, width)
+        pitch = (box[0] + GAP_SPACE, box[1] + GAP_SPACE)
+        shifts_x, shifts_y = GAP_SHIFTS if direction == "vertical" else GAP_SHIFTS[::-1]
+        for i in range(shifts_x):
+            for j in range(shifts_y):
+                if fits.is_empty():
+                    break
+                offset = (on_grid(pitch[0] * i / shifts_x), on_grid(pitch[1] * j / shifts_y))
+                boxes = grid_boxes(fits.bbox(), fits, box, pitch, offset)
+                placed += boxes
+                remaining -= boxes.sized(space)
+                fits -= boxes.sized(space)
+    return placed
+
+
+def own_boxes(tile, boxes):
+    """Keep the boxes whose lower left corner lies in the tile, as (left, bottom, right, top)."""
+    kept = []
+    for polygon in boxes.each():
+        box = polygon.bbox()
+        if tile.left <= box.left < tile.right and tile.bottom <= box.bottom < tile.top:
+            kept.append((box.left, box.bottom, box.right, box.top))
+    return kept
 
 
 def fill_tile(tile_tuple):
@@ -101,7 +151,7 @@ def fill_tile(tile_tuple):
     no_fill = shapes_near(NO_METAL_FILL, clip)
 
     # Metal layers
-    for name, (layer_pair, box, pitch, space, trans_space) in METALS.items():
+    for name, (layer_pair, box, pitch, space, trans_space, direction) in METALS.items():
         skip = PAD_PATTERNS + MACRO_PATTERNS if name in MACRO_BLOCKED else PAD_PATTERNS
         blocked = shapes_near(layer_pair, clip, skip).sized(um(space)) + tile_pads.sized(um(space)) + no_fill
         blocked += shapes_near((layer_pair[0], 23), clip)
@@ -109,7 +159,13 @@ def fill_tile(tile_tuple):
         blocked += trans.sized(um(trans_space))
         if name in MACRO_BLOCKED:
             blocked += tile_macros.sized(um(space))
-        result[name] = grid_fill(tile, tile_frame - blocked, box, pitch, (0.0, 0.0))
+        allowed = tile_frame - blocked
+        grid = grid_boxes(tile.enlarged(um(box[0]), um(box[1])), allowed, box, pitch, (0.0, 0.0))
+        result[name] = own_boxes(tile, grid)
+        if direction:
+            # Step the gap boxes clear of the main grid of this tile and of its neighbours
+            gaps = gap_fill(tile, allowed - grid.sized(um(GAP_SPACE)), direction)
+            result[name] += own_boxes(tile, gaps)
 
     # Activ and GatPoly, outside every cell
     free = tile_frame - (outlines & clip_region).sized(um(1.5))
@@ -120,7 +176,7 @@ def fill_tile(tile_tuple):
         allowed = free.dup()
         for layer_pair, space in spaces:
             allowed -= shapes_near(layer_pair, clip, PAD_PATTERNS + MACRO_PATTERNS).sized(um(space))
-        result[name] = grid_fill(tile, allowed, box, pitch, offset)
+        result[name] = own_boxes(tile, grid_boxes(tile, allowed, box, pitch, offset))
     return result
 
 
@@ -176,27 +232,25 @@ def main():
     boxes = {name: [] for name in list(METALS) + ["Activ", "GatPoly"]}
     with multiprocessing.get_context("fork").Pool(args.threads) as pool:
         for done, result in enumerate(pool.imap_unordered(fill_tile, tiles), 1):
-            for name, points in result.items():
-                boxes[name].extend(points)
+            for name, placed in result.items():
+                boxes[name].extend(placed)
             if done % 20 == 0 or done == len(tiles):
                 print(f"fill: {done} of {len(tiles)} tiles in {time.time() - start:.0f} s", flush=True)
 
     # Insert the fill on each layer's filler datatype
-    sizes = {name: spec[1] for name, spec in METALS.items()}
-    sizes["Activ"] = ACTIV[0]
-    sizes["GatPoly"] = GATPOLY[0]
     layers = {name: spec[0][0] for name, spec in METALS.items()}
     layers["Activ"] = 1
     layers["GatPoly"] = 5
     frame_area = frame.area() * layout.dbu ** 2
     print(f"fill: {'layer':10} {'boxes':>9} {'area um2':>12} {'of frame':>9}")
-    for name, points in boxes.items():
-        width, height = um(sizes[name][0]), um(sizes[name][1])
+    for name, placed in boxes.items():
         shapes = top.shapes(layout.layer(layers[name], 22))
-        for x, y in points:
-            shapes.insert(db.Box(x, y, x + width, y + height))
-        area_um2 = len(points) * sizes[name][0] * sizes[name][1]
-        print(f"fill: {name:10} {len(points):9d} {area_um2:12.0f} {100 * area_um2 / frame_area:8.1f}%")
+        area = 0
+        for left, bottom, right, top_edge in placed:
+            shapes.insert(db.Box(left, bottom, right, top_edge))
+            area += (right - left) * (top_edge - bottom)
+        area_um2 = area * layout.dbu ** 2
+        print(f"fill: {name:10} {len(placed):9d} {area_um2:12.0f} {100 * area_um2 / frame_area:8.1f}%")
 
     save_options = db.SaveLayoutOptions()
     save_options.write_context_info = False
