@@ -103,7 +103,7 @@ $(STAMPS)/detail_route.hash: $(BUILD_DIR)/global_route.odb FORCE
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) ROUTE_CORES=$(ROUTE_CORES)
 
-$(STAMPS)/final.hash: $(BUILD_DIR)/eco.odb FORCE
+$(STAMPS)/final.hash: $(BUILD_DIR)/eco2.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl $(ALL_SDC)
 
 $(BUILD_DIR)/%.odb: $(STAMPS)/%.hash
@@ -115,51 +115,66 @@ $(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash
 	mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/detail_route.log flow/detail_route.tcl
 
-# Timing ECO on the routed database. Extraction for each corner, then four repair sessions, each with one
-# corner and one set of constraints, in this order, each replaying the changes of those before it: flow
-# constraints at the slow corner (slew, setup, hold), test constraints at the slow corner (hold), then both
-# at the fast corner (hold). One routing session replays all the changes on the routed database and routes
-# the chip again.
-ECO_SESSIONS := slow_flow slow_test fast_flow fast_test
+# Timing ECO on the routed database, in two rounds. Each round extracts its input for each corner, runs
+# repair sessions of one corner and one set of constraints each, every session replaying the changes of
+# those before it, and one routing session that replays all of them. The first round repairs the detailed
+# route with the flow constraints at the slow corner (slew, setup, hold), the test constraints at the slow
+# corner (hold), then both at the fast corner (hold), and routes the whole chip again. The second round
+# repairs what that reroute changed, with the flow constraints at both corners, and routes only the nets it
+# touches.
 ECO_EDIT_INPUTS := flow/eco_edit.tcl flow/eco_netlist.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
   flow/corner_slack.tcl $(FLOW_SDC) constraints/test.sdc TNS_END_PERCENT=$(TNS_END_PERCENT) \
   SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
-eco_changes = $(foreach session,$(1),$(BUILD_DIR)/eco_$(session)_changes.tcl)
+eco_changes = $(foreach session,$(2),$(BUILD_DIR)/$(1)_$(session)_changes.tcl)
 
-.PRECIOUS: $(STAMPS)/eco_%_spef.hash
-$(STAMPS)/eco_%_spef.hash: $(BUILD_DIR)/detail_route.odb FORCE
-	@$(STAMP) $@ $< flow/extract.tcl flow/read_libraries.tcl ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_C_SCALE=$(ECO_C_SCALE_$*)
+# eco_extract round input
+define eco_extract
+.PRECIOUS: $$(STAMPS)/$(1)_%_spef.hash
+$$(STAMPS)/$(1)_%_spef.hash: $$(BUILD_DIR)/$(2).odb FORCE
+	@$$(STAMP) $$@ $$< flow/extract.tcl flow/read_libraries.tcl ECO_RCX_RULES=$$(ECO_RCX_RULES) ECO_C_SCALE=$$(ECO_C_SCALE_$$*)
 
-$(BUILD_DIR)/eco_%_input.spef: $(STAMPS)/eco_%_spef.hash
-	mkdir -p $(LOGS)
-	EXTRACT_INPUT=$(BUILD_DIR)/detail_route.odb EXTRACT_SPEF=$@ CORNERS=$* \
-	  $(OPENROAD) -log $(LOGS)/eco_$*_extract.log flow/extract.tcl
+$$(BUILD_DIR)/$(1)_%_input.spef: $$(STAMPS)/$(1)_%_spef.hash
+	mkdir -p $$(LOGS)
+	EXTRACT_INPUT=$$(BUILD_DIR)/$(2).odb EXTRACT_SPEF=$$@ CORNERS=$$* \
+	  $$(OPENROAD) -log $$(LOGS)/$(1)_$$*_extract.log flow/extract.tcl
+endef
 
-# eco_session corner mode earlier-sessions
+# eco_session round input corner mode earlier-sessions
 define eco_session
-$$(STAMPS)/eco_$(1)_$(2).hash: $$(BUILD_DIR)/detail_route.odb $$(BUILD_DIR)/eco_$(1)_input.spef $$(call eco_changes,$(3)) FORCE
+$$(STAMPS)/$(1)_$(3)_$(4).hash: $$(BUILD_DIR)/$(2).odb $$(BUILD_DIR)/$(1)_$(3)_input.spef $$(call eco_changes,$(1),$(5)) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(ECO_EDIT_INPUTS)
 
-$$(BUILD_DIR)/eco_$(1)_$(2)_changes.tcl: $$(STAMPS)/eco_$(1)_$(2).hash
-	ECO_MODE=$(2) ECO_PRIOR="$$(call eco_changes,$(3))" ECO_SPEF=$$(BUILD_DIR)/eco_$(1)_input.spef ECO_CHANGES=$$@ \
-	  CORNERS=$(1) ECO_INPUT=detail_route $$(OPENROAD) -log $$(LOGS)/eco_$(1)_$(2)_edit.log flow/eco_edit.tcl
+$$(BUILD_DIR)/$(1)_$(3)_$(4)_changes.tcl: $$(STAMPS)/$(1)_$(3)_$(4).hash
+	ECO_MODE=$(4) ECO_PRIOR="$$(call eco_changes,$(1),$(5))" ECO_SPEF=$$(BUILD_DIR)/$(1)_$(3)_input.spef ECO_CHANGES=$$@ \
+	  CORNERS=$(3) ECO_INPUT=$(2) $$(OPENROAD) -log $$(LOGS)/$(1)_$(3)_$(4)_edit.log flow/eco_edit.tcl
 endef
-$(eval $(call eco_session,slow,flow,))
-$(eval $(call eco_session,slow,test,slow_flow))
-$(eval $(call eco_session,fast,flow,slow_flow slow_test))
-$(eval $(call eco_session,fast,test,slow_flow slow_test fast_flow))
 
-$(STAMPS)/eco.hash: $(BUILD_DIR)/detail_route.odb $(call eco_changes,$(ECO_SESSIONS)) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/eco_route.tcl flow/eco_netlist.tcl flow/read_libraries.tcl \
-	  flow/global_connect.tcl DIODE_CELL=$(DIODE_CELL) "FILL_CELLS=$(FILL_CELLS)" \
-	  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) \
-	  "GLOBAL_ROUTE_ADJUSTMENTS=$(GLOBAL_ROUTE_ADJUSTMENTS)" MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
-	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) ROUTE_CORES=$(ROUTE_CORES)
+# eco_route round input sessions full-route
+define eco_route
+$$(STAMPS)/$(1).hash: $$(BUILD_DIR)/$(2).odb $$(call eco_changes,$(1),$(3)) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) flow/eco_route.tcl flow/eco_netlist.tcl flow/read_libraries.tcl \
+	  flow/global_connect.tcl DIODE_CELL=$$(DIODE_CELL) "FILL_CELLS=$$(FILL_CELLS)" \
+	  DETAILED_ROUTE_END_ITERATION=$$(DETAILED_ROUTE_END_ITERATION) ECO_FULL_ROUTE=$(4) \
+	  "GLOBAL_ROUTE_ADJUSTMENTS=$$(GLOBAL_ROUTE_ADJUSTMENTS)" MIN_ROUTING_LAYER=$$(MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$$(MAX_ROUTING_LAYER) ROUTE_CORES=$$(ROUTE_CORES)
 
-$(BUILD_DIR)/eco.odb: $(STAMPS)/eco.hash
-	ECO_CHANGES="$(call eco_changes,$(ECO_SESSIONS))" CORNERS=slow ECO_INPUT=detail_route \
-	  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/eco_route.log flow/eco_route.tcl
+$$(BUILD_DIR)/$(1).odb: $$(STAMPS)/$(1).hash
+	ECO_CHANGES="$$(call eco_changes,$(1),$(3))" CORNERS=slow ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_FULL_ROUTE=$(4) \
+	  openroad -no_init -no_splash -exit -threads $$(ROUTE_CORES) -log $$(LOGS)/$(1)_route.log flow/eco_route.tcl
+endef
+
+$(eval $(call eco_extract,eco,detail_route))
+$(eval $(call eco_session,eco,detail_route,slow,flow,))
+$(eval $(call eco_session,eco,detail_route,slow,test,slow_flow))
+$(eval $(call eco_session,eco,detail_route,fast,flow,slow_flow slow_test))
+$(eval $(call eco_session,eco,detail_route,fast,test,slow_flow slow_test fast_flow))
+$(eval $(call eco_route,eco,detail_route,slow_flow slow_test fast_flow fast_test,1))
+
+$(eval $(call eco_extract,eco2,eco))
+$(eval $(call eco_session,eco2,eco,slow,flow,))
+$(eval $(call eco_session,eco2,eco,fast,flow,slow_flow))
+$(eval $(call eco_route,eco2,eco,slow_flow fast_flow,0))
 
 # GDS from the final database: DEF, stream with every cell layout merged, seal ring, then fill
 GDS_DIR := $(BUILD_DIR)/gds

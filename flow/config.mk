@@ -102,7 +102,6 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # cut resistances, and the capacitance is scaled by corner: maximum RC at the slow corner, minimum at the
 # fast one, about 12% from nominal.
 export ECO_HOLD_MARGIN = 0.05
-export ECO_FULL_ROUTE  = 1
 export ECO_RCX_RULES   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export ECO_C_SCALE_slow = 1.12
 export ECO_C_SCALE_fast = 0.88

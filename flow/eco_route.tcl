@@ -27,7 +27,7 @@ foreach file $::env(ECO_CHANGES) {
 proc route_detail {} {
   detailed_route \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -output_drc $::env(BUILD_DIR)/reports/eco_drc.rpt \
+    -output_drc $::env(BUILD_DIR)/reports/$::env(ECO_OUTPUT)_drc.rpt \
     -verbose 1
 }
 if {$full} {
@@ -46,7 +46,7 @@ if {$full} {
   pin_access
   global_route \
     -congestion_iterations 30 \
-    -congestion_report_file $::env(BUILD_DIR)/reports/eco_congestion.rpt \
+    -congestion_report_file $::env(BUILD_DIR)/reports/$::env(ECO_OUTPUT)_congestion.rpt \
     -verbose
   # Repair antennas on the global routes first, as the global route stage does. Without it the new routes
   # left 270 antenna nets, and diodes put in after detailed routing took the router more than an hour to
@@ -74,15 +74,18 @@ if {$full} {
 
 # Repair the antennas that the routed wires break, also those left by detailed routing, and route again,
 # up to three times
+# After an incremental route the guides keep the congestion that its global route allowed, and the
+# detailed router stops on congested guides (DRT-0352) unless the diode repair allows it too.
+set congestion [expr {$full ? {} : {-allow_congestion}}]
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas $::env(DIODE_CELL) -ratio_margin 10
+  repair_antennas $::env(DIODE_CELL) -ratio_margin 10 {*}$congestion
   route_detail
 }
-check_antennas -report_file $::env(BUILD_DIR)/reports/eco_antennas.rpt
+check_antennas -report_file $::env(BUILD_DIR)/reports/$::env(ECO_OUTPUT)_antennas.rpt
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
 source $::env(FLOW_DIR)/global_connect.tcl
 check_placement -verbose
 
-write_db $::env(BUILD_DIR)/eco.odb
+write_db $::env(BUILD_DIR)/$::env(ECO_OUTPUT).odb
