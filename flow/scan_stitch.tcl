@@ -5,15 +5,17 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 8
 
-# Follow a clock pin back to its tree root through buffers, inverters and clock gates.
-# Returns the SDC clock name and the active edge at the pin.
+# Follow a clock pin back to the core clock pad through buffers, inverters, clock gates and the test-mode
+# inputs of the clock muxes. Returns the clock, named after the first of the sample, TCK and host muxes on
+# the way, and the edge of the test clock that the pin is active on.
 proc scan_clock_of {pin} {
   set net [$pin getNet]
-  set edge rise
   if {$net ne "NULL" && [info exists ::scan_clock_cache($net)]} {
     return $::scan_clock_cache($net)
   }
   set start $net
+  set clock clk_core
+  set edge rise
   while {1} {
     if {$net eq "NULL"} {
       error "scan: clock pin [[$pin getInst] getName]/[[$pin getMTerm] getName] is not connected"
@@ -26,21 +28,22 @@ proc scan_clock_of {pin} {
     set name [$cell getName]
     switch -glob -- [[$cell getMaster] getName] {
       sg13g2_IOPadIn {
-        set ::scan_clock_cache($start) [list [string range $name 6 end] $edge]
+        if {$name ne "u_pad_clk_core"} {
+          error "scan: clock of [[$pin getInst] getName] comes from pad $name in test mode"
+        }
+        set ::scan_clock_cache($start) [list $clock $edge]
         return $::scan_clock_cache($start)
       }
       sg13g2_mux2_2 {
-        # Follow the TDO and host muxes on their test-mode inputs, the edges that their registers shift on.
-        # Both pass an inverted clock in one mode, so their registers shift on the rising test edge.
-        if {[string match */u_tdo_mux/* $name] || [string match */u_host_mux/* $name]} {
-          set net [[$cell findITerm A1] getNet]
-          continue
+        # Take the test-mode input, so that the edge is counted on the test clock. The host mux passes the
+        # inverted core clock there, so the falling-edge host registers shift on the rising test edge.
+        if {[[$cell findITerm S] getNet] ne $::test_mode} {
+          error "scan: clock mux $name is not selected by test_mode"
         }
-        if {![regexp {u_(sample|tck|host)_mux/} $name -> source]} {
-          error "scan: clock mux $name is not one of the clock wrappers"
+        if {$clock eq "clk_core" && [regexp {u_(sample|tck|host)_mux/} $name -> source]} {
+          set clock clk_$source
         }
-        set ::scan_clock_cache($start) [list clk_$source $edge]
-        return $::scan_clock_cache($start)
+        set net [[$cell findITerm A1] getNet]
       }
       sg13g2_slgcp_1 {
         set net [[$cell findITerm CLK] getNet]
@@ -147,6 +150,10 @@ proc scan_out_pin {block pad} {
   return [lindex $found 0]
 }
 
+# Find the test pins
+set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set test_mode [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+
 # Collect the scan flops and their clock domains
 set flops {}
 set domain [dict create]
@@ -171,8 +178,6 @@ set flop_count [llength $flops]
 puts "Scan flops: $flop_count"
 
 # Check the scan enable and the clock gates' test enable
-set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
-set test_mode [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
 foreach inst $flops {
   if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
     error "scan: SCE of [$inst getName] is not on the scan_en pad"

@@ -13,13 +13,15 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 puts "Checking scan chains in $::env(CHECK_DB)"
 
-# Follow a clock pin back to its tree root, giving the clock name and the edge at the pin
+# Follow a clock pin back to the core clock pad, through the input of every clock mux that test mode
+# selects, giving the clock named by the sample, TCK or host mux on the way and the test clock edge at the pin
 proc clock_of {pin} {
   set net [$pin getNet]
   set start $net
   if {$net ne "NULL" && [info exists ::clock_cache($net)]} {
     return $::clock_cache($net)
   }
+  set clock clk_core
   set edge rise
   while {1} {
     if {$net eq "NULL"} {
@@ -33,15 +35,20 @@ proc clock_of {pin} {
     set name [$cell getName]
     switch -glob -- [[$cell getMaster] getName] {
       sg13g2_IOPadIn {
-        set ::clock_cache($start) [list [string range $name 6 end] $edge]
+        if {$name ne "u_pad_clk_core"} {
+          return [list $name $edge]
+        }
+        set ::clock_cache($start) [list $clock $edge]
         return $::clock_cache($start)
       }
       sg13g2_mux2_2 {
-        if {![regexp {u_(sample|tck|host)_mux/} $name -> source]} {
+        if {[buffered_from [[$cell findITerm S] getNet]] ne $::test_mode} {
           return [list $name $edge]
         }
-        set ::clock_cache($start) [list clk_$source $edge]
-        return $::clock_cache($start)
+        if {$clock eq "clk_core" && [regexp {u_(sample|tck|host)_mux/} $name -> source]} {
+          set clock clk_$source
+        }
+        set net [[$cell findITerm A1] getNet]
       }
       sg13g2_slgcp_1 {
         set net [[$cell findITerm CLK] getNet]

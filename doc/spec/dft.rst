@@ -9,14 +9,18 @@ placement, once scan replacement has turned every flip-flop into sg13g2_sdfrbpq_
 Stitching
 ~~~~~~~~~
 
-Every scan flip-flop is traced back through buffers, inverters and clock gates to its clock root, which
-gives its clock (``clk_core``, ``clk_sample``, ``clk_tck`` or ``clk_host``) and the edge it is active on. The
-trace stops at the sample and TCK muxes, so those registers keep their functional clock as their domain. It
-follows the host mux and the TDO mux through their test-mode inputs, because each passes an inverted clock
-in one mode: in test mode the host boundary registers, the host reset synchronizer and the TDO register all
-shift on the rising edge of ``clk_core``, and they join the core clock's domain. No flip-flop shifts on the
-falling edge in test mode. A falling-edge flip-flop, if the trace finds one, goes to the head of the chain
-whose scan input pad lies nearest, and that chain then shifts one cycle less than it has flip-flops.
+Every scan flip-flop is traced back through buffers, inverters, clock gates and the test-mode input (A1)
+of every clock mux to the ``clk_core`` pad, which clocks every domain in test mode. The first of the
+sample, TCK and host muxes on the way gives the flip-flop's clock (``clk_sample``, ``clk_tck`` or
+``clk_host``), and a flip-flop behind none of them is on ``clk_core``. Each of these clocks has its own tree
+behind its mux, so a chain that passes from one to another needs a lockup latch even though one pad drives
+them all. The edge is counted from the pad, so it is the edge of the test clock that the flip-flop shifts
+on. The host mux passes the inverted core clock in test mode, and the host boundary registers and the host
+reset synchronizer, which are active on the falling edge of ``clk_host``, therefore shift on the rising
+test edge. The TDO register takes ``clk_tck`` through the test-mode input of ``u_tdo_mux`` and shifts on
+the rising edge with the rest of the TAP. No flip-flop shifts on the falling edge in test mode. A
+falling-edge flip-flop, if the trace finds one, goes to the head of the chain whose scan input pad lies
+nearest, and that chain then shifts one cycle less than it has flip-flops.
 
 The rising-edge flip-flops are cut into eight horizontal bands of equal flip-flop count. The lowest band
 becomes chain 0, whose input ``smp_data[0]`` is the lowest of the scan input pads. Inside a chain the
@@ -33,8 +37,9 @@ stage and never ends a chain. The tail of chain c replaces the tie cell on ``sca
 multiplexer of pad ``host_data[c]``.
 
 The script stops with an error if a flip-flop has no scan twin, an SCE pin is not on ``scan_en``, a
-clock gate's test enable does not come from both ``test_mode`` and ``scan_en``, or a clock passes a cell
-that is not a buffer, inverter, clock gate or clock multiplexer.
+clock gate's test enable does not come from both ``test_mode`` and ``scan_en``, a clock passes a cell
+that is not a buffer, inverter, clock gate or clock multiplexer, a clock mux is not selected by
+``test_mode``, or a clock does not reach the ``clk_core`` pad.
 
 It writes the chains to ``reports/scan_chains.rpt`` in the build folder, or to the file that
 ``SCAN_REPORT`` names. The file holds one summary line for each chain and then one line for each element
@@ -69,6 +74,7 @@ failure. Run them from the repository root.
        pad. It requires eight chains whose lengths differ by at most ten flip-flops, every scan flip-flop
        on exactly one chain, no flip-flop without a scan twin, a lockup latch clocked like its launching
        flip-flop at every change of clock (none where a falling-edge flip-flop feeds a rising-edge one),
+       with clocks and edges traced as in the stitching,
        falling-edge flip-flops only ahead of rising-edge ones, synchronizer first stages followed by their
        own second stage, every SCE pin on ``scan_en`` and every clock gate's test enable driven from
        ``test_mode`` and ``scan_en``. If ``SCAN_REPORT`` is set, the report must list the same chains.
@@ -113,10 +119,11 @@ Every check has an input under ``tests/cases`` on which it must fail.
      - Expected failure
    * - ``CHECK_DB=STITCHED BAD_DB=BAD.odb BAD_NETLIST=BAD.v openroad -exit tests/cases/scan_bad.tcl``,
        then ``scripts/check_scan.tcl`` with ``CHECK_DB=BAD.odb``
-     - The first lockup latch is bypassed and the hundredth flip-flop of chain 5 is taken out of it, so the
-       check reports the missing latch and the unstitched flip-flop
+     - The first lockup latch is bypassed, the inputs of the TDO clock mux are swapped and the hundredth
+       flip-flop of chain 5 is taken out, so the check reports the missing latch, the falling-edge TDO
+       register behind a rising-edge flip-flop and the unstitched flip-flop
    * - ``scripts/scan_sim.sh BAD.v REPORT``
-     - Chain 5 gives its pattern back one cycle early
+     - Chains 0 and 5 give their patterns back one cycle early
    * - ``scripts/xprop_sim.sh BAD.v``, where ``tests/cases/cut_pin.awk`` ties the ``RESET_B`` pin of the host
        clock divider's ``divider[1]`` register to 1
      - The divider never resets, so the host clock and the host outputs stay unknown

@@ -27,6 +27,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Swap the inputs of the TDO clock mux, so that the TDO register shifts on the falling test edge
+set mux [$block findInst u_core/u_tap/u_tdo_mux/u_cell]
+set inverted [[$mux findITerm A0] getNet]
+set direct [[$mux findITerm A1] getNet]
+[$mux findITerm A0] disconnect
+[$mux findITerm A1] disconnect
+[$mux findITerm A0] connect $direct
+[$mux findITerm A1] connect $inverted
+puts "Swapped the inputs of [$mux getName]"
+
 # Take the hundredth flop out of chain 5, which shortens it by one
 set net [[[$block findInst u_pad_smp_data_5] findITerm p2c] getNet]
 set flops 0
