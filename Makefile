@@ -88,7 +88,8 @@ $(STAMPS)/place_timing.hash: $(BUILD_DIR)/detail_place.odb FORCE
 
 $(STAMPS)/cts.hash: $(BUILD_DIR)/detail_place.odb FORCE
 	@$(STAMP) $@ $< flow/cts.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl \
-	  flow/global_connect.tcl $(FLOW_SDC) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) \
+	  flow/global_connect.tcl $(FLOW_SDC) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
+	  CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) \
 	  "CTS_BUF_LIST=$(CTS_BUF_LIST)" TNS_END_PERCENT=$(TNS_END_PERCENT) SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) \
 	  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)"
 

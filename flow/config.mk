@@ -82,9 +82,11 @@ export MAX_ROUTING_LAYER  = Metal5
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export NUM_CORES         ?= 6
 
-# Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
+# Clock tree. The H-tree splits in two at every level, so a buffer every 300 um leaves at most three splits,
+# and eight loads, between buffers on the lower levels. Leaf clusters are bounded by size and diameter alone.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE     = 300
 export CTS_BUF_LIST     = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Timing repair after the tree

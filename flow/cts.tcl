@@ -26,16 +26,71 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock pins taken off: [llength [concat {*}[dict values $macro_clock_pins]]] on [dict size $macro_clock_pins] macros"
 
-# Build the tree. The fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks, and
-# the trunk gets a buffer at least every CTS_BUF_DISTANCE.
+# Build the tree. The fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks within
+# CTS_CLUSTER_DIAMETER, and the trunk gets a buffer every CTS_BUF_DISTANCE. With the diameter given, the
+# builder bounds clusters by size and diameter and not by an estimate of their capacitance, which left many
+# registers in clusters of one and hung them on trunk nets.
 repair_clock_inverters
 clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUF_LIST) \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# Split each clock net over the fanout limit into two halves, each behind a buffer like its driver. In a small
+# gated tree the segments are shorter than CTS_BUF_DISTANCE, so the root drives every buffer of the last level.
+set split 0
+set crowded 1
+while {$crowded > 0} {
+  set crowded 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst findITerm X] getNet] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lassign [[$pin getInst] getLocation] x y
+        lappend loads [list $pin $x $y]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    incr crowded
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+      set name clkbuf_split_$split
+      set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+      set group_net [odb::dbNet_create $block ${name}_clk]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $group_net
+      set x 0
+      set y 0
+      foreach load $group {
+        lassign $load pin load_x load_y
+        $pin disconnect
+        $pin connect $group_net
+        incr x $load_x
+        incr y $load_y
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr split
+    }
+  }
+}
+puts "Buffers added to split clock nets over 8 loads: $split"
 
 # Give the clock tap of a register: the input net of the buffer one level above its leaf buffer, or higher
 # where that net already has eight loads. Clock gates count as a level.
@@ -192,10 +247,34 @@ foreach buffer $taps {
   lappend tap_data [list $buffer [rise_arrival $output] $x $y [expr {8 - $loads}]]
 }
 
-# Move each clock gate onto the register tree net whose arrival, plus the gate and its own subtree, comes
-# nearest the registers' mean, counting 0.3 ns per mm of extra wire
-set moved 0
+# Give the tap buffer with a free load whose arrival, plus 0.3 ns per mm of wire to the point, comes nearest
+# the wanted arrival, and take that load
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc nearest_tap {x y want} {
+  set best ""
+  set best_cost 1e9
+  for {set index 0} {$index < [llength $::tap_data]} {incr index} {
+    lassign [lindex $::tap_data $index] buffer arrival tap_x tap_y free
+    if {$free <= 0 || $arrival eq ""} {
+      continue
+    }
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
+    set cost [expr {abs($arrival + 0.0003 * $distance - $want)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $index
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no clock tap with a free load"
+  }
+  lset ::tap_data $best 4 [expr {[lindex $::tap_data $best 4] - 1}]
+  return [lindex $::tap_data $best 0]
+}
+
+# Move each clock gate onto the register tree net whose arrival, plus the gate and its own subtree, comes
+# nearest the registers' mean
+set moved 0
 foreach gate [$block getInsts] {
   if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
     continue
@@ -216,28 +295,216 @@ foreach gate [$block getInsts] {
   set below [expr {[tcl::mathop::+ {*}$below_arrivals] / [llength $below_arrivals] - $old}]
   set want [expr {$target - $below}]
   lassign [$gate getLocation] gx gy
-  set best ""
-  set best_cost 1e9
-  for {set index 0} {$index < [llength $tap_data]} {incr index} {
-    lassign [lindex $tap_data $index] buffer arrival x y free
-    if {$free <= 0 || $arrival eq ""} {
-      continue
-    }
-    set distance [expr {(abs($x - $gx) + abs($y - $gy)) / double($dbu)}]
-    set cost [expr {abs($arrival + 0.0003 * $distance - $want)}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $index
-    }
-  }
-  lassign [lindex $tap_data $best] buffer arrival x y free
-  lset tap_data $best 4 [expr {$free - 1}]
+  set buffer [nearest_tap $gx $gy $want]
   $clock_pin disconnect
   $clock_pin connect [[$buffer findITerm X] getNet]
   puts [format "%s: subtree %.3f ns, clock %.3f ns before, %.3f ns wanted, from %s" [$gate getName] $below $old $want [$buffer getName]]
   incr moved
 }
 puts "Clock gates moved onto the register tree: $moved"
+
+proc is_register {master} {
+  return [expr {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]}]
+}
+
+# Give each group of port registers on the register tree a branch of its own: one buffer at the centre of the
+# group, fed from a tap two levels above their old leaf buffers, and a buffer beside each register. The group
+# then shares one net below the tap, and its skew no longer depends on where the tree split it.
+proc cluster_port_registers {name ports} {
+  set registers {}
+  set pins {}
+  foreach port [get_ports $ports] {
+    if {[get_property $port direction] eq "input"} {
+      foreach path [find_timing_paths -from $port -path_delay max -unconstrained -group_path_count 1000 \
+        -endpoint_path_count 1] {
+        lappend pins [get_property $path endpoint]
+      }
+    } else {
+      foreach path [find_timing_paths -to $port -path_delay max -unconstrained -group_path_count 1000 \
+        -endpoint_path_count 1000] {
+        lappend pins [get_property $path startpoint]
+      }
+    }
+  }
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set clock_pin [$inst findITerm CLK]
+    if {![is_register [[$inst getMaster] getName]] || $clock_pin eq "NULL"} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || ![string match *clk_core_in_regs [$net getName]]} {
+      continue
+    }
+    dict set registers [$inst getName] $clock_pin
+  }
+  set count [dict size $registers]
+  if {$count == 0 || $count > 8} {
+    puts "WARNING: $count registers on the register tree at the $name ports, left in their clusters"
+    return
+  }
+
+  # Find the centre and the arrival wanted at the group buffer. A group spread over more than 1 mm stays as it
+  # is, because one net across it would cost more skew than it saves.
+  set xs {}
+  set ys {}
+  set upper_inputs {}
+  foreach clock_pin [dict values $registers] {
+    lassign [[$clock_pin getInst] getLocation] register_x register_y
+    lappend xs $register_x
+    lappend ys $register_y
+    set leaf [[odb::dbNet_getFirstOutput [$clock_pin getNet]] getInst]
+    set upper [[odb::dbNet_getFirstOutput [[$leaf findITerm A] getNet]] getInst]
+    lappend upper_inputs [rise_arrival [$upper findITerm A]]
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+    [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+  if {$span > 1000} {
+    puts [format "WARNING: %d registers at the %s ports spread over %.0f um, left in their clusters" $count $name $span]
+    return
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / $count}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / $count}]
+  set want [expr {[tcl::mathop::+ {*}$upper_inputs] / [llength $upper_inputs]}]
+  set tap [nearest_tap $x $y $want]
+
+  # Build the branch
+  set block [ord::get_db_block]
+  set master [$leaf getMaster]
+  set center [odb::dbInst_create $block $master clkbuf_port_$name]
+  set center_net [odb::dbNet_create $block clkbuf_port_${name}_clk]
+  $center_net setSigType CLOCK
+  [$center findITerm A] connect [[$tap findITerm X] getNet]
+  [$center findITerm X] connect $center_net
+  $center setLocation $x $y
+  $center setPlacementStatus PLACED
+  set index 0
+  foreach clock_pin [dict values $registers] {
+    set buffer [odb::dbInst_create $block $master clkbuf_port_${name}_$index]
+    set net [odb::dbNet_create $block clkbuf_port_${name}_${index}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $center_net
+    [$buffer findITerm X] connect $net
+    lassign [[$clock_pin getInst] getLocation] register_x register_y
+    $buffer setLocation $register_x $register_y
+    $buffer setPlacementStatus PLACED
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr index
+  }
+  puts [format "Port registers at %s: %d over %.0f um on %s, fed from %s" $name $count $span [$center getName] \
+    [$tap getName]]
+}
+
+cluster_port_registers spi {spi_sclk spi_cs_n spi_mosi spi_miso}
+cluster_port_registers host {host_data[*] host_tag[*] host_valid}
+
+# Move each register that hangs on a trunk net, beside buffers or gates, onto the nearest leaf net below the
+# same trunk net with a free load within 60 um, or else onto a buffer of its own beside it. On a trunk net
+# the register takes the slew at the end of a long wire.
+proc is_clock_cell {master} {
+  foreach pattern {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_mux2_*} {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set trunk_registers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match clkbuf_* [$inst getName]]} {
+    set net [[$inst findITerm X] getNet]
+  } elseif {[string match sg13g2_slgcp_* $master]} {
+    set net [[$inst findITerm GCLK] getNet]
+  } else {
+    continue
+  }
+  if {$net eq "NULL"} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set load_master [[[$pin getInst] getMaster] getName]
+    if {[is_clock_cell $load_master]} {
+      incr buffers
+    } elseif {[is_register $load_master] && [[$pin getMTerm] getName] eq "CLK"} {
+      lappend registers $pin
+    }
+  }
+  if {$buffers > 0} {
+    lappend trunk_registers {*}$registers
+  }
+}
+
+set reach [expr {60 * $dbu}]
+set moved 0
+set added 0
+foreach clock_pin $trunk_registers {
+  set trunk [$clock_pin getNet]
+  lassign [[$clock_pin getInst] getLocation] rx ry
+
+  # Find the nearest leaf buffer on the same trunk net
+  set best ""
+  set best_distance $reach
+  set sibling ""
+  foreach pin [$trunk getITerms] {
+    set cell [$pin getInst]
+    if {![$pin isInputSignal] || ![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+      continue
+    }
+    set sibling $cell
+    set leaf [[$cell findITerm X] getNet]
+    set loads 0
+    set leaf_only 1
+    foreach load [$leaf getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+        if {[is_clock_cell [[[$load getInst] getMaster] getName]]} {
+          set leaf_only 0
+        }
+      }
+    }
+    lassign [$cell getLocation] x y
+    set distance [expr {abs($x - $rx) + abs($y - $ry)}]
+    if {$leaf_only && $loads < 8 && $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $clock_pin disconnect
+  if {$best ne ""} {
+    $clock_pin connect $best
+    incr moved
+    continue
+  }
+
+  # Else give it a buffer like its siblings
+  if {$sibling ne ""} {
+    set master [$sibling getMaster]
+  } else {
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+  }
+  set name clkbuf_trunk_$added
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm X] connect $net
+  $clock_pin connect $net
+  $buffer setLocation $rx $ry
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+puts "Registers on trunk nets: [llength $trunk_registers], $moved moved onto leaf nets, $added given a buffer"
 
 # Remove the buffers that no longer drive anything
 set removed 1
