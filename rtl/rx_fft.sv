@@ -237,6 +237,7 @@ module rx_fft
   logic signed [16:0] estimate_v_re;
   logic signed [16:0] estimate_v_im;
   logic signed [16:0] estimate_rounding;
+  logic [15:0]        rounding;
   logic [63:0]        pack;
   logic               pack_write;
   logic [4:0]         pack_word;
@@ -669,6 +670,20 @@ module rx_fft
     end
   end
 
+  // Register one rounding term for both scalings, because synthesis merges two decodes of the exponent into
+  // shared flops that the RTL comparison cannot pair. The estimate takes it rotated down eight bits, which
+  // also covers the wrapped shift amount of exponents 9 to 15.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rounding <= '0;
+    end else begin
+      rounding <= 16'd1 << (exponent + 4'd7);
+    end
+  end
+
+  assign tone_rounding = 27'(rounding);
+  assign estimate_rounding = {2'b00, rounding[6:0], rounding[15:8]};
+
   // channel estimate of each active tone, rounded, then shifted and packed four to a word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -685,7 +700,6 @@ module rx_fft
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      estimate_rounding <= '0;
       estimate_v_re <= '0;
       estimate_v_im <= '0;
       estimate_lane <= '0;
@@ -695,7 +709,6 @@ module rx_fft
       pack_word <= '0;
       pack_last <= 1'b0;
     end else begin
-      estimate_rounding <= (exponent == 4'd0) ? 17'sd0 : 17'sd1 <<< (exponent - 4'd1);
       if (tone_valid[1]) begin
         estimate_v_re <= tone_negative[1] ? estimate_rounding - 17'(y_re) : estimate_rounding + 17'(y_re);
         estimate_v_im <= tone_negative[1] ? estimate_rounding - 17'(y_im) : estimate_rounding + 17'(y_im);
@@ -800,9 +813,7 @@ module rx_fft
       rotate_last <= '0;
       rounded_re <= '0;
       rounded_im <= '0;
-      tone_rounding <= '0;
     end else begin
-      tone_rounding <= 27'sd1 <<< (exponent + 4'd7);
       rotate_h_re[0] <= lane_re;
       rotate_h_im[0] <= lane_im;
       for (int i = 1; i < 5; i++) begin
