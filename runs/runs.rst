@@ -126,6 +126,42 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 707 router
      - 
 
+   * - ECO in four repair sessions and a full reroute (eco_sessions.rst)
+     - b62721b
+     - routed ECO database
+     - -0.240 (its own view)
+     - -0.449
+     - 0.000 (all four views)
+     - 0
+     - 0 router, 1 antenna net
+     - 
+   * - Second whole sign-off run (signoff_second.rst)
+     - 1f01806
+     - GDS with seal ring and fill
+     - -1.301 (signed off, extracted)
+     - -6.78
+     - -0.896 (slow)
+     - 
+     - DRC and LVS clean
+     - 1.77
+   * - Second ECO round on the rerouted database (eco_sessions.rst)
+     - 8444164
+     - incremental route, 877 nets
+     - -1.077 (its own view)
+     - -1.842
+     - 0.000 (both views)
+     - 
+     - 0 router before the diode rounds
+     - 
+   * - Clock tree with bounded clusters, new stitching and FFT rounding (cts_tree.rst)
+     - 047cbb8
+     - global route stopped after its repairs (GRT-0232)
+     - 
+     - 
+     - 
+     - 0 before the repairs
+     - 
+     - 
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global

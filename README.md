@@ -8,7 +8,7 @@ and the FSK preamble, a detector picks peaks and schedules frames, and one demod
 them. Detect events, headers and payload bytes leave on the east pads. The core clock is 118 MHz at the
 slow corner, with twelve SRAM macros and a 76-pad ring.
 
-![Routed chip, signal metals Metal2 to Metal5, build of commit cbae564](runs/layout.png)
+![Routed chip, signal metals Metal2 to Metal5, build of commit 1f01806](runs/layout.png)
 
 The placement of the same build, with the macros and the supply straps, is [runs/placement.png](runs/placement.png).
 
@@ -21,24 +21,31 @@ and the plan review in [doc/design_review.rst](doc/design_review.rst). Run recor
 The design is **not signed off**. The RTL of every unit is complete, the top-level testbench passes on it in
 ten runs, and the chip is synthesized, floorplanned with its pad ring, macros and power grid, scan-stitched,
 placed, given its clock tree, routed, repaired by a timing ECO on the routed database and streamed to GDS
-with seal ring and fill. The first whole sign-off run of that GDS (build of commit cbae564,
-[runs/signoff_first.rst](runs/signoff_first.rst)) passes placement, grid, routing, antennas, equivalence,
-gate-level simulation, crossings, power, IR drop and LVS, and misses setup (-0.906 ns), hold (-0.152 ns, and -2.488 ns from input ports in the scan modes), metal density,
-slew and capacitance on the history macro outputs, clock-pin slew and port skew, and the RTL comparison of
-88 FFT registers. Those misses are listed in [signoff/pending](signoff/pending).
+with seal ring and fill.
 
-The ECO of that build timed the routed database without wire parasitics, so it repaired hold only
-([runs/eco_first.rst](runs/eco_first.rst)). The ECO now reads its own extraction with the kit's rules and
-repairs slew, capacitance, setup and hold against it; its repair session read the sign-off figures and
-repaired them in its own view (slow corner setup -0.777 to -0.240 ns, hold to 0). An incremental detailed
-route of its 1,418 touched nets did not converge (707 router violations after 15 iterations), so the
-routing session now routes the whole chip again after the replay: at the slow corner that gave no global
-overflow and no detailed-route violation in 25 minutes, with 7.32 m of wire, and the antenna rounds for its
-270 antenna nets had not ended at this commit. The current flow therefore has no final database and no
-sign-off run yet; the figures below come from the build of commit cbae564 unless they say otherwise.
+The second whole sign-off run (build of commit 1f01806, [runs/signoff_second.rst](runs/signoff_second.rst),
+figures in [runs/signoff.csv](runs/signoff.csv)) passes 23 checks, among them DRC with the new fill, LVS,
+IR drop, power, equivalence, gate-level simulation and crossings, and the hold from the tester's inputs in
+shift and capture. It misses setup (-1.301 ns) and hold (-0.896 ns) on nets at the history macros that the
+ECO's full reroute lengthened, slew and capacitance on the same nets, clock-pin slew and host port skew in
+the scan modes, one antenna net, and the RTL comparison of 88 FFT registers. Those misses are listed in
+[signoff/pending](signoff/pending).
 
-RTL freeze is declared at commit 601744c, the last change to `rtl/`. Later RTL changes need a reason from a
-report, a review finding or a failing test, named in the commit.
+Since that build, main has changes that no routed build has yet:
+
+- a second ECO round that repairs the rerouted database and routes only the nets it touches
+  ([runs/eco_sessions.rst](runs/eco_sessions.rst)); on the build above it routed its 877 nets to 0 router
+  violations, and its sign-off figures are not yet taken;
+- scan stitching with a lockup latch where chain 2 enters the host clock, and a chain check that traces the
+  TDO and host clocks through their muxes (passes after the clock tree);
+- a clock tree with a buffer every 300 um and no register on a trunk net (core insertion 2.00 ns and 0 ps
+  spi_* skew at the CTS stage with placement parasitics, [runs/cts_tree.rst](runs/cts_tree.rst)). With it the
+  global route stage stops after its repairs (`GRT-0232`, congestion too high in the incremental route),
+  although its first global route has no overflow; not yet examined;
+- the FFT's rounding term in one register, so that the RTL comparison can pair every flop (commit 640a937).
+
+RTL freeze is declared at commit 601744c. Commit 640a937 is the one later RTL change, made for the RTL
+comparison's report; the values are unchanged for every exponent.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -54,15 +61,15 @@ report, a review finding or a failing test, named in the commit.
 | Setup at placement, shift and capture, slow corner | no negative slack | +15.04 ns | as above |
 | Setup after the clock tree, func, slow corner | no negative slack | -0.201 ns, hold -0.300 ns, estimates with placement parasitics (-0.433 ns before the channels were blocked) | `make cts`, commit d0f6019, [runs/route_fenced.rst](runs/route_fenced.rst) |
 | Detect latency to the east pads | at most 16 core cycles | 11 to 15 cycles in RTL simulation | `scripts/detect_latency.sh`, commit a5507d0 |
-| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed: core insertion 2.48 to 3.94 ns (over), spi_* skew 0.175 ns against 0.127 ns (over), other port groups within, 62.6% | `make own-checks` (`scripts/clock_figures.tcl` on final.odb with final.spef), build of commit cbae564 |
-| Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,560 to 1,561 flops, 6 lockup latches; the chain check fails since the pipelined RTL: the TDO register behind its own clock mux, and six falling-edge host registers after rising-edge core registers without a lockup latch | `scripts/check_scan.tcl`, detail_place.odb to final.odb of commit cbae564 |
+| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed: core insertion up to 3.895 ns (over), spi_* skew 0.166 ns against 0.127 ns (over), other port groups within; the tree of commit 0c4ce84 gives 2.00 ns and 0 ns at the CTS stage with placement parasitics (estimate, not routed) | `scripts/clock_figures.tcl` on final.odb with final.spef, build of commit 1f01806; [runs/cts_tree.rst](runs/cts_tree.rst) |
+| Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | stitching of commit 20250e8: 1,560 to 1,561 flops, 10 lockup latches, the chain check passes on the CTS database; the routed build of commit 1f01806 has the older stitching and fails the check (15 misses) | `scripts/check_scan.tcl` |
 | Global routing | no overflow | 0, with the history channels blocked in global placement (10,579 before) | [runs/route_fenced.rst](runs/route_fenced.rst), commit d0f6019 |
-| Detailed routing | no router violation, no antenna violation | 0 router violations and 0 antenna nets after the ECO (50 antenna nets before it); sign-off `routing` and `antenna` pass | [runs/eco_first.rst](runs/eco_first.rst), [runs/signoff_first.rst](runs/signoff_first.rst), commit cbae564 |
-| Scan shift, BIST and four-state simulations of the final netlist | pass | all eight chains, all twenty BIST results, no unknown control output after reset | `make own-checks`, build of commit cbae564 |
-| Setup and hold in every mode, signed off | no negative slack | setup -0.906 ns (slow, func, bist, jtag; 27 endpoints), hold -0.070 slow, -0.059 typical, -0.152 ns fast; in shift and capture, hold from input ports -2.488 ns (`spi_sclk` to its synchronizer, 51 endpoints) | whole sign-off run, build of commit cbae564, [runs/signoff_first.rst](runs/signoff_first.rst) |
-| Power at the signed-off period | measured for the IR drop | 116.94 mW with the all-macro BIST workload (57.5 mW of it clock), 115.06 mW with the eight-channel workload | sign-off `power`, build of commit cbae564, [runs/signoff_first.rst](runs/signoff_first.rst) |
-| Static IR drop | 1.6% per rail | 0.63% VDD (7.5 mV), 0.54% VSS, fed at the pads, at the eight-channel workload (115.06 mW); the BIST workload draws 116.94 mW and is now configured | whole sign-off run, build of commit cbae564 |
-| DRC and LVS | clean | LVS clean; DRC misses only Metal2 to Metal4 density (M2.j, and 20, 10 and 8 windows under 25% coverage) | whole sign-off run, build of commit cbae564 |
+| Detailed routing | no router violation, no antenna violation | 0 router violations; 1 antenna net left after the ECO's three diode rounds (a clock net, ratio 221.86 against 200) | sign-off `routing` and `antenna`, build of commit 1f01806, [runs/eco_sessions.rst](runs/eco_sessions.rst) |
+| Scan shift, BIST and four-state simulations of the final netlist | pass | all eight chains, all twenty BIST results, no unknown control output after reset | `make own-checks`, build of commit 1f01806 |
+| Setup and hold in every mode, signed off | no negative slack | setup -1.301 ns (slow, func, bist, jtag; 13 endpoints), hold -0.896 ns slow, -0.647 typical, -0.492 ns fast in every mode, all on history macro nets that the full reroute lengthened; the hold from the tester's inputs in shift and capture is met (+0.988 ns slow, +0.303 ns fast, from -2.488 ns) | whole sign-off run, build of commit 1f01806, [runs/signoff_second.rst](runs/signoff_second.rst) |
+| Power at the signed-off period | measured for the IR drop | 116.98 mW with the all-macro BIST workload (115.06 mW with the eight-channel workload, build of commit cbae564) | sign-off `power`, build of commit 1f01806 |
+| Static IR drop | 1.6% per rail | 0.64% VDD (7.68 mV), 0.54% VSS, fed at the pads, at the BIST workload | whole sign-off run, build of commit 1f01806 |
+| DRC and LVS | clean | both clean (LVS 26 of 26 items; DRC with the fill of commit 1f01806, no density miss) | whole sign-off run, build of commit 1f01806 |
 
 Open items stand in [signoff/pending](signoff/pending).
 
@@ -77,7 +84,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy
 | `make` | Every stage from synthesis to the GDS |
 | `make test` | The project's test: model vectors, sign-off's function checks with coverage and mutants, the flow through global placement with its checks, the bad-floorplan check, and an early sign-off run |
 | `make place` | Synthesis, floorplan with pad ring and macros, scan replacement, power grid, global placement, scan stitching, detailed placement, timing in every mode |
-| `make cts`, `make route`, `make final` | Clock tree and timing repair, global and detailed routing, the timing ECO (extraction, repair and replayed routing, slow then fast corner), the final database, netlists and parasitics |
+| `make cts`, `make route`, `make final` | Clock tree and timing repair, global and detailed routing, the timing ECO in two rounds (extraction, repair sessions by corner and constraints, replayed routing), the final database, netlists and parasitics |
 | `make gds` | DEF, stream with every cell layout, seal ring and fill |
 | `make signoff` | Everything above, the whole sign-off run and the project's own checks |
 | `make own-checks`, `make own-checks-bad` | BIST, four-state and scan shift simulations of the final netlist, clock figures, chain check and detect latency, and each check on its bad input |
