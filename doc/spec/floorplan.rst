@@ -254,8 +254,16 @@ Clock tree
 and ``scan_en`` are free. Every clock of every mode therefore reaches its registers in one tree:
 ``clk_core`` directly and through the test-mode muxes, ``clk_sample`` and ``clk_tck`` from their pads, and
 ``clk_host`` behind the divide-by-4 register and its mux. The Liberty fanout limit of 8 also holds on clock
-nets, so leaf clusters take at most 8 sinks (``CTS_CLUSTER_SIZE``), and the trunk gets a buffer every
-200 um (``CTS_BUF_DISTANCE``). The tree uses ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``.
+nets, so leaf clusters take at most 8 sinks (``CTS_CLUSTER_SIZE``) within 100 um (``CTS_CLUSTER_DIAMETER``),
+and the trunk gets a buffer every 300 um (``CTS_BUF_DISTANCE``). The H-tree splits in two at every level,
+so at 300 um there are at most three splits, and eight loads, between buffers on its lower levels. At
+200 um the path from the pad to most registers had 17 cells. The tree uses ``sg13g2_buf_4``,
+``sg13g2_buf_8`` and ``sg13g2_buf_16``.
+
+After the builder, the stage splits every clock net over 8 loads in two behind two buffers, moves each
+register that hangs on a trunk net onto a nearby leaf net or gives it a buffer of its own, because on a
+trunk net it takes the slew at the end of a long wire, and gives the five SPI registers one branch of their
+own so that their skew does not depend on where the tree split them (runs/cts_tree.rst).
 
 The tree builder puts every clock sink that is not a register, such as the clock gates, on a small tree
 of its own. At the slow corner the registers behind the clock gates were then clocked about 1 ns ahead of
@@ -327,16 +335,23 @@ had changed, because its global route reached 1 of its 8 pins (``RSZ-0074``).
 
 Each session replays the changes of those before it (``ECO_PRIOR``), removes the old wires of the nets they
 changed, runs a global route for the resizer's estimate of changed nets, and reads over it the SPEF without
-the nets that the earlier sessions changed. Hold is repaired with a margin of 0.05 ns (``ECO_HOLD_MARGIN``), and one
-``sg13g2_dlygate4sd3_1`` goes in front of each hold miss that the repair leaves, where the pin has at least
-1 ns of setup slack. Only the new and resized cells are legalized. Each session writes its changes of
-netlist and placement as replay commands (``flow/eco_netlist.tcl``). ``flow/eco_route.tcl`` replays all
-four on a fresh copy of the routed database. With ``ECO_FULL_ROUTE`` = 1 (the setting) it then removes
-every signal wire and routes the chip again with the global route stage's layer adjustments, repairs
-antennas on the global routes and runs the detailed router, because an incremental route of the 1,418
-nets that the slew repair touched did not converge (runs/eco_first.rst); with 0 it routes only the touched
-nets again. It repairs the antennas left after detailed routing with up to three more detailed routes,
-fills the rows again and writes ``eco.odb``.
+the nets that the earlier sessions changed. Hold is repaired with a margin of 0.05 ns (``ECO_HOLD_MARGIN``),
+and one ``sg13g2_dlygate4sd3_1`` goes in front of each hold miss that the repair leaves, where the pin has at
+least 1 ns of setup slack. Only the new and resized cells are legalized. Each session writes its changes of
+netlist and placement as replay commands (``flow/eco_netlist.tcl``). ``flow/eco_route.tcl`` replays all four
+on a fresh copy of the routed database. With ``ECO_FULL_ROUTE`` 1 (the first round) it then removes every
+signal wire and routes the chip again with the global route stage's layer adjustments, repairs antennas on the
+global routes and runs the detailed router, because an incremental route of the 1,418 nets that the slew
+repair touched did not converge (runs/eco_first.rst); with 0 it routes only the touched nets again. It repairs
+the antennas left after detailed routing with up to three more detailed routes, fills the rows again and
+writes ``eco.odb``.
+
+A second round then repairs ``eco.odb`` in the same way, with the flow constraints at the slow corner
+(slew, capacitance and fanout, setup, hold) and at the fast corner (hold), and routes only the nets it
+touches (``ECO_FULL_ROUTE`` 0), into ``eco2.odb``. The full reroute of the first round lengthened some nets
+at the history macros several times (a macro output from 79 to 508 fF), which no session of the first round
+had seen (runs/eco_sessions.rst). After the incremental route the diode repair allows the congestion that
+its global route allowed, because the detailed router otherwise stops on congested guides (``DRT-0352``).
 
 Extraction and routing are sessions of their own because extraction rewrites the wires in memory (it drops the
 router's patches), and the detailed router stops on the non-orthogonal segments it leaves (DRT-1010); the
@@ -346,7 +361,7 @@ the timer no wire parasitics at all, which the first ECO did not notice (runs/ec
 repair also covers the nets that detailed routing left over the rule, so it runs even when timing needs no
 change.
 
-``flow/final.tcl`` reads ``eco.odb``, stops on any unrouted net, writes ``final.odb``, the netlist
+``flow/final.tcl`` reads ``eco2.odb``, stops on any unrouted net, writes ``final.odb``, the netlist
 ``final.v`` without physical cells and ``final_pg.v`` with every cell and its supply pins, then extracts
 parasitics, writes ``final.spef`` and reports timing with the flow constraints.
 
