@@ -40,6 +40,17 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# Add a clock buffer of the given master fed from a net, and return it with its new output net
+proc add_clock_buffer {master name input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  return [list $buffer $output]
+}
+
 # Split each clock net over the fanout limit into two halves, each behind a buffer like its driver. In a small
 # gated tree the segments are shorter than CTS_BUF_DISTANCE, so the root drives every buffer of the last level.
 set split 0
@@ -70,11 +81,7 @@ while {$crowded > 0} {
     set half [expr {[llength $loads] / 2}]
     foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
       set name clkbuf_split_$split
-      set buffer [odb::dbInst_create $block [$inst getMaster] $name]
-      set group_net [odb::dbNet_create $block ${name}_clk]
-      $group_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $group_net
+      lassign [add_clock_buffer [$inst getMaster] $name $net] buffer group_net
       set x 0
       set y 0
       foreach load $group {
@@ -149,11 +156,7 @@ foreach macro [dict keys $macro_clock_pins] {
   }
   lassign [clock_tap $capture] tap master level
   set name clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm X] connect $net
+  lassign [add_clock_buffer $master $name $tap] buffer net
   set x 0
   set y 0
   foreach pin [dict get $macro_clock_pins $macro] {
@@ -372,22 +375,13 @@ proc cluster_port_registers {name ports} {
   set tap [nearest_tap $x $y $want]
 
   # Build the branch
-  set block [ord::get_db_block]
   set master [$leaf getMaster]
-  set center [odb::dbInst_create $block $master clkbuf_port_$name]
-  set center_net [odb::dbNet_create $block clkbuf_port_${name}_clk]
-  $center_net setSigType CLOCK
-  [$center findITerm A] connect [[$tap findITerm X] getNet]
-  [$center findITerm X] connect $center_net
+  lassign [add_clock_buffer $master clkbuf_port_$name [[$tap findITerm X] getNet]] center center_net
   $center setLocation $x $y
   $center setPlacementStatus PLACED
   set index 0
   foreach clock_pin [dict values $registers] {
-    set buffer [odb::dbInst_create $block $master clkbuf_port_${name}_$index]
-    set net [odb::dbNet_create $block clkbuf_port_${name}_${index}_clk]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $center_net
-    [$buffer findITerm X] connect $net
+    lassign [add_clock_buffer $master clkbuf_port_${name}_$index $center_net] buffer net
     lassign [[$clock_pin getInst] getLocation] register_x register_y
     $buffer setLocation $register_x $register_y
     $buffer setPlacementStatus PLACED
@@ -494,11 +488,7 @@ foreach clock_pin $trunk_registers {
     set master [[ord::get_db] findMaster sg13g2_buf_8]
   }
   set name clkbuf_trunk_$added
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $trunk
-  [$buffer findITerm X] connect $net
+  lassign [add_clock_buffer $master $name $trunk] buffer net
   $clock_pin connect $net
   $buffer setLocation $rx $ry
   $buffer setPlacementStatus PLACED
