@@ -73,9 +73,8 @@ if {$full} {
 }
 
 # Repair the antennas that the routed wires break, also those left by detailed routing, and route again,
-# up to three times
-# After an incremental route the guides keep the congestion that its global route allowed, and the
-# detailed router stops on congested guides (DRT-0352) unless the diode repair allows it too.
+# up to three times. After an incremental route the guides keep the congestion that its global route
+# allowed, and the detailed router stops on congested guides (DRT-0352) unless the diode repair allows it.
 set congestion [expr {$full ? {} : {-allow_congestion}}]
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas $::env(DIODE_CELL) -ratio_margin 10 {*}$congestion
