@@ -184,6 +184,49 @@ stopped the detailed router on the congestion that the incremental global route 
 
 The diode repair now allows congestion after an incremental route, as the global route before it did.
 
+After its rework, the incremental route of the second round went from 7,721 router violations to 0, and
+three diode rounds took the antenna nets from 34 to 3, 1 and 0 (7.33 m of wire). ``flow/final.tcl`` wrote
+its final database into a folder of its own, and sign-off's routing and timing groups judged it
+(``--only placement,routing,antenna,slack,electrical,clocks``, no whole run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - After the first round (whole run)
+     - After the second round (these groups only)
+   * - Setup, slow corner (ns)
+     - -1.301 (13 endpoints)
+     - -0.876 (7 endpoints), ``B_DOUT[7]`` to ``b_dout[7]`` again
+   * - Recovery, slow corner (ns)
+     - met
+     - -4.365 (16 endpoints, the core reset to ``g_hist[4]`` ``b_dout`` registers)
+   * - Hold in func, bist, jtag (ns)
+     - -0.896 slow, -0.492 fast
+     - met
+   * - Hold in shift and capture (ns)
+     - -0.896 slow
+     - -0.077 slow, -0.396 fast (1 and 2 endpoints, ``g_hist[5]`` ``a_dout`` scan links)
+   * - Slew and capacitance misses, slow corner
+     - 785 and 142
+     - 425 and 134, the worst a new fanout buffer at ``g_hist[4]`` (778 fF against 300 fF)
+   * - Clock-pin slew, typical corner (ps)
+     - 721 (17 pins)
+     - 1,383 (18 pins, ``g_hist[5]`` ``a_dout[26]``)
+   * - Antenna nets
+     - 1
+     - 0
+   * - Routing
+     - pass
+     - pass
+
+The second round repaired hold and antennas but moved the setup, recovery, slew and clock-slew misses
+rather than removing them. They all sit at the registers beside the ``g_hist[4]`` and ``g_hist[5]``
+macros, where routes keep detouring after each repair, so the estimate that a repair session gets from the
+global route does not match the route that follows. The congestion at those two macros is the next thing
+to examine, before another ECO round.
+
 Known weaknesses
 ----------------
 

@@ -151,8 +151,8 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - -1.842
      - 0.000 (both views)
      - 
-     - 0 router before the diode rounds
-     - 
+     - 0 router, 0 antenna nets; sign-off groups only: setup -0.876, recovery -4.365, hold met in func
+     - 1.78
    * - Clock tree with bounded clusters, new stitching and FFT rounding (cts_tree.rst)
      - 047cbb8
      - global route stopped after its repairs (GRT-0232)

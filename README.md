@@ -34,8 +34,11 @@ the scan modes, one antenna net, and the RTL comparison of 88 FFT registers. Tho
 Since that build, main has changes that no routed build has yet:
 
 - a second ECO round that repairs the rerouted database and routes only the nets it touches
-  ([runs/eco_sessions.rst](runs/eco_sessions.rst)); on the build above it routed its 877 nets to 0 router
-  violations, and its sign-off figures are not yet taken;
+  ([runs/eco_sessions.rst](runs/eco_sessions.rst)). On the build above it routed its 877 nets to 0 router
+  violations and 0 antenna nets. Sign-off's routing and timing groups alone (no whole run) then find hold
+  met in func, bist and jtag, setup -0.876 ns, a new recovery miss of -4.365 ns, hold -0.396 ns on two scan
+  links in shift and capture, and slew misses, all at the registers beside the `g_hist[4]` and `g_hist[5]`
+  macros, where the routes keep detouring after each repair;
 - scan stitching with a lockup latch where chain 2 enters the host clock, and a chain check that traces the
   TDO and host clocks through their muxes (passes after the clock tree);
 - a clock tree with a buffer every 300 um and no register on a trunk net (core insertion 2.00 ns and 0 ps
