@@ -74,7 +74,7 @@ $(STAMPS)/pdn.hash: $(BUILD_DIR)/scan.odb FORCE
 
 $(STAMPS)/global_place.hash: $(BUILD_DIR)/pdn.odb FORCE
 	@$(STAMP) $@ $< flow/global_place.tcl flow/channels.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
-	  $(FLOW_SDC) MACRO_HALO=$(MACRO_HALO) PLACE_DENSITY=$(PLACE_DENSITY) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	  $(FLOW_SDC) MACRO_HALO=$(MACRO_HALO) PLACE_DENSITY=$(PLACE_DENSITY) WRAPPER_NET_PINS=$(WRAPPER_NET_PINS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) "ROUTING_LAYER_ADJUSTMENTS=$(ROUTING_LAYER_ADJUSTMENTS)"
 
 $(STAMPS)/scan_stitch.hash: $(BUILD_DIR)/global_place.odb FORCE

@@ -77,10 +77,11 @@ export PDN_MACRO_STRAP_PITCH = 20
 
 # Placement
 export PLACE_DENSITY      = 0.50
+export WRAPPER_NET_PINS   = 16
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-export NUM_CORES         ?= 6
+export NUM_CORES         ?= 8
 
 # Clock tree. The H-tree splits in two at every level, so a buffer every 300 um leaves at most three splits,
 # and eight loads, between buffers on the lower levels. Leaf clusters are bounded by size and diameter alone.

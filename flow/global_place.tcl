@@ -34,7 +34,10 @@ foreach blockage $channel_blockages {
 
 # Move the memory wrappers' cells into the channel that their macros face. Each cell goes to the mean of
 # the macro pins and wrapper cells that it shares nets with, inside its channel, so that the output
-# registers sit at their macro pins. Legalization follows in detailed placement.
+# registers sit at their macro pins. Legalization follows in detailed placement. Nets of more than
+# WRAPPER_NET_PINS pins (scan enable, reset, BIST expected data) are left out of the mean: counted, they drew
+# every register and compare gate of a wrapper to its middle, and the routes from 64 output pins converged
+# there (one gcell over capacity beside the g_hist[5] pins at global route).
 set members [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [regexp {g_hist\\?\[(\d)\\?\]\.u_hist/} [$inst getName] -> channel]} {
@@ -49,7 +52,8 @@ for {set round 0} {$round < 10} {incr round} {
     set count 0
     foreach pin [$inst getITerms] {
       set net [$pin getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+          || [llength [$net getITerms]] > $::env(WRAPPER_NET_PINS)} {
         continue
       }
       foreach other [$net getITerms] {

@@ -83,21 +83,33 @@ global_route \
   -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt \
   -verbose
 
+# Route the whole chip again after a repair. An incremental route keeps every other net's route and can only
+# detour the changed ones: after the slew repair of the tree of commit 0c4ce84 it stopped on one gcell over
+# its capacity beside the g_hist[5] pins (GRT-0232), where the full route had removed the same overflow by
+# moving other nets. A full route takes about three minutes. Its new routes need new parasitics: an
+# incremental route updates those of the nets it changes, a full route none, and the setup repair after it
+# then read the old estimate and found no violation where the new routes gave -1.278 ns.
+proc route_again {after} {
+  global_route \
+    -congestion_iterations 30 \
+    -congestion_report_file $::env(BUILD_DIR)/reports/congestion_$after.rpt \
+    -verbose
+  estimate_parasitics -global_routing
+}
+
 # Repair slew, capacitance and fanout with global-route parasitics, then setup, and route again the nets
 # that the repairs and legalization changed
 estimate_parasitics -global_routing
 repair_design
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
+route_again design
 
 # Leave the host outputs out of setup repair. With both corners in one session OpenSTA mixes the forwarded
 # clock's latency across them (about 11 ns of false setup miss). Sign-off times one corner at a time.
 set_false_path -setup -to [get_ports {host_data[*] host_tag[*] host_valid}]
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
+route_again setup
 
 # Repair antennas by the technology rules
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 10
