@@ -299,9 +299,11 @@ FORCE:
 # Project test: sign-off's function checks, the model vectors, the flow through placement and its checks
 SIGNOFF_CONFIG := signoff/cashew_rx.toml
 SIGNOFF_OUT := build/signoff
-TEST_STEPS := test-vectors test-function test-flow test-floorplan-bad test-early
+TEST_CHECK_STEPS := test-vectors test-function
+TEST_FLOW_STEPS := test-flow test-floorplan-bad test-early
+TEST_STEPS := $(TEST_CHECK_STEPS) $(TEST_FLOW_STEPS)
 
-.PHONY: test $(TEST_STEPS)
+.PHONY: test test-checks test-flow-steps $(TEST_STEPS)
 # Run each step of a list, go on past a failure, and count the results
 define run_steps
 @passed=0; failed=0; \
@@ -314,8 +316,22 @@ echo "$(2)$$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
+# The function checks read only the RTL and the bench, so they run beside the flow steps. Each group writes
+# its own log, printed when both have ended; the test passes only when both groups pass.
 test:
-	$(call run_steps,$(TEST_STEPS))
+	@mkdir -p $(LOGS)
+	@$(MAKE) --no-print-directory test-checks > $(LOGS)/test_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory test-flow-steps > $(LOGS)/test_flow.log 2>&1 & flow=$$!; \
+	wait $$checks; checks_status=$$?; wait $$flow; flow_status=$$?; \
+	cat $(LOGS)/test_checks.log $(LOGS)/test_flow.log; \
+	echo "checks group exit $$checks_status, flow group exit $$flow_status"; \
+	test $$checks_status -eq 0 && test $$flow_status -eq 0
+
+test-checks:
+	$(call run_steps,$(TEST_CHECK_STEPS),checks group: )
+
+test-flow-steps:
+	$(call run_steps,$(TEST_FLOW_STEPS),flow group: )
 
 test-vectors:
 	python3 model/check_cases.py
