@@ -162,6 +162,15 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0 before the repairs
      - 
      - 
+   * - Wrappers at their pins, full global route after each repair (route_wrapper.rst)
+     - 0080afd
+     - detailed route: 0 router violations, 47 antenna nets, 6.73 m of wire
+     - -0.405 (global route, both corners loaded)
+     - -1.419
+     - -2.605 (both corners loaded)
+     - 0 after every repair
+     - 
+     - 
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global
