@@ -104,7 +104,7 @@ $(STAMPS)/detail_route.hash: $(BUILD_DIR)/global_route.odb FORCE
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) ROUTE_CORES=$(ROUTE_CORES)
 
-$(STAMPS)/final.hash: $(BUILD_DIR)/eco2.odb FORCE
+$(STAMPS)/final.hash: $(BUILD_DIR)/eco.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl $(ALL_SDC)
 
 $(BUILD_DIR)/%.odb: $(STAMPS)/%.hash
@@ -116,13 +116,13 @@ $(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash
 	mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/detail_route.log flow/detail_route.tcl
 
-# Timing ECO on the routed database, in two rounds. Each round extracts its input for each corner, runs
-# repair sessions of one corner and one set of constraints each, every session replaying the changes of
-# those before it, and one routing session that replays all of them. The first round repairs the detailed
-# route with the flow constraints at the slow corner (slew, setup, hold), the test constraints at the slow
-# corner (hold), then both at the fast corner (hold), and routes the whole chip again. The second round
-# repairs what that reroute changed, with the flow constraints at both corners, and routes only the nets it
-# touches.
+# Timing ECO on the routed database. A round extracts its input for each corner, runs repair sessions of
+# one corner and one set of constraints each, every session replaying the changes of those before it, and
+# one routing session that replays all of them. The round repairs the detailed route with the flow
+# constraints at the slow corner (slew, setup, hold), the test constraints at the slow corner (hold), then
+# both at the fast corner (hold), and routes only the nets it touches. A full reroute in its place (last
+# argument of eco_route 1) lengthened 22 nets at the history macros three to seven times, which then needed
+# a second round.
 ECO_EDIT_INPUTS := flow/eco_edit.tcl flow/eco_netlist.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
   flow/corner_slack.tcl $(FLOW_SDC) constraints/test.sdc TNS_END_PERCENT=$(TNS_END_PERCENT) \
   SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
@@ -170,12 +170,7 @@ $(eval $(call eco_session,eco,detail_route,slow,flow,))
 $(eval $(call eco_session,eco,detail_route,slow,test,slow_flow))
 $(eval $(call eco_session,eco,detail_route,fast,flow,slow_flow slow_test))
 $(eval $(call eco_session,eco,detail_route,fast,test,slow_flow slow_test fast_flow))
-$(eval $(call eco_route,eco,detail_route,slow_flow slow_test fast_flow fast_test,1))
-
-$(eval $(call eco_extract,eco2,eco))
-$(eval $(call eco_session,eco2,eco,slow,flow,))
-$(eval $(call eco_session,eco2,eco,fast,flow,slow_flow))
-$(eval $(call eco_route,eco2,eco,slow_flow fast_flow,0))
+$(eval $(call eco_route,eco,detail_route,slow_flow slow_test fast_flow fast_test,0))
 
 # GDS from the final database: DEF, stream with every cell layout merged, seal ring, then fill
 GDS_DIR := $(BUILD_DIR)/gds

@@ -139,8 +139,11 @@ joined one channel to the next straight across the macros, where no vertical lay
 the placement of runs/route_first.rst). After global placement ``flow/global_place.tcl`` lifts the
 blockages and moves each cell of the memory wrappers (``g_hist[*].u_hist``, 714 cells a channel) into
 the channel that its two macros face, at the mean of the macro pins and wrapper cells that it shares nets
-with. The output registers then stand at their DOUT pins. The placer's own fences cannot serve here,
-because it counts every macro of the die against each fence and stops (GPL-0304).
+with. Nets of more than ``WRAPPER_NET_PINS`` (16) pins, such as the scan enable, the reset and the BIST
+expected data, are left out of that mean: counted, they drew the whole wrapper to the middle of its channel,
+where the routes from the output pins then overflowed (runs/route_wrapper.rst). The output registers stand
+at their DOUT pins. The placer's own fences cannot serve here, because it counts every macro of the die
+against each fence and stops (GPL-0304).
 
 A net that still reaches several channels, such as a capture write bit, a BIST broadcast bit or a scan
 link, gets a buffer of its own for each channel at the channel mouth nearer its driver
@@ -305,7 +308,10 @@ remains, writes the congestion report ``reports/congestion.rpt`` and otherwise r
 technology rules, reports timing with global-route parasitics and writes ``global_route.odb``.
 
 After global routing the stage repairs slew, capacitance and fanout with global-route parasitics, then
-setup for a bounded number of passes, and routes the changed nets again after each repair. The host
+setup for a bounded number of passes. After each repair it routes the whole chip again and estimates the
+parasitics from the new routes. An incremental route can only detour the changed nets, while a full one
+moves any net; with the wrappers piled in the middle of their channels both stopped on the same gcell
+(GRT-0232), and with the wrappers at their pins the full routes have no overflow (runs/route_wrapper.rst). The host
 outputs are left out of that setup repair, because with both corners loaded OpenSTA mixes the forwarded
 clock's latency across them and reports a false miss of about 11 ns.
 
@@ -339,19 +345,18 @@ the nets that the earlier sessions changed. Hold is repaired with a margin of 0.
 and one ``sg13g2_dlygate4sd3_1`` goes in front of each hold miss that the repair leaves, where the pin has at
 least 1 ns of setup slack. Only the new and resized cells are legalized. Each session writes its changes of
 netlist and placement as replay commands (``flow/eco_netlist.tcl``). ``flow/eco_route.tcl`` replays all four
-on a fresh copy of the routed database. With ``ECO_FULL_ROUTE`` 1 (the first round) it then removes every
-signal wire and routes the chip again with the global route stage's layer adjustments, repairs antennas on the
-global routes and runs the detailed router, because an incremental route of the 1,418 nets that the slew
-repair touched did not converge (runs/eco_first.rst); with 0 it routes only the touched nets again. It repairs
-the antennas left after detailed routing with up to three more detailed routes, fills the rows again and
-writes ``eco.odb``.
+on a fresh copy of the routed database and routes only the touched nets again (``ECO_FULL_ROUTE`` 0). It
+repairs the antennas left after detailed routing with up to three more detailed routes, fills the rows
+again and writes ``eco.odb``, which ``flow/final.tcl`` reads. After the incremental route the diode repair
+allows the congestion that its global route allowed, because the detailed router otherwise stops on
+congested guides (``DRT-0352``).
 
-A second round then repairs ``eco.odb`` in the same way, with the flow constraints at the slow corner
-(slew, capacitance and fanout, setup, hold) and at the fast corner (hold), and routes only the nets it
-touches (``ECO_FULL_ROUTE`` 0), into ``eco2.odb``. The full reroute of the first round lengthened some nets
-at the history macros several times (a macro output from 79 to 508 fF), which no session of the first round
-had seen (runs/eco_sessions.rst). After the incremental route the diode repair allows the congestion that
-its global route allowed, because the detailed router otherwise stops on congested guides (``DRT-0352``).
+With ``ECO_FULL_ROUTE`` 1 the routing session instead removes every signal wire and routes the chip again
+with the global route stage's layer adjustments, repairs antennas on the global routes and runs the detailed
+router. The build of commit 1f01806 used it, because an incremental route of the 1,418 nets that the slew
+repair touched had not converged on the placement of that time (runs/eco_first.rst). That reroute
+lengthened some nets at the history macros several times (a macro output from 79 to 508 fF), which no
+repair session had seen, and a second ECO round was needed to repair them (runs/eco_sessions.rst).
 
 Extraction and routing are sessions of their own because extraction rewrites the wires in memory (it drops the
 router's patches), and the detailed router stops on the non-orthogonal segments it leaves (DRT-1010); the
