@@ -104,7 +104,7 @@ $(STAMPS)/detail_route.hash: $(BUILD_DIR)/global_route.odb FORCE
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) ROUTE_CORES=$(ROUTE_CORES)
 
-$(STAMPS)/final.hash: $(BUILD_DIR)/eco.odb FORCE
+$(STAMPS)/final.hash: $(BUILD_DIR)/eco2.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl $(ALL_SDC)
 
 $(BUILD_DIR)/%.odb: $(STAMPS)/%.hash
@@ -116,13 +116,15 @@ $(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash
 	mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/detail_route.log flow/detail_route.tcl
 
-# Timing ECO on the routed database. A round extracts its input for each corner, runs repair sessions of
-# one corner and one set of constraints each, every session replaying the changes of those before it, and
-# one routing session that replays all of them. The round repairs the detailed route with the flow
+# Timing ECO on the routed database, in two rounds. A round extracts its input for each corner, runs
+# repair sessions of one corner and one set of constraints each, every session replaying the changes of
+# those before it, and one routing session that replays all of them. Each round repairs with the flow
 # constraints at the slow corner (slew, setup, hold), the test constraints at the slow corner (hold), then
-# both at the fast corner (hold), and routes only the nets it touches. A full reroute in its place (last
-# argument of eco_route 1) lengthened 22 nets at the history macros three to seven times, which then needed
-# a second round.
+# both at the fast corner (hold), and routes only the nets it touches. The second round repairs the first
+# one's routes: its new nets had only estimated parasitics in the sessions, and its diode rounds add load
+# (a new buffer across the history column reached 2.1 ns of slew). A full reroute in place of the
+# incremental one (last argument of eco_route 1) lengthened 22 nets at the history macros three to seven
+# times.
 ECO_EDIT_INPUTS := flow/eco_edit.tcl flow/eco_netlist.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
   flow/corner_slack.tcl $(FLOW_SDC) constraints/test.sdc TNS_END_PERCENT=$(TNS_END_PERCENT) \
   SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
@@ -144,10 +146,10 @@ endef
 # eco_session round input corner mode earlier-sessions
 define eco_session
 $$(STAMPS)/$(1)_$(3)_$(4).hash: $$(BUILD_DIR)/$(2).odb $$(BUILD_DIR)/$(1)_$(3)_input.spef $$(call eco_changes,$(1),$(5)) FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(ECO_EDIT_INPUTS)
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(ECO_EDIT_INPUTS) ECO_ESTIMATE=$$(ECO_ESTIMATE_$(1))
 
 $$(BUILD_DIR)/$(1)_$(3)_$(4)_changes.tcl: $$(STAMPS)/$(1)_$(3)_$(4).hash
-	ECO_MODE=$(4) ECO_PRIOR="$$(call eco_changes,$(1),$(5))" ECO_SPEF=$$(BUILD_DIR)/$(1)_$(3)_input.spef ECO_CHANGES=$$@ \
+	ECO_MODE=$(4) ECO_ESTIMATE=$$(ECO_ESTIMATE_$(1)) ECO_PRIOR="$$(call eco_changes,$(1),$(5))" ECO_SPEF=$$(BUILD_DIR)/$(1)_$(3)_input.spef ECO_CHANGES=$$@ \
 	  CORNERS=$(3) ECO_INPUT=$(2) $$(OPENROAD) -log $$(LOGS)/$(1)_$(3)_$(4)_edit.log flow/eco_edit.tcl
 endef
 
@@ -165,12 +167,16 @@ $$(BUILD_DIR)/$(1).odb: $$(STAMPS)/$(1).hash
 	  openroad -no_init -no_splash -exit -threads $$(ROUTE_CORES) -log $$(LOGS)/$(1)_route.log flow/eco_route.tcl
 endef
 
-$(eval $(call eco_extract,eco,detail_route))
-$(eval $(call eco_session,eco,detail_route,slow,flow,))
-$(eval $(call eco_session,eco,detail_route,slow,test,slow_flow))
-$(eval $(call eco_session,eco,detail_route,fast,flow,slow_flow slow_test))
-$(eval $(call eco_session,eco,detail_route,fast,test,slow_flow slow_test fast_flow))
-$(eval $(call eco_route,eco,detail_route,slow_flow slow_test fast_flow fast_test,0))
+# eco_round round input: extraction, the four sessions in their order and the incremental route
+eco_round = $(eval $(call eco_extract,$(1),$(2))) \
+  $(eval $(call eco_session,$(1),$(2),slow,flow,)) \
+  $(eval $(call eco_session,$(1),$(2),slow,test,slow_flow)) \
+  $(eval $(call eco_session,$(1),$(2),fast,flow,slow_flow slow_test)) \
+  $(eval $(call eco_session,$(1),$(2),fast,test,slow_flow slow_test fast_flow)) \
+  $(eval $(call eco_route,$(1),$(2),slow_flow slow_test fast_flow fast_test,0))
+
+$(call eco_round,eco,detail_route)
+$(call eco_round,eco2,eco)
 
 # GDS from the final database: DEF, stream with every cell layout merged, seal ring, then fill
 GDS_DIR := $(BUILD_DIR)/gds

@@ -108,4 +108,8 @@ export ECO_HOLD_MARGIN = 0.05
 export ECO_RCX_RULES   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export ECO_C_SCALE_slow = 1.12
 export ECO_C_SCALE_fast = 0.88
+# Estimate of the changed nets in the repair sessions: global routes in the first round, placement in the
+# second (see flow/eco_edit.tcl)
+export ECO_ESTIMATE_eco  = global_routing
+export ECO_ESTIMATE_eco2 = placement
 export ROUTE_CORES                 ?= 12

@@ -73,9 +73,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 remove_fillers
 set before [eco_snapshot $block]
 
-# Estimate from the global routes, then the extracted parasitics on every routed net
-global_route -allow_congestion
-estimate_parasitics -global_routing
+# Estimate from the global routes, then the extracted parasitics on every routed net. With ECO_ESTIMATE
+# placement the changed nets are estimated from their placement instead: on the first round's database the
+# global route over the detailed wires reached 3 of the 4 pins of a net that the first round had buffered,
+# and the slew repair stopped (RSZ-0074).
+if {$::env(ECO_ESTIMATE) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
 read_spef $spef
 report_corner_slack "Routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -format end

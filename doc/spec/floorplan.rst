@@ -347,16 +347,23 @@ least 1 ns of setup slack. Only the new and resized cells are legalized. Each se
 netlist and placement as replay commands (``flow/eco_netlist.tcl``). ``flow/eco_route.tcl`` replays all four
 on a fresh copy of the routed database and routes only the touched nets again (``ECO_FULL_ROUTE`` 0). It
 repairs the antennas left after detailed routing with up to three more detailed routes, fills the rows
-again and writes ``eco.odb``, which ``flow/final.tcl`` reads. After the incremental route the diode repair
-allows the congestion that its global route allowed, because the detailed router otherwise stops on
-congested guides (``DRT-0352``).
+again and writes ``eco.odb``. After the incremental route the diode repair allows the congestion that its
+global route allowed, because the detailed router otherwise stops on congested guides (``DRT-0352``).
+
+A second round repairs ``eco.odb`` with the same four sessions and the same incremental route, into
+``eco2.odb``, which ``flow/final.tcl`` reads. The first round's sessions time the nets they change on
+estimates, and its diode rounds add load after them: on the build of commit 14c377c a buffer that the slew
+repair put across the history column reached 2.1 ns of slew and 336 fF, and sign-off found setup -0.756 ns
+(runs/eco_rounds.rst). In the second round the sessions estimate the nets they change from placement
+(``ECO_ESTIMATE_eco2``), because the global route over the first round's wires reached 3 of the 4 pins of a
+net that the first round had buffered and the slew repair stopped (``RSZ-0074``).
 
 With ``ECO_FULL_ROUTE`` 1 the routing session instead removes every signal wire and routes the chip again
 with the global route stage's layer adjustments, repairs antennas on the global routes and runs the detailed
-router. The build of commit 1f01806 used it, because an incremental route of the 1,418 nets that the slew
-repair touched had not converged on the placement of that time (runs/eco_first.rst). That reroute
-lengthened some nets at the history macros several times (a macro output from 79 to 508 fF), which no
-repair session had seen, and a second ECO round was needed to repair them (runs/eco_sessions.rst).
+router. The build of commit 1f01806 used it in its first round, because an incremental route of the 1,418
+nets that the slew repair touched had not converged on the placement of that time (runs/eco_first.rst).
+That reroute lengthened some nets at the history macros several times (a macro output from 79 to 508 fF),
+which no repair session had seen (runs/eco_sessions.rst).
 
 Extraction and routing are sessions of their own because extraction rewrites the wires in memory (it drops the
 router's patches), and the detailed router stops on the non-orthogonal segments it leaves (DRT-1010); the
