@@ -171,6 +171,24 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0 after every repair
      - 
      - 
+   * - One incremental ECO round, third whole sign-off run (eco_rounds.rst, signoff_third.rst)
+     - 14c377c
+     - GDS; sign-off: 24 pass, DRC and LVS clean, antenna 0
+     - -0.756 (signed off, extracted)
+     - -2.175
+     - -0.117 (shift and capture only)
+     - 
+     - clean
+     - 1.74
+   * - Second incremental ECO round, fourth whole sign-off run (eco_rounds.rst, signoff_third.rst)
+     - df276c9
+     - GDS; sign-off OPEN: 26 pass, open slack, electrical, clocks
+     - -0.396 (signed off, extracted)
+     - -0.918
+     - +0.044 (every mode)
+     - 
+     - clean
+     - 1.74
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global

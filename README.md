@@ -8,7 +8,7 @@ and the FSK preamble, a detector picks peaks and schedules frames, and one demod
 them. Detect events, headers and payload bytes leave on the east pads. The core clock is 118 MHz at the
 slow corner, with twelve SRAM macros and a 76-pad ring.
 
-![Routed chip, signal metals Metal2 to Metal5, build of commit 1f01806](runs/layout.png)
+![Routed chip, signal metals Metal2 to Metal5, build of commit df276c9](runs/layout.png)
 
 The placement of the same build, with the macros and the supply straps, is [runs/placement.png](runs/placement.png).
 
@@ -20,35 +20,37 @@ and the plan review in [doc/design_review.rst](doc/design_review.rst). Run recor
 
 The design is **not signed off**. The RTL of every unit is complete, the top-level testbench passes on it in
 ten runs, and the chip is synthesized, floorplanned with its pad ring, macros and power grid, scan-stitched,
-placed, given its clock tree, routed, repaired by a timing ECO on the routed database and streamed to GDS
-with seal ring and fill.
+placed, given its clock tree, routed, repaired by a timing ECO in two rounds on the routed database and
+streamed to GDS with seal ring and fill.
 
-The second whole sign-off run (build of commit 1f01806, [runs/signoff_second.rst](runs/signoff_second.rst),
-figures in [runs/signoff.csv](runs/signoff.csv)) passes 23 checks, among them DRC with the new fill, LVS,
-IR drop, power, equivalence, gate-level simulation and crossings, and the hold from the tester's inputs in
-shift and capture. It misses setup (-1.301 ns) and hold (-0.896 ns) on nets at the history macros that the
-ECO's full reroute lengthened, slew and capacitance on the same nets, clock-pin slew and host port skew in
-the scan modes, one antenna net, and the RTL comparison of 88 FFT registers. Those misses are listed in
-[signoff/pending](signoff/pending).
+The fourth whole sign-off run (build of commit df276c9, [runs/signoff_third.rst](runs/signoff_third.rst),
+figures in [runs/signoff.csv](runs/signoff.csv)) ends **SIGNOFF OPEN**: 26 checks pass, among them
+DRC, LVS, antenna (0 nets), routing (0 violations), IR drop, power, equivalence, the RTL comparison on every
+register, gate-level simulation, crossings and hold in every mode at every corner (+0.044 ns worst). Three
+checks are open, each with its row in [signoff/pending](signoff/pending): setup -0.396 ns on the FFT's
+butterfly sum (5 endpoints), 75 slew pins at the slow corner (18 of them the output pads' bond pads on the
+10 pF board load), and the host registers' arrival in shift and capture (1.730 ns from the mean against
+1.2 ns). It took 73 minutes.
 
-Since that build, main has changes that no routed build has yet:
+That build differs from the second run's build (commit 1f01806) in:
 
-- a second ECO round that repairs the rerouted database and routes only the nets it touches
-  ([runs/eco_sessions.rst](runs/eco_sessions.rst)). On the build above it routed its 877 nets to 0 router
-  violations and 0 antenna nets. Sign-off's routing and timing groups alone (no whole run) then find hold
-  met in func, bist and jtag, setup -0.876 ns, a new recovery miss of -4.365 ns, hold -0.396 ns on two scan
-  links in shift and capture, and slew misses, all at the registers beside the `g_hist[4]` and `g_hist[5]`
-  macros, where the routes keep detouring after each repair;
-- scan stitching with a lockup latch where chain 2 enters the host clock, and a chain check that traces the
-  TDO and host clocks through their muxes (passes after the clock tree);
-- a clock tree with a buffer every 300 um and no register on a trunk net (core insertion 2.00 ns and 0 ps
-  spi_* skew at the CTS stage with placement parasitics, [runs/cts_tree.rst](runs/cts_tree.rst)). With it the
-  global route stage stops after its repairs (`GRT-0232`, congestion too high in the incremental route),
-  although its first global route has no overflow; not yet examined;
-- the FFT's rounding term in one register, so that the RTL comparison can pair every flop (commit 640a937).
+- the memory wrappers' registers placed at their macro pins, so that global routing has no overflow after
+  each repair ([runs/route_wrapper.rst](runs/route_wrapper.rst));
+- a clock tree with a buffer every 300 um and no register on a trunk net ([runs/cts_tree.rst](runs/cts_tree.rst)),
+  and the scan stitching with a lockup latch where chain 2 enters the host clock;
+- a timing ECO in two rounds, each of four repair sessions and an incremental route of the nets it touches
+  ([runs/eco_rounds.rst](runs/eco_rounds.rst));
+- the FFT's rounding term in one register (commit 640a937), with which the RTL comparison pairs every register.
+
+The third whole run, on the same build with the first ECO round only (commit 14c377c), passed 24 checks and
+missed setup by 0.756 ns, hold in the scan modes by 0.117 ns and 320 slew pins; the second round repairs
+those ([runs/signoff_third.rst](runs/signoff_third.rst)).
 
 RTL freeze is declared at commit 601744c. Commit 640a937 is the one later RTL change, made for the RTL
 comparison's report; the values are unchanged for every exponent.
+
+`make test` (the CI command) passed on a clean clone with an empty home in 407 s, with the function checks
+running beside the flow steps.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -64,15 +66,15 @@ comparison's report; the values are unchanged for every exponent.
 | Setup at placement, shift and capture, slow corner | no negative slack | +15.04 ns | as above |
 | Setup after the clock tree, func, slow corner | no negative slack | -0.201 ns, hold -0.300 ns, estimates with placement parasitics (-0.433 ns before the channels were blocked) | `make cts`, commit d0f6019, [runs/route_fenced.rst](runs/route_fenced.rst) |
 | Detect latency to the east pads | at most 16 core cycles | 11 to 15 cycles in RTL simulation | `scripts/detect_latency.sh`, commit a5507d0 |
-| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed: core insertion up to 3.895 ns (over), spi_* skew 0.166 ns against 0.127 ns (over), other port groups within; the tree of commit 0c4ce84 gives 2.00 ns and 0 ns at the CTS stage with placement parasitics (estimate, not routed) | `scripts/clock_figures.tcl` on final.odb with final.spef, build of commit 1f01806; [runs/cts_tree.rst](runs/cts_tree.rst) |
-| Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | stitching of commit 20250e8: 1,560 to 1,561 flops, 10 lockup latches, the chain check passes on the CTS database; the routed build of commit 1f01806 has the older stitching and fails the check (15 misses) | `scripts/check_scan.tcl` |
-| Global routing | no overflow | 0, with the history channels blocked in global placement (10,579 before) | [runs/route_fenced.rst](runs/route_fenced.rst), commit d0f6019 |
-| Detailed routing | no router violation, no antenna violation | 0 router violations; 1 antenna net left after the ECO's three diode rounds (a clock net, ratio 221.86 against 200) | sign-off `routing` and `antenna`, build of commit 1f01806, [runs/eco_sessions.rst](runs/eco_sessions.rst) |
-| Scan shift, BIST and four-state simulations of the final netlist | pass | all eight chains, all twenty BIST results, no unknown control output after reset | `make own-checks`, build of commit 1f01806 |
-| Setup and hold in every mode, signed off | no negative slack | setup -1.301 ns (slow, func, bist, jtag; 13 endpoints), hold -0.896 ns slow, -0.647 typical, -0.492 ns fast in every mode, all on history macro nets that the full reroute lengthened; the hold from the tester's inputs in shift and capture is met (+0.988 ns slow, +0.303 ns fast, from -2.488 ns) | whole sign-off run, build of commit 1f01806, [runs/signoff_second.rst](runs/signoff_second.rst) |
-| Power at the signed-off period | measured for the IR drop | 116.98 mW with the all-macro BIST workload (115.06 mW with the eight-channel workload, build of commit cbae564) | sign-off `power`, build of commit 1f01806 |
-| Static IR drop | 1.6% per rail | 0.64% VDD (7.68 mV), 0.54% VSS, fed at the pads, at the BIST workload | whole sign-off run, build of commit 1f01806 |
-| DRC and LVS | clean | both clean (LVS 26 of 26 items; DRC with the fill of commit 1f01806, no density miss) | whole sign-off run, build of commit 1f01806 |
+| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed: core insertion up to 3.262 ns (over), skew within its limit at every port group (spi_* 0.007 ns), utilization 62.05% | `scripts/clock_figures.tcl` on final.odb with final.spef, build of commit df276c9; [runs/cts_tree.rst](runs/cts_tree.rst) |
+| Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,560 to 1,561 flops, 8 lockup latches in the routed chains, the chain check passes on the final database | `scripts/check_scan.tcl` on final.odb, build of commit df276c9 |
+| Global routing | no overflow | 0 after the first route and after each repair, 8.714 m (9.085 m and GRT-0232 after the slew repair with the wrappers piled in their channels) | [runs/route_wrapper.rst](runs/route_wrapper.rst), commit 0080afd |
+| Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 6.745 m of wire, 752,535 vias | sign-off `routing` and `antenna`, fourth whole run, build of commit df276c9, [runs/eco_rounds.rst](runs/eco_rounds.rst) |
+| Scan shift, BIST and four-state simulations of the final netlist | pass | all eight chains, all twenty BIST results, no unknown control output after reset | `make own-checks`, build of commit df276c9 |
+| Setup and hold in every mode, signed off | no negative slack | setup -0.396 ns at the slow corner in func, bist and jtag (FFT butterfly sum, 5 endpoints, TNS -0.918 ns), +2.112 ns typical, +2.434 ns fast; hold met in every mode at every corner (+0.044 ns worst, fast, shift) | fourth whole run, build of commit df276c9, [runs/signoff_third.rst](runs/signoff_third.rst) |
+| Power at the signed-off period | measured for the IR drop | 106.03 mW with the all-macro BIST workload at the typical corner (46.96 mW of it in the clock network) | sign-off `power`, fourth whole run, build of commit df276c9 |
+| Static IR drop | 1.6% per rail | 0.618% VDD (7.42 mV), 0.514% VSS, fed at the six VDD and six VSS pads, at the BIST workload | fourth whole run, build of commit df276c9 |
+| DRC and LVS | clean | both clean (DRC 863 rules and density; LVS 26 of 26 items, 0 opens, 0 shorts) | fourth whole run, build of commit df276c9 |
 
 Open items stand in [signoff/pending](signoff/pending).
 
@@ -85,7 +87,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy
 | Command | What it does |
 |---|---|
 | `make` | Every stage from synthesis to the GDS |
-| `make test` | The project's test: model vectors, sign-off's function checks with coverage and mutants, the flow through global placement with its checks, the bad-floorplan check, and an early sign-off run |
+| `make test` | The project's test: the model vectors and sign-off's function checks with coverage and mutants, beside the flow through global placement with its checks, the bad-floorplan check and an early sign-off run |
 | `make place` | Synthesis, floorplan with pad ring and macros, scan replacement, power grid, global placement, scan stitching, detailed placement, timing in every mode |
 | `make cts`, `make route`, `make final` | Clock tree and timing repair, global and detailed routing, the timing ECO in two rounds (extraction, repair sessions by corner and constraints, replayed routing), the final database, netlists and parasitics |
 | `make gds` | DEF, stream with every cell layout, seal ring and fill |
