@@ -49,8 +49,8 @@ those ([runs/signoff_third.rst](runs/signoff_third.rst)).
 RTL freeze is declared at commit 601744c. Commit 640a937 is the one later RTL change, made for the RTL
 comparison's report; the values are unchanged for every exponent.
 
-`make test` (the CI command) passed on a clean clone with an empty home in 407 s, with the function checks
-running beside the flow steps.
+`make test` (the CI command) passed on a clean clone of commit e8d3148 with an empty home in 384 s, with the
+function checks running beside the flow steps.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
