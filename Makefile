@@ -123,8 +123,8 @@ $(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash
 # both at the fast corner (hold), and routes only the nets it touches. The second round repairs the first
 # one's routes: its new nets had only estimated parasitics in the sessions, and its diode rounds add load
 # (a new buffer across the history column reached 2.1 ns of slew). A full reroute in place of the
-# incremental one (last argument of eco_route 1) lengthened 22 nets at the history macros three to seven
-# times.
+# incremental one (the last argument of eco_route in eco_round set to 1, ECO_FULL_ROUTE in
+# flow/eco_route.tcl) lengthened 22 nets at the history macros three to seven times.
 ECO_EDIT_INPUTS := flow/eco_edit.tcl flow/eco_netlist.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
   flow/corner_slack.tcl $(FLOW_SDC) constraints/test.sdc TNS_END_PERCENT=$(TNS_END_PERCENT) \
   SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
