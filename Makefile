@@ -49,7 +49,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.hash
 # Own stages, each rerun when the content of its inputs changes
 $(STAMPS)/floorplan.hash: $(BUILD_DIR)/1_synth.v FORCE
 	@$(STAMP) $@ $< flow/floorplan.tcl flow/read_libraries.tcl flow/global_connect.tcl \
-	  CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT_RATIO=$(CORE_ASPECT_RATIO) \
+	  CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
 	  IO_PAD_WIDTH=$(IO_PAD_WIDTH) IO_PAD_DEPTH=$(IO_PAD_DEPTH) IO_CORNER_SIZE=$(IO_CORNER_SIZE) \
 	  IO_OFFSET=$(IO_OFFSET) IO_SUPPLY_GAP=$(IO_SUPPLY_GAP) CORE_PAD_GAP=$(CORE_PAD_GAP) \
 	  IO_BONDPAD_SIZE=$(IO_BONDPAD_SIZE) REMOVE_ABC_BUFFERS=$(REMOVE_ABC_BUFFERS) "ADDITIONAL_LEFS=$(ADDITIONAL_LEFS)"
@@ -78,7 +78,7 @@ $(STAMPS)/global_place.hash: $(BUILD_DIR)/pdn.odb FORCE
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) "ROUTING_LAYER_ADJUSTMENTS=$(ROUTING_LAYER_ADJUSTMENTS)"
 
 $(STAMPS)/scan_stitch.hash: $(BUILD_DIR)/global_place.odb FORCE
-	@$(STAMP) $@ $< flow/scan_stitch.tcl flow/global_connect.tcl
+	@$(STAMP) $@ $< flow/scan_stitch.tcl flow/test_clock.tcl flow/global_connect.tcl
 
 $(STAMPS)/detail_place.hash: $(BUILD_DIR)/scan_stitch.odb FORCE
 	@$(STAMP) $@ $< flow/detail_place.tcl flow/channels.tcl flow/read_libraries.tcl flow/read_constraints.tcl $(FLOW_SDC)

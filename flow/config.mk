@@ -48,8 +48,9 @@ export DONT_BUFFER_PORTS     = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8474
 
 # Floorplan
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 1.2
+# Core outline at RTL freeze: 52% starting utilization at 1.2:1, on the site and row grid
+export CORE_WIDTH        = 2095.68
+export CORE_HEIGHT       = 2517.48
 export IO_PAD_WIDTH      = 80
 export IO_PAD_DEPTH      = 180
 export IO_CORNER_SIZE    = 180

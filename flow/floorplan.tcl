@@ -49,18 +49,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "Cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 
-# Keep the areas that sized the core in the database, for the floorplan check
+# Keep the synthesized areas in the database, for the floorplan check
 odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
 odb::dbDoubleProperty_create $block macro_area $macro_area
 
-# Size the core for the target utilization and aspect ratio
-set site_width 0.48
-set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $::env(CORE_ASPECT_RATIO) / $row_height) * $row_height}]
-puts [format "Core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
+# Fix the core at the RTL-freeze outline, so that later netlist changes move no pad, macro or strap. It was
+# sized then for 52% of the synthesized cells and macros at 1.2:1, and the utilization is only reported here.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+puts [format "Core %.2f x %.2f um, starting utilization %.1f%%" $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Pad order, west and east from south to north, south and north from west to east
@@ -103,6 +100,8 @@ set die_height [expr {max(2 * ($offset + $corner) + $west_length,
                           $core_height + 2 * ($ring_depth + $::env(CORE_PAD_GAP)))}]
 set die_height [expr {ceil($die_height)}]
 set die_width [expr {ceil($core_width + 2 * ($ring_depth + $::env(CORE_PAD_GAP)))}]
+set site_width 0.48
+set row_height 3.78
 set core_x [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die_height - $core_height) / 2 / $row_height) * $row_height}]
 puts [format "Die %.0f x %.0f um, core at (%.2f, %.2f)" $die_width $die_height $core_x $core_y]

@@ -25,7 +25,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach {name expected} {CORE_UTILIZATION 52 CORE_ASPECT_RATIO 1.2 MAX_ROUTING_LAYER Metal5} {
+foreach {name expected} {CORE_WIDTH 2095.68 CORE_HEIGHT 2517.48 MAX_ROUTING_LAYER Metal5} {
   if {![dict exists $settings $name]} {
     fail "flow/config.mk does not set $name"
   } elseif {[dict get $settings $name] ne $expected} {
@@ -34,12 +34,15 @@ foreach {name expected} {CORE_UTILIZATION 52 CORE_ASPECT_RATIO 1.2 MAX_ROUTING_L
 }
 puts "Settings read: [dict size $settings]"
 
-# Core outline: 1.2 times as tall as wide, sized for 52% of the synthesized cells and the macros
+# Core outline: the freeze figures, 1.2 times as tall as wide, near 52% of the synthesized cells and the macros
 set core [$block getCoreArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set ratio [expr {$core_height / $core_width}]
-puts [format "Core %.1f x %.1f um, height over width %.3f" $core_width $core_height $ratio]
+puts [format "Core %.2f x %.2f um, height over width %.3f" $core_width $core_height $ratio]
+if {abs($core_width - 2095.68) > 0.01 || abs($core_height - 2517.48) > 0.01} {
+  fail [format "core %.2f x %.2f um, not the freeze outline 2095.68 x 2517.48 um" $core_width $core_height]
+}
 if {abs($ratio - 1.2) > 0.012} {
   fail [format "core aspect ratio %.3f, not 1.2 with west and east long" $ratio]
 }
@@ -50,8 +53,8 @@ if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
 } else {
   set start [expr {100.0 * ([$cell_property getValue] + [$macro_property getValue]) / ($core_width * $core_height)}]
   puts [format "Starting utilization %.2f%%" $start]
-  if {abs($start - 52.0) > 0.5} {
-    fail [format "starting utilization %.2f%%, not 52%%" $start]
+  if {abs($start - 52.0) > 1.5} {
+    fail [format "starting utilization %.2f%%, not within 1.5 points of 52%%" $start]
   }
 }
 
