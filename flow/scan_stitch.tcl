@@ -5,63 +5,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 8
 
-# Follow a clock pin back to the core clock pad through buffers, inverters, clock gates and the test-mode
-# inputs of the clock muxes. Returns the clock, named after the first of the sample, TCK and host muxes on
-# the way, and the edge of the test clock that the pin is active on.
-proc scan_clock_of {pin} {
-  set net [$pin getNet]
-  if {$net ne "NULL" && [info exists ::scan_clock_cache($net)]} {
-    return $::scan_clock_cache($net)
-  }
-  set start $net
-  set clock clk_core
-  set edge rise
-  while {1} {
-    if {$net eq "NULL"} {
-      error "scan: clock pin [[$pin getInst] getName]/[[$pin getMTerm] getName] is not connected"
-    }
-    set driver [odb::dbNet_getFirstOutput $net]
-    if {$driver eq "NULL"} {
-      error "scan: clock net [$net getName] has no driver"
-    }
-    set cell [$driver getInst]
-    set name [$cell getName]
-    switch -glob -- [[$cell getMaster] getName] {
-      sg13g2_IOPadIn {
-        if {$name ne "u_pad_clk_core"} {
-          error "scan: clock of [[$pin getInst] getName] comes from pad $name in test mode"
-        }
-        set ::scan_clock_cache($start) [list $clock $edge]
-        return $::scan_clock_cache($start)
-      }
-      sg13g2_mux2_2 {
-        # Take the test-mode input, so that the edge is counted on the test clock. The host mux passes the
-        # inverted core clock there, so the falling-edge host registers shift on the rising test edge.
-        if {[[$cell findITerm S] getNet] ne $::test_mode} {
-          error "scan: clock mux $name is not selected by test_mode"
-        }
-        if {$clock eq "clk_core" && [regexp {u_(sample|tck|host)_mux/} $name -> source]} {
-          set clock clk_$source
-        }
-        set net [[$cell findITerm A1] getNet]
-      }
-      sg13g2_slgcp_1 {
-        set net [[$cell findITerm CLK] getNet]
-      }
-      sg13g2_inv_* {
-        set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
-        set net [[$cell findITerm A] getNet]
-      }
-      sg13g2_buf_* -
-      sg13g2_dlygate* {
-        set net [[$cell findITerm A] getNet]
-      }
-      default {
-        error "scan: clock of [[$pin getInst] getName] passes $name, which is not a buffer, inverter, gate or mux"
-      }
-    }
-  }
-}
+source $::env(FLOW_DIR)/test_clock.tcl
 
 # Order points in vertical strips, up one strip and down the next, from west to east
 proc scan_serpentine {points} {
@@ -169,7 +113,7 @@ foreach inst [$block getInsts] {
   if {[[$inst findITerm SCD] getNet] ne "NULL"} {
     error "scan: [$inst getName] is already stitched"
   }
-  lassign [scan_clock_of [$inst findITerm CLK]] clock active
+  lassign [test_clock_of [$inst findITerm CLK]] clock active
   dict set domain $inst $clock
   dict set edge $inst $active
   lappend flops $inst

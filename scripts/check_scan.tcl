@@ -13,59 +13,14 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 puts "Checking scan chains in $::env(CHECK_DB)"
 
-# Follow a clock pin back to the core clock pad, through the input of every clock mux that test mode
-# selects, giving the clock named by the sample, TCK or host mux on the way and the test clock edge at the pin
+source $::env(FLOW_DIR)/test_clock.tcl
+
+# Give the clock and edge of a pin in test mode, or where its trace stops
 proc clock_of {pin} {
-  set net [$pin getNet]
-  set start $net
-  if {$net ne "NULL" && [info exists ::clock_cache($net)]} {
-    return $::clock_cache($net)
+  if {[catch {test_clock_of $pin} result]} {
+    return [list $result rise]
   }
-  set clock clk_core
-  set edge rise
-  while {1} {
-    if {$net eq "NULL"} {
-      return {none rise}
-    }
-    set driver [odb::dbNet_getFirstOutput $net]
-    if {$driver eq "NULL"} {
-      return {none rise}
-    }
-    set cell [$driver getInst]
-    set name [$cell getName]
-    switch -glob -- [[$cell getMaster] getName] {
-      sg13g2_IOPadIn {
-        if {$name ne "u_pad_clk_core"} {
-          return [list $name $edge]
-        }
-        set ::clock_cache($start) [list $clock $edge]
-        return $::clock_cache($start)
-      }
-      sg13g2_mux2_2 {
-        if {[buffered_from [[$cell findITerm S] getNet]] ne $::test_mode} {
-          return [list $name $edge]
-        }
-        if {$clock eq "clk_core" && [regexp {u_(sample|tck|host)_mux/} $name -> source]} {
-          set clock clk_$source
-        }
-        set net [[$cell findITerm A1] getNet]
-      }
-      sg13g2_slgcp_1 {
-        set net [[$cell findITerm CLK] getNet]
-      }
-      sg13g2_inv_* {
-        set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
-        set net [[$cell findITerm A] getNet]
-      }
-      sg13g2_buf_* -
-      sg13g2_dlygate* {
-        set net [[$cell findITerm A] getNet]
-      }
-      default {
-        return [list $name $edge]
-      }
-    }
-  }
+  return $result
 }
 
 # Give the input pins that a net reaches directly or through buffers that repair put on the way
@@ -107,18 +62,6 @@ proc scan_loads {net} {
     }
   }
   return $loads
-}
-
-# Follow a net back through buffers to the net that they repeat
-proc buffered_from {net} {
-  while {$net ne "NULL"} {
-    set driver [odb::dbNet_getFirstOutput $net]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $net
 }
 
 # Tell whether a net reaches a pad input through at most eight gates
