@@ -5,6 +5,12 @@ Each row is a fault that a worked case showed in the architecture, either before
 change, with its fix. Bench runs are the ``+test`` runs of ``tb/cashew_rx_tb.sv``. A row that depends on a
 physical stage not yet run says which one.
 
+The cases were worked at the planned ``LANE_COUNT`` of 12. The first synthesis at 12 lanes counted 77,434
+logic cells against the estimate of about 33,000 (runs/synth_lane12.rst), so the chip is built with 8
+lanes, the fewest accepted. A failing case keeps the figures that it was found with, marked B = 12, and
+a fix gives its figures for the built chip. The blind interval is given for the built chip throughout,
+and only M13 keeps its 12-lane figure, to explain the change.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 31 8 31 25
@@ -16,21 +22,21 @@ physical stage not yet run says which one.
      - Covered by
    * - R1
      - With K = 10 B + 1 each lane idled at the start and end of a pass and evaluated about 10 taps a
-       sample. Raising K alone made eight passes take 1,144 cycles against 1,062 of arrivals.
+       sample. Raising K alone made eight passes take 1,144 cycles against 1,062 of arrivals at B = 12.
      - Serious
      - Passes overlap, a finished lane starts the next channel at once, and the bus carries two samples for
-       B - 1 cycles. K = 11 B, and eight passes take 1,056 of 1,062 cycles.
+       B - 1 cycles. K = 11 B, and eight passes take 88 B cycles (704 of 708 at B = 8).
      - ``+test=workload``, eight channels at the full sample rate with no sample lost
    * - R2
-     - One coherent sum over the window loses 12 dB at 10 ppm (8.7 kHz at 868 MHz) and 27 dB at 34.7 kHz,
-       and nothing corrected the offset ahead of the FFT.
+     - One coherent sum over the 91 us window of B = 12 loses 12 dB at 10 ppm (8.7 kHz at 868 MHz) and
+       27 dB at 34.7 kHz, and nothing corrected the offset ahead of the FFT.
      - Serious
      - Lanes dump every 11 taps, shared multipliers combine the segments differentially, and the STF phase
        sets a derotator ahead of the FFT.
      - ``+test=mixed``, OFDM at +34.72 and -34.72 kHz
    * - R3
-     - A 16-bit FSK SFD spans 427 samples against a 121-sample window, so a partial match recurs by chance,
-       and coded and uncoded frames use different SFDs.
+     - A 16-bit FSK SFD spans 427 samples against a 121-sample window at B = 12, so a partial match recurs
+       by chance, and coded and uncoded frames use different SFDs.
      - Serious
      - The lanes find the FSK preamble only, and a bit-rate matcher in the detector looks for both SFDs.
      - ``+test=mixed``, coded and uncoded FSK
@@ -57,11 +63,11 @@ physical stage not yet run says which one.
      - ``+test=bist`` reads all 20 results as passing. No faulty macro is simulated.
    * - R7
      - The first passes after a reset read unwritten history, so simulation goes unknown and silicon raises
-       false or repeated detect events for about 107 us.
+       false or repeated detect events for the first K + B - 1 samples (71.25 us at B = 8).
      - Serious
      - Results of a channel are held back until it has written K + B - 1 samples since its reset.
-     - ``+test=blind``, soft reset with the preambles still in the history. The four-state simulation
-       after reset has no script yet.
+     - ``+test=blind``, soft reset with the preambles still in the history, and ``scripts/xprop_sim.sh``
+       (no unknown control output after reset).
    * - R8
      - BIST_START with ``rst_n`` low never ran, and the status then passed an untested die. A status read
        in a run captured an address that was changing across the clock domains.
@@ -153,8 +159,9 @@ physical stage not yet run says which one.
      - The blind interval after a reset was given as 99 us, which counts the K samples of the window alone.
        The first result needs K + B - 1 written samples, 143 samples or 107 us at B = 12.
      - Minor
-     - The interface document and the search section give 143 samples (107 us).
-     - ``+test=blind`` waits 175 samples a channel after a soft reset.
+     - The interface document and the search section give K + B - 1, which is 95 samples (71.25 us) on
+       the chip as built with B = 8.
+     - ``+test=blind`` waits K + B + 31 samples a channel after a soft reset (127 at B = 8).
    * - A1
      - One differential combiner for each waveform cannot keep up with 12 or more lanes, because lanes 11
        and up dump in the same cycles as lanes 0 to 4.

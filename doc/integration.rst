@@ -5,7 +5,8 @@ Cashew-RX sits between an RF front end and a host processor. The front end drive
 eight channels onto the west pads with a forwarded sample clock. The host reads detect events, headers and
 payload bytes from the east pads with the forwarded host clock, and configures the chip over SPI on the
 south pads. A JTAG port on the south side runs the memory self-test. The pins, registers and records are
-given in the interface document. This page gives what you need to put the chip on a board and bring it up.
+given in the interface document. This page gives what you need to put the chip on a board, bring it up
+and test it.
 
 Supplies and pads
 -----------------
@@ -55,13 +56,102 @@ output pad is ``sg13g2_IOPadOut16mA``.
      - 4
      - 4
 
-VDD and VSS feed the core grid, and IOVDD and IOVSS the pad ring. Connect every supply pad, because the
-static IR-drop budget of the core grid assumes all six VDD and all six VSS pads. Timing is signed off with
-the pad library at 1.2 V core and 3.3 V I/O supply (typical), 1.08 V and 3.0 V at 125 C (slow), and 1.32 V
-and 3.6 V at -40 C (fast). Signal levels are those of IOVDD. The heavier of the two core loads is expected
-to be the memory self-test, at about 110 mA at the typical corner (an estimate, not a measurement).
+VDD and VSS feed the core grid, and IOVDD and IOVSS the pad ring. Signal levels are those of IOVDD.
+Timing is analysed with the pad library at three corners.
 
-Tie ``test_mode`` and ``scan_en`` low in the application.
+.. list-table:: Supply corners
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Corner
+     - VDD
+     - IOVDD
+     - Temperature
+   * - slow
+     - 1.08 V
+     - 3.0 V
+     - 125 C
+   * - typical
+     - 1.2 V
+     - 3.3 V
+     - 25 C
+   * - fast
+     - 1.32 V
+     - 3.6 V
+     - -40 C
+
+Connect every supply pad. The grid analysis feeds the core from all six VDD and all six VSS pads, and a
+missing pad raises the drop near it beyond what was analysed.
+
+Rail budget
+~~~~~~~~~~~
+
+The static drop on each core rail may be at most 2% of 1.2 V at 1.25 times the heavier of the two core
+loads. That is the memory self-test, which drew 116.94 mW against 115.06 mW for eight channels of traffic
+in the first whole sign-off run (build of commit cbae564, runs/signoff_first.rst). Static drop scales
+with the current, so at the self-test load itself the whole rail, from your regulator to the farthest
+cell, may lose
+
+.. math::
+
+   V_\mathrm{rail} = \frac{0.02 \times 1.2\ \mathrm{V}}{1.25} = 19.2\ \mathrm{mV}.
+
+The chip's grid takes its share of this, measured from the pads inward (V_grid, under `Layout figures`_).
+The bond wires, the package and the board together may add the rest,
+
+.. math::
+
+   V_\mathrm{board} = V_\mathrm{rail} - V_\mathrm{grid}, \qquad
+   R_\mathrm{board} = \frac{V_\mathrm{board}}{I}, \qquad I = \frac{P}{1.2\ \mathrm{V}},
+
+where P is the core power at the self-test load and R_board is the resistance of the whole supply path
+outside the die, with the six pads of the rail in parallel. Both results are listed under
+`Layout figures`_. The current does not divide evenly among the six pads, so keep each pad's own path well
+below six times R_board. The I/O supply feeds no core logic and has no budget here.
+
+Power-up and reset
+------------------
+
+Every reset is asserted asynchronously, so it acts as soon as its pin falls and no clock needs to run while
+it is low. Each domain leaves reset through a two-flop synchronizer on its own clock, so ``clk_core`` and
+``smp_clk`` must run when ``rst_n`` rises, and ``jtag_tck`` when ``jtag_trst_n`` rises.
+
+1. Hold ``rst_n`` and ``jtag_trst_n`` low, and ``test_mode`` and ``scan_en`` low, while VDD and IOVDD come
+   up. Keep ``rst_n`` low until both are within their ranges, because the reset reaches the core only
+   through an input pad.
+2. Start ``clk_core`` and the front end's ``smp_clk`` and sample stream. Keep ``rst_n`` low for at least
+   200 ns with the clocks stable, then release it.
+3. The core leaves reset on the second ``clk_core`` edge. ``host_clk`` starts two core cycles later, and
+   the host boundary registers leave reset eight core cycles after the core. The sample side follows two
+   ``smp_clk`` edges after the core and takes its first sample at the next ``smp_frame``.
+4. If you use JTAG, release ``jtag_trst_n`` at least 100 ns after it fell, with ``jtag_tck`` running. If you
+   do not, tie ``jtag_trst_n`` low and ``jtag_tck``, ``jtag_tms`` and ``jtag_tdi`` to fixed levels.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 14 32 38
+
+   * - Reset
+     - Minimum
+     - Clears
+     - Release
+   * - ``rst_n`` low
+     - 200 ns
+     - Core, host and sample domains, including the registers, reference taps and BIST controller
+     - Core after 2 ``clk_core`` edges, host after 2 falling ``host_clk`` edges, sample side after 2
+       ``smp_clk`` edges, first sample at the next ``smp_frame``
+   * - ``jtag_trst_n`` low
+     - 100 ns
+     - The TAP alone
+     - After 2 ``jtag_tck`` edges
+   * - SOFT_RESET (CTRL bit 0)
+     - 16 core cycles, fixed
+     - Receiver datapath and host record queues. Registers, taps, counters, interrupt state and TAP keep
+       their values.
+     - Sample side at the next ``smp_frame`` after the hold
+
+The TAP can also be reset by five TCK cycles with TMS high. Tie ``test_mode`` and ``scan_en`` low in the
+application.
 
 Clocks
 ------
@@ -95,21 +185,27 @@ Clocks
      - the chip
      - Forwarded with the host outputs, 50% duty cycle
 
-The capture unit takes at most one sample every 11 core cycles, and the correlator needs the same
-11 cycles a sample. At 118 MHz and 10.667 MHz this leaves 0.57% (5,700 ppm), which covers two ordinary
-crystals. If ``clk_core`` runs slower than 11 times ``smp_clk``, the sample FIFO overflows, IRQ_STATUS bit
-3 is set and LOST_COUNT counts the dropped samples.
+The capture unit takes at most one sample every 11 core cycles, and the correlator needs the same 11
+cycles a sample. The two clocks must therefore satisfy
+
+.. math::
+
+   11 \cdot f_\mathrm{smp} \le f_\mathrm{core} \le 118\ \mathrm{MHz}.
+
+At the nominal 10.667 MHz sample clock the lower bound is 117.33 MHz, which leaves a window of 0.57%
+(5,700 ppm) for the tolerances of both oscillators together. Centre ``clk_core`` in that window, at about
+117.67 MHz, so that the two oscillators together may drift by about ±2,800 ppm. If ``clk_core`` runs
+slower than 11 times ``smp_clk``, the sample FIFO overflows, IRQ_STATUS bit 3 is set and LOST_COUNT counts
+the dropped samples.
 
 No phase relation is needed between ``clk_core``, ``smp_clk`` and ``jtag_tck``. ``host_clk`` stays low
-while the core is in reset and starts two core cycles after the core leaves reset. In test mode it follows
-``clk_core``.
+while the core is in reset. In test mode it is the inverted ``clk_core``.
 
 Pin timing
 ----------
 
 Every budget is taken at the pins, against the named edge of the clock at its own pin, and holds at every
-corner. Every output is timed into a 10 pF board load. A 16 mA pad takes about 4.2 ns into 10 pF at the
-slow corner, so keep each output's load at or below 10 pF.
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -149,69 +245,76 @@ Sign-off times ``jtag_tms`` and ``jtag_tdi`` as settling 40 ns after the rising 
 that changes them on the falling edge, as most do, is 10 ns later at 10 MHz, plus its own output delay and
 the board delay. Check that the setup slack that sign-off reports on these two inputs covers that.
 
-Resets
-------
+Output edges
+~~~~~~~~~~~~
 
-Every reset is asserted asynchronously, so it acts as soon as its pin falls and no clock needs to run while
-it is low. Each domain leaves reset through a two-flop synchronizer on its own clock, so ``clk_core`` and
-``smp_clk`` must run when ``rst_n`` rises, and ``jtag_tck`` when ``jtag_trst_n`` rises.
+Every output is timed into a 10 pF board load. This lies above the pad's Liberty capacitance limit
+(2.1 pF at the slow corner) but inside its delay tables, which reach 15 pF. The table gives the 16 mA
+pad's own figures at 10 pF, interpolated from the ``sg13g2_io`` Liberty files of the PDK, with the delay
+taken at an input transition of 0.1 ns.
 
-.. list-table::
+.. list-table:: ``sg13g2_IOPadOut16mA`` into 10 pF
    :header-rows: 1
-   :widths: 16 14 32 38
+   :widths: 16 28 28 28
 
-   * - Reset
-     - Minimum
-     - Clears
-     - Release
-   * - ``rst_n`` low
-     - 200 ns
-     - Core, host and sample domains, including the registers, reference taps and BIST controller
-     - Core after 2 ``clk_core`` edges, host after 2 more ``host_clk`` edges, sample side after 2
-       ``smp_clk`` edges, first sample at the next ``smp_frame``
-   * - ``jtag_trst_n`` low
-     - 100 ns
-     - The TAP alone
-     - After 2 ``jtag_tck`` edges
-   * - SOFT_RESET (CTRL bit 0)
-     - 16 core cycles, fixed
-     - Receiver datapath and host record queues. Registers, taps, counters, interrupt state and TAP keep
-       their values.
-     - Sample side at the next ``smp_frame`` after the hold
+   * - Corner
+     - Delay, rise and fall
+     - Rise time, 10% to 90%
+     - Fall time, 10% to 90%
+   * - slow
+     - 4.27 ns, 4.05 ns
+     - 3.75 ns
+     - 3.55 ns
+   * - typical
+     - 2.60 ns, 2.26 ns
+     - 2.45 ns
+     - 2.27 ns
+   * - fast
+     - 1.84 ns, 1.50 ns
+     - 1.73 ns
+     - 1.61 ns
 
-The TAP can also be reset by five TCK cycles with TMS high. If you do not use JTAG, tie ``jtag_trst_n`` low
-and ``jtag_tck``, ``jtag_tms`` and ``jtag_tdi`` to fixed levels.
+Sign-off measures a transition between 20% and 80%, as the standard-cell library does, so it reports
+three quarters of the pad's 10% to 90% figure at the bond pads (3.75 ns x 0.75 = 2.81 ns at the slow
+corner). Keep each output's load at or below 10 pF. A heavier load slows the edges and eats into the host
+and TDO budgets, and a lighter one gives faster edges than the table.
 
-Bring-up
---------
+Configuration
+-------------
 
-Follow these steps after power-up:
+After ``rst_n`` has been released:
 
-1. Hold ``rst_n`` and ``jtag_trst_n`` low, and ``test_mode`` and ``scan_en`` low, while the supplies come
-   up.
-2. Start ``clk_core`` and the front end's ``smp_clk`` and sample stream. Keep ``rst_n`` low for at least
-   200 ns with the clocks stable, then release it.
-3. Wait at least two ``clk_core`` periods, then read ID (address 0x00) over SPI. It returns 0xC154. A
+1. Wait at least two ``clk_core`` periods, then read ID (address 0x00) over SPI. It returns 0xC154. A
    transfer that is under way when the core leaves reset is ignored.
-4. If you load your own reference taps, first write CH_ENABLE to 0x0000, so that no channel pass mixes old
+2. If you load your own reference taps, first write CH_ENABLE to 0x0000, so that no channel pass mixes old
    and new taps.
-5. Write REF_INDEX to 0x0000 and the 16 STF taps to REF_DATA. Then write REF_INDEX to 0x0100 and the K FSK
-   taps (132 at ``LANE_COUNT`` 12). REF_INDEX steps on after each REF_DATA write.
-6. Write STF_THRESHOLD, FSK_THRESHOLD, MS_TIMEOUT and CH_MODE if the reset values (1000, 1000, 4,000 samples
+3. Write REF_INDEX to 0x0000 and the 16 STF taps to REF_DATA. Then write REF_INDEX to 0x0100 and the
+   K = 11 B FSK taps, which are 88 taps (REF_INDEX 0x0100 to 0x0157) on the chip as built with
+   ``LANE_COUNT`` B = 8. REF_INDEX steps on after each REF_DATA write.
+4. Write STF_THRESHOLD, FSK_THRESHOLD, MS_TIMEOUT and CH_MODE if the reset values (1000, 1000, 4,000 samples
    and both modes on every channel) do not suit you.
-7. Clear IRQ_STATUS by writing 0x000F, then write IRQ_MASK.
-8. Write CH_ENABLE with the channels in use.
+5. Clear IRQ_STATUS by writing 0x000F, then write IRQ_MASK.
+6. Write CH_ENABLE with the channels in use.
 
 CH_ENABLE resets to 0x00FF, so all eight channels search with the reset taps and thresholds as soon as
-the core leaves reset. Steps 4 to 6 are needed only where those values do not suit you. An SPI transfer is
-24 bits, most significant bit first: bit 23 is 1 for a read, bits 22:16 hold the address and bits 15:0 the
+the core leaves reset. Steps 2 to 4 are needed only where those values do not suit you. An SPI transfer is
+24 bits, most significant bit first. Bit 23 is 1 for a read, bits 22:16 hold the address and bits 15:0 the
 data. For example, 0x0200FF writes 0x00FF to CH_ENABLE and 0x800000 reads ID. Keep ``spi_cs_n`` high for at
 least 200 ns between transfers.
 
+Blind interval
+~~~~~~~~~~~~~~
+
 After every ``rst_n``, SOFT_RESET and memory self-test, each channel reports no detection until it has
-written K + B - 1 samples, where B is ``LANE_COUNT`` and K = 11 B. That is 143 samples (107 us) at B = 12,
-counted from the first sample taken at ``smp_frame``. A frame whose preamble starts in this blind interval
-can be missed, so issue resets only where a missed frame is acceptable.
+written K + B - 1 samples, where B is ``LANE_COUNT`` and K = 11 B. With B = 8 that is
+
+.. math::
+
+   K + B - 1 = 88 + 8 - 1 = 95\ \mathrm{samples}, \qquad
+   95 \times 750\ \mathrm{ns} = 71.25\ \mathrm{us},
+
+counted from the first sample taken at ``smp_frame``, at 750 ns a sample of one channel. A frame whose
+preamble starts in this interval can be missed, so issue resets only where a missed frame is acceptable.
 
 Interrupts
 ----------
@@ -244,8 +347,15 @@ event in the cycle of the clear keeps its bit set, so no event is missed. The co
 Because the records themselves arrive on the host port, you can leave bits 0 and 1 masked and use ``irq``
 for status records and lost samples alone.
 
+Production test
+---------------
+
+A tester runs two procedures, the memory self-test through JTAG and the scan test through the sample and
+host pads. The pins that each uses and their levels are listed in the test pin map
+(``doc/test_pins.rst``).
+
 Memory self-test
-----------------
+~~~~~~~~~~~~~~~~
 
 The self-test runs March C- on all twelve macros at the core clock, first through port A of every macro
 and then through port B of the eight history macros. A run takes 10,245 core cycles (86.8 us at 118 MHz).
@@ -254,15 +364,14 @@ new blind interval, registers and taps keep their values, and every macro holds 
 
 1. Keep ``rst_n`` high and ``test_mode`` low, and run ``clk_core`` at 118 MHz and ``jtag_tck`` at 10 MHz
    at most. The core must be out of reset and not in a soft reset.
-2. Reset the TAP. IDCODE (32 bits, 0x1C154001) is then selected, and you can read it to check the scan
-   path.
+2. Reset the TAP. IDCODE (32 bits, 0x1C154001) is then selected, and you can read it to check the TAP.
 3. Shift 1000 (BIST_START) into the instruction register, then shift a 1 through the one-bit data register.
    The request is taken at Update-DR.
 4. Shift 1001 (BIST_STATUS) into the instruction register and read the 203-bit status, bit 0 first. Repeat
    until busy (bit 0) is 0 and done (bit 1) is 1. One status read takes about 22 us at 10 MHz, so a run
    ends within five reads. STATUS bit 1 over SPI also shows the run.
 5. For each result r, bit 3 + 10 r is the pass flag and bits 12 + 10 r to 4 + 10 r the first failing
-   address.
+   address. A good die reads every pass flag as 1.
 
 .. list-table:: Results
    :header-rows: 1
@@ -282,52 +391,114 @@ new blind interval, registers and taps keep their values, and every macro holds 
      - Deinterleaver and decoder context memory
 
 If refused (bit 2) reads 1, no run started, because the request came while the core was in reset or held,
-or while a run was requested or running. The next accepted request or a TAP reset clears it. Pass flags
-read 0 until a complete run has ended, so a die that was never tested never reads as passed. Taking
-``rst_n`` low during a run aborts it, and busy, done and every pass flag then read 0. A TAP reset during a
-run does not stop it.
+or while a run was requested or running. Pass flags read 0 until a complete run has ended, so a die that
+was never tested never reads as passed. Taking ``rst_n`` low during a run aborts it, and busy, done and
+every pass flag then read 0. A TAP reset during a run does not stop it.
 
 Scan test
----------
+~~~~~~~~~
 
 In test mode the clock muxes feed every clock domain from ``clk_core``, and ``rst_n`` drives every
-asynchronous reset directly, bypassing the synchronizers. The flow inserts eight scan chains, each within
-ten flip-flops of the others.
+asynchronous reset directly, bypassing the synchronizers. Eight chains run from ``smp_data[7:0]`` to
+``host_data[7:0]``, and their lengths are listed under `Layout figures`_.
 
-.. list-table:: Test pin map
-   :header-rows: 1
-   :widths: 32 68
+1. With ``rst_n`` low, set ``test_mode`` to 1 and run ``clk_core`` at 25 MHz (40 ns). Change
+   ``test_mode`` only while ``rst_n`` is low, because the clock muxes are plain multiplexers and can pass
+   a short pulse when they switch.
+2. Release ``rst_n`` and keep it high through shift and capture.
+3. Shift each pattern in with ``scan_en`` at 1 for as many cycles as the longest chain has flip-flops,
+   capture with ``scan_en`` at 0, and shift the response out while the next pattern goes in.
+4. After the test, take ``rst_n`` low, set ``test_mode`` to 0, and reset the chip as in
+   `Power-up and reset`_ before you use it.
 
-   * - Pin
-     - Use in scan test
-   * - ``test_mode``
-     - Hold at 1 for the whole test
-   * - ``scan_en``
-     - 1 for shift, 0 for capture
-   * - ``clk_core``
-     - Shift and capture clock, 25 MHz (40 ns)
-   * - ``smp_data[7:0]``
-     - Scan inputs of chains 0 to 7
-   * - ``host_data[7:0]``
-     - Scan outputs of chains 0 to 7
-   * - ``rst_n``
-     - Hold at 1 through shift and capture. Low resets every flip-flop.
-   * - ``smp_clk``, ``jtag_tck``, ``jtag_trst_n``
-     - Unused, hold at fixed levels
-   * - ``smp_data[23:8]``, ``smp_frame``, ``smp_valid``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,
-       ``jtag_tms``, ``jtag_tdi``
-     - Functional inputs seen at capture, driven as the patterns give
-   * - ``host_tag[4:0]``, ``host_valid``, ``host_clk``, ``spi_miso``, ``irq``, ``jtag_tdo``
-     - Compared as the patterns give, or masked. ``host_clk`` follows ``clk_core``.
-
-The tester must drive every input so that it settles within 45% of the period (18 ns) after a rising
-edge of ``clk_core`` at the pin and stays until the next rising edge. Outputs are valid from 22 ns after a
-rising edge until the next rising edge, so strobe them in that window. Change ``scan_en`` just after a
-rising edge, because the flow bounds its paths inside the chip to 20 ns.
-
-Change ``test_mode`` only while ``rst_n`` is low. The clock muxes are plain multiplexers and can pass a
-short pulse when they switch. After a scan test, apply ``rst_n`` with ``test_mode`` at 0 before you use
-the chip.
+Drive every input so that it settles within 45% of the period (18 ns) after a rising edge of ``clk_core``
+at the pin and stays until the next rising edge. Outputs are valid from 22 ns after a rising edge until the
+next rising edge, so strobe them in that window. Change ``scan_en`` just after a rising edge, because the
+flow bounds its paths inside the chip to 20 ns. ``jtag_tdo`` is held at 0 in test mode.
 
 The memories are not in the chains. The registers that capture their outputs take values that no pattern
 controls, so those captures must be masked, and the memory contents are lost after a scan test.
+
+Layout figures
+--------------
+
+Every figure in this table comes from the fourth whole sign-off run on the layout of commit df276c9
+(runs/signoff_third.rst, runs/signoff.csv) or from the build folder of that layout, as its row says.
+Refresh the table after the next whole run.
+
+.. list-table:: Figures of the fourth whole sign-off run, layout of commit df276c9
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Static drop of the core grid on VDD (V_grid), self-test load, typical corner
+     - 0.618% of 1.2 V (7.42 mV)
+     - sign-off ``ir``
+   * - Static drop of the core grid on VSS (V_grid)
+     - 0.514% of 1.2 V (6.17 mV)
+     - sign-off ``ir``
+   * - Core power at the self-test load, typical corner (P)
+     - 106.03 mW, 88.4 mA at 1.2 V
+     - sign-off ``power``
+   * - Left for bond wires, package and board on VDD (V_board, R_board)
+     - 11.8 mV (0.98%), 0.133 ohm
+     - derived from the rows above
+   * - Left for bond wires, package and board on VSS (V_board, R_board)
+     - 13.0 mV (1.09%), 0.147 ohm
+     - derived from the rows above
+   * - Output transition at the bond pads into 10 pF, 20% to 80%, slow, typical, fast
+     - 2.812 ns, 1.834 ns, 1.298 ns
+     - sign-off ``electrical``
+   * - Setup slack at the slow corner in func, bist and jtag
+     - -0.396 ns (FFT butterfly sum, 5 endpoints)
+     - sign-off ``slack``
+   * - Setup slack at the typical and fast corners
+     - +2.112 ns, +2.434 ns
+     - sign-off ``slack``
+   * - Hold slack, worst of every mode and corner
+     - +0.044 ns (fast, shift)
+     - sign-off ``slack``
+   * - Host register clock arrival in shift and capture
+     - 1.730 ns from the mean, against 1.2 ns
+     - sign-off ``clocks``
+   * - Core clock insertion delay at the slow corner
+     - 3.262 ns, against 3.0 ns
+     - ``scripts/clock_figures.tcl`` on the build
+   * - Scan chains
+     - 8 chains of 1,560 or 1,561 flip-flops, 8 lockup latches
+     - ``reports/scan_chains.rpt`` of the build
+
+The drop figures come from a static analysis with ideal supplies at the pads. The pads' own current is
+left out, and IOVDD and IOVSS were not analysed.
+
+Open items and what is not delivered
+------------------------------------
+
+The chip is not signed off. The fourth whole run ended SIGNOFF OPEN with three checks open, and one of
+the project's own checks fails.
+
+- Setup at the slow corner misses by the slack in `Layout figures`_ on the FFT butterfly sum. Until it
+  is closed, 118 MHz holds only at the typical and fast corners. Lowering ``clk_core`` cannot make up the
+  miss, because ``clk_core`` must stay above 11 times ``smp_clk``.
+- The output pads cannot meet sign-off's 0.75 ns slew limit on the 10 pF board load at any corner, since
+  the pad's own edge is slower (`Output edges`_). The other slew misses lie inside the core.
+- In shift and capture the host output registers get their clock later than the other port registers,
+  beyond the skew limit. Setup and hold in shift and capture pass at every corner.
+- The core clock insertion delay exceeds its own 3.0 ns limit.
+
+The following is not delivered at all:
+
+- Stuck-at ATPG patterns and their fault coverage. No ATPG tool is installed with the flow, so the chains
+  are stitched and shown to shift on the final netlist, but no pattern set exists. You need to generate
+  patterns from the final netlist and the chain report with your own ATPG tool. No at-speed (transition)
+  patterns exist either, and scan runs at 25 MHz only.
+- A boundary-scan register. The TAP carries IDCODE, BYPASS and the two self-test instructions, so the chip
+  cannot be used for board interconnect test through JTAG.
+- A dynamic drop analysis and an analysis of the I/O supplies. Only the static drop of the core grid was
+  analysed.
+- A LEF abstract and a Liberty timing model of the chip. The Makefile writes the GDS, the netlists and the
+  parasitics of the layout, and the constraints are in ``constraints/``, but no target writes an abstract
+  of the chip.
+- Silicon results. Every figure on this page comes from analysis and simulation.

@@ -189,9 +189,10 @@ Sample index and the blind interval
 
 Each channel counts its samples from 0 after reset, modulo 2^24, and detect events carry that count. The
 history holds the last 512 samples of each channel (384 us). After any reset of the receiver a channel
-reports no detection until it has written K + B - 1 samples, where B is ``LANE_COUNT`` and K = 11 B (143
-samples, 107 us, at B = 12), because until then the correlation window would read history words that were
-never written. A frame whose preamble starts inside that interval can be missed.
+reports no detection until it has written K + B - 1 samples, where B is ``LANE_COUNT`` and K = 11 B,
+because until then the correlation window would read history words that were never written. The chip is
+built with B = 8, so K = 88 and the blind interval is 95 samples, which last 71.25 us at 750 ns a sample
+of one channel. A frame whose preamble starts inside that interval can be missed.
 
 SPI
 ---
@@ -311,9 +312,10 @@ Registers are 16 bits wide. Unused bits read 0. Addresses not listed read 0 and 
      - 0x0000
      - Bit 0 the receiver is held in reset, bit 1 the memory self-test is running
 
-The STF reference has taps 0 to 15 and the FSK reference taps 0 to K - 1, where K = 11 ``LANE_COUNT``.
-Writes to other taps are ignored. The reset values of the taps are given in the search section of the
-specification. The reference taps keep their values through a soft reset and a memory self-test.
+The STF reference has taps 0 to 15 and the FSK reference taps 0 to K - 1, where K = 11 ``LANE_COUNT``,
+which is taps 0 to 87 on the chip as built. Writes to other taps are ignored. The reset values of the
+taps are given in the search section of the specification. The reference taps keep their values through a
+soft reset and a memory self-test.
 
 JTAG
 ----

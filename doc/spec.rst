@@ -108,6 +108,99 @@ Every memory output is registered once beside the macro with no logic in front, 
 clock-to-output is 6.56 ns at the slow corner. A read therefore has a latency of two cycles. Each macro's
 CLK and BIST_CLK pins share one clock net, so that the macro's internal clock switch cannot glitch.
 
+Size
+----
+
+The requirements estimated the logic at about 33,000 cells. The first synthesis at ``LANE_COUNT`` = 12
+counted 77,434 logic cells (runs/synth_lane12.rst). ``LANE_COUNT`` was then set to 8, the fewest accepted,
+which comes nearest the estimate, and the size plan is the measured count at 8 lanes below. No unit was
+cut to meet the estimate and none was padded.
+
+The split is that of the layout of commit df276c9, whose synthesis is that of the frozen RTL with the
+FFT rounding register of commit 640a937 (``reports/synth_stat.txt`` of that build). The counts are logic
+cells without the buffers and tie cells of synthesis, before scan replacement and hold buffering. Every
+flip-flop becomes a scan flip-flop later.
+
+.. list-table:: Logic cells by unit, ``LANE_COUNT`` = 8, build of commit df276c9
+   :header-rows: 1
+   :widths: 34 30 12 12 12
+
+   * - Unit
+     - Instance
+     - Cells
+     - Flip-flops
+     - Share
+   * - Correlator bank
+     - ``u_correlator``
+     - 18,657
+     - 2,743
+     - 23.5%
+   * - Viterbi decoder
+     - ``u_viterbi``
+     - 12,517
+     - 1,117
+     - 15.8%
+   * - Preamble and mode detector
+     - ``u_detector``
+     - 12,392
+     - 2,408
+     - 15.6%
+   * - FFT with derotator
+     - ``u_fft``
+     - 10,991
+     - 1,174
+     - 13.9%
+   * - Demodulation control and fine offset
+     - ``u_demod``
+     - 8,819
+     - 1,603
+     - 11.1%
+   * - Capture
+     - ``u_capture``
+     - 6,414
+     - 1,327
+     - 8.1%
+   * - Soft demapper and deinterleaver
+     - ``u_demapper``
+     - 3,095
+     - 331
+     - 3.9%
+   * - Memory wrappers (12)
+     - ``g_hist[*].u_hist``, ``u_fft_buf*``, ``u_surv_mem``, ``u_ctx_mem``
+     - 2,216
+     - 756
+     - 2.8%
+   * - TAP and memory BIST
+     - ``u_tap``, ``u_mbist``
+     - 2,029
+     - 539
+     - 2.6%
+   * - Host interface
+     - ``u_host``
+     - 1,001
+     - 203
+     - 1.3%
+   * - SPI and registers
+     - ``u_spi``
+     - 968
+     - 261
+     - 1.2%
+   * - Clocks, resets and top
+     - ``u_clocks``, ``rx_core``, ``cashew_rx``
+     - 169
+     - 20
+     - 0.2%
+   * - Total
+     -
+     - 79,268
+     - 12,482
+     -
+
+With the buffers and ties the netlist has 85,439 cells besides the 76 pads and 12 macros, and the cells
+without buffers take 1,205,948 um², from which the floorplan sizes the core. Sign-off's size check allows
+1.5 times its ``cells`` setting of 66,000, that is 99,000 cells, and the fourth whole sign-off run on this
+build passed it.
+
 Clocks and modes
 ----------------
 

@@ -57,8 +57,9 @@ ABC inserted, adds the twelve macros and computes
    w = \sqrt{A_\mathrm{core} / 1.2}, \qquad h = 1.2\,w
 
 with the width rounded up to the 0.48 um site and the height to the 3.78 um row. The first synthesis at
-``LANE_COUNT`` = 12 and a later one at 8 give the figures below. They move with every change of the RTL,
-and the script follows them.
+``LANE_COUNT`` = 12 and the synthesis of the built chip at 8 (build of commit df276c9,
+``logs/floorplan.log``) give the figures below. They move with every change of the RTL, and the script
+follows them.
 
 .. list-table:: Core and die from synthesis
    :header-rows: 1
@@ -66,25 +67,25 @@ and the script follows them.
 
    * - Item
      - 12 lanes, first
-     - 8 lanes
+     - 8 lanes, df276c9
    * - Standard cells, buffers removed
      - 1,142,451 um²
-     - 1,162,337 um²
+     - 1,205,948 um²
    * - Macros (8 × 2P 512x32, 3 × 1P 256x64, 1 × 1P 256x32)
      - 1,534,231 um²
      - 1,534,231 um²
    * - Core
      - 2,071.2 × 2,487.2 um
-     - 2,078.9 × 2,494.8 um
+     - 2,095.7 × 2,517.5 um
    * - Die
      - 2,952 × 3,368 um
-     - 2,959 × 3,375 um
+     - 2,976 × 3,398 um
 
 The die is the larger of two heights. The west pad row needs 31 × 80 um of pads and 8 × 10 um of fillers,
 2,560 um in all, which with the corners and the pad offset makes 3,200 um. The core needs its own height
 plus 440 um on each side (140 um offset, 180 um pads and a 120 um gap for the core ring and the pad
-connections), which is 3,368 um or more here, so the core sets the height. The width is the core width plus the
-same 440 um on each side.
+connections), which is 3,398 um for the built chip, so the core sets the height. The width is the core
+width plus the same 440 um on each side.
 
 The starting utilization counts the synthesized cells only. Scan replacement and the tie cells raise it to
 about 55.5% at global placement, and the electrical repair to about 57.5% at detailed placement.

@@ -79,7 +79,7 @@ is rounded to 12-bit I and Q. Levels are the RMS of the complex sample in dB rel
    * - Carrier offset, FSK
      - up to ±10 kHz
    * - First frame start
-     - at least 163 samples after reset, beyond the blind interval of 143 samples at B = 12
+     - at least 115 samples after reset, 20 beyond the blind interval of 12 B - 1 = 95 samples at B = 8
    * - Last frame end
      - at least 300 samples before the end of the stream
    * - Clipping
@@ -118,7 +118,7 @@ Scenarios
    * - ``alldetect``
      - 13
      - 1,800
-     - OFDM frames starting at sample 203 on all eight channels, BPSK on even and QPSK on odd channels
+     - OFDM frames starting at sample 155 on all eight channels, BPSK on even and QPSK on odd channels
    * - ``noise``
      - 14
      - 2,000

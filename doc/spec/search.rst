@@ -128,9 +128,11 @@ and is ::
     R = sum over k = 1 to B-1 of s_k conj(s_(k-1))
 
 A channel's first pass covers samples 0 to K + B - 2, and its first result has index K - 1. The
-results of a channel are thus held back until it has written K + B - 1 samples since its reset, a
-blind interval of 143 samples (107 us) at B = 12. No pass reads a word that was not written since the
-reset.
+results of a channel are thus held back until it has written K + B - 1 = 12 B - 1 samples since its
+reset. ``rx_correlator`` marks a channel ready for its first pass when it writes sample index
+``WINDOW`` - 1, where ``WINDOW`` = ``TAPS`` + ``LANE_COUNT`` - 1. At B = 8 the window is K = 88 taps
+and the blind interval 95 samples, or 71.25 us at 750 ns a sample of one channel. No pass reads a word
+that was not written since the reset.
 
 .. list-table:: Reference taps
    :header-rows: 1
@@ -655,8 +657,10 @@ after the last tap.
 Size
 ~~~~
 
-Synthesis with Yosys (``synth -flatten``, then ``dfflibmap`` and ``abc`` with the slow-corner
-Liberty) gives the counts below, before scan and hold buffering.
+Synthesis of the unit alone with Yosys (``synth -flatten``, then ``dfflibmap`` and ``abc`` with the
+slow-corner Liberty) gives the counts below, before scan and hold buffering. They show how the bank
+scales with ``LANE_COUNT``. The counts of the built chip come from the flow's synthesis and are given in
+the size table at the start of the specification.
 
 .. list-table::
    :header-rows: 1

@@ -302,11 +302,9 @@ other is not balanced. The rules below keep shift safe across them.
 * A chain is ordered so that the flip-flops of one clock domain sit together. Where a chain passes from one
   domain to another, a lockup latch (sg13g2_dllrq_1, reset tied inactive) clocked by the launching domain's
   clock is placed between them. It holds the data for half a cycle, which covers the skew between the trees.
-* The TDO register is the only flip-flop that is active on the falling edge in test mode, because the
-  host domain is clocked by the inverted core clock then (see Clocks and resets). A rising-edge
-  flip-flop that fed it would pass its new value on in the same shift cycle, and one bit would be lost, so
-  it heads its chain. Its scan input then has 2 ns between the end of the tester's 45% input budget and
-  the falling edge that takes it, which the path from the scan input pad does not meet.
+* No flip-flop is active on the falling edge in test mode. The host boundary registers see the rising
+  edge of ``clk_core`` through the inverted test clock of the host mux, and the TDO register takes TCK
+  itself through ``u_tdo_mux``.
 * The clock gates (sg13g2_slgcp_1 behind ``rx_clock_gate``) stay in the design. Their test input is
   ``test_mode`` or ``scan_en``, so every gate is open for the whole of test mode and every flip-flop behind
   a gate shifts and captures. The enable logic ahead of a gate is not observed by capture.

@@ -58,8 +58,8 @@ function checks running beside the flow steps.
 | Bench runs passing on RTL | all, under 40 s together | 10 of 10, 30.4 s | sign-off `--only lock,design,bench`, commit a687249 |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off `--only mutants`, RTL of commit de2ca9d with the bench of a687249, [runs/mutants.rst](runs/mutants.rst) |
 | Coverage over all runs | 90% of lines and branches | 97.8% of lines, 96.8% of branches | sign-off `--only coverage`, commit de2ca9d (passes again at a687249) |
-| Logic cells, `LANE_COUNT` = 12 | planned 33,000, ceiling 66,000 | 77,434 | [runs/synth_lane12.rst](runs/synth_lane12.rst) |
-| Logic cells, `LANE_COUNT` = 8 | as above, size check at 1.5 times the ceiling | 79,266 | `make place`, commit 601744c, [runs/place_pipelined.rst](runs/place_pipelined.rst) |
+| Logic cells, `LANE_COUNT` = 12 | at most 99,000 in the size check, 1.5 times the `cells` setting of 66,000 in `signoff/cashew_rx.limits.toml` (the requirements estimate about 33,000) | 77,434, first synthesis | [runs/synth_lane12.rst](runs/synth_lane12.rst) |
+| Logic cells, `LANE_COUNT` = 8 | as above | 79,268 without buffers and ties (85,439 with them), size check passed | synthesis of the build of commit df276c9 and its fourth whole sign-off run, split by unit in [doc/spec.rst](doc/spec.rst) |
 | Core outline | 1.2:1, west and east long | 2,096 x 2,517 um (1.201) | `flow/floorplan.tcl`, commit 601744c |
 | Starting utilization | 52% | 51.9% | `flow/floorplan.tcl`, commit 601744c |
 | Setup at placement, func and bist, slow corner | WNS no worse than -0.42 ns | +0.353 ns, TNS 0 | `make place`, commit 601744c, [runs/place_pipelined.rst](runs/place_pipelined.rst) |
