@@ -148,7 +148,8 @@ and only M13 keeps its 12-lane figure, to explain the change.
    * - M11
      - An in-place FFT in one single-port buffer needs about 1,920 cycles a symbol against 1,770.
      - Minor
-     - Stages alternate between the two buffers, 1,482 to 1,484 cycles a symbol in simulation.
+     - Stages alternate between the two buffers, 1,482 to 1,484 cycles a symbol in simulation, 7 more
+       since the read word register was added.
      - ``+test=workload`` and ``+test=alldetect``
    * - M12
      - Channel estimates of eight frames fit the spare words of the FFT buffers only when packed.

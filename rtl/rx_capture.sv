@@ -65,6 +65,8 @@ module rx_capture
 
   logic                    write_last;
   logic [7:0]              write_slot;
+  logic [7:0]              history_slot;
+  logic [31:0]             history_word;
   logic [7:0]              write_next;
   logic [7:0]              read_next;
   logic [2:0]              read_pending;
@@ -242,13 +244,33 @@ module rx_capture
     end
   end
 
+  // Form the history word once beside the capture logic and write it a cycle later from there. The port A
+  // registers lie along the whole memory column, and loading them straight from the sample registers
+  // put the column's wire inside the level and write-word paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_word <= '0;
+    end else if (write_last) begin
+      history_word <= {sample_i, sample_q, phase_rounded[9:5], tag};
+    end
+  end
+
+  // delay the write flags with the word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_slot <= '0;
+    end else begin
+      history_slot <= rx_hold ? '0 : write_slot;
+    end
+  end
+
   // Give port A to the writer, then to the demodulator. Both reach the macro one cycle after they are
   // decided, so a read is refused in the cycle before its channel's write.
-  assign dem_rd_gnt = dem_rd_req && !rx_hold && !write_slot[dem_rd_ch];
+  assign dem_rd_gnt = dem_rd_req && !rx_hold && !history_slot[dem_rd_ch];
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      write_next[c] = !rx_hold && write_slot[c];
+      write_next[c] = !rx_hold && history_slot[c];
       read_next[c]  = dem_rd_gnt && dem_rd_ch == 3'(c);
     end
   end
@@ -272,7 +294,7 @@ module rx_capture
       hist_a_addr <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        hist_a_addr[c] <= write_slot[c] ? count_now[8:0] : dem_rd_addr;
+        hist_a_addr[c] <= history_slot[c] ? count_now[8:0] : dem_rd_addr;
       end
     end
   end
@@ -281,8 +303,8 @@ module rx_capture
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         hist_a_din[c] <= '0;
-      end else if (write_slot[c]) begin
-        hist_a_din[c] <= {sample_i, sample_q, phase_rounded[9:5], tag};
+      end else if (history_slot[c]) begin
+        hist_a_din[c] <= history_word;
       end
     end
   end

@@ -197,10 +197,10 @@ module rx_fft
   logic [6:0]         stage_top;
   logic [6:0]         stage_address;
   logic [5:0]         stage_twiddle;
-  logic [5:0]         stage_valid;
-  logic [5:0]         stage_half;
-  logic [6:0]         stage_addresses [6];
-  logic [5:0]         stage_twiddles [2];
+  logic [6:0]         stage_valid;
+  logic [6:0]         stage_half;
+  logic [6:0]         stage_addresses [7];
+  logic [5:0]         stage_twiddles [3];
   logic               stage_read_bank;
   logic signed [15:0] stage_re;
   logic signed [15:0] stage_im;
@@ -325,11 +325,11 @@ module rx_fft
           end
         end
 
-        // Wait six cycles after the last read of a stage, so that the next stage reads written words.
+        // Wait seven cycles after the last read of a stage, so that the next stage reads written words.
         S_STAGE: begin
           if (!stage_count[7]) begin
             stage_count <= stage_count + 8'd1;
-          end else if (drain_count != 3'd5) begin
+          end else if (drain_count != 3'd6) begin
             drain_count <= drain_count + 3'd1;
           end else begin
             stage_count <= '0;
@@ -509,8 +509,6 @@ module rx_fft
   end
 
   assign stage_read_bank = bank ^ stage[0];
-  assign stage_re = stage_data_bank ? buf_dout[1][31:16] : buf_dout[0][31:16];
-  assign stage_im = stage_data_bank ? buf_dout[1][15:0] : buf_dout[0][15:0];
 
   // Copy the bank bits for the read data multiplexers, which load them heavily. The copies lag by a cycle,
   // and the data of a step or stage returns two cycles after its first read.
@@ -532,18 +530,31 @@ module rx_fft
     end else if (rx_hold) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[4:0], state == S_STAGE && !stage_count[7]};
+      stage_valid <= {stage_valid[5:0], state == S_STAGE && !stage_count[7]};
+    end
+  end
+
+  // Register the selected read word before the butterfly adders, because the bank select drives 32
+  // multiplexers and the adder carry chains behind them did not fit one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_re <= '0;
+      stage_im <= '0;
+    end else begin
+      stage_re <= stage_data_bank ? buf_dout[1][31:16] : buf_dout[0][31:16];
+      stage_im <= stage_data_bank ? buf_dout[1][15:0] : buf_dout[0][15:0];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_half <= '0;
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 7; i++) begin
         stage_addresses[i] <= '0;
       end
-      stage_twiddles[0] <= '0;
-      stage_twiddles[1] <= '0;
+      for (int i = 0; i < 3; i++) begin
+        stage_twiddles[i] <= '0;
+      end
       top_re <= '0;
       top_im <= '0;
       sum_re <= '0;
@@ -551,18 +562,20 @@ module rx_fft
       sum_late_re <= '0;
       sum_late_im <= '0;
     end else begin
-      stage_half <= {stage_half[4:0], stage_count[0]};
+      stage_half <= {stage_half[5:0], stage_count[0]};
       stage_addresses[0] <= stage_address;
-      for (int i = 1; i < 6; i++) begin
+      for (int i = 1; i < 7; i++) begin
         stage_addresses[i] <= stage_addresses[i - 1];
       end
       stage_twiddles[0] <= stage_twiddle;
-      stage_twiddles[1] <= stage_twiddles[0];
-      if (stage_valid[1] && !stage_half[1]) begin
+      for (int i = 1; i < 3; i++) begin
+        stage_twiddles[i] <= stage_twiddles[i - 1];
+      end
+      if (stage_valid[2] && !stage_half[2]) begin
         top_re <= stage_re;
         top_im <= stage_im;
       end
-      if (stage_valid[1] && stage_half[1]) begin
+      if (stage_valid[2] && stage_half[2]) begin
         sum_re <= 16'((17'(top_re) + 17'(stage_re) + 17'sd1) >>> 1);
         sum_im <= 16'((17'(top_im) + 17'(stage_im) + 17'sd1) >>> 1);
       end
@@ -897,7 +910,7 @@ module rx_fft
     if (in_load) begin
       twiddle_index = fft_in_phase;
     end else if (in_stage) begin
-      twiddle_index = {1'b0, stage_twiddles[1]};
+      twiddle_index = {1'b0, stage_twiddles[2]};
     end else begin
       twiddle_index = theta;
     end
@@ -909,7 +922,7 @@ module rx_fft
     if (go_load) begin
       cmul_go = fft_in_valid;
     end else if (go_stage) begin
-      cmul_go = stage_valid[1] && stage_half[1];
+      cmul_go = stage_valid[2] && stage_half[2];
     end else if (go_tone) begin
       cmul_go = tone_valid[1];
     end
@@ -955,10 +968,10 @@ module rx_fft
         read_y = !stage_count[7];
         read_y_bank = stage_read_bank;
         read_y_address = {1'b0, stage_address};
-        write = stage_valid[5];
+        write = stage_valid[6];
         write_bank = !stage_read_bank;
-        write_address = {1'b0, stage_addresses[5]};
-        if (stage_half[5]) begin
+        write_address = {1'b0, stage_addresses[6]};
+        if (stage_half[6]) begin
           write_data = {difference_re, difference_im};
         end else begin
           write_data = {sum_late_re, sum_late_im};

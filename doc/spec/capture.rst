@@ -136,34 +136,38 @@ Its work then runs on a slot counter:
    * - 2 to 9
      - CORDIC steps 0 to 7
    * - 10
-     - form the phase difference and the history word, store the angle, load the port A registers
+     - form the phase difference and the history word, store the angle
    * - 11 (next slot 0)
-     - ``wr_valid`` is 1 and port A writes the word
+     - ``wr_valid`` is 1, load the port A registers from the history word register
+   * - 12 (next slot 1)
+     - port A writes the word
 
-A sample therefore reaches the history 11 cycles after it leaves the FIFO, and ``wr_valid`` pulses are
+A sample therefore reaches the history 12 cycles after it leaves the FIFO, and ``wr_valid`` pulses are
 at least 11 cycles apart. A sample registered at one ``smp_clk`` edge is written into the FIFO at the
 next edge. It then needs two or three core cycles to cross, up to 10 cycles of waiting for a free slot
-and 11 cycles of work.
+and 11 cycles of work before ``wr_valid``.
 
 Write stream and sample index
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each channel counts its stored samples from 0 in a 24-bit counter, modulo 2^24. The count of a sample is
 its index, given on ``wr_count`` with the ``wr_valid`` pulse, and its history address is
-``wr_count[8:0]``. The history word is written in the cycle of the pulse and can be read from the next
-cycle on.
+``wr_count[8:0]``. The history word is written in the cycle after the pulse and can be read from the
+cycle after that on.
 
 History port A
 ~~~~~~~~~~~~~~
 
 Every port A input of a history macro (enables, address and data) comes from a register of
 ``rx_capture`` with no logic behind it, so that the register can be placed beside its macro. A write or
-read therefore reaches the macro in the cycle after it is decided. A history write uses port A of channel
-``wr_ch`` in the ``wr_valid`` cycle. A demodulation read request (``dem_rd_req``) is granted in the same
-cycle (``dem_rd_gnt``) unless ``rx_hold`` is 1 or port A of its channel takes a write in the next cycle,
-which is the cycle before ``wr_valid``. The requester holds the request until it is granted.
-``dem_rd_valid`` follows 3 cycles after the granted cycle with ``dem_rd_data`` from the registered port A
-output of that channel. A read granted in the cycle of ``wr_valid`` already returns the new word.
+read therefore reaches the macro in the cycle after it is decided. The data registers load from one
+history word register beside the capture logic rather than from the sample registers, which keeps the
+wire along the column out of the level and write-word paths. A history write therefore uses port A of
+channel ``wr_ch`` in the cycle after ``wr_valid``. A demodulation read request (``dem_rd_req``) is granted in the same cycle
+(``dem_rd_gnt``) unless ``rx_hold`` is 1 or port A of its channel takes a write in the next cycle, which
+is the ``wr_valid`` cycle. The requester holds the request until it is granted. ``dem_rd_valid`` follows
+3 cycles after the granted cycle with ``dem_rd_data`` from the registered port A output of that channel.
+A read granted in the cycle after ``wr_valid`` already returns the new word.
 ``rx_hold`` clears the reads under way, so no read granted in the two cycles before ``rx_hold`` rises
 returns. Reads and writes of different channels run in the same cycle.
 
@@ -174,11 +178,13 @@ functional access reaches a macro in any cycle of the hold.
 Size
 ~~~~
 
-The unit holds 1,309 flops: 281 in the FIFO and sample bus, 408 of channel state (8 channels of a 24-bit
-count, a 17-bit level and a 10-bit angle), 352 port A registers (44 for each macro) and about 270 of
-pipeline and port registers. In the chip's synthesis with the flow's settings the unit takes 6,324 cells
-without buffers. This is above the plan's 2,500 cells, mainly because every flop of channel state needs a
-write enable and a synchronous clear, and each macro has its own port A registers.
+The unit holds 1,349 flops: 281 in the FIFO and sample bus, 408 of channel state (8 channels of a 24-bit
+count, a 17-bit level and a 10-bit angle), 352 port A registers (44 for each macro), the 32-bit history
+word with its 8 write flags, and about 270 of pipeline and port registers. In the chip's synthesis with
+the flow's settings (commit 83d5e94 with the history word register added) the unit takes 6,573 cells
+without buffers, its FIFO and CORDIC included. This is above the plan's 2,500 cells, mainly because
+every flop of channel state needs a write enable and a synchronous clear, and each macro has its own
+port A registers.
 
 The returning history word is selected by 32 kept one-bit registers, one for each byte of each channel,
 rather than by the registered channel number. The eight output registers lie along the whole history

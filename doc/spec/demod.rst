@@ -224,9 +224,10 @@ largest table magnitude is 256.56, so a point grows by at most 0.22% and one rou
 the largest derotated magnitude (23,170) no component can reach 2^15 in seven stages, and no stage needs
 saturation. Tone f is found at the bit-reversed address of f mod 128.
 
-A stage reads one word per cycle, top then bottom of each pair, and writes both results 6 and 7 cycles
-later, since the multiplier registers its products before the sum. The next stage starts 6 cycles after
-the last read, so a stage takes 134 cycles.
+A stage reads one word per cycle, top then bottom of each pair. The selected read word is registered
+before the butterfly adders, and the two results of a pair are written 7 and 8 cycles after its first
+read, since the multiplier registers its products before the sum. The next stage starts 7 cycles after
+the last read, so that it reads only written words, and a stage takes 135 cycles.
 
 Channel estimate
 ~~~~~~~~~~~~~~~~
@@ -339,15 +340,17 @@ Interface between rx_demod and rx_fft
 Cycles
 ~~~~~~
 
-A symbol step takes 256 cycles of reads, 7 x 134 = 938 cycles of stages, about 40 cycles for the pilots
+A symbol step takes 256 cycles of reads, 7 x 135 = 945 cycles of stages, about 40 cycles for the pilots
 and the angle and about 220 cycles for the data tones. The two shared multipliers need two cycles for
 each complex product, and the four-entry output queue holds a tone back while four are under way. In
 simulation with the port granting every read but the capture writes, a symbol step took 1,482 to 1,484
 cycles from ``fft_start`` to ``fft_done``, an LTF step 1,725 to 1,727 cycles and a fine offset step 297
-to 298 cycles. With eight OFDM channels a symbol arrives every 14,160 cycles on each, so eight steps and
-their scans (about 8 x 1,507 = 12,056 cycles) use 85% of the time, and a step may take 1,770 cycles on
-average. The fine offset and LTF steps of a frame, with two scans, take about 2,070 cycles against the
-3,540 of the two symbols of air time that the LTF spans.
+to 298 cycles. These figures were measured with 134-cycle stages. The read word register adds one cycle
+to each stage, so a symbol or LTF step now takes 7 cycles more (1,489 to 1,491 and 1,732 to 1,734
+cycles), which is counted and has not been measured again. With eight OFDM channels a symbol arrives
+every 14,160 cycles on each, so eight steps and their scans (about 8 x 1,514 = 12,112 cycles) use 86% of
+the time, and a step may take 1,770 cycles on average. The fine offset and LTF steps of a frame, with
+two scans, take about 2,080 cycles against the 3,540 of the two symbols of air time that the LTF spans.
 
 Memory use
 ~~~~~~~~~~
