@@ -2,8 +2,8 @@ Design review
 =============
 
 Each row is a fault that a worked case showed in the architecture, either before design work or in a later
-change, with its fix. Bench runs are the ``+test`` runs of ``tb/cashew_rx_tb.sv``. A row that depends on a
-physical stage not yet run says which one.
+change, with its fix. Bench runs are the ``+test`` runs of ``tb/cashew_rx_tb.sv``. Where a row cites a layout
+result, it names the run.
 
 The cases were worked at the planned ``LANE_COUNT`` of 12. The first synthesis at 12 lanes counted 77,434
 logic cells against the estimate of about 33,000 (runs/synth_lane12.rst), so the chip is built with 8
@@ -60,7 +60,8 @@ and only M13 keeps its 12-lane figure, to explain the change.
        write fault, and fails every good die when port B runs 256 words ahead.
      - Serious
      - Port A of every macro, then port B of the two-port ones, each reported on its own.
-     - ``+test=bist`` reads all 20 results as passing. No faulty macro is simulated.
+     - ``+test=bist`` reads all 20 results as passing. ``make own-checks-bad`` runs the BIST on the final
+       netlist with a stuck bit in the context memory model, and result 19 then fails at address 0.
    * - R7
      - The first passes after a reset read unwritten history, so simulation goes unknown and silicon raises
        false or repeated detect events for the first K + B - 1 samples (71.25 us at B = 8).
@@ -81,45 +82,46 @@ and only M13 keeps its 12-lane figure, to explain the change.
      - Serious
      - The boundary registers run on ``clk_host`` and launch on its falling edge. The divider is bypassed in
        test mode.
-     - Pending: sign-off run. Every bench run checks that the outputs change only on the falling edge of
-       ``host_clk``.
+     - Setup and hold of the host outputs pass in every mode at every corner (fourth whole sign-off run, layout of commit df276c9).
+       Every bench run checks that the outputs change only on the falling edge of ``host_clk``.
    * - R10
      - At the slow corner the macro data and address inputs need about 1.0 ns of hold, more than a scan
        flop and one delay cell give.
      - Serious
      - About 1.1 ns of minimum delay on each of about 950 inputs, counted in the cell and area budget.
-     - Pending: sign-off run
+     - Hold is met in every mode at every corner, +0.044 ns worst (fourth whole sign-off run, layout of commit df276c9).
    * - R11
      - Stacked FFT buffers put the pin edge of one macro against the back of the other, under blocked
        Metal1 to Metal4.
      - Serious
      - The buffers face each other across a channel of at least 100 um.
-     - Pending: placement
+     - ``scripts/check_floorplan.tcl`` checks the channel and the pin sides after detailed placement.
    * - M1
      - A 4 mA pad takes 8.6 ns into 10 pF, too slow for ``jtag_tdo`` and tight for the host bus.
      - Minor
      - Every output uses the 16 mA pad.
-     - Pending: sign-off run
+     - Open: the bond pads read 2.812 ns of slew at the slow corner into 10 pF against the 0.75 ns limit
+       (fourth whole sign-off run, layout of commit df276c9), listed in ``signoff/pending``.
    * - M2
      - After derate and setup a two-port read leaves about 0.9 ns, not 1.2 ns.
      - Minor
      - Budget corrected. Every macro output is registered with no logic in front.
-     - Pending: sign-off run
+     - No macro read path is among the setup misses of the fourth whole sign-off run, layout of commit df276c9.
    * - M3
      - 8,000 scan flops at 68.9 um² take 0.55 mm², and the core may grow to about 1,934 by 2,321 um.
      - Minor
-     - The first synthesis sets the core size.
-     - Pending: placement
+     - The first synthesis sets the core size, fixed since RTL freeze at 2,095.68 x 2,517.48 um.
+     - ``scripts/check_floorplan.tcl`` checks the outline and the starting utilization (51.9%).
    * - M4
      - The 31 west pads fill the pad row, and some supply pads need an I/O filler beside them.
      - Minor
      - The die grows by the fillers.
-     - Pending: sign-off run
+     - DRC is clean on the pad ring (fourth whole sign-off run, layout of commit df276c9).
    * - M5
      - A core at 52% utilization can be shorter than the 2,138 um history column.
      - Minor
      - Outline and utilization stay fixed, and the column arrangement gives way.
-     - Pending: placement
+     - ``scripts/check_floorplan.tcl`` and sign-off's ``placement`` check (fourth whole sign-off run, layout of commit df276c9).
    * - M6
      - Without a boundary-scan register the TAP is not compliant for board test.
      - Minor
@@ -129,12 +131,12 @@ and only M13 keeps its 12-lane figure, to explain the change.
      - The platform's 2.2 um TopMetal straps leave about 18 mV of drop against 19.2 mV.
      - Minor
      - Straps are sized from the drop map.
-     - Pending: sign-off run
+     - Static drop 0.618% on VDD and 0.514% on VSS against 1.6% (fourth whole sign-off run, layout of commit df276c9).
    * - M8
      - Metal5 straps over the macros take the only layer on which the west pad signals cross them.
      - Minor
      - Stacked vias from TopMetal2 or short Metal5 straps, keeping tracks for the pad signals.
-     - Pending: routing
+     - Routing has 0 violations and DRC is clean (fourth whole sign-off run, layout of commit df276c9).
    * - M9
      - With K = 11 B the window and the detection gain follow ``LANE_COUNT``.
      - Minor
@@ -144,7 +146,7 @@ and only M13 keeps its 12-lane figure, to explain the change.
      - The detect path from the farthest lane to the east pad is about 1.6 mm.
      - Minor
      - Pipelined, 7 cycles in the detector and at most 6 in the host interface against 16.
-     - No run measures the latency yet.
+     - ``scripts/detect_latency.sh`` measures 11 to 15 cycles in RTL simulation.
    * - M11
      - An in-place FFT in one single-port buffer needs about 1,920 cycles a symbol against 1,770.
      - Minor
