@@ -95,9 +95,9 @@ $(STAMPS)/cts.hash: $(BUILD_DIR)/detail_place.odb FORCE
 
 $(STAMPS)/global_route.hash: $(BUILD_DIR)/cts.odb FORCE
 	@$(STAMP) $@ $< flow/global_route.tcl flow/channels.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl \
-	  flow/global_connect.tcl $(FLOW_SDC) DIODE_CELL=$(DIODE_CELL) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	  flow/repair_slew.tcl flow/global_connect.tcl $(FLOW_SDC) DIODE_CELL=$(DIODE_CELL) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) "GLOBAL_ROUTE_ADJUSTMENTS=$(GLOBAL_ROUTE_ADJUSTMENTS)" \
-	  TNS_END_PERCENT=$(TNS_END_PERCENT) SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES)
+	  TNS_END_PERCENT=$(TNS_END_PERCENT) SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) SLEW_MARGIN=$(SLEW_MARGIN)
 
 $(STAMPS)/detail_route.hash: $(BUILD_DIR)/global_route.odb FORCE
 	@$(STAMP) $@ $< flow/detail_route.tcl flow/global_connect.tcl "FILL_CELLS=$(FILL_CELLS)" \
@@ -126,8 +126,9 @@ $(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash
 # incremental one (the last argument of eco_route in eco_round set to 1, ECO_FULL_ROUTE in
 # flow/eco_route.tcl) lengthened 22 nets at the history macros three to seven times.
 ECO_EDIT_INPUTS := flow/eco_edit.tcl flow/eco_netlist.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
-  flow/corner_slack.tcl $(FLOW_SDC) constraints/test.sdc TNS_END_PERCENT=$(TNS_END_PERCENT) \
+  flow/corner_slack.tcl flow/repair_slew.tcl $(FLOW_SDC) constraints/test.sdc TNS_END_PERCENT=$(TNS_END_PERCENT) \
   SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
+  SLEW_MARGIN=$(SLEW_MARGIN) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 eco_changes = $(foreach session,$(2),$(BUILD_DIR)/$(1)_$(session)_changes.tcl)
 

@@ -96,6 +96,11 @@ export TNS_END_PERCENT     = 100
 export SETUP_REPAIR_PASSES = 5
 export HOLD_SLACK_MARGIN   = 0.05
 
+# Slew repair aims this many percent under each pin's limit, the SDC's 0.75 ns or a macro pin's own. On
+# eco2.odb, slews extracted at the slow corner read 4 to 10% above the global-route and placement
+# estimates for half the pins over 0.6 ns and up to 25% for nine in ten.
+export SLEW_MARGIN = 20
+
 # Routing. The placer reads ROUTING_LAYER_ADJUSTMENTS, global routing its own set.
 export GLOBAL_ROUTE_ADJUSTMENTS     = Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export DIODE_CELL                   = sg13g2_antennanp

@@ -31,6 +31,7 @@ read_db $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
 source $::env(FLOW_DIR)/read_libraries.tcl
 source $::env(FLOW_DIR)/read_constraints.tcl
 source $::env(FLOW_DIR)/corner_slack.tcl
+source $::env(FLOW_DIR)/repair_slew.tcl
 source $::env(FLOW_DIR)/eco_netlist.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -95,8 +96,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 if {$mode eq "flow"} {
   set_false_path -to [get_ports {host_data[*] host_tag[*] host_valid}]
 }
-if {$mode eq "flow" && $corner eq "slow"} {
-  repair_design
+set slew_repair [expr {$mode eq "flow" && $corner eq "slow"}]
+if {$slew_repair} {
+  repair_slew
   report_corner_slack "Slew, capacitance and fanout repaired"
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp
 }
@@ -124,6 +126,12 @@ for {set round 0} {$round < 2} {incr round} {
 }
 puts "Delay cells put in front of hold misses: $delay_cells"
 report_corner_slack "Delay cells added"
+
+# Repair the slew of the hold buffers and delay cells
+if {$slew_repair} {
+  repair_slew
+  report_corner_slack "Slew repaired after hold"
+}
 
 # Legalize only the new and resized cells
 set unchanged [dict get [lindex $before 0]]

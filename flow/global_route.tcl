@@ -4,6 +4,7 @@ read_db $::env(BUILD_DIR)/cts.odb
 source $::env(FLOW_DIR)/read_libraries.tcl
 source $::env(FLOW_DIR)/read_constraints.tcl
 source $::env(FLOW_DIR)/corner_slack.tcl
+source $::env(FLOW_DIR)/repair_slew.tcl
 set ::clock_tree_built 1
 read_constraints flow
 set_propagated_clock [all_clocks]
@@ -100,7 +101,7 @@ proc route_again {after} {
 # Repair slew, capacitance and fanout with global-route parasitics, then setup, and route again the nets
 # that the repairs and legalization changed
 estimate_parasitics -global_routing
-repair_design
+repair_slew
 detailed_placement
 route_again design
 
@@ -110,6 +111,11 @@ set_false_path -setup -to [get_ports {host_data[*] host_tag[*] host_valid}]
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp
 detailed_placement
 route_again setup
+
+# Repair slew again on the final routes. The full route after each repair moves other nets too.
+repair_slew
+detailed_placement
+route_again slew
 
 # Repair antennas by the technology rules
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 10
