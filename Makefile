@@ -121,10 +121,8 @@ $(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash
 # those before it, and one routing session that replays all of them. Each round repairs with the flow
 # constraints at the slow corner (slew, setup, hold), the test constraints at the slow corner (hold), then
 # both at the fast corner (hold), and routes only the nets it touches. The second round repairs the first
-# one's routes: its new nets had only estimated parasitics in the sessions, and its diode rounds add load
-# (a new buffer across the history column reached 2.1 ns of slew). A full reroute in place of the
-# incremental one (the last argument of eco_route in eco_round set to 1, ECO_FULL_ROUTE in
-# flow/eco_route.tcl) lengthened 22 nets at the history macros three to seven times.
+# one's routes, whose new nets had only estimated parasitics in the sessions. A full reroute in place of
+# the incremental one lengthened 22 nets at the history macros three to seven times (runs/eco_rounds.rst).
 ECO_EDIT_INPUTS := flow/eco_edit.tcl flow/eco_netlist.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
   flow/corner_slack.tcl flow/repair_slew.tcl $(FLOW_SDC) constraints/test.sdc TNS_END_PERCENT=$(TNS_END_PERCENT) \
   SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
@@ -154,17 +152,16 @@ $$(BUILD_DIR)/$(1)_$(3)_$(4)_changes.tcl: $$(STAMPS)/$(1)_$(3)_$(4).hash
 	  CORNERS=$(3) ECO_INPUT=$(2) $$(OPENROAD) -log $$(LOGS)/$(1)_$(3)_$(4)_edit.log flow/eco_edit.tcl
 endef
 
-# eco_route round input sessions full-route
+# eco_route round input sessions
 define eco_route
 $$(STAMPS)/$(1).hash: $$(BUILD_DIR)/$(2).odb $$(call eco_changes,$(1),$(3)) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) flow/eco_route.tcl flow/eco_netlist.tcl flow/read_libraries.tcl \
 	  flow/global_connect.tcl DIODE_CELL=$$(DIODE_CELL) "FILL_CELLS=$$(FILL_CELLS)" \
-	  DETAILED_ROUTE_END_ITERATION=$$(DETAILED_ROUTE_END_ITERATION) ECO_FULL_ROUTE=$(4) \
-	  "GLOBAL_ROUTE_ADJUSTMENTS=$$(GLOBAL_ROUTE_ADJUSTMENTS)" MIN_ROUTING_LAYER=$$(MIN_ROUTING_LAYER) \
+	  DETAILED_ROUTE_END_ITERATION=$$(DETAILED_ROUTE_END_ITERATION) MIN_ROUTING_LAYER=$$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$$(MAX_ROUTING_LAYER) ROUTE_CORES=$$(ROUTE_CORES)
 
 $$(BUILD_DIR)/$(1).odb: $$(STAMPS)/$(1).hash
-	ECO_CHANGES="$$(call eco_changes,$(1),$(3))" CORNERS=slow ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_FULL_ROUTE=$(4) \
+	ECO_CHANGES="$$(call eco_changes,$(1),$(3))" CORNERS=slow ECO_INPUT=$(2) ECO_OUTPUT=$(1) \
 	  openroad -no_init -no_splash -exit -threads $$(ROUTE_CORES) -log $$(LOGS)/$(1)_route.log flow/eco_route.tcl
 endef
 
@@ -174,7 +171,7 @@ eco_round = $(eval $(call eco_extract,$(1),$(2))) \
   $(eval $(call eco_session,$(1),$(2),slow,test,slow_flow)) \
   $(eval $(call eco_session,$(1),$(2),fast,flow,slow_flow slow_test)) \
   $(eval $(call eco_session,$(1),$(2),fast,test,slow_flow slow_test fast_flow)) \
-  $(eval $(call eco_route,$(1),$(2),slow_flow slow_test fast_flow fast_test,0))
+  $(eval $(call eco_route,$(1),$(2),slow_flow slow_test fast_flow fast_test))
 
 $(call eco_round,eco,detail_route)
 $(call eco_round,eco2,eco)

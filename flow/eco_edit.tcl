@@ -27,6 +27,10 @@ set mode $::env(ECO_MODE)
 if {$mode ni {flow test}} {
   error "eco_edit: no ECO mode $mode"
 }
+set estimate $::env(ECO_ESTIMATE)
+if {$estimate ni {placement global_routing}} {
+  error "eco_edit: no ECO estimate $estimate"
+}
 read_db $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
 source $::env(FLOW_DIR)/read_libraries.tcl
 source $::env(FLOW_DIR)/read_constraints.tcl
@@ -78,7 +82,7 @@ set before [eco_snapshot $block]
 # placement the changed nets are estimated from their placement instead: on the first round's database the
 # global route over the detailed wires reached 3 of the 4 pins of a net that the first round had buffered,
 # and the slew repair stopped (RSZ-0074).
-if {$::env(ECO_ESTIMATE) eq "placement"} {
+if {$estimate eq "placement"} {
   estimate_parasitics -placement
 } else {
   global_route -allow_congestion

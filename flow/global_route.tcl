@@ -85,11 +85,12 @@ global_route \
   -verbose
 
 # Route the whole chip again after a repair. An incremental route keeps every other net's route and can only
-# detour the changed ones: after the slew repair of the tree of commit 0c4ce84 it stopped on one gcell over
-# its capacity beside the g_hist[5] pins (GRT-0232), where the full route had removed the same overflow by
-# moving other nets. A full route takes about three minutes. Its new routes need new parasitics: an
-# incremental route updates those of the nets it changes, a full route none, and the setup repair after it
-# then read the old estimate and found no violation where the new routes gave -1.278 ns.
+# detour the changed ones, and after the slew repair of the tree of commit 0c4ce84 it stopped on one gcell
+# over its capacity beside the g_hist[5] pins (GRT-0232). With that placement a full route stopped there too.
+# The wrapper placement of commit 0080afd cured the cause, and the full route, about three minutes, stays so
+# that each repair gets routes of its own. Its new routes need new parasitics: an incremental route updates
+# those of the nets it changes, a full route none, and the setup repair after it then read the old estimate
+# and found no violation where the new routes gave -1.278 ns.
 proc route_again {after} {
   global_route \
     -congestion_iterations 30 \
@@ -98,8 +99,8 @@ proc route_again {after} {
   estimate_parasitics -global_routing
 }
 
-# Repair slew, capacitance and fanout with global-route parasitics, then setup, and route again the nets
-# that the repairs and legalization changed
+# Repair slew, capacitance and fanout with global-route parasitics, then setup, and route the whole chip
+# again after each
 estimate_parasitics -global_routing
 repair_slew
 detailed_placement
