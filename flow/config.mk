@@ -90,6 +90,9 @@ export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE     = 300
 export CTS_BUF_LIST     = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Clock nets route on the two upper signal layers, which have a third of the resistance of Metal2 and Metal3
+export CLOCK_MIN_ROUTING_LAYER = Metal4
+export CLOCK_MAX_ROUTING_LAYER = Metal5
 
 # Timing repair after the tree
 export TNS_END_PERCENT     = 100

@@ -7,6 +7,9 @@ source $::env(FLOW_DIR)/corner_slack.tcl
 read_constraints flow
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Estimate clock wires on the layers that global routing gives them, so that the tree is sized for their RC
+set_wire_rc -clock -layers "$::env(CLOCK_MIN_ROUTING_LAYER) $::env(CLOCK_MAX_ROUTING_LAYER)"
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -98,6 +101,39 @@ while {$crowded > 0} {
   }
 }
 puts "Buffers added to split clock nets over 8 loads: $split"
+
+# Drive the core clock from a buffer beside its pad. The pad itself drove the 1.5 mm of wire to the tree root,
+# and once routed its slew of 0.7 ns cost the root buffer 0.4 ns.
+foreach pin [[[$block findBTerm clk_core] getNet] getITerms] {
+  if {[[[$pin getInst] getMaster] getName] eq "sg13g2_IOPadIn"} {
+    set pad_output [[$pin getInst] findITerm p2c]
+  }
+}
+set root_loads {}
+foreach pin [[$pad_output getNet] getITerms] {
+  if {[$pin isInputSignal]} {
+    lappend root_loads $pin
+  }
+}
+lassign [add_clock_buffer [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_pad_clk_core [$pad_output getNet]] \
+  pad_buffer pad_net
+foreach pin $root_loads {
+  $pin disconnect
+  $pin connect $pad_net
+}
+set box [$pad_output getBBox]
+set core [$block getCoreArea]
+set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+$pad_buffer setLocation $x $y
+$pad_buffer setPlacementStatus PLACED
+puts "Core clock pad buffered for [llength $root_loads] loads"
+
+# Put the host clock mux's test inverter on the mux. The placer left it beside the divider register, about
+# 500 um away, where its small drive took 0.3 ns over the wire once routed.
+set host_mux [$block findInst u_core/u_clocks/u_host_mux/u_cell]
+set host_inverter [[odb::dbNet_getFirstOutput [[$host_mux findITerm A1] getNet]] getInst]
+$host_inverter setLocation {*}[$host_mux getLocation]
 
 # Give the clock tap of a register: the input net of the buffer one level above its leaf buffer, or higher
 # where that net already has eight loads. Clock gates count as a level.
@@ -274,6 +310,32 @@ proc nearest_tap {x y want} {
   lset ::tap_data $best 4 [expr {[lindex $::tap_data $best 4] - 1}]
   return [lindex $::tap_data $best 0]
 }
+
+# Feed the host clock mux's test input from the register tree tap that brings the host registers level with
+# the register mean in scan shift and capture. On a leaf, the inverter, the mux and the host tree came on top of
+# the whole register tree, and the host port registers were 1.7 ns late once routed.
+proc pin_arrival {iterm edge} {
+  return [get_property [sta::find_pin [$iterm getName]] arrival_max_$edge]
+}
+set host_output [$host_mux findITerm X]
+set host_arrivals {}
+foreach sink [clock_sinks [$host_output getNet]] {
+  lappend host_arrivals [pin_arrival $sink rise]
+}
+set below [expr {[tcl::mathop::+ {*}$host_arrivals] / [llength $host_arrivals] - [pin_arrival $host_output fall]}]
+set mux_edge [get_timing_edges -from [get_pins [[$host_mux findITerm A1] getName]] \
+  -to [get_pins [$host_output getName]]]
+set mux_delay [get_property $mux_edge delay_max_fall]
+set inverter_input [$host_inverter findITerm A]
+set inverter_delay [expr {[pin_arrival [$host_mux findITerm A1] fall] - [pin_arrival $inverter_input rise]}]
+set branch [expr {$inverter_delay + $mux_delay + $below}]
+set before [expr {[pin_arrival $inverter_input rise] + $branch}]
+lassign [$host_inverter getLocation] x y
+set buffer [nearest_tap $x $y [expr {$target - $branch}]]
+$inverter_input disconnect
+$inverter_input connect [[$buffer findITerm X] getNet]
+puts [format "Host registers in test mode: %.3f ns below the tap, %.3f ns before, %.3f ns wanted at the tap, from %s" \
+  $branch $before [expr {$target - $branch}] [$buffer getName]]
 
 # Move each clock gate onto the register tree net whose arrival, plus the gate and its own subtree, comes
 # nearest the registers' mean

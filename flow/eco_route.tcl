@@ -9,7 +9,8 @@ read_db $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
 source $::env(FLOW_DIR)/read_libraries.tcl
 source $::env(FLOW_DIR)/eco_netlist.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(CLOCK_MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
 # Replay the changes and route the touched nets again

@@ -71,8 +71,10 @@ foreach net [$block getNets] {
 }
 puts "Clock nets taken off their non-default rule: $cleared"
 
-# Route signals on Metal2 to Metal5, with the capacity the detailed router can use
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Route signals on Metal2 to Metal5 and clock nets on Metal4 and Metal5, with the capacity the detailed router
+# can use
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(CLOCK_MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

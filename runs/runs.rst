@@ -189,6 +189,15 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 
      - clean
      - 1.74
+   * - Clock nets on Metal4 and Metal5, host test clock from a tap near the root (cts_clock_layers.rst)
+     - 83d5e94 and edits
+     - global route of the tree database, without repairs
+     - -2.844 (global route, one corner loaded)
+     - 
+     - -0.254 (func, before the ECO)
+     - 0
+     - 
+     - 
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global

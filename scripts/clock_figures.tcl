@@ -38,15 +38,17 @@ if {$tree_buffers == 0} {
   puts "CLOCK FIGURES FAIL: no clock tree in the database"
   exit 1
 }
-# Routed parasitics where the database has them, else the placement estimate
+# Routed parasitics where the database has them, else the placement estimate with clock wires on their own
+# layers. Propagate the clocks first, since the estimate leaves out the wires of ideal clock nets.
+set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
   puts "Parasitics: $::env(SPEF)"
 } else {
+  set_wire_rc -clock -layers "$::env(CLOCK_MIN_ROUTING_LAYER) $::env(CLOCK_MAX_ROUTING_LAYER)"
   estimate_parasitics -placement
   puts "Parasitics: placement estimate"
 }
-set_propagated_clock [all_clocks]
 
 # Give the insertion delay at a register clock pin, from the clock edge that makes it active. A pin
 # whose rising edge comes later than its falling edge sits behind an odd number of inverters, so its

@@ -197,6 +197,12 @@ budgets count from the mean clock arrival at the registers, so the registers of 
 together, and a long tree raises the hold that the macro inputs need. ``scripts/clock_figures.tcl`` holds
 the tree database to the limits below at the slow corner.
 
+Clock nets are routed on Metal4 and Metal5, and the tree is built and timed with the RC of those layers. A
+buffer beside the ``clk_core`` pad drives the wire to the tree root. In test mode the host boundary
+registers take the core clock through the inverter ahead of ``u_host_mux`` and then the host tree, so that
+inverter is fed from a register tree tap near the root, chosen so that the host registers arrive with the
+mean of the core registers.
+
 .. list-table:: Clock tree limits at the slow corner
    :header-rows: 1
    :widths: 50 20 30
