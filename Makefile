@@ -289,6 +289,87 @@ layout-picture: $(BUILD_DIR)/final.gds
 	klayout -zz -r flow/layout_picture.py -rd gds_file=$(GDS_DIR)/sealed.gds \
 	  -rd lyp_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png_file=runs/layout.png
 
+# Hand-off views of the final build: the signed-off stream, abstract, netlists, and timing views by corner
+# (Liberty in func mode, SPEF) and by mode (SDC). Each timing view is written in a session of its own.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func bist jtag shift capture
+HANDOFF_TEXT_VIEWS := $(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(DESIGN_NAME)_$(mode).sdc)
+HANDOFF_VIEWS := $(DESIGN_NAME).gds $(DESIGN_NAME).v $(DESIGN_NAME)_pg.v $(HANDOFF_TEXT_VIEWS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).spef)
+HANDOFF_SCRIPT := flow/handoff.tcl flow/corner_libraries.tcl flow/read_constraints.tcl
+
+TEST_PINS_TABLES := $(addprefix $(HANDOFF_DIR)/,test_pins_pads.inc test_pins_chains.inc)
+
+.PHONY: handoff handoff-commit handoff-check handoff-check-bad test-pins
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(TEST_PINS_TABLES)
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(BUILD_DIR)/final.odb $(HANDOFF_SCRIPT)
+	mkdir -p $(@D) $(LOGS)
+	HANDOFF_VIEW=netlist HANDOFF_OUTPUT=$@ $(OPENROAD) -log $(LOGS)/handoff_netlist.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_pg.v: $(BUILD_DIR)/final.odb
+	mkdir -p $(@D)
+	cp $(BUILD_DIR)/final_pg.v $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(BUILD_DIR)/final.odb $(HANDOFF_SCRIPT)
+	mkdir -p $(@D) $(LOGS)
+	HANDOFF_VIEW=lef HANDOFF_OUTPUT=$@ $(OPENROAD) -log $(LOGS)/handoff_lef.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(BUILD_DIR)/final.odb $(HANDOFF_SCRIPT)
+	mkdir -p $(@D) $(LOGS)
+	HANDOFF_VIEW=spef HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@ \
+	  $(OPENROAD) -log $(LOGS)/handoff_spef_$*.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(HANDOFF_SCRIPT) $(ALL_SDC)
+	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_OUTPUT=$@ \
+	  $(OPENROAD) -log $(LOGS)/handoff_liberty_$*.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(BUILD_DIR)/final.odb $(HANDOFF_SCRIPT) $(ALL_SDC)
+	mkdir -p $(@D) $(LOGS)
+	HANDOFF_VIEW=sdc HANDOFF_MODE=$* HANDOFF_OUTPUT=$@ \
+	  $(OPENROAD) -log $(LOGS)/handoff_sdc_$*.log flow/handoff.tcl
+
+# Test pin map tables for doc/test_pins.rst, from the final database and the stitch report
+$(TEST_PINS_TABLES) &: $(BUILD_DIR)/final.odb $(BUILD_DIR)/reports/scan_chains.rpt scripts/test_pins.tcl
+	mkdir -p $(HANDOFF_DIR) $(LOGS)
+	TEST_PINS_DB=$(BUILD_DIR)/final.odb SCAN_REPORT=$(BUILD_DIR)/reports/scan_chains.rpt TEST_PINS_DIR=$(HANDOFF_DIR) \
+	  $(OPENROAD) -log $(LOGS)/test_pins.log scripts/test_pins.tcl
+
+test-pins: $(TEST_PINS_TABLES)
+	cp $^ doc/
+
+# Copy the small text views and the pin map tables into the repository, where sign-off compares them with
+# the built ones
+handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT_VIEWS)) test-pins
+	mkdir -p handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT_VIEWS)) handoff/
+
+# Read every view back in the tool that uses it, and compare its slack in every mode and corner with the
+# figures of a whole sign-off run
+HANDOFF_REFERENCE ?= $(SIGNOFF_OUT)/whole/report.json
+HANDOFF_CHECK = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_REFERENCE=$(HANDOFF_REFERENCE) tclsh scripts/handoff_check.tcl
+handoff-check: handoff
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODES="$(HANDOFF_MODES)" $(HANDOFF_CHECK)
+
+# The read-back must fail on a Liberty view with a wrong arc and on a truncated SPEF, timing func mode alone
+HANDOFF_BAD_DIR := $(BUILD_DIR)/handoff_bad
+handoff-check-bad: handoff
+	tests/cases/handoff_bad.sh $(HANDOFF_DIR) $(HANDOFF_BAD_DIR)
+	if HANDOFF_DIR=$(HANDOFF_BAD_DIR) HANDOFF_MODES=func $(HANDOFF_CHECK) > $(LOGS)/handoff_check_bad.log 2>&1; then \
+	  cat $(LOGS)/handoff_check_bad.log; echo "handoff_check passed bad views"; exit 1; \
+	fi
+	cat $(LOGS)/handoff_check_bad.log
+	grep -q "liberty typ_1p20V_25C has other arcs" $(LOGS)/handoff_check_bad.log
+	grep -q -E "func slow_1p08V_125C: [0-9]+ drivers without parasitics|timing:func:slow_1p08V_125C did not finish" \
+	  $(LOGS)/handoff_check_bad.log
+	echo "handoff_check failed both bad views as expected"
+
 # Run an OpenROAD script of your own with the flow's settings
 run:
 	$(OPENROAD) $(SCRIPT)
@@ -389,9 +470,11 @@ own-checks-bad: $(OWN_NETLIST) $(BUILD_DIR)/cts.odb
 	  scripts/clock_figures.tcl
 	echo "every own check failed its bad input as expected"
 
-# Rebuild the chip to GDS, then run the whole sign-off and the own checks
-signoff: $(BUILD_DIR)/final.gds
+# Rebuild the chip to GDS and its hand-off views, then run the whole sign-off, the own checks and the
+# read-back of the views against the whole run
+signoff: $(BUILD_DIR)/final.gds handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/whole || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status

@@ -112,10 +112,11 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # Timing ECO on the routed database. Parasitics come from the kit's OpenRCX rules with the technology LEF's
 # cut resistances, and the capacitance is scaled by corner: maximum RC at the slow corner, minimum at the
-# fast one, about 12% from nominal.
+# fast one, about 12% from nominal. The hand-off views use the same rules, nominal at the typical corner.
 export ECO_HOLD_MARGIN = 0.05
 export ECO_RCX_RULES   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export ECO_C_SCALE_slow = 1.12
+export ECO_C_SCALE_typ  = 1.0
 export ECO_C_SCALE_fast = 0.88
 # Estimate of the changed nets in the repair sessions: global routes in the first round, placement in the
 # second (see flow/eco_edit.tcl)

@@ -43,7 +43,7 @@ Results
 -------
 
 Before is ``cts.odb`` of the build of commit df276c9, and after is the same detailed placement through the
-new ``flow/cts.tcl`` (commit 83d5e94 with this change). For the global-route figures each database was
+new ``flow/cts.tcl`` (commit 629fe95). For the global-route figures each database was
 routed with the settings of ``flow/global_route.tcl`` but without its diodes and repairs, and parasitics
 came from ``estimate_parasitics -global_routing``. Figures are at the slow corner with one corner loaded.
 

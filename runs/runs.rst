@@ -20,11 +20,11 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
    * - First synthesis, 12 lanes (synth_lane12.rst)
      - 71526b1
      - synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 1.14
    * - Placement, 12 lanes
      - a367739 and edits
@@ -33,7 +33,7 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - -4,481
      - -0.49
      - not routed
-     - 
+     -
      - 1.47
    * - Placement, 12 lanes, new search unit
      - cf2e781 and edits
@@ -42,8 +42,8 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - -3,886
      - -0.67
      - not routed
-     - 
-     - 
+     -
+     -
    * - Placement, 8 lanes, registered memory inputs and hold copies
      - 5ae06b7
      - detailed placement
@@ -51,16 +51,16 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - -4,555
      - -0.66
      - not routed
-     - 
-     - 
+     -
+     -
    * - CI, 8 lanes (synth_lane8.rst)
      - ee90d9c
      - global placement
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - not routed
-     - 
+     -
      - 1.35
    * - Placement and tree, pipelined RTL (place_pipelined.rst)
      - 601744c
@@ -69,7 +69,7 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0 (place), -2.13 (tree)
      - -0.145 (tree)
      - 6,423 (older netlist, diagnostic run)
-     - 
+     -
      - 1.52
    * - Global route, density 0.50, 130 um channels (route_first.rst)
      - 19542f7 settings
@@ -78,17 +78,17 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - -17.3 (tree)
      - -0.046 (tree)
      - 10,579
-     - 
-     - 
+     -
+     -
    * - Detailed route (route_detailed.rst)
      - d0f6019
      - detailed route, 0 router violations, 50 antenna nets; ECO stopped at DRT-0352
      - 0.000 (ECO, slow, flow constraints, host outputs left out)
-     - 
+     -
      - -1.836 routed, 0.000 after ECO repair (slow)
      - 0
      - 0
-     - 
+     -
    * - Global route, history channels blocked in placement (route_fenced.rst)
      - d0f6019
      - global route, no overflow
@@ -96,35 +96,35 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - -0.730 (tree)
      - -0.300 (tree)
      - 0
-     - 
-     - 
+     -
+     -
    * - First ECO to the end, timed without wire parasitics (eco_first.rst)
      - cbae564
      - final database
-     - 
-     - 
+     -
+     -
      - 0.000 (its own view)
-     - 
+     -
      - 0 router
-     - 
+     -
    * - First whole sign-off run (signoff_first.rst)
      - cbae564
      - GDS with seal ring and fill
      - -0.906 (signed off, extracted)
      - -6.98
      - -0.152 (fast)
-     - 
+     -
      - see record
-     - 
+     -
    * - ECO with extracted parasitics and slew repair (eco_first.rst, last part)
      - after cbae564
      - repair done, detailed route not converged
      - -0.240 (its own view)
      - -0.449
      - 0.000 (slow)
-     - 
+     -
      - 707 router
-     - 
+     -
 
    * - ECO in four repair sessions and a full reroute (eco_sessions.rst)
      - b62721b
@@ -134,14 +134,14 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0.000 (all four views)
      - 0
      - 0 router, 1 antenna net
-     - 
+     -
    * - Second whole sign-off run (signoff_second.rst)
      - 1f01806
      - GDS with seal ring and fill
      - -1.301 (signed off, extracted)
      - -6.78
      - -0.896 (slow)
-     - 
+     -
      - DRC and LVS clean
      - 1.77
    * - Second ECO round on the rerouted database (eco_sessions.rst)
@@ -150,18 +150,18 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - -1.077 (its own view)
      - -1.842
      - 0.000 (both views)
-     - 
+     -
      - 0 router, 0 antenna nets; sign-off groups only: setup -0.876, recovery -4.365, hold met in func
      - 1.78
    * - Clock tree with bounded clusters, new stitching and FFT rounding (cts_tree.rst)
      - 047cbb8
      - global route stopped after its repairs (GRT-0232)
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0 before the repairs
-     - 
-     - 
+     -
+     -
    * - Wrappers at their pins, full global route after each repair (route_wrapper.rst)
      - 0080afd
      - detailed route: 0 router violations, 47 antenna nets, 6.73 m of wire
@@ -169,15 +169,15 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - -1.419
      - -2.605 (both corners loaded)
      - 0 after every repair
-     - 
-     - 
+     -
+     -
    * - One incremental ECO round, third whole sign-off run (eco_rounds.rst, signoff_third.rst)
      - 14c377c
      - GDS; sign-off: 24 pass, DRC and LVS clean, antenna 0
      - -0.756 (signed off, extracted)
      - -2.175
      - -0.117 (shift and capture only)
-     - 
+     -
      - clean
      - 1.74
    * - Second incremental ECO round, fourth whole sign-off run (eco_rounds.rst, signoff_third.rst)
@@ -186,18 +186,25 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - -0.396 (signed off, extracted)
      - -0.918
      - +0.044 (every mode)
-     - 
+     -
      - clean
      - 1.74
    * - Clock nets on Metal4 and Metal5, host test clock from a tap near the root (cts_clock_layers.rst)
-     - 83d5e94 and edits
+     - 629fe95
      - global route of the tree database, without repairs
      - -2.844 (global route, one corner loaded)
-     - 
+     -
      - -0.254 (func, before the ECO)
      - 0
-     - 
-     - 
+   * - Hand-off views read back in OpenSTA (handoff_views.rst)
+     - df276c9 build
+     - hand-off views
+     - -0.396 (equal to sign-off)
+     -
+     - +0.044 (every mode, equal to sign-off)
+     -
+     -
+     -
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global

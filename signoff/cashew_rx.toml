@@ -128,3 +128,21 @@ scheme = "qualified"
 from = ["u_core.u_mbist.bist_pass", "u_core.u_mbist.bist_fail_addr"]
 to = ["u_core.u_tap.dr"]
 reason = "BIST results are held from the end of a run until the next start, and Capture-DR loads them only while the synchronized done is high"
+
+# Hand-off views and test pin map tables, written by make handoff and copied into the repository by make
+# handoff-commit
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "$build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "$build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "$build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "doc/test_pins_*.inc"
+built = "$build/handoff/test_pins_*.inc"

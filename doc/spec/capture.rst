@@ -181,7 +181,7 @@ Size
 The unit holds 1,349 flops: 281 in the FIFO and sample bus, 408 of channel state (8 channels of a 24-bit
 count, a 17-bit level and a 10-bit angle), 352 port A registers (44 for each macro), the 32-bit history
 word with its 8 write flags, and about 270 of pipeline and port registers. In the chip's synthesis with
-the flow's settings (commit 83d5e94 with the history word register added) the unit takes 6,573 cells
+the flow's settings (commit 6126da4) the unit takes 6,573 cells
 without buffers, its FIFO and CORDIC included. This is above the plan's 2,500 cells, mainly because
 every flop of channel state needs a write enable and a synchronous clear, and each macro has its own
 port A registers.
