@@ -431,7 +431,7 @@ test-early: $(BUILD_DIR)/global_place.odb
 
 # The project's own checks beside sign-off, on the final netlist and the tree database
 OWN_NETLIST ?= $(BUILD_DIR)/final.v
-OWN_CHECKS := bist-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency
+OWN_CHECKS := bist-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency check-bond-pads
 .PHONY: own-checks own-checks-bad signoff $(OWN_CHECKS)
 
 bist-sim: $(OWN_NETLIST)
@@ -446,6 +446,12 @@ scan-sim: $(OWN_NETLIST)
 clock-figures: $(BUILD_DIR)/final.odb
 	CHECK_DB=$< SPEF=$(BUILD_DIR)/final.spef CORNERS=slow $(OPENROAD) -log $(LOGS)/clock_figures.log scripts/clock_figures.tcl
 
+# The bond pads of the output pads stand in for sign-off's listed pad pins on the board load
+IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+IO_CORNER_LIBS := $(addprefix $(IO_LIB_DIR)/sg13g2_io_,slow_1p08V_3p0V_125C.lib typ_1p2V_3p3V_25C.lib fast_1p32V_3p6V_m40C.lib)
+check-bond-pads: $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	python3 scripts/check_bond_pads.py $< constraints/mission.sdc $(IO_CORNER_LIBS)
+
 check-scan-final: $(BUILD_DIR)/final.odb
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$<
 
@@ -458,6 +464,7 @@ own-checks:
 # Each own check must fail on its bad input
 own-checks-bad: $(OWN_NETLIST) $(BUILD_DIR)/cts.odb
 	mkdir -p $(BUILD_DIR)/bad
+	! python3 scripts/check_bond_pads.py tests/cases/bond_pads_bad.v constraints/mission.sdc $(IO_CORNER_LIBS)
 	awk -v cell=RM_IHPSG13_2P_512x32_c2_bm_bist -v 'instance=g_hist[5]' -v pin=B_BIST_WEN -v "value=1'b0" \
 	  -f tests/cases/cut_pin.awk $(OWN_NETLIST) > $(BUILD_DIR)/bad/bist_cut.v
 	! BIST_DIR=$(BUILD_DIR)/bad/bist scripts/bist_sim.sh $(BUILD_DIR)/bad/bist_cut.v
