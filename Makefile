@@ -431,7 +431,7 @@ test-early: $(BUILD_DIR)/global_place.odb
 
 # The project's own checks beside sign-off, on the final netlist and the tree database
 OWN_NETLIST ?= $(BUILD_DIR)/final.v
-OWN_CHECKS := bist-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency check-bond-pads
+OWN_CHECKS := bist-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency check-bond-pads macro-antennas
 .PHONY: own-checks own-checks-bad signoff $(OWN_CHECKS)
 
 bist-sim: $(OWN_NETLIST)
@@ -458,6 +458,12 @@ check-scan-final: $(BUILD_DIR)/final.odb
 detect-latency:
 	scripts/detect_latency.sh
 
+# Antennas across macro edges, from the drawn layout with each diode counted from the metal level that joins
+# it. The deck takes about half an hour.
+macro-antennas: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb
+	CHECK_DB=$(BUILD_DIR)/final.odb ANTENNA_THREADS=$(NUM_CORES) \
+	  scripts/macro_antennas.sh $< $(BUILD_DIR)/macro_antennas $(DESIGN_NAME)
+
 own-checks:
 	$(call run_steps,$(OWN_CHECKS),own checks: )
 
@@ -468,13 +474,19 @@ own-checks-bad: $(OWN_NETLIST) $(BUILD_DIR)/cts.odb
 	awk -v cell=RM_IHPSG13_2P_512x32_c2_bm_bist -v 'instance=g_hist[5]' -v pin=B_BIST_WEN -v "value=1'b0" \
 	  -f tests/cases/cut_pin.awk $(OWN_NETLIST) > $(BUILD_DIR)/bad/bist_cut.v
 	! BIST_DIR=$(BUILD_DIR)/bad/bist scripts/bist_sim.sh $(BUILD_DIR)/bad/bist_cut.v
-	awk -v cell=sg13g2_sdfrbpq_1 -v 'instance=divider[1]$$_DFF' -v pin=RESET_B -v "value=1'b1" \
+	awk -v 'cell=sg13g2_sdfrbpq_[0-9]+' -v 'instance=divider[1]$$_DFF' -v pin=RESET_B -v "value=1'b1" \
 	  -f tests/cases/cut_pin.awk $(OWN_NETLIST) > $(BUILD_DIR)/bad/xprop_cut.v
 	! XPROP_DIR=$(BUILD_DIR)/bad/xprop scripts/xprop_sim.sh $(BUILD_DIR)/bad/xprop_cut.v
 	CHECK_DB=$(BUILD_DIR)/cts.odb BAD_DB=$(BUILD_DIR)/bad/clock_bad.odb $(OPENROAD) -log $(LOGS)/clock_bad.log \
 	  tests/cases/clock_bad.tcl
 	! CHECK_DB=$(BUILD_DIR)/bad/clock_bad.odb CORNERS=slow $(OPENROAD) -log $(LOGS)/clock_figures_bad.log \
 	  scripts/clock_figures.tcl
+	$(PYTHON_EXE) tests/cases/antenna_bad.py --out $(BUILD_DIR)/bad/antenna_bad.gds
+	status=0; ANTENNA_THREADS=1 scripts/macro_antennas.sh $(BUILD_DIR)/bad/antenna_bad.gds $(BUILD_DIR)/bad/antenna \
+	  antenna_bad > $(BUILD_DIR)/bad/antenna.log 2>&1 || status=$$?; \
+	cat $(BUILD_DIR)/bad/antenna.log; \
+	test $$status -ne 0 && grep -q "^MACRO ANTENNAS FAIL: 2 nets over" $(BUILD_DIR)/bad/antenna.log
+	! scripts/macro_antennas.sh $(BUILD_DIR)/bad/missing.gds $(BUILD_DIR)/bad/antenna_missing
 	echo "every own check failed its bad input as expected"
 
 # Rebuild the chip to GDS and its hand-off views, then run the whole sign-off, the own checks and the

@@ -8,9 +8,9 @@ $1 == "module" {
   module = $2
 }
 
-# Take the first instance of the cell whose own or enclosing module's name holds the text, so that
-# hierarchical netlists from synthesis and flat ones from the flow both work
-!done && !inside && $1 == cell && index(module " " $2, instance) {
+# Take the first instance of a cell matching the pattern whose own or enclosing module's name holds the
+# text, so that hierarchical netlists from synthesis and flat ones from the flow both work
+!done && !inside && $1 ~ ("^(" cell ")$") && index(module " " $2, instance) {
   inside = 1
   name = $2
   parent = module

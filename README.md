@@ -70,6 +70,7 @@ function checks running beside the flow steps.
 | Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,560 to 1,561 flops, 8 lockup latches in the routed chains, the chain check passes on the final database | `scripts/check_scan.tcl` on final.odb, build of commit df276c9 |
 | Global routing | no overflow | 0 after the first route and after each repair, 8.714 m (9.085 m and GRT-0232 after the slew repair with the wrappers piled in their channels) | [runs/route_wrapper.rst](runs/route_wrapper.rst), commit 0080afd |
 | Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 6.745 m of wire, 752,535 vias | sign-off `routing` and `antenna`, fourth whole run, build of commit df276c9, [runs/eco_rounds.rst](runs/eco_rounds.rst) |
+| Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | 3 nets over 200, worst 205.9 at `u_surv_mem` pin `A_BIST_ADDR[3]`, none over 220 | `make macro-antennas`, build of commit df276c9, [runs/macro_antennas.rst](runs/macro_antennas.rst) |
 | Scan shift, BIST and four-state simulations of the final netlist | pass | all eight chains, all twenty BIST results, no unknown control output after reset | `make own-checks`, build of commit df276c9 |
 | Setup and hold in every mode, signed off | no negative slack | setup -0.396 ns at the slow corner in func, bist and jtag (FFT butterfly sum, 5 endpoints, TNS -0.918 ns), +2.112 ns typical, +2.434 ns fast; hold met in every mode at every corner (+0.044 ns worst, fast, shift) | fourth whole run, build of commit df276c9, [runs/signoff_third.rst](runs/signoff_third.rst) |
 | Power at the signed-off period | measured for the IR drop | 106.03 mW with the all-macro BIST workload at the typical corner (46.96 mW of it in the clock network) | sign-off `power`, fourth whole run, build of commit df276c9 |
@@ -95,7 +96,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy
 | `make handoff-commit` | Copies the LEF, Liberty and SDC views to `handoff/` and the pin map tables to `doc/`, where sign-off compares them with the rebuilt ones |
 | `make handoff-check`, `make handoff-check-bad` | Reads every view back in OpenROAD or OpenSTA and compares the slack of each mode and corner with a whole sign-off run (`HANDOFF_REFERENCE`, by default `build/signoff/whole/report.json`), then the same check on a wrong Liberty arc and a truncated SPEF |
 | `make signoff` | Everything above, the whole sign-off run and the project's own checks |
-| `make own-checks`, `make own-checks-bad` | BIST, four-state and scan shift simulations of the final netlist, clock figures, chain check and detect latency, and each check on its bad input |
+| `make own-checks`, `make own-checks-bad` | BIST, four-state and scan shift simulations of the final netlist, clock figures, chain check, detect latency and the antennas at macro edges, and each check on its bad input |
 | `python3 model/cases.py --out tests/cases` | Regenerates the bench vectors from the model |
 | `signoff run signoff/cashew_rx.toml` | The whole sign-off; `-D build=FOLDER` judges another build folder |
 
