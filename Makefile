@@ -431,11 +431,22 @@ test-early: $(BUILD_DIR)/global_place.odb
 
 # The project's own checks beside sign-off, on the final netlist and the tree database
 OWN_NETLIST ?= $(BUILD_DIR)/final.v
-OWN_CHECKS := bist-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency check-bond-pads macro-antennas
-.PHONY: own-checks own-checks-bad signoff $(OWN_CHECKS)
+OWN_CHECKS := bist-sim bist-fault-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency \
+  detect-latency-netlist check-bond-pads macro-antennas
+SIM_CHECKS := scan-sim bist-sim bist-fault-sim xprop-sim detect-latency detect-latency-netlist
+.PHONY: own-checks own-checks-bad sim-results signoff $(OWN_CHECKS)
 
 bist-sim: $(OWN_NETLIST)
 	BIST_DIR=$(BUILD_DIR)/bist_sim scripts/bist_sim.sh $<
+
+# Planted macro faults, each of which BIST_STATUS must report at its result and first failing address
+BIST_BAD_WORD := 165
+bist-fault-sim: $(OWN_NETLIST)
+	BIST_DIR=$(BUILD_DIR)/bist_stuck_bit BIST_PLUSARGS="+fail_result=19 +fail_address=0" \
+	  scripts/bist_sim.sh $< tests/cases/bist_bad_stuck_bit.v
+	BIST_DIR=$(BUILD_DIR)/bist_bad_word \
+	  BIST_PLUSARGS="+fault_address=$(BIST_BAD_WORD) +fail_result=19 +fail_address=$(BIST_BAD_WORD)" \
+	  scripts/bist_sim.sh $< tests/cases/bist_bad_word.v
 
 xprop-sim: $(OWN_NETLIST)
 	XPROP_DIR=$(BUILD_DIR)/xprop scripts/xprop_sim.sh $<
@@ -456,7 +467,10 @@ check-scan-final: $(BUILD_DIR)/final.odb
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$<
 
 detect-latency:
-	scripts/detect_latency.sh
+	LATENCY_DIR=$(BUILD_DIR)/detect_latency scripts/detect_latency.sh
+
+detect-latency-netlist: $(OWN_NETLIST)
+	LATENCY_DIR=$(BUILD_DIR)/detect_latency_netlist scripts/detect_latency.sh -n $<
 
 # Antennas across macro edges, from the drawn layout with each diode counted from the metal level that joins
 # it. The deck takes about half an hour.
@@ -467,6 +481,10 @@ macro-antennas: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb
 own-checks:
 	$(call run_steps,$(OWN_CHECKS),own checks: )
 
+sim-results:
+	MAKE="$(MAKE)" scripts/sim_results.sh $(BUILD_DIR)/reports/sim_results.txt $(abspath $(OWN_NETLIST)) $(LOGS) \
+	  $(SIM_CHECKS)
+
 # Each own check must fail on its bad input
 own-checks-bad: $(OWN_NETLIST) $(BUILD_DIR)/cts.odb
 	mkdir -p $(BUILD_DIR)/bad
@@ -474,7 +492,14 @@ own-checks-bad: $(OWN_NETLIST) $(BUILD_DIR)/cts.odb
 	awk -v cell=RM_IHPSG13_2P_512x32_c2_bm_bist -v 'instance=g_hist[5]' -v pin=B_BIST_WEN -v "value=1'b0" \
 	  -f tests/cases/cut_pin.awk $(OWN_NETLIST) > $(BUILD_DIR)/bad/bist_cut.v
 	! BIST_DIR=$(BUILD_DIR)/bad/bist scripts/bist_sim.sh $(BUILD_DIR)/bad/bist_cut.v
-	awk -v 'cell=sg13g2_sdfrbpq_[0-9]+' -v 'instance=divider[1]$$_DFF' -v pin=RESET_B -v "value=1'b1" \
+	! BIST_DIR=$(BUILD_DIR)/bad/bist BIST_PLUSARGS="+fail_result=19 +fail_address=0" \
+	  scripts/bist_sim.sh $(BUILD_DIR)/bad/bist_cut.v
+	grep "planted fault at 0" $(BUILD_DIR)/bad/bist/run.log
+	awk -v 'cell=sg13g2_sdfrbpq_[0-9]' -v instance=u_host/det_in_ -v stages=4 -f tests/cases/delay_pin.awk \
+	  $(OWN_NETLIST) > $(BUILD_DIR)/bad/detect_delay.v
+	! LATENCY_DIR=$(BUILD_DIR)/bad/detect_latency scripts/detect_latency.sh -n $(BUILD_DIR)/bad/detect_delay.v alldetect
+	grep "^DETECT LATENCY FAIL: .* core cycles against 16" $(BUILD_DIR)/bad/detect_latency/alldetect.log
+	awk -v 'cell=sg13g2_sdfrbpq_[0-9]' -v 'instance=divider[1]$$_DFF' -v pin=RESET_B -v "value=1'b1" \
 	  -f tests/cases/cut_pin.awk $(OWN_NETLIST) > $(BUILD_DIR)/bad/xprop_cut.v
 	! XPROP_DIR=$(BUILD_DIR)/bad/xprop scripts/xprop_sim.sh $(BUILD_DIR)/bad/xprop_cut.v
 	CHECK_DB=$(BUILD_DIR)/cts.odb BAD_DB=$(BUILD_DIR)/bad/clock_bad.odb $(OPENROAD) -log $(LOGS)/clock_bad.log \

@@ -16,6 +16,8 @@ module bist_sim_tb;
 
   logic [STATUS_BITS-1:0] status;
   int failures;
+  int planted_result = -1;
+  int planted_address = 0;
 
   // Give up after the run limit
   initial begin
@@ -75,6 +77,16 @@ module bist_sim_tb;
     realtime started;
     bit seen_busy;
 
+    // Take the result that a planted macro fault must fail, and its first failing address
+    if ($value$plusargs("fail_result=%d", planted_result)) begin
+      if (planted_result >= RESULTS || !$value$plusargs("fail_address=%d", planted_address)) begin
+        $display("BIST SIM FAIL: give +fail_result below %0d with +fail_address", RESULTS);
+        $fatal(1);
+      end
+      $display("Expecting result %0d to fail at address %0d and every other result to pass", planted_result,
+               planted_address);
+    end
+
     // Reset the core and the TAP together
     pulse_resets();
     $display("[%0.1f ns] resets released", $realtime);
@@ -124,7 +136,15 @@ module bist_sim_tb;
       logic [8:0] address;
       pass = status[3 + 10 * result];
       address = status[4 + 10 * result +: 9];
-      if (pass === 1'b1 && address === 9'd0) begin
+      if (result == planted_result) begin
+        if (pass === 1'b0 && address === 9'(planted_address)) begin
+          $display("  result %2d %-18s fails at address %0d as planted", result, result_name(result), address);
+        end else begin
+          $display("  result %2d %-18s FAIL, pass flag %b, first failing address %0d, planted fault at %0d",
+                   result, result_name(result), pass, address, planted_address);
+          failures++;
+        end
+      end else if (pass === 1'b1 && address === 9'd0) begin
         $display("  result %2d %-18s pass", result, result_name(result));
       end else begin
         $display("  result %2d %-18s FAIL, pass flag %b, first failing address %0d", result,
@@ -133,7 +153,11 @@ module bist_sim_tb;
       end
     end
 
-    if (failures == 0) begin
+    if (failures == 0 && planted_result >= 0) begin
+      $display("BIST SIM PASS: result %0d fails at address %0d as planted, the other %0d results pass",
+               planted_result, planted_address, RESULTS - 1);
+      $finish;
+    end else if (failures == 0) begin
       $display("BIST SIM PASS: %0d results of 12 macros pass", RESULTS);
       $finish;
     end else begin

@@ -1,10 +1,20 @@
 #!/usr/bin/env bash
-# Detect latency in RTL simulation
+# Detect latency simulation
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+usage="usage: detect_latency.sh [-n NETLIST] [SCENARIO...]"
+netlist=""
+while getopts n: option; do
+  case $option in
+    n) netlist=$OPTARG ;;
+    *) echo "$usage"; exit 1 ;;
+  esac
+done
+shift $((OPTIND - 1))
 work=${LATENCY_DIR:-$root/build/dft/detect_latency}
 threads=${SIM_THREADS:-2}
+time_limit=${LATENCY_TIME_LIMIT:-1800}
 scenarios=${*:-alldetect mixed workload}
 fail() {
   echo "DETECT LATENCY FAIL: $*"
@@ -12,37 +22,58 @@ fail() {
 }
 
 # Check the tools, the kit and the vectors
-for tool in yosys verilator; do
+for tool in yosys verilator timeout; do
   command -v $tool >/dev/null || fail "missing tool $tool"
 done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+source "$root/scripts/sim_models.sh"
 for scenario in $scenarios; do
   for kind in samples config; do
     [ -s "$root/tests/cases/${scenario}_$kind.hex" ] || fail "missing tests/cases/${scenario}_$kind.hex"
   done
 done
 mkdir -p "$work"
+liberty_models "$work"
 
-# Model the kit cells that the RTL instantiates from Liberty, and the SRAMs by the kit's models
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-echo "Reading cell models from Liberty"
-TMPDIR=/tmp yosys -q -l "$work/cells.log" -p "
-  read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-  read_liberty -ignore_miss_func $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-  write_verilog -noattr $work/liberty_cells.v" || fail "yosys could not read the Liberty files"
-sram=$kit/sg13g2_sram/verilog
+# Take the RTL, or the netlist with its physical-only cells and probes on the correlator nets
+if [ -z "$netlist" ]; then
+  design="$root/rtl/rx_pkg.sv $(ls "$root"/rtl/*.sv | grep -v '/rx_pkg.sv$')"
+  options=""
+  run_options=""
+  echo "Simulating the RTL"
+else
+  [ -s "$netlist" ] || fail "missing netlist $netlist"
+  physical_cells "$netlist" "$work" "$work/liberty_cells.v" "$root/scripts/sim_cells.v" $macros
+  design="$work/physical_cells.v $netlist"
+  lanes=$(grep -cE '^ *wire \\u_core/u_correlator/chain_active\[[0-9]+\] ;' "$netlist" || true)
+  lanes=$((lanes - 1))
+  [ "$lanes" -gt 0 ] || fail "no correlator lane nets in $netlist"
+  options="+define+NETLIST -GLANES=$lanes -Wno-MULTIDRIVEN --x-assign unique --x-initial unique"
+  run_options="+verilator+rand+reset+2 +verilator+seed+5"
+  echo "Simulating $netlist with $lanes lanes"
 
-# Build the RTL with the testbench
-echo "Compiling the RTL"
+  # List one probe a bit. A net that the netlist lacks stops the build.
+  {
+    for signal in chain_active chain_parity chain_seg_end chain_last_seg; do
+      for ((lane = 1; lane <= lanes; lane++)); do
+        echo "assign $signal[$lane] = dut.\\u_core/u_correlator/$signal[$lane] ;"
+      done
+    done
+    for ((bit = 0; bit < 6; bit++)); do
+      echo "assign pass_ch[$bit] = dut.\\u_core/u_correlator/pass_ch[$bit] ;"
+    done
+    for ((bit = 0; bit < 48; bit++)); do
+      echo "assign pass_first[$bit] = dut.\\u_core/u_correlator/pass_first[$bit] ;"
+    done
+  } > "$work/detect_probes.svh"
+fi
+
+# Build the design with the testbench
+echo "Compiling"
 start=$(date +%s)
-verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
-  -I"$root/scripts" --top-module detect_latency_tb -Mdir "$work/obj" \
-  "$root/rtl/rx_pkg.sv" $(ls "$root"/rtl/*.sv | grep -v '/rx_pkg.sv$') \
-  $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-  $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  "$work/liberty_cells.v" "$root/scripts/sim_cells.v" "$root/scripts/detect_latency_tb.sv" \
-  > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; fail "verilator could not build the RTL"; }
+verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL $options \
+  -I"$root/scripts" -I"$work" --top-module detect_latency_tb -Mdir "$work/obj" \
+  $design $macros $cores "$work/liberty_cells.v" "$root/scripts/sim_cells.v" "$root/scripts/detect_latency_tb.sv" \
+  > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; fail "verilator could not build the design"; }
 echo "Compiled in $(( $(date +%s) - start )) s"
 
 # Run each scenario from the repository root, where the testbench finds the vectors
@@ -50,10 +81,12 @@ failed=""
 for scenario in $scenarios; do
   start=$(date +%s)
   set +e
-  (cd "$root" && "$work/obj/Vdetect_latency_tb" +scenario="$scenario") | tee "$work/$scenario.log"
+  (cd "$root" && timeout "$time_limit" "$work/obj/Vdetect_latency_tb" $run_options +scenario="$scenario") |
+    tee "$work/$scenario.log"
   status=${PIPESTATUS[0]}
   set -e
   echo "Simulated $scenario in $(( $(date +%s) - start )) s"
+  [ "$status" != 124 ] || echo "No result for $scenario within $time_limit s"
   if [ "$status" != 0 ] || ! grep -q "^DETECT LATENCY PASS" "$work/$scenario.log"; then
     failed="$failed $scenario"
   fi

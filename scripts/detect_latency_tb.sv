@@ -4,7 +4,9 @@
 
 `define OWN_CHECK_TCK_DELAY 0.0
 
-module detect_latency_tb;
+module detect_latency_tb #(
+  parameter int LANES = 8
+);
 
   `include "own_check_harness.svh"
 
@@ -24,16 +26,43 @@ module detect_latency_tb;
   int worst;
   int failures;
 
+  // Correlator probes, bit n of the chain from lane n - 1
+  logic [LANES:1]  chain_active;
+  logic [LANES:1]  chain_parity;
+  logic [LANES:1]  chain_seg_end;
+  logic [LANES:1]  chain_last_seg;
+  logic [5:0]      pass_ch;
+  logic [47:0]     pass_first;
+
+  // Probe the RTL by its hierarchy, or the netlist by the flattened net names that the script lists
+`ifdef NETLIST
+  `include "detect_probes.svh"
+`else
+  assign chain_active   = dut.u_core.u_correlator.chain_active[LANES:1];
+  assign chain_parity   = dut.u_core.u_correlator.chain_parity[LANES:1];
+  assign chain_seg_end  = dut.u_core.u_correlator.chain_seg_end[LANES:1];
+  assign chain_last_seg = dut.u_core.u_correlator.chain_last_seg[LANES:1];
+  assign pass_ch        = dut.u_core.u_correlator.pass_ch;
+  assign pass_first     = dut.u_core.u_correlator.pass_first;
+
+  initial begin
+    if ($bits(dut.u_core.u_correlator.chain_active) != LANES + 1) begin
+      $display("DETECT LATENCY FAIL: the RTL has %0d lanes, the testbench %0d",
+               $bits(dut.u_core.u_correlator.chain_active) - 1, LANES);
+      $finish;
+    end
+  end
+`endif
+
   // Note the edge that registers the last tap of each lane's window. A lane holds its own
   // tap control one cycle behind the lane before it, and its window ends at the sample
   // index of its pass's first result plus the lane number.
   always @(negedge clk_core) begin
-    for (int lane = 0; lane < $bits(dut.u_core.u_correlator.chain_active) - 1; lane++) begin
-      if (dut.u_core.u_correlator.chain_active[lane + 1] && dut.u_core.u_correlator.chain_seg_end[lane + 1] &&
-          dut.u_core.u_correlator.chain_last_seg[lane + 1]) begin
-        automatic logic parity = dut.u_core.u_correlator.chain_parity[lane + 1];
-        automatic int channel = int'(dut.u_core.u_correlator.pass_ch[parity]);
-        automatic int index = int'(dut.u_core.u_correlator.pass_first[parity]) + lane;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (chain_active[lane + 1] && chain_seg_end[lane + 1] && chain_last_seg[lane + 1]) begin
+        automatic logic parity = chain_parity[lane + 1];
+        automatic int channel = int'(pass_ch[parity * 3 +: 3]);
+        automatic int index = int'(pass_first[parity * 24 +: 24]) + lane;
         last_tap[(channel << 24) | (index & 24'hFFFFFF)] = $realtime + CORE_PERIOD / 2.0;
       end
     end

@@ -20,7 +20,7 @@ done
 for tool in yosys verilator timeout; do
   command -v $tool >/dev/null || fail "missing tool $tool"
 done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+source "$root/scripts/sim_models.sh"
 mkdir -p "$work"
 
 # Take the chain lengths in shift cycles from the report
@@ -28,23 +28,13 @@ shifts=$(awk '$1 == "chain" { for (i = 2; i < NF; i++) if ($i == "shift") printf
 [ "$(echo "$shifts" | tr ',' '\n' | grep -c '^[0-9][0-9]*$')" = 8 ] || fail "no eight chain lengths in $report"
 echo "Chain lengths in shift cycles: $shifts"
 
-# Build cell models from Liberty, with the macros as empty boxes
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-echo "Reading cell models from Liberty"
-TMPDIR=/tmp yosys -q -l "$work/cells.log" -p "
-  read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-  read_liberty -ignore_miss_func $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+# Build cell models, with the macros as empty boxes
+liberty_models "$work" "
   read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
   read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
   read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-  write_verilog -noattr $work/liberty_cells.v
-  write_verilog -noattr -blackboxes $work/liberty_macros.v" || fail "yosys could not read the Liberty files"
-
-# Give the physical-only cells in the netlist (fillers, pad corners) empty models
-grep -hoE '^module [A-Za-z0-9_]+' "$work"/liberty_*.v "$root/scripts/sim_cells.v" | awk '{ print $2 }' | sort -u > "$work/defined.txt"
-{ grep -oE '^ *[A-Za-z][A-Za-z0-9_]* +[^ ]+ +\(\);' "$netlist" || true; } | awk '{ print $1 }' | sort -u |
-  comm -23 - "$work/defined.txt" | awk '{ printf "module %s;\nendmodule\n", $1 }' > "$work/physical_cells.v"
-echo "Physical-only cells without a model: $(grep -c '^module' "$work/physical_cells.v" || true)"
+  write_verilog -noattr -blackboxes $work/liberty_macros.v"
+physical_cells "$netlist" "$work" "$work"/liberty_*.v "$root/scripts/sim_cells.v"
 
 # Compile the netlist with the testbench
 echo "Compiling $netlist"

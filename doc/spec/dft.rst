@@ -92,8 +92,17 @@ failure. Run them from the repository root.
        ``jtag_tdo`` and ``host_clk`` must never be unknown. A file given on the command line replaces the
        RTL module that it defines.
    * - ``scripts/detect_latency.sh``
-     - Runs the RTL in Verilator on the vectors of ``tests/cases`` (``alldetect``, ``mixed`` and ``workload``
-       unless you name others) and times every detect record at the pads, see below.
+     - Runs the RTL in Verilator, or with ``-n NETLIST`` a netlist with the cell and SRAM models of
+       ``bist_sim.sh``, on the vectors of ``tests/cases`` (``alldetect``, ``mixed`` and ``workload`` unless
+       you name others) and times every detect record at the pads, see below.
+   * - ``scripts/bist_sim.sh``
+     - Runs BIST_START and polls BIST_STATUS over the TAP on a netlist in Verilator, with the kit's SRAM
+       models or the replacements named after the netlist. Every one of the 20 results must pass, unless
+       ``BIST_PLUSARGS`` names a planted fault (``tests/cases/README.rst``).
+   * - ``scripts/sim_results.sh``
+     - Runs the simulation checks of a build one after another (``make sim-results``) and writes their
+       results and key figures to ``reports/sim_results.txt`` in the build folder. It fails if any check
+       fails or leaves no figures in its log.
 
 Detect latency
 ~~~~~~~~~~~~~~
@@ -105,6 +114,11 @@ of the lane's pass. At the pads, the first byte of each detect record is timed f
 ``host_clk`` that launched it, and the channel and sample index in the record select the window. The
 difference, in core cycles, must be at most 16 for every record, and a scenario without any detect record
 fails.
+
+A netlist keeps these signals as flattened nets (``u_core/u_correlator/chain_active[1]`` to
+``[8]``, ``pass_ch[0]`` to ``[5]`` and ``pass_first[0]`` to ``[47]``). The script writes one probe for each
+of them into an include file, so a net that the netlist lacks stops the build. The netlist run starts from
+random flip-flop and memory states.
 
 Failing cases
 ~~~~~~~~~~~~~
@@ -129,3 +143,6 @@ Every check has an input under ``tests/cases`` on which it must fail.
      - The divider never resets, so the host clock and the host outputs stay unknown
    * - ``scripts/detect_latency.sh noise``
      - No detect record reaches the pads
+   * - ``scripts/detect_latency.sh -n BAD.v alldetect``, where ``tests/cases/delay_pin.awk`` delays the
+       detect input registers of the host interface by four core cycles
+     - Detect records reach the pads up to 19 core cycles after the last tap

@@ -65,13 +65,13 @@ function checks running beside the flow steps.
 | Setup at placement, func and bist, slow corner | WNS no worse than -0.42 ns | +0.353 ns, TNS 0 | `make place`, commit 601744c, [runs/place_pipelined.rst](runs/place_pipelined.rst) |
 | Setup at placement, shift and capture, slow corner | no negative slack | +15.04 ns | as above |
 | Setup after the clock tree, func, slow corner | no negative slack | -0.201 ns, hold -0.300 ns, estimates with placement parasitics (-0.433 ns before the channels were blocked) | `make cts`, commit d0f6019, [runs/route_fenced.rst](runs/route_fenced.rst) |
-| Detect latency to the east pads | at most 16 core cycles | 11 to 15 cycles in RTL simulation | `scripts/detect_latency.sh`, commit a5507d0 |
+| Detect latency to the east pads | at most 16 core cycles | 11 to 15 cycles over 28 detect records, in RTL simulation and on the final netlist alike | `make sim-results`, RTL of commit 83d5e94 and final netlist of the build of commit df276c9 |
 | Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed: core insertion up to 3.262 ns (over), skew within its limit at every port group (spi_* 0.007 ns), utilization 62.05% | `scripts/clock_figures.tcl` on final.odb with final.spef, build of commit df276c9; [runs/cts_tree.rst](runs/cts_tree.rst) |
 | Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,560 to 1,561 flops, 8 lockup latches in the routed chains, the chain check passes on the final database | `scripts/check_scan.tcl` on final.odb, build of commit df276c9 |
 | Global routing | no overflow | 0 after the first route and after each repair, 8.714 m (9.085 m and GRT-0232 after the slew repair with the wrappers piled in their channels) | [runs/route_wrapper.rst](runs/route_wrapper.rst), commit 0080afd |
 | Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 6.745 m of wire, 752,535 vias | sign-off `routing` and `antenna`, fourth whole run, build of commit df276c9, [runs/eco_rounds.rst](runs/eco_rounds.rst) |
 | Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | 3 nets over 200, worst 205.9 at `u_surv_mem` pin `A_BIST_ADDR[3]`, none over 220 | `make macro-antennas`, build of commit df276c9, [runs/macro_antennas.rst](runs/macro_antennas.rst) |
-| Scan shift, BIST and four-state simulations of the final netlist | pass | all eight chains, all twenty BIST results, no unknown control output after reset | `make own-checks`, build of commit df276c9 |
+| Scan shift, BIST and four-state simulations of the final netlist | pass | all eight chains, all twenty BIST results, both planted macro faults read back at their result and first failing address, no unknown control output after reset | `make sim-results`, build of commit df276c9 |
 | Setup and hold in every mode, signed off | no negative slack | setup -0.396 ns at the slow corner in func, bist and jtag (FFT butterfly sum, 5 endpoints, TNS -0.918 ns), +2.112 ns typical, +2.434 ns fast; hold met in every mode at every corner (+0.044 ns worst, fast, shift) | fourth whole run, build of commit df276c9, [runs/signoff_third.rst](runs/signoff_third.rst) |
 | Power at the signed-off period | measured for the IR drop | 106.03 mW with the all-macro BIST workload at the typical corner (46.96 mW of it in the clock network) | sign-off `power`, fourth whole run, build of commit df276c9 |
 | Static IR drop | 1.6% per rail | 0.618% VDD (7.42 mV), 0.514% VSS, fed at the six VDD and six VSS pads, at the BIST workload | fourth whole run, build of commit df276c9 |
@@ -96,7 +96,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy
 | `make handoff-commit` | Copies the LEF, Liberty and SDC views to `handoff/` and the pin map tables to `doc/`, where sign-off compares them with the rebuilt ones |
 | `make handoff-check`, `make handoff-check-bad` | Reads every view back in OpenROAD or OpenSTA and compares the slack of each mode and corner with a whole sign-off run (`HANDOFF_REFERENCE`, by default `build/signoff/whole/report.json`), then the same check on a wrong Liberty arc and a truncated SPEF |
 | `make signoff` | Everything above, the whole sign-off run and the project's own checks |
-| `make own-checks`, `make own-checks-bad` | BIST, four-state and scan shift simulations of the final netlist, clock figures, chain check, detect latency and the antennas at macro edges, and each check on its bad input |
+| `make own-checks`, `make own-checks-bad` | BIST with and without planted macro faults, four-state and scan shift simulations of the final netlist, clock figures, chain check and detect latency on the RTL and the final netlist, the bond pad nets and the antennas at macro edges, and each check on its bad input |
+| `make sim-results` | The simulation results of a build (scan shift, BIST, planted faults, four-state, detect latency on the RTL and the final netlist), summarized in `reports/sim_results.txt` of the build folder |
 | `python3 model/cases.py --out tests/cases` | Regenerates the bench vectors from the model |
 | `signoff run signoff/cashew_rx.toml` | The whole sign-off; `-D build=FOLDER` judges another build folder |
 
