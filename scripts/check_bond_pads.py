@@ -44,7 +44,8 @@ def load_range(path, cell):
     if start < 0:
         fail(f"{path} has no cell {cell}")
     pin = text.find("pin (pad)", start)
-    end = text.find("\n  cell (", start + 1)
+    following = re.compile(r"\n\s*cell\s*\(").search(text, start + 1)
+    end = following.start() if following else -1
     if pin < 0 or (end >= 0 and pin > end):
         fail(f"{path}: {cell} has no pin pad")
     block = text[pin:end if end >= 0 else len(text)]
@@ -101,7 +102,7 @@ for name in bond_pads:
     elif ports[net] == "output":
         output_cells.setdefault(instances[pad][0], []).append(net)
 print(f"Bond pads on signal pads: {len(bond_pads)}, alone with their own pad: {len(bond_pads) - failures}")
-if not output_cells:
+if not output_cells and not failures:
     fail("no output pad behind a bond pad")
 
 # Check the board load against each output pad's tables
