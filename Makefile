@@ -106,7 +106,7 @@ $(STAMPS)/detail_route.hash: $(BUILD_DIR)/global_route.odb FORCE
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) ROUTE_CORES=$(ROUTE_CORES)
 
-$(STAMPS)/final.hash: $(BUILD_DIR)/eco2.odb FORCE
+$(STAMPS)/final.hash: $(BUILD_DIR)/eco3.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl $(ALL_SDC)
 
 $(BUILD_DIR)/%.odb: $(STAMPS)/%.hash
@@ -118,13 +118,15 @@ $(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash
 	mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/detail_route.log flow/detail_route.tcl
 
-# Timing ECO on the routed database, in two rounds. A round extracts its input for each corner, runs
+# Timing ECO on the routed database, in three rounds. A round extracts its input for each corner, runs
 # repair sessions of one corner and one set of constraints each, every session replaying the changes of
 # those before it, and one routing session that replays all of them. Each round repairs with the flow
 # constraints at the slow corner (slew, setup, hold), the test constraints at the slow corner (hold), then
-# both at the fast corner (hold), and routes only the nets it touches. The second round repairs the first
-# one's routes, whose new nets had only estimated parasitics in the sessions. A full reroute in place of
-# the incremental one lengthened 22 nets at the history macros three to seven times (runs/eco_rounds.rst).
+# both at the fast corner (hold), and routes only the nets it touches. Each later round repairs the routes
+# of the one before, whose new nets had only estimated parasitics in the sessions: on the build of commit
+# 629fe95 the second round's own view read -0.063 ns of setup where sign-off read -0.429 ns, and a third
+# round brought sign-off to -0.163 ns (runs/signoff_fifth.rst). A full reroute in place of the incremental
+# one lengthened 22 nets at the history macros three to seven times (runs/eco_rounds.rst).
 ECO_EDIT_INPUTS := flow/eco_edit.tcl flow/eco_netlist.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
   flow/corner_slack.tcl flow/repair_slew.tcl $(FLOW_SDC) constraints/test.sdc TNS_END_PERCENT=$(TNS_END_PERCENT) \
   SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
@@ -178,6 +180,7 @@ eco_round = $(eval $(call eco_extract,$(1),$(2))) \
 
 $(call eco_round,eco,detail_route)
 $(call eco_round,eco2,eco)
+$(call eco_round,eco3,eco2)
 
 # GDS from the final database: DEF, stream with every cell layout merged, seal ring, then fill
 GDS_DIR := $(BUILD_DIR)/gds

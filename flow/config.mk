@@ -119,7 +119,8 @@ export ECO_C_SCALE_slow = 1.12
 export ECO_C_SCALE_typ  = 1.0
 export ECO_C_SCALE_fast = 0.88
 # Estimate of the changed nets in the repair sessions: global routes in the first round, placement in the
-# second (see flow/eco_edit.tcl)
+# later ones (see flow/eco_edit.tcl)
 export ECO_ESTIMATE_eco  = global_routing
 export ECO_ESTIMATE_eco2 = placement
+export ECO_ESTIMATE_eco3 = placement
 export ROUTE_CORES                 ?= 12
