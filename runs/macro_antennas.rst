@@ -127,3 +127,10 @@ the layout. The deck reads the SRAMs' drawn layout from the kit, so gates inside
 macro's own wiring. The pad cells are in the GDS and were checked as well, without an item. The ECO
 change suggested above was not written or tested, since no net needed it. The deck's Ant.e and Ant.f rules
 (ratios with a diode) cannot fire in the edited copy, because every ratio is judged without one.
+
+Build of commit 4ea3408
+-----------------------
+
+``make macro-antennas`` on the final GDS of the build of commit 4ea3408 found 8 items, all of one net over
+200: ratio 200.3 on Metal4 at ``u_core/u_viterbi/u_acs/fanout5624/A``, a buffer that no macro drives, with no
+diode on its net. No net is over 220 and no macro pin is flagged, so the check passes.
