@@ -422,11 +422,10 @@ controls, so those captures must be masked, and the memory contents are lost aft
 Layout figures
 --------------
 
-Every figure in this table comes from the fourth whole sign-off run on the layout of commit df276c9
-(runs/signoff_third.rst, runs/signoff.csv) or from the build folder of that layout, as its row says.
-Refresh the table after the next whole run.
+Every figure in this table comes from the fifth whole sign-off run on the build of commit 4ea3408
+(runs/signoff_fifth.rst, runs/signoff.csv) or from the build folder of that layout, as its row says.
 
-.. list-table:: Figures of the fourth whole sign-off run, layout of commit df276c9
+.. list-table:: Figures of the fifth whole sign-off run, build of commit 4ea3408
    :header-rows: 1
    :widths: 40 30 30
 
@@ -434,40 +433,40 @@ Refresh the table after the next whole run.
      - Value
      - Source
    * - Static drop of the core grid on VDD (V_grid), self-test load, typical corner
-     - 0.618% of 1.2 V (7.42 mV)
+     - 0.602% of 1.2 V (7.22 mV)
      - sign-off ``ir``
    * - Static drop of the core grid on VSS (V_grid)
-     - 0.514% of 1.2 V (6.17 mV)
+     - 0.49% of 1.2 V (5.88 mV)
      - sign-off ``ir``
    * - Core power at the self-test load, typical corner (P)
-     - 106.03 mW, 88.4 mA at 1.2 V
+     - 105.66 mW, 88.1 mA at 1.2 V
      - sign-off ``power``
    * - Left for bond wires, package and board on VDD (V_board, R_board)
-     - 11.8 mV (0.98%), 0.133 ohm
+     - 12.0 mV (1.00%), 0.136 ohm
      - derived from the rows above
    * - Left for bond wires, package and board on VSS (V_board, R_board)
-     - 13.0 mV (1.09%), 0.147 ohm
+     - 13.3 mV (1.11%), 0.151 ohm
      - derived from the rows above
    * - Output transition at the bond pads into 10 pF, 20% to 80%, slow, typical, fast
-     - 2.812 ns, 1.834 ns, 1.298 ns
+     - 2.811 ns, 1.834 ns, 1.298 ns
      - sign-off ``electrical``
    * - Setup slack at the slow corner in func, bist and jtag
-     - -0.396 ns (FFT butterfly sum, 5 endpoints)
+     - -0.163 ns (the FFT's angle CORDIC, 3 endpoints)
      - sign-off ``slack``
    * - Setup slack at the typical and fast corners
-     - +2.112 ns, +2.434 ns
+     - +2.068 ns, +2.421 ns
      - sign-off ``slack``
    * - Hold slack, worst of every mode and corner
-     - +0.044 ns (fast, shift)
+     - +0.044 ns (fast)
      - sign-off ``slack``
-   * - Host register clock arrival in shift and capture
-     - 1.730 ns from the mean, against 1.2 ns
+   * - Port register skew, worst of every mode and corner
+     - 0.879 ns, within its limit in every mode at every corner
      - sign-off ``clocks``
    * - Core clock insertion delay at the slow corner
-     - 3.262 ns, against 3.0 ns
+     - 2.059 to 2.946 ns, against 3.0 ns
      - ``scripts/clock_figures.tcl`` on the build
    * - Scan chains
-     - 8 chains of 1,560 or 1,561 flip-flops, 8 lockup latches
+     - 8 chains of 1,571 or 1,572 flip-flops, 11 lockup latches
      - ``reports/scan_chains.rpt`` of the build
 
 The drop figures come from a static analysis with ideal supplies at the pads. The pads' own current is
@@ -476,17 +475,13 @@ left out, and IOVDD and IOVSS were not analysed.
 Open items and what is not delivered
 ------------------------------------
 
-The chip is not signed off. The fourth whole run ended SIGNOFF OPEN with three checks open, and one of
-the project's own checks fails.
+The chip is not signed off. The fifth whole run ended SIGNOFF OPEN with two checks open.
 
-- Setup at the slow corner misses by the slack in `Layout figures`_ on the FFT butterfly sum. Until it
+- Setup at the slow corner misses by the slack in `Layout figures`_ on the FFT's angle CORDIC. Until it
   is closed, 118 MHz holds only at the typical and fast corners. Lowering ``clk_core`` cannot make up the
   miss, because ``clk_core`` must stay above 11 times ``smp_clk``.
 - The output pads cannot meet sign-off's 0.75 ns slew limit on the 10 pF board load at any corner, since
-  the pad's own edge is slower (`Output edges`_). The other slew misses lie inside the core.
-- In shift and capture the host output registers get their clock later than the other port registers,
-  beyond the skew limit. Setup and hold in shift and capture pass at every corner.
-- The core clock insertion delay exceeds its own 3.0 ns limit.
+  the pad's own edge is slower (`Output edges`_). No pin inside the core misses its slew limit.
 
 The following is not delivered at all:
 
@@ -498,7 +493,8 @@ The following is not delivered at all:
   cannot be used for board interconnect test through JTAG.
 - A dynamic drop analysis and an analysis of the I/O supplies. Only the static drop of the core grid was
   analysed.
-- A LEF abstract and a Liberty timing model of the chip. The Makefile writes the GDS, the netlists and the
-  parasitics of the layout, and the constraints are in ``constraints/``, but no target writes an abstract
-  of the chip.
+- Timing arcs of the host bus in the chip's Liberty models. ``make handoff`` writes the GDS, a LEF
+  abstract, the netlists, SPEF and Liberty at three corners and the SDC of each mode (the small views are in
+  ``handoff/``), but ``host_data``, ``host_tag`` and ``host_valid`` leave on the internal ``clk_host``, which
+  the model writer cannot relate to an input pin. Time the host bus with the netlist, SPEF and SDC.
 - Silicon results. Every figure on this page comes from analysis and simulation.

@@ -205,6 +205,42 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      -
      -
      -
+   * - Slew misses by stage, two-pass repair trials on saved databases (slew_repair.rst)
+     - df276c9 build
+     - scratch sessions
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Antennas at macro edges, kit deck with diodes counted per level (macro_antennas.rst)
+     - df276c9 build
+     - GDS; worst ratio 205.9, none over 220
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Closure build, two ECO rounds, sign-off timing checks only (signoff_fifth.rst)
+     - 629fe95
+     - GDS; setup -0.429, 27 slew pins, clocks pass
+     - -0.429 (signed off, extracted)
+     - -1.805
+     - +0.044 (every mode)
+     - 0
+     -
+     -
+   * - Third ECO round, fifth whole sign-off run (signoff_fifth.rst)
+     - 4ea3408
+     - GDS; sign-off OPEN: 28 pass, open slack and electrical (bond pads)
+     - -0.163 (signed off, extracted)
+     - -0.202
+     - +0.044 (every mode)
+     - 0
+     - clean
+     - 1.74
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global
