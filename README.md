@@ -8,76 +8,98 @@ and the FSK preamble, a detector picks peaks and schedules frames, and one demod
 them. Detect events, headers and payload bytes leave on the east pads. The core clock is 118 MHz at the
 slow corner, with twelve SRAM macros and a 76-pad ring.
 
-![Routed chip, signal metals Metal2 to Metal5, build of commit df276c9](runs/layout.png)
+![Routed chip, signal metals Metal2 to Metal5, build of commit 4ea3408](runs/layout.png)
 
 The placement of the same build, with the macros and the supply straps, is [runs/placement.png](runs/placement.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the pins and registers are in
 [doc/interface.rst](doc/interface.rst), board and test integration in [doc/integration.rst](doc/integration.rst),
-and the plan review in [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
+the test pin map in [doc/test_pins.rst](doc/test_pins.rst), and the plan review in
+[doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-## Status
+## Results
 
-The design is **not signed off**. The RTL of every unit is complete, the top-level testbench passes on it in
-ten runs, and the chip is synthesized, floorplanned with its pad ring, macros and power grid, scan-stitched,
-placed, given its clock tree, routed, repaired by a timing ECO in two rounds on the routed database and
-streamed to GDS with seal ring and fill.
-
-The fourth whole sign-off run (build of commit df276c9, [runs/signoff_third.rst](runs/signoff_third.rst),
-figures in [runs/signoff.csv](runs/signoff.csv)) ends **SIGNOFF OPEN**: 26 checks pass, among them
-DRC, LVS, antenna (0 nets), routing (0 violations), IR drop, power, equivalence, the RTL comparison on every
-register, gate-level simulation, crossings and hold in every mode at every corner (+0.044 ns worst). Three
-checks are open, each with its row in [signoff/pending](signoff/pending): setup -0.396 ns on the FFT's
-butterfly sum (5 endpoints), 75 slew pins at the slow corner (18 of them the output pads' bond pads on the
-10 pF board load), and the host registers' arrival in shift and capture (1.730 ns from the mean against
-1.2 ns). It took 73 minutes.
-
-That build differs from the second run's build (commit 1f01806) in:
-
-- the memory wrappers' registers placed at their macro pins, so that global routing has no overflow after
-  each repair ([runs/route_wrapper.rst](runs/route_wrapper.rst));
-- a clock tree with a buffer every 300 um and no register on a trunk net ([runs/cts_tree.rst](runs/cts_tree.rst)),
-  and the scan stitching with a lockup latch where chain 2 enters the host clock;
-- a timing ECO in two rounds, each of four repair sessions and an incremental route of the nets it touches
-  ([runs/eco_rounds.rst](runs/eco_rounds.rst));
-- the FFT's rounding term in one register (commit 640a937), with which the RTL comparison pairs every register.
-
-The third whole run, on the same build with the first ECO round only (commit 14c377c), passed 24 checks and
-missed setup by 0.756 ns, hold in the scan modes by 0.117 ns and 320 slew pins; the second round repairs
-those ([runs/signoff_third.rst](runs/signoff_third.rst)).
-
-RTL freeze is declared at commit 601744c. Commit 640a937 is the one later RTL change, made for the RTL
-comparison's report; the values are unchanged for every exponent.
-
-`make test` (the CI command) passed on a clean clone of commit e8d3148 with an empty home in 384 s, with the
-function checks running beside the flow steps.
+The figures below come from the build of commit 4ea3408 and its whole sign-off run (the fifth,
+[runs/signoff_fifth.rst](runs/signoff_fifth.rst), figures in [runs/signoff.csv](runs/signoff.csv)), unless the
+source column names another. The build was made from an empty build folder at commit 629fe95, through two ECO
+rounds, and took the third ECO round of commit 4ea3408 in a copy of its folder. `make` at commit 4ea3408, and
+at every later commit of this record, finds it up to date.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained sample rate | at least 10.65 MS/s | 10.667 MS/s | bench run `test=workload`, sign-off `--only bench`, commit a687249 |
-| Bench runs passing on RTL | all, under 40 s together | 10 of 10, 30.4 s | sign-off `--only lock,design,bench`, commit a687249 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off `--only mutants`, RTL of commit de2ca9d with the bench of a687249, [runs/mutants.rst](runs/mutants.rst) |
-| Coverage over all runs | 90% of lines and branches | 97.8% of lines, 96.8% of branches | sign-off `--only coverage`, commit de2ca9d (passes again at a687249) |
-| Logic cells, `LANE_COUNT` = 12 | at most 99,000 in the size check, 1.5 times the `cells` setting of 66,000 in `signoff/cashew_rx.limits.toml` (the requirements estimate about 33,000) | 77,434, first synthesis | [runs/synth_lane12.rst](runs/synth_lane12.rst) |
-| Logic cells, `LANE_COUNT` = 8 | as above | 79,268 without buffers and ties (85,439 with them), size check passed | synthesis of the build of commit df276c9 and its fourth whole sign-off run, split by unit in [doc/spec.rst](doc/spec.rst) |
-| Core outline | 1.2:1, west and east long | 2,096 x 2,517 um (1.201) | `flow/floorplan.tcl`, commit 601744c |
-| Starting utilization | 52% | 51.9% | `flow/floorplan.tcl`, commit 601744c |
-| Setup at placement, func and bist, slow corner | WNS no worse than -0.42 ns | +0.353 ns, TNS 0 | `make place`, commit 601744c, [runs/place_pipelined.rst](runs/place_pipelined.rst) |
-| Setup at placement, shift and capture, slow corner | no negative slack | +15.04 ns | as above |
-| Setup after the clock tree, func, slow corner | no negative slack | -0.201 ns, hold -0.300 ns, estimates with placement parasitics (-0.433 ns before the channels were blocked) | `make cts`, commit d0f6019, [runs/route_fenced.rst](runs/route_fenced.rst) |
-| Detect latency to the east pads | at most 16 core cycles | 11 to 15 cycles over 28 detect records, in RTL simulation and on the final netlist alike | `make sim-results`, RTL of commit 83d5e94 and final netlist of the build of commit df276c9 |
-| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed: core insertion up to 3.262 ns (over), skew within its limit at every port group (spi_* 0.007 ns), utilization 62.05% | `scripts/clock_figures.tcl` on final.odb with final.spef, build of commit df276c9; [runs/cts_tree.rst](runs/cts_tree.rst) |
-| Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,560 to 1,561 flops, 8 lockup latches in the routed chains, the chain check passes on the final database | `scripts/check_scan.tcl` on final.odb, build of commit df276c9 |
-| Global routing | no overflow | 0 after the first route and after each repair, 8.714 m (9.085 m and GRT-0232 after the slew repair with the wrappers piled in their channels) | [runs/route_wrapper.rst](runs/route_wrapper.rst), commit 0080afd |
-| Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 6.745 m of wire, 752,535 vias | sign-off `routing` and `antenna`, fourth whole run, build of commit df276c9, [runs/eco_rounds.rst](runs/eco_rounds.rst) |
-| Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | 3 nets over 200, worst 205.9 at `u_surv_mem` pin `A_BIST_ADDR[3]`, none over 220 | `make macro-antennas`, build of commit df276c9, [runs/macro_antennas.rst](runs/macro_antennas.rst) |
-| Scan shift, BIST and four-state simulations of the final netlist | pass | all eight chains, all twenty BIST results, both planted macro faults read back at their result and first failing address, no unknown control output after reset | `make sim-results`, build of commit df276c9 |
-| Setup and hold in every mode, signed off | no negative slack | setup -0.396 ns at the slow corner in func, bist and jtag (FFT butterfly sum, 5 endpoints, TNS -0.918 ns), +2.112 ns typical, +2.434 ns fast; hold met in every mode at every corner (+0.044 ns worst, fast, shift) | fourth whole run, build of commit df276c9, [runs/signoff_third.rst](runs/signoff_third.rst) |
-| Power at the signed-off period | measured for the IR drop | 106.03 mW with the all-macro BIST workload at the typical corner (46.96 mW of it in the clock network) | sign-off `power`, fourth whole run, build of commit df276c9 |
-| Static IR drop | 1.6% per rail | 0.618% VDD (7.42 mV), 0.514% VSS, fed at the six VDD and six VSS pads, at the BIST workload | fourth whole run, build of commit df276c9 |
-| DRC and LVS | clean | both clean (DRC 863 rules and density; LVS 26 of 26 items, 0 opens, 0 shorts) | fourth whole run, build of commit df276c9 |
+| Sustained sample rate | at least 10.65 MS/s | 10.667 MS/s | bench run `test=workload`, fifth whole run |
+| Bench runs passing on RTL | all | 15 of 15 items, 10.667 MS/s sustained | fifth whole run |
+| Mutants caught | 26 of 30, 14 of 20 | 86.7% of all drawn mutants, 80.0% in control logic (the survivors are listed in the run's notes and [runs/mutants.rst](runs/mutants.rst)) | fifth whole run, [runs/mutants.rst](runs/mutants.rst) |
+| Coverage over all runs | 90% of lines and branches | 98.0% of lines, 97.0% of branches | fifth whole run |
+| Logic cells, `LANE_COUNT` = 8 | at most 99,000 in the size check, 1.5 times the `cells` setting of 66,000 in `signoff/cashew_rx.limits.toml` (the requirements estimate about 33,000) | 79,571 without buffers and ties (85,704 with them), size check passed | synthesis of commit 6126da4, split by unit in [doc/spec.rst](doc/spec.rst) |
+| Die area | at most 10,120,000 um² | 10,112,448 um² (2,976 x 3,398 um) | goal `die_area_um2`, fifth whole run |
+| Core outline | 1.2:1, west and east long, fixed at RTL freeze | 2,095.68 x 2,517.48 um, starting utilization 52.1% (51.9% at freeze) | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
+| Setup at placement, func and bist, slow corner | WNS no worse than -0.42 ns | -0.046 ns (`u_fft/u_angle`), ideal clocks | `make place` |
+| Setup at global route, func, slow corner | nearly met before detailed routing | -0.985 ns (`u_fft/u_angle`, 15 endpoints), 0 overflow after every route | `reports/global_route_timing_func.rpt`, [runs/signoff_fifth.rst](runs/signoff_fifth.rst) |
+| Setup, signed off | no negative slack | **-0.163 ns** at the slow corner in func, bist and jtag (`u_fft/u_angle` shift and add, 3 endpoints, -0.202 ns in all; -0.429 ns after two ECO rounds); +2.068 ns typical, +2.421 ns fast; shift and capture +11.930 ns at the slow corner | fifth whole run |
+| Hold, signed off | no negative slack | met in every mode at every corner, +0.044 ns worst (fast) | fifth whole run |
+| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed core insertion 2.059 to 2.946 ns, every port group within its skew, utilization 62.02% | `scripts/clock_figures.tcl` on final.odb with final.spef ([runs/cts_clock_layers.rst](runs/cts_clock_layers.rst)) |
+| Port register skew, signed off | 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | passes in every mode at every corner (43 of 43 items), 0.879 ns worst (1.730 ns in shift and capture before the host test clock was moved) | sign-off `clocks`, fifth whole run |
+| Slew, capacitance, fanout | Liberty and SDC limits | **the 18 output bond pads** over the slew limit on the 10 pF board load (2.811 ns slow, 1.834 ns typical, 1.298 ns fast), which sign-off cannot list; no other slew, capacitance or fanout miss (27 slew pins after two ECO rounds, 75 in the fourth run) | sign-off `electrical`, fifth whole run; `make check-bond-pads` |
+| Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,571 to 1,572 flops, 11 lockup latches in the routed chains, the chain check passes on the final database | `make check-scan-final` |
+| Global routing | no overflow | 0 after the first route and after each repair, 8.627 m | `logs/global_route.log` |
+| Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 6.647 m of wire, 755,315 vias | sign-off `routing` and `antenna`, fifth whole run |
+| Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | 1 net over 200 (200.3 on Metal4 at a Viterbi fanout buffer, no macro pin), none over 220; 205.9 worst on the df276c9 layout | `make macro-antennas`, [runs/macro_antennas.rst](runs/macro_antennas.rst) |
+| Simulations of the final netlist | pass | scan shift through all eight chains (1,571 to 1,572 cycles, each exact), BIST 20 of 20 results, both planted macro faults read back through the TAP at their result and first failing address (0 and 165), no unknown control output to 179.5 us | `make sim-results` |
+| Detect latency to the east pads | at most 16 core cycles | 11 to 15 cycles over 28 detect records, the same for every record on the RTL and the final netlist | `make sim-results` |
+| Power at the signed-off period | measured for the IR drop | 105.66 mW with the all-macro BIST workload at the typical corner (46.48 mW of it in the clock network) | sign-off `power`, fifth whole run |
+| Static IR drop | 1.6% per rail | 0.602% VDD (7.22 mV), 0.49% VSS (5.88 mV), fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, fifth whole run |
+| DRC and LVS | clean | both clean (DRC 863 rules and density, 0 markers; LVS 288,945 instances, 102,029 nets, 0 opens, 0 shorts) | fifth whole run |
+| Hand-off views | read back within 2% of the whole run | LEF, netlists and Liberty at three corners read back; worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the whole run's within 0.1 ps | `make handoff-check`, [runs/handoff_views.rst](runs/handoff_views.rst) |
 
-Open items stand in [signoff/pending](signoff/pending).
+## Status
+
+The design is **not signed off**. The fifth whole sign-off run ends **SIGNOFF OPEN**: 28 checks pass, among
+them DRC, LVS, antenna, routing, IR drop, power, clocks, equivalence, the RTL comparison, gate-level
+simulation, crossings, the rebuilt hand-off views and the die-area goal, and two checks are open, each on its
+row in [signoff/pending](signoff/pending): setup on the FFT's angle CORDIC and the output bond pads' slew. The
+run took 92 minutes.
+
+The project's own checks pass on the same build: the chain check, the clock figures, the bond pad nets,
+the antennas at macro edges and the simulations of `make sim-results` (scan shift, BIST with and without
+planted faults, four-state, detect latency on the RTL and the final netlist). Eight mutants survive the bench,
+the same as in [runs/mutants.rst](runs/mutants.rst), within the mutant bars; each is a listed weakness that
+wants a better test.
+
+Closed in this build, each at the stage that caused it ([runs/signoff_fifth.rst](runs/signoff_fifth.rst)):
+
+- the FFT butterfly sum of the fourth run (-0.396 ns): the selected read word is registered ahead of the
+  adders (RTL commit 6126da4, with a cycle of latency that the schedule and the bench carry), and the capture
+  unit's history word is formed beside the capture logic, so that no unregistered path crosses the history
+  column;
+- the host registers' arrival in shift and capture (1.730 ns from the mean against 1.2 ns, now 0.879 ns
+  worst): the host clock mux's test input comes from a tap near the root of the core tree
+  ([runs/cts_clock_layers.rst](runs/cts_clock_layers.rst));
+- routed core insertion (3.262 ns against 3.0 ns, now 2.946 ns): clock nets route on Metal4 and Metal5, the
+  tree is sized for their RC, and a buffer beside the clock pad drives the root;
+- 57 internal slew pins at the history macros and in the capture unit: slew repair in two passes, 20% under
+  each limit, after every repair that adds load ([runs/slew_repair.rst](runs/slew_repair.rst));
+- the outline fixed at the freeze figures, so that netlist changes move no pad, macro or strap.
+
+Open, each with its row in [signoff/pending](signoff/pending):
+
+- setup -0.163 ns on the FFT's angle CORDIC (`u_fft/u_angle`), about 45 cells of shift and add whose nets
+  got repeater chains at global route (-0.985 ns). The three ECO rounds removed the chains, so the path
+  rests on the ECO for nearly 1 ns, more than a trim. The second round's own view read -0.063 ns where
+  sign-off read -0.429 ns; the third, timing the rerouted nets from their extraction, reached -0.163 ns;
+- the 18 output bond pads on the 10 pF board load: `[[timing.macro_pin]]` refuses bond pad pins, which are
+  neither macro nor pad pins, so the row's reason starts with `tool:`. `scripts/check_bond_pads.py`
+  (`make check-bond-pads`) stands in: each bond pad shares its net with its own listed pad pin alone, and the
+  10 pF load lies inside the pad's tables at every corner.
+
+RTL freeze is declared at commit 601744c. Two later RTL changes were made for reports: commit 640a937 for the
+RTL comparison, and commit 6126da4 for the fourth whole run's setup report.
+
+Release 1.0 is **not declared**: setup and slew stay open, and the release run (`signoff run
+signoff/cashew_rx.toml --release` on a clean rebuild) was not made on this build.
+
+`make test` (the CI command) passed on a clean clone of commit 4427f83 with an empty home in 563 s; the
+later commits change only documents and run records.
 
 ## Building
 
@@ -90,7 +112,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy
 | `make` | Every stage from synthesis to the GDS |
 | `make test` | The project's test: the model vectors and sign-off's function checks with coverage and mutants, beside the flow through global placement with its checks, the bad-floorplan check and an early sign-off run |
 | `make place` | Synthesis, floorplan with pad ring and macros, scan replacement, power grid, global placement, scan stitching, detailed placement, timing in every mode |
-| `make cts`, `make route`, `make final` | Clock tree and timing repair, global and detailed routing, the timing ECO in two rounds (extraction, repair sessions by corner and constraints, replayed routing), the final database, netlists and parasitics |
+| `make cts`, `make route`, `make final` | Clock tree and timing repair, global and detailed routing, the timing ECO in three rounds (extraction, repair sessions by corner and constraints, replayed routing), the final database, netlists and parasitics |
 | `make gds` | DEF, stream with every cell layout, seal ring and fill |
 | `make handoff` | Hand-off views of the final build in `build/cashew_rx/handoff/`: the GDS, a LEF abstract, Liberty models in func mode and SPEF at the slow, typical and fast corners, the netlist with and without supply pins, SDC for each mode with propagated clocks, and the test pin map tables |
 | `make handoff-commit` | Copies the LEF, Liberty and SDC views to `handoff/` and the pin map tables to `doc/`, where sign-off compares them with the rebuilt ones |
