@@ -69,3 +69,12 @@ and SDC, or against ``host_clk`` at the pins as the integration notes give it.
 
 ``make handoff-check-bad`` ran the same read-back on a copy in which the typical Liberty relates the
 ``jtag_tdo`` arc to ``clk_core`` and the slow SPEF is cut at half its size. It failed on both.
+
+Build of commit 4ea3408
+-----------------------
+
+``make handoff`` and ``make handoff-check`` with the fifth whole run's report as the reference: every view
+read back, and the worst setup and hold of each of the five modes at each of the three corners, timed from
+the hand-off netlist, SPEF and SDC, equal sign-off's within 0.1 ps (for example setup -0.1627 ns at the slow
+corner and hold 0.0447 ns at the fast corner in func). The committed LEF, Liberty and SDC views are those of this
+build, and sign-off's ``rebuilt`` check passed on them (11 of 11).
