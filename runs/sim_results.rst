@@ -1,0 +1,37 @@
+Simulation results of the final netlist
+=======================================
+
+``make sim-results SIM_THREADS=3`` on ``final.v`` of the build of commit 4ea3408 (scripts of commit 4427f83),
+written to ``reports/sim_results.txt`` of the build folder. Sign-off's gate-level bench (``gatesim``, 20 of
+20 items) passed in the fifth whole run on the same netlist and is not repeated here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Check
+     - Result
+     - Figures
+   * - ``scan-sim``
+     - pass
+     - all eight chains, 1,571 to 1,572 shift cycles, each pattern out after exactly its length, 2,084 cycles
+       shifted
+   * - ``bist-sim``
+     - pass
+     - 20 of 20 results, both ports of each two-port macro, done 125.8 us after BIST_START
+   * - ``bist-fault-sim``
+     - pass
+     - a stuck bit and one bad word at address 165 in the context memory model, read through the TAP as
+       result 19 failing at address 0 and at 165, the other 19 results passing
+   * - ``xprop-sim``
+     - pass
+     - no unknown control output up to 179.5 us after reset
+   * - ``detect-latency``
+     - pass
+     - RTL: 28 detect records in ``alldetect``, ``mixed`` and ``workload``, 11 to 15 core cycles against 16
+   * - ``detect-latency-netlist``
+     - pass
+     - the same 28 records on the final netlist, 11 to 15 cycles, each equal to its RTL figure
+
+Each check failed its bad input in ``make own-checks-bad`` on the df276c9 netlist (tests/cases/README.rst).
+The bad inputs were not run again on this build.

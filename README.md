@@ -45,7 +45,7 @@ at every later commit of this record, finds it up to date.
 | Global routing | no overflow | 0 after the first route and after each repair, 8.627 m | `logs/global_route.log` |
 | Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 6.647 m of wire, 755,315 vias | sign-off `routing` and `antenna`, fifth whole run |
 | Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | 1 net over 200 (200.3 on Metal4 at a Viterbi fanout buffer, no macro pin), none over 220; 205.9 worst on the df276c9 layout | `make macro-antennas`, [runs/macro_antennas.rst](runs/macro_antennas.rst) |
-| Simulations of the final netlist | pass | scan shift through all eight chains (1,571 to 1,572 cycles, each exact), BIST 20 of 20 results, both planted macro faults read back through the TAP at their result and first failing address (0 and 165), no unknown control output to 179.5 us | `make sim-results` |
+| Simulations of the final netlist | pass | scan shift through all eight chains (1,571 to 1,572 cycles, each exact), BIST 20 of 20 results, both planted macro faults read back through the TAP at their result and first failing address (0 and 165), no unknown control output to 179.5 us | `make sim-results`, [runs/sim_results.rst](runs/sim_results.rst) |
 | Detect latency to the east pads | at most 16 core cycles | 11 to 15 cycles over 28 detect records, the same for every record on the RTL and the final netlist | `make sim-results` |
 | Power at the signed-off period | measured for the IR drop | 105.66 mW with the all-macro BIST workload at the typical corner (46.48 mW of it in the clock network) | sign-off `power`, fifth whole run |
 | Static IR drop | 1.6% per rail | 0.602% VDD (7.22 mV), 0.49% VSS (5.88 mV), fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, fifth whole run |
