@@ -45,10 +45,10 @@ def load_range(path, cell):
         fail(f"{path} has no cell {cell}")
     pin = text.find("pin (pad)", start)
     following = re.compile(r"\n\s*cell\s*\(").search(text, start + 1)
-    end = following.start() if following else -1
-    if pin < 0 or (end >= 0 and pin > end):
+    end = following.start() if following else len(text)
+    if pin < 0 or pin > end:
         fail(f"{path}: {cell} has no pin pad")
-    block = text[pin:end if end >= 0 else len(text)]
+    block = text[pin:end]
     ranges = []
     for table in re.findall(r"(?:rise|fall)_transition\s*\(\w+\)\s*\{(.*?)\}", block, re.S):
         index = re.search(r'index_2\s*\("([^"]+)"\)', table)
