@@ -352,22 +352,21 @@ again and writes ``eco.odb``. After the incremental route the diode repair allow
 global route allowed, because the detailed router otherwise stops on congested guides (``DRT-0352``).
 
 A second round repairs ``eco.odb`` with the same four sessions and the same incremental route, into
-``eco2.odb``, and a third repairs that into ``eco3.odb``, which ``flow/final.tcl`` reads. The first round's sessions time the nets they change on
-estimates, and its diode rounds add load after them: on the build of commit 14c377c a buffer that the slew
-repair put across the history column reached 2.1 ns of slew and 336 fF, and sign-off found setup -0.756 ns
-(runs/eco_rounds.rst). In the later rounds the sessions estimate the nets they change from placement
-(``ECO_ESTIMATE_eco2``, ``ECO_ESTIMATE_eco3``), because the global route over the first round's wires reached 3 of the 4 pins of a
-net that the first round had buffered and the slew repair stopped (``RSZ-0074``). Those estimates still
-read low on rerouted nets: on the build of commit 629fe95 the second round's own view left -0.063 ns of
-setup, where sign-off read -0.429 ns and 9 pins over the slew limit on one of the round's buffer nets, and
-the third round, timing those nets from their extraction, brought sign-off to -0.163 ns and no internal slew
-miss (runs/signoff_fifth.rst).
+``eco2.odb``, and a third repairs that into ``eco3.odb``, which ``flow/final.tcl`` reads. The first round's
+sessions time the nets they change on estimates, and its diode rounds add load after them: on the build of
+commit 14c377c a buffer that the slew repair put across the history column reached 2.1 ns of slew and 336 fF,
+and sign-off found setup -0.756 ns (runs/eco_rounds.rst). In the later rounds the sessions estimate the nets
+they change from placement (``ECO_ESTIMATE_eco2``, ``ECO_ESTIMATE_eco3``), because the global route over the
+first round's wires reached 3 of the 4 pins of a net that the first round had buffered and the slew repair
+stopped (``RSZ-0074``). Those estimates still read low on rerouted nets: on the build of commit 629fe95 the
+second round's own view left -0.063 ns of setup, where sign-off read -0.429 ns and 9 pins over the slew limit
+on one of the round's buffer nets, and the third round, timing those nets from their extraction, brought
+sign-off to -0.163 ns and no internal slew miss (runs/signoff_fifth.rst).
 
-The build of commit 1f01806 removed every signal wire in its first round's routing session and routed the
-chip again, because an incremental route of the 1,418
-nets that the slew repair touched had not converged on the placement of that time (runs/eco_first.rst).
-That reroute lengthened some nets at the history macros several times (a macro output from 79 to 508 fF),
-which no repair session had seen (runs/eco_sessions.rst).
+The build of commit 1f01806 removed every signal wire in its first round's routing session and routed the chip
+again, because an incremental route of the 1,418 nets that the slew repair touched had not converged on the
+placement of that time (runs/eco_first.rst). That reroute lengthened some nets at the history macros several
+times (a macro output from 79 to 508 fF), which no repair session had seen (runs/eco_sessions.rst).
 
 Extraction and routing are sessions of their own because extraction rewrites the wires in memory (it drops the
 router's patches), and the detailed router stops on the non-orthogonal segments it leaves (DRT-1010); the

@@ -29,7 +29,7 @@ at every later commit of this record, finds it up to date.
 |---|---|---|---|
 | Sustained sample rate | at least 10.65 MS/s | 10.667 MS/s | bench run `test=workload`, fifth whole run |
 | Bench runs passing on RTL | all | 15 of 15 items, 10.667 MS/s sustained | fifth whole run |
-| Mutants caught | 26 of 30, 14 of 20 | 86.7% of all drawn mutants, 80.0% in control logic (the survivors are listed in the run's notes and [runs/mutants.rst](runs/mutants.rst)) | fifth whole run, [runs/mutants.rst](runs/mutants.rst) |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 16 of 20 in control logic (80.0%); the 8 survivors are listed in the run's notes and [runs/mutants.rst](runs/mutants.rst) | fifth whole run, [runs/mutants.rst](runs/mutants.rst) |
 | Coverage over all runs | 90% of lines and branches | 98.0% of lines, 97.0% of branches | fifth whole run |
 | Logic cells, `LANE_COUNT` = 8 | at most 99,000 in the size check, 1.5 times the `cells` setting of 66,000 in `signoff/cashew_rx.limits.toml` (the requirements estimate about 33,000) | 79,571 without buffers and ties (85,704 with them), size check passed | synthesis of commit 6126da4, split by unit in [doc/spec.rst](doc/spec.rst) |
 | Die area | at most 10,120,000 um² | 10,112,448 um² (2,976 x 3,398 um) | goal `die_area_um2`, fifth whole run |
