@@ -98,8 +98,7 @@ RTL comparison, and commit 6126da4 for the fourth whole run's setup report.
 Release 1.0 is **not declared**: setup and slew stay open, and the release run (`signoff run
 signoff/cashew_rx.toml --release` on a clean rebuild) was not made on this build.
 
-`make test` (the CI command) passed on a clean clone of commit f505a36 with an empty home in 374 s; the
-later commits change only run records and this README.
+`make test` (the CI command) passed on a clean clone of commit c48922a with an empty home in 361 s.
 
 ## Building
 
