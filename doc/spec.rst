@@ -284,7 +284,8 @@ period of 93.75 ns). The budgets below are counted in core cycles at B = ``LANE_
      - 88 B cycles
      - 88.5 B cycles of arrivals (0.6% to spare)
    * - FFT, one OFDM symbol of one channel
-     - 1,489 to 1,491 cycles (1,482 to 1,484 measured with one cycle less in each of the 7 stages)
+     - 1,498 to 1,500 cycles, counted (1,482 to 1,484 measured with one cycle less in each of the 7 stages
+       and a CORDIC of one cycle a step)
      - 1,770 cycles with eight OFDM channels
    * - Host port
      - one byte every 4 cycles

@@ -14,9 +14,8 @@ module rx_fft_angle #(
 );
 
   logic               busy;
+  logic               half;
   logic [3:0]         step;
-  logic [3:0]         shift_x;
-  logic [3:0]         shift_y;
   logic signed [WIDTH-1:0] x;
   logic signed [WIDTH-1:0] y;
   logic [11:0]             z;
@@ -39,52 +38,44 @@ module rx_fft_angle #(
     endcase
   end
 
-  assign x_shifted = x >>> shift_x;
-  assign y_shifted = y >>> shift_y;
-
-  // fold into the right half plane, then nine vectoring steps
+  // Fold into the right half plane, then nine vectoring steps of two cycles each: the first cycle
+  // registers the shifted operands, the second adds them. A step in one cycle put the shifter and the
+  // 22-bit adder on one path, which missed the period at the slow corner.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      half <= 1'b0;
       step <= '0;
       done <= 1'b0;
     end else if (rx_hold) begin
       busy <= 1'b0;
+      half <= 1'b0;
       step <= '0;
       done <= 1'b0;
     end else begin
-      done <= busy && step == 4'd8;
+      done <= busy && half && step == 4'd8;
       if (start) begin
         busy <= 1'b1;
+        half <= 1'b0;
         step <= '0;
       end else if (busy) begin
-        step <= step + 4'd1;
-        busy <= step != 4'd8;
+        half <= !half;
+        if (half) begin
+          step <= step + 4'd1;
+          busy <= step != 4'd8;
+        end
       end
     end
   end
 
-  // Count the steps again for each shifter. The kept copies spare the shifters the buffer tree of the
-  // shared counter, which is on the path into the adders.
-  for (genvar i = 0; i < 2; i++) begin : g_shift_count
-    logic [3:0] shift_count;
-
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        shift_count <= '0;
-      end else if (rx_hold || start) begin
-        shift_count <= '0;
-      end else if (busy) begin
-        shift_count <= shift_count + 4'd1;
-      end
-    end
-
-    if (i == 0) begin : g_x
-      assign shift_x = shift_count;
-    end else begin : g_y
-      assign shift_y = shift_count;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_shifted <= '0;
+      y_shifted <= '0;
+    end else if (busy && !half) begin
+      x_shifted <= x >>> step;
+      y_shifted <= y >>> step;
     end
   end
 
@@ -103,7 +94,7 @@ module rx_fft_angle #(
         y <= start_y;
         z <= 12'd0;
       end
-    end else if (busy) begin
+    end else if (busy && half) begin
       if (y >= 0) begin
         x <= x + y_shifted;
         y <= y - x_shifted;

@@ -189,8 +189,10 @@ phase turn over 128 samples. With v = ``job_cfo``, the rest of the frame is dero
 
 in place of v. The detector's estimate may thus be off by up to 16 units either way. In the model at
 6 dB SNR, 60-octet QPSK frames (20 at each error) all decoded with ``job_cfo`` off by up to 12 units,
-against 2 units without this step. The step takes 297 to 298 cycles with only the capture writes
-competing for port A.
+against 2 units without this step. The step took 297 to 298 cycles with only the capture writes
+competing for port A, measured with a CORDIC of one cycle a step. The CORDIC now takes two cycles a step
+(see Cycles), so the step takes 9 cycles more (306 to 307), which is counted and has not been measured
+again.
 
 Derotation
 ~~~~~~~~~~
@@ -340,17 +342,22 @@ Interface between rx_demod and rx_fft
 Cycles
 ~~~~~~
 
-A symbol step takes 256 cycles of reads, 7 x 135 = 945 cycles of stages, about 40 cycles for the pilots
-and the angle and about 220 cycles for the data tones. The two shared multipliers need two cycles for
-each complex product, and the four-entry output queue holds a tone back while four are under way. In
-simulation with the port granting every read but the capture writes, a symbol step took 1,482 to 1,484
-cycles from ``fft_start`` to ``fft_done``, an LTF step 1,725 to 1,727 cycles and a fine offset step 297
-to 298 cycles. These figures were measured with 134-cycle stages. The read word register adds one cycle
-to each stage, so a symbol or LTF step now takes 7 cycles more (1,489 to 1,491 and 1,732 to 1,734
-cycles), which is counted and has not been measured again. With eight OFDM channels a symbol arrives
-every 14,160 cycles on each, so eight steps and their scans (about 8 x 1,514 = 12,112 cycles) use 86% of
-the time, and a step may take 1,770 cycles on average. The fine offset and LTF steps of a frame, with
-two scans, take about 2,080 cycles against the 3,540 of the two symbols of air time that the LTF spans.
+A symbol step takes 256 cycles of reads, 7 x 135 = 945 cycles of stages, about 50 cycles for the pilots
+and the angle and about 220 cycles for the data tones. The vectoring CORDIC (``rx_fft_angle``, one in the
+FFT for the pilot correction and one in the demodulator for the fine offset step) takes two cycles a step, 18 for its nine steps:
+the first cycle registers the shifted operands and the second adds them, since the shifter and the
+22-bit adder in one cycle missed the period at the slow corner. The two shared multipliers need two
+cycles for each complex product, and the four-entry output queue holds a tone back while four are under
+way. In simulation with the port granting every read but the capture writes, a symbol step took 1,482 to
+1,484 cycles from ``fft_start`` to ``fft_done``, an LTF step 1,725 to 1,727 cycles and a fine offset step
+297 to 298 cycles. These figures were measured with 134-cycle stages and a CORDIC of one cycle a step.
+The read word register adds one cycle to each stage and the two-cycle CORDIC step 9 cycles to each
+angle, so a symbol step now takes 16 cycles more (1,498 to 1,500), an LTF step 7 more (1,732 to 1,734)
+and a fine offset step 9 more (306 to 307); these are counted and have not been measured again. With
+eight OFDM channels a symbol arrives every 14,160 cycles on each, so eight steps and their scans (about
+8 x 1,523 = 12,184 cycles) use 86% of the time, and a step may take 1,770 cycles on average. The fine
+offset and LTF steps of a frame, with two scans, take about 2,090 cycles against the 3,540 of the two
+symbols of air time that the LTF spans.
 
 Memory use
 ~~~~~~~~~~
