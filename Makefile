@@ -106,8 +106,8 @@ $(STAMPS)/detail_route.hash: $(BUILD_DIR)/global_route.odb FORCE
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) ROUTE_CORES=$(ROUTE_CORES)
 
-$(STAMPS)/final.hash: $(BUILD_DIR)/eco3.odb FORCE
-	@$(STAMP) $@ $< flow/final.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl $(ALL_SDC)
+$(STAMPS)/final.hash: $(BUILD_DIR)/$(ECO_LAST).odb FORCE
+	@$(STAMP) $@ $< ECO_LAST=$(ECO_LAST) flow/final.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl $(ALL_SDC)
 
 $(BUILD_DIR)/%.odb: $(STAMPS)/%.hash
 	mkdir -p $(LOGS) $(BUILD_DIR)/reports
@@ -437,7 +437,7 @@ OWN_NETLIST ?= $(BUILD_DIR)/final.v
 OWN_CHECKS := bist-sim bist-fault-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency \
   detect-latency-netlist check-bond-pads macro-antennas
 SIM_CHECKS := scan-sim bist-sim bist-fault-sim xprop-sim detect-latency detect-latency-netlist
-.PHONY: own-checks own-checks-bad sim-results signoff $(OWN_CHECKS)
+.PHONY: own-checks own-checks-bad sim-results signoff release $(OWN_CHECKS)
 
 bist-sim: $(OWN_NETLIST)
 	BIST_DIR=$(BUILD_DIR)/bist_sim scripts/bist_sim.sh $<
@@ -519,9 +519,17 @@ own-checks-bad: $(OWN_NETLIST) $(BUILD_DIR)/cts.odb
 
 # Rebuild the chip to GDS and its hand-off views, then run the whole sign-off, the own checks and the
 # read-back of the views against the whole run
+# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 signoff: $(BUILD_DIR)/final.gds handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/whole || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/whole || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
+
+# The release run: every check under the release bars, with nothing open allowed. It reads the same build
+# as the whole run and may run beside it.
+release: $(BUILD_DIR)/final.gds handoff
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release

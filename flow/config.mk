@@ -123,4 +123,6 @@ export ECO_C_SCALE_fast = 0.88
 export ECO_ESTIMATE_eco  = global_routing
 export ECO_ESTIMATE_eco2 = placement
 export ECO_ESTIMATE_eco3 = placement
+# The last round, whose database the final stage reads (the Makefile defines the rounds eco, eco2, eco3)
+export ECO_LAST = eco3
 export ROUTE_CORES                 ?= 12
