@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ALL_SDC := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/mission.sdc constraints/flow.sdc
 
-.PHONY: all synth floorplan place cts route final gds final-timing check-io-fill-bad check-gds-via-bad ci check-floorplan check-floorplan-bad check-scan picture layout-picture run clean FORCE
+.PHONY: all synth floorplan place cts route final gds final-timing check-io-fill-bad check-gds-via-bad ci check-floorplan check-floorplan-bad check-scan picture layout-picture run clean size-split FORCE
 all: gds
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -385,7 +385,7 @@ FORCE:
 # Project test: sign-off's function checks, the model vectors, the flow through placement and its checks
 SIGNOFF_CONFIG := signoff/cashew_rx.toml
 SIGNOFF_OUT := build/signoff
-TEST_CHECK_STEPS := test-vectors test-function
+TEST_CHECK_STEPS := test-vectors test-size-split-bad test-function
 TEST_FLOW_STEPS := test-flow test-floorplan-bad test-early
 TEST_STEPS := $(TEST_CHECK_STEPS) $(TEST_FLOW_STEPS)
 
@@ -418,6 +418,15 @@ test-checks:
 
 test-flow-steps:
 	$(call run_steps,$(TEST_FLOW_STEPS),flow group: )
+
+# Logic cells by unit for doc/spec.rst, from the build's synthesis statistics
+SIZE_SPLIT_BUILD ?= commit $(shell git rev-parse --short HEAD)
+size-split: $(BUILD_DIR)/1_synth.v
+	python3 scripts/size_split.py $(BUILD_DIR)/reports/synth_stat.txt doc/size_split.inc "$(SIZE_SPLIT_BUILD)"
+
+test-size-split-bad:
+	mkdir -p $(BUILD_DIR)
+	! python3 scripts/size_split.py tests/cases/synth_stat_bad.txt $(BUILD_DIR)/size_split_bad.inc bad
 
 test-vectors:
 	python3 model/check_cases.py

@@ -47,9 +47,11 @@ Metal5. The supply ports stay on TopMetal2.
 Core size
 ~~~~~~~~~
 
-The core is sized for 52% utilization, counting the standard cells and the macros over the core area.
-``flow/floorplan.tcl`` sums the cell area of the synthesized netlist after it has removed the buffers that
-ABC inserted, adds the twelve macros and computes
+The core was sized for 52% utilization at RTL freeze, counting the standard cells and the macros over
+the core area, and is fixed since then at those figures (``CORE_WIDTH`` and ``CORE_HEIGHT`` in
+``flow/config.mk``), so that later netlist changes do not move the pads, the macros or the grid. The
+sizing summed the cell area of the synthesized netlist without the buffers that ABC inserted, added the
+twelve macros and computed
 
 .. math::
 
@@ -57,9 +59,9 @@ ABC inserted, adds the twelve macros and computes
    w = \sqrt{A_\mathrm{core} / 1.2}, \qquad h = 1.2\,w
 
 with the width rounded up to the 0.48 um site and the height to the 3.78 um row. The first synthesis at
-``LANE_COUNT`` = 12 and the synthesis of the built chip at 8 (build of commit df276c9,
-``logs/floorplan.log``) give the figures below. They move with every change of the RTL, and the script
-follows them.
+``LANE_COUNT`` = 12 and the frozen synthesis at 8 (build of commit df276c9, ``logs/floorplan.log``) gave
+the figures below; the second is the fixed outline. ``flow/floorplan.tcl`` now only reports the starting
+utilization of the netlist it reads.
 
 .. list-table:: Core and die from synthesis
    :header-rows: 1
@@ -67,7 +69,7 @@ follows them.
 
    * - Item
      - 12 lanes, first
-     - 8 lanes, df276c9
+     - 8 lanes, df276c9 (fixed)
    * - Standard cells, buffers removed
      - 1,142,451 um²
      - 1,205,948 um²
