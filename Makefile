@@ -20,7 +20,8 @@ ALL_SDC := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/mission.sdc constraints/flow.sdc
 
 .PHONY: all synth floorplan place cts route final gds final-timing check-io-fill-bad check-gds-via-bad ci check-floorplan check-floorplan-bad check-scan picture layout-picture run clean size-split FORCE
-all: gds
+# Every stage to the GDS, with the timing reports at placement and global route that judge the run
+all: gds place route
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/pdn.odb
@@ -531,7 +532,7 @@ own-checks-bad: $(OWN_NETLIST) $(BUILD_DIR)/cts.odb
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-signoff: $(BUILD_DIR)/final.gds handoff
+signoff: all handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/whole || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -540,5 +541,5 @@ signoff: $(BUILD_DIR)/final.gds handoff
 
 # The release run: every check under the release bars, with nothing open allowed. It reads the same build
 # as the whole run and may run beside it.
-release: $(BUILD_DIR)/final.gds handoff
+release: all handoff
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release
