@@ -107,12 +107,25 @@ $(STAMPS)/detail_route.hash: $(BUILD_DIR)/global_route.odb FORCE
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) ROUTE_CORES=$(ROUTE_CORES)
 
-$(STAMPS)/final.hash: $(BUILD_DIR)/$(ECO_LAST).odb FORCE
-	@$(STAMP) $@ $< ECO_LAST=$(ECO_LAST) flow/final.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl $(ALL_SDC)
+$(STAMPS)/clock_sinks.hash: $(BUILD_DIR)/$(ECO_LAST).odb FORCE
+	@$(STAMP) $@ $< ECO_LAST=$(ECO_LAST) flow/clock_sinks.tcl flow/read_libraries.tcl flow/global_connect.tcl \
+	  CLOCK_SINK_MAX_DISTANCE=$(CLOCK_SINK_MAX_DISTANCE) CLOCK_SINK_BUFFER=$(CLOCK_SINK_BUFFER) DIODE_CELL=$(DIODE_CELL) \
+	  "FILL_CELLS=$(FILL_CELLS)" DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  CLOCK_MIN_ROUTING_LAYER=$(CLOCK_MIN_ROUTING_LAYER) CLOCK_MAX_ROUTING_LAYER=$(CLOCK_MAX_ROUTING_LAYER) ROUTE_CORES=$(ROUTE_CORES)
+
+$(STAMPS)/final.hash: $(BUILD_DIR)/$(FINAL_INPUT).odb FORCE
+	@$(STAMP) $@ $< FINAL_INPUT=$(FINAL_INPUT) flow/final.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl $(ALL_SDC)
 
 $(BUILD_DIR)/%.odb: $(STAMPS)/%.hash
 	mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	$(OPENROAD) -log $(LOGS)/$*.log flow/$*.tcl
+
+# Clock sinks far from their leaf buffer, after the last ECO round (flow/clock_sinks.tcl)
+$(BUILD_DIR)/clock_sinks.odb: $(STAMPS)/clock_sinks.hash
+	mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	CLOCK_SINK_INPUT=$(ECO_LAST) CLOCK_SINK_OUTPUT=clock_sinks \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/clock_sinks.log flow/clock_sinks.tcl
 
 # The detailed router alone gets more threads
 $(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash

@@ -123,6 +123,12 @@ export ECO_C_SCALE_fast = 0.88
 export ECO_ESTIMATE_eco  = global_routing
 export ECO_ESTIMATE_eco2 = placement
 export ECO_ESTIMATE_eco3 = placement
-# The last round, whose database the final stage reads (the Makefile defines the rounds eco, eco2, eco3)
+# The last round (the Makefile defines the rounds eco, eco2, eco3), which the clock sink stage reads
 export ECO_LAST = eco3
+# Clock sink ECO after the last round (flow/clock_sinks.tcl): a register clock pin farther than this from
+# its leaf buffer (um, Manhattan) moves to a nearer leaf, or gets a buffer halfway along its wire
+export CLOCK_SINK_MAX_DISTANCE = 400
+export CLOCK_SINK_BUFFER = sg13g2_buf_8
+# The database that the final stage reads
+export FINAL_INPUT = clock_sinks
 export ROUTE_CORES                 ?= 12

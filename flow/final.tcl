@@ -1,6 +1,6 @@
 # Final database, netlists and parasitics
 
-read_db $::env(BUILD_DIR)/$::env(ECO_LAST).odb
+read_db $::env(BUILD_DIR)/$::env(FINAL_INPUT).odb
 source $::env(FLOW_DIR)/read_libraries.tcl
 source $::env(FLOW_DIR)/read_constraints.tcl
 source $::env(FLOW_DIR)/corner_slack.tcl
