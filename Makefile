@@ -553,6 +553,7 @@ signoff: all handoff
 	exit $$status
 
 # The release run: every check under the release bars, with nothing open allowed. It reads the same build
-# as the whole run and may run beside it.
+# as the whole run and compares its figures with runs/signoff.csv, so it follows a whole run made with
+# SIGNOFF_FLAGS=--record (signoff refuses --record with --release).
 release: all handoff
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release

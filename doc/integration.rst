@@ -422,10 +422,10 @@ controls, so those captures must be masked, and the memory contents are lost aft
 Layout figures
 --------------
 
-Every figure in this table comes from the fifth whole sign-off run on the build of commit 4ea3408
-(runs/signoff_fifth.rst, runs/signoff.csv) or from the build folder of that layout, as its row says.
+Every figure in this table comes from the sixth whole sign-off run on the build of commit d511e0c
+(runs/signoff_sixth.rst, runs/signoff.csv) or from the build folder of that layout, as its row says.
 
-.. list-table:: Figures of the fifth whole sign-off run, build of commit 4ea3408
+.. list-table:: Figures of the sixth whole sign-off run, build of commit d511e0c
    :header-rows: 1
    :widths: 40 30 30
 
@@ -433,40 +433,41 @@ Every figure in this table comes from the fifth whole sign-off run on the build 
      - Value
      - Source
    * - Static drop of the core grid on VDD (V_grid), self-test load, typical corner
-     - 0.602% of 1.2 V (7.22 mV)
+     - 0.581% of 1.2 V (6.97 mV)
      - sign-off ``ir``
    * - Static drop of the core grid on VSS (V_grid)
-     - 0.49% of 1.2 V (5.88 mV)
+     - 0.511% of 1.2 V (6.13 mV)
      - sign-off ``ir``
    * - Core power at the self-test load, typical corner (P)
-     - 105.66 mW, 88.1 mA at 1.2 V
+     - 106.34 mW, 88.6 mA at 1.2 V
      - sign-off ``power``
    * - Left for bond wires, package and board on VDD (V_board, R_board)
-     - 12.0 mV (1.00%), 0.136 ohm
+     - 12.2 mV (1.02%), 0.138 ohm
      - derived from the rows above
    * - Left for bond wires, package and board on VSS (V_board, R_board)
-     - 13.3 mV (1.11%), 0.151 ohm
+     - 13.1 mV (1.09%), 0.148 ohm
      - derived from the rows above
    * - Output transition at the bond pads into 10 pF, 20% to 80%, slow, typical, fast
      - 2.811 ns, 1.834 ns, 1.298 ns
      - sign-off ``electrical``
    * - Setup slack at the slow corner in func, bist and jtag
-     - -0.163 ns (the FFT's angle CORDIC, 3 endpoints)
+     - +0.002 ns
      - sign-off ``slack``
    * - Setup slack at the typical and fast corners
-     - +2.068 ns, +2.421 ns
+     - +2.102 ns, +2.431 ns
      - sign-off ``slack``
    * - Hold slack, worst of every mode and corner
-     - +0.044 ns (fast)
+     - +0.050 ns (fast)
      - sign-off ``slack``
    * - Port register skew, worst of every mode and corner
-     - 0.879 ns, within its limit in every mode at every corner
+     - 0.877 ns, within its limit in every mode at every corner
      - sign-off ``clocks``
    * - Core clock insertion delay at the slow corner
-     - 2.059 to 2.946 ns, against 3.0 ns
+     - 2.131 to 3.194 ns, against 3.0 ns: 190 registers lie over the limit (see
+       `Open items and what is not delivered`_)
      - ``scripts/clock_figures.tcl`` on the build
    * - Scan chains
-     - 8 chains of 1,571 or 1,572 flip-flops, 11 lockup latches
+     - 8 chains of 1,577 or 1,578 flip-flops, 10 lockup latches
      - ``reports/scan_chains.rpt`` of the build
 
 The drop figures come from a static analysis with ideal supplies at the pads. The pads' own current is
@@ -475,13 +476,17 @@ left out, and IOVDD and IOVSS were not analysed.
 Open items and what is not delivered
 ------------------------------------
 
-The chip is not signed off. The fifth whole run ended SIGNOFF OPEN with two checks open.
+The chip is not signed off. The sixth whole run ended SIGNOFF OPEN with one check open, and one of the
+project's own checks misses its limit.
 
-- Setup at the slow corner misses by the slack in `Layout figures`_ on the FFT's angle CORDIC. Until it
-  is closed, 118 MHz holds only at the typical and fast corners. Lowering ``clk_core`` cannot make up the
-  miss, because ``clk_core`` must stay above 11 times ``smp_clk``.
 - The output pads cannot meet sign-off's 0.75 ns slew limit on the 10 pF board load at any corner, since
   the pad's own edge is slower (`Output edges`_). No pin inside the core misses its slew limit.
+- The core clock reaches 190 registers more than 3.0 ns after the ``clk_core`` pad edge at the slow corner,
+  against the specification's 3.0 ns: those of detector channel 7 up to 3.194 ns, the others (in the capture
+  unit and the FFT) up to 3.074 ns. Setup and hold are met with this tree at every
+  corner in every mode, and sign-off's port budgets, which time every interface through the tree as built,
+  pass, so the interface timing on this page holds; the miss is against the tree limit of the
+  specification only.
 
 The following is not delivered at all:
 

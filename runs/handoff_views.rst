@@ -78,3 +78,13 @@ read back, and the worst setup and hold of each of the five modes at each of the
 the hand-off netlist, SPEF and SDC, equal sign-off's within 0.1 ps (for example setup -0.1627 ns at the slow
 corner and hold 0.0447 ns at the fast corner in func). The committed LEF, Liberty and SDC views are those of this
 build, and sign-off's ``rebuilt`` check passed on them (11 of 11).
+
+Build of commit d511e0c
+-----------------------
+
+``make handoff`` (4 threads) and, inside ``make signoff``, ``make handoff-check`` with the sixth whole run's
+report as the reference: every view read back, and the worst setup and hold of each of the five modes at each
+of the three corners, timed from the hand-off netlist, SPEF and SDC, equal sign-off's within 0.1 ps (setup
+0.0021 ns at the slow corner and hold 0.0503 ns at the fast corner in func). The committed LEF, Liberty and
+SDC views are those of this build (commit 9b8725d), and sign-off's ``rebuilt`` check passed on them (11 of
+11). The views were written in sessions of one corner each, as before.

@@ -134,3 +134,12 @@ Build of commit 4ea3408
 ``make macro-antennas`` on the final GDS of the build of commit 4ea3408 found 8 items, all of one net over
 200: ratio 200.3 on Metal4 at ``u_core/u_viterbi/u_acs/fanout5624/A``, a buffer that no macro drives, with no
 diode on its net. No net is over 220 and no macro pin is flagged, so the check passes.
+
+Build of commit d511e0c
+-----------------------
+
+``make macro-antennas``, run by ``make signoff`` after the sixth whole run, on the final GDS of the build of
+commit d511e0c (deck 1,504 s) found 28 items on two nets over 200: 200.6 from Metal3 upwards at
+``u_core/fanout14998/A`` (``sg13g2_buf_1``, net ``u_core/net14998``) and 200.4 on Metal2 at
+``channel_buffer_18/A`` (``sg13g2_buf_4``, net ``net10699``), neither with a diode or a macro pin. No net is
+over 220, so the check passes.

@@ -241,6 +241,24 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0
      - clean
      - 1.74
+   * - Angle CORDIC in two cycles a step, empty build folder, sign-off timing checks only (signoff_sixth.rst)
+     - 1a06942
+     - GDS; slack passes, one clock pin over the clock slew limit, bond pads
+     - +0.002 (signed off, extracted); -0.164 at placement, +0.008 at global route
+     - 0
+     - +0.050 (every mode)
+     - 0
+     -
+     -
+   * - Clock sink stage, sixth whole sign-off run (signoff_sixth.rst)
+     - d511e0c
+     - GDS; sign-off OPEN: 29 pass, open electrical (bond pads); own clock figures 3.194 ns insertion
+     - +0.002 (signed off, extracted)
+     - 0
+     - +0.050 (every mode)
+     - 0
+     - clean
+     - 1.74
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global

@@ -1,9 +1,11 @@
 Simulation results of the final netlist
 =======================================
 
-``make sim-results SIM_THREADS=3`` on ``final.v`` of the build of commit 4ea3408 (scripts of commit 4427f83),
-written to ``reports/sim_results.txt`` of the build folder. Sign-off's gate-level bench (``gatesim``, 20 of
-20 items) passed in the fifth whole run on the same netlist and is not repeated here.
+``make sim-results`` on ``final.v`` of the build of commit d511e0c (scripts of commit 9b8725d), written to
+``reports/sim_results.txt`` of the build folder. Sign-off's gate-level bench (``gatesim``, 20 of 20 items)
+passed in the sixth whole run on the same netlist and is not repeated here. The fifth whole run's build
+(commit 4ea3408) gave the same results with chains of 1,571 to 1,572 flops; the angle CORDIC's registered
+operands, less its two shift-count copies, add 37 flops in the FFT's instance and 13 in the demodulator's.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +16,7 @@ written to ``reports/sim_results.txt`` of the build folder. Sign-off's gate-leve
      - Figures
    * - ``scan-sim``
      - pass
-     - all eight chains, 1,571 to 1,572 shift cycles, each pattern out after exactly its length, 2,084 cycles
+     - all eight chains, 1,577 to 1,578 shift cycles, each pattern out after exactly its length, 2,090 cycles
        shifted
    * - ``bist-sim``
      - pass

@@ -354,7 +354,7 @@ again and writes ``eco.odb``. After the incremental route the diode repair allow
 global route allowed, because the detailed router otherwise stops on congested guides (``DRT-0352``).
 
 A second round repairs ``eco.odb`` with the same four sessions and the same incremental route, into
-``eco2.odb``, and a third repairs that into ``eco3.odb``, which ``flow/final.tcl`` reads. The first round's
+``eco2.odb``, and a third repairs that into ``eco3.odb`` (``ECO_LAST``). The first round's
 sessions time the nets they change on estimates, and its diode rounds add load after them: on the build of
 commit 14c377c a buffer that the slew repair put across the history column reached 2.1 ns of slew and 336 fF,
 and sign-off found setup -0.756 ns (runs/eco_rounds.rst). In the later rounds the sessions estimate the nets
@@ -363,7 +363,9 @@ first round's wires reached 3 of the 4 pins of a net that the first round had bu
 stopped (``RSZ-0074``). Those estimates still read low on rerouted nets: on the build of commit 629fe95 the
 second round's own view left -0.063 ns of setup, where sign-off read -0.429 ns and 9 pins over the slew limit
 on one of the round's buffer nets, and the third round, timing those nets from their extraction, brought
-sign-off to -0.163 ns and no internal slew miss (runs/signoff_fifth.rst).
+sign-off to -0.163 ns and no internal slew miss (runs/signoff_fifth.rst). On the build of commit d511e0c,
+whose global route met setup (+0.008 ns), the second round's view read -1.265 ns on nets that the first
+round had routed again and repaired it, and sign-off read +0.002 ns (runs/signoff_sixth.rst).
 
 The build of commit 1f01806 removed every signal wire in its first round's routing session and routed the chip
 again, because an incremental route of the 1,418 nets that the slew repair touched had not converged on the
@@ -378,7 +380,17 @@ the timer no wire parasitics at all, which the first ECO did not notice (runs/ec
 repair also covers the nets that detailed routing left over the rule, so it runs even when timing needs no
 change.
 
-``flow/final.tcl`` reads ``eco3.odb``, stops on any unrouted net, writes ``final.odb``, the netlist
+A clock sink stage (``flow/clock_sinks.tcl``) follows the last round. The tree builder can cluster a
+register that lies far from the rest of its cluster onto that cluster's leaf buffer: on the build of commit
+1a06942, ``u_capture/u_fifo/entry[175]`` hung 1,213 um from its ``clk_sample`` leaf buffer, and its
+clock-pin slew at the typical corner was 298 ps against the 150 ps limit. The stage moves each register
+clock pin more than ``CLOCK_SINK_MAX_DISTANCE`` (400 um) from its leaf buffer to the nearest leaf of the
+same clock with a free fanout place, or, where no such leaf lies within that distance, puts a
+``sg13g2_buf_8`` (``CLOCK_SINK_BUFFER``) halfway along the wire to drive that pin alone. It routes the
+touched nets again, repairs antennas, fills the rows and writes ``clock_sinks.odb`` (``FINAL_INPUT``).
+The cause lies in the tree stage, and a later tree build should keep such registers off distant leaves.
+
+``flow/final.tcl`` reads ``clock_sinks.odb``, stops on any unrouted net, writes ``final.odb``, the netlist
 ``final.v`` without physical cells and ``final_pg.v`` with every cell and its supply pins, then extracts
 parasitics, writes ``final.spef`` and reports timing with the flow constraints.
 
