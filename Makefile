@@ -88,8 +88,9 @@ $(STAMPS)/place_timing.hash: $(BUILD_DIR)/detail_place.odb FORCE
 	@$(STAMP) $@ $< flow/report_timing.tcl flow/read_libraries.tcl flow/read_constraints.tcl $(ALL_SDC)
 
 $(STAMPS)/cts.hash: $(BUILD_DIR)/detail_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl \
-	  flow/global_connect.tcl $(FLOW_SDC) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
+	@$(STAMP) $@ $< flow/cts.tcl flow/clock_sink_moves.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
+	  flow/corner_slack.tcl flow/global_connect.tcl $(FLOW_SDC) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
+	  CLOCK_SINK_MAX_DISTANCE=$(CLOCK_SINK_MAX_DISTANCE) CLOCK_SINK_BUFFER=$(CLOCK_SINK_BUFFER) \
 	  CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) \
 	  "CTS_BUF_LIST=$(CTS_BUF_LIST)" CLOCK_MIN_ROUTING_LAYER=$(CLOCK_MIN_ROUTING_LAYER) \
 	  CLOCK_MAX_ROUTING_LAYER=$(CLOCK_MAX_ROUTING_LAYER) TNS_END_PERCENT=$(TNS_END_PERCENT) SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) \
@@ -108,7 +109,8 @@ $(STAMPS)/detail_route.hash: $(BUILD_DIR)/global_route.odb FORCE
 	  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) ROUTE_CORES=$(ROUTE_CORES)
 
 $(STAMPS)/clock_sinks.hash: $(BUILD_DIR)/$(ECO_LAST).odb FORCE
-	@$(STAMP) $@ $< ECO_LAST=$(ECO_LAST) flow/clock_sinks.tcl flow/read_libraries.tcl flow/global_connect.tcl \
+	@$(STAMP) $@ $< ECO_LAST=$(ECO_LAST) flow/clock_sinks.tcl flow/clock_sink_moves.tcl flow/eco_common.tcl \
+	  flow/read_libraries.tcl flow/global_connect.tcl \
 	  CLOCK_SINK_MAX_DISTANCE=$(CLOCK_SINK_MAX_DISTANCE) CLOCK_SINK_BUFFER=$(CLOCK_SINK_BUFFER) DIODE_CELL=$(DIODE_CELL) \
 	  "FILL_CELLS=$(FILL_CELLS)" DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
@@ -173,7 +175,7 @@ endef
 # eco_route round input sessions
 define eco_route
 $$(STAMPS)/$(1).hash: $$(BUILD_DIR)/$(2).odb $$(call eco_changes,$(1),$(3)) FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) flow/eco_route.tcl flow/eco_netlist.tcl flow/read_libraries.tcl \
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) flow/eco_route.tcl flow/eco_common.tcl flow/eco_netlist.tcl flow/read_libraries.tcl \
 	  flow/global_connect.tcl DIODE_CELL=$$(DIODE_CELL) "FILL_CELLS=$$(FILL_CELLS)" \
 	  DETAILED_ROUTE_END_ITERATION=$$(DETAILED_ROUTE_END_ITERATION) MIN_ROUTING_LAYER=$$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$$(MAX_ROUTING_LAYER) CLOCK_MIN_ROUTING_LAYER=$$(CLOCK_MIN_ROUTING_LAYER) \

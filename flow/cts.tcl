@@ -286,10 +286,11 @@ foreach buffer $taps {
   lappend tap_data [list $buffer [rise_arrival $output] $x $y [expr {8 - $loads}]]
 }
 
-# Give the tap buffer with a free load whose arrival, plus 0.3 ns per mm of wire to the point, comes nearest
-# the wanted arrival, and take that load
+# Give the index of the tap buffer with a free load whose arrival at a point, as the command PREDICT gives
+# it from the tap's index and the point, comes nearest the wanted arrival, and take that load. wire_predict
+# adds 0.3 ns per mm of wire to the tap's arrival; nearest_tap gives the tap buffer that it picks.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-proc nearest_tap {x y want} {
+proc take_tap {predict x y want} {
   set best ""
   set best_cost 1e9
   for {set index 0} {$index < [llength $::tap_data]} {incr index} {
@@ -297,8 +298,7 @@ proc nearest_tap {x y want} {
     if {$free <= 0 || $arrival eq ""} {
       continue
     }
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
-    set cost [expr {abs($arrival + 0.0003 * $distance - $want)}]
+    set cost [expr {abs([$predict $index $x $y] - $want)}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $index
@@ -308,12 +308,32 @@ proc nearest_tap {x y want} {
     error "cts: no clock tap with a free load"
   }
   lset ::tap_data $best 4 [expr {[lindex $::tap_data $best 4] - 1}]
-  return [lindex $::tap_data $best 0]
+  return $best
+}
+proc wire_predict {index x y} {
+  lassign [lindex $::tap_data $index] buffer arrival tap_x tap_y
+  return [expr {$arrival + 0.0003 * (abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
+}
+proc nearest_tap {x y want} {
+  return [lindex $::tap_data [take_tap wire_predict $x $y $want] 0]
 }
 
-# Feed the host clock mux's test input from the register tree tap that brings the host registers level with
-# the register mean in scan shift and capture. On a leaf, the inverter, the mux and the host tree came on top of
-# the whole register tree, and the host port registers were 1.7 ns late once routed.
+# Clock pins that need an arrival of their own, the host clock mux's test inverter and the clock gates, are
+# fed from the register tree through feeder buffers. A long wire hung on a trunk buffer slows every register
+# below that buffer: on the build of commit d511e0c, wiring the 103 gates and the inverter straight onto
+# trunk taps, up to 1.3 mm away, raised the register tree's mean arrival from 2.391 to 2.828 ns and its
+# latest from 2.750 to 3.104 ns at the slow corner with placement parasitics. Each feed starts with a
+# buffer beside its tap, so the tap sees one input pin, and drives the wire to a group of pins that lie
+# within feed_reach of the group's first pin and want arrivals within feed_spread of each other, eight at
+# most.
+set feed_reach [expr {100 * $dbu}]
+set feed_spread 0.1
+set ::feeder_master [[ord::get_db] findMaster sg13g2_buf_16]
+set feed_items {}
+
+# Give the host registers in scan shift and capture the register mean: the arrival wanted at the inverter's
+# input is the target less the inverter, the mux and the host tree. On a leaf, the inverter, the mux and the
+# host tree came on top of the whole register tree, and the host port registers were 1.7 ns late once routed.
 proc pin_arrival {iterm edge} {
   return [get_property [sta::find_pin [$iterm getName]] arrival_max_$edge]
 }
@@ -329,17 +349,12 @@ set mux_delay [get_property $mux_edge delay_max_fall]
 set inverter_input [$host_inverter findITerm A]
 set inverter_delay [expr {[pin_arrival [$host_mux findITerm A1] fall] - [pin_arrival $inverter_input rise]}]
 set branch [expr {$inverter_delay + $mux_delay + $below}]
-set before [expr {[pin_arrival $inverter_input rise] + $branch}]
 lassign [$host_inverter getLocation] x y
-set buffer [nearest_tap $x $y [expr {$target - $branch}]]
-$inverter_input disconnect
-$inverter_input connect [[$buffer findITerm X] getNet]
-puts [format "Host registers in test mode: %.3f ns below the tap, %.3f ns before, %.3f ns wanted at the tap, from %s" \
-  $branch $before [expr {$target - $branch}] [$buffer getName]]
+lappend feed_items [list $inverter_input $x $y [expr {$target - $branch}]]
+puts [format "Host registers in test mode: %.3f ns below the inverter's input, %.3f ns before, %.3f ns wanted there" \
+  $branch [expr {[pin_arrival $inverter_input rise] + $branch}] [expr {$target - $branch}]]
 
-# Move each clock gate onto the register tree net whose arrival, plus the gate and its own subtree, comes
-# nearest the registers' mean
-set moved 0
+# Each clock gate wants the arrival that, plus the gate and its own subtree, gives the registers' mean
 foreach gate [$block getInsts] {
   if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
     continue
@@ -358,15 +373,172 @@ foreach gate [$block getInsts] {
     continue
   }
   set below [expr {[tcl::mathop::+ {*}$below_arrivals] / [llength $below_arrivals] - $old}]
-  set want [expr {$target - $below}]
-  lassign [$gate getLocation] gx gy
-  set buffer [nearest_tap $gx $gy $want]
-  $clock_pin disconnect
-  $clock_pin connect [[$buffer findITerm X] getNet]
-  puts [format "%s: subtree %.3f ns, clock %.3f ns before, %.3f ns wanted, from %s" [$gate getName] $below $old $want [$buffer getName]]
-  incr moved
+  lassign [$gate getLocation] x y
+  lappend feed_items [list $clock_pin $x $y [expr {$target - $below}]]
+  puts [format "%s: subtree %.3f ns, clock %.3f ns before, %.3f ns wanted" [$gate getName] $below $old \
+    [expr {$target - $below}]]
 }
-puts "Clock gates moved onto the register tree: $moved"
+
+# Group the pins
+set feed_groups {}
+set left $feed_items
+while {[llength $left] > 0} {
+  lassign [lindex $left 0] _ seed_x seed_y seed_want
+  set group [list [lindex $left 0]]
+  set rest {}
+  foreach item [lrange $left 1 end] {
+    lassign $item _ x y want
+    if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $feed_reach &&
+        abs($want - $seed_want) <= $feed_spread} {
+      lappend group $item
+    } else {
+      lappend rest $item
+    }
+  }
+  set x 0
+  set y 0
+  set want 0.0
+  foreach item $group {
+    incr x [lindex $item 1]
+    incr y [lindex $item 2]
+    set want [expr {$want + [lindex $item 3]}]
+  }
+  set count [llength $group]
+  lappend feed_groups [list $group [expr {$x / $count}] [expr {$y / $count}] [expr {$want / $count}]]
+  set left $rest
+}
+
+# Arrival that a group sees from a tap: the tap's arrival, then feed_delay for each buffer of the feed and
+# feed_slope per mm of wire (Manhattan) from the tap to the group's centre. A feed longer than feed_segment
+# gets a buffer every feed_segment along the line to the group, since one buffer beside the tap left 320 to
+# 400 ps of slew at the end of 1.8 to 2.0 mm of wire (slow corner, placement parasitics). The model is
+# fitted to the estimated arrivals after the first placement of the feeds, and the feeds that then miss by
+# more than 50 ps are built again.
+set ::feed_segment [expr {1200 * $dbu}]
+set ::feed_delay 0.12
+set ::feed_slope 0.1
+proc feed_stages {tap_x tap_y x y} {
+  return [expr {max(1, int(ceil(double(abs($tap_x - $x) + abs($tap_y - $y)) / $::feed_segment)))}]
+}
+proc feed_predict {tap x y} {
+  lassign [lindex $::tap_data $tap] buffer arrival tap_x tap_y
+  set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu) / 1000.0}]
+  return [expr {$arrival + $::feed_delay * [feed_stages $tap_x $tap_y $x $y] + $::feed_slope * $distance}]
+}
+proc feed_tap {x y want} {
+  return [take_tap feed_predict $x $y $want]
+}
+
+proc tap_free {index} {
+  lset ::tap_data $index 4 [expr {[lindex $::tap_data $index 4] + 1}]
+}
+
+# Build the feed of a group from a tap, and return its buffers
+proc feed_build {index tap} {
+  lassign [lindex $::feed_groups $index] items x y
+  lassign [lindex $::tap_data $tap] buffer arrival tap_x tap_y
+  set stages [feed_stages $tap_x $tap_y $x $y]
+  set net [[$buffer findITerm X] getNet]
+  set cells {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    lassign [add_clock_buffer $::feeder_master clkbuf_feed_${index}_$stage $net] cell net
+    $cell setLocation [expr {$tap_x + ($x - $tap_x) * $stage / $stages}] \
+      [expr {$tap_y + ($y - $tap_y) * $stage / $stages}]
+    $cell setPlacementStatus PLACED
+    lappend cells $cell
+  }
+  foreach item $items {
+    set pin [lindex $item 0]
+    $pin disconnect
+    $pin connect $net
+  }
+  return $cells
+}
+proc feed_remove {cells} {
+  foreach cell $cells {
+    set net [[$cell findITerm X] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+}
+
+# Build the feeds
+set feeds {}
+for {set index 0} {$index < [llength $feed_groups]} {incr index} {
+  lassign [lindex $feed_groups $index] items x y want
+  set tap [feed_tap $x $y $want]
+  lappend feeds [list $tap [feed_build $index $tap]]
+}
+
+# Measure each group's arrival: distance, stages, delay from the tap, arrival and wanted arrival
+proc feed_measure {} {
+  estimate_parasitics -placement
+  set rows {}
+  foreach group $::feed_groups feed $::feeds {
+    lassign $group items x y want
+    set tap [lindex $feed 0]
+    lassign [lindex $::tap_data $tap] buffer arrival tap_x tap_y
+    set sum 0.0
+    foreach item $items {
+      set sum [expr {$sum + [pin_arrival [lindex $item 0] rise]}]
+    }
+    set measured [expr {$sum / [llength $items]}]
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu) / 1000.0}]
+    lappend rows [list $distance [feed_stages $tap_x $tap_y $x $y] \
+      [expr {$measured - [pin_arrival [$buffer findITerm X] rise]}] $measured $want]
+  }
+  return $rows
+}
+
+# Fit the model by least squares: delay = feed_delay * stages + feed_slope * distance
+set rows [feed_measure]
+set ss 0.0
+set sd 0.0
+set dd 0.0
+set sy 0.0
+set dy 0.0
+foreach row $rows {
+  lassign $row distance stages delay
+  set ss [expr {$ss + $stages * $stages}]
+  set sd [expr {$sd + $stages * $distance}]
+  set dd [expr {$dd + $distance * $distance}]
+  set sy [expr {$sy + $stages * $delay}]
+  set dy [expr {$dy + $distance * $delay}]
+}
+set determinant [expr {$ss * $dd - $sd * $sd}]
+if {abs($determinant) > 1e-9} {
+  set ::feed_delay [expr {($sy * $dd - $sd * $dy) / $determinant}]
+  set ::feed_slope [expr {max(0.0, ($ss * $dy - $sd * $sy) / $determinant)}]
+}
+puts [format "Feeds: %d for %d pins; fitted %.3f ns a buffer plus %.3f ns per mm" [llength $feeds] \
+  [llength $feed_items] $::feed_delay $::feed_slope]
+
+# Build again the feeds that miss their arrival by more than 50 ps
+set built_again 0
+for {set index 0} {$index < [llength $feeds]} {incr index} {
+  lassign [lindex $rows $index] distance stages delay measured want
+  if {abs($measured - $want) <= 0.05} {
+    continue
+  }
+  lassign [lindex $feed_groups $index] items x y
+  lassign [lindex $feeds $index] tap cells
+  feed_remove $cells
+  tap_free $tap
+  set tap [feed_tap $x $y $want]
+  lset feeds $index [list $tap [feed_build $index $tap]]
+  incr built_again
+}
+set errors {}
+foreach row [feed_measure] group $feed_groups feed $feeds {
+  lassign $row distance stages delay measured want
+  lappend errors [expr {$measured - $want}]
+  lassign $feed tap cells
+  puts [format "%s: %d pins, %.3f ns wanted, %.3f ns, %.0f um and %d buffers from %s" [[lindex $cells 0] getName] \
+    [llength [lindex $group 0]] $want $measured [expr {$distance * 1000}] $stages \
+    [[lindex [lindex $tap_data $tap] 0] getName]]
+}
+puts [format "Feeds built again: %d; groups %+.3f to %+.3f ns from their wanted arrival" $built_again \
+  [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
 
 proc is_register {master} {
   return [expr {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]}]
@@ -557,6 +729,12 @@ foreach clock_pin $trunk_registers {
   incr added
 }
 puts "Registers on trunk nets: [llength $trunk_registers], $moved moved onto leaf nets, $added given a buffer"
+
+# Move each register clock pin that lies far from its leaf buffer onto a nearer leaf, or give it a buffer
+# halfway (flow/clock_sink_moves.tcl). The builder left u_capture/u_fifo/entry[175] 1.2 mm from its leaf.
+source $::env(FLOW_DIR)/clock_sink_moves.tcl
+lassign [make_clock_sink_moves [find_clock_sink_moves] clkbuf_sink] new_cells touched
+puts "Clock sink buffers added: [llength $new_cells]"
 
 # Remove the buffers that no longer drive anything
 set removed 1

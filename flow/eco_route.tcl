@@ -8,6 +8,7 @@
 read_db $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
 source $::env(FLOW_DIR)/read_libraries.tcl
 source $::env(FLOW_DIR)/eco_netlist.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(CLOCK_MAX_ROUTING_LAYER)
@@ -18,12 +19,6 @@ remove_fillers
 global_route -start_incremental
 foreach file $::env(ECO_CHANGES) {
   source $file
-}
-proc route_detail {} {
-  detailed_route \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -output_drc $::env(BUILD_DIR)/reports/$::env(ECO_OUTPUT)_drc.rpt \
-    -verbose 1
 }
 dict for {name _} $::eco_touched {
   set wire [[$block findNet $name] getWire]
@@ -38,21 +33,11 @@ puts "ECO: [dict size $::eco_touched] nets to route again"
 # allowed here and judged by the router's violation count.
 global_route -end_incremental -allow_congestion
 if {[dict size $::eco_touched] > 0} {
-  route_detail
+  eco_route_detail $::env(ECO_OUTPUT)
 }
 
-# Repair the antennas that the routed wires break, also those left by detailed routing, and route again,
-# up to three times. After an incremental route the guides keep the congestion that its global route
-# allowed, and the detailed router stops on congested guides (DRT-0352) unless the diode repair allows it.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas $::env(DIODE_CELL) -ratio_margin 10 -allow_congestion
-  route_detail
-}
-check_antennas -report_file $::env(BUILD_DIR)/reports/$::env(ECO_OUTPUT)_antennas.rpt
-
-# Fill the rows again
-filler_placement $::env(FILL_CELLS)
-source $::env(FLOW_DIR)/global_connect.tcl
-check_placement -verbose
+# Repair the antennas, also those left by detailed routing, and fill the rows again
+eco_repair_antennas $::env(ECO_OUTPUT)
+eco_fill
 
 write_db $::env(BUILD_DIR)/$::env(ECO_OUTPUT).odb

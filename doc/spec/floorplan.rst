@@ -269,15 +269,26 @@ so at 300 um there are at most three splits, and eight loads, between buffers on
 After the builder, the stage splits every clock net over 8 loads in two behind two buffers, moves each
 register that hangs on a trunk net onto a nearby leaf net or gives it a buffer of its own, because on a
 trunk net it takes the slew at the end of a long wire, and gives the five SPI registers one branch of their
-own so that their skew does not depend on where the tree split them (runs/cts_tree.rst).
+own so that their skew does not depend on where the tree split them (runs/cts_tree.rst). It then moves
+each register clock pin that lies more than 400 um from its leaf buffer, as described for the clock sink
+stage below.
 
 The tree builder puts every clock sink that is not a register, such as the clock gates, on a small tree
 of its own. At the slow corner the registers behind the clock gates were then clocked about 1 ns ahead of
 the registers on the main tree (2.7 against 3.7 ns). The stage corrects
 this after the tree is built. It measures the mean arrival at the registers of the register tree, and for
-every clock gate the delay from the gate's clock pin to its own registers. Each gate is then moved onto
-the register-tree net whose arrival, plus that delay and 0.3 ns per mm of extra wire, comes nearest the
-mean. The buffers that no longer drive anything are removed.
+every clock gate the delay from the gate's clock pin to its own registers, which gives the arrival wanted
+at the gate's clock pin. The input of the host clock mux's test inverter gets a wanted arrival the same
+way, from the inverter, the mux and the host tree below it. These pins are grouped, eight at most, by
+place (within 100 um of the group's first pin) and by wanted arrival (within 0.1 ns), and each group gets
+a feed: a ``sg13g2_buf_16`` beside a register-tree buffer with a free load, driving the wire to the group,
+with a further buffer every 1.2 mm of the way. The tap is the one whose arrival, plus a delay for each
+feed buffer and for each mm of wire, comes nearest the wanted arrival. The stage fits those two delays to
+the estimated arrivals of the first feeds and builds again every feed that misses by more than 50 ps. A
+feed keeps the long wires to the gates off the trunk buffers: with the gates wired straight onto trunk
+nets, up to 1.3 mm away, the register tree's mean arrival rose from 2.391 to 2.828 ns at the slow corner
+with placement parasitics, and its latest from 2.750 to 3.104 ns (runs/cts_feeds.rst). The buffers that
+no longer drive anything are removed.
 
 The SRAM clock pins are taken off the clock nets before the tree is built and hung back on the register
 tree afterwards, each macro on a buffer of its own. That buffer is fed from the input net of the buffer
@@ -383,12 +394,13 @@ change.
 A clock sink stage (``flow/clock_sinks.tcl``) follows the last round. The tree builder can cluster a
 register that lies far from the rest of its cluster onto that cluster's leaf buffer: on the build of commit
 1a06942, ``u_capture/u_fifo/entry[175]`` hung 1,213 um from its ``clk_sample`` leaf buffer, and its
-clock-pin slew at the typical corner was 298 ps against the 150 ps limit. The stage moves each register
-clock pin more than ``CLOCK_SINK_MAX_DISTANCE`` (400 um) from its leaf buffer to the nearest leaf of the
-same clock with a free fanout place, or, where no such leaf lies within that distance, puts a
-``sg13g2_buf_8`` (``CLOCK_SINK_BUFFER``) halfway along the wire to drive that pin alone. It routes the
-touched nets again, repairs antennas, fills the rows and writes ``clock_sinks.odb`` (``FINAL_INPUT``).
-The cause lies in the tree stage, and a later tree build should keep such registers off distant leaves.
+clock-pin slew at the typical corner was 298 ps against the 150 ps limit. ``flow/clock_sink_moves.tcl``
+moves each register clock pin more than ``CLOCK_SINK_MAX_DISTANCE`` (400 um) from its leaf buffer to the
+nearest leaf of the same clock with a free fanout place, or, where no such leaf lies within that distance,
+puts a ``sg13g2_buf_8`` (``CLOCK_SINK_BUFFER``) halfway along the wire to drive that pin alone. The tree
+stage makes these moves once the tree is built, before timing repair. The clock sink stage looks again on
+the routed database after the last round, makes any moves that the repairs call for, routes the touched
+nets again, repairs antennas, fills the rows and writes ``clock_sinks.odb`` (``FINAL_INPUT``).
 
 ``flow/final.tcl`` reads ``clock_sinks.odb``, stops on any unrouted net, writes ``final.odb``, the netlist
 ``final.v`` without physical cells and ``final_pg.v`` with every cell and its supply pins, then extracts

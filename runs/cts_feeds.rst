@@ -1,0 +1,98 @@
+Clock gate feeds at the tree stage
+==================================
+
+The sixth whole run (build of commit d511e0c) passed sign-off's clocks check, but the project's own
+``clock-figures`` check failed: the core clock reached its registers after up to 3.194 ns against the
+specification's 3.0 ns, routed, at the slow corner. 190 registers were over 3.0 ns, 34 of them behind
+``u_detector/g_channel[7].u_state_gate`` at up to 3.194 ns and the rest at 3.00 to 3.074 ns.
+
+Cause
+-----
+
+``flow/cts.tcl`` measures the register tree's mean arrival once the tree is built, then moves the clock pin
+of each clock gate, and the host clock mux's test inverter, onto the register-tree net whose arrival plus
+the gate's own subtree comes nearest that mean. Each moved pin hung on a trunk buffer at the end of a wire
+of up to 1.3 mm. 104 such wires on the upper levels of the tree slowed every register below them. A copy of
+the stage with the register arrivals printed after each step, run on ``detail_place.odb`` of that build
+(slow corner, placement parasitics, clock wires on Metal4 and Metal5; not committed), gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Step of flow/cts.tcl
+     - Register tree mean (ns)
+     - Register tree latest (ns)
+   * - Tree built
+     - 2.391
+     - 2.750
+   * - Gates and inverter moved onto trunk nets
+     - 2.828
+     - 3.104
+   * - Trunk registers moved, tree balanced
+     - 2.829
+     - 2.981
+
+The gates had been balanced against the mean taken before the move, 2.391 ns, so the gated registers came
+out 0.3 to 0.6 ns ahead of the rest (``u_viterbi`` behind its gate at 2.20 ns, against 2.83 ns for the
+register tree). The early levels also ran out of free loads: the eight detector channels' state gates took
+the free loads of the second level in turn, and the last, channel 7's, went to a seventh-level buffer. Its
+34 registers came out at 3.26 ns, the latest of the chip.
+
+Fix
+---
+
+``flow/cts.tcl`` (the same commit as this record):
+
+* Each gate's clock pin and the inverter's input get a wanted arrival as before. The pins are grouped, eight
+  at most, within 100 um of the group's first pin and 0.1 ns of its wanted arrival: 19 groups for 104 pins.
+* Each group gets a feed: a ``sg13g2_buf_16`` beside a register-tree buffer with a free load, which drives
+  the wire to the group, and one more buffer every 1.2 mm of the way. One buffer for 1.8 to 2.0 mm of wire
+  left 320 to 400 ps of slew at the gates at the slow corner; with a buffer every 1.2 mm the worst was
+  165 ps (placement parasitics).
+* The tap is the one whose arrival, plus a delay for each feed buffer and for each mm of wire, comes
+  nearest the wanted arrival. The two delays are fitted by least squares to the estimated arrivals of the
+  first feeds (0.136 ns a buffer and 0.064 ns per mm on this build), and every feed that misses by more than
+  50 ps is built again. The groups then lie -0.025 to +0.110 ns from their wanted arrivals.
+* The far-sink moves of the clock sink stage (``flow/clock_sink_moves.tcl``) now also run in the tree
+  stage, before timing repair: on this build they buffer ``u_capture/u_fifo/entry[175]``, 1,212 um from its
+  ``clk_sample`` leaf, as the routed stage did before.
+
+Results at the tree stage
+-------------------------
+
+Before is ``cts.odb`` of the build of commit d511e0c, after is ``cts.odb`` of the same detailed placement
+through the new stage, both read by ``scripts/clock_figures.tcl`` at the slow corner with placement
+parasitics (func mode). Hold figures are the ``Hold repaired fast`` and ``Clock tree`` lines of the stage
+log, in flow mode with both corners loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Before
+     - After
+   * - ``clk_core`` insertion min / mean / max (ns)
+     - 2.178 / 2.727 / 3.264
+     - 2.285 / 2.446 / 2.633
+   * - ``clk_core`` skew (ns)
+     - 1.086
+     - 0.348
+   * - SRAM clock pins min / mean / max (ns)
+     - 2.280 / 2.614 / 2.773
+     - 2.027 / 2.293 / 2.422
+   * - Port registers in shift, worst skew (ns)
+     - not measured
+     - 0.123 (``host_*``)
+   * - Hold buffers inserted by the stage
+     - 1,403
+     - 586
+   * - Hold WNS at the fast corner after the stage, flow mode (ns)
+     - -1.721
+     - -0.958
+   * - Core utilization
+     - 60.99%
+     - 60.75%
+
+The routed figures of this build are in the runs table once it has been routed and signed off.
