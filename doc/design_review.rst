@@ -82,14 +82,14 @@ and only M13 keeps its 12-lane figure, to explain the change.
      - Serious
      - The boundary registers run on ``clk_host`` and launch on its falling edge. The divider is bypassed in
        test mode.
-     - Setup and hold of the host outputs pass in every mode at every corner (sixth whole sign-off run, build of commit d511e0c).
+     - Setup and hold of the host outputs pass in every mode at every corner (seventh whole sign-off run, build of commit 097b552).
        Every bench run checks that the outputs change only on the falling edge of ``host_clk``.
    * - R10
      - At the slow corner the macro data and address inputs need about 1.0 ns of hold, more than a scan
        flop and one delay cell give.
      - Serious
      - About 1.1 ns of minimum delay on each of about 950 inputs, counted in the cell and area budget.
-     - Hold is met in every mode at every corner, +0.050 ns worst (sixth whole sign-off run, build of commit d511e0c).
+     - Hold is met in every mode at every corner, +0.050 ns worst (seventh whole sign-off run, build of commit 097b552).
    * - R11
      - Stacked FFT buffers put the pin edge of one macro against the back of the other, under blocked
        Metal1 to Metal4.
@@ -101,12 +101,12 @@ and only M13 keeps its 12-lane figure, to explain the change.
      - Minor
      - Every output uses the 16 mA pad.
      - Open: the bond pads read 2.811 ns of slew at the slow corner into 10 pF against the 0.75 ns limit
-       (sixth whole sign-off run, build of commit d511e0c), listed in ``signoff/pending``.
+       (seventh whole sign-off run, build of commit 097b552), listed in ``signoff/pending``.
    * - M2
      - After derate and setup a two-port read leaves about 0.9 ns, not 1.2 ns.
      - Minor
      - Budget corrected. Every macro output is registered with no logic in front.
-     - Setup is met in every mode at every corner, macro read paths included (sixth whole sign-off run, build of commit d511e0c).
+     - Setup is met in every mode at every corner, macro read paths included (seventh whole sign-off run, build of commit 097b552).
    * - M3
      - 8,000 scan flops at 68.9 um² take 0.55 mm², and the core may grow to about 1,934 by 2,321 um.
      - Minor
@@ -116,12 +116,12 @@ and only M13 keeps its 12-lane figure, to explain the change.
      - The 31 west pads fill the pad row, and some supply pads need an I/O filler beside them.
      - Minor
      - The die grows by the fillers.
-     - DRC is clean on the pad ring (sixth whole sign-off run, build of commit d511e0c).
+     - DRC is clean on the pad ring (seventh whole sign-off run, build of commit 097b552).
    * - M5
      - A core at 52% utilization can be shorter than the 2,138 um history column.
      - Minor
      - Outline and utilization stay fixed, and the column arrangement gives way.
-     - ``scripts/check_floorplan.tcl`` and sign-off's ``placement`` check (sixth whole sign-off run, build of commit d511e0c).
+     - ``scripts/check_floorplan.tcl`` and sign-off's ``placement`` check (seventh whole sign-off run, build of commit 097b552).
    * - M6
      - Without a boundary-scan register the TAP is not compliant for board test.
      - Minor
@@ -131,12 +131,12 @@ and only M13 keeps its 12-lane figure, to explain the change.
      - The platform's 2.2 um TopMetal straps leave about 18 mV of drop against 19.2 mV.
      - Minor
      - Straps are sized from the drop map.
-     - Static drop 0.581% on VDD and 0.511% on VSS against 1.6% (sixth whole sign-off run, build of commit d511e0c).
+     - Static drop 0.579% on VDD and 0.521% on VSS against 1.6% (seventh whole sign-off run, build of commit 097b552).
    * - M8
      - Metal5 straps over the macros take the only layer on which the west pad signals cross them.
      - Minor
      - Stacked vias from TopMetal2 or short Metal5 straps, keeping tracks for the pad signals.
-     - Routing has 0 violations and DRC is clean (sixth whole sign-off run, build of commit d511e0c).
+     - Routing has 0 violations and DRC is clean (seventh whole sign-off run, build of commit 097b552).
    * - M9
      - With K = 11 B the window and the detection gain follow ``LANE_COUNT``.
      - Minor

@@ -422,10 +422,10 @@ controls, so those captures must be masked, and the memory contents are lost aft
 Layout figures
 --------------
 
-Every figure in this table comes from the sixth whole sign-off run on the build of commit d511e0c
-(runs/signoff_sixth.rst, runs/signoff.csv) or from the build folder of that layout, as its row says.
+Every figure in this table comes from the seventh whole sign-off run on the build of commit 097b552
+(runs/signoff_seventh.rst, runs/signoff.csv) or from the build folder of that layout, as its row says.
 
-.. list-table:: Figures of the sixth whole sign-off run, build of commit d511e0c
+.. list-table:: Figures of the seventh whole sign-off run, build of commit 097b552
    :header-rows: 1
    :widths: 40 30 30
 
@@ -433,38 +433,37 @@ Every figure in this table comes from the sixth whole sign-off run on the build 
      - Value
      - Source
    * - Static drop of the core grid on VDD (V_grid), self-test load, typical corner
-     - 0.581% of 1.2 V (6.97 mV)
+     - 0.579% of 1.2 V (6.95 mV)
      - sign-off ``ir``
    * - Static drop of the core grid on VSS (V_grid)
-     - 0.511% of 1.2 V (6.13 mV)
+     - 0.521% of 1.2 V (6.26 mV)
      - sign-off ``ir``
    * - Core power at the self-test load, typical corner (P)
-     - 106.34 mW, 88.6 mA at 1.2 V
+     - 106.71 mW, 88.9 mA at 1.2 V
      - sign-off ``power``
    * - Left for bond wires, package and board on VDD (V_board, R_board)
-     - 12.2 mV (1.02%), 0.138 ohm
+     - 12.3 mV (1.02%), 0.138 ohm
      - derived from the rows above
    * - Left for bond wires, package and board on VSS (V_board, R_board)
-     - 13.1 mV (1.09%), 0.148 ohm
+     - 12.9 mV (1.08%), 0.146 ohm
      - derived from the rows above
    * - Output transition at the bond pads into 10 pF, 20% to 80%, slow, typical, fast
      - 2.811 ns, 1.834 ns, 1.298 ns
      - sign-off ``electrical``
    * - Setup slack at the slow corner in func, bist and jtag
-     - +0.002 ns
+     - +0.018 ns
      - sign-off ``slack``
    * - Setup slack at the typical and fast corners
-     - +2.102 ns, +2.431 ns
+     - +2.096 ns, +2.440 ns
      - sign-off ``slack``
    * - Hold slack, worst of every mode and corner
      - +0.050 ns (fast)
      - sign-off ``slack``
    * - Port register skew, worst of every mode and corner
-     - 0.877 ns, within its limit in every mode at every corner
+     - 0.866 ns, within its limit in every mode at every corner
      - sign-off ``clocks``
    * - Core clock insertion delay at the slow corner
-     - 2.131 to 3.194 ns, against 3.0 ns: 190 registers lie over the limit (see
-       `Open items and what is not delivered`_)
+     - 2.160 to 2.716 ns (mean 2.445 ns), against 3.0 ns
      - ``scripts/clock_figures.tcl`` on the build
    * - Scan chains
      - 8 chains of 1,577 or 1,578 flip-flops, 10 lockup latches
@@ -476,17 +475,11 @@ left out, and IOVDD and IOVSS were not analysed.
 Open items and what is not delivered
 ------------------------------------
 
-The chip is not signed off. The sixth whole run ended SIGNOFF OPEN with one check open, and one of the
-project's own checks misses its limit.
+The chip is not signed off. The seventh whole run ended SIGNOFF OPEN with one check open; the project's own
+checks pass on the same build.
 
 - The output pads cannot meet sign-off's 0.75 ns slew limit on the 10 pF board load at any corner, since
   the pad's own edge is slower (`Output edges`_). No pin inside the core misses its slew limit.
-- The core clock reaches 190 registers more than 3.0 ns after the ``clk_core`` pad edge at the slow corner,
-  against the specification's 3.0 ns: those of detector channel 7 up to 3.194 ns, the others (in the capture
-  unit and the FFT) up to 3.074 ns. Setup and hold are met with this tree at every
-  corner in every mode, and sign-off's port budgets, which time every interface through the tree as built,
-  pass, so the interface timing on this page holds; the miss is against the tree limit of the
-  specification only.
 
 The following is not delivered at all:
 

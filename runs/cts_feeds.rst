@@ -95,4 +95,49 @@ log, in flow mode with both corners loaded.
      - 60.99%
      - 60.75%
 
-The routed figures of this build are in the runs table once it has been routed and signed off.
+Routed
+------
+
+The build of commit 097b552 is ``detail_place.odb`` of the build of commit d511e0c (the stages before the
+tree are unchanged, and their stamps matched) taken through the new tree stage, global and detailed routing,
+the three ECO rounds, the clock sink stage and the GDS, at 8 flow and 12 router threads (21:05 to 23:05).
+Before is the build of commit d511e0c. The clock figures are ``make clock-figures`` (``final.odb`` with
+``final.spef``, slow corner, func mode); the global-route figures are ``flow/report_timing.tcl`` at that
+stage (func, slow corner, propagated clocks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Before (d511e0c)
+     - After (097b552)
+   * - ``clk_core`` insertion min / mean / max, routed (ns)
+     - 2.131 / 2.705 / 3.194
+     - 2.160 / 2.445 / 2.716
+   * - ``clk_core`` skew, routed (ns)
+     - 1.063
+     - 0.556
+   * - Registers over 3.0 ns
+     - 190
+     - 0
+   * - ``make clock-figures``
+     - fail
+     - pass
+   * - Setup / hold at global route, func (ns)
+     - +0.008 / -0.428
+     - +0.018 / -0.209
+   * - Global route overflow
+     - 0
+     - 0
+   * - Detailed route violations, antenna nets before the ECO
+     - 0, 49
+     - 0, 63
+   * - Far clock sinks moved by the clock sink stage
+     - 1
+     - 0 (moved at the tree stage)
+   * - Core utilization, routed
+     - 62.09%
+     - 61.78%
+
+The whole sign-off run on this build is ``runs/signoff_seventh.rst``.

@@ -88,3 +88,14 @@ of the three corners, timed from the hand-off netlist, SPEF and SDC, equal sign-
 0.0021 ns at the slow corner and hold 0.0503 ns at the fast corner in func). The committed LEF, Liberty and
 SDC views are those of this build (commit 9b8725d), and sign-off's ``rebuilt`` check passed on them (11 of
 11). The views were written in sessions of one corner each, as before.
+
+Build of commit 097b552
+-----------------------
+
+``make handoff`` and ``make handoff-commit`` on the build, then, after the seventh whole run, ``make
+handoff-check`` with that run's report as the reference: every view read back, and the worst setup and hold
+of each of the five modes at each of the three corners, timed from the hand-off netlist, SPEF and SDC, equal
+sign-off's within 0.1 ps (setup 0.0178 ns at the slow corner and hold 0.0504 ns at the fast corner in func).
+Of the committed views only the three Liberty models changed (commit 56f3624); the LEF, the SDC and the pin
+map tables came out the same as those of the build of commit d511e0c. Sign-off's ``rebuilt`` check passed on
+them (11 of 11).

@@ -143,3 +143,18 @@ commit d511e0c (deck 1,504 s) found 28 items on two nets over 200: 200.6 from Me
 ``u_core/fanout14998/A`` (``sg13g2_buf_1``, net ``u_core/net14998``) and 200.4 on Metal2 at
 ``channel_buffer_18/A`` (``sg13g2_buf_4``, net ``net10699``), neither with a diode or a macro pin. No net is
 over 220, so the check passes.
+
+Build of commit 097b552
+-----------------------
+
+``make own-checks`` beside the seventh whole run, on the final GDS of the build of commit 097b552 (deck
+1,427 s), found 24 items on three nets over 200, each from Metal4 upwards:
+
+- 201.0 at ``u_core/u_viterbi/hold17233/A`` (``sg13g2_dlygate4sd3_1``), net ``u_core/u_viterbi/decisions[4]``,
+  no diode;
+- 200.7 at ``u_core/g_hist[6].u_hist/u_mem/A_ADDR[5]``, a history macro's address pin, net ``net17222``
+  driven by ``wire17223``, one diode on the net;
+- 200.4 at ``u_core/u_correlator/_10441_/A1`` (``sg13g2_a22oi_1``), no diode.
+
+No net is over 220, so the check passes. The macro pin's net has one diode; which metal levels join it was
+not looked at.

@@ -196,6 +196,8 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      -
      - -0.254 (func, before the ECO)
      - 0
+     - not routed
+     -
    * - Hand-off views read back in OpenSTA (handoff_views.rst)
      - df276c9 build
      - hand-off views
@@ -259,6 +261,15 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0
      - clean
      - 1.74
+   * - Clock gate feeds at the tree stage, seventh whole sign-off run (cts_feeds.rst, signoff_seventh.rst)
+     - 097b552
+     - GDS; sign-off OPEN: 29 pass, open electrical (bond pads); own checks pass, core insertion 2.716 ns
+     - +0.018 (signed off, extracted); +0.018 at global route
+     - 0
+     - +0.050 (every mode)
+     - 0
+     - clean
+     - 1.73
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global

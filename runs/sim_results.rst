@@ -1,11 +1,12 @@
 Simulation results of the final netlist
 =======================================
 
-``make sim-results`` on ``final.v`` of the build of commit d511e0c (scripts of commit 9b8725d), written to
+``make sim-results`` on ``final.v`` of the build of commit 097b552 (scripts of commit 56f3624), written to
 ``reports/sim_results.txt`` of the build folder. Sign-off's gate-level bench (``gatesim``, 20 of 20 items)
-passed in the sixth whole run on the same netlist and is not repeated here. The fifth whole run's build
-(commit 4ea3408) gave the same results with chains of 1,571 to 1,572 flops; the angle CORDIC's registered
-operands, less its two shift-count copies, add 37 flops in the FFT's instance and 13 in the demodulator's.
+passed in the seventh whole run on the same netlist and is not repeated here. The builds of commits 4ea3408
+(chains of 1,571 to 1,572 flops) and d511e0c gave the same results; the angle CORDIC's registered operands
+of commit 1ce2449, less its two shift-count copies, added 37 flops in the FFT's instance and 13 in the
+demodulator's.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,7 @@ operands, less its two shift-count copies, add 37 flops in the FFT's instance an
      - RTL: 28 detect records in ``alldetect``, ``mixed`` and ``workload``, 11 to 15 core cycles against 16
    * - ``detect-latency-netlist``
      - pass
-     - the same 28 records on the final netlist, 11 to 15 cycles, each equal to its RTL figure
+     - the same 28 records on the final netlist, 11 to 15 core cycles against 16
 
-Each check failed its bad input in ``make own-checks-bad`` on the df276c9 netlist (tests/cases/README.rst).
-The bad inputs were not run again on this build.
+Each check failed its bad input in ``make own-checks-bad`` on this build's netlist (tests/cases/README.rst),
+as it did on the df276c9 netlist.

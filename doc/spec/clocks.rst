@@ -201,7 +201,9 @@ Clock nets are routed on Metal4 and Metal5, and the tree is built and timed with
 buffer beside the ``clk_core`` pad drives the wire to the tree root. In test mode the host boundary
 registers take the core clock through the inverter ahead of ``u_host_mux`` and then the host tree, so that
 inverter is fed from a register tree tap near the root, chosen so that the host registers arrive with the
-mean of the core registers.
+mean of the core registers. The clock gates are fed the same way, each so that its registers arrive with
+that mean. These feeds run through buffers of their own beside their taps, so that their long wires do not
+load the trunk of the core tree (``doc/spec/floorplan.rst``, clock tree).
 
 .. list-table:: Clock tree limits at the slow corner
    :header-rows: 1

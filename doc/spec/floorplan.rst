@@ -376,7 +376,9 @@ second round's own view left -0.063 ns of setup, where sign-off read -0.429 ns a
 on one of the round's buffer nets, and the third round, timing those nets from their extraction, brought
 sign-off to -0.163 ns and no internal slew miss (runs/signoff_fifth.rst). On the build of commit d511e0c,
 whose global route met setup (+0.008 ns), the second round's view read -1.265 ns on nets that the first
-round had routed again and repaired it, and sign-off read +0.002 ns (runs/signoff_sixth.rst).
+round had routed again and repaired it, and sign-off read +0.002 ns (runs/signoff_sixth.rst). On the build of
+commit 097b552 (global route +0.018 ns) the second and third rounds' views read -0.945 and -1.578 ns after
+their slew repairs and repaired them, and sign-off read +0.018 ns (runs/signoff_seventh.rst).
 
 The build of commit 1f01806 removed every signal wire in its first round's routing session and routed the chip
 again, because an incremental route of the 1,418 nets that the slew repair touched had not converged on the

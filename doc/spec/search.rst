@@ -652,8 +652,8 @@ the mantissa act before the lanes and are not on this path.
 
 In RTL simulation with ``scripts/detect_latency.sh`` (scenarios ``alldetect``, ``mixed`` and
 ``workload``, 28 detect records) the first byte of each record reached the pads 11 to 15 core cycles
-after the last tap. The final netlists of the builds of commits df276c9, 4ea3408 and d511e0c give the same figures
-(``make sim-results``).
+after the last tap. The final netlists of the builds of commits df276c9, 4ea3408, d511e0c and 097b552 give
+the same figures (``make sim-results``).
 
 Size
 ~~~~

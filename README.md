@@ -8,9 +8,9 @@ and the FSK preamble, a detector picks peaks and schedules frames, and one demod
 them. Detect events, headers and payload bytes leave on the east pads. The core clock is 118 MHz at the
 slow corner, with twelve SRAM macros and a 76-pad ring.
 
-![Routed chip, signal metals Metal2 to Metal5, build of commit d511e0c](runs/layout.png)
+![Routed chip, signal metals Metal2 to Metal5, build of commit 097b552](runs/layout.png)
 
-The placement of the same build, with the macros and the supply straps, is [runs/placement.png](runs/placement.png).
+The placement (the same in the builds of commits d511e0c and 097b552), with the macros and the supply straps, is [runs/placement.png](runs/placement.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the pins and registers are in
 [doc/interface.rst](doc/interface.rst), board and test integration in [doc/integration.rst](doc/integration.rst),
@@ -19,79 +19,73 @@ the test pin map in [doc/test_pins.rst](doc/test_pins.rst), and the plan review 
 
 ## Results
 
-The figures below come from the build of commit d511e0c and its whole sign-off run (the sixth,
-[runs/signoff_sixth.rst](runs/signoff_sixth.rst), figures in [runs/signoff.csv](runs/signoff.csv)), unless the
-source column names another. The build was made from an empty build folder in a fresh clone of commit 1a06942
-(synthesis to GDS in 2 h 27 min), and the same folder then took the clock sink stage of commit d511e0c, the
-final database, the GDS and the hand-off views. Every stage is stamped by the content of its inputs, so `make`
-at commit d511e0c, and at every later commit of this record, finds it up to date.
+The figures below come from the build of commit 097b552 and its whole sign-off run (the seventh,
+[runs/signoff_seventh.rst](runs/signoff_seventh.rst), figures in [runs/signoff.csv](runs/signoff.csv)), unless
+the source column names another. The build took the detailed placement of the build of commit d511e0c, which
+was made from an empty build folder in a fresh clone of commit 1a06942, through the clock tree stage of
+commit 097b552 and every later stage to the GDS and the hand-off views (21:05 to 23:05). Every stage is
+stamped by the content of its inputs, so `make` at commit 097b552, and at every later commit of this record,
+finds it up to date.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained sample rate | at least 10.65 MS/s | 10.667 MS/s | bench run `test=workload`, sixth whole run |
-| Bench runs passing on RTL | all | 15 of 15 items, 10.667 MS/s sustained | sixth whole run |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 16 of 20 in control logic (80.0%); the 8 survivors, at the same lines as in the fifth run, are listed in the run's notes and [runs/mutants.rst](runs/mutants.rst) | sixth whole run |
-| Coverage over all runs | 90% of lines and branches | 98.0% of lines, 97.0% of branches | sixth whole run |
-| Logic cells, `LANE_COUNT` = 8 | at most 99,000 in the size check, 1.5 times the `cells` setting of 66,000 in `signoff/cashew_rx.limits.toml` (the requirements estimate about 33,000) | 79,655 in the size check (85,844 synthesized cells); 79,660 without buffers and ties in the split by unit | sign-off `size`, sixth whole run; `make size-split`, [doc/size_split.inc](doc/size_split.inc) |
-| Die area | at most 10,120,000 um² | 10,112,448 um² (2,976 x 3,398 um) | goal `die_area_um2`, sixth whole run |
+| Sustained sample rate | at least 10.65 MS/s | 10.667 MS/s | bench run `test=workload`, seventh whole run |
+| Bench runs passing on RTL | all | 15 of 15 items, 10.667 MS/s sustained | seventh whole run |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 16 of 20 in control logic (80.0%); the 8 survivors, at the same lines as in the fifth and sixth runs, are listed in the run's notes and [runs/mutants.rst](runs/mutants.rst) | seventh whole run |
+| Coverage over all runs | 90% of lines and branches | 98.0% of lines, 97.0% of branches | seventh whole run |
+| Logic cells, `LANE_COUNT` = 8 | at most 99,000 in the size check, 1.5 times the `cells` setting of 66,000 in `signoff/cashew_rx.limits.toml` (the requirements estimate about 33,000) | 79,655 in the size check (85,844 synthesized cells); 79,660 without buffers and ties in the split by unit | sign-off `size`, seventh whole run; `make size-split`, [doc/size_split.inc](doc/size_split.inc) |
+| Die area | at most 10,120,000 um² | 10,112,448 um² (2,976 x 3,398 um) | goal `die_area_um2`, seventh whole run |
 | Core outline | 1.2:1, west and east long, fixed at RTL freeze | 2,095.68 x 2,517.48 um, starting utilization 52.1% (51.9% at freeze) | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
-| Setup at placement, func and bist, slow corner | WNS no worse than -0.42 ns | -0.164 ns (`u_capture/level_work[7]`, TNS -0.823 ns), ideal clocks | `reports/place_timing.rpt` |
-| Setup at global route, func and bist, slow corner | nearly met before detailed routing | +0.008 ns (`u_viterbi/u_acs`), TNS 0, 0 overflow after every route (-0.985 ns in the fifth run's build) | `reports/global_route_timing.rpt`, [runs/signoff_sixth.rst](runs/signoff_sixth.rst) |
-| Setup, signed off | no negative slack | **+0.002 ns** at the slow corner in func, bist and jtag; +2.102 ns typical, +2.431 ns fast; shift and capture +12.387 ns at the slow corner | sixth whole run |
-| Hold, signed off | no negative slack | met in every mode at every corner, +0.050 ns worst (fast) | sixth whole run |
-| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | **routed core insertion 2.131 to 3.194 ns** (mean 2.705 ns; 190 registers over 3.0 ns: 34 of detector channel 7 up to 3.194 ns behind a clock gate that the tree builder hung at its seventh level, and 156 at 3.00 to 3.074 ns, 108 of them in the capture unit, the rest in the FFT and its buffers), every port group within its skew, utilization 62.09% | `scripts/clock_figures.tcl` on final.odb with final.spef (`make clock-figures`), fails |
-| Clocks, signed off | clock-pin slew at most 150 ps typical; port register skew 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | pass in every mode at every corner (43 of 43 items), clock-pin slew 117.4 ps, port register skew 0.877 ns worst | sign-off `clocks`, sixth whole run |
-| Slew, capacitance, fanout | Liberty and SDC limits | **the 18 output bond pads** over the slew limit on the 10 pF board load (2.811 ns slow, 1.834 ns typical, 1.298 ns fast), which sign-off cannot list; no other slew, capacitance or fanout miss | sign-off `electrical`, sixth whole run; `make check-bond-pads` |
+| Setup at placement, func and bist, slow corner | WNS no worse than -0.42 ns | -0.164 ns (`u_capture/level_work[7]`, TNS -0.823 ns), ideal clocks (placement of the build of commit d511e0c) | `reports/place_timing.rpt` |
+| Setup at global route, func and bist, slow corner | nearly met before detailed routing | +0.018 ns, TNS 0, 0 overflow after every route (+0.008 ns in the sixth run's build, -0.985 ns in the fifth's) | `reports/global_route_timing.rpt`, [runs/signoff_seventh.rst](runs/signoff_seventh.rst) |
+| Setup, signed off | no negative slack | **+0.018 ns** at the slow corner in func, bist and jtag; +2.096 ns typical, +2.440 ns fast; shift and capture +13.064 ns at the slow corner | seventh whole run |
+| Hold, signed off | no negative slack | met in every mode at every corner, +0.050 ns worst (fast) | seventh whole run |
+| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed core insertion 2.160 to **2.716 ns** (mean 2.445 ns, skew 0.556 ns; 3.194 ns in the sixth run's build), every port group within its skew, utilization 61.78% | `scripts/clock_figures.tcl` on final.odb with final.spef (`make clock-figures`), [runs/cts_feeds.rst](runs/cts_feeds.rst) |
+| Clocks, signed off | clock-pin slew at most 150 ps typical; port register skew 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | pass in every mode at every corner (43 of 43 items), clock-pin slew 94.5 ps, port register skew 0.866 ns worst | sign-off `clocks`, seventh whole run |
+| Slew, capacitance, fanout | Liberty and SDC limits | **the 18 output bond pads** over the slew limit on the 10 pF board load (2.811 ns slow, 1.834 ns typical, 1.298 ns fast), which sign-off cannot list; no other slew, capacitance or fanout miss | sign-off `electrical`, seventh whole run; `make check-bond-pads` |
 | Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,577 to 1,578 flops, 10 lockup latches in the routed chains, the chain check passes on the final database | `make check-scan-final`, `make sim-results` |
-| Global routing | no overflow | 0 after the first route and after each repair, 8.76 m | `logs/global_route.log` |
-| Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 6.783 m of wire, 756,908 vias | sign-off `routing` and `antenna`, sixth whole run |
+| Global routing | no overflow | 0 after the first route and after each repair, 8.74 m | `logs/global_route.log` |
+| Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 6.767 m of wire, 753,989 vias | sign-off `routing` and `antenna`, seventh whole run |
 | Simulations of the final netlist | pass | scan shift through all eight chains (1,577 to 1,578 cycles, each exact), BIST 20 of 20 results, both planted macro faults read back through the TAP at their result and first failing address (0 and 165), no unknown control output to 179.5 us | `make sim-results`, [runs/sim_results.rst](runs/sim_results.rst) |
 | Detect latency to the east pads | at most 16 core cycles | 11 to 15 cycles over 28 detect records, the same for every record on the RTL and the final netlist | `make sim-results` |
-| Power at the signed-off period | measured for the IR drop | 106.34 mW with the all-macro BIST workload at the typical corner (46.62 mW of it in the clock network) | sign-off `power`, sixth whole run |
-| Static IR drop | 1.6% per rail | 0.581% VDD (6.97 mV), 0.511% VSS (6.13 mV), fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, sixth whole run |
-| DRC and LVS | clean | both clean (DRC 863 rules and density, 0 markers; LVS 288,376 instances, 102,062 nets, 0 opens, 0 shorts) | sixth whole run |
-| Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | 2 nets over 200 (200.6 at a core fanout buffer, 200.4 at a channel buffer, no macro pin), none over 220 | `make macro-antennas`, [runs/macro_antennas.rst](runs/macro_antennas.rst) |
-| Hand-off views | read back within 2% of the whole run | LEF, netlists and Liberty at three corners read back; worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the sixth whole run's within 0.1 ps | `make handoff-check`, [runs/handoff_views.rst](runs/handoff_views.rst) |
+| Power at the signed-off period | measured for the IR drop | 106.71 mW with the all-macro BIST workload at the typical corner (47.03 mW of it in the clock network) | sign-off `power`, seventh whole run |
+| Static IR drop | 1.6% per rail | 0.579% VDD (6.95 mV), 0.521% VSS (6.26 mV), fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, seventh whole run |
+| DRC and LVS | clean | both clean (DRC 863 rules and density, 0 markers; LVS 288,077 instances, 100,996 nets, 0 opens, 0 shorts) | seventh whole run |
+| Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | 3 nets over 200 (201.0 at a delay cell, 200.7 at a history macro's address pin with a diode on its net, 200.4 at a cell input), none over 220 | `make macro-antennas`, [runs/macro_antennas.rst](runs/macro_antennas.rst) |
+| Hand-off views | read back within 2% of the whole run | LEF, netlists and Liberty at three corners read back; worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the seventh whole run's within 0.1 ps | `make handoff-check`, [runs/handoff_views.rst](runs/handoff_views.rst) |
 
 ## Status
 
-The design is **not signed off**. The sixth whole sign-off run ends **SIGNOFF OPEN**: 29 checks pass, among
+The design is **not signed off**. The seventh whole sign-off run ends **SIGNOFF OPEN**: 29 checks pass, among
 them slack, clocks, DRC, LVS, antenna, routing, IR drop, power, equivalence, the RTL comparison, gate-level
 simulation, crossings, mutants, coverage, the rebuilt hand-off views and the die-area goal. One check is open,
 on its row in [signoff/pending](signoff/pending): the output bond pads' slew, whose reason starts with `tool:`.
-The run took 74 minutes, 68 of them in DRC.
+The run took 66 minutes, most of it in DRC.
 
-Closed in this build ([runs/signoff_sixth.rst](runs/signoff_sixth.rst)):
+Closed in this build ([runs/cts_feeds.rst](runs/cts_feeds.rst), [runs/signoff_seventh.rst](runs/signoff_seventh.rst)):
 
-- setup on the FFT's angle CORDIC (-0.163 ns signed off in the fifth run, -0.985 ns at global route): each
-  CORDIC step now takes two cycles, the first registering the shifted operands (RTL commit 1ce2449, reason:
-  the fifth run's timing report). Global route reads +0.008 ns in func and bist, and sign-off +0.002 ns at the
-  slow corner. The angle takes 18 cycles in place of 9, within the FFT's schedule;
-- one clock pin over the clock slew limit (298 ps against 150 ps at the typical corner), a capture FIFO
-  register 1.2 mm from the leaf buffer that the tree builder gave it: a clock sink stage after the last ECO
-  round buffers such pins halfway (commit d511e0c).
+- the specification's core clock insertion limit (3.0 ns at the slow corner, `make clock-figures`), missed
+  in the sixth run's build at 3.194 ns with 190 registers over. The tree stage had wired the 103 clock gates
+  and the host test inverter straight onto trunk buffers of the core tree, up to 1.3 mm away, and those
+  wires slowed every register below them (register tree mean 2.391 ns before the move, 2.828 ns after, at
+  the tree stage). The gates and the inverter are now fed through feed buffers beside their taps, grouped by
+  place and wanted arrival. Routed insertion is 2.160 to 2.716 ns, skew 0.556 ns (1.063 ns before), and the
+  clock sink stage after the ECO finds nothing to move, since far sinks are now moved at the tree stage.
 
 Open:
 
 - the 18 output bond pads on the 10 pF board load: `[[timing.macro_pin]]` refuses bond pad pins, which are
-  neither macro nor pad pins (tried again with signoff 1.6d, same refusal), so the row's reason starts with
-  `tool:`. `scripts/check_bond_pads.py` (`make check-bond-pads`) stands in and passes on this build: each
-  bond pad shares its net with its own listed pad pin alone, and the 10 pF load lies inside the pad's tables
-  at every corner;
-- the specification's core clock insertion limit (3.0 ns at the slow corner, `make clock-figures`): 3.194 ns
-  worst, 190 registers over. 34 are detector channel 7's: the tree builder hung that channel's state clock
-  gate at the seventh level of the core tree (2.801 ns at the gate, against 1.968 ns for channel 6's gate at
-  the second level), and its gated tree adds two more levels. The other 156 lie at 3.00 to 3.074 ns, 108 of
-  them in the capture unit and the rest in the FFT and its buffers. Sign-off's clocks check, which has no insertion limit,
-  passes. The fifth run's build read 2.946 ns. A fix belongs in the tree stage (the clock gates' tap level and the depth of the core tree), and
-  needs another route and whole run.
+  neither macro nor pad pins (tried again with signoff 1.6d, by pattern and by exact name, same refusal), so
+  the row's reason starts with `tool:`. `scripts/check_bond_pads.py` (`make check-bond-pads`) stands in and
+  passes on this build: each bond pad shares its net with its own listed pad pin alone, and the 10 pF load
+  lies inside the pad's tables at every corner.
 
-The project's own checks on the same build (`make signoff` runs them after the whole run): the chain check,
-the bond pad nets, the antennas at macro edges, the simulations of `make sim-results` (scan shift, BIST with
-and without planted faults, four-state, detect latency on the RTL and the final netlist) and the read-back of
-the hand-off views pass; the clock figures fail on the insertion limit above, so `make signoff` exits 1.
-Eight mutants survive the bench, at the same lines as in the fifth run, within the mutant bars; each is a
-listed weakness that wants a better test.
+The project's own checks on the same build (`make own-checks` beside the whole run, `make handoff-check`
+after it) pass, 10 of 10 and the read-back: the chain check, the bond pad nets, the clock figures, the
+antennas at macro edges, and the simulations of scan shift, BIST with and without planted faults, four-state
+and detect latency on the RTL and the final netlist. `make own-checks-bad` was run on this build, and every
+own check failed its bad input. Eight mutants survive the bench, at the same lines as in the fifth and sixth
+runs, within the mutant bars; each is a listed weakness that wants a better test.
 
 RTL freeze is declared at commit 601744c. Three later RTL changes were made for reports: commit 640a937 for
 the RTL comparison, commit 6126da4 for the fourth whole run's setup report and commit 1ce2449 for the fifth
@@ -102,12 +96,13 @@ Listed weaknesses, not fixed in this build:
 - the chip's Liberty models carry no arcs for the host bus (`host_data`, `host_tag`, `host_valid` leave on the
   internal `clk_host`), so the host bus is timed from the netlist, SPEF and SDC;
 - each ECO round's own view reads low on the nets that the round before routed again (on this build the
-  second round found -1.265 ns there, after a global route at +0.008 ns); the third round and sign-off agree
-  only because the later rounds repair those nets;
-- the clock sink stage repeats the antenna, fill and write lines of `flow/eco_route.tcl` (`duplicates`
-  lists them); merging them changes the ECO stage's stamp and rebuilds every round, so it waits for the next
-  change of that stage;
-- the own checks' bad inputs (`make own-checks-bad`) were not run again on this build;
+  second and third rounds read -0.945 and -1.578 ns there after their slew repairs, after a global route at
+  +0.018 ns); the rounds repair those nets and sign-off reads +0.018 ns, but the rounds' own views are not
+  a trustworthy estimate of the routed chip;
+- the branch of the five SPI port registers (`clkbuf_port_spi`) is fed from a second-level trunk buffer
+  (`clkbuf_2_2_1_clk_core_in_regs`) 1,874 um away (Manhattan, between the two cells), the one long wire on a
+  trunk net that the feeds do not cover; the core insertion passes with it, but that branch belongs on a
+  feed too;
 - eight surviving mutants, as above.
 
 ## Release 1.0
@@ -132,8 +127,8 @@ GDS with the same 23,801,340 records as the released one, which the multi-thread
 order (compared with a one-off script as sorted record lists, the date records left out; not committed). Its
 databases of detailed placement, the clock tree and global routing differ in bytes from the first build's,
 and its detailed route and every later database match byte for byte; the cause of those three differences
-was not looked into. The commits after d511e0c change no flow input, so `make signoff` from a clean checkout
-of this commit rebuilds the released layout.
+was not looked into. Commit 097b552 changed the clock tree stage, so `make signoff` from a clean checkout of
+a later commit builds the layout of that commit (Status above), not the layout of release 1.0.
 
 `make test` (the CI command) passed on a clean clone of commit 5468704 with an empty home in 374 s; the
 commit after it changes only this README and the run record.
