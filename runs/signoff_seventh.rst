@@ -137,3 +137,18 @@ Own checks
   (``runs/macro_antennas.rst``).
 
 ``make own-checks-bad`` on this build: every own check failed its bad input, as expected.
+
+Release run
+-----------
+
+``make release SIGNOFF_JOBS=10`` at commit eee3b43, that is ``signoff run signoff/cashew_rx.toml --release -j
+10``, on the same build once the seventh whole run had written ``runs/signoff.csv``. It ran beside ``make
+sim-results`` and the CI check and took 53 minutes (DRC 1,801 s, LVS 3,165 s). Its last line::
+
+   SIGNOFF FAIL cashew_rx (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels,
+   faults
+
+Every check that passed in the whole run passed again, and ``record`` passed (16 of 16 figures within 2% of
+the whole run's). ``electrical`` fails under the release bars on the same 18 bond pads that the whole run
+left open on the ``tool:`` row, since a release allows no open item. The run notes that the kit's extra DRC
+rules were not run, the design being over 10,000 cells.

@@ -105,34 +105,38 @@ Listed weaknesses, not fixed in this build:
   feed too;
 - eight surviving mutants, as above.
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is declared** with two listed misses: the build of commit d511e0c, with the hand-off views and
-pending rows of commit 9b8725d, is the released chip, and this README declares it. The release run
-(`make release`, that is `signoff run signoff/cashew_rx.toml --release -j 10`, on the same build after the
-sixth whole run had written `runs/signoff.csv`) took 47 minutes and ended, as recorded:
+**Release 1.1 is declared** with one listed miss: the build of commit 097b552, with the hand-off views and
+pending rows of commit 56f3624, is the released chip, and this README declares it. The release run
+(`make release SIGNOFF_JOBS=10`, that is `signoff run signoff/cashew_rx.toml --release -j 10`, on the same
+build after the seventh whole run had written `runs/signoff.csv`) took 53 minutes, beside `make sim-results`
+and the CI check, and ended, as recorded:
 
     SIGNOFF FAIL cashew_rx (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults
 
 It fails only on the open item of `signoff/pending`, the 18 output bond pads' slew on the board load, whose
 reason starts with `tool:` (the release bars allow no open item). Its `record` check found every recorded
-figure within 2% of the sixth whole run's (16 of 16), so the table above is also the release run's. It notes
-that the kit's extra DRC rules were not run, the design being over 10,000 cells. The second listed miss is the
-project's own clock figures check (core insertion 3.194 ns against 3.0 ns), which sign-off does not judge.
+figure within 2% of the seventh whole run's (16 of 16), so the table above is also the release run's. It
+notes that the kit's extra DRC rules were not run, the design being over 10,000 cells. The project's own
+checks, the clock figures among them, pass on this build.
 
-A second build of commit d511e0c from an empty build folder in a fresh clone (`make gds` at the same
-thread counts, at the lowest priority beside the sign-off runs, 17:53 to 20:31) gave the same `final.odb`,
-`final.v`, `final_pg.v` and final DEF byte for byte, the same `final.spef` but for its date line, and a final
-GDS with the same 23,801,340 records as the released one, which the multi-threaded fill wrote in another
-order (compared with a one-off script as sorted record lists, the date records left out; not committed). Its
-databases of detailed placement, the clock tree and global routing differ in bytes from the first build's,
-and its detailed route and every later database match byte for byte; the cause of those three differences
-was not looked into. Commit 097b552 changed the clock tree stage, so `make signoff` from a clean checkout of
-a later commit builds the layout of that commit (Status above), not the layout of release 1.0.
+Release 1.0 was the build of commit d511e0c ([runs/signoff_sixth.rst](runs/signoff_sixth.rst)). It had a
+second listed miss, the core clock insertion of 3.194 ns against 3.0 ns, which release 1.1 closes; its release
+run ended the same way, on the bond pads alone.
 
-`make test` (the CI command) passed on a clean clone of commit 5468704 with an empty home in 374 s; the
-commit after it changes only this README and the run record.
+The build of release 1.1 continues the clean build of commit 1a06942: its stages up to detailed placement are
+that build's, whose stamps matched, and its clock tree stage and every later stage were built once, at
+commit 097b552. A second clean build of commit d511e0c, from an empty build folder in a fresh clone, had given
+the same `final.odb`, `final.v`, `final_pg.v` and final DEF byte for byte as release 1.0, the same
+`final.spef` but for its date line, and a GDS with the same records in another order
+([runs/signoff_sixth.rst](runs/signoff_sixth.rst)); its databases of detailed placement, the clock tree and
+global routing differed in bytes, for a reason not looked into. No clean build of commit 097b552 was made.
+The commits after 097b552 change no flow input, so `make signoff` from a clean checkout of this commit
+rebuilds the layout of release 1.1 from its own sources.
 
+`make test` (the CI command) passed on a clean clone of commit eee3b43 with an empty home in 523 s, beside
+the release run; the commit after it changes only this README and the run record.
 
 ## Building
 
