@@ -47,7 +47,7 @@ finds it up to date.
 | Global routing | no overflow | 0 after the first route and after each repair, 8.74 m | `logs/global_route.log` |
 | Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 6.767 m of wire, 753,989 vias | sign-off `routing` and `antenna`, seventh whole run |
 | Simulations of the final netlist | pass | scan shift through all eight chains (1,577 to 1,578 cycles, each exact), BIST 20 of 20 results, both planted macro faults read back through the TAP at their result and first failing address (0 and 165), no unknown control output to 179.5 us | `make sim-results`, [runs/sim_results.rst](runs/sim_results.rst) |
-| Detect latency to the east pads | at most 16 core cycles | 11 to 15 cycles over 28 detect records, the same for every record on the RTL and the final netlist | `make sim-results` |
+| Detect latency to the east pads | at most 16 core cycles | 11 to 15 cycles over 28 detect records, on the RTL and on the final netlist | `make sim-results` |
 | Power at the signed-off period | measured for the IR drop | 106.71 mW with the all-macro BIST workload at the typical corner (47.03 mW of it in the clock network) | sign-off `power`, seventh whole run |
 | Static IR drop | 1.6% per rail | 0.579% VDD (6.95 mV), 0.521% VSS (6.26 mV), fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, seventh whole run |
 | DRC and LVS | clean | both clean (DRC 863 rules and density, 0 markers; LVS 288,077 instances, 100,996 nets, 0 opens, 0 shorts) | seventh whole run |
