@@ -136,7 +136,7 @@ The commits after 097b552 change no flow input, so `make signoff` from a clean c
 rebuilds the layout of release 1.1 from its own sources.
 
 `make test` (the CI command) passed on a clean clone of commit eee3b43 with an empty home in 523 s, beside
-the release run; the commit after it changes only this README and the run record.
+the release run; the commits after it change only this README and the run record.
 
 ## Building
 
