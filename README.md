@@ -135,8 +135,8 @@ global routing differed in bytes, for a reason not looked into. No clean build o
 The commits after 097b552 change no flow input, so `make signoff` from a clean checkout of this commit
 rebuilds the layout of release 1.1 from its own sources.
 
-`make test` (the CI command) passed on a clean clone of commit eee3b43 with an empty home in 523 s, beside
-the release run; the commits after it change only this README and the run record.
+`make test` (the CI command) passed on clean clones with an empty home of commit eee3b43 (523 s, beside the
+release run) and of commit a37fd9f; the commit after it changes only this sentence.
 
 ## Building
 
