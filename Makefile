@@ -485,6 +485,17 @@ scan-sim: $(OWN_NETLIST)
 clock-figures: $(BUILD_DIR)/final.odb
 	CHECK_DB=$< SPEF=$(BUILD_DIR)/final.spef CORNERS=slow $(OPENROAD) -log $(LOGS)/clock_figures.log scripts/clock_figures.tcl
 
+# The ten worst setup paths of func and bist at the slow corner and the five worst hold paths at the fast corner,
+# with their stages and place, on the parasitics of a whole sign-off run
+PATH_PARASITICS ?= $(SIGNOFF_OUT)/whole/parasitics
+path-table: $(BUILD_DIR)/final.odb
+	for mode in func bist; do \
+	  CHECK_DB=$< SPEF=$(PATH_PARASITICS)/slow_1p08V_125C.spef MODE=$$mode CORNERS=slow PATH_DELAY=max PATH_COUNT=10 \
+	    $(OPENROAD) -log $(LOGS)/path_table_$${mode}_setup.log scripts/path_table.tcl || exit 1; \
+	  CHECK_DB=$< SPEF=$(PATH_PARASITICS)/fast_1p32V_m40C.spef MODE=$$mode CORNERS=fast PATH_DELAY=min PATH_COUNT=5 \
+	    $(OPENROAD) -log $(LOGS)/path_table_$${mode}_hold.log scripts/path_table.tcl || exit 1; \
+	done
+
 # The bond pads of the output pads stand in for sign-off's listed pad pins on the board load
 IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 IO_CORNER_LIBS := $(addprefix $(IO_LIB_DIR)/sg13g2_io_,slow_1p08V_3p0V_125C.lib typ_1p2V_3p3V_25C.lib fast_1p32V_3p6V_m40C.lib)

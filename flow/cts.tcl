@@ -129,6 +129,35 @@ $pad_buffer setLocation $x $y
 $pad_buffer setPlacementStatus PLACED
 puts "Core clock pad buffered for [llength $root_loads] loads"
 
+# Break the wire from the pad buffer to the tree roots, 1.3 mm long, with a buffer every feed_segment on the
+# line to the roots' centre, as the feeds below are broken
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ::feed_segment [expr {1200 * $dbu}]
+set root_xs {}
+set root_ys {}
+set root_span 0
+foreach pin $root_loads {
+  lassign [[$pin getInst] getLocation] root_x root_y
+  lappend root_xs $root_x
+  lappend root_ys $root_y
+  set root_span [expr {max($root_span, abs($root_x - $x) + abs($root_y - $y))}]
+}
+set root_x [expr {[tcl::mathop::+ {*}$root_xs] / [llength $root_xs]}]
+set root_y [expr {[tcl::mathop::+ {*}$root_ys] / [llength $root_ys]}]
+set root_stages [expr {int(ceil(double($root_span) / $::feed_segment))}]
+for {set stage 1} {$stage < $root_stages} {incr stage} {
+  lassign [add_clock_buffer [$pad_buffer getMaster] clkbuf_pad_clk_core_$stage $pad_net] root_buffer pad_net
+  $root_buffer setLocation [expr {$x + ($root_x - $x) * $stage / $root_stages}] \
+    [expr {$y + ($root_y - $y) * $stage / $root_stages}]
+  $root_buffer setPlacementStatus PLACED
+}
+foreach pin $root_loads {
+  $pin disconnect
+  $pin connect $pad_net
+}
+puts [format "Core clock root: %.0f um from the pad buffer, %d buffers between" [expr {$root_span / double($dbu)}] \
+  [expr {$root_stages - 1}]]
+
 # Put the host clock mux's test inverter on the mux. The placer left it beside the divider register, about
 # 500 um away, where its small drive took 0.3 ns over the wire once routed.
 set host_mux [$block findInst u_core/u_clocks/u_host_mux/u_cell]
@@ -287,9 +316,7 @@ foreach buffer $taps {
 }
 
 # Give the index of the tap buffer with a free load whose arrival at a point, as the command PREDICT gives
-# it from the tap's index and the point, comes nearest the wanted arrival, and take that load. wire_predict
-# adds 0.3 ns per mm of wire to the tap's arrival; nearest_tap gives the tap buffer that it picks.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# it from the tap's index and the point, comes nearest the wanted arrival, and take that load
 proc take_tap {predict x y want} {
   set best ""
   set best_cost 1e9
@@ -309,13 +336,6 @@ proc take_tap {predict x y want} {
   }
   lset ::tap_data $best 4 [expr {[lindex $::tap_data $best 4] - 1}]
   return $best
-}
-proc wire_predict {index x y} {
-  lassign [lindex $::tap_data $index] buffer arrival tap_x tap_y
-  return [expr {$arrival + 0.0003 * (abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
-}
-proc nearest_tap {x y want} {
-  return [lindex $::tap_data [take_tap wire_predict $x $y $want] 0]
 }
 
 # Clock pins that need an arrival of their own, the host clock mux's test inverter and the clock gates, are
@@ -414,7 +434,6 @@ while {[llength $left] > 0} {
 # 400 ps of slew at the end of 1.8 to 2.0 mm of wire (slow corner, placement parasitics). The model is
 # fitted to the estimated arrivals after the first placement of the feeds, and the feeds that then miss by
 # more than 50 ps are built again.
-set ::feed_segment [expr {1200 * $dbu}]
 set ::feed_delay 0.12
 set ::feed_slope 0.1
 proc feed_stages {tap_x tap_y x y} {
@@ -545,8 +564,9 @@ proc is_register {master} {
 }
 
 # Give each group of port registers on the register tree a branch of its own: one buffer at the centre of the
-# group, fed from a tap two levels above their old leaf buffers, and a buffer beside each register. The group
-# then shares one net below the tap, and its skew no longer depends on where the tree split it.
+# group, fed like the clock gates with the arrival of the tree two levels above their old leaf buffers, and a
+# buffer beside each register. The group then shares one net below its feed, and its skew no longer depends
+# on where the tree split it. Hung straight on a trunk tap, the SPI branch took a wire of 1,874 um.
 proc cluster_port_registers {name ports} {
   set registers {}
   set pins {}
@@ -606,13 +626,30 @@ proc cluster_port_registers {name ports} {
   set x [expr {[tcl::mathop::+ {*}$xs] / $count}]
   set y [expr {[tcl::mathop::+ {*}$ys] / $count}]
   set want [expr {[tcl::mathop::+ {*}$upper_inputs] / [llength $upper_inputs]}]
-  set tap [nearest_tap $x $y $want]
+  set tap [feed_tap $x $y $want]
+  set tap_buffer [lindex $::tap_data $tap 0]
 
-  # Build the branch
+  # Build the branch and its feed
   set master [$leaf getMaster]
-  lassign [add_clock_buffer $master clkbuf_port_$name [[$tap findITerm X] getNet]] center center_net
+  lassign [add_clock_buffer $master clkbuf_port_$name [[$tap_buffer findITerm X] getNet]] center center_net
   $center setLocation $x $y
   $center setPlacementStatus PLACED
+  set feed_index [llength $::feed_groups]
+  lappend ::feed_groups [list [list [list [$center findITerm A] $x $y $want]] $x $y $want]
+  set feed_cells [feed_build $feed_index $tap]
+
+  # Build the feed once more where it misses by over 50 ps, aimed off by the miss. The model fitted to the
+  # clock gates' feeds left the SPI registers 0.19 ns late at the end of a 2 mm feed.
+  estimate_parasitics -placement
+  set miss [expr {[pin_arrival [$center findITerm A] rise] - $want}]
+  if {abs($miss) > 0.05} {
+    feed_remove $feed_cells
+    tap_free $tap
+    set tap [feed_tap $x $y [expr {$want - $miss}]]
+    set tap_buffer [lindex $::tap_data $tap 0]
+    set feed_cells [feed_build $feed_index $tap]
+  }
+  lappend ::feeds [list $tap $feed_cells]
   set index 0
   foreach clock_pin [dict values $registers] {
     lassign [add_clock_buffer $master clkbuf_port_${name}_$index $center_net] buffer net
@@ -623,8 +660,10 @@ proc cluster_port_registers {name ports} {
     $clock_pin connect $net
     incr index
   }
-  puts [format "Port registers at %s: %d over %.0f um on %s, fed from %s" $name $count $span [$center getName] \
-    [$tap getName]]
+  lassign [$tap_buffer getLocation] tap_x tap_y
+  puts [format "Port registers at %s: %d over %.0f um on %s, %+.3f ns off at first, fed through %d buffers over %.0f um from %s" \
+    $name $count $span [$center getName] $miss [llength $feed_cells] \
+    [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}] [$tap_buffer getName]]
 }
 
 cluster_port_registers spi {spi_sclk spi_cs_n spi_mosi spi_miso}
@@ -804,5 +843,26 @@ foreach corner $::env(CORNERS) {
 }
 report_cts
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# List the longest wires of the clock nets, driver to farthest load, to hold against feed_segment
+set spans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [odb::dbNet_getFirstOutput $net]] eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set span 0
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [[$pin getInst] getLocation] x y
+      set span [expr {max($span, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+  }
+  lappend spans [list [expr {$span / double($dbu)}] [$net getName]]
+}
+puts "Longest clock nets, driver to farthest load (feeds hold them to [expr {$::feed_segment / $dbu}] um):"
+foreach span [lrange [lsort -real -decreasing -index 0 $spans] 0 9] {
+  puts [format "  %8.1f um  %s" {*}$span]
+}
 
 write_db $::env(BUILD_DIR)/cts.odb

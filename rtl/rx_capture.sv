@@ -12,6 +12,8 @@ module rx_capture
   input  logic             clk,
   input  logic             rst_n,
   input  logic             rx_hold,
+  input  logic             write_hold,
+  input  logic [7:0]       channel_hold,
 
   // history port A
   output logic [7:0]       hist_a_men,
@@ -173,19 +175,17 @@ module rx_capture
   end
 
   // keep each channel's level and sample count
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      level <= '0;
-      count <= '0;
-    end else if (rx_hold) begin
-      level <= '0;
-      count <= '0;
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (update_slot[c]) begin
-          level[c] <= level_work;
-          count[c] <= count_next;
-        end
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_level
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        level[c] <= '0;
+        count[c] <= '0;
+      end else if (channel_hold[c]) begin
+        level[c] <= '0;
+        count[c] <= '0;
+      end else if (update_slot[c]) begin
+        level[c] <= level_work;
+        count[c] <= count_next;
       end
     end
   end
@@ -215,7 +215,7 @@ module rx_capture
       wr_ch    <= '0;
       wr_word  <= '0;
       wr_count <= '0;
-    end else if (rx_hold) begin
+    end else if (write_hold) begin
       wr_valid <= 1'b0;
       wr_ch    <= '0;
       wr_word  <= '0;
@@ -230,16 +230,14 @@ module rx_capture
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      previous_angle <= '0;
-    end else if (rx_hold) begin
-      previous_angle <= '0;
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (write_slot[c]) begin
-          previous_angle[c] <= angle;
-        end
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_previous_angle
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        previous_angle[c] <= '0;
+      end else if (channel_hold[c]) begin
+        previous_angle[c] <= '0;
+      end else if (write_slot[c]) begin
+        previous_angle[c] <= angle;
       end
     end
   end
@@ -332,7 +330,7 @@ module rx_capture
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           read_select[c][b] <= 1'b0;
-        end else if (rx_hold) begin
+        end else if (channel_hold[c]) begin
           read_select[c][b] <= 1'b0;
         end else begin
           read_select[c][b] <= read_ch[1] == 3'(c);

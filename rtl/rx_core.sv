@@ -56,7 +56,7 @@ module rx_core
   logic                    core_ready;
   logic                    test_en;
   logic                    soft_hold;
-  logic                    hold_capture;
+  logic [CHANNELS+1:0]     hold_capture;
   logic                    hold_correlator;
   logic                    hold_detector;
   logic                    hold_demod;
@@ -283,7 +283,10 @@ module rx_core
   // hold registers through the whole receiver. The units therefore see rx_hold one cycle late, and their
   // memory enables are gated with rx_hold itself at the wrappers. Each copy has its own kept process, so
   // that synthesis does not merge the copies back into one register.
-  localparam int HOLD_UNITS = 8;
+  // The capture unit gets ten copies, one for its control, one for its write stream and one for each
+  // channel's level, count and phase registers. Those registers spread over the height of the history
+  // column, and one copy for all of them needed a buffer tree of 19 stages on the worst setup path.
+  localparam int HOLD_UNITS = 7 + CHANNELS + 2;
 
   logic [HOLD_UNITS-1:0]   unit_hold;
 
@@ -309,7 +312,9 @@ module rx_core
     .smp_valid     (smp_valid),
     .clk           (clk),
     .rst_n         (rst_core_n),
-    .rx_hold       (hold_capture),
+    .rx_hold       (hold_capture[0]),
+    .write_hold    (hold_capture[1]),
+    .channel_hold  (hold_capture[CHANNELS+1:2]),
     .hist_a_men    (hist_a_men),
     .hist_a_wen    (hist_a_wen),
     .hist_a_ren    (hist_a_ren),

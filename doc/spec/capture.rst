@@ -171,8 +171,10 @@ A read granted in the cycle after ``wr_valid`` already returns the new word.
 ``rx_hold`` clears the reads under way, so no read granted in the two cycles before ``rx_hold`` rises
 returns. Reads and writes of different channels run in the same cycle.
 
-In the chip the unit takes ``rx_hold`` from its own register in ``rx_core``, one cycle after the chip's
-``rx_hold``. ``rx_core`` gates every functional memory enable with the chip's ``rx_hold`` itself, so no
+In the chip the unit takes ``rx_hold`` from registers of its own in ``rx_core``, one cycle after the chip's
+``rx_hold``. There are ten equal copies, one for the control, one for the write stream and one for each
+channel's level, count, phase and read-select registers, so that no copy drives loads over the whole history
+column. ``rx_core`` gates every functional memory enable with the chip's ``rx_hold`` itself, so no
 functional access reaches a macro in any cycle of the hold.
 
 Size
