@@ -435,26 +435,31 @@ module rx_correlator
     end
   end
 
-  // Start a pass when lane 0 is free
-  assign start_ok = !lead_active || lead_tap == 8'(TAPS - 1);
-  assign start    = start_ok && next_valid && !hold_bank;
+  // Start a pass when lane 0 is free. start_ok is registered one compare ahead, equal to
+  // !lead_active || lead_tap == TAPS - 1 in every cycle, because start enables about 150 registers of
+  // both passes and the compare in front of their buffer tree cost 2.5 ns at placement.
+  assign start = start_ok && next_valid && !hold_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_active <= 1'b0;
       lead_tap    <= 8'd0;
+      start_ok    <= 1'b1;
       parity      <= 1'b1;
     end else if (hold_bank) begin
       lead_active <= 1'b0;
       lead_tap    <= 8'd0;
+      start_ok    <= 1'b1;
       parity      <= 1'b1;
     end else if (start) begin
       lead_active <= 1'b1;
       lead_tap    <= 8'd0;
+      start_ok    <= 1'b0;
       parity      <= ~parity;
     end else if (lead_active) begin
       lead_active <= lead_tap != 8'(TAPS - 1);
       lead_tap    <= lead_tap + 8'd1;
+      start_ok    <= lead_tap == 8'(TAPS - 1) || lead_tap == 8'(TAPS - 2);
     end
   end
 
