@@ -462,7 +462,7 @@ OWN_NETLIST ?= $(BUILD_DIR)/final.v
 OWN_CHECKS := bist-sim bist-fault-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency \
   detect-latency-netlist check-bond-pads macro-antennas
 SIM_CHECKS := scan-sim bist-sim bist-fault-sim xprop-sim detect-latency detect-latency-netlist
-.PHONY: own-checks own-checks-bad sim-results signoff release $(OWN_CHECKS)
+.PHONY: own-checks own-checks-bad sim-results signoff release path-table $(OWN_CHECKS)
 
 bist-sim: $(OWN_NETLIST)
 	BIST_DIR=$(BUILD_DIR)/bist_sim scripts/bist_sim.sh $<
