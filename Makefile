@@ -345,7 +345,7 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(BUILD_DIR)/final.odb $(HANDOFF_SCRIPT)
 	HANDOFF_VIEW=spef HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@ \
 	  $(OPENROAD) -log $(LOGS)/handoff_spef_$*.log flow/handoff.tcl
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(HANDOFF_SCRIPT) $(ALL_SDC)
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(HANDOFF_SCRIPT) flow/handoff_host.sdc $(ALL_SDC)
 	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_OUTPUT=$@ \
 	  $(OPENROAD) -log $(LOGS)/handoff_liberty_$*.log flow/handoff.tcl
 
@@ -369,14 +369,17 @@ handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT_VIEWS)) test-pins
 	mkdir -p handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT_VIEWS)) handoff/
 
-# Read every view back in the tool that uses it, and compare its slack in every mode and corner with the
-# figures of a whole sign-off run
+# Read every view back in the tool that uses it, and compare its slack in every mode and corner, and the
+# output slack of the host bus timed from each Liberty view, with the figures of a whole sign-off run
 HANDOFF_REFERENCE ?= $(SIGNOFF_OUT)/whole/report.json
-HANDOFF_CHECK = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_REFERENCE=$(HANDOFF_REFERENCE) tclsh scripts/handoff_check.tcl
+HANDOFF_JOBS ?= 4
+HANDOFF_CHECK = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_REFERENCE=$(HANDOFF_REFERENCE) HANDOFF_JOBS=$(HANDOFF_JOBS) \
+  tclsh scripts/handoff_check.tcl
 handoff-check: handoff
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODES="$(HANDOFF_MODES)" $(HANDOFF_CHECK)
 
-# The read-back must fail on a Liberty view with a wrong arc and on a truncated SPEF, timing func mode alone
+# The read-back must fail on a Liberty view with a wrong arc, on one with host_clk on the wrong clk_core edge and on
+# a truncated SPEF, timing func mode alone
 HANDOFF_BAD_DIR := $(BUILD_DIR)/handoff_bad
 handoff-check-bad: handoff
 	tests/cases/handoff_bad.sh $(HANDOFF_DIR) $(HANDOFF_BAD_DIR)
@@ -385,9 +388,10 @@ handoff-check-bad: handoff
 	fi
 	cat $(LOGS)/handoff_check_bad.log
 	grep -q "liberty typ_1p20V_25C has other arcs" $(LOGS)/handoff_check_bad.log
+	grep -q "host bus fast_1p32V_m40C: setup slack of host_" $(LOGS)/handoff_check_bad.log
 	grep -q -E "func slow_1p08V_125C: [0-9]+ drivers without parasitics|timing:func:slow_1p08V_125C did not finish" \
 	  $(LOGS)/handoff_check_bad.log
-	echo "handoff_check failed both bad views as expected"
+	echo "handoff_check failed the three bad views as expected"
 
 # Run an OpenROAD script of your own with the flow's settings
 run:

@@ -19,6 +19,72 @@ proc add_title {file title {edits {}}} {
   close $output
 }
 
+# Give the lines of a file
+proc read_lines {file} {
+  set input [open $file]
+  set lines [split [string trimright [read $input] \n] \n]
+  close $input
+  return $lines
+}
+
+# Give the pin groups of a Liberty view written by write_timing_model, by pin name
+proc liberty_pins {lines} {
+  set groups [dict create]
+  set name ""
+  foreach line $lines {
+    if {$name ne ""} {
+      lappend group $line
+      if {$line eq "    \}"} {
+        dict set groups $name $group
+        set name ""
+      }
+    } elseif {[regexp {^    pin\("(.+)"\) \{$} $line -> name]} {
+      set group [list $line]
+    }
+  }
+  return $groups
+}
+
+# Put the given pin groups in place of those of the same names
+proc replace_pins {lines groups} {
+  set result {}
+  set skipping 0
+  foreach line $lines {
+    if {$skipping} {
+      set skipping [expr {$line ne "    \}"}]
+    } elseif {[regexp {^    pin\("(.+)"\) \{$} $line -> name] && [dict exists $groups $name]} {
+      lappend result {*}[dict get $groups $name]
+      set skipping 1
+    } else {
+      lappend result $line
+    }
+  }
+  return $result
+}
+
+# Sort the timing groups of each pin by their text. write_timing_model lists them in the order of its clock
+# edges in memory, which changed between two builds of the same database.
+proc sort_timing_groups {lines} {
+  set result {}
+  set groups {}
+  set group {}
+  foreach line $lines {
+    if {[llength $group] > 0} {
+      lappend group $line
+      if {$line eq "      \}"} {
+        lappend groups [join $group \n]
+        set group {}
+      }
+    } elseif {$line eq "      timing() \{"} {
+      set group [list $line]
+    } else {
+      lappend result {*}[lsort $groups] $line
+      set groups {}
+    }
+  }
+  return $result
+}
+
 source $::env(FLOW_DIR)/corner_libraries.tcl
 
 switch $view {
@@ -73,7 +139,63 @@ switch $view {
 
     set_propagated_clock [all_clocks]
     read_spef $::env(HANDOFF_SPEF)
-    write_timing_model -library_name cashew_rx_$::env(HANDOFF_CORNER) -cell_name cashew_rx $output
+
+    # Measure the clock arrival at each register that launches the host bus, from the rising clk_core edge
+    # that makes the falling clk_host edge. The derates are left out, as the model writer leaves them out.
+    unset_timing_derate
+    set core_period [get_property [get_clocks clk_core] period]
+    set host_bus [get_ports {host_data[*] host_tag[*] host_valid}]
+    report_worst_slack -max -digits 3
+    set host_fall [sta::time_sta_ui [lindex [[get_clocks clk_host] waveform] 1]]
+    set host_launch_latency [dict create]
+    sta::redirect_string_begin
+    report_checks -to $host_bus -path_delay max -group_path_count 1000 -endpoint_path_count 10 -format end
+    report_checks -to $host_bus -path_delay max -group_path_count 1000 -endpoint_path_count 10
+    set report [sta::redirect_string_end]
+    foreach {match register clock} [regexp -all -inline {Startpoint: (\S+)\s+\([^)]*clocked by (\S+)\)} $report] {
+      if {[string trimright $clock '] ne "clk_host"} {
+        continue
+      }
+      foreach pin [get_pins -of_objects [get_cells $register]] {
+        if {![get_property $pin is_register_clock]} {
+          continue
+        }
+        set late [expr {[get_property $pin arrival_max_rise] - $host_fall}]
+        set early [expr {[get_property $pin arrival_min_rise] - $host_fall}]
+        if {$early <= 0 || $late >= $core_period} {
+          error "handoff: [get_full_name $pin] is clocked [format %.3f $early] to [format %.3f $late] ns after\
+            its clk_core edge, outside one core period"
+        }
+        dict set host_launch_latency [get_full_name $pin] [list $late $early]
+      }
+    }
+    if {[dict size $host_launch_latency] == 0} {
+      error "handoff: no register on clk_host launches the host bus"
+    }
+    puts "handoff: [dict size $host_launch_latency] host bus registers, clock latency\
+      [format %.3f [tcl::mathfunc::min {*}[lmap value [dict values $host_launch_latency] { lindex $value 1 }]]] to\
+      [format %.3f [tcl::mathfunc::max {*}[lmap value [dict values $host_launch_latency] { lindex $value 0 }]]] ns"
+
+    # Write the model of the func constraints, then a second one with the host bus from clk_core, and take
+    # the host pins from the second. The clock tree arcs of clk_core stay those of the func constraints.
+    set library cashew_rx_$::env(HANDOFF_CORNER)
+    write_timing_model -library_name $library -cell_name cashew_rx $output
+    read_sdc $::env(FLOW_DIR)/handoff_host.sdc
+    write_timing_model -library_name $library -cell_name cashew_rx $output.host
+    set host_groups [liberty_pins [read_lines $output.host]]
+    file delete $output.host
+    set host_pins [lmap port [concat [get_ports host_clk] $host_bus] { get_full_name $port }]
+    set replaced [dict create]
+    foreach pin $host_pins {
+      if {![dict exists $host_groups $pin] || [string first {related_pin : "clk_core";} [join [dict get $host_groups $pin] \n]] < 0} {
+        error "handoff: the host model gives $pin no arc from clk_core"
+      }
+      dict set replaced $pin [dict get $host_groups $pin]
+    }
+    set lines [sort_timing_groups [replace_pins [read_lines $output] $replaced]]
+    set stream [open $output w]
+    puts $stream [join $lines \n]
+    close $stream
     add_title $output "/* Cashew-RX timing model in func mode at $::env(HANDOFF_CORNER), $source_note */"
   }
 

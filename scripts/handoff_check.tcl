@@ -87,6 +87,73 @@ if {[info exists ::env(HANDOFF_STEP)]} {
       }
     }
 
+    host {
+      read_liberty $::env(HANDOFF_FILE)
+      set input [open $::env(HANDOFF_FILE)]
+      set liberty [read $input]
+      close $input
+
+      # Put the chip on a board that clocks it and captures the host bus with host_clk
+      set ports {input clk_core output host_clk output host_valid}
+      foreach bus {host_data host_tag} {
+        if {![regexp [format {type \("%s"\) \{[^\}]*bit_from : (\d+);[^\}]*bit_to : (\d+);} $bus] $liberty -> from to]} {
+          error "no bus $bus in $::env(HANDOFF_FILE)"
+        }
+        lappend ports "output \[$from:$to\]" $bus
+      }
+      set board [file join $::env(HANDOFF_WORK) board_$::env(HANDOFF_CORNER).v]
+      set output [open $board w]
+      puts $output "module board ([join [lmap {direction name} $ports { set name }] {, }]);"
+      foreach {direction name} $ports {
+        puts $output "  $direction $name;"
+      }
+      puts $output "  $design u_chip ([join [lmap {direction name} $ports { string cat . $name ( $name ) }] {, }]);"
+      puts $output "endmodule"
+      close $output
+      read_verilog $board
+      link_design board
+
+      # Take the clocks, margins, derates, loads and host bus budget from the func SDC view, with host_clk
+      # generated on the board from clk_core through the Liberty arc, as the chip divides it
+      set input [open $::env(HANDOFF_SDC)]
+      set lines [split [read $input] \n]
+      close $input
+      set divide 1
+      set constraints {}
+      foreach line $lines {
+        if {[regexp {^create_generated_clock -name (clk_host|clk_host_out) .*-divide_by (\d+)} $line -> name ratio]} {
+          set divide [expr {$divide * $ratio}]
+          if {$name eq "clk_host_out"} {
+            lappend constraints "create_generated_clock -name clk_host_out -source \[get_ports clk_core\]\
+              -divide_by $divide \[get_ports host_clk\]"
+          }
+        } elseif {[regexp {^(create_clock -name clk_core |set_timing_derate )} $line]
+            || [regexp {^(set_clock_uncertainty|set_propagated_clock) .*\m(clk_core|clk_host_out)\M} $line]
+            || [regexp {^(set_output_delay|set_load) .*get_ports \{host_} $line]} {
+          lappend constraints $line
+        }
+      }
+
+      # The bus leaves on the falling clk_host edge, the rising clk_core edge two core periods before the
+      # host_clk edge that captures it, where the Liberty arcs start. Move the setup launch edge back by one
+      # core period from the default, and check hold against the host_clk edge half a host period before
+      # each launch, as the chip's own constraints do.
+      lappend constraints "set_multicycle_path -setup -start 2 -from \[get_clocks clk_core\] -to \[get_clocks clk_host_out\]"
+      lappend constraints "set_multicycle_path -hold -start 3 -from \[get_clocks clk_core\] -to \[get_clocks clk_host_out\]"
+      set sdc [file join $::env(HANDOFF_WORK) board_$::env(HANDOFF_CORNER).sdc]
+      set output [open $sdc w]
+      puts $output [join $constraints \n]
+      close $output
+      read_sdc $sdc
+      set_operating_conditions -analysis_type on_chip_variation
+      report_checks -path_delay min_max -to [get_ports host_valid] -format full_clock_expanded
+
+      puts "period [get_property [get_clocks clk_host_out] period]"
+      foreach port [get_ports {host_data[*] host_tag[*] host_valid}] {
+        puts "slack [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
+      }
+    }
+
     timing {
       read_corner_libraries $::env(HANDOFF_CORNER)
       read_verilog $::env(HANDOFF_FILE)
@@ -146,13 +213,14 @@ proc fail {text} {
   incr ::failures
 }
 
-# Run steps of this script in their tools, up to four at once, and return the lines of each. A step that
+# Run steps of this script in their tools, HANDOFF_JOBS at once, and return the lines of each. A step that
 # exits with an error or never reports its end fails.
 proc run_steps {jobs} {
   set results [dict create]
-  for {set first 0} {$first < [llength $jobs]} {incr first 4} {
+  set width $::env(HANDOFF_JOBS)
+  for {set first 0} {$first < [llength $jobs]} {incr first $width} {
     set running {}
-    foreach job [lrange $jobs $first [expr {$first + 3}]] {
+    foreach job [lrange $jobs $first [expr {$first + $width - 1}]] {
       lassign $job label tool settings
       foreach {name value} $settings {
         set ::env($name) $value
@@ -218,6 +286,8 @@ set jobs [list \
 foreach corner $corners {
   lappend jobs [list liberty:$corner sta \
     [list HANDOFF_STEP liberty HANDOFF_FILE [file join $dir ${design}_$corner.lib]]]
+  lappend jobs [list host:$corner sta [list HANDOFF_STEP host HANDOFF_CORNER $corner \
+    HANDOFF_FILE [file join $dir ${design}_$corner.lib] HANDOFF_SDC [file join $dir ${design}_func.sdc]]]
 }
 set results [run_steps $jobs]
 
@@ -272,6 +342,59 @@ foreach corner $corners {
   }
   puts "handoff_check: liberty $corner has [llength $ports] ports and [llength $arcs] arcs"
   set previous [list $corner $arcs]
+}
+
+# Compare the output slack of the host bus, timed on a board from each Liberty view, with sign-off's in func
+# mode, within 2% of the host_clk period. The two arcs of a path cannot share the clock path that launch and
+# capture have in common inside the chip, so the views read lower by the reconvergence credit that sign-off
+# gives it, a few tenths of a nanosecond.
+set reference_dir [file join [file dirname $::env(HANDOFF_REFERENCE)] timing func]
+puts [format "%-16s %-14s %-6s %10s %10s %9s %9s" corner port check sign-off liberty "diff" limit]
+foreach corner $corners {
+  set lines [dict get $results host:$corner]
+  set period [lindex [lines_of $lines period] 0 0]
+  set slacks [lines_of $lines slack]
+  if {![string is double -strict $period] || [llength $slacks] == 0} {
+    fail "host bus $corner: no slack from the Liberty view"
+    continue
+  }
+  set table [file join $reference_dir $corner sta.tsv]
+  set reference [dict create]
+  if {[catch {open $table} input]} {
+    fail "host bus $corner: cannot read sign-off's $table"
+    continue
+  }
+  while {[gets $input line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "slack" && [lindex $fields 2] in {"output setup" "output hold"}} {
+      set key [list [lindex $fields 5] [lindex [lindex $fields 2] 1]]
+      set value [lindex $fields 4]
+      if {![dict exists $reference $key] || $value < [dict get $reference $key]} {
+        dict set reference $key $value
+      }
+    }
+  }
+  close $input
+  set limit [expr {0.02 * $period}]
+  foreach slack $slacks {
+    lassign $slack port setup hold
+    foreach check {setup hold} value [list $setup $hold] {
+      if {![dict exists $reference [list $port $check]]} {
+        fail "host bus $corner: sign-off gives no $check slack of $port in $table"
+        continue
+      }
+      set signoff [dict get $reference [list $port $check]]
+      if {![string is double -strict $value]} {
+        fail "host bus $corner: no $check slack of $port from the Liberty view"
+        continue
+      }
+      set difference [expr {$value - $signoff}]
+      puts [format "%-16s %-14s %-6s %10.4f %10.4f %9.4f %9.4f" $corner $port $check $signoff $value $difference $limit]
+      if {abs($difference) > $limit} {
+        fail "host bus $corner: $check slack of $port $value ns from the Liberty view against sign-off's $signoff ns"
+      }
+    }
+  }
 }
 
 # Time the netlist with each SPEF and SDC in OpenSTA
