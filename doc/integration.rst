@@ -245,6 +245,66 @@ Sign-off times ``jtag_tms`` and ``jtag_tdi`` as settling 40 ns after the rising 
 that changes them on the falling edge, as most do, is 10 ns later at 10 MHz, plus its own output delay and
 the board delay. Check that the setup slack that sign-off reports on these two inputs covers that.
 
+Host bus timing
+~~~~~~~~~~~~~~~
+
+The chip makes ``host_clk`` and the host bus from the same rising ``clk_core`` edges. ``host_clk`` rises and
+falls one divider and clock mux delay after a rising ``clk_core`` edge, and the bus changes after the rising
+``clk_core`` edge that makes ``host_clk`` fall, so it changes shortly after the falling ``host_clk`` edge at
+the pins. The hand-off Liberty views carry both as arcs from the rising edge of ``clk_core``. The table gives
+their delays into the 10 pF board load and the figures at the pins that follow from them, over the 14 bus
+outputs. They are late delays without the 5% on-chip variation derate that sign-off adds, and the views
+carry no separate early delays.
+
+.. list-table:: Host bus at the pins, from the Liberty views of the build of commit 097b552 (``make handoff`` at commit 87021eb)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Corner
+     - ``host_clk`` after ``clk_core``, rise and fall
+     - Bus after ``clk_core``
+     - Bus after falling ``host_clk``
+     - Bus valid before the next rising ``host_clk``
+   * - slow
+     - 7.84 ns, 7.63 ns
+     - 8.50 to 8.97 ns
+     - 0.87 to 1.35 ns
+     - 15.81 ns
+   * - typical
+     - 4.87 ns, 4.54 ns
+     - 5.11 to 5.58 ns
+     - 0.57 to 1.04 ns
+     - 16.25 ns
+   * - fast
+     - 3.37 ns, 3.05 ns
+     - 3.44 to 3.84 ns
+     - 0.39 to 0.80 ns
+     - 16.48 ns
+
+The bus is therefore valid at least 15.81 ns before the rising ``host_clk`` edge that captures it, against
+the 13.56 ns of the pin budget. The last column is half the host period (two core periods, 16.948 ns) plus
+the ``host_clk`` rise delay less the latest bus delay. Because the bus changes only after the falling edge,
+it stays stable across the rising edge by about half a host period.
+
+To time the host bus from the views in your own board analysis, generate the host clock on the chip's
+``host_clk`` pin from its ``clk_core`` pin, and tell the tool which ``clk_core`` edge launches the bus. Its
+arcs start at the rising ``clk_core`` edge two core periods before the ``host_clk`` edge that captures it,
+and its hold is checked against the ``host_clk`` edge half a host period before each launch:
+
+.. code-block:: tcl
+
+   create_generated_clock -name host_clk -source [get_pins u_chip/clk_core] -divide_by 4 \
+     [get_pins u_chip/host_clk]
+   set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks host_clk]
+   set_multicycle_path -hold -start 3 -from [get_clocks clk_core] -to [get_clocks host_clk]
+
+``make handoff-check`` times the bus in this way from each view, with the budget, loads, margins and derates
+of the func constraints, and compares every output's slack with the whole sign-off run. Against the seventh
+whole run, on the build of commit 097b552, the views read 0.13 to 0.35 ns less slack than sign-off, setup and
+hold, at every corner (worst setup 1.16 ns from the views against 1.44 ns at the slow corner). The difference is the credit that sign-off
+gives for the clock path that launch and capture share inside the chip, from the ``clk_core`` pad through the
+divider and the host clock mux, which two separate arcs cannot share.
+
 Output edges
 ~~~~~~~~~~~~
 
@@ -491,8 +551,4 @@ The following is not delivered at all:
   cannot be used for board interconnect test through JTAG.
 - A dynamic drop analysis and an analysis of the I/O supplies. Only the static drop of the core grid was
   analysed.
-- Timing arcs of the host bus in the chip's Liberty models. ``make handoff`` writes the GDS, a LEF
-  abstract, the netlists, SPEF and Liberty at three corners and the SDC of each mode (the small views are in
-  ``handoff/``), but ``host_data``, ``host_tag`` and ``host_valid`` leave on the internal ``clk_host``, which
-  the model writer cannot relate to an input pin. Time the host bus with the netlist, SPEF and SDC.
 - Silicon results. Every figure on this page comes from analysis and simulation.

@@ -52,7 +52,7 @@ finds it up to date.
 | Static IR drop | 1.6% per rail | 0.579% VDD (6.95 mV), 0.521% VSS (6.26 mV), fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, seventh whole run |
 | DRC and LVS | clean | both clean (DRC 863 rules and density, 0 markers; LVS 288,077 instances, 100,996 nets, 0 opens, 0 shorts) | seventh whole run |
 | Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | 3 nets over 200 (201.0 at a delay cell, 200.7 at a history macro's address pin with a diode on its net, 200.4 at a cell input), none over 220 | `make macro-antennas`, [runs/macro_antennas.rst](runs/macro_antennas.rst) |
-| Hand-off views | read back within 2% of the whole run | LEF, netlists and Liberty at three corners read back; worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the seventh whole run's within 0.1 ps | `make handoff-check`, [runs/handoff_views.rst](runs/handoff_views.rst) |
+| Hand-off views | read back within 2% of the whole run | LEF, netlists and Liberty at three corners read back; worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the seventh whole run's within 0.1 ps; host bus output slack from the Liberty views (rewritten at commit 87021eb) 0.13 to 0.35 ns below the seventh whole run's | `make handoff-check`, [runs/handoff_views.rst](runs/handoff_views.rst) |
 
 ## Status
 
@@ -93,8 +93,10 @@ whole run's setup report.
 
 Listed weaknesses, not fixed in this build:
 
-- the chip's Liberty models carry no arcs for the host bus (`host_data`, `host_tag`, `host_valid` leave on the
-  internal `clk_host`), so the host bus is timed from the netlist, SPEF and SDC;
+- the Liberty models that `make handoff` wrote for this build carried no arcs for the host bus (`host_data`,
+  `host_tag`, `host_valid` leave on the internal `clk_host`) and listed the arcs of a pin in an order that
+  changed between builds; the committed views were rewritten from the same database at commit 87021eb, with
+  the host bus and `host_clk` related to `clk_core` in a fixed order ([runs/handoff_views.rst](runs/handoff_views.rst));
 - each ECO round's own view reads low on the nets that the round before routed again (on this build the
   second and third rounds read -0.945 and -1.578 ns there after their slew repairs, after a global route at
   +0.018 ns); the rounds repair those nets and sign-off reads +0.018 ns, but the rounds' own views are not
