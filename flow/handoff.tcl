@@ -145,11 +145,12 @@ switch $view {
     unset_timing_derate
     set core_period [get_property [get_clocks clk_core] period]
     set host_bus [get_ports {host_data[*] host_tag[*] host_valid}]
+
+    # Time the design first, since OpenSTA sets the waveform of a generated clock only then
     report_worst_slack -max -digits 3
     set host_fall [sta::time_sta_ui [lindex [[get_clocks clk_host] waveform] 1]]
     set host_launch_latency [dict create]
     sta::redirect_string_begin
-    report_checks -to $host_bus -path_delay max -group_path_count 1000 -endpoint_path_count 10 -format end
     report_checks -to $host_bus -path_delay max -group_path_count 1000 -endpoint_path_count 10
     set report [sta::redirect_string_end]
     foreach {match register clock} [regexp -all -inline {Startpoint: (\S+)\s+\([^)]*clocked by (\S+)\)} $report] {
@@ -172,9 +173,9 @@ switch $view {
     if {[dict size $host_launch_latency] == 0} {
       error "handoff: no register on clk_host launches the host bus"
     }
+    set latencies [concat {*}[dict values $host_launch_latency]]
     puts "handoff: [dict size $host_launch_latency] host bus registers, clock latency\
-      [format %.3f [tcl::mathfunc::min {*}[lmap value [dict values $host_launch_latency] { lindex $value 1 }]]] to\
-      [format %.3f [tcl::mathfunc::max {*}[lmap value [dict values $host_launch_latency] { lindex $value 0 }]]] ns"
+      [format %.3f [tcl::mathfunc::min {*}$latencies]] to [format %.3f [tcl::mathfunc::max {*}$latencies]] ns"
 
     # Write the model of the func constraints, then a second one with the host bus from clk_core, and take
     # the host pins from the second. The clock tree arcs of clk_core stay those of the func constraints.
@@ -187,10 +188,11 @@ switch $view {
     set host_pins [lmap port [concat [get_ports host_clk] $host_bus] { get_full_name $port }]
     set replaced [dict create]
     foreach pin $host_pins {
-      if {![dict exists $host_groups $pin] || [string first {related_pin : "clk_core";} [join [dict get $host_groups $pin] \n]] < 0} {
+      set group [expr {[dict exists $host_groups $pin] ? [dict get $host_groups $pin] : {}}]
+      if {[lsearch -exact $group {        related_pin : "clk_core";}] < 0} {
         error "handoff: the host model gives $pin no arc from clk_core"
       }
-      dict set replaced $pin [dict get $host_groups $pin]
+      dict set replaced $pin $group
     }
     set lines [sort_timing_groups [replace_pins [read_lines $output] $replaced]]
     set stream [open $output w]
