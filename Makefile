@@ -19,12 +19,13 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ALL_SDC := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/mission.sdc constraints/flow.sdc
 
-.PHONY: all synth floorplan place cts route final gds final-timing check-io-fill-bad check-gds-via-bad ci check-floorplan check-floorplan-bad check-scan picture layout-picture run clean size-split FORCE
+.PHONY: all synth floorplan spares place cts route final gds final-timing check-io-fill-bad check-gds-via-bad ci check-floorplan check-floorplan-bad check-scan picture layout-picture run clean size-split FORCE
 # Every stage to the GDS, with the timing reports at placement and global route that judge the run
 all: gds place route
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/pdn.odb
+spares: $(BUILD_DIR)/spares.odb
 place: $(BUILD_DIR)/reports/place_timing.rpt
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/reports/global_route_timing.rpt $(BUILD_DIR)/detail_route.odb
@@ -73,8 +74,12 @@ $(STAMPS)/pdn.hash: $(BUILD_DIR)/scan.odb FORCE
 	  PDN_RING_WIDTH=$(PDN_RING_WIDTH) PDN_MACRO_STRAP_WIDTH=$(PDN_MACRO_STRAP_WIDTH) \
 	  PDN_MACRO_STRAP_PITCH=$(PDN_MACRO_STRAP_PITCH)
 
-$(STAMPS)/global_place.hash: $(BUILD_DIR)/pdn.odb FORCE
-	@$(STAMP) $@ $< flow/global_place.tcl flow/channels.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
+$(STAMPS)/spares.hash: $(BUILD_DIR)/pdn.odb FORCE
+	@$(STAMP) $@ $< flow/spares.tcl flow/global_connect.tcl SPARE_PITCH_X=$(SPARE_PITCH_X) \
+	  SPARE_PITCH_Y=$(SPARE_PITCH_Y) SPARE_REACH=$(SPARE_REACH) "DONT_USE_CELLS=$(DONT_USE_CELLS)"
+
+$(STAMPS)/global_place.hash: $(BUILD_DIR)/spares.odb FORCE
+	@$(STAMP) $@ $< flow/spares.tcl flow/global_place.tcl flow/channels.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
 	  $(FLOW_SDC) MACRO_HALO=$(MACRO_HALO) PLACE_DENSITY=$(PLACE_DENSITY) WRAPPER_NET_PINS=$(WRAPPER_NET_PINS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) "ROUTING_LAYER_ADJUSTMENTS=$(ROUTING_LAYER_ADJUSTMENTS)"
 

@@ -32,8 +32,19 @@ foreach line [split $report "\n"] {
   }
 }
 
+# Give whether a pin is held by a tie cell
+proc tied {name} {
+  set pin [[ord::get_db_block] findITerm $name]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [odb::dbNet_getFirstOutput [$pin getNet]]
+  return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Keep what is left unconstrained. An endpoint with a slack is bounded by a path delay, a scan data pin has
-# no driver until the chains are stitched, and a port that carries a clock is that clock's own pin.
+# no driver until the chains are stitched, and a port that carries a clock is that clock's own pin. A spare
+# flop has its clock pin on a tie cell until a metal change puts it to use, so it has no clock by design.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -43,6 +54,9 @@ foreach clock [all_clocks] {
 foreach section [array names items] {
   set kept {}
   foreach item $items($section) {
+    if {[string match *unclocked* $section] && [string match spare_*/CLK $item] && [tied $item]} {
+      continue
+    }
     if {[string match *unconstrained* $section]} {
       set pin [get_pins -quiet $item]
       if {$pin eq ""} {

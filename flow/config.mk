@@ -76,6 +76,11 @@ export PDN_STRAP_PITCH       = 75.6
 export PDN_MACRO_STRAP_WIDTH = 2
 export PDN_MACRO_STRAP_PITCH = 20
 
+# Spare cells, staggered rows of groups that put one group within SPARE_REACH um of every placeable site
+export SPARE_PITCH_X = 260
+export SPARE_PITCH_Y = 225
+export SPARE_REACH   = 150
+
 # Placement
 export PLACE_DENSITY      = 0.50
 export WRAPPER_NET_PINS   = 16

@@ -1,6 +1,6 @@
 # Global placement
 
-read_db $::env(BUILD_DIR)/pdn.odb
+read_db $::env(BUILD_DIR)/spares.odb
 source $::env(FLOW_DIR)/read_libraries.tcl
 source $::env(FLOW_DIR)/read_constraints.tcl
 read_constraints flow

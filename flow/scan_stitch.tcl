@@ -98,12 +98,18 @@ proc scan_out_pin {block pad} {
 set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set test_mode [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
 
-# Collect the scan flops and their clock domains
+# Collect the scan flops and their clock domains. The spare flops stay off the chains, with every pin tied,
+# so that a later metal change can use them without touching a chain.
 set flops {}
 set domain [dict create]
 set edge [dict create]
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares [string match sg13g2_sdf* $master]
+    continue
+  }
   if {[string match sg13g2_df* $master]} {
     error "scan: [$inst getName] ($master) was not replaced by a scan flop"
   }
@@ -119,7 +125,7 @@ foreach inst [$block getInsts] {
   lappend flops $inst
 }
 set flop_count [llength $flops]
-puts "Scan flops: $flop_count"
+puts "Scan flops: $flop_count, spare flops left out: $spares"
 
 # Check the scan enable and the clock gates' test enable
 foreach inst $flops {

@@ -233,12 +233,14 @@ foreach net [$block getNets] {
 }
 puts "Routed signal nets: $wired"
 
-# Scan: every flop a scan flop, and once stitched, eight chains within ten flops of each other
+# Scan: every flop but the spares a scan flop, and once stitched, eight chains within ten flops of each other
 set scan_flops {}
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  } elseif {[string match sg13g2_sdf* $master]} {
     lappend scan_flops $inst
   } elseif {[string match sg13g2_df* $master]} {
     incr plain_flops

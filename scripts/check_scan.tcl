@@ -94,12 +94,17 @@ proc reaches_pad {net pad} {
   return 0
 }
 
-# Collect the scan flops and the sequential cells that must not remain
+# Collect the scan flops and the sequential cells that must not remain. Spare flops are on no chain.
 set scan_flops [dict create]
 set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set test_mode [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [string match sg13g2_sdf* $master]
+    continue
+  }
   if {[string match sg13g2_df* $master]} {
     fail "[$inst getName] ($master) is not a scan flop"
   }
@@ -114,7 +119,7 @@ foreach inst [$block getInsts] {
     fail "scan enable of [$inst getName] is not on the scan_en pad"
   }
 }
-puts "Scan flops: [dict size $scan_flops]"
+puts "Scan flops: [dict size $scan_flops], spare flops left out: $spare_flops"
 
 # Check that every clock gate is open whenever test_mode or scan_en is high
 set gates 0

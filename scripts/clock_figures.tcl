@@ -72,13 +72,16 @@ proc spread {values} {
   return [list $low $mean $high]
 }
 
-# Sort the register clock pins by clock, macros apart
+# Sort the register clock pins by clock, macros apart. The spare flops have their clock pins tied.
 set pins [dict create]
 set macro_pins [dict create]
 set clock_of [dict create]
 set unclocked {}
 set shared 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]]} {
+    continue
+  }
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
     lappend unclocked [get_full_name $pin]
