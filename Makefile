@@ -294,14 +294,17 @@ check-scan: $(SCAN_DB)
 	CHECK_DB=$< SCAN_REPORT=$(BUILD_DIR)/reports/scan_chains.rpt $(OPENROAD) -log $(LOGS)/check_scan.log \
 	  scripts/check_scan.tcl
 
-# The floorplan check must fail on a database with a misplaced pad and a turned macro
+# The floorplan check must fail on a database with a misplaced pad, a turned macro and spare groups missing,
+# and name the spare count, mix and spread among its failures
 check-floorplan-bad: $(BUILD_DIR)/global_place.odb
 	CHECK_DB=$< BAD_DB=$(BUILD_DIR)/floorplan_bad.odb $(OPENROAD) -log $(LOGS)/floorplan_bad.log tests/cases/floorplan_bad.tcl
 	if CHECK_DB=$(BUILD_DIR)/floorplan_bad.odb $(OPENROAD) -log $(LOGS)/check_floorplan_bad.log scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
-	else \
-	  echo "check_floorplan failed the bad floorplan as expected"; \
 	fi
+	grep -q "FAIL .* spare groups, planned" $(LOGS)/check_floorplan_bad.log
+	grep -q "FAIL spare group .* has 0 xor2, planned 1" $(LOGS)/check_floorplan_bad.log
+	grep -q "FAIL spare spread" $(LOGS)/check_floorplan_bad.log
+	echo "check_floorplan failed the bad floorplan as expected"
 
 picture: $(BUILD_DIR)/detail_place.odb
 	$(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl

@@ -207,18 +207,19 @@ proc nearest_place {x y} {
   return $best
 }
 
-# Sample the placeable area: row sites outside the macros and hard blockages, channels included
+# Sample the placeable area, every row outside the macros and hard blockages, channels included, at both
+# ends of each span and every step between. Covering each sample to within half a step less than the reach
+# puts every site within reach.
 set samples {}
-set step [expr {15 * $dbu}]
+set step [expr {10 * $dbu}]
+set cover [expr {$reach - $step / 2}]
 foreach y $level_ys {
-  if {($y - [lindex $level_ys 0]) % (4 * $row_height)} {
-    continue
-  }
   foreach span [cut_spans [dict get $levels $y] $y $hard] {
     lassign $span x0 x1
-    for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
+    for {set x $x0} {$x < $x1} {incr x $step} {
       lappend samples $x [expr {$y + $row_height / 2}]
     }
+    lappend samples $x1 [expr {$y + $row_height / 2}]
   }
 }
 puts "Sample sites of the placeable area: [expr {[llength $samples] / 2}]"
@@ -268,7 +269,8 @@ for {set y [expr {[$core yMin] + $reach / 2}]} {$y < [$core yMax]} {set y [expr 
 set lattice_groups [llength $groups]
 puts "Groups on the lattice: $lattice_groups"
 
-# Add a group at the worst covered sample until every sample lies within reach. A sample that no legal
+# Add groups until every sample is covered. Each goes to the middle of the uncovered samples within reach of
+# the worst covered one, or where that place cannot reach it, next to that sample. A sample that no legal
 # place can serve is reported and left.
 set distance {}
 foreach {x y} $samples {
@@ -284,13 +286,34 @@ while {1} {
       set worst $index
     }
   }
-  if {$worst_distance <= $reach} {
+  if {$worst_distance <= $cover} {
     break
   }
   set x [lindex $samples [expr {2 * $worst}]]
   set y [lindex $samples [expr {2 * $worst + 1}]]
-  set place [nearest_place $x $y]
-  if {$place eq "" || [lindex $place 2] > $reach} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  for {set index 0} {$index < [llength $distance]} {incr index} {
+    set sample_x [lindex $samples [expr {2 * $index}]]
+    set sample_y [lindex $samples [expr {2 * $index + 1}]]
+    if {[lindex $distance $index] > $cover && hypot($sample_x - $x, $sample_y - $y) <= $cover} {
+      set sum_x [expr {$sum_x + $sample_x}]
+      set sum_y [expr {$sum_y + $sample_y}]
+      incr count
+    }
+  }
+  set place [nearest_place [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+  if {$place ne ""} {
+    lassign $place index left
+    if {hypot($left + $group_width / 2 - $x, [lindex $level_ys $index] + $row_height - $y) > $cover} {
+      set place ""
+    }
+  }
+  if {$place eq ""} {
+    set place [nearest_place $x $y]
+  }
+  if {$place eq "" || [lindex $place 2] > $cover} {
     puts [format "spares: no place within reach of the site at (%.1f, %.1f) um" [expr {$x / double($dbu)}] \
       [expr {$y / double($dbu)}]]
     lset distance $worst 0

@@ -233,6 +233,186 @@ foreach net [$block getNets] {
 }
 puts "Routed signal nets: $wired"
 
+# Spare cells: the groups of the floorplan section in doc/spec/floorplan.rst, their count and their spread
+set spare_groups 138
+set spare_count_margin 0.1
+set spare_area_percent 1.0
+set spare_reach 150.0
+set spare_mix {sdfrbpq 2 nand2 2 nor2 2 inv 2 a21oi 1 xor2 1 mux2 1 buf 1 tie_lo 4}
+set spare_kinds [dict create]
+set spare_boxes [dict create]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^spare_(\d+)_([a-z0-9_]+)_\d+$} $name -> group kind]} {
+    fail "spare $name does not follow the spare_GROUP_KIND_N names"
+    continue
+  }
+  if {($kind eq "tie_lo" && $master ne "sg13g2_tielo") || ($kind ne "tie_lo" && $master ne "sg13g2_${kind}_1")} {
+    fail "spare $name is a $master"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "spare $name is [$inst getPlacementStatus], not fixed"
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$pin getNet]
+    if {[$pin isOutputSignal] && $kind ne "tie_lo" && $net ne "NULL"} {
+      fail "spare $name drives [$net getName]"
+    } elseif {[$pin isInputSignal]} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [odb::dbNet_getFirstOutput $net]}]
+      if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        fail "spare input $name/[[$pin getMTerm] getName] is not on a tie cell"
+      }
+    }
+  }
+  dict set spare_kinds $group $kind [expr {[dict exists $spare_kinds $group $kind] ? [dict get $spare_kinds $group $kind] + 1 : 1}]
+  set box [$inst getBBox]
+  set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[dict exists $spare_boxes $group]} {
+    lassign [dict get $spare_boxes $group] x0 y0 x1 y1
+    set bounds [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+  dict set spare_boxes $group $bounds
+  set spare_area [expr {$spare_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+}
+set wrong_mix 0
+dict for {group kinds} $spare_kinds {
+  foreach {kind count} $spare_mix {
+    set found [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+    if {$found != $count} {
+      incr wrong_mix
+      if {$wrong_mix <= 10} {
+        fail "spare group $group has $found $kind, planned $count"
+      }
+    }
+  }
+  foreach kind [dict keys $kinds] {
+    if {![dict exists $spare_mix $kind]} {
+      fail "spare group $group holds $kind, which is not in the plan"
+    }
+  }
+}
+if {$wrong_mix > 10} {
+  fail "$wrong_mix kinds in spare groups differ from the plan"
+}
+
+# Standard-cell area: the rows outside the macros and their hard keep-outs
+set hard_areas {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend hard_areas [$blockage getBBox]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set length [$box dx]
+  set covered {}
+  foreach area $hard_areas {
+    if {[$area yMin] < [$box yMax] && [$area yMax] > [$box yMin] && [$area xMin] < [$box xMax] && [$area xMax] > [$box xMin]} {
+      lappend covered [list [expr {max([$area xMin], [$box xMin])}] [expr {min([$area xMax], [$box xMax])}]]
+    }
+  }
+  set reach_x [$box xMin]
+  foreach span [lsort -integer -index 0 $covered] {
+    lassign $span x0 x1
+    if {$x1 > $reach_x} {
+      set length [expr {$length - ($x1 - max($x0, $reach_x))}]
+      set reach_x $x1
+    }
+  }
+  set row_area [expr {$row_area + [microns $length] * [microns [$box dy]]}]
+}
+set group_count [dict size $spare_boxes]
+set spare_percent [expr {100.0 * $spare_area / max($row_area, 1.0)}]
+puts [format "Spare groups: %d (planned %d), %.0f um2, %.2f%% of %.0f um2 of rows" $group_count $spare_groups \
+  $spare_area $spare_percent $row_area]
+if {abs($group_count - $spare_groups) > $spare_count_margin * $spare_groups} {
+  fail [format "%d spare groups, planned %d within %.0f%%" $group_count $spare_groups [expr {100 * $spare_count_margin}]]
+}
+if {$spare_percent > $spare_area_percent} {
+  fail [format "spare cells take %.2f%% of the standard-cell area, over %.1f%%" $spare_percent $spare_area_percent]
+}
+
+# Spread: the farthest logic cell from the centre of its nearest spare group, found through bins as wide as
+# the reach. A cell that global placement left over a macro or a keep-out has no legal place yet and is
+# counted apart.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend hard_areas [$inst getBBox]
+  }
+}
+set bin [expr {int($spare_reach * $dbu)}]
+set bins [dict create]
+dict for {group bounds} $spare_boxes {
+  lassign $bounds x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" [list $x $y]
+}
+set spread 0.0
+set farthest ""
+set logic_cells 0
+set out_of_reach 0
+set over_keepouts 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} ||
+      [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inside 0
+  foreach area $hard_areas {
+    if {$x > [$area xMin] && $x < [$area xMax] && $y > [$area yMin] && $y < [$area yMax]} {
+      set inside 1
+      break
+    }
+  }
+  if {$inside} {
+    incr over_keepouts
+    continue
+  }
+  incr logic_cells
+  set nearest 1e18
+  for {set column [expr {$x / $bin - 1}]} {$column <= $x / $bin + 1} {incr column} {
+    for {set line [expr {$y / $bin - 1}]} {$line <= $y / $bin + 1} {incr line} {
+      if {[dict exists $bins "$column $line"]} {
+        foreach center [dict get $bins "$column $line"] {
+          set nearest [expr {min($nearest, hypot($x - [lindex $center 0], $y - [lindex $center 1]))}]
+        }
+      }
+    }
+  }
+  if {$nearest > $bin} {
+    foreach center [concat {*}[dict values $bins]] {
+      set nearest [expr {min($nearest, hypot($x - [lindex $center 0], $y - [lindex $center 1]))}]
+    }
+    incr out_of_reach
+  }
+  if {$nearest > $spread} {
+    set spread $nearest
+    set farthest [$inst getName]
+  }
+}
+set spread [microns $spread]
+puts [format "Spare spread: %d logic cells, the farthest %.1f um from a group (%s), %d cells over keep-outs left out" \
+  $logic_cells $spread $farthest $over_keepouts]
+if {$spread > $spare_reach} {
+  fail [format "spare spread %.1f um over %.0f um: %d logic cells out of reach, the farthest %s" $spread \
+    $spare_reach $out_of_reach $farthest]
+}
+
 # Scan: every flop but the spares a scan flop, and once stitched, eight chains within ten flops of each other
 set scan_flops {}
 set plain_flops 0

@@ -31,4 +31,33 @@ foreach blockage [$block getBlockages] {
 }
 puts "Removed the hard keep-outs"
 
+# Remove the spare groups of the east half and the xor2 of one group in the west
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+  }
+}
+set removed 0
+set thinned ""
+dict for {group cells} $groups {
+  if {[lindex [[lindex $cells 0] getLocation] 0] > $middle} {
+    foreach inst $cells {
+      odb::dbInst_destroy $inst
+    }
+    incr removed
+  } elseif {$thinned eq ""} {
+    set thinned $group
+    odb::dbInst_destroy [$block findInst spare_${group}_xor2_0]
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]] && [llength [$net getITerms]] < 2} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "Removed $removed of [dict size $groups] spare groups and the xor2 of group $thinned"
+
 write_db $::env(BAD_DB)
