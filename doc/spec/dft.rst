@@ -36,6 +36,13 @@ gets no latch, since half a cycle already lies between them. The two stages of e
 stage and never ends a chain. The tail of chain c replaces the tie cell on ``scan_out[c]`` in the test
 multiplexer of pad ``host_data[c]``.
 
+The spare flip-flops (``spare_*``, see the spare cells in the floorplan section) are on no scan chain and
+no clock tree. Their ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` pins are held low by tie cells, so
+they stay in reset. A metal change that puts one to use then rewires only its own pins, with no chain to
+stitch again and no clock sink to move, and the unused ones draw no clock power. The stitching, the scan
+check and the clock tree therefore leave them out, and the eight chains hold every other flip-flop within
+ten flip-flops of each other.
+
 The script stops with an error if a flip-flop has no scan twin, an SCE pin is not on ``scan_en``, a
 clock gate's test enable does not come from both ``test_mode`` and ``scan_en``, a clock passes a cell
 that is not a buffer, inverter, clock gate or clock multiplexer, a clock mux is not selected by
@@ -72,7 +79,7 @@ failure. Run them from the repository root.
    * - ``scripts/check_scan.tcl``
      - Traces every chain in the database from its ``smp_data`` pad, through buffers, to its ``host_data``
        pad. It requires eight chains whose lengths differ by at most ten flip-flops, every scan flip-flop
-       on exactly one chain, no flip-flop without a scan twin, a lockup latch clocked like its launching
+       but the spares on exactly one chain, no flip-flop without a scan twin, a lockup latch clocked like its launching
        flip-flop at every change of clock (none where a falling-edge flip-flop feeds a rising-edge one),
        with clocks and edges traced as in the stitching,
        falling-edge flip-flops only ahead of rising-edge ones, synchronizer first stages followed by their

@@ -216,6 +216,89 @@ Metal5 tracks remain across the history column for the nets that cross it.
 
 These widths are a first estimate. The static drop map at sign-off decides the final strap widths.
 
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells stand over the whole standard-cell area, so that a late functional change of a few
+gates and up to two registers can be made in the metal layers alone. ``flow/spares.tcl`` is the stage
+between the power grid and global placement. It reads ``pdn.odb``, places the groups as fixed instances
+and writes ``spares.odb``, which global placement reads. Placement, scan stitching, the clock tree,
+routing and fill therefore all see the spares and work round them.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cell
+     - Count
+     - Use
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - Registers, with an asynchronous reset
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1
+     - 2 each
+     - Gates of a small change
+   * - sg13g2_a21oi_1, sg13g2_xor2_1, sg13g2_mux2_1, sg13g2_buf_1
+     - 1 each
+     - Gates of a small change, a buffer for a longer wire
+   * - sg13g2_tielo
+     - 4
+     - Hold the 29 inputs of the group low
+
+Every kind is in the kit's Liberty and none is in ``DONT_USE_CELLS``, and the stage stops if that ever
+changes. A group spans two rows and is 33.12 um wide (244.9 um²). The Liberty fanout limit of 8 also holds
+on the tie nets, so each row has a tie cell for every eight inputs in it. No output is connected. A spare
+flip-flop has ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` low, so it stays in reset with ``Q`` at 0,
+and it is on no scan chain and no clock tree (see the DFT section). Instances are named
+``spare_GROUP_KIND_N`` (``spare_12_nand2_0``, ``spare_12_tie_lo_3``) and tie nets ``spare_GROUP_low_N``.
+The stage writes the centre of every group to ``reports/spares.rpt``.
+
+Every placeable site must lie within 150 um of the centre of a group, in a straight line, which is at most
+212 um of Manhattan wire, and the spares may take at most 1% of the standard-cell area (the rows outside
+the macros and their hard keep-outs). Among lattices with alternate rows shifted by half a column, the one that covers
+the plane within a radius R with the fewest points has its columns √3 R apart and its rows 1.5 R apart.
+For R = 150 um that is 260 um and 225 um (``SPARE_PITCH_X``, ``SPARE_PITCH_Y`` and ``SPARE_REACH`` in
+``flow/config.mk``), one group for every 58,500 um². The first row and column lie R/2 inside the core, so
+the core edge between two lattice points is also within reach.
+
+Each lattice point gets the legal place nearest to it, on two rows and clear of the macros, the pads, the
+cells placed so far (the tie cells at the macros), the placement blockages with the halos and channel
+mouths, and 1 um either side of every TopMetal1 strap, whose via stacks block Metal2 to Metal5 over the
+pins below. The history channels stay open to spares, because the memory wrappers' logic stands there. A
+point gets no group if its place lies more than half a lattice row away or within reach of a group already
+placed. Along the macros and the core edge the lattice leaves gaps. The stage then samples every row
+outside the macros and keep-outs at 10 um steps and adds groups until every sample lies within 145 um (the
+reach less half a step), each one in the middle of the uncovered samples near the worst covered one.
+
+.. list-table:: Spare groups on the frozen floorplan (stage run of commit 9478f5d on the ``pdn.odb`` of the
+   release 1.1 build)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Groups on the lattice, added for the gaps
+     - 78, 60
+   * - Groups
+     - 138
+   * - Cell area
+     - 33,802 um²
+   * - Standard-cell area
+     - 3,524,704 um²
+   * - Share of the standard-cell area
+     - 0.96%
+   * - Farthest sampled site from a group
+     - 144.6 um
+   * - Farthest logic cell from a group at global placement
+     - 145.3 um
+
+``scripts/check_floorplan.tcl`` holds every database that it reads to these figures. The group count must
+be within 10% of the one above, each group must hold exactly the cells of the first table, every spare must
+be fixed with every input on a tie cell and no output connected, the spares must stay within their share of
+the standard-cell area, and every logic cell must lie within reach of the centre of a group. At global
+placement the check leaves out the cells that the placer left over a macro or a keep-out, because they have
+no legal place until detailed placement.
+
 Scan flops
 ~~~~~~~~~~
 
@@ -445,9 +528,11 @@ fails on a constraint that matches nothing or an unconstrained endpoint in any m
 or overlapping another macro or a pad, on an unconnected supply pin and on a grid that is not in one piece.
 ``scripts/check_floorplan.tcl`` holds the database and ``flow/config.mk`` to the targets of this section:
 the starting utilization, the aspect ratio, the pad sides and supply pads of each side, the macro
-orientations and channels, the keep-outs, the routing layers, and the scan flops and chains.
-``make check-floorplan-bad`` applies ``tests/cases/floorplan_bad.tcl`` (a turned macro, two swapped pads and
-no keep-outs) and passes only if the floorplan check fails.
+orientations and channels, the keep-outs, the routing layers, the spare groups, and the scan flops and
+chains. ``make check-floorplan-bad`` applies ``tests/cases/floorplan_bad.tcl`` (a turned macro, two swapped
+pads, no keep-outs, the spare groups of the east half removed and one group without its xor2) and passes
+only if the floorplan check fails and names the spare count, the group's mix and the spread among its
+failures.
 
 GDS, seal ring and fill
 ~~~~~~~~~~~~~~~~~~~~~~~
