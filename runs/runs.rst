@@ -270,6 +270,15 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0
      - clean
      - 1.73
+   * - Spare cells, release 1.1 databases to the power grid (spare_cells.rst)
+     - 9478f5d
+     - clock tree; 138 spare groups, chains 1,577 to 1,578
+     - -0.993 at placement; +0.07 on clk_core after the tree
+     - -19.434
+     - -0.552
+     - not routed
+     -
+     - 1.57
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global

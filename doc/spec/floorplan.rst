@@ -89,8 +89,9 @@ plus 440 um on each side (140 um offset, 180 um pads and a 120 um gap for the co
 connections), which is 3,398 um for the built chip, so the core sets the height. The width is the core
 width plus the same 440 um on each side.
 
-The starting utilization counts the synthesized cells only. Scan replacement and the tie cells raise it to
-about 55.5% at global placement, and the electrical repair to about 57.5% at detailed placement.
+The starting utilization counts the synthesized cells only. Scan replacement, the tie cells and the spare
+cells (0.6 points) raise it to about 56.5% at global placement, and the electrical repair to about 58.9% at
+detailed placement (build of commit 9478f5d on the release 1.1 netlist).
 ``scripts/check_floorplan.tcl`` reports the starting and the current figure.
 
 Macros
