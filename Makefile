@@ -75,7 +75,7 @@ $(STAMPS)/pdn.hash: $(BUILD_DIR)/scan.odb FORCE
 	  PDN_MACRO_STRAP_PITCH=$(PDN_MACRO_STRAP_PITCH)
 
 $(STAMPS)/spares.hash: $(BUILD_DIR)/pdn.odb FORCE
-	@$(STAMP) $@ $< flow/spares.tcl flow/global_connect.tcl SPARE_PITCH_X=$(SPARE_PITCH_X) \
+	@$(STAMP) $@ $< flow/spares.tcl flow/read_libraries.tcl flow/global_connect.tcl SPARE_PITCH_X=$(SPARE_PITCH_X) \
 	  SPARE_PITCH_Y=$(SPARE_PITCH_Y) SPARE_REACH=$(SPARE_REACH) "DONT_USE_CELLS=$(DONT_USE_CELLS)"
 
 $(STAMPS)/global_place.hash: $(BUILD_DIR)/spares.odb FORCE

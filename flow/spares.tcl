@@ -1,6 +1,7 @@
 # Spare cells
 
 read_db $::env(BUILD_DIR)/pdn.odb
+source $::env(FLOW_DIR)/read_libraries.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,7 +28,7 @@ proc input_pins {master} {
   return $pins
 }
 
-# Check the kinds against the libraries and the flow's barred cells, and size the rows
+# Check the kinds against the Liberty of every corner and the flow's barred cells, and size the rows
 set row_widths {}
 set row_ties {}
 foreach cells $group_rows {
@@ -37,6 +38,9 @@ foreach cells $group_rows {
     set master [$db findMaster $name]
     if {$master eq "NULL"} {
       error "spares: no cell $name"
+    }
+    if {[llength [get_lib_cells -quiet */$name]] < [llength $::env(CORNERS)]} {
+      error "spares: $name is not in the Liberty of every corner"
     }
     foreach pattern $::env(DONT_USE_CELLS) {
       if {[string match $pattern $name]} {
