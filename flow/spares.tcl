@@ -11,9 +11,9 @@ set reach [expr {$::env(SPARE_REACH) * $dbu}]
 # Group contents, one list for each of the two rows that a group spans. Each row also gets a sg13g2_tielo
 # for every eight inputs, since the fanout limit of 8 holds on the tie nets too.
 set group_rows {
-  {sg13g2_sdfrbpq_1 sg13g2_a21oi_1 sg13g2_xor2_1 sg13g2_mux2_1}
-  {sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1
-   sg13g2_buf_1}
+  {sg13g2_sdfrbpq_1 sg13g2_a21oi_1}
+  {sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1
+   sg13g2_inv_1 sg13g2_buf_1}
 }
 set tie_master [$db findMaster sg13g2_tielo]
 

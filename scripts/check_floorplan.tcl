@@ -238,7 +238,7 @@ set spare_groups 138
 set spare_count_margin 0.1
 set spare_area_percent 1.0
 set spare_reach 150.0
-set spare_mix {sdfrbpq 2 nand2 2 nor2 2 inv 2 a21oi 1 xor2 1 mux2 1 buf 1 tie_lo 4}
+set spare_mix {sdfrbpq 1 nand2 2 nor2 2 inv 2 a21oi 1 xor2 1 mux2 1 buf 1 tie_lo 3}
 set spare_kinds [dict create]
 set spare_boxes [dict create]
 set spare_area 0.0
