@@ -66,3 +66,15 @@ its enable logic is a weakness of the placement with or without spares.
 No spare joined the clock tree. A query of ``cts.odb`` found all 276 spare flip-flops fixed, every spare pin
 on its own tie net, every spare clock pin driven by a ``sg13g2_tielo`` and no ``spare`` name in the tree
 stage's log. Routing, the ECO rounds, fill and sign-off were not run with the spares.
+
+One flip-flop a group
+---------------------
+
+With two flip-flops a group took 244.9 um², and the 138 groups took 2.0% of the placed cell area of the
+release 1.1 build (1.70 mm² without fill), twice the share the stage was sized for. From commit be607a2 a
+group holds one ``sg13g2_sdfrbpq_1``, the flip-flop and the a21oi on one row and the other gates on the
+other, with three tie cells. In the build of that commit the stage placed 139 groups (80 on the lattice, 59
+in the gaps) with 24,211 um² of cells, 0.69% of the rows and 1.7% of the synthesized cell area, and the
+floorplan check at global placement found the farthest logic cell 144.8 um from a group
+(``u_core/u_viterbi/u_acs/_10752_``).
+

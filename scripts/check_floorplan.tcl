@@ -234,7 +234,7 @@ foreach net [$block getNets] {
 puts "Routed signal nets: $wired"
 
 # Spare cells: the groups of the floorplan section in doc/spec/floorplan.rst, their count and their spread
-set spare_groups 138
+set spare_groups 139
 set spare_count_margin 0.1
 set spare_area_percent 1.0
 set spare_reach 150.0

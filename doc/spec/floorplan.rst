@@ -234,8 +234,8 @@ routing and fill therefore all see the spares and work round them.
      - Count
      - Use
    * - sg13g2_sdfrbpq_1
-     - 2
-     - Registers, with an asynchronous reset
+     - 1
+     - Register, with an asynchronous reset
    * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1
      - 2 each
      - Gates of a small change
@@ -243,11 +243,15 @@ routing and fill therefore all see the spares and work round them.
      - 1 each
      - Gates of a small change, a buffer for a longer wire
    * - sg13g2_tielo
-     - 4
-     - Hold the 29 inputs of the group low
+     - 3
+     - Hold the 24 inputs of the group low
 
 Every kind is in the kit's Liberty and none is in ``DONT_USE_CELLS``, and the stage stops if that ever
-changes. A group spans two rows and is 33.12 um wide (244.9 um²). The Liberty fanout limit of 8 also holds
+changes. A group spans two rows and is 24.96 um wide, with 174.2 um² of cells. The flip-flop and the
+a21oi share one row and the other gates the other. A group holds one flip-flop, because the reach below
+needs about 140 groups on this floorplan, and with two flip-flops each they would take 2.0% of the placed
+cell area. A change that needs two registers takes the second from the next group, at most 260 um away
+on the lattice. The Liberty fanout limit of 8 also holds
 on the tie nets, so each row has a tie cell for every eight inputs in it. No output is connected. A spare
 flip-flop has ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` low, so it stays in reset with ``Q`` at 0,
 and it is on no scan chain and no clock tree (see the DFT section). Instances are named
@@ -271,27 +275,26 @@ placed. Along the macros and the core edge the lattice leaves gaps. The stage th
 outside the macros and keep-outs at 10 um steps and adds groups until every sample lies within 145 um (the
 reach less half a step), each one in the middle of the uncovered samples near the worst covered one.
 
-.. list-table:: Spare groups on the frozen floorplan (stage run of commit 9478f5d on the ``pdn.odb`` of the
-   release 1.1 build)
+.. list-table:: Spare groups on the frozen floorplan (build of commit be607a2)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Value
    * - Groups on the lattice, added for the gaps
-     - 78, 60
+     - 80, 59
    * - Groups
-     - 138
+     - 139
    * - Cell area
-     - 33,802 um²
+     - 24,211 um²
    * - Standard-cell area
      - 3,524,704 um²
    * - Share of the standard-cell area
-     - 0.96%
+     - 0.69%
    * - Farthest sampled site from a group
-     - 144.6 um
+     - 144.3 um
    * - Farthest logic cell from a group at global placement
-     - 145.3 um
+     - 144.8 um
 
 ``scripts/check_floorplan.tcl`` holds every database that it reads to these figures. The group count must
 be within 10% of the one above, each group must hold exactly the cells of the first table, every spare must
