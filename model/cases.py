@@ -9,6 +9,7 @@ import numpy as np
 
 import chip
 import frames
+import ofdm
 import preamble
 
 LANE_COUNT = chip.LANE_COUNT
@@ -19,6 +20,9 @@ NOISE_DBFS = -52.0
 FSK_OFFSET_HZ = 10.0e3
 NOISE_RESTARTS = 16
 CHANNELS_FADED = (2, 3, 6)
+LOWSNR_SOLO_SAMPLES = LANE_COUNT
+LOWSNR_LONG_SEED = 233
+LOWSNR_TIMING_SEED = 352
 WORKLOAD_CH7_START = 1470
 
 
@@ -32,6 +36,12 @@ class Scenario:
     registers: dict = field(default_factory=dict)
     noise_dbfs: float = NOISE_DBFS
     channel_noise_dbfs: dict = field(default_factory=dict)
+    solo_samples: int = 0
+
+
+def channel_length(scenario, channel):
+    """Samples of a channel, counting those that channel 0 receives alone before the first group."""
+    return scenario.length + (scenario.solo_samples if channel == 0 else 0)
 
 
 def offset(rng, limit=frames.OFFSET_LIMIT_HZ):
@@ -153,6 +163,24 @@ def noise_burst(rng, start, length, snr_db):
     return frames.Burst(frame, start, snr_db, 0.0, 0.0, ignored=True)
 
 
+def buried_ofdm(seed, channel, octets, snr_db, burst_db):
+    """A BPSK frame from the first start on, whose data symbols lie under a noise burst."""
+    rng = np.random.default_rng([seed, channel])
+    frame = frames.ofdm_frame(frames.psdu_bytes(rng, octets))
+    sent = burst(rng, frame, FIRST_START, snr_db=snr_db)
+    data = FIRST_START + frame.payload_start + ofdm.LTF_LEN + ofdm.SYMBOL_LEN
+    return [sent, noise_burst(rng, data, FIRST_START + frame.length - data, burst_db)]
+
+
+def buried_fsk(seed, channel, octets, snr_db, burst_db):
+    """An uncoded FSK frame with five preamble octets, whose PSDU lies under a noise burst."""
+    rng = np.random.default_rng([seed, channel])
+    frame = frames.fsk_frame(frames.psdu_bytes(rng, octets), preamble_octets=5)
+    start = int(rng.integers(FIRST_START, FIRST_START + 61))
+    sent = burst(rng, frame, start, snr_db=snr_db)
+    return [sent, noise_burst(rng, start + frame.payload_start, frame.length - frame.payload_start, burst_db)]
+
+
 def lowsnr():
     seed = 18
     rng = np.random.default_rng(seed)
@@ -188,8 +216,21 @@ def lowsnr():
         sent = bursts[channel][0]
         begin = sent.start + sent.frame.payload_start
         bursts[channel].append(noise_burst(fade, begin, sent.frame.length - sent.frame.payload_start, 12.0))
+
+    # Channels 0 and 1 get other frames, each from its own seed, which leaves the draws of the other
+    # channels as they were. Channel 0 carries a long BPSK frame whose data symbols lie under a burst, so
+    # that many decoder jobs start their traceback from the best state in noise. Channel 1 carries an
+    # uncoded FSK frame whose PSDU lies under a burst. Both seeds were kept because a traceback start from
+    # a wrong state, a path compare off by one, and a carrier CORDIC whose x update is slightly off each
+    # change decoded bytes of these frames in the model.
+    bursts[0] = buried_ofdm(LOWSNR_LONG_SEED, 0, 64, 4.0, 8.0)
+    bursts[1] = buried_fsk(LOWSNR_TIMING_SEED, 1, 4, 10.0, 8.0)
+
+    # Channel 0 receives its first samples alone, each marked with smp_frame, as a front end that
+    # resynchronises would send them. Its sample count then runs one pass ahead of the other channels.
     return Scenario("lowsnr", seed, "frames near the decoding threshold, four of them at high input levels",
-                    length, bursts, noise_dbfs=noise_dbfs[0], channel_noise_dbfs=dict(enumerate(noise_dbfs)))
+                    length, bursts, noise_dbfs=noise_dbfs[0], channel_noise_dbfs=dict(enumerate(noise_dbfs)),
+                    solo_samples=LOWSNR_SOLO_SAMPLES)
 
 
 def noise():
@@ -202,12 +243,18 @@ SCENARIOS = (workload, mixed, alldetect, lowsnr, noise)
 
 # Files
 
-def sample_words(channel_samples):
-    """Pin words {smp_valid, smp_frame, smp_data}, channel 0 first in every group of eight."""
+def sample_words(channel_samples, solo=0):
+    """Pin words {smp_valid, smp_frame, smp_data}, channel 0 first in every group of eight.
+
+    The first solo samples of channel 0 are sent alone, each with smp_frame, so that every other channel
+    starts its count that many samples later.
+    """
     words = []
-    for position in range(len(channel_samples[0])):
+    for i, q in channel_samples[0][:solo]:
+        words.append((1 << 25) | (1 << 24) | ((int(i) & 0xFFF) << 12) | (int(q) & 0xFFF))
+    for position in range(len(channel_samples[1])):
         for channel, samples in enumerate(channel_samples):
-            i, q = (int(value) & 0xFFF for value in samples[position])
+            i, q = (int(value) & 0xFFF for value in samples[position + (solo if channel == 0 else 0)])
             words.append((1 << 25) | (int(channel == 0) << 24) | (i << 12) | q)
     return words
 
@@ -253,7 +300,7 @@ def render(scenario):
     for channel, bursts in enumerate(scenario.bursts):
         rng = np.random.default_rng([scenario.seed, channel])
         level = scenario.channel_noise_dbfs.get(channel, scenario.noise_dbfs)
-        signal = frames.render_channel(scenario.length, bursts, level, rng)
+        signal = frames.render_channel(channel_length(scenario, channel), bursts, level, rng)
         if frames.clipped_fraction(signal) > 0.0:
             raise chip.ModelError("%s ch%d clips, lower its level" % (scenario.name, channel))
         streams.append(frames.quantize(signal))
@@ -264,7 +311,7 @@ def build(scenario):
     # leave every frame room to finish before the stream ends
     for channel, bursts in enumerate(scenario.bursts):
         for item in bursts:
-            if item.start + item.frame.length > scenario.length - TAIL_SAMPLES:
+            if item.start + item.frame.length > channel_length(scenario, channel) - TAIL_SAMPLES:
                 raise chip.ModelError("%s ch%d: the frame at sample %d ends less than %d samples before the end"
                                       % (scenario.name, channel, item.start, TAIL_SAMPLES))
 
@@ -280,7 +327,7 @@ def build(scenario):
 
 def write_case(folder, scenario, channel_samples, result):
     header = "model/cases.py: %s (seed %d), %s" % (scenario.name, scenario.seed, scenario.summary)
-    words = sample_words(channel_samples)
+    words = sample_words(channel_samples, scenario.solo_samples)
     entries = expect_entries(result["streams"])
     writes = spi_writes(scenario.registers)
     registers = result["registers"]
