@@ -82,6 +82,7 @@
       "+test=mixed",
       "+test=alldetect",
       "+test=lowsnr",
+      "+test=load",
       "+test=bist",
       "+test=jtag",
       "+test=spi",

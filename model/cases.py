@@ -23,6 +23,7 @@ CHANNELS_FADED = (2, 3, 6)
 LOWSNR_SOLO_SAMPLES = LANE_COUNT
 LOWSNR_LONG_SEED = 233
 LOWSNR_TIMING_SEED = 352
+LOAD_SEED = 20
 WORKLOAD_CH7_START = 1470
 
 
@@ -233,12 +234,33 @@ def lowsnr():
                     solo_samples=LOWSNR_SOLO_SAMPLES)
 
 
+def load():
+    seed = LOAD_SEED
+    rng = np.random.default_rng(seed)
+    length = 3300
+    bursts = [[] for _ in range(chip.CHANNELS)]
+
+    # FSK frames start early, so that their PSDU blocks fall among the data symbols of the OFDM frames. A
+    # QPSK symbol job then often runs in the decoder while an FSK block is written, and a block that follows
+    # such a symbol at once ends while that job is still running.
+    for channel in range(4, 8):
+        frame = frames.fsk_frame(frames.psdu_bytes(rng, 1 if channel % 2 else 3), coded=bool(channel % 2))
+        start = int(rng.integers(FIRST_START, latest_start(length, frame) + 1))
+        bursts[channel].append(burst(rng, frame, start))
+    for channel in range(4):
+        frame = frames.ofdm_frame(frames.psdu_bytes(rng, 60), qpsk=True)
+        start = int(rng.integers(600, latest_start(length, frame) + 1))
+        bursts[channel].append(burst(rng, frame, start))
+    return Scenario("load", seed, "QPSK frames on four channels beside FSK frames on the other four", length,
+                    bursts)
+
+
 def noise():
     seed = 14
     return Scenario("noise", seed, "noise alone, no detection from any start", 2000, [[] for _ in range(chip.CHANNELS)])
 
 
-SCENARIOS = (workload, mixed, alldetect, lowsnr, noise)
+SCENARIOS = (workload, mixed, alldetect, lowsnr, load, noise)
 
 
 # Files

@@ -1025,6 +1025,15 @@ module cashew_rx_tb;
     end_step("weak and strong frames");
   endtask
 
+  task automatic test_load();
+    load_case("load");
+    power_up();
+    note("QPSK symbols in the decoder while FSK blocks are written");
+    play_case(50.0, 3000.0);
+    expect_no_loss("after the frames");
+    end_step("QPSK and FSK frames at once");
+  endtask
+
   task automatic test_bist();
     logic [255:0] status;
     int polls;
@@ -1637,6 +1646,10 @@ module cashew_rx_tb;
       "lowsnr": begin
         watchdog_us = 4000.0;
         test_lowsnr();
+      end
+      "load": begin
+        watchdog_us = 4000.0;
+        test_load();
       end
       "bist": begin
         watchdog_us = 2500.0;
