@@ -328,8 +328,8 @@ it, so that row must be removed.
 The ``workload`` run now simulates 2,391 us against 2,016 us before, about 1 s more of wall time. The
 coverage check was not run again.
 
-Survivors left
---------------
+Survivors of the fourth run
+---------------------------
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +360,155 @@ Survivors left
    * - Control: ``rx_demod.sv`` line 436, ``rx_demapper.sv`` lines 189 and 383, ``rx_correlator.sv`` line
        355
      - The same as in the third run.
+
+Fifth run
+---------
+
+On commit 8f27269 the draw and its survivors were those of the fourth run (26 of 30 and 16 of 20
+caught). Each of the eight survivors was traced, either in a copy of the RTL with the fault written in
+and prints of pass starts, step starts and demapper stalls added, or in the model with the fault written
+into a copy of the unit. Every fault that a pin can show got a test. The design is unchanged.
+
+The control mutant of ``rx_correlator.sv`` line 355 clocks the pass target of channel 0 at the pass starts
+of the other channels in place of its own, and loads it with that channel's target plus B. The trace of
+the ``alldetect`` run gave the same 1,712 pass starts, with the same channels and targets, with and
+without the fault. The channels have equal sample counts there, so the passes go round from channel 0 to
+7, and the start that follows channel 0's is channel 1's at the same target, which writes the value that
+channel 0's own start would have written. The counts differ once a sample marked ``smp_frame`` starts a
+group early or a sample is lost, which the interface document allows. With eight samples of channel 0 sent
+alone ahead of the ``alldetect`` vectors, the RTL matched the model in every stream. Channel 0 writes
+sample 102 at 73.111 us, and the RTL starts its second pass 25 ns later. The faulty copy still holds
+target 94 for channel 0 then (``t0`` below), and writes 102 only at the start of channel 1 at 73.229 us,
+after that sample, so channel 0 is never served again::
+
+   TRACE 67137000 start ch 0 target 94 t0 94 t1 94 t7 94
+   TRACE 73229000 start ch 1 target 94 t0 94 t1 94 t7 94
+   [ 1433.336 us] BENCH FAIL alldetect: case alldetect channel 0 type 0: 0 bytes, expected 4
+
+The enable therefore acts where the specification needs it, and the RTL has no fault here. The bench
+lacked channels whose counts differ.
+
+The changes to the bench and the vectors were:
+
+- In ``lowsnr`` channel 0 receives its first eight samples alone, each with ``smp_frame``, so it counts
+  one pass ahead of the other channels. It carries a 64-octet BPSK frame at 4 dB whose data symbols lie
+  under a noise burst 8 dB above the floor, and channel 1 an uncoded FSK frame at 10 dB whose PSDU lies
+  under a burst 8 dB up. The other six channels keep their vectors. ``model/fault_trials.py`` runs the
+  scenario through the model with a traceback start as the faulty best-state search picks it, with bit 0
+  of the metric of state 48 inverted in its compare, and with bit 3 of y set in the x update of the
+  carrier CORDIC. The frame seeds were chosen so that each of the three changes decoded bytes. Of the
+  347 seeds tried for channel 0, 67 changed bytes under the traceback fault, 57 under the compare fault
+  and 10 under both. Three of 1,229 seeds for channel 1 changed bytes under the CORDIC fault.
+- A new ``load`` run plays QPSK frames of 60 octets on channels 0 to 3 beside FSK frames on channels 4
+  to 7, whose PSDU blocks fall among the QPSK data symbols. An FSK block that follows a QPSK symbol step
+  at once ends while the decoder still runs that symbol's job. In the instrumented copy the last word of
+  a block waited for the decoder's forward pass three times in this run, and never in the ``workload``
+  and ``alldetect`` runs. The run is registered in ``design.json``, so the bench has eleven runs.
+
+The run (``signoff run signoff/cashew_rx.toml --only lock,design,bench,coverage,mutants -j 2``, commit
+0e81a50) reported::
+
+   PASS  coverage     3 of 3 items passed, 237 s
+   PASS  bench        16 of 16 items passed, 244 s
+   PASS  mutants      2 of 2 items passed, 1078 s
+
+with ``all pass 96.667 % (at least 85), 29 of 30 caught`` and ``control pass 90 % (at least 70), 18 of 20
+caught (2 others proved equivalent)``. The mutant runs fail as follows, in order for line 355, the
+best-state search, the compare and the CORDIC of ``lowsnr``, and for line 383 in ``load``::
+
+   [ 2828.336 us] BENCH FAIL lowsnr: case lowsnr channel 0 type 0: 0 bytes, expected 4
+   [ 2678.336 us] BENCH FAIL lowsnr: case lowsnr channel 0 type 2: byte 7 is 0x0e, expected 0xfa, 64 bytes for 64
+   [ 2678.336 us] BENCH FAIL lowsnr: case lowsnr channel 0 type 2: byte 21 is 0x38, expected 0xb8, 64 bytes for 64
+   [ 2678.336 us] BENCH FAIL lowsnr: case lowsnr channel 1 type 2: byte 1 is 0x51, expected 0x50, 4 bytes for 4
+   [ 2677.586 us] BENCH FAIL load: case load channel 0 type 2: 19 bytes, expected 60
+
+The five mutants that ``lowsnr`` caught before (``rx_fft.sv`` line 680, ``rx_capture_cordic.sv`` line 26,
+``rx_capture.sv`` line 338, ``rx_fft_angle.sv`` line 64 and ``rx_demod.sv`` line 512) were run by hand on
+the new vectors and still fail it. This run names ``load`` for the last of them.
+``python3 model/check_cases.py`` passes on the 24 files, and ``model/fault_trials.py`` passes on the
+committed seeds and fails with both seeds at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 15 15
+
+   * - Measure
+     - 8f27269
+     - 0e81a50
+     - Limit
+     - Verdict
+   * - Mutants, all modules
+     - 26 of 30
+     - 29 of 30
+     - 26
+     - pass
+   * - Mutants, control logic
+     - 16 of 20
+     - 18 of 20
+     - 14
+     - pass
+   * - Lines covered
+     - 98.0%
+     - 98.0%
+     - 90%
+     - pass
+   * - Branches covered
+     - 97.0%
+     - 97.0%
+     - 90%
+     - pass
+   * - Runs on the RTL (``rtl_simulation_s``)
+     - 20.0 s, ten runs
+     - 22.1 s, eleven runs
+     - 40 s
+     - pass
+
+The ``load`` run simulates 2,541 us and took 2.8 s in this run (2.6 s alone). The coverage did not
+move, since the new runs reach branches that other runs reached already. The gate-level runs were not
+repeated.
+
+Survivors left
+--------------
+
+Three survivors remain. None changes a byte, a counter or the order of the bytes at the pins, and the
+traces below show why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Trace
+   * - ``rx_demapper.sv`` line 90, ``a_valid`` stuck at 1 in ``a_split``
+     - After a QPSK item the demapper spends one more cycle on an empty slot, so it holds back the next
+       data tone by a cycle. The FFT hands out data tones no faster than every other cycle, paced by its
+       two shared multipliers, so the symbol's last tone leaves at most a few cycles later. With the fault
+       written in, the ``load`` run refused 1,152 items for a cycle, and a trial with QPSK frames of 60
+       octets starting on all eight channels at one sample refused 2,304 in 48 symbols. In both every host
+       byte left in the same order and at most one host period (34 ns) later, and every stream and counter
+       was unchanged. No step came nearer its lost age. The interface document sets no limit on the time of
+       a record, so the bench cannot judge a shift of one host period.
+   * - Control: ``rx_demapper.sv`` line 189, ``b_frame_last`` loaded while the demapper stalls
+     - The fault matters only in a stall (``run`` = 0) whose item in the second stage ends a symbol. A stall
+       on a busy bank holds the first item of a symbol, never its last, since a symbol or block holds at
+       least eight items. A stall on a full write holder needs the decoder on the memory port for longer
+       than one word of items takes, that is more than 8 cycles for QPSK and about 210 for FSK. The decoder
+       holds the port that long only in its load (20 cycles) and metric save (16 cycles) phases, and those
+       end before the data tones of the next OFDM step, which start about 1,250 cycles into the step, while
+       the decoder finishes the previous job within 690 cycles and a queued FSK job within about 300 more.
+       By this count some 470 cycles are left, more than the host port, which serves detect events
+       first, can add to the octets of a job.
+       The coverage run lists the stall arms of lines 128, 139 and 189 as never reached in all eleven
+       runs, and the instrumented copy counted no stall cycle in the ``workload``, ``alldetect`` and
+       ``load`` runs and in 15 trial loads of QPSK and FSK frames.
+   * - Control: ``rx_demod.sv`` line 436, ``ofdm_found`` set again when a taken OFDM step does not start
+     - The branch runs only when the channel found ready in a scan is no longer ready when the scan comes
+       back to take it, at most eight visits (24 cycles) later. No step runs during a scan, and a channel's
+       context changes in that time only through a history overrun: a new job goes only to a free
+       context, and its ready age grows with every sample. So the branch needs a step lost on overrun,
+       which the specified clocks cannot cause. The smallest margin to the lost age over the steps of the
+       ``workload``, ``alldetect`` and ``load`` runs was 48 samples, in ``load``. Eight LTF and fine
+       offset steps at once take about 16,700 cycles against 224 samples (19,800 cycles) between ready
+       and lost. The coverage run lists the branch as never reached.
+
+The design has no fault in any of these places, and the three are listed as weaknesses of the bench.
