@@ -37,7 +37,9 @@ The sample source drives one of four streams: a scenario from ``tests/cases`` wo
 and data bits as written), the ``noise`` scenario in a loop, zero samples with valid set, or nothing. It
 changes stream only at the start of a group of eight, except when a run asks for a partial group in front
 of a scenario. It counts the samples of each channel, so that it knows when a channel has left its blind
-interval and which sample indices it has sent since a scenario began.
+interval and which sample indices it has sent since a scenario began. A word with ``smp_frame`` set is
+counted for channel 0 and the words after it for channels 1 to 7, as the sample port takes them, so a
+scenario can also send samples of channel 0 alone.
 
 The host monitor samples ``host_data``, ``host_tag`` and ``host_valid`` on the rising edge of ``host_clk``
 and logs every byte. After a scenario it sorts the log into (channel, type) streams and compares each
@@ -94,7 +96,7 @@ which is 8 (B - 1) sample periods. It then waits for at most seven other passes 
 its own, 88 B core cycles in all, and the record leaves at most 16 cycles after the last tap. A record can
 queue behind the records of the seven other channels, 16 cycles each, and its own four bytes take
 another 16. This gives 58 sample periods and 848 core periods, or 12.62 us. The longest latency seen in the
-runs is 10.32 us.
+runs on commit 0e81a50 is 10.33 us, in the ``bist`` run.
 
 Runs
 ~~~~
@@ -134,10 +136,19 @@ Each run is selected with ``+test=NAME``. The sample rate of the workload run is
        with code 4 appears and no sample is lost
      - Detect events of several channels, A1
    * - ``lowsnr``
-     - The ``lowsnr`` scenario: one frame a channel near the decoding threshold (table below)
+     - The ``lowsnr`` scenario: eight samples of channel 0 alone, then one frame a channel near the
+       decoding threshold (table below)
      - Every stream and counter equals the model, byte errors included, and no sample is lost
-     - Soft demapping and decoding (FEC), frame exponent 1 and 2 (Demodulation), FSK bit sums, top gain
-       tag (Capture)
+     - Soft demapping, traceback start and path compare (FEC), frame exponent 1 and 2 (Demodulation), FSK
+       bit sums and top gain tag (Capture), the detector's CORDIC angle and passes of channels whose sample
+       counts differ (Search)
+   * - ``load``
+     - The ``load`` scenario: QPSK frames of 60 octets on channels 0 to 3 and FSK frames on channels 4 to
+       7, whose PSDU blocks fall among the QPSK data symbols (3,300 samples a channel)
+     - Every stream and counter equals the model, and no sample is lost. FSK blocks are written while the
+       decoder runs QPSK jobs, so the last word of a block can wait for a free cycle of the decoder's
+       forward pass, and the block must still close its own bank.
+     - Demapper writes beside decoder access to the shared memory (Ports between the two units, FEC), R4
    * - ``bist``
      - Noise on every channel, then BIST_START, a second BIST_START during the run, a ``jtag_trst_n``
        pulse during the run, status reads until the run ends, a soft reset and the ``alldetect`` scenario
@@ -198,8 +209,8 @@ Each run is selected with ``+test=NAME``. The sample rate of the workload run is
      - Test mode clocking (Clocks and resets)
 
 The ``lowsnr`` scenario puts its frames near the point where a small change in a soft value, a phase
-difference, a job start or a scale moves decoded bits. Its frames are placed as follows, with the SNR taken over the
-4/3 MHz band.
+difference, a job start or a scale moves decoded bits. Its frames are placed as follows, with the SNR
+taken over the 4/3 MHz band.
 
 .. list-table::
    :header-rows: 1
@@ -211,15 +222,15 @@ difference, a job start or a scale moves decoded bits. Its frames are placed as 
      - Noise (dBFS)
      - What the model decodes
    * - 0
-     - OFDM BPSK, 12 octets
-     - 2
+     - OFDM BPSK, 64 octets
+     - 4, data -4
      - -40
-     - Clean
+     - 60 of 64 octets wrong
    * - 1
-     - OFDM QPSK, 20 octets
-     - 4
+     - FSK uncoded, 4 octets, 5 preamble octets
+     - 10, PSDU 2
      - -40
-     - Clean
+     - 2 of 4 octets wrong
    * - 2
      - FSK uncoded, 4 octets, 5 preamble octets
      - 10, PSDU -2
@@ -251,12 +262,26 @@ difference, a job start or a scale moves decoded bits. Its frames are placed as 
      - -27
      - Clean, gain tag 7 (about -2 dBFS)
 
-An FSK frame near its threshold is not found at all, because its SFD must match exactly. Channels 2, 3
-and 6 therefore carry a clean preamble, SFD and PHR, and a noise burst 12 dB above the floor covers their
-PSDU alone, so that their bit sums sit near zero. With five preamble octets the PSDU of an uncoded frame
-starts exactly on a sample (72 bits of 80/3 samples), which is the case in which the detector rounds
-``job_start`` itself. The OFDM BPSK frames peak at about 9 times their RMS value, which keeps them 20 dB
-below full scale, so the QPSK frame of channel 5 carries the higher exponent.
+An FSK frame near its threshold is not found at all, because its SFD must match exactly. Channels 1, 2,
+3 and 6 therefore carry a clean preamble, SFD and PHR, and a noise burst covers their PSDU alone (8 dB
+above the floor on channel 1, 12 dB on the others), so that their bit sums sit near zero. With five
+preamble octets the PSDU of an uncoded frame starts exactly on a sample (72 bits of 80/3 samples), which
+is the case in which the detector rounds ``job_start`` itself. The OFDM BPSK frame of channel 4 peaks at
+about 9 times its RMS value, which keeps it 20 dB below full scale, so the QPSK frame of channel 5
+carries the higher exponent.
+
+The frame of channel 0 has a clean preamble and PHR, and its data symbols lie under a noise burst 8 dB
+above the floor, so that many decoder jobs of the frame start their traceback from a best state chosen in
+noise. Channel 0 also receives its first eight samples alone, each with ``smp_frame`` set, as a front end
+sends them when it resynchronizes. Its sample count then runs one pass (B = 8 samples) ahead of the
+other channels, so its pass target must follow its own count and not that of the channel served next.
+The scenario has 3,500 samples a channel and 3,508 on channel 0.
+
+The frames of channels 0 and 1 come from seeds that were kept because decoded bytes change in the model
+under each of three small faults: a traceback start from a wrong best state, a path compare off by one
+(bit 0 of one state metric) and a carrier CORDIC whose x update is a few LSB off. Run
+``python3 model/fault_trials.py`` after the vectors are regenerated. It plays ``lowsnr`` through the
+model with each fault in turn and fails when one of them changes no stream.
 
 Run times
 ~~~~~~~~~
@@ -273,44 +298,47 @@ because its window must hold at least 2,000 samples for the rate figure.
      - Wall time (s)
    * - ``workload``
      - 2,391
-     - 5.0
+     - 2.8
    * - ``mixed``
      - 3,298
-     - 5.2
+     - 4.7
    * - ``alldetect``
      - 1,386
-     - 3.2
+     - 1.6
    * - ``lowsnr``
      - 2,691
-     - 6.2
+     - 2.9
+   * - ``load``
+     - 2,541
+     - 2.8
    * - ``bist``
      - 1,520
-     - 1.8
+     - 2.1
    * - ``jtag``
      - 247
-     - 0.4
+     - 0.3
    * - ``spi``
      - 2,789
-     - 5.6
+     - 3.0
    * - ``resets``
      - 844
-     - 1.5
+     - 1.0
    * - ``blind``
      - 678
-     - 1.5
+     - 0.8
    * - ``testmode``
      - 47
      - 0.1
 
-The wall times come from one sign-off run with three runs side by side on a shared machine. The sign-off
-figure for all ten runs on the RTL (``rtl_simulation_s``) was 30.4 s against the limit of 40 s, and it
-moves with the load of the machine.
+The times come from the sign-off run on commit 0e81a50, with two runs side by side on a shared machine.
+Its figure for all eleven runs on the RTL (``rtl_simulation_s``) was 22.1 s against the limit of 40 s,
+and it moves with the load of the machine.
 
 Coverage
 ~~~~~~~~
 
-Run ``signoff run signoff/cashew_rx.toml --only coverage`` to measure the ten runs together. The present
-bench gives these figures, with no exclusion.
+Run ``signoff run signoff/cashew_rx.toml --only coverage`` to measure the eleven runs together. The
+figures below are from commit 0e81a50, with no exclusion.
 
 .. list-table::
    :header-rows: 1
@@ -320,10 +348,10 @@ bench gives these figures, with no exclusion.
      - Covered
      - Limit
    * - Lines
-     - 97.8% (3,777 of 3,861)
+     - 98.0% (4,000 of 4,081)
      - 90%
    * - Branches
-     - 96.8% (1,470 of 1,519)
+     - 97.0% (1,533 of 1,581)
      - 90%
 
 What is left falls into a few groups. The lost-record paths of the host interface, the full sample FIFO,
@@ -347,8 +375,51 @@ and payload is checked only on channels that receive one frame in a scenario.
 
 The bench sees nothing below the pins, so soft values, the frame exponent, carrier offset estimates and
 the search state of a channel are checked only through the bytes that they produce. The ``lowsnr``
-scenario is there for that reason. A fault that changes no byte even near the threshold (a demapper that
-only runs slower, a traceback start state on a path that merges anyway) is not seen.
+scenario is there for that reason. A fault that changes no byte, no counter and no byte order even near
+the threshold or under load is not seen, as the surviving mutants below show.
+
+Mutants
+~~~~~~~
+
+Run ``signoff run signoff/cashew_rx.toml --only mutants`` to play the eleven runs against single-bit
+faults drawn from the RTL. A mutant is caught when a run fails or hangs. The run on commit 0e81a50 gave
+these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Draw
+     - Caught
+     - Limit
+   * - All modules
+     - 29 of 30
+     - 26 of 30
+   * - Control logic
+     - 18 of 20 (two others proved equivalent and replaced)
+     - 14 of 20
+
+Three mutants survive. None of them changed a host byte, a counter or the order of the bytes in any run
+or in the trials made for them, and their traces found no design fault. They are listed as weaknesses of
+the bench, and ``runs/mutants.rst`` gives the traces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Why the pins do not show it
+   * - ``rx_demapper.sv`` line 90, ``a_valid`` stuck at 1 in ``a_split``
+     - The demapper spends one more cycle on an empty slot after a QPSK item. The FFT hands out data
+       tones no faster than every other cycle, so the bytes leave in the same order and at most one host
+       period later. The interface document sets no limit on the time of a record.
+   * - ``rx_demapper.sv`` line 189, ``b_frame_last`` loaded during a stall (control)
+     - Acts only in a stall whose item ends a symbol. A stall on a busy bank holds the first item of a
+       symbol, and by cycle count the decoder's load and metric save phases end long before the last items
+       of the next symbol arrive. No run reaches the stall arm.
+   * - ``rx_demod.sv`` line 436, ``ofdm_found`` set again when a taken OFDM step does not start (control)
+     - Needs a channel that loses its step to a history overrun between the scan that finds it ready and
+       the take, which the specified clocks cannot cause. No run reaches the branch.
 
 Running the bench
 ~~~~~~~~~~~~~~~~~
