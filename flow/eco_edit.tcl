@@ -56,9 +56,9 @@ dict for {name _} $::eco_touched {
   }
 }
 set spef $::env(ECO_SPEF)
-if {[dict size $::eco_touched] > 0} {
+if {[dict size $::eco_touched] + [dict size $::eco_removed] > 0} {
   set spef [file rootname $::env(ECO_CHANGES)]_kept.spef
-  eco_spef_without $::env(ECO_SPEF) $spef $::eco_touched
+  eco_spef_without $::env(ECO_SPEF) $spef $::eco_touched $::eco_removed
 }
 
 # Time the routed wires
@@ -82,13 +82,20 @@ set before [eco_snapshot $block]
 # placement the changed nets are estimated from their placement instead: on the first round's database the
 # global route over the detailed wires reached 3 of the 4 pins of a net that the first round had buffered,
 # and the slew repair stopped (RSZ-0074).
-if {$estimate eq "placement"} {
-  estimate_parasitics -placement
-} else {
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
+set estimated [eco_read_parasitics $estimate $spef]
+
+# Stop on a routed net that the SPEF leaves on the estimate: the SPEF is then not an extraction of this
+# database, and the repairs would act on estimated wires
+set touched [lmap name [dict keys $::eco_touched] { string map {\\ {}} $name }]
+set missing {}
+foreach net $estimated {
+  if {[string map {\\ {}} $net] ni $touched} {
+    lappend missing $net
+  }
 }
-read_spef $spef
+if {[llength $missing] > 0} {
+  error "eco_edit: [llength $missing] routed nets have no parasitics in $spef, such as [lrange $missing 0 4]"
+}
 report_corner_slack "Routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 
@@ -99,6 +106,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 # global route reached 1 of 8 pins), so the later sessions repair hold only.
 if {$mode eq "flow"} {
   set_false_path -to [get_ports {host_data[*] host_tag[*] host_valid}]
+  report_corner_slack "Routed, host outputs aside"
 }
 set slew_repair [expr {$mode eq "flow" && $corner eq "slow"}]
 if {$slew_repair} {
