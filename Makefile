@@ -559,3 +559,47 @@ signoff: all handoff
 # SIGNOFF_FLAGS=--record (signoff refuses --record with --release).
 release: all handoff
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release
+
+# Each ECO round's timing of its input database, against a sign-off run on that database. The sign-off run of
+# a round reads a folder laid out as a build whose final database is the round's input, and times it alone
+# (--only slack). The round's side reads the round's own SPEF over its own estimate, as its repair sessions
+# do, in every sign-off mode at the slow and fast corners. Every difference must stay within 2% of the core
+# period, and every loaded net must carry the SPEF's parasitics.
+ECO_CHECK_DIR := $(BUILD_DIR)/eco_check
+ECO_ROUND_INPUTS := eco:detail_route eco2:eco eco3:eco2
+ECO_CHECK = ECO_CHECK_DIR=$(ECO_CHECK_DIR) ECO_CHECK_JOBS=$(NUM_CORES) tclsh scripts/eco_round_check.tcl
+
+# eco_check_signoff round input
+define eco_check_signoff
+$$(ECO_CHECK_DIR)/$(1)/so/report.json: $$(BUILD_DIR)/$(2).odb $$(BUILD_DIR)/1_synth.v $$(SIGNOFF_CONFIG) $$(ALL_SDC)
+	rm -rf $$(ECO_CHECK_DIR)/$(1)
+	mkdir -p $$(ECO_CHECK_DIR)/$(1)
+	cp $$(BUILD_DIR)/$(2).odb $$(ECO_CHECK_DIR)/$(1)/final.odb
+	cp $$(BUILD_DIR)/1_synth.v $$(ECO_CHECK_DIR)/$(1)/1_synth.v
+	signoff run $$(SIGNOFF_CONFIG) --only slack -j $$(SIGNOFF_JOBS) -D build=$$(ECO_CHECK_DIR)/$(1) \
+	  --out $$(ECO_CHECK_DIR)/$(1)/so > $$(ECO_CHECK_DIR)/$(1)/signoff.log 2>&1 || \
+	  echo "sign-off of $(2).odb for round $(1) ended with status $$$$?, its misses are compared below"
+	tail -n 3 $$(ECO_CHECK_DIR)/$(1)/signoff.log
+	test -s $$@
+endef
+$(foreach pair,$(ECO_ROUND_INPUTS),$(eval $(call eco_check_signoff,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
+ECO_CHECK_ROUNDS = $(foreach pair,$(ECO_ROUND_INPUTS),$(word 1,$(subst :, ,$(pair))))
+ECO_CHECK_SPEFS = $(foreach round,$(ECO_CHECK_ROUNDS),$(BUILD_DIR)/$(round)_slow_input.spef $(BUILD_DIR)/$(round)_fast_input.spef)
+
+.PHONY: eco-round-check eco-round-check-bad
+eco-round-check: $(foreach round,$(ECO_CHECK_ROUNDS),$(ECO_CHECK_DIR)/$(round)/so/report.json) $(ECO_CHECK_SPEFS)
+	ECO_CHECK_ROUNDS="$(ECO_ROUND_INPUTS)" ECO_CHECK_MODES="$(HANDOFF_MODES)" \
+	  ECO_CHECK_CORNERS="slow_1p08V_125C fast_1p32V_m40C" $(ECO_CHECK)
+
+# The check must fail when the second round reads the first round's SPEF, extracted before the first round
+# routed its changes, in func mode at the slow corner
+eco-round-check-bad: $(ECO_CHECK_DIR)/eco2/so/report.json $(BUILD_DIR)/eco_slow_input.spef
+	mkdir -p $(LOGS)
+	if ECO_CHECK_ROUNDS=eco2:eco ECO_CHECK_MODES=func ECO_CHECK_CORNERS=slow_1p08V_125C \
+	    ECO_CHECK_SPEF=$(BUILD_DIR)/eco_slow_input.spef $(ECO_CHECK) > $(LOGS)/eco_round_check_bad.log 2>&1; then \
+	  cat $(LOGS)/eco_round_check_bad.log; echo "eco_round_check passed the wrong SPEF"; exit 1; \
+	fi
+	cat $(LOGS)/eco_round_check_bad.log
+	grep -q "eco2 func slow_1p08V_125C: [0-9]* loaded nets without parasitics from the SPEF" $(LOGS)/eco_round_check_bad.log
+	echo "eco_round_check failed the wrong SPEF as expected"
