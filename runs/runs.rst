@@ -270,6 +270,15 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0
      - clean
      - 1.73
+   * - ECO round inputs, each timed by its round and by sign-off (eco_timing.rst)
+     - 097b552 build, b6d6546
+     - the three ECO inputs; sign-off slack checks only
+     - -0.456, -0.945, -1.578 (round and sign-off equal)
+     -
+     - -2.107, -0.153, +0.050 (worst mode)
+     -
+     -
+     -
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global

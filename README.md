@@ -95,10 +95,12 @@ Listed weaknesses, not fixed in this build:
 
 - the chip's Liberty models carry no arcs for the host bus (`host_data`, `host_tag`, `host_valid` leave on the
   internal `clk_host`), so the host bus is timed from the netlist, SPEF and SDC;
-- each ECO round's own view reads low on the nets that the round before routed again (on this build the
-  second and third rounds read -0.945 and -1.578 ns there after their slew repairs, after a global route at
-  +0.018 ns); the rounds repair those nets and sign-off reads +0.018 ns, but the rounds' own views are not
-  a trustworthy estimate of the routed chip;
+- each ECO round's slow test session puts delay cells for the tester's hold on the `spi_cs_n` input path,
+  ahead of its branch to `spi_miso`, whose one-period bound only the flow constraints carry, so the second
+  and third rounds start from a real setup miss of -0.945 and -1.578 ns on that path, and remove cells that
+  their own test session then puts back. Sign-off of the same databases reads the same figures, and every
+  round's view of its input equals sign-off's within 0.1 ps (runs/eco_timing.rst). The final chip meets
+  the bound (+0.189 ns) with one such cell left on the path;
 - the branch of the five SPI port registers (`clkbuf_port_spi`) is fed from a second-level trunk buffer
   (`clkbuf_2_2_1_clk_core_in_regs`) 1,874 um away (Manhattan, between the two cells), the one long wire on a
   trunk net that the feeds do not cover; the core insertion passes with it, but that branch belongs on a
@@ -154,6 +156,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy
 | `make handoff` | Hand-off views of the final build in `build/cashew_rx/handoff/`: the GDS, a LEF abstract, Liberty models in func mode and SPEF at the slow, typical and fast corners, the netlist with and without supply pins, SDC for each mode with propagated clocks, and the test pin map tables |
 | `make handoff-commit` | Copies the LEF, Liberty and SDC views to `handoff/` and the pin map tables to `doc/`, where sign-off compares them with the rebuilt ones |
 | `make handoff-check`, `make handoff-check-bad` | Reads every view back in OpenROAD or OpenSTA and compares the slack of each mode and corner with a whole sign-off run (`HANDOFF_REFERENCE`, by default `build/signoff/whole/report.json`), then the same check on a wrong Liberty arc and a truncated SPEF |
+| `make eco-round-check`, `make eco-round-check-bad` | Times each ECO round's input database with the round's own SPEF, as its repair sessions read it, in every mode at the slow and fast corners, and compares the worst setup and hold with a sign-off run on that database (`--only slack`, in `eco_check/` of the build folder), within 2% of the core period; then the same check on the second round with the first round's SPEF |
 | `make signoff` | Everything above, the whole sign-off run, the project's own checks and the read-back of the hand-off views (`SIGNOFF_FLAGS=--record` records the run's figures, `SIGNOFF_JOBS` sets its cores) |
 | `make release` | The release run (`signoff run signoff/cashew_rx.toml --release`) on the same build, after a whole run with `SIGNOFF_FLAGS=--record`, since the release run compares its figures with `runs/signoff.csv` |
 | `make own-checks`, `make own-checks-bad` | BIST with and without planted macro faults, four-state and scan shift simulations of the final netlist, clock figures, chain check and detect latency on the RTL and the final netlist, the bond pad nets and the antennas at macro edges, and each check on its bad input |
