@@ -179,7 +179,8 @@ this record run on its databases and SPEFs):
      - 0.004
 
 After, on a copy of that build folder with the ECO rounds run again by commit b6d6546 at 4 threads from the
-same ``detail_route.odb`` (``make eco-round-check`` at commit 9c2a65d, rounds 1 and 2; the third round was still being rerun):
+same ``detail_route.odb`` (``make eco-round-check`` at commit 9c2a65d, run once for the first two rounds and
+once for the third):
 
 .. list-table::
    :header-rows: 1
@@ -239,11 +240,40 @@ same ``detail_route.odb`` (``make eco-round-check`` at commit 9c2a65d, rounds 1 
      - 17.971
      - -0.153
      - 0.000
+   * - 3 (eco2)
+     - slow
+     - func, bist, jtag
+     - -1.578
+     - 0.126
+     - 0.002
+   * - 3 (eco2)
+     - slow
+     - shift, capture
+     - 13.057
+     - 0.126
+     - 0.003
+   * - 3 (eco2)
+     - fast
+     - func, bist, jtag
+     - 2.440
+     - 0.050
+     - 0.001
+   * - 3 (eco2)
+     - fast
+     - shift, capture
+     - 18.018
+     - 0.050
+     - 0.004
 
-The first round's four change files equal those of the release 1.1 build but for the numbers in the names
-of new cells and nets, and its second round's slow flow session prints its input as sign-off reads it::
+Every figure equals the one before. The first round's four change files equal those of the release 1.1
+build but for the numbers in the names of new cells and nets, and the later rounds' slow flow sessions print
+their inputs as sign-off reads them::
 
-   Routed, host outputs aside slow: setup WNS -0.945 TNS -1.891, hold WNS 0.000 TNS 0.000
+   eco2_slow_flow_edit.log: Routed, host outputs aside slow: setup WNS -0.945 TNS -1.891, hold WNS 0.000 TNS 0.000
+   eco3_slow_flow_edit.log: Routed, host outputs aside slow: setup WNS -1.578 TNS -3.156, hold WNS 0.000 TNS 0.000
+
+The rerun's third routing session was stopped before it wrote ``eco3.odb``, so the rerun has no output of
+the third round.
 
 ``make eco-round-check-bad`` gives the second round the first round's slow SPEF, extracted from
 ``detail_route.odb`` before the first round routed its changes, and the check fails as it must::
@@ -271,3 +301,7 @@ Not checked
   are compared by reading only: the slow flow session's setup with the host outputs aside equals func and
   bist at the slow corner in every round.
 - The typical corner is not compared, since the rounds do not time it.
+- On the rerun build the target ran twice, over the first two rounds and over the third, and not once over
+  all three.
+- The delay cells that the test sessions put on the ``spi_cs_n`` trunk are not changed, and stay a listed
+  weakness.

@@ -95,10 +95,10 @@ Listed weaknesses, not fixed in this build:
 
 - the chip's Liberty models carry no arcs for the host bus (`host_data`, `host_tag`, `host_valid` leave on the
   internal `clk_host`), so the host bus is timed from the netlist, SPEF and SDC;
-- each ECO round's slow test session puts delay cells for the tester's hold on the `spi_cs_n` input path,
-  ahead of its branch to `spi_miso`, whose one-period bound only the flow constraints carry, so the second
-  and third rounds start from a real setup miss of -0.945 and -1.578 ns on that path, and remove cells that
-  their own test session then puts back. Sign-off of the same databases reads the same figures, and every
+- the ECO rounds' test sessions put delay cells for the tester's hold on the `spi_cs_n` input path, ahead
+  of its branch to `spi_miso`, whose one-period bound only the flow constraints carry, so the second and
+  third rounds start from a real setup miss of -0.945 and -1.578 ns on that path, and remove cells that
+  their own test sessions then put back. Sign-off of the same databases reads the same figures, and every
   round's view of its input equals sign-off's within 0.1 ps (runs/eco_timing.rst). The final chip meets
   the bound (+0.189 ns) with one such cell left on the path;
 - the branch of the five SPI port registers (`clkbuf_port_spi`) is fed from a second-level trunk buffer
