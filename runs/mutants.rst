@@ -512,3 +512,135 @@ traces below show why.
        and lost. The coverage run lists the branch as never reached.
 
 The design has no fault in any of these places, and the three are listed as weaknesses of the bench.
+
+Sixth run
+---------
+
+Commit 5dc8998 gave the level, count, phase and read-select registers of each channel a hold copy of its
+own (``channel_hold[c]`` in ``rx_capture.sv``). The clear of the level register now has other text, so the
+draw took another mutant there. The sign-off run on commit fba2a88, which holds 5dc8998, (``signoff run
+signoff/cashew_rx.toml --only lock,design,bench,coverage,mutants -j 2``) reported::
+
+   PASS  coverage     3 of 3 items passed, 274 s
+   PASS  bench        16 of 16 items passed, 275 s
+   PASS  mutants      2 of 2 items passed, 1238 s
+           note: survivor 9 (all): rtl/rx_capture.sv:183: bit 10 of the value after 'end else if
+           (update_slot[c]) begin' stuck at 1 in 'end else if (channel_hold[c]) begin', in the logic of
+           u_core.u_capture.level (Yosys's $mux, pin A, bit 10 of 17)
+
+with ``all pass 93.333 % (at least 85), 28 of 30 caught`` and ``control pass 90 % (at least 70), 18 of 20
+caught (2 others proved equivalent)``. The other three survivors are those listed above.
+
+In the mutated netlist the select of this multiplexer is ``update_slot[7]``, so the fault sets bit 10 of
+the level of channel 7 in every cycle outside a hold. A quiet channel (mean m below 64, tag 0 or 1) then
+keeps a level between 1,024 and 2,047 and reports tag 1 or 2. A louder channel keeps a level up to 1,024
+higher, and its next update can cross into the octave above. The fault therefore changes the gain tag,
+and nothing else that the level feeds.
+
+Trace of the gain tag
+~~~~~~~~~~~~~~~~~~~~~
+
+The tag is bits 2:0 of the history word. The specification gives it no reader. The correlator bank
+measures the level of its own window, because the tag moves in whole octaves, and takes I and Q (bits
+31:8) through port B. The detector takes the phase difference (bits 7:3) from the write stream, and the
+demodulation path keeps bits 31:3 of each port A read (``rx_demod.sv`` line 886). In the model,
+``search._unpack`` returns the tag to two callers that both discard it, and ``demod.split_word`` drops it.
+
+A structural trace confirms this for every input. Yosys read the RTL with ``read_slang`` and without
+assertions, as the mutant check does, flattened it, mapped it to one-bit gates and split each multi-bit
+net, so that a cone follows single bits. The macros, pads and clock gates stay black boxes, read from the
+kit's typical Liberty files::
+
+   read_slang --ignore-assertions --top cashew_rx <files of design.json>
+   hierarchy -top cashew_rx; proc; flatten; memory; opt_clean; techmap; opt_clean; splitnets
+   select -set cone w:*u_capture.level[*] %co*:-RM_IHPSG13_2P_512x32_c2_bm_bist,...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Output cone of
+     - Result
+   * - The 136 level bits, not through a macro
+     - 1,224 net bits. The named ones are ``level``, ``level_work``, ``tag``, bits 2:0 of
+       ``history_word``, bits 2:0 of the port A data registers of all eight channels and ``a_din[2:0]`` of
+       each history macro. ``wr_word[2:0]`` has no reader and is removed. No top output, pad or other unit
+       is reached.
+   * - Bits 2:0 of ``A_DOUT`` and ``B_DOUT`` of the eight history macros, stopped at ``bist_fail_a`` and
+       ``bist_fail_b``
+     - 368 net bits, among them the output registers ``a_dout[2:0]`` and ``b_dout[2:0]``, the port nets into
+       ``rx_capture`` and ``rx_correlator``, and the two BIST fail flags. The demodulation read
+       multiplexer has no bits 2:0 left. No top output is reached.
+   * - The same bits, not stopped
+     - ``host_data``, ``host_tag``, ``host_valid``, ``irq``, ``spi_miso`` and ``jtag_tdo``, through the fail
+       flags and the self-test controller
+   * - Bit 3 of ``A_DOUT`` and bit 20 of ``B_DOUT``, stopped as above (control)
+     - ``host_data``, ``host_tag``, ``host_valid``, ``irq`` and ``spi_miso``
+
+The fail flags are the only way out, and they cannot carry the tag. ``bist_fail_a`` takes
+``bist_check_a && (a_dout != {32{bist_expect}})``, and ``bist_check_a`` is high only in the cycle in which
+``a_dout`` holds a read of the self-test. March C- writes every address in element 0 before its first read,
+so the compare sees only words that the self-test wrote (port B likewise, through its BIST port).
+
+Two trials showed the same at the pins. In the model, ``capture_channel`` was replaced by a copy whose
+stored level has bit 10 set after every update, on all eight channels. The tag changed in 17,021 of the
+24,800 history words of ``workload`` (14,806 of 28,008 in ``lowsnr``, 15,992 of 16,000 in ``noise``), and
+no stream or counter of the six scenarios changed. In a copy of the RTL the fault was written into all
+eight channels::
+
+   end else begin
+     level[c] <= (update_slot[c] ? level_work : level[c]) | 17'h00400;
+     if (update_slot[c]) count[c] <= count_next;
+   end
+
+and all eleven runs passed. A second copy with a fault-free shadow of the level counted the history
+words whose tag differed, 17,029 of 24,800 in ``workload`` and 14,813 of 28,008 in ``lowsnr``. These
+counts lie within 18 words of the model's in the five scenario runs, because the RTL level holds bit 10
+already before the first sample of a channel and the model's only after it. In the ``bist`` run the
+memories held such words from the noise sent before the self-test (in the ``jtag`` run, which sends only
+noise, every word differed), and all 20 results passed. A scenario with quieter channels would change more tags and still no output.
+
+No output can change, for any input, so no test at the pins can catch this mutant. The sign-off proof
+cuts out instances, so the data pins of the macros count as outputs there, and the cases that the check
+sets aside for a RAM cover idle pins and reads that no output uses, not a written bit that no read uses.
+The mutant is listed as a weakness. The level estimate and the gain tag of all eight channels (136 level
+flops) are checked by no run, and a fault in them can be seen only below the pins, against
+``model/capture.py``. The bench and the vectors are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 15 15
+
+   * - Measure
+     - 0e81a50
+     - fba2a88
+     - Limit
+     - Verdict
+   * - Mutants, all modules
+     - 29 of 30
+     - 28 of 30
+     - 26
+     - pass
+   * - Mutants, control logic
+     - 18 of 20
+     - 18 of 20
+     - 14
+     - pass
+   * - Lines covered
+     - 98.0%
+     - 98.0% (4,002 of 4,083)
+     - 90%
+     - pass
+   * - Branches covered
+     - 97.0%
+     - 97.0% (1,531 of 1,579)
+     - 90%
+     - pass
+   * - Runs on the RTL (``rtl_simulation_s``)
+     - 22.1 s
+     - 22.3 s
+     - 40 s
+     - pass
+
+``python3 model/check_cases.py`` passes on the 24 files, and ``python3 model/fault_trials.py`` passes.
+The gate-level runs were not repeated.

@@ -338,7 +338,7 @@ Coverage
 ~~~~~~~~
 
 Run ``signoff run signoff/cashew_rx.toml --only coverage`` to measure the eleven runs together. The
-figures below are from commit 0e81a50, with no exclusion.
+figures below are from commit fba2a88, with no exclusion.
 
 .. list-table::
    :header-rows: 1
@@ -348,10 +348,10 @@ figures below are from commit 0e81a50, with no exclusion.
      - Covered
      - Limit
    * - Lines
-     - 98.0% (4,000 of 4,081)
+     - 98.0% (4,002 of 4,083)
      - 90%
    * - Branches
-     - 97.0% (1,533 of 1,581)
+     - 97.0% (1,531 of 1,579)
      - 90%
 
 What is left falls into a few groups. The lost-record paths of the host interface, the full sample FIFO,
@@ -378,11 +378,15 @@ the search state of a channel are checked only through the bytes that they produ
 scenario is there for that reason. A fault that changes no byte, no counter and no byte order even near
 the threshold or under load is not seen, as the surviving mutants below show.
 
+The gain tag of the history word has no reader in the chip. The correlator bank measures its own level,
+and the detector and the demodulation path take the other fields. The level estimate and the tag of every
+channel therefore change no output, and the bench cannot check them.
+
 Mutants
 ~~~~~~~
 
 Run ``signoff run signoff/cashew_rx.toml --only mutants`` to play the eleven runs against single-bit
-faults drawn from the RTL. A mutant is caught when a run fails or hangs. The run on commit 0e81a50 gave
+faults drawn from the RTL. A mutant is caught when a run fails or hangs. The run on commit fba2a88 gave
 these figures.
 
 .. list-table::
@@ -393,13 +397,13 @@ these figures.
      - Caught
      - Limit
    * - All modules
-     - 29 of 30
+     - 28 of 30
      - 26 of 30
    * - Control logic
      - 18 of 20 (two others proved equivalent and replaced)
      - 14 of 20
 
-Three mutants survive. None of them changed a host byte, a counter or the order of the bytes in any run
+Four mutants survive. None of them changed a host byte, a counter or the order of the bytes in any run
 or in the trials made for them, and their traces found no design fault. They are listed as weaknesses of
 the bench, and ``runs/mutants.rst`` gives the traces.
 
@@ -413,6 +417,10 @@ the bench, and ``runs/mutants.rst`` gives the traces.
      - The demapper spends one more cycle on an empty slot after a QPSK item. The FFT hands out data
        tones no faster than every other cycle, so the bytes leave in the same order and at most one host
        period later. The interface document sets no limit on the time of a record.
+   * - ``rx_capture.sv`` line 183, bit 10 of the level of channel 7 stuck at 1
+     - Changes only the gain tag, bits 2:0 of the history word, which no unit reads. Read back from the
+       memories, those bits reach only the self-test compare, which sees only words that the self-test
+       wrote. A trace of the RTL at the bit level finds no other path from the level to a pin.
    * - ``rx_demapper.sv`` line 189, ``b_frame_last`` loaded during a stall (control)
      - Acts only in a stall whose item ends a symbol. A stall on a busy bank holds the first item of a
        symbol, and by cycle count the decoder's load and metric save phases end long before the last items
