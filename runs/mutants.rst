@@ -642,5 +642,8 @@ flops) are checked by no run, and a fault in them can be seen only below the pin
      - 40 s
      - pass
 
+The mutant check was run again (``--only lock,design,bench,mutants -j 2``) on commit 6ab1336, which
+changes only this record and ``doc/spec/verification.rst``. It gave the same draw, 28 of 30 and 18 of 20
+caught, the same four survivors, and 29.4 s for the eleven runs on the RTL, on a busier machine.
 ``python3 model/check_cases.py`` passes on the 24 files, and ``python3 model/fault_trials.py`` passes.
 The gate-level runs were not repeated.
