@@ -21,7 +21,7 @@ if {[info exists ::env(ECO_CHECK_STEP)]} {
   puts "hold [expr {1e9 * [sta::worst_slack_cmd min]}]"
   report_checks -path_delay max -format end -digits 3
   report_checks -path_delay min -format end -digits 3
-  puts "step view done"
+  puts "step $::env(ECO_CHECK_STEP) done"
   exit 0
 }
 
@@ -34,47 +34,7 @@ set modes $::env(ECO_CHECK_MODES)
 set jobs $::env(ECO_CHECK_JOBS)
 file mkdir $work
 
-proc fail {text} {
-  puts "FAIL: $text"
-  incr ::failures
-}
-
-# Run the view steps, a few at once, and return the lines of each. A step that exits with an error or
-# never reports its end fails.
-proc run_steps {steps} {
-  set results [dict create]
-  for {set first 0} {$first < [llength $steps]} {incr first $::jobs} {
-    set running {}
-    foreach step [lrange $steps $first [expr {$first + $::jobs - 1}]] {
-      lassign $step label settings
-      foreach {name value} $settings {
-        set ::env($name) $value
-      }
-      set log [file join $::work [string map {: _} $label].log]
-      puts "eco_round_check: $label started"
-      lappend running $label [open "|openroad -threads 1 -no_init -no_splash -exit $::script 2>@1" r] $log
-    }
-    foreach {label channel log} $running {
-      set text [read $channel]
-      set status [catch {close $channel} message]
-      set output [open $log w]
-      puts -nonewline $output $text
-      close $output
-      set lines [split $text \n]
-      if {$status != 0 || "step view done" ni $lines} {
-        fail "$label did not finish, see $log"
-        foreach line [lrange [lsearch -all -inline -regexp $lines {rror}] 0 4] {
-          puts "  $line"
-        }
-        set lines {}
-      } else {
-        puts "eco_round_check: $label finished"
-      }
-      dict set results $label $lines
-    }
-  }
-  return $results
-}
+source [file join [file dirname $script] steps.tcl]
 
 # Give the first value of the lines of one kind
 proc value_of {lines kind} {
@@ -96,13 +56,13 @@ foreach round $rounds {
       continue
     }
     foreach mode $modes {
-      lappend steps [list $name:$mode:$corner [list ECO_CHECK_STEP view ECO_CHECK_INPUT $input \
+      lappend steps [list view:$name:$mode:$corner "openroad -threads 1" [list ECO_CHECK_STEP view ECO_CHECK_INPUT $input \
         ECO_CHECK_MODE $mode CORNERS $flow_corner ECO_VIEW_SPEF $spef \
         ECO_CHECK_ESTIMATE $::env(ECO_ESTIMATE_$name)]]
     }
   }
 }
-set results [run_steps $steps]
+set results [run_steps $steps $jobs $work $script eco_round_check]
 
 # Compare the worst slack of each round, mode and corner with the sign-off run on the round's input, within
 # 2% of the core period
@@ -124,11 +84,11 @@ foreach round $rounds {
   set limit [expr {0.02 * [dict get $figures period_ns]}]
   foreach corner $corners {
     foreach mode $modes {
-      if {![dict exists $results $name:$mode:$corner]} {
+      if {![dict exists $results view:$name:$mode:$corner]} {
         fail "$name $mode $corner: not timed"
         continue
       }
-      set lines [dict get $results $name:$mode:$corner]
+      set lines [dict get $results view:$name:$mode:$corner]
       set estimated [value_of $lines estimated]
       if {$estimated ne "" && $estimated != 0} {
         fail "$name $mode $corner: $estimated loaded nets without parasitics from the SPEF"

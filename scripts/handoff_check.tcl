@@ -208,48 +208,7 @@ set ::env(HANDOFF_WORK) [file join $dir check]
 file mkdir $::env(HANDOFF_WORK)
 puts "handoff_check: views in $dir, sign-off figures from $::env(HANDOFF_REFERENCE)"
 
-proc fail {text} {
-  puts "FAIL: $text"
-  incr ::failures
-}
-
-# Run steps of this script in their tools, HANDOFF_JOBS at once, and return the lines of each. A step that
-# exits with an error or never reports its end fails.
-proc run_steps {jobs} {
-  set results [dict create]
-  set width $::env(HANDOFF_JOBS)
-  for {set first 0} {$first < [llength $jobs]} {incr first $width} {
-    set running {}
-    foreach job [lrange $jobs $first [expr {$first + $width - 1}]] {
-      lassign $job label tool settings
-      foreach {name value} $settings {
-        set ::env($name) $value
-      }
-      set log [file join $::env(HANDOFF_WORK) $label.log]
-      puts "handoff_check: $label started"
-      lappend running $label [open "|$tool -no_init -no_splash -exit $::script 2>@1" r] $log
-    }
-    foreach {label channel log} $running {
-      set text [read $channel]
-      set status [catch {close $channel} message]
-      set output [open $log w]
-      puts -nonewline $output $text
-      close $output
-      set lines [split $text \n]
-      if {$status != 0 || "step [lindex [split $label :] 0] done" ni $lines} {
-        fail "$label did not finish, see $log"
-        foreach line [lrange [lsearch -all -inline -regexp $lines {rror}] 0 4] {
-          puts "  $line"
-        }
-        set lines {}
-      } else {
-        puts "handoff_check: $label finished"
-      }
-      dict set results $label $lines
-    }
-  }
-  return $results
-}
+source [file join [file dirname $script] steps.tcl]
 
 # Give the values of the lines of one kind, each without its first word
 proc lines_of {lines kind} {
@@ -289,7 +248,7 @@ foreach corner $corners {
   lappend jobs [list host:$corner sta [list HANDOFF_STEP host HANDOFF_CORNER $corner \
     HANDOFF_FILE [file join $dir ${design}_$corner.lib] HANDOFF_SDC [file join $dir ${design}_func.sdc]]]
 }
-set results [run_steps $jobs]
+set results [run_steps $jobs $::env(HANDOFF_JOBS) $::env(HANDOFF_WORK) $script handoff_check]
 
 # Compare the ports of every view with the plain netlist
 set netlist_ports [lsort [lmap port [lines_of [dict get $results netlist:plain] port] { lrange $port 0 1 }]]
@@ -406,7 +365,7 @@ foreach mode $modes {
       HANDOFF_SPEF [file join $dir ${design}_$corner.spef]]]
   }
 }
-set results [run_steps $jobs]
+set results [run_steps $jobs $::env(HANDOFF_JOBS) $::env(HANDOFF_WORK) $script handoff_check]
 
 # Compare the worst slack of each mode and corner with sign-off's, within 2% of the mode's period
 set input [open $::env(HANDOFF_REFERENCE)]
