@@ -141,3 +141,57 @@ stage (func, slow corner, propagated clocks).
      - 61.78%
 
 The whole sign-off run on this build is ``runs/signoff_seventh.rst``.
+
+SPI port branch and root wire
+-----------------------------
+
+The feeds left one long wire in the core tree. ``cluster_port_registers`` hung the branch of the five SPI
+port registers (``clkbuf_port_spi``) straight on the trunk buffer whose arrival came nearest, by a wire
+model of 0.3 ns per mm, and that was ``clkbuf_2_2_1_clk_core_in_regs``, 1,874 um away. The stage now builds
+that branch's feed like a clock gate's (a ``sg13g2_buf_16`` beside the tap and one every 1.2 mm), measures
+the arrival at the branch buffer and builds the feed once more, aimed off by the miss, when it misses by
+over 50 ps. The wire from the pad buffer to the two tree roots, 1,317 um, now has a buffer halfway. The
+stage lists the ten longest clock nets, driver to farthest load, at its end.
+
+Before is ``cts.odb`` of the build of commit 097b552, after is the same detailed placement through the tree
+stage of commit 5dc8998, both read by ``scripts/clock_figures.tcl`` at the slow corner with placement
+parasitics. The last column is ``cts.odb`` of the build of commit f9a8c01, whose placement differs (capture
+hold copies and spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 097b552
+     - 5dc8998, same placement
+     - f9a8c01
+   * - Longest clock net, driver to farthest load
+     - 1,874 um (``clknet_2_2_1_clk_core_in_regs``)
+     - 1,133 um (a clock gate feed)
+     - 1,100 um (a leaf net)
+   * - Wire from the pad buffer to the roots, driver to farthest load
+     - 1,309 um
+     - 639 um, then 728 um
+     - 585 um, then 728 um
+   * - SPI branch
+     - on the trunk tap, 1,874 um
+     - 2 feed buffers over 1,628 um, +0.088 ns off at first
+     - 2 feed buffers over 2,025 um, +0.103 ns off at first
+   * - ``clk_core`` insertion min / mean / max (ns)
+     - 2.285 / 2.446 / 2.633
+     - 2.383 / 2.472 / 2.632
+     - 2.373 / 2.464 / 2.614
+   * - ``clk_core`` skew (ns)
+     - 0.348
+     - 0.249
+     - 0.241
+   * - SPI port registers (ns)
+     - 2.285 to 2.291
+     - 2.549 to 2.556
+     - 2.483 to 2.498
+
+The first feed of the SPI branch missed by 0.19 ns at the registers with the model fitted to the gates'
+feeds, so the stage builds it once more aimed off by the miss. The root buffer adds about 0.1 ns to every
+register and takes it back in slew at the roots, so the mean rose by 0.03 ns and the earliest register
+by 0.1 ns, which narrowed the skew.
