@@ -78,3 +78,12 @@ in the gaps) with 24,211 um² of cells, 0.69% of the rows and 1.7% of the synthe
 floorplan check at global placement found the farthest logic cell 144.8 um from a group
 (``u_core/u_viterbi/u_acs/_10752_``).
 
+Sign-off's structure check lists no spare cell. Their outputs drive no net, so none is a constant output
+in its sense, and an ``[[allow]]`` entry of ``constant_output`` for ``spare_*`` failed the first start of the
+whole run on the build of commit f9a8c01 as a name that matches no finding::
+
+    FAIL  structure    6 of 7 items passed, 66 s
+            fail listed: 1 [[allow]] names that match no finding: constant_output spare_*
+
+The entry was removed, so sign-off is told nothing about the spares. Equivalence passed with them in that
+start (6 of 6 items).

@@ -85,11 +85,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "sg13g2_dllrq_1 lockup latches that the scan stitching places where a chain passes from one clock tree to another"
 
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells for a change in metal alone, placed by flow/spares.tcl with every input on a sg13g2_tielo and no output connected, so each output is constant until a metal change puts the cell to use"
-
 # Scan test: the reset synchronizers are bypassed and the tester holds rst_n still around every shift and capture
 [[crossing]]
 scheme = "other"
