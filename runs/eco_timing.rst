@@ -305,3 +305,38 @@ Not checked
   all three.
 - The delay cells that the test sessions put on the ``spi_cs_n`` trunk are not changed, and stay a listed
   weakness.
+
+Build of commit f9a8c01
+-----------------------
+
+The build of commit f9a8c01 ran the three rounds with these scripts. ``make eco-round-check`` on it passed:
+all 60 figures (five modes, two corners, setup and hold, three rounds) equal sign-off's on the same
+database to the printed 0.1 ps. In func mode, round and sign-off alike:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Round (input)
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Setup, fast (ns)
+     - Hold, fast (ns)
+   * - 1 (``detail_route.odb``)
+     - -0.128
+     - -0.193
+     - +2.431
+     - -0.147
+   * - 2 (``eco.odb``)
+     - +0.088
+     - +0.111
+     - +2.434
+     - +0.049
+   * - 3 (``eco2.odb``)
+     - +0.083
+     - +0.111
+     - +2.434
+     - +0.051
+
+No test session of that build put delay cells on the ``spi_cs_n`` trunk, so the second and third rounds
+started from no setup miss. The sessions still do not guard against it.
