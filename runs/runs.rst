@@ -288,6 +288,15 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      -
      -
      -
+   * - Capture hold copies, spare cells, SPI feed, eighth whole sign-off run (signoff_eighth.rst)
+     - f9a8c01
+     - GDS; sign-off OPEN: 29 pass, open electrical (bond pads); own checks 10 of 10, ECO round check pass
+     - +0.083 (signed off, extracted); +0.016 at global route; -0.971 at placement
+     - 0
+     - +0.051 (every mode)
+     - 0
+     - clean
+     - 1.75
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global
