@@ -108,6 +108,11 @@ Open:
   views committed at commit 6418216 are this build's, so a clean build that reproduces it passes the
   `rebuilt` check.
 
+RTL freeze is declared at commit 601744c. Five later RTL changes were made for reports: commit 640a937 for
+the RTL comparison, commits 6126da4 and 1ce2449 for the fourth and fifth whole runs' setup reports, and
+commits 5dc8998 (capture hold copies) and c11c318 (correlator `start_ok`, proved equal to the one before by
+Yosys `equiv_induct`) for release 1.1's worst path and a placement trial's.
+
 The project's own checks on the same build pass (`make own-checks` beside the whole run, 10 of 10):
 the chain check, the bond pad nets, the clock figures, the antennas at macro edges, and the simulations
 of scan shift, BIST with and without planted faults, four-state and detect latency on the RTL and the final
@@ -144,8 +149,8 @@ of the seventh whole run's (16 of 16). A clean `make signoff` of that design gav
 now written in a fixed order. Release 1.0 was the build of commit d511e0c
 ([runs/signoff_sixth.rst](runs/signoff_sixth.rst)).
 
-**Release 1.2** is not declared. The build of commit f9a8c01 above holds every change meant for it, and
-its views are committed, but the release needs `make signoff` from a clean checkout with an empty build
+**Release 1.2** is not declared. The build of commit f9a8c01 above holds the changes made for it so far
+and its views are committed, with the buffer-tree paths above still open. The release needs `make signoff` from a clean checkout with an empty build
 folder, then `make handoff-check` and `make release` on that build. `runs/signoff.csv` now holds the eighth
 whole run's figures, which the release run compares with.
 
