@@ -109,6 +109,9 @@ matched no finding (``runs/spare_cells.rst``); the entry was removed and the run
 Worst paths
 -----------
 
+The layout of this build is ``runs/layout.png`` (signal metals Metal2 to Metal5) and its placement
+``runs/placement.png``.
+
 ``make path-table`` (``scripts/path_table.tcl``) times ``final.odb`` with the whole run's SPEF of each corner
 in func and bist, and lists for each path its logic cells, its buffers and delay cells, the longest run of
 them in a row, and where the path starts and ends in core coordinates. Its slacks are OpenSTA's with the

@@ -133,7 +133,9 @@ Listed weaknesses:
 - the Liberty views carry late delays only, and the host bus slacks from them read 0.13 to 0.35 ns below
   sign-off's, which credits the clock path shared inside the chip;
 - the three other surviving mutants (`rx_demapper.sv` lines 90 and 189, `rx_demod.sv` line 436) are traced,
-  not caught.
+  not caught;
+- `model/fault_trials.py` carries a copy of the model decoder's traceback with the faults written in, in
+  place of a hook in `model/fec.py`, so the two must be kept alike by hand.
 
 ## Releases
 
