@@ -156,8 +156,8 @@ and its views are committed, with the buffer-tree paths above still open. The re
 folder, then `make handoff-check` and `make release` on that build. `runs/signoff.csv` now holds the eighth
 whole run's figures, which the release run compares with.
 
-`make test` (the CI command) passed on a clean clone with an empty home of commit d3528a2 (510 s); the
-commits after it change only documents, run records and a reason text in `signoff/pending`.
+`make test` (the CI command) passed on clean clones with an empty home of commits d3528a2 (510 s) and
+f913461 (565 s); the commit after it changes only this sentence.
 
 ## Building
 
