@@ -10,11 +10,11 @@ import search
 
 FAULTS = ("best", "compare", "cordic")
 active = [None]
-original_decode = fec.FecDecoder.decode
+original_best_state = fec.best_state
 original_angle = search.cordic_angle
 
 
-def best_state(metrics, states):
+def faulty_best_state(metrics, states):
     """Traceback start as the decoder's best-state search finds it, with bit 5 of each word's best inverted."""
     best = None
     for word in range(states // 4):
@@ -31,67 +31,11 @@ def best_state(metrics, states):
     return best[1]
 
 
-def faulty_decode(context, new_pairs, constraint, terminated):
-    """fec.FecDecoder.decode with the best-state or the compare fault."""
-    if active[0] not in ("best", "compare"):
-        return original_decode(context, new_pairs, constraint, terminated)
-    memory = constraint - 1
-    states = 1 << memory
-    generators = fec.K7_GENERATORS if constraint == 7 else fec.K4_GENERATORS
-    pairs = context.tail + new_pairs
-    steps = len(pairs)
-    decided = steps if terminated else max(0, (steps - fec.TRACEBACK) // 8 * 8)
-    labels = [(fec._parity((state << 1) & generators[0]), fec._parity((state << 1) & generators[1]))
-              for state in range(states)]
-
-    # add, compare, select, with bit 0 of the metric of state 48 inverted in the compare alone
-    metrics = list(context.metrics[:states])
-    saved = None
-    decisions = []
-    for t, (first, second) in enumerate(pairs):
-        if t == decided:
-            saved = list(metrics)
-        branch = {(out0, out1): (fec.SOFT_MAX - first if out0 else first) + (fec.SOFT_MAX - second if out1 else second)
-                  for out0 in (0, 1) for out1 in (0, 1)}
-        new = []
-        word = 0
-        for state in range(states):
-            low = (state << 1) & (states - 1)
-            label = labels[state]
-            cost0 = (metrics[low] + branch[label]) % fec.METRIC_MOD
-            cost1 = (metrics[low | 1] + branch[(1 - label[0], 1 - label[1])]) % fec.METRIC_MOD
-            compared = cost0
-            if active[0] == "compare" and constraint == 7 and low == 48:
-                compared = ((metrics[low] ^ 1) + branch[label]) % fec.METRIC_MOD
-            if fec._less(cost1, compared):
-                new.append(cost1)
-                word |= 1 << state
-            else:
-                new.append(cost0)
-        metrics = new
-        decisions.append(word)
-
-    # traceback
-    if terminated:
-        state = 0
-    elif active[0] == "best":
-        state = best_state(metrics, states)
-    else:
-        state = 0
-        for candidate in range(1, states):
-            if fec._less(metrics[candidate], metrics[state]):
-                state = candidate
-    bits = [0] * decided
-    for t in range(steps - 1, -1, -1):
-        if t < decided:
-            bits[t] = state >> (memory - 1)
-        state = ((state << 1) & (states - 1)) | ((decisions[t] >> state) & 1)
-    if not terminated:
-        if saved is None:
-            saved = list(metrics)
-        context.metrics = saved + context.metrics[states:]
-        context.tail = pairs[decided:]
-    return bits[:decided]
+def faulty_compare(metric, branch, constraint, low):
+    """Cost of the x = 0 branch in the compare, with bit 0 of the metric of state 48 inverted (K = 7)."""
+    if constraint == 7 and low == 48:
+        metric ^= 1
+    return (metric + branch) % fec.METRIC_MOD
 
 
 def faulty_angle(re, im):
@@ -112,12 +56,19 @@ def faulty_angle(re, im):
     return search.signed(z, 14)
 
 
-def changed_streams(scenario, samples, fault):
-    active[0] = None
-    good = chip.run_chip(samples, scenario.registers, cases.LANE_COUNT)["streams"]
+def set_fault(fault):
+    """Put one fault into the model through its hooks, or none."""
     active[0] = fault
+    fec.best_state = faulty_best_state if fault == "best" else original_best_state
+    fec.compare_fault = faulty_compare if fault == "compare" else None
+
+
+def changed_streams(scenario, samples, fault):
+    set_fault(None)
+    good = chip.run_chip(samples, scenario.registers, cases.LANE_COUNT)["streams"]
+    set_fault(fault)
     bad = chip.run_chip(samples, scenario.registers, cases.LANE_COUNT)["streams"]
-    active[0] = None
+    set_fault(None)
     return [key for key in sorted(good) if good[key] != bad[key]]
 
 
@@ -128,7 +79,6 @@ def main():
     arguments = parser.parse_args()
     cases.LOWSNR_LONG_SEED = arguments.long_seed
     cases.LOWSNR_TIMING_SEED = arguments.timing_seed
-    fec.FecDecoder.decode = staticmethod(faulty_decode)
     search.cordic_angle = faulty_angle
 
     print("lowsnr: rendering", flush=True)

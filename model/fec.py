@@ -231,6 +231,22 @@ def _less(a, b):
     return ((a - b) & (METRIC_MOD - 1)) >= METRIC_MOD // 2
 
 
+# Fault hook of the compare: None in the model, or a function (metric, branch, constraint, low) that returns
+# the x = 0 branch's cost as a faulty compare would see it. model/fault_trials.py sets it.
+compare_fault = None
+
+
+def best_state(metrics, states):
+    """Traceback start of a job that is not terminated: the best state, lowest index on ties.
+
+    model/fault_trials.py replaces it to model a faulty best-state search."""
+    state = 0
+    for candidate in range(1, states):
+        if _less(metrics[candidate], metrics[state]):
+            state = candidate
+    return state
+
+
 class Channel:
     def __init__(self):
         self.metrics = [0] * 64
@@ -355,6 +371,7 @@ class FecDecoder:
         metrics = list(context.metrics[:states])
         saved = None
         decisions = []
+        fault = compare_fault
         for t, (first, second) in enumerate(pairs):
             if t == decided:
                 saved = list(metrics)
@@ -370,7 +387,8 @@ class FecDecoder:
                 label = labels[state]
                 cost0 = (metrics[low] + branch[label]) % METRIC_MOD
                 cost1 = (metrics[low | 1] + branch[(1 - label[0], 1 - label[1])]) % METRIC_MOD
-                if _less(cost1, cost0):
+                compared = cost0 if fault is None else fault(metrics[low], branch[label], constraint, low)
+                if _less(cost1, compared):
                     new.append(cost1)
                     word |= 1 << state
                 else:
@@ -379,11 +397,7 @@ class FecDecoder:
             decisions.append(word)
 
         # traceback from state 0 or from the best state, lowest index on ties
-        state = 0
-        if not terminated:
-            for candidate in range(1, states):
-                if _less(metrics[candidate], metrics[state]):
-                    state = candidate
+        state = 0 if terminated else best_state(metrics, states)
         bits = [0] * decided
         for t in range(steps - 1, -1, -1):
             if t < decided:

@@ -133,9 +133,13 @@ Listed weaknesses:
 - the Liberty views carry late delays only, and the host bus slacks from them read 0.13 to 0.35 ns below
   sign-off's, which credits the clock path shared inside the chip;
 - the three other surviving mutants (`rx_demapper.sv` lines 90 and 189, `rx_demod.sv` line 436) are traced,
-  not caught;
-- `model/fault_trials.py` carries a copy of the model decoder's traceback with the faults written in, in
-  place of a hook in `model/fec.py`, so the two must be kept alike by hand.
+  not caught.
+
+`model/fault_trials.py` puts its decoder faults into the model through two hooks of `model/fec.py` (the
+compare's cost and the traceback's start state), in place of the copy of the decoder that it carried up to
+commit 1be7e01. It gives the same streams as before (best and compare faults on channel 0, the CORDIC
+fault on channel 1), fails when the hooks are left empty, and `model/check_cases.py` still finds the 24
+vector files equal to the model's.
 
 ## Releases
 
