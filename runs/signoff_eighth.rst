@@ -313,5 +313,18 @@ and corner from the netlist, SPEF and SDC equal to the run's, and the host bus t
 0.13 to 0.35 ns below sign-off's (worst setup 1.136 ns from the views against 1.421 ns), within the bound
 of 0.678 ns.
 
-Not run on this build: ``make own-checks-bad``, ``make handoff-check-bad``, ``make sim-results``, the release
-run, and a second clean build to compare with this one.
+``make own-checks-bad``, ``make handoff-check-bad`` and ``make sim-results`` were run on this build later, at
+commit 5f67089, whose stage inputs are the same. Each own check failed its bad input, the read-back failed
+the three bad views, and the simulations of the final netlist passed:
+
+.. code-block:: text
+
+   check                    result seconds  figures
+   scan-sim                 pass        80  8 chains of 1578 to 1579 shift cycles, each exact, 2091 cycles shifted
+   bist-sim                 pass       235  20 of 20 results pass, done 125.8 us after BIST_START
+   bist-fault-sim           pass       525  planted faults read back as result 19 at address 0 and result 19 at address 165, the other 19 results pass
+   xprop-sim                pass       412  no unknown control output to 179.5 us
+   detect-latency           pass        24  28 detect records in alldetect, mixed, workload, 11 to 15 core cycles against 16
+   detect-latency-netlist   pass       290  28 detect records in alldetect, mixed, workload, 11 to 15 core cycles against 16
+
+Not run on this build: the release run, and a second clean build to compare with this one.

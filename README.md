@@ -116,7 +116,9 @@ Yosys `equiv_induct`) for release 1.1's worst path and a placement trial's.
 The project's own checks on the same build pass (`make own-checks` beside the whole run, 10 of 10):
 the chain check, the bond pad nets, the clock figures, the antennas at macro edges, and the simulations
 of scan shift, BIST with and without planted faults, four-state and detect latency on the RTL and the final
-netlist. `make own-checks-bad` was not run on this build.
+netlist. `make own-checks-bad`, `make handoff-check-bad` and `make sim-results` were run on this build at
+commit 5f67089: every own check failed its bad input as expected, the read-back failed the three bad views,
+and the six simulations passed (`reports/sim_results.txt` of the build).
 
 Listed weaknesses:
 
