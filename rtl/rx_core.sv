@@ -62,7 +62,7 @@ module rx_core
   logic                    hold_demod;
   logic                    hold_fft;
   logic                    hold_demapper;
-  logic                    hold_viterbi;
+  logic [4:0]              hold_viterbi;
   logic                    hold_host;
 
   // configuration
@@ -286,7 +286,9 @@ module rx_core
   // The capture unit gets ten copies, one for its control, one for its write stream and one for each
   // channel's level, count and phase registers. Those registers spread over the height of the history
   // column, and one copy for all of them needed a buffer tree of 19 stages on the worst setup path.
-  localparam int HOLD_UNITS = 7 + CHANNELS + 2;
+  // The Viterbi decoder gets five, for its job sequence, step pipeline, traceback, byte registers and
+  // memory enables, since one copy for all of them led a setup path through 16 buffers over 1.2 mm.
+  localparam int HOLD_UNITS = 6 + 5 + CHANNELS + 2;
 
   logic [HOLD_UNITS-1:0]   unit_hold;
 
@@ -543,7 +545,11 @@ module rx_core
   rx_viterbi u_viterbi (
     .clk            (clk),
     .rst_n          (rst_core_n),
-    .rx_hold        (hold_viterbi),
+    .rx_hold        (hold_viterbi[0]),
+    .step_hold      (hold_viterbi[1]),
+    .trace_hold     (hold_viterbi[2]),
+    .byte_hold      (hold_viterbi[3]),
+    .port_hold      (hold_viterbi[4]),
     .test_en        (test_en),
     .dec_valid      (dec_valid),
     .dec_ready      (dec_ready),

@@ -113,10 +113,11 @@ module rx_fft
   logic [6:0]  pilot_tone;
   logic        issue_gap;
   logic        issued_all;
-  logic        data_bank;
+  logic [1:0]  y_bank;
+  logic [3:0]  h_bank;
   logic        stage_data_bank;
-  logic        in_load;
-  logic        in_stage;
+  logic [3:0]  in_load;
+  logic [3:0]  in_stage;
   logic        in_pilot;
   logic        go_load;
   logic        go_stage;
@@ -166,15 +167,16 @@ module rx_fft
   logic        write_bank;
   logic [7:0]  write_address;
   logic [31:0] write_data;
-  logic [31:0] y_word;
   logic [63:0] h_word;
   logic signed [15:0] y_re;
   logic signed [15:0] y_im;
 
-  assign y_word = data_bank ? buf_dout[0][31:0] : buf_dout[1][31:0];
-  assign h_word = data_bank ? buf_dout[1] : buf_dout[0];
-  assign y_re = y_word[31:16];
-  assign y_im = y_word[15:0];
+  assign y_re = y_bank[1] ? buf_dout[0][31:16] : buf_dout[1][31:16];
+  assign y_im = y_bank[0] ? buf_dout[0][15:0] : buf_dout[1][15:0];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_h_lane
+    assign h_word[16 * lane +: 16] = h_bank[lane] ? buf_dout[1][16 * lane +: 16] : buf_dout[0][16 * lane +: 16];
+  end
 
   // load and derotation
   logic [6:0]         load_count;
@@ -511,16 +513,39 @@ module rx_fft
   assign stage_read_bank = bank ^ stage[0];
 
   // Copy the bank bits for the read data multiplexers, which load them heavily. The copies lag by a cycle,
-  // and the data of a step or stage returns two cycles after its first read.
+  // and the data of a step or stage returns two cycles after its first read. The tone reads take one kept
+  // copy for each 16-bit field (y real, y imaginary and the four estimate lanes), because a single register
+  // needed a buffer tree ahead of the estimate adders.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      data_bank <= 1'b0;
       stage_data_bank <= 1'b0;
     end else begin
-      data_bank <= bank;
       stage_data_bank <= stage_read_bank;
     end
   end
+
+  for (genvar field = 0; field < 2; field++) begin : g_y_bank
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        y_bank[field] <= 1'b0;
+      end else begin
+        y_bank[field] <= bank;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_h_bank
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        h_bank[lane] <= 1'b0;
+      end else begin
+        h_bank[lane] <= bank;
+      end
+    end
+  end
+
   assign difference_re = 16'((product_re + 27'sd256) >>> 9);
   assign difference_im = 16'((product_im + 27'sd256) >>> 9);
 
@@ -877,17 +902,33 @@ module rx_fft
 
   // Keep a flag of each multiplier phase, one cycle behind the state. Its first product comes at least
   // two cycles after the state is entered and its last long before it is left, and the flags spare the
-  // operand multiplexers the decoding of the state. A kept second set forms the multiplier's go alone,
-  // because go loads every operand register and the shared set also drives the operand multiplexers.
+  // operand multiplexers the decoding of the state. Each group of multiplexers takes its own kept copy
+  // (twiddle index, coefficients, real and imaginary data), because one set for all of them put a buffer
+  // tree ahead of the twiddle table. A kept second set forms the multiplier's go alone, because go loads
+  // every operand register.
+  localparam int INDEX = 0;
+  localparam int COEFFICIENT = 1;
+  localparam int REAL = 2;
+  localparam int IMAGINARY = 3;
+
+  for (genvar group = 0; group < 4; group++) begin : g_phase
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_load[group] <= 1'b0;
+        in_stage[group] <= 1'b0;
+      end else begin
+        in_load[group] <= state == S_LOAD;
+        in_stage[group] <= state == S_STAGE;
+      end
+    end
+  end
+
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_load <= 1'b0;
-      in_stage <= 1'b0;
       in_pilot <= 1'b0;
     end else begin
-      in_load <= state == S_LOAD;
-      in_stage <= state == S_STAGE;
       in_pilot <= state == S_PILOT;
     end
   end
@@ -907,9 +948,9 @@ module rx_fft
 
   // twiddle, derotation or phase correction angle
   always_comb begin
-    if (in_load) begin
+    if (in_load[INDEX]) begin
       twiddle_index = fft_in_phase;
-    end else if (in_stage) begin
+    end else if (in_stage[INDEX]) begin
       twiddle_index = {1'b0, stage_twiddles[2]};
     end else begin
       twiddle_index = theta;
@@ -930,19 +971,28 @@ module rx_fft
 
   // multiplier operands of each phase
   always_comb begin
-    cmul_re = 17'(y_re);
-    cmul_im = 17'(y_im);
-    cmul_c = twiddle_c;
-    cmul_s = twiddle_s;
-    if (in_load) begin
+    if (in_load[REAL]) begin
       cmul_re = 17'(fft_in_re);
-      cmul_im = 17'(fft_in_im);
-    end else if (in_stage) begin
+    end else if (in_stage[REAL]) begin
       cmul_re = 17'(top_re) - 17'(stage_re);
+    end else begin
+      cmul_re = 17'(y_re);
+    end
+
+    if (in_load[IMAGINARY]) begin
+      cmul_im = 17'(fft_in_im);
+    end else if (in_stage[IMAGINARY]) begin
       cmul_im = 17'(top_im) - 17'(stage_im);
-    end else if (in_pilot) begin
+    end else begin
+      cmul_im = 17'(y_im);
+    end
+
+    if (!in_load[COEFFICIENT] && !in_stage[COEFFICIENT] && in_pilot) begin
       cmul_c = 9'(lane_re);
       cmul_s = 9'(lane_im);
+    end else begin
+      cmul_c = twiddle_c;
+      cmul_s = twiddle_s;
     end
   end
 

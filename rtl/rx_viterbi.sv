@@ -6,6 +6,10 @@ module rx_viterbi
   input  logic               clk,
   input  logic               rst_n,
   input  logic               rx_hold,
+  input  logic               step_hold,
+  input  logic               trace_hold,
+  input  logic               byte_hold,
+  input  logic               port_hold,
   input  logic               test_en,
 
   // decoder jobs from rx_demapper
@@ -243,7 +247,7 @@ module rx_viterbi
       if (!rst_n) begin
         acs_rotate[g] <= 1'b1;
       end else begin
-        acs_rotate[g] <= rx_hold || state == S_IDLE || !s4_valid;
+        acs_rotate[g] <= step_hold || state == S_IDLE || !s4_valid;
       end
     end
   end
@@ -634,7 +638,7 @@ module rx_viterbi
       save_slot <= '0;
       save_index <= '0;
       save_pending <= 1'b0;
-    end else if (rx_hold || state == S_IDLE) begin
+    end else if (step_hold || state == S_IDLE) begin
       phase <= '0;
       issue_step <= '0;
       tail_word_index <= '0;
@@ -763,11 +767,8 @@ module rx_viterbi
       return_2 <= 1'b0;
       return_step <= '0;
       trace_state <= '0;
-      assembly <= '0;
       byte_pending <= 1'b0;
-      byte_value <= '0;
-      byte_addr <= '0;
-    end else if (rx_hold || state != S_TRACE) begin
+    end else if (trace_hold || state != S_TRACE) begin
       trace_issue <= steps - 8'd1;
       trace_issuing <= 1'b1;
       trace_gap <= 1'b0;
@@ -796,14 +797,25 @@ module rx_viterbi
       if (return_2) begin
         return_step <= return_step - 8'd1;
         trace_state <= job_fsk ? {3'd0, trace_state[1:0], trace_decision} : {trace_state[4:0], trace_decision};
-        if (return_step < decided) begin
-          assembly <= assembly_next[6:0];
-          if (return_step[2:0] == 3'd0) begin
-            byte_pending <= 1'b1;
-            byte_value <= assembly_next;
-            byte_addr <= STACK_BASE + {3'd0, return_step[7:3]};
-          end
+        if (return_step < decided && return_step[2:0] == 3'd0) begin
+          byte_pending <= 1'b1;
         end
+      end
+    end
+  end
+
+  // Assemble the bytes in a process of their own with their own hold copy, so that the traceback's clear
+  // select, which loads about 30 registers, does not also stand ahead of the byte registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assembly <= '0;
+      byte_value <= '0;
+      byte_addr <= '0;
+    end else if (!byte_hold && state == S_TRACE && return_2 && return_step < decided) begin
+      assembly <= assembly_next[6:0];
+      if (return_step[2:0] == 3'd0) begin
+        byte_value <= assembly_next;
+        byte_addr <= STACK_BASE + {3'd0, return_step[7:3]};
       end
     end
   end
@@ -848,7 +860,7 @@ module rx_viterbi
       default: begin
       end
     endcase
-    if (rx_hold) begin
+    if (port_hold) begin
       vit_men = 1'b0;
     end
   end
@@ -875,7 +887,7 @@ module rx_viterbi
       surv_men = 1'b1;
       surv_addr = STACK_BASE + 8'(out_index);
     end
-    if (rx_hold) begin
+    if (port_hold) begin
       surv_men = 1'b0;
     end
   end
