@@ -469,6 +469,38 @@ test-floorplan-bad: check-floorplan-bad
 test-early: $(BUILD_DIR)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
+# RTL equivalence of the modules changed for the FFT and Viterbi control copies, against the release 1.2 RTL.
+# The decoder's new hold inputs are tied to its rx_hold, and rx_core keeps its unchanged units as black boxes.
+EQUIV_BASE ?= 5f67089
+EQUIV_DIR := $(BUILD_DIR)/equiv
+EQUIV_TIES := $(foreach port,step_hold trace_hold byte_hold port_hold,-t $(port)=rx_hold)
+EQUIV_UNITS := $(foreach module,rx_clocks rx_capture rx_correlator rx_detector rx_demod rx_demapper rx_host rx_spi_regs \
+  rx_tap rx_mbist rx_sram_2p512x32 rx_sram_1p256x64 rx_sram_1p256x32,-b $(module))
+.PHONY: equiv-rtl equiv-rtl-bad
+equiv-rtl:
+	EQUIV_DIR=$(EQUIV_DIR) scripts/equiv_rtl.sh $(EQUIV_BASE) rx_fft
+	EQUIV_DIR=$(EQUIV_DIR) scripts/equiv_rtl.sh $(EQUIV_TIES) $(EQUIV_BASE) rx_viterbi
+	EQUIV_DIR=$(EQUIV_DIR) scripts/equiv_rtl.sh $(EQUIV_UNITS) $(EQUIV_BASE) rx_core
+
+# The proof must fail on an FFT with one read field on the wrong bank and on a core whose decoder byte
+# registers take the hold a cycle early
+EQUIV_BAD := $(BUILD_DIR)/equiv_bad
+equiv-rtl-bad:
+	rm -rf $(EQUIV_BAD)
+	mkdir -p $(EQUIV_BAD)/fft $(EQUIV_BAD)/core
+	cp rtl/*.sv $(EQUIV_BAD)/fft/
+	cp rtl/*.sv $(EQUIV_BAD)/core/
+	sed -i 's/assign y_im = y_bank\[0\] ? buf_dout\[0\]\[15:0\] : buf_dout\[1\]\[15:0\];/assign y_im = y_bank[0] ? buf_dout[1][15:0] : buf_dout[0][15:0];/' \
+	  $(EQUIV_BAD)/fft/rx_fft.sv
+	sed -i 's/\.byte_hold      (hold_viterbi\[3\]),/.byte_hold      (rx_hold),/' $(EQUIV_BAD)/core/rx_core.sv
+	! cmp -s rtl/rx_fft.sv $(EQUIV_BAD)/fft/rx_fft.sv
+	! cmp -s rtl/rx_core.sv $(EQUIV_BAD)/core/rx_core.sv
+	! EQUIV_DIR=$(EQUIV_BAD)/fft_proof scripts/equiv_rtl.sh -g $(EQUIV_BAD)/fft $(EQUIV_BASE) rx_fft
+	grep -q "Unproven .*y_im_gold" $(EQUIV_BAD)/fft_proof/rx_fft/equiv.log
+	! EQUIV_DIR=$(EQUIV_BAD)/core_proof scripts/equiv_rtl.sh -g $(EQUIV_BAD)/core $(EQUIV_UNITS) $(EQUIV_BASE) rx_core
+	grep -q "Unproven .*u_viterbi.byte_value_gold" $(EQUIV_BAD)/core_proof/rx_core/equiv.log
+	echo "equiv_rtl failed both bad designs as expected"
+
 # The project's own checks beside sign-off, on the final netlist and the tree database
 OWN_NETLIST ?= $(BUILD_DIR)/final.v
 OWN_CHECKS := bist-sim bist-fault-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency \
