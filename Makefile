@@ -506,7 +506,7 @@ OWN_NETLIST ?= $(BUILD_DIR)/final.v
 OWN_CHECKS := bist-sim bist-fault-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency \
   detect-latency-netlist check-bond-pads macro-antennas
 SIM_CHECKS := scan-sim bist-sim bist-fault-sim xprop-sim detect-latency detect-latency-netlist
-.PHONY: own-checks own-checks-bad sim-results signoff release path-table $(OWN_CHECKS)
+.PHONY: own-checks own-checks-bad sim-results signoff release path-table path-table-place $(OWN_CHECKS)
 
 bist-sim: $(OWN_NETLIST)
 	BIST_DIR=$(BUILD_DIR)/bist_sim scripts/bist_sim.sh $<
@@ -538,6 +538,15 @@ path-table: $(BUILD_DIR)/final.odb
 	    $(OPENROAD) -log $(LOGS)/path_table_$${mode}_setup.log scripts/path_table.tcl || exit 1; \
 	  CHECK_DB=$< SPEF=$(PATH_PARASITICS)/fast_1p32V_m40C.spef MODE=$$mode CORNERS=fast PATH_DELAY=min PATH_COUNT=5 \
 	    $(OPENROAD) -log $(LOGS)/path_table_$${mode}_hold.log scripts/path_table.tcl || exit 1; \
+	done
+
+# The same table on the detailed placement with estimated parasitics and ideal core clocks, for a trial
+# before the tree (PLACE_PATH_COUNT paths a mode)
+PLACE_PATH_COUNT ?= 10
+path-table-place: $(BUILD_DIR)/detail_place.odb
+	for mode in func bist; do \
+	  CHECK_DB=$< PARASITICS=placement MODE=$$mode CORNERS=slow PATH_DELAY=max PATH_COUNT=$(PLACE_PATH_COUNT) \
+	    $(OPENROAD) -log $(LOGS)/path_table_place_$${mode}.log scripts/path_table.tcl || exit 1; \
 	done
 
 # The bond pads of the output pads stand in for sign-off's listed pad pins on the board load

@@ -21,12 +21,20 @@ if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
 }
 
-# Read the parasitics, or fail: an estimate would give other paths than sign-off's
-if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
-  puts "PATH TABLE FAIL: no SPEF given"
-  exit 1
+# Read the parasitics, or fail: an estimate would give other paths than sign-off's. PARASITICS=placement
+# asks for the estimate on purpose, for a placed database before the clock tree.
+set placement [expr {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"}]
+if {$placement} {
+  estimate_parasitics -placement
+  set parasitics "placement estimate, ideal clocks but the host clocks"
+} else {
+  if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
+    puts "PATH TABLE FAIL: no SPEF given"
+    exit 1
+  }
+  read_spef $::env(SPEF)
+  set parasitics $::env(SPEF)
 }
-read_spef $::env(SPEF)
 
 proc is_buffer {master} {
   foreach pattern {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp} {
@@ -45,7 +53,13 @@ proc place {inst} {
 
 set rows {}
 read_constraints $mode
-set_propagated_clock [all_clocks]
+if {$placement} {
+  foreach clock [get_clocks -quiet {clk_host clk_host_out}] {
+    set_propagated_clock $clock
+  }
+} else {
+  set_propagated_clock [all_clocks]
+}
 foreach path [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
   set cells {}
   foreach point [get_property $path points] {
@@ -91,7 +105,7 @@ if {[llength $rows] == 0} {
   puts "PATH TABLE FAIL: no paths found"
   exit 1
 }
-puts "Worst $delay paths, mode $mode, corner $::env(CORNERS), parasitics $::env(SPEF)"
+puts "Worst $delay paths, mode $mode, corner $::env(CORNERS), parasitics $parasitics"
 puts "mode|slack|startpoint|endpoint|logic cells|buffers|longest buffer run|start (x, y) um|end (x, y) um|path extent um"
 foreach row [lrange [lsort -real -index 1 $rows] 0 [expr {$count - 1}]] {
   lset row 1 [format %.3f [lindex $row 1]]

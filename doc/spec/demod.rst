@@ -231,6 +231,13 @@ before the butterfly adders, and the two results of a pair are written 7 and 8 c
 read, since the multiplier registers its products before the sum. The next stage starts 7 cycles after
 the last read, so that it reads only written words, and a stage takes 135 cycles.
 
+The multiplier's operand multiplexers take the phase (load, stage or pilots) from flags registered one
+cycle behind the step sequence, and the tone read multiplexers take the buffer select from a register
+one cycle behind ``ch[0]``. Each group of operand multiplexers (twiddle index, coefficients, real and
+imaginary data) has its own kept copy of the flags, and each 16-bit field of the read data (y real,
+y imaginary and the four estimate lanes) its own copy of the select. The copies are equal, so no cycle
+changes, and each drives only the loads that are placed together.
+
 Channel estimate
 ~~~~~~~~~~~~~~~~
 

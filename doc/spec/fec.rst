@@ -309,6 +309,11 @@ that no single register drives all 64 units ahead of the one-cycle recursion. Th
 serve the K = 4 code take the code selection from their own kept registers, which follow ``dec_mode``
 while the decoder is idle.
 
+In the chip ``rx_viterbi`` takes ``rx_hold`` from five registers of its own in ``rx_core``, one cycle
+after the chip's ``rx_hold``: one each for the job sequence, the step pipeline, the traceback, the byte
+registers and the memory enables (ports ``rx_hold``, ``step_hold``, ``trace_hold``, ``byte_hold`` and
+``port_hold``). The copies are equal, and the decoder behaves at its ports as with one hold input.
+
 Resets
 ~~~~~~
 
