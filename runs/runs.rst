@@ -297,6 +297,15 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0
      - clean
      - 1.75
+   * - FFT and Viterbi control copies, placement trial (place_copies.rst)
+     - f00c039
+     - detailed placement; chains 1,580 to 1,581
+     - +0.380 at placement (-0.971 in f9a8c01's placement)
+     - 0
+     - -0.558
+     - not routed
+     -
+     - 1.56
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global

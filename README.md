@@ -102,7 +102,10 @@ Open:
 - each of the ten worst setup paths still runs through a buffer tree of another wide-fanout register:
   `u_fft/in_load` (12 buffers, +0.083 ns signed off), `u_fft/data_bank` (9 to 10 buffers) and the Viterbi
   decoder's hold copy (16 buffers), or through the four buffers of the add-compare-select recursion. The
-  record of this run lists the paths and what to try next on them.
+  record of this run lists the paths and what to try next on them. The RTL now gives each of the first
+  three registers a copy for each group of loads (commit f00c039). Its placement trial takes them off their
+  buffer trees ([runs/place_copies.rst](runs/place_copies.rst)), but no build of it has been routed or
+  signed off.
 - Release 1.2 is not declared. It needs `make signoff` from a clean checkout with an empty build folder,
   `make handoff-check` and `make release` on that build, which were not run in this record. The hand-off
   views committed at commit 6418216 are this build's, so a clean build that reproduces it passes the
@@ -111,7 +114,10 @@ Open:
 RTL freeze is declared at commit 601744c. Five later RTL changes were made for reports: commit 640a937 for
 the RTL comparison, commits 6126da4 and 1ce2449 for the fourth and fifth whole runs' setup reports, and
 commits 5dc8998 (capture hold copies) and c11c318 (correlator `start_ok`, proved equal to the one before by
-Yosys `equiv_induct`) for release 1.1's worst path and a placement trial's.
+Yosys `equiv_induct`) for release 1.1's worst path and a placement trial's. Commit f00c039 (copies of the
+FFT's phase flags and bank select and of the Viterbi decoder's hold) is the sixth, for release 1.2's ten
+worst paths, and `make equiv-rtl` proves `rx_fft`, `rx_viterbi` and `rx_core` equal to those of commit
+5f67089.
 
 The project's own checks on the same build pass (`make own-checks` beside the whole run, 10 of 10):
 the chain check, the bond pad nets, the clock figures, the antennas at macro edges, and the simulations
@@ -179,6 +185,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy
 | `make handoff` | Hand-off views of the final build in `build/cashew_rx/handoff/`: the GDS, a LEF abstract, Liberty models in func mode and SPEF at the slow, typical and fast corners, the netlist with and without supply pins, SDC for each mode with propagated clocks, and the test pin map tables |
 | `make handoff-commit` | Copies the LEF, Liberty and SDC views to `handoff/` and the pin map tables to `doc/`, where sign-off compares them with the rebuilt ones |
 | `make handoff-check`, `make handoff-check-bad` | Reads every view back in OpenROAD or OpenSTA and compares the slack of each mode and corner with a whole sign-off run (`HANDOFF_REFERENCE`, by default `build/signoff/whole/report.json`), then the same check on a wrong Liberty arc and a truncated SPEF |
+| `make equiv-rtl`, `make equiv-rtl-bad` | Proves the modules changed for the FFT and Viterbi control copies equal to those of commit 5f67089 with Yosys (`scripts/equiv_rtl.sh`), then the same proof on an FFT and a core with a planted fault, which must fail |
+| `make path-table-place` | The worst setup paths of func and bist on the detailed placement with estimated parasitics and ideal core clocks (`PLACE_PATH_COUNT` a mode) |
 | `make path-table` | The ten worst setup paths of func and bist at the slow corner and the five worst hold paths at the fast corner, with their logic cells, buffer runs and place, on the parasitics of the whole sign-off run (logs `path_table_*.log` of the build folder) |
 | `make eco-round-check`, `make eco-round-check-bad` | Times each ECO round's input database with the round's own SPEF, as its repair sessions read it, in every mode at the slow and fast corners, and compares the worst setup and hold with a sign-off run on that database (`--only slack`, in `eco_check/` of the build folder), within 2% of the core period; then the same check on the second round with the first round's SPEF |
 | `make signoff` | Everything above, the whole sign-off run, the project's own checks and the read-back of the hand-off views (`SIGNOFF_FLAGS=--record` records the run's figures, `SIGNOFF_JOBS` sets its cores) |
