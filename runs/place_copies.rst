@@ -127,15 +127,24 @@ jobs (``signoff run signoff/cashew_rx.toml --only lock,design,bench,coverage,mut
 
 The four survivors are the ones that ``runs/mutants.rst`` traces (``rx_demapper.sv`` lines 90 and 189,
 ``rx_capture.sv`` line 183, ``rx_demod.sv`` line 436). ``lock`` was not applicable, since the work tree
-has no ``../shared/lock`` beside it, so the locked limits were not compared in this run. The flow steps of
-``make test`` (CI checks, bad floorplan, early sign-off) were not run.
+has no ``../shared/lock`` beside it, so the locked limits were not compared in this run. Of the flow
+steps of ``make test``, the CI checks and the early sign-off run were run on this trial's placement
+(below), and the bad floorplan check was not.
 
 Placement trial
 ---------------
 
 ``make place NUM_CORES=3`` at commit f00c039 from an empty build folder (synthesis to the timing reports
 in 25 minutes). The later commits of this record change no input of these stages. Timing is at the slow
-corner with placement parasitics and ideal core clocks, as in ``reports/place_timing_*.rpt``.
+corner with placement parasitics and ideal core clocks. From ``reports/place_timing_func.rpt`` and
+``place_timing_bist.rpt`` of the build of commit f9a8c01, then of this trial::
+
+   Mode func slow: setup WNS -0.971 TNS -14.575, hold WNS -0.537 TNS -109.052
+   Mode bist slow: setup WNS -0.971 TNS -14.575, hold WNS -0.537 TNS -109.052
+
+   Mode func slow: setup WNS 0.000 TNS 0.000, hold WNS -0.558 TNS -104.138
+   Mode bist slow: setup WNS 0.000 TNS 0.000, hold WNS -0.558 TNS -104.138
+   worst slack max 0.380
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +185,10 @@ The capture unit's ``pop`` path did not change in the RTL, yet it moved from -0.
 the placement alone (``hold_capture[0]`` to ``sample_i[10]``, 10 buffers over 2 mm), so the WNS above says
 nothing about this change. Its logic is also not in the same place twice. The synthesized cells of units
 whose RTL did not change moved by up to 142 (the correlator bank), larger than the change in ``rx_fft``
-(+34) or ``rx_viterbi`` (+20). ``make check-scan`` passes on ``detail_place.odb``.
+(+34) or ``rx_viterbi`` (+20). ``make check-scan`` passes on ``detail_place.odb``. On ``global_place.odb``
+``make ci`` passes (every constraint name matched and every endpoint constrained in all six constraint
+sets, macros, supplies and floorplan), and so does an early sign-off run (``signoff run --early -j 3``:
+exceptions, constrained, sdc), so no constraint needed a change for the new register names.
 
 The paths of the three registers, timed as ``scripts/path_table.tcl`` does with ``PARASITICS=placement`` on
 each build's ``detail_place.odb``, from the named registers alone (func). The other copies start no worse
