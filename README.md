@@ -103,9 +103,10 @@ Open:
   `u_fft/in_load` (12 buffers, +0.083 ns signed off), `u_fft/data_bank` (9 to 10 buffers) and the Viterbi
   decoder's hold copy (16 buffers), or through the four buffers of the add-compare-select recursion. The
   record of this run lists the paths and what to try next on them. The RTL now gives each of the first
-  three registers a copy for each group of loads (commit f00c039). Its placement trial takes them off their
-  buffer trees ([runs/place_copies.rst](runs/place_copies.rst)), but no build of it has been routed or
-  signed off.
+  three registers a copy for each group of loads (commit f00c039). In its placement trial their paths
+  gain 0.7 to 3.1 ns and lose most of their buffers, but the decoder's step pipeline select still drives a
+  tree of eight stages at +2.126 ns ([runs/place_copies.rst](runs/place_copies.rst)). No build of it has
+  been routed or signed off.
 - Release 1.2 is not declared. It needs `make signoff` from a clean checkout with an empty build folder,
   `make handoff-check` and `make release` on that build, which were not run in this record. The hand-off
   views committed at commit 6418216 are this build's, so a clean build that reproduces it passes the
@@ -140,6 +141,10 @@ Listed weaknesses:
   sign-off's, which credits the clock path shared inside the chip;
 - the three other surviving mutants (`rx_demapper.sv` lines 90 and 189, `rx_demod.sv` line 436) are traced,
   not caught.
+- the Viterbi decoder's step pipeline clears about 80 registers on one select (`step_hold || state == S_IDLE`),
+  whose tree of eight buffers and inverters in a row no copy of the hold can shorten (+2.126 ns at the
+  placement of [runs/place_copies.rst](runs/place_copies.rst)); `rx_fft`'s `y_bank[1]` still reaches its
+  16 multiplexers through a run of four.
 
 `model/fault_trials.py` puts its decoder faults into the model through two hooks of `model/fec.py` (the
 compare's cost and the traceback's start state), in place of the copy of the decoder that it carried up to
