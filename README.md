@@ -142,7 +142,7 @@ Listed weaknesses:
 - the Liberty views carry late delays only, and the host bus slacks from them read 0.13 to 0.35 ns below
   sign-off's, which credits the clock path shared inside the chip;
 - the three other surviving mutants (`rx_demapper.sv` lines 90 and 189, `rx_demod.sv` line 436) are traced,
-  not caught.
+  not caught;
 - the Viterbi decoder's step pipeline clears about 80 registers on one select (`step_hold || state == S_IDLE`),
   whose tree of eight buffers and inverters in a row no copy of the hold can shorten (+2.126 ns at the
   placement of [runs/place_copies.rst](runs/place_copies.rst)); `rx_fft`'s `y_bank[1]` still reaches its
