@@ -504,7 +504,7 @@ equiv-rtl-bad:
 # The project's own checks beside sign-off, on the final netlist and the tree database
 OWN_NETLIST ?= $(BUILD_DIR)/final.v
 OWN_CHECKS := bist-sim bist-fault-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency \
-  detect-latency-netlist check-bond-pads macro-antennas
+  detect-latency-netlist check-bond-pads check-slew macro-antennas
 SIM_CHECKS := scan-sim bist-sim bist-fault-sim xprop-sim detect-latency detect-latency-netlist
 .PHONY: own-checks own-checks-bad sim-results signoff release path-table path-table-place $(OWN_CHECKS)
 
@@ -555,6 +555,14 @@ IO_CORNER_LIBS := $(addprefix $(IO_LIB_DIR)/sg13g2_io_,slow_1p08V_3p0V_125C.lib 
 check-bond-pads: $(HANDOFF_DIR)/$(DESIGN_NAME).v
 	python3 scripts/check_bond_pads.py $< constraints/mission.sdc $(IO_CORNER_LIBS)
 
+# Every pin but the bond pads and the pads' own pins within its slew limit at the slow corner, on the final
+# database extracted as the ECO rounds extract it. Sign-off's slew items are pending whole on the bond pads' row.
+$(BUILD_DIR)/final_slow_check.spef: $(BUILD_DIR)/final.odb
+	EXTRACT_INPUT=$< EXTRACT_SPEF=$@ CORNERS=slow $(OPENROAD) -log $(LOGS)/final_slow_extract.log flow/extract.tcl
+
+check-slew: $(BUILD_DIR)/final_slow_check.spef
+	CHECK_DB=$(BUILD_DIR)/final.odb SPEF=$< CORNERS=slow $(OPENROAD) -log $(LOGS)/check_slew.log scripts/check_slew.tcl
+
 check-scan-final: $(BUILD_DIR)/final.odb
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$<
 
@@ -578,8 +586,11 @@ sim-results:
 	  $(SIM_CHECKS)
 
 # Each own check must fail on its bad input
-own-checks-bad: $(OWN_NETLIST) $(BUILD_DIR)/cts.odb
+own-checks-bad: $(OWN_NETLIST) $(BUILD_DIR)/cts.odb $(BUILD_DIR)/final_slow_check.spef
 	mkdir -p $(BUILD_DIR)/bad
+	! CHECK_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final_slow_check.spef EXTRA_SDC=tests/cases/slew_bad.sdc CORNERS=slow \
+	  $(OPENROAD) -log $(BUILD_DIR)/bad/check_slew.log scripts/check_slew.tcl
+	grep -q "^SLEW CHECK FAIL: .* pins over their slew limit" $(BUILD_DIR)/bad/check_slew.log
 	! python3 scripts/check_bond_pads.py tests/cases/bond_pads_bad.v constraints/mission.sdc $(IO_CORNER_LIBS)
 	awk -v cell=RM_IHPSG13_2P_512x32_c2_bm_bist -v 'instance=g_hist[5]' -v pin=B_BIST_WEN -v "value=1'b0" \
 	  -f tests/cases/cut_pin.awk $(OWN_NETLIST) > $(BUILD_DIR)/bad/bist_cut.v

@@ -297,6 +297,16 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0
      - clean
      - 1.75
+   * - Clean rebuild of the release 1.2 candidate, ninth whole sign-off run (signoff_ninth.rst)
+     - 5f67089
+     - GDS; the same netlists, GDS and views as f9a8c01; sign-off OPEN as the eighth run; three slew misses
+       at the slow corner found under the bond pad row
+     - +0.083 (signed off, extracted)
+     - 0
+     - +0.051 (every mode)
+     - 0
+     - clean
+     - 1.75
    * - FFT and Viterbi control copies, placement trial (place_copies.rst)
      - f00c039
      - detailed placement; chains 1,580 to 1,581

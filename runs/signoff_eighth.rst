@@ -62,6 +62,12 @@ handoff-check`` after it. It took 80 minutes, most of it in DRC. Its last line::
 
    SIGNOFF OPEN cashew_rx (not signed off): 29 passed; open: electrical; not applicable: frozen, levels, faults, record
 
+The open ``electrical`` item holds more than the bond pads. At the slow corner its slew items list 21 pins:
+the 18 bond pads and three pins that miss their limits by 32 to 37 ps (the history macro input
+``g_hist[5].u_hist/u_mem/A_DIN[24]`` and the net ``u_core/buf_din[4]``). The bond pads' ``tool:`` row covers
+those items whole, and this record first read the item as the bond pads alone. The three misses are open,
+and ``runs/signoff_ninth.rst`` traces them to the third ECO round.
+
 A first start at commit 6418216 failed ``structure`` on an ``[[allow]]`` entry for the spare cells that
 matched no finding (``runs/spare_cells.rst``); the entry was removed and the run started again.
 

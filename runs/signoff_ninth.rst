@@ -1,0 +1,139 @@
+Ninth whole sign-off run: clean rebuild of the release 1.2 candidate
+====================================================================
+
+Commit 5f67089 was built from an empty build folder in a fresh clone with the release command, at the
+default 8 flow and 12 router threads::
+
+   make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10
+
+Commit 5f67089 differs from f9a8c01 in no input of any stage. It changes the model's fault hooks, the
+documents and the text of the bond pad row in ``signoff/pending``. No stage of an earlier build was reused.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Stage
+     - Ended (UTC)
+     - Result
+   * - Synthesis to detailed placement
+     - 12:01
+     - started 11:44
+   * - Clock tree, global route
+     - 12:39
+     -
+   * - Detailed route
+     - 12:59
+     - 0 violations
+   * - ECO rounds 1 to 3
+     - 14:13
+     -
+   * - Clock sink stage, final, GDS
+     - 14:19
+     - synthesis to GDS in 2 h 35 min
+   * - Hand-off views and test pin tables
+     - 14:24
+     -
+   * - Whole run
+     - 15:41
+     - SIGNOFF OPEN, 29 passed, open: electrical
+   * - Own checks, read-back of the views
+     - OWN_END
+     - OWN_RESULT
+
+The build reproduces that of commit f9a8c01:
+
+* the synthesized netlist (``1_synth.v``) and the final netlist (``final.v``) are byte for byte the same;
+* the nine committed hand-off views (the LEF, three Liberty views and five SDC files) are equal to this
+  build's, and sign-off's ``rebuilt`` check passes 11 of 11 items;
+* ``strmxor`` of the two GDS files finds no difference on any layer (``strmxor -u``, 44 s);
+* 135 of the 136 figures in the whole run's ``report.json`` equal the eighth run's. The other is the RTL
+  simulation time (29.1 s against 23.1 s). ``--record`` wrote the same 14 values to ``runs/signoff.csv``.
+
+Whole run
+---------
+
+Its last line::
+
+   SIGNOFF OPEN cashew_rx (not signed off): 29 passed; open: electrical; not applicable: frozen, levels, faults, record
+
+Every figure is that of ``runs/signoff_eighth.rst``: setup +0.083 ns at the slow corner in func, bist and
+jtag, hold +0.051 ns, clock-pin slew 64.2 ps, 106.83 mW, IR drop 0.604%, DRC and LVS clean, 6.693 m of wire
+and 759,093 vias. The worst paths, the layout picture and the path table of that record hold for this build.
+
+Slew misses under the bond pad row
+----------------------------------
+
+The ``electrical`` item is open on its ``tool:`` row, which covers the slew items of every mode and corner
+(``cashew_rx:electrical:slew/*``). At the typical and fast corners those items hold the 18 bond pads alone.
+At the slow corner they hold 21 pins, and three of them are no bond pad:
+
+.. list-table:: Slew at the slow corner, every mode (``timing/func/slow_1p08V_125C/max_slew.rpt``)
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - Pin
+     - Limit (ns)
+     - Slew (ns)
+     - Slack (ns)
+   * - ``u_core/g_hist[5].u_hist/u_mem/A_DIN[24]``
+     - 0.595
+     - 0.633
+     - -0.037
+   * - ``u_core/wire2790/A``
+     - 0.750
+     - 0.783
+     - -0.033
+   * - ``u_core/u_fft/_08252_/Y``
+     - 0.750
+     - 0.782
+     - -0.032
+
+These are design misses, and the row's earlier text ("No other pin misses") was wrong for the build of
+commit f9a8c01 as well, which has the same three. Release 1.1 (commit 097b552) had 18 pins over at every
+corner, the bond pads alone.
+
+The three pins were over their limits at the input of the third ECO round. Its slow flow session lists them
+in the report before its repairs (``logs/eco3_slow_flow_edit.log``)::
+
+   u_core/g_hist[5].u_hist/u_mem/A_DIN[24]    0.60    0.63   -0.04 (VIOLATED)
+   u_core/wire2790/A                       0.75    0.78   -0.03 (VIOLATED)
+   u_core/u_fft/_08252_/Y                  0.75    0.78   -0.03 (VIOLATED)
+
+Its ``repair_design`` found 20 slew violations, resized 9 cells and added one buffer, yet the three pins
+leave the round as they came, and the sessions print no slew report after their repairs, so the build went
+on. The session was run again on this build's third-round input with the slews of the three pins printed
+before and after ``repair_slew``: 0.633, 0.783 and 0.782 ns both times. Why ``repair_design`` passes over
+them was not traced. A likely cause is that it judges routed nets on its own estimate of their wires, not on
+the extracted parasitics that the timer reads.
+
+Upsizing the drivers cannot close them. The macro input is driven by the hold delay cell ``hold15791``
+(``sg13g2_dlygate4sd3_1``, the only size), and ``buf_din[4]`` by ``u_fft/_08252_`` (``sg13g2_a21oi_2``, the
+largest AOI21). A trial of the third round's slow session that upsized the driver of each pin still over its
+limit on the extracted wires found no stronger cell for either, and was not kept. The fix is a buffer: one
+between the delay cell and the macro pin, and one that takes the far loads of ``buf_din[4]``, each placed
+by an ECO step that reads the extracted wires and stops the build when a pin is left over its limit.
+
+``make check-slew`` (``scripts/check_slew.tcl``, one of the own checks) now stands beside the bond pad row.
+It extracts ``final.odb`` as the ECO rounds do, at the slow corner, and fails on every pin over its slew
+limit that is not a port, a pad cell's pin or a bond pad. On this build it fails on exactly the three pins
+above, with sign-off's figures (0.633, 0.783 and 0.782 ns). With a 0.2 ns limit on the whole design
+(``tests/cases/slew_bad.sdc``, part of ``make own-checks-bad``) it fails on many more.
+
+Release run
+-----------
+
+RELEASE_RESULT
+
+Release 1.2 is not declared. The build reproduces its committed views and figures, but the three slew
+misses above are open, and a release that carries known slew misses under the bond pads' ``tool:`` row
+would hide them.
+
+Not run
+-------
+
+No ECO was made for the three misses, and no fourth ECO round or new build was run. ``make own-checks``
+with ``check-slew`` was not run as a whole on this build, and ``check-slew`` has not yet passed on any build.

@@ -23,9 +23,14 @@ The figures below come from the build of commit f9a8c01 and its whole sign-off r
 fb8dc5b, [runs/signoff_eighth.rst](runs/signoff_eighth.rst), figures in [runs/signoff.csv](runs/signoff.csv)),
 unless the source column names another. The build was made from an empty build folder in a fresh clone:
 `make route` at commit be607a2, then `make` and `make handoff` at commit f9a8c01, whose only changed flow
-inputs are the ECO sessions' scripts (07:06 to 09:46, 8 flow and 12 router threads). Every stage is stamped
-by the content of its inputs, so `make` at commit f9a8c01, and at every later commit of this record, finds
-it up to date.
+inputs are the ECO sessions' scripts (07:06 to 09:46, 8 flow and 12 router threads).
+
+A clean `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10` of commit 5f67089, which changes no stage
+input, reproduced that build: the same netlists, no GDS difference under `strmxor`, the committed hand-off
+views, and 135 of 136 whole-run figures equal (the ninth whole run,
+[runs/signoff_ninth.rst](runs/signoff_ninth.rst); the other figure is the RTL simulation time). The
+figures below therefore stand for both builds. The RTL at the head has changed since
+([runs/place_copies.rst](runs/place_copies.rst)), so `make` at the head builds another chip.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -44,7 +49,7 @@ it up to date.
 | Worst paths | the capture hold off the buffer trees; none of the ten worst on a buffer tree | the capture hold is on none of the ten worst; **each of the ten worst runs through four to seven buffers in a row**, from other wide-fanout registers (`u_fft/in_load`, 12 buffers; `u_fft/data_bank`, 9 to 10; the Viterbi decoder's hold copy, 16) and the add-compare-select recursion (4) | `make path-table`, [runs/signoff_eighth.rst](runs/signoff_eighth.rst) |
 | Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed core insertion 2.305 to **2.708 ns** (mean 2.427 ns, skew 0.403 ns), every port group within its skew, utilization 62.18%; longest clock net 1,100 um at the tree stage | `make clock-figures`, [runs/cts_feeds.rst](runs/cts_feeds.rst) |
 | Clocks, signed off | clock-pin slew at most 150 ps typical; port register skew 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | pass in every mode at every corner (43 of 43 items), clock-pin slew 64.2 ps, port register skew 0.872 ns worst | sign-off `clocks`, eighth whole run |
-| Slew, capacitance, fanout | Liberty and SDC limits | **the 18 output bond pads** over the slew limit on the 10 pF board load (2.811 ns slow, 1.834 ns typical, 1.298 ns fast), which sign-off cannot list; no other slew, capacitance or fanout miss | sign-off `electrical`, eighth whole run; `make check-bond-pads` |
+| Slew, capacitance, fanout | Liberty and SDC limits | **the 18 output bond pads** over the slew limit on the 10 pF board load (2.811 ns slow, 1.834 ns typical, 1.298 ns fast), which sign-off cannot list; **three other pins at the slow corner**: the history macro input `g_hist[5].u_hist/u_mem/A_DIN[24]` (0.633 ns against 0.595 ns) and the net `u_core/buf_din[4]` (0.783 and 0.782 ns against 0.75 ns); no capacitance or fanout miss | sign-off `electrical`, eighth and ninth whole runs; `make check-bond-pads` |
 | Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,578 to 1,579 flops, 6 lockup latches, spare flops on no chain, the chain check passes on the final database | `make check-scan-final` |
 | Global routing | no overflow | 0 after every route, 8.67 m | `logs/global_route.log` |
 | Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 6.693 m of wire, 759,093 vias | sign-off `routing` and `antenna`, eighth whole run |
@@ -55,15 +60,17 @@ it up to date.
 | Static IR drop | 1.6% per rail | 0.604% (7.25 mV) on the worse rail, fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, eighth whole run |
 | DRC and LVS | clean | both clean (DRC 0 markers; LVS 288,851 instances, 102,887 nets, 0 opens, 0 shorts) | eighth whole run |
 | Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | no item in any rule of the strict deck (3 nets over 200 in release 1.1) | `make macro-antennas` |
-| Hand-off views | read back within 2% of the whole run, reproduced exactly by a clean build | LEF, netlists and Liberty at three corners read back; worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the eighth whole run's within 0.1 ps; the host bus timed from each Liberty view within 0.13 to 0.35 ns of sign-off's (bound 0.678 ns); the `rebuilt` check passes on the committed views, but no clean build has yet reproduced them | `make handoff-check`, [runs/handoff_views.rst](runs/handoff_views.rst) |
+| Hand-off views | read back within 2% of the whole run, reproduced exactly by a clean build | LEF, netlists and Liberty at three corners read back; worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the eighth whole run's within 0.1 ps; the host bus timed from each Liberty view within 0.13 to 0.35 ns of sign-off's (bound 0.678 ns); the `rebuilt` check passes on the committed views, and the clean build of commit 5f67089 reproduced them (11 of 11 items) | `make handoff-check`, [runs/handoff_views.rst](runs/handoff_views.rst) |
 
 ## Status
 
-The design is **not signed off**. The eighth whole sign-off run, on the build of commit f9a8c01, ends
-**SIGNOFF OPEN**: 29 checks pass, among them slack, clocks, DRC, LVS, antenna, routing, IR drop, power,
-equivalence, the RTL comparison, gate-level simulation, crossings, structure, mutants, coverage, the rebuilt
-hand-off views and the die-area goal. One check is open, on its row in [signoff/pending](signoff/pending):
-the output bond pads' slew, whose reason starts with `tool:`. The run took 80 minutes.
+The design is **not signed off**. The eighth whole sign-off run, on the build of commit f9a8c01, and the
+ninth, on the clean rebuild of commit 5f67089, end **SIGNOFF OPEN**: 29 checks pass, among them slack,
+clocks, DRC, LVS, antenna, routing, IR drop, power, equivalence, the RTL comparison, gate-level simulation,
+crossings, structure, mutants, coverage, the rebuilt hand-off views and the die-area goal. One check is
+open, on its row in [signoff/pending](signoff/pending): the output bond pads' slew, whose reason starts
+with `tool:`. That row covers each slew item whole, so it also covers three pins at the slow corner that
+miss their limits and are no bond pad (below). The runs took 80 and 77 minutes.
 
 Closed in this build:
 
@@ -95,6 +102,13 @@ Closed in this build:
 
 Open:
 
+- **three slew misses at the slow corner**, in every mode: the history macro input
+  `u_core/g_hist[5].u_hist/u_mem/A_DIN[24]` at 0.633 ns against its 0.595 ns limit, and the net
+  `u_core/buf_din[4]` at 0.783 ns (`wire2790/A`) and 0.782 ns (driver `u_fft/_08252_/Y`) against 0.75 ns.
+  They were over their limits at the third ECO round's input, and that round's slew repair left them
+  (its `repair_design` does not act on them although the extracted wires put them over). The sessions
+  print no slew report after their repairs, so the build did not stop. They are open until an ECO step
+  that checks slew on the extracted wires closes them ([runs/signoff_ninth.rst](runs/signoff_ninth.rst));
 - the 18 output bond pads on the 10 pF board load: `[[timing.macro_pin]]` refuses bond pad pins, which are
   neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name), so the row's reason
   starts with `tool:`. `scripts/check_bond_pads.py` (`make check-bond-pads`) stands in and passes on this
@@ -125,7 +139,8 @@ the chain check, the bond pad nets, the clock figures, the antennas at macro edg
 of scan shift, BIST with and without planted faults, four-state and detect latency on the RTL and the final
 netlist. `make own-checks-bad`, `make handoff-check-bad` and `make sim-results` were run on this build at
 commit 5f67089: every own check failed its bad input as expected, the read-back failed the three bad views,
-and the six simulations passed (`reports/sim_results.txt` of the build).
+and the six simulations passed (`reports/sim_results.txt` of the build). The slew check `make check-slew`,
+added to the own checks since, fails on both builds on the three slew misses listed above.
 
 Listed weaknesses:
 
@@ -198,7 +213,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy
 | `make eco-round-check`, `make eco-round-check-bad` | Times each ECO round's input database with the round's own SPEF, as its repair sessions read it, in every mode at the slow and fast corners, and compares the worst setup and hold with a sign-off run on that database (`--only slack`, in `eco_check/` of the build folder), within 2% of the core period; then the same check on the second round with the first round's SPEF |
 | `make signoff` | Everything above, the whole sign-off run, the project's own checks and the read-back of the hand-off views (`SIGNOFF_FLAGS=--record` records the run's figures, `SIGNOFF_JOBS` sets its cores) |
 | `make release` | The release run (`signoff run signoff/cashew_rx.toml --release`) on the same build, after a whole run with `SIGNOFF_FLAGS=--record`, since the release run compares its figures with `runs/signoff.csv` |
-| `make own-checks`, `make own-checks-bad` | BIST with and without planted macro faults, four-state and scan shift simulations of the final netlist, clock figures, chain check and detect latency on the RTL and the final netlist, the bond pad nets and the antennas at macro edges, and each check on its bad input |
+| `make own-checks`, `make own-checks-bad` | BIST with and without planted macro faults, four-state and scan shift simulations of the final netlist, clock figures, chain check and detect latency on the RTL and the final netlist, the bond pad nets, the slew of every other pin at the slow corner (`make check-slew`) and the antennas at macro edges, and each check on its bad input |
 | `make sim-results` | The simulation results of a build (scan shift, BIST, planted faults, four-state, detect latency on the RTL and the final netlist), summarized in `reports/sim_results.txt` of the build folder |
 | `make size-split` | The specification's logic cells by unit (`doc/size_split.inc`) from the build's synthesis statistics |
 | `python3 model/cases.py --out tests/cases` | Regenerates the bench vectors from the model |
