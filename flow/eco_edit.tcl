@@ -139,10 +139,13 @@ for {set round 0} {$round < 2} {incr round} {
 puts "Delay cells put in front of hold misses: $delay_cells"
 report_corner_slack "Delay cells added"
 
-# Repair the slew of the hold buffers and delay cells
+# Repair the slew of the hold buffers and delay cells, then buffer the nets that the repair leaves over their
+# limits on the extracted wires
 if {$slew_repair} {
   repair_slew
   report_corner_slack "Slew repaired after hold"
+  buffer_slew_violators
+  report_corner_slack "Slew buffers added"
 }
 
 # Legalize only the new and resized cells

@@ -41,8 +41,8 @@ Stages
      - 15:41
      - SIGNOFF OPEN, 29 passed, open: electrical
    * - Own checks, read-back of the views
-     - OWN_END
-     - OWN_RESULT
+     - 16:33
+     - own checks 10 of 10 (the set before ``check-slew``), ``make handoff-check`` passes
 
 The build reproduces that of commit f9a8c01:
 
@@ -113,9 +113,21 @@ the extracted parasitics that the timer reads.
 Upsizing the drivers cannot close them. The macro input is driven by the hold delay cell ``hold15791``
 (``sg13g2_dlygate4sd3_1``, the only size), and ``buf_din[4]`` by ``u_fft/_08252_`` (``sg13g2_a21oi_2``, the
 largest AOI21). A trial of the third round's slow session that upsized the driver of each pin still over its
-limit on the extracted wires found no stronger cell for either, and was not kept. The fix is a buffer: one
-between the delay cell and the macro pin, and one that takes the far loads of ``buf_din[4]``, each placed
-by an ECO step that reads the extracted wires and stops the build when a pin is left over its limit.
+limit on the extracted wires found no stronger cell for either, and was not kept.
+
+Each slow flow session of the ECO rounds now buffers such nets (``buffer_slew_violators`` in
+``flow/repair_slew.tcl``, called from ``flow/eco_edit.tcl``). After its slew and timing repairs it lists the
+pins that are still over their limits on the extracted wires, ports and pad pins aside, and puts an
+``sg13g2_buf_4`` at the driver of each of their nets. Run on this build's third-round input, the session
+buffered the two nets, left no pin over its limit, and kept setup and hold met in that session::
+
+   buffer_slew_violators: u_core/g_hist[5].u_hist/net15790 buffered at its driver u_core/g_hist[5].u_hist/hold15791/X
+   buffer_slew_violators: u_core/buf_din[4] buffered at its driver u_core/u_fft/_08252_/Y
+   Nets buffered for slew: 2, pins left over their limit: 0
+   Slew buffers added slow: setup WNS 0.000 TNS 0.000, hold WNS 0.000 TNS 0.000
+
+Those figures rest on the placement estimate of the two new nets. The round's routing, extraction and
+sign-off were not run with the buffers.
 
 ``make check-slew`` (``scripts/check_slew.tcl``, one of the own checks) now stands beside the bond pad row.
 It extracts ``final.odb`` as the ECO rounds do, at the slow corner, and fails on every pin over its slew
@@ -126,7 +138,12 @@ above, with sign-off's figures (0.633, 0.783 and 0.782 ns). With a 0.2 ns limit 
 Release run
 -----------
 
-RELEASE_RESULT
+``make release SIGNOFF_JOBS=10`` ran on the same build after the whole run (15:50 to 16:35) and ended::
+
+   SIGNOFF FAIL cashew_rx (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults
+
+It failed only on ``electrical``, whose pending row a release run does not accept, and its ``record`` check
+found all 16 figures equal to the ninth run's.
 
 Release 1.2 is not declared. The build reproduces its committed views and figures, but the three slew
 misses above are open, and a release that carries known slew misses under the bond pads' ``tool:`` row
@@ -135,5 +152,6 @@ would hide them.
 Not run
 -------
 
-No ECO was made for the three misses, and no fourth ECO round or new build was run. ``make own-checks``
-with ``check-slew`` was not run as a whole on this build, and ``check-slew`` has not yet passed on any build.
+No build has yet been made with the slew buffers, so the three misses stay open on this layout.
+``make own-checks`` with ``check-slew`` was not run as a whole on this build, and ``check-slew`` has not yet
+passed on any build.

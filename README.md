@@ -107,8 +107,11 @@ Open:
   `u_core/buf_din[4]` at 0.783 ns (`wire2790/A`) and 0.782 ns (driver `u_fft/_08252_/Y`) against 0.75 ns.
   They were over their limits at the third ECO round's input, and that round's slew repair left them
   (its `repair_design` does not act on them although the extracted wires put them over). The sessions
-  print no slew report after their repairs, so the build did not stop. They are open until an ECO step
-  that checks slew on the extracted wires closes them ([runs/signoff_ninth.rst](runs/signoff_ninth.rst));
+  print no slew report after their repairs, so the build did not stop. Their drivers (a hold delay cell
+  and an `sg13g2_a21oi_2`) have no stronger size. The ECO rounds' slow sessions now put a buffer at the
+  driver of each net still over its limit on the extracted wires; on this build's third-round input that
+  buffered both nets and left no pin over, but no build has been made with it yet
+  ([runs/signoff_ninth.rst](runs/signoff_ninth.rst));
 - the 18 output bond pads on the 10 pF board load: `[[timing.macro_pin]]` refuses bond pad pins, which are
   neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name), so the row's reason
   starts with `tool:`. `scripts/check_bond_pads.py` (`make check-bond-pads`) stands in and passes on this
@@ -121,10 +124,7 @@ Open:
   gain 0.7 to 3.1 ns and lose most of their buffers, but the decoder's step pipeline select still drives a
   tree of eight stages at +2.126 ns ([runs/place_copies.rst](runs/place_copies.rst)). No build of it has
   been routed or signed off.
-- Release 1.2 is not declared. It needs `make signoff` from a clean checkout with an empty build folder,
-  `make handoff-check` and `make release` on that build, which were not run in this record. The hand-off
-  views committed at commit 6418216 are this build's, so a clean build that reproduces it passes the
-  `rebuilt` check.
+- Release 1.2 is not declared, because of the three slew misses above (see Releases).
 
 RTL freeze is declared at commit 601744c. Five later RTL changes were made for reports: commit 640a937 for
 the RTL comparison, commits 6126da4 and 1ce2449 for the fourth and fifth whole runs' setup reports, and
@@ -183,10 +183,19 @@ of the seventh whole run's (16 of 16). A clean `make signoff` of that design gav
 now written in a fixed order. Release 1.0 was the build of commit d511e0c
 ([runs/signoff_sixth.rst](runs/signoff_sixth.rst)).
 
-**Release 1.2** is not declared. The build of commit f9a8c01 above holds the changes made for it so far
-and its views are committed, with the buffer-tree paths above still open. The release needs `make signoff` from a clean checkout with an empty build
-folder, then `make handoff-check` and `make release` on that build. `runs/signoff.csv` now holds the eighth
-whole run's figures, which the release run compares with.
+**Release 1.2** is not declared. Its candidate, commit 5f67089, was built from a clean checkout with an
+empty build folder and run through `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10` (the ninth whole
+run: SIGNOFF OPEN, open only on the bond pads' `tool:` row) and `make release SIGNOFF_JOBS=10`, which
+ended:
+
+    SIGNOFF FAIL cashew_rx (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults
+
+The build reproduced that of commit f9a8c01 exactly ([runs/signoff_ninth.rst](runs/signoff_ninth.rst)).
+Reading the open `electrical` item pin by pin, though, showed three slew misses at the slow corner that are
+no bond pad and that the bond pads' row covers with the rest of each slew item. A release would carry them
+hidden under a `tool:` row, so the release waits for a new build with the ECO rounds' slew buffers, which
+will also carry the RTL changes since (FFT and Viterbi control copies). `make check-slew` now fails on the
+three misses beside sign-off, and must pass on that build.
 
 `make test` (the CI command) passed on clean clones with an empty home of commits d3528a2 (510 s) and
 f913461 (565 s); the commit after it changes only this sentence.
