@@ -126,8 +126,19 @@ buffered the two nets, left no pin over its limit, and kept setup and hold met i
    Nets buffered for slew: 2, pins left over their limit: 0
    Slew buffers added slow: setup WNS 0.000 TNS 0.000, hold WNS 0.000 TNS 0.000
 
-Those figures rest on the placement estimate of the two new nets. The round's routing, extraction and
-sign-off were not run with the buffers.
+Those figures rest on the placement estimate of the two new nets. The third round was then run again from
+this build's second-round database with the buffers, in a scratch folder: its four sessions, its routing,
+the clock sink stage and the final stage (16:37 to 17:02). The router ended with 0 violations and 0 antenna
+nets, and ``check-slew`` on the new final database passes::
+
+   SLEW CHECK PASS: no pin over its slew limit, bond pads and pad pins aside
+
+Sign-off's ``slack`` and ``electrical`` on that database (``--only slack,electrical -D build=...``) pass 105
+of 105 timing items, with setup +0.084 ns and hold +0.051 ns, and list 18 pins over their slew limit in each
+mode at each corner, the bond pads alone::
+
+   PASS  slack        105 of 105 items passed, 240 s
+   figures: period_ns=8.474 setup_slack_ns=0.083557 hold_slack_ns=0.05106
 
 ``make check-slew`` (``scripts/check_slew.tcl``, one of the own checks) now stands beside the bond pad row.
 It extracts ``final.odb`` as the ECO rounds do, at the slow corner, and fails on every pin over its slew
@@ -152,6 +163,6 @@ would hide them.
 Not run
 -------
 
-No build has yet been made with the slew buffers, so the three misses stay open on this layout.
-``make own-checks`` with ``check-slew`` was not run as a whole on this build, and ``check-slew`` has not yet
-passed on any build.
+No full build has yet been made with the slew buffers, so the three misses stay open on this layout. The
+rerun of the third round was not streamed to GDS, and DRC, LVS and the other checks were not run on it.
+``make own-checks`` with ``check-slew`` was not run as a whole on any build.

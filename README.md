@@ -109,9 +109,10 @@ Open:
   (its `repair_design` does not act on them although the extracted wires put them over). The sessions
   print no slew report after their repairs, so the build did not stop. Their drivers (a hold delay cell
   and an `sg13g2_a21oi_2`) have no stronger size. The ECO rounds' slow sessions now put a buffer at the
-  driver of each net still over its limit on the extracted wires; on this build's third-round input that
-  buffered both nets and left no pin over, but no build has been made with it yet
-  ([runs/signoff_ninth.rst](runs/signoff_ninth.rst));
+  driver of each net still over its limit on the extracted wires. The third round of this build, run
+  again with them up to the final database, buffered both nets, routed clean and passes `make check-slew`;
+  sign-off's slack (+0.084 ns setup, +0.051 ns hold) and electrical (the 18 bond pads alone) on it agree.
+  No full build has been made with them yet ([runs/signoff_ninth.rst](runs/signoff_ninth.rst));
 - the 18 output bond pads on the 10 pF board load: `[[timing.macro_pin]]` refuses bond pad pins, which are
   neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name), so the row's reason
   starts with `tool:`. `scripts/check_bond_pads.py` (`make check-bond-pads`) stands in and passes on this
@@ -197,8 +198,8 @@ hidden under a `tool:` row, so the release waits for a new build with the ECO ro
 will also carry the RTL changes since (FFT and Viterbi control copies). `make check-slew` now fails on the
 three misses beside sign-off, and must pass on that build.
 
-`make test` (the CI command) passed on clean clones with an empty home of commits d3528a2 (510 s) and
-f913461 (565 s); the commit after it changes only this sentence.
+`make test` (the CI command) passed on clean clones with an empty home of commits 5f67089 (586 s), the
+release 1.2 candidate, 4089e54 (730 s) and 342ceb5 (488 s); the commit after it changes only documents.
 
 ## Building
 
