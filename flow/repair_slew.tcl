@@ -19,7 +19,7 @@ proc slew_violators {} {
     if {![string match "*(VIOLATED)" $line]} {
       continue
     }
-    set name [lindex $line 0]
+    regexp {^\s*(\S+)} $line -> name
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       if {[get_ports -quiet $name] eq ""} {

@@ -126,8 +126,8 @@ jobs (``signoff run signoff/cashew_rx.toml --only lock,design,bench,coverage,mut
      - fails as it must
 
 The four survivors are the ones that ``runs/mutants.rst`` traces (``rx_demapper.sv`` lines 90 and 189,
-``rx_capture.sv`` line 183, ``rx_demod.sv`` line 436). ``lock`` was not applicable, since the work tree
-has no ``../shared/lock`` beside it, so the locked limits were not compared in this run. Of the flow
+``rx_capture.sv`` line 183, ``rx_demod.sv`` line 436). ``lock`` was not applicable, since the checkout of
+this run had no locked limits beside it, so they were not compared in this run. Of the flow
 steps of ``make test``, the CI checks and the early sign-off run were run on this trial's placement
 (below), and the bad floorplan check was not.
 
