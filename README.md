@@ -199,7 +199,7 @@ will also carry the RTL changes since (FFT and Viterbi control copies). `make ch
 three misses beside sign-off, and must pass on that build.
 
 `make test` (the CI command) passed on clean clones with an empty home of commits 5f67089 (586 s), the
-release 1.2 candidate, 4089e54 (730 s) and 342ceb5 (488 s); the commit after it changes only documents.
+release 1.2 candidate, 4089e54 (730 s), 342ceb5 (488 s) and 4bf863a (468 s); the commit after it changes only this sentence.
 
 ## Building
 
