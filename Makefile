@@ -557,8 +557,11 @@ check-bond-pads: $(HANDOFF_DIR)/$(DESIGN_NAME).v
 
 # Every pin but the bond pads and the pads' own pins within its slew limit at the slow corner, on the final
 # database extracted as the ECO rounds extract it. Sign-off's slew items are pending whole on the bond pads' row.
-$(BUILD_DIR)/final_slow_check.spef: $(BUILD_DIR)/final.odb
-	EXTRACT_INPUT=$< EXTRACT_SPEF=$@ CORNERS=slow $(OPENROAD) -log $(LOGS)/final_slow_extract.log flow/extract.tcl
+$(STAMPS)/final_slow_check.hash: $(BUILD_DIR)/final.odb FORCE
+	@$(STAMP) $@ $< flow/extract.tcl flow/read_libraries.tcl CORNERS=slow
+
+$(BUILD_DIR)/final_slow_check.spef: $(STAMPS)/final_slow_check.hash
+	EXTRACT_INPUT=$(BUILD_DIR)/final.odb EXTRACT_SPEF=$@ CORNERS=slow $(OPENROAD) -log $(LOGS)/final_slow_extract.log flow/extract.tcl
 
 check-slew: $(BUILD_DIR)/final_slow_check.spef
 	CHECK_DB=$(BUILD_DIR)/final.odb SPEF=$< CORNERS=slow $(OPENROAD) -log $(LOGS)/check_slew.log scripts/check_slew.tcl
