@@ -113,8 +113,19 @@ $(STAMPS)/detail_route.hash: $(BUILD_DIR)/global_route.odb FORCE
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) ROUTE_CORES=$(ROUTE_CORES)
 
-$(STAMPS)/clock_sinks.hash: $(BUILD_DIR)/$(ECO_LAST).odb FORCE
-	@$(STAMP) $@ $< ECO_LAST=$(ECO_LAST) flow/clock_sinks.tcl flow/clock_sink_moves.tcl flow/eco_common.tcl \
+$(STAMPS)/port_bypass_spef.hash: $(BUILD_DIR)/$(ECO_LAST).odb FORCE
+	@$(STAMP) $@ $< flow/extract.tcl flow/read_libraries.tcl ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_C_SCALE=$(ECO_C_SCALE_slow)
+
+$(STAMPS)/port_bypass.hash: $(BUILD_DIR)/$(ECO_LAST).odb $(STAMPS)/port_bypass_spef.hash FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) ECO_LAST=$(ECO_LAST) flow/port_bypass.tcl flow/eco_common.tcl flow/read_libraries.tcl \
+	  flow/read_constraints.tcl flow/global_connect.tcl $(FLOW_SDC) constraints/func.sdc constraints/test_off.sdc \
+	  BYPASS_BUFFER=$(BYPASS_BUFFER) DIODE_CELL=$(DIODE_CELL) \
+	  "FILL_CELLS=$(FILL_CELLS)" DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  CLOCK_MIN_ROUTING_LAYER=$(CLOCK_MIN_ROUTING_LAYER) CLOCK_MAX_ROUTING_LAYER=$(CLOCK_MAX_ROUTING_LAYER) ROUTE_CORES=$(ROUTE_CORES)
+
+$(STAMPS)/clock_sinks.hash: $(BUILD_DIR)/port_bypass.odb FORCE
+	@$(STAMP) $@ $< flow/clock_sinks.tcl flow/clock_sink_moves.tcl flow/eco_common.tcl \
 	  flow/read_libraries.tcl flow/global_connect.tcl \
 	  CLOCK_SINK_MAX_DISTANCE=$(CLOCK_SINK_MAX_DISTANCE) CLOCK_SINK_BUFFER=$(CLOCK_SINK_BUFFER) DIODE_CELL=$(DIODE_CELL) \
 	  "FILL_CELLS=$(FILL_CELLS)" DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
@@ -128,10 +139,22 @@ $(BUILD_DIR)/%.odb: $(STAMPS)/%.hash
 	mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	$(OPENROAD) -log $(LOGS)/$*.log flow/$*.tcl
 
-# Clock sinks far from their leaf buffer, after the last ECO round (flow/clock_sinks.tcl)
+# Port-to-port paths off the hold delay cells of an input trunk, after the last ECO round, timed on the
+# round's database extracted at the slow corner (flow/port_bypass.tcl)
+$(BUILD_DIR)/port_bypass_slow.spef: $(STAMPS)/port_bypass_spef.hash
+	mkdir -p $(LOGS)
+	EXTRACT_INPUT=$(BUILD_DIR)/$(ECO_LAST).odb EXTRACT_SPEF=$@ CORNERS=slow \
+	  $(OPENROAD) -log $(LOGS)/port_bypass_extract.log flow/extract.tcl
+
+$(BUILD_DIR)/port_bypass.odb: $(STAMPS)/port_bypass.hash $(BUILD_DIR)/port_bypass_slow.spef
+	mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	BYPASS_INPUT=$(ECO_LAST) BYPASS_OUTPUT=port_bypass BYPASS_SPEF=$(BUILD_DIR)/port_bypass_slow.spef CORNERS=slow \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/port_bypass.log flow/port_bypass.tcl
+
+# Clock sinks far from their leaf buffer, after the port bypass stage (flow/clock_sinks.tcl)
 $(BUILD_DIR)/clock_sinks.odb: $(STAMPS)/clock_sinks.hash
 	mkdir -p $(LOGS) $(BUILD_DIR)/reports
-	CLOCK_SINK_INPUT=$(ECO_LAST) CLOCK_SINK_OUTPUT=clock_sinks \
+	CLOCK_SINK_INPUT=port_bypass CLOCK_SINK_OUTPUT=clock_sinks \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/clock_sinks.log flow/clock_sinks.tcl
 
 # The detailed router alone gets more threads

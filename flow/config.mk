@@ -128,8 +128,11 @@ export ECO_C_SCALE_fast = 0.88
 export ECO_ESTIMATE_eco  = global_routing
 export ECO_ESTIMATE_eco2 = placement
 export ECO_ESTIMATE_eco3 = placement
-# The last round (the Makefile defines the rounds eco, eco2, eco3), which the clock sink stage reads
+# The last round (the Makefile defines the rounds eco, eco2, eco3), which the port bypass stage reads
 export ECO_LAST = eco3
+# Port-to-port paths moved ahead of the hold delay cells of an input trunk, after the last round
+# (flow/port_bypass.tcl), through a buffer of this cell; the clock sink stage reads its database
+export BYPASS_BUFFER = sg13g2_buf_8
 # Clock sink ECO after the last round (flow/clock_sinks.tcl): a register clock pin farther than this from
 # its leaf buffer (um, Manhattan) moves to a nearer leaf, or gets a buffer halfway along its wire
 export CLOCK_SINK_MAX_DISTANCE = 400
