@@ -352,7 +352,7 @@ HANDOFF_SCRIPT := flow/handoff.tcl flow/corner_libraries.tcl flow/read_constrain
 
 TEST_PINS_TABLES := $(addprefix $(HANDOFF_DIR)/,test_pins_pads.inc test_pins_chains.inc)
 
-.PHONY: handoff handoff-commit handoff-check handoff-check-bad test-pins
+.PHONY: handoff handoff-commit handoff-check handoff-check-bad test-pins host-bus-table
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(TEST_PINS_TABLES)
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/final.gds
@@ -399,6 +399,12 @@ test-pins: $(TEST_PINS_TABLES)
 handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT_VIEWS)) test-pins
 	mkdir -p handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT_VIEWS)) handoff/
+
+# Rows of the host bus table in doc/integration.rst, from the committed Liberty views at the 10 pF board
+# load and a host period of four core periods
+host-bus-table:
+	python3 scripts/host_bus_table.py 10 $(shell python3 -c "print(4 * $(ABC_CLOCK_PERIOD_IN_PS) / 1000)") \
+	  $(foreach corner,$(HANDOFF_CORNERS),handoff/$(DESIGN_NAME)_$(corner).lib)
 
 # Read every view back in the tool that uses it, and compare its slack in every mode and corner, and the
 # output slack of the host bus timed from each Liberty view, with the figures of a whole sign-off run

@@ -316,6 +316,25 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - not routed
      -
      - 1.56
+   * - First whole run of the release 1.2 build (signoff_tenth.rst)
+     - 4e2fa3c (build of 32b1415)
+     - GDS; sign-off stopped during DRC: slack fails on spi_cs_n to spi_miso behind two hold delay cells, every
+       other check reached passes
+     - -0.235 (signed off, extracted); +0.023 at global route; +0.380 at placement
+     - -0.235
+     - met
+     - 0
+     - not judged
+     - 1.76
+   * - Port bypass stage, tenth whole sign-off run, release 1.2 (signoff_tenth.rst)
+     - dc0852c
+     - GDS; sign-off OPEN: 29 pass, open electrical (bond pads alone); ECO round check pass
+     - +0.470 (signed off, extracted)
+     - 0
+     - +0.035 (every mode)
+     - 0
+     - clean
+     - 1.76
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global

@@ -8,7 +8,7 @@ and the FSK preamble, a detector picks peaks and schedules frames, and one demod
 them. Detect events, headers and payload bytes leave on the east pads. The core clock is 118 MHz at the
 slow corner, with twelve SRAM macros and a 76-pad ring.
 
-![Routed chip, signal metals Metal2 to Metal5, build of commit f9a8c01](runs/layout.png)
+![Routed chip, signal metals Metal2 to Metal5, build of commit dc0852c](runs/layout.png)
 
 The placement of the same build, with the macros and the supply straps, is [runs/placement.png](runs/placement.png).
 
@@ -19,79 +19,82 @@ the test pin map in [doc/test_pins.rst](doc/test_pins.rst), and the plan review 
 
 ## Results
 
-The figures below come from the build of commit f9a8c01 and its whole sign-off run (the eighth, at commit
-fb8dc5b, [runs/signoff_eighth.rst](runs/signoff_eighth.rst), figures in [runs/signoff.csv](runs/signoff.csv)),
+The figures below come from the build of commit dc0852c and its whole sign-off run (the tenth, at commit
+e822d46, [runs/signoff_tenth.rst](runs/signoff_tenth.rst), figures in [runs/signoff.csv](runs/signoff.csv)),
 unless the source column names another. The build was made from an empty build folder in a fresh clone:
-`make route` at commit be607a2, then `make` and `make handoff` at commit f9a8c01, whose only changed flow
-inputs are the ECO sessions' scripts (07:06 to 09:46, 8 flow and 12 router threads).
-
-A clean `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10` of commit 5f67089, which changes no stage
-input, reproduced that build: the same netlists, no GDS difference under `strmxor`, the committed hand-off
-views, and 135 of 136 whole-run figures equal (the ninth whole run,
-[runs/signoff_ninth.rst](runs/signoff_ninth.rst); the other figure is the RTL simulation time). The
-figures below therefore stand for both builds. The RTL at the head has changed since
-([runs/place_copies.rst](runs/place_copies.rst)), so `make` at the head builds another chip.
+`make all handoff` at commit 32b1415 (17:29 to 20:01, 8 flow and 12 router threads), then `make all handoff`
+at commit dc0852c in the same folder, which ran the new port bypass stage and the stages after it (20:44
+to 20:59). Commit dc0852c changes no input of the stages before the port bypass, so that folder holds a
+clean build of it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained sample rate | at least 10.65 MS/s | 10.667 MS/s | bench run `test=workload`, eighth whole run |
-| Bench runs passing on RTL | all | 16 of 16 items (eleven runs) | eighth whole run |
-| Mutants caught | 26 of 30, 14 of 20 | 93.3% of all, 90.0% in control logic; the four survivors are traced in [runs/mutants.rst](runs/mutants.rst) | eighth whole run |
-| Coverage over all runs | 90% of lines and branches | 98.0% of lines, 97.0% of branches | eighth whole run |
-| Logic cells, `LANE_COUNT` = 8 | at most 99,000 in the size check, 1.5 times the `cells` setting of 66,000 in `signoff/cashew_rx.limits.toml` (the requirements estimate about 33,000) | 79,731 in the size check (85,908 synthesized cells) | sign-off `size`, eighth whole run |
-| Die area | at most 10,120,000 um² | 10,112,448 um² (2,976 x 3,398 um) | goal `die_area_um2`, eighth whole run |
+| Sustained sample rate | at least 10.65 MS/s | 10.667 MS/s | bench run `test=workload`, tenth whole run |
+| Bench runs passing on RTL | all | 16 of 16 items (eleven runs) | tenth whole run |
+| Mutants caught | 26 of 30, 14 of 20 | 93.3% of all, 90.0% in control logic; the four survivors are traced in [runs/mutants.rst](runs/mutants.rst) | tenth whole run |
+| Coverage over all runs | 90% of lines and branches | 98.0% of lines, 97.0% of branches | tenth whole run |
+| Logic cells, `LANE_COUNT` = 8 | at most 99,000 in the size check, 1.5 times the `cells` setting of 66,000 in `signoff/cashew_rx.limits.toml` (the requirements estimate about 33,000) | 79,685 in the size check (85,838 synthesized cells) | sign-off `size`, tenth whole run |
+| Die area | at most 10,120,000 um² | 10,112,448 um² (2,976 x 3,398 um) | goal `die_area_um2`, tenth whole run |
 | Core outline | 1.2:1, west and east long, fixed at RTL freeze | 2,095.68 x 2,517.48 um, starting utilization 52.1% | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
-| Spare cells | a group within about 150 um of every logic cell, about 1% of the area | 139 groups of 11 cells and 3 tie cells, 24,211 um² (0.69% of the rows, 1.7% of the synthesized cell area), farthest logic cell 144.8 um from a group | `flow/spares.tcl`, `scripts/check_floorplan.tcl` in CI, [runs/spare_cells.rst](runs/spare_cells.rst) |
-| Setup at placement, func and bist, slow corner | WNS no worse than -0.42 ns | **-0.971 ns** on the capture unit's `pop` enable (TNS -14.575 ns), ideal clocks | `flow/report_timing.tcl` on `detail_place.odb` |
-| Setup at global route, func and bist, slow corner | nearly met before detailed routing | +0.016 ns, TNS 0, 0 overflow | `reports/global_route_timing.rpt` |
-| Setup, signed off | no negative slack | **+0.083 ns** at the slow corner in func, bist and jtag; +2.078 ns typical, +2.434 ns fast; shift and capture +12.872 ns at the slow corner | eighth whole run |
-| Hold, signed off | no negative slack | met in every mode at every corner, +0.051 ns worst (fast) | eighth whole run |
-| Worst paths | the capture hold off the buffer trees; none of the ten worst on a buffer tree | the capture hold is on none of the ten worst; **each of the ten worst runs through four to seven buffers in a row**, from other wide-fanout registers (`u_fft/in_load`, 12 buffers; `u_fft/data_bank`, 9 to 10; the Viterbi decoder's hold copy, 16) and the add-compare-select recursion (4) | `make path-table`, [runs/signoff_eighth.rst](runs/signoff_eighth.rst) |
-| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed core insertion 2.305 to **2.708 ns** (mean 2.427 ns, skew 0.403 ns), every port group within its skew, utilization 62.18%; longest clock net 1,100 um at the tree stage | `make clock-figures`, [runs/cts_feeds.rst](runs/cts_feeds.rst) |
-| Clocks, signed off | clock-pin slew at most 150 ps typical; port register skew 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | pass in every mode at every corner (43 of 43 items), clock-pin slew 64.2 ps, port register skew 0.872 ns worst | sign-off `clocks`, eighth whole run |
-| Slew, capacitance, fanout | Liberty and SDC limits | **the 18 output bond pads** over the slew limit on the 10 pF board load (2.811 ns slow, 1.834 ns typical, 1.298 ns fast), which sign-off cannot list; **three other pins at the slow corner**: the history macro input `g_hist[5].u_hist/u_mem/A_DIN[24]` (0.633 ns against 0.595 ns) and the net `u_core/buf_din[4]` (0.783 and 0.782 ns against 0.75 ns); no capacitance or fanout miss | sign-off `electrical`, eighth and ninth whole runs; `make check-bond-pads` |
-| Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,578 to 1,579 flops, 6 lockup latches, spare flops on no chain, the chain check passes on the final database | `make check-scan-final` |
-| Global routing | no overflow | 0 after every route, 8.67 m | `logs/global_route.log` |
-| Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 6.693 m of wire, 759,093 vias | sign-off `routing` and `antenna`, eighth whole run |
-| ECO rounds' own view | within 2% of the core period of sign-off on the same database | each round's worst setup and hold in all five modes at the slow and fast corners equal to sign-off's on the same database, 60 of 60 figures to 0.1 ps (round 1 starts at -0.128 ns setup in func at the slow corner, rounds 2 and 3 at +0.088 and +0.083 ns) | `make eco-round-check`, [runs/eco_timing.rst](runs/eco_timing.rst) |
-| Simulations of the final netlist | pass | scan shift through all eight chains (1,578 to 1,579 cycles, each exact), BIST 20 of 20 results, the planted macro faults read back at their result and first failing address, no unknown control output to 179.5 us | `make own-checks` |
-| Detect latency to the east pads | at most 16 core cycles | at most 14 cycles over 8 detect events, on the RTL and on the final netlist | `make own-checks` |
-| Power at the signed-off period | measured for the IR drop | 106.83 mW with the all-macro BIST workload at the typical corner (47.47 mW of it in the clock network) | sign-off `power`, eighth whole run |
-| Static IR drop | 1.6% per rail | 0.604% (7.25 mV) on the worse rail, fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, eighth whole run |
-| DRC and LVS | clean | both clean (DRC 0 markers; LVS 288,851 instances, 102,887 nets, 0 opens, 0 shorts) | eighth whole run |
-| Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | no item in any rule of the strict deck (3 nets over 200 in release 1.1) | `make macro-antennas` |
-| Hand-off views | read back within 2% of the whole run, reproduced exactly by a clean build | LEF, netlists and Liberty at three corners read back; worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the eighth whole run's within 0.1 ps; the host bus timed from each Liberty view within 0.13 to 0.35 ns of sign-off's (bound 0.678 ns); the `rebuilt` check passes on the committed views, and the clean build of commit 5f67089 reproduced them (11 of 11 items) | `make handoff-check`, [runs/handoff_views.rst](runs/handoff_views.rst) |
+| Spare cells | a group within about 150 um of every logic cell, about 1% of the area | 139 groups of 11 cells and 3 tie cells, 24,211 um² (0.69% of the rows, 1.7% of the synthesized cell area), farthest logic cell 147.1 um from a group | `flow/spares.tcl`, `scripts/check_floorplan.tcl` in CI, [runs/spare_cells.rst](runs/spare_cells.rst) |
+| Setup at placement, func and bist, slow corner | WNS no worse than -0.42 ns | +0.380 ns, TNS 0, ideal clocks (-0.971 ns in the build of commit f9a8c01, on the capture unit's `pop` enable) | `flow/report_timing.tcl` on `detail_place.odb` |
+| Setup at global route, func and bist, slow corner | nearly met before detailed routing | +0.023 ns, TNS 0, 0 overflow | `reports/global_route_timing.rpt` |
+| Setup, signed off | no negative slack | **+0.470 ns** at the slow corner in func, bist and jtag; +2.064 ns typical, +2.426 ns fast; shift and capture +12.765 ns at the slow corner | tenth whole run |
+| Hold, signed off | no negative slack | met in every mode at every corner, +0.035 ns worst (fast), +0.069 ns at the slow corner | tenth whole run |
+| Worst paths | the capture hold off the buffer trees; none of the ten worst on a buffer tree | the capture hold and the FFT and Viterbi control copies are on none of the ten worst (their worst paths +1.18 to +2.47 ns); **each of the ten worst** (+0.470 to +0.487 ns, correlator `seen_ch[2]` to the gain registers, within 278 um) **runs through two short fanout trees** of `buf_1` and `buf_2`, four stages in a row with an inverter | `make path-table`, [runs/signoff_tenth.rst](runs/signoff_tenth.rst) |
+| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed core insertion 2.129 to **3.104 ns** (mean 2.399 ns, skew 0.975 ns), over the limit at a group of FFT registers behind two repair buffers on a tree net (Status); every port group within its skew, utilization 62.35%; longest clock net 1,171.9 um at the tree stage | `make clock-figures`, [runs/signoff_tenth.rst](runs/signoff_tenth.rst) |
+| Clocks, signed off | clock-pin slew at most 150 ps typical; port register skew 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | pass in every mode at every corner (43 of 43 items), clock-pin slew 50.0 ps, port register skew 0.861 ns worst | sign-off `clocks`, tenth whole run |
+| Slew, capacitance, fanout | Liberty and SDC limits | **the 18 output bond pads** over the slew limit on the 10 pF board load (2.811 ns slow, 1.834 ns typical, 1.298 ns fast), which sign-off cannot list; no other pin over its slew limit, and no capacitance or fanout miss | sign-off `electrical`, tenth whole run; `make check-bond-pads`, `make check-slew` |
+| Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,580 to 1,581 flops, 6 lockup latches, spare flops on no chain, the chain check passes on the final database | `make check-scan-final` |
+| Global routing | no overflow | 0 after every route, 8.62 m | `logs/global_route.log` |
+| Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 6.643 m of wire, 760,450 vias | sign-off `routing` and `antenna`, tenth whole run |
+| ECO rounds' own view | within 2% of the core period of sign-off on the same database | each round's worst setup and hold in all five modes at the slow and fast corners equal to sign-off's on the same database, 60 of 60 figures to 0.1 ps (round 1 starts at +0.432 ns setup and -0.221 ns hold in func at the slow corner, round 2 at +0.470 ns, round 3 at -0.426 ns on `spi_cs_n` to `spi_miso`) | `make eco-round-check`, [runs/signoff_tenth.rst](runs/signoff_tenth.rst) |
+| Simulations of the final netlist | pass | scan shift through all eight chains (1,580 to 1,581 cycles, each exact), BIST 20 of 20 results, the planted macro faults read back at their result and first failing address, no unknown control output to 179.5 us | `make own-checks` |
+| Detect latency to the east pads | at most 16 core cycles | at most 15 cycles over 28 detect events in three scenarios, on the RTL and on the final netlist | `make own-checks` |
+| Power at the signed-off period | measured for the IR drop | 106.23 mW with the all-macro BIST workload at the typical corner (46.78 mW of it in the clock network) | sign-off `power`, tenth whole run |
+| Static IR drop | 1.6% per rail | 0.618% (7.41 mV) on the worse rail, fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, tenth whole run |
+| DRC and LVS | clean | both clean (DRC 0 markers; LVS 288,650 instances, 103,398 nets, 0 opens, 0 shorts) | tenth whole run |
+| Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | one net at 200.4 (`u_capture/count[97]`), which may stand; none over 220 | `make macro-antennas` |
+| Hand-off views | read back within 2% of the whole run, reproduced exactly by a clean build | LEF, netlists and Liberty at three corners read back; worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the tenth whole run's within 0.1 ps; the host bus timed from each Liberty view within 0.13 to 0.36 ns of sign-off's (bound 0.678 ns); the `rebuilt` check passes on the committed views (11 of 11 items) | `make handoff-check`, [runs/handoff_views.rst](runs/handoff_views.rst) |
 
 ## Status
 
-The design is **not signed off**. The eighth whole sign-off run, on the build of commit f9a8c01, and the
-ninth, on the clean rebuild of commit 5f67089, end **SIGNOFF OPEN**: 29 checks pass, among them slack,
-clocks, DRC, LVS, antenna, routing, IR drop, power, equivalence, the RTL comparison, gate-level simulation,
-crossings, structure, mutants, coverage, the rebuilt hand-off views and the die-area goal. One check is
-open, on its row in [signoff/pending](signoff/pending): the output bond pads' slew, whose reason starts
-with `tool:`. That row covers each slew item whole, so it also covers three pins at the slow corner that
-miss their limits and are no bond pad (below). The runs took 80 and 77 minutes.
+The design is **not signed off**. The tenth whole sign-off run, on the build of commit dc0852c, ends
+**SIGNOFF OPEN**: 29 checks pass, among them slack, clocks, DRC, LVS, antenna, routing, IR drop, power,
+equivalence, the RTL comparison, gate-level simulation, crossings, structure, mutants, coverage, the rebuilt
+hand-off views and the die-area goal. One check is open, on its row in [signoff/pending](signoff/pending):
+the output bond pads' slew, whose reason starts with `tool:`. That row covers each slew item whole; in this
+build those items hold the 18 bond pads alone, and `make check-slew` finds no other pin over its limit. The
+run took 76 minutes.
 
 Closed in this build:
 
 - **Spare cells.** 139 groups, each of one `sg13g2_sdfrbpq_1`, two NAND2, two NOR2, two inverters, an AOI21,
   an XOR2, a MUX2 and a buffer with three tie cells, are placed as fixed cells before global placement
   (`flow/spares.tcl`), so placement, scan, the tree, routing and fill all see them. Every logic cell lies
-  within 144.8 um of a group. The spare flip-flops are on no chain and no clock tree, with every pin tied
+  within 147.1 um of a group. The spare flip-flops are on no chain and no clock tree, with every pin tied
   low (specification, DFT section; [doc/test_pins.rst](doc/test_pins.rst)). The CI floorplan check holds
   their count, mix and spread and fails on a database with spares removed. Sign-off's structure check
   finds nothing to list about them, and equivalence, the RTL comparison, gate-level simulation, LVS and
   crossings pass with them in.
-- **The capture hold path.** The capture unit takes ten registered copies of the hold, one for its
-  control, one for its write stream and one for each channel, in place of one whose 16-buffer tree
-  held the worst path of release 1.1. No path of the capture hold is among the ten worst.
+- **The capture hold path and the long control trees.** The capture unit takes ten registered copies of
+  the hold, and the FFT's phase flags and bank select and the Viterbi decoder's hold have a copy for each
+  group of loads (commit f00c039). Their worst paths are now +1.18 to +2.47 ns, where release 1.1's worst
+  path ran through 16 buffers at +0.018 ns and the build of commit f9a8c01's through 12 at +0.083 ns.
 - **The SPI port branch** is on a feed like the clock gates', and the 1.3 mm root wire has a buffer
-  halfway. The longest clock net at the tree stage is 1,100 um (1,874 um before), within the feeds'
-  bound of 1.2 mm ([runs/cts_feeds.rst](runs/cts_feeds.rst)).
-- **ECO rounds' own timing.** Each round's view of its input equals sign-off's on the same database: the
-  -0.945 and -1.578 ns of release 1.1 were real misses in those databases, not a misreading. The sessions'
-  SPEF filter now drops deleted nets and their coupling, and a session stops if a routed net is left on an
-  estimate ([runs/eco_timing.rst](runs/eco_timing.rst)).
+  halfway. The longest clock net at the tree stage is 1,171.9 um, within the feeds' bound of 1.2 mm
+  (1,874 um in release 1.1; [runs/cts_feeds.rst](runs/cts_feeds.rst)).
+- **ECO rounds' own timing.** Each round's view of its input equals sign-off's on the same database, in
+  this build as in that of commit f9a8c01 ([runs/eco_timing.rst](runs/eco_timing.rst),
+  [runs/signoff_tenth.rst](runs/signoff_tenth.rst)).
+- **Slew.** The three slow-corner slew misses of the builds of commits f9a8c01 and 5f67089, which the bond
+  pads' row had covered, are gone: the ECO rounds buffer each net still over its limit on the extracted
+  wires (three nets in this build's first round), and `make check-slew` passes.
+- **`spi_cs_n` to `spi_miso`.** The first whole run of this build failed `slack` by 0.235 ns on that path,
+  behind two hold delay cells that the ECO rounds' test sessions had put on the pad's trunk. The new port
+  bypass stage after the last round (`flow/port_bypass.tcl`) moves such a path's logic pin ahead of the
+  delay cells through a buffer, when that logic reaches output ports alone; sign-off now reads +1.507 ns
+  on the path.
 - **Liberty views.** `host_clk` and the host bus have arcs from `clk_core` with positive delays, every
   view is written in a fixed order, and `make handoff-check` reads the host bus back from each view. The
   integration notes give the host bus timing ([doc/integration.rst](doc/integration.rst)).
@@ -102,30 +105,23 @@ Closed in this build:
 
 Open:
 
-- **three slew misses at the slow corner**, in every mode: the history macro input
-  `u_core/g_hist[5].u_hist/u_mem/A_DIN[24]` at 0.633 ns against its 0.595 ns limit, and the net
-  `u_core/buf_din[4]` at 0.783 ns (`wire2790/A`) and 0.782 ns (driver `u_fft/_08252_/Y`) against 0.75 ns.
-  They were over their limits at the third ECO round's input, and that round's slew repair left them
-  (its `repair_design` does not act on them although the extracted wires put them over). The sessions
-  print no slew report after their repairs, so the build did not stop. Their drivers (a hold delay cell
-  and an `sg13g2_a21oi_2`) have no stronger size. The ECO rounds' slow sessions now put a buffer at the
-  driver of each net still over its limit on the extracted wires. The third round of this build, run
-  again with them up to the final database, buffered both nets, routed clean and passes `make check-slew`;
-  sign-off's slack (+0.084 ns setup, +0.051 ns hold) and electrical (the 18 bond pads alone) on it agree.
-  No full build has been made with them yet ([runs/signoff_ninth.rst](runs/signoff_ninth.rst));
 - the 18 output bond pads on the 10 pF board load: `[[timing.macro_pin]]` refuses bond pad pins, which are
-  neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name), so the row's reason
-  starts with `tool:`. `scripts/check_bond_pads.py` (`make check-bond-pads`) stands in and passes on this
-  build.
-- each of the ten worst setup paths still runs through a buffer tree of another wide-fanout register:
-  `u_fft/in_load` (12 buffers, +0.083 ns signed off), `u_fft/data_bank` (9 to 10 buffers) and the Viterbi
-  decoder's hold copy (16 buffers), or through the four buffers of the add-compare-select recursion. The
-  record of this run lists the paths and what to try next on them. The RTL now gives each of the first
-  three registers a copy for each group of loads (commit f00c039). In its placement trial their paths
-  gain 0.7 to 3.1 ns and lose most of their buffers, but the decoder's step pipeline select still drives a
-  tree of eight stages at +2.126 ns ([runs/place_copies.rst](runs/place_copies.rst)). No build of it has
-  been routed or signed off.
-- Release 1.2 is not declared, because of the three slew misses above (see Releases).
+  neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name, last on the build of
+  commit 5f67089), so the row's reason starts with `tool:`. `scripts/check_bond_pads.py`
+  (`make check-bond-pads`) stands in.
+- **core clock insertion 3.104 ns** at the slow corner against the specification's 3.0 ns
+  (`make clock-figures`, the one own check that fails on this build): a group of FFT registers sits behind
+  two cells, `rebuffer15338` (`sg13g2_buf_2`) and `rebuffer15337` (`sg13g2_buf_4`), that the clock tree
+  stage's setup repair put on the clock net `clknet_4_15_0_clk_core_in_regs`, ahead of seven of its branch
+  buffers. They are already in `cts.odb`. Setup and hold are signed off with this insertion. Taking the two
+  cells out of the routed tree would move those registers' clock earlier by the two cells' delay, against
+  the paths that the ECO rounds repaired, so the fix is at the tree stage (keep the repair off the tree's nets) and needs the
+  build to be made again from there;
+- each of the ten worst setup paths (+0.470 to +0.487 ns) runs from the correlator's `seen_ch[2]` to a gain
+  register of channel 3 through two short fanout trees of `sg13g2_buf_1` and `buf_2` (seven buffers, four
+  stages in a row with an inverter, within 278 um). No path of the ten worst rests on a tree that spans
+  the die, but these short trees remain; sizing their buffers up is what to try next
+  ([runs/signoff_tenth.rst](runs/signoff_tenth.rst)).
 
 RTL freeze is declared at commit 601744c. Five later RTL changes were made for reports: commit 640a937 for
 the RTL comparison, commits 6126da4 and 1ce2449 for the fourth and fifth whole runs' setup reports, and
@@ -135,34 +131,44 @@ FFT's phase flags and bank select and of the Viterbi decoder's hold) is the sixt
 worst paths, and `make equiv-rtl` proves `rx_fft`, `rx_viterbi` and `rx_core` equal to those of commit
 5f67089.
 
-The project's own checks on the same build pass (`make own-checks` beside the whole run, 10 of 10):
-the chain check, the bond pad nets, the clock figures, the antennas at macro edges, and the simulations
-of scan shift, BIST with and without planted faults, four-state and detect latency on the RTL and the final
-netlist. `make own-checks-bad`, `make handoff-check-bad` and `make sim-results` were run on this build at
-commit 5f67089: every own check failed its bad input as expected, the read-back failed the three bad views,
-and the six simulations passed (`reports/sim_results.txt` of the build). The slew check `make check-slew`,
-added to the own checks since, fails on both builds on the three slew misses listed above.
+The project's own checks on the same build (`make own-checks` inside `make signoff`) pass 10 of 11: the
+chain check, the bond pad nets, the slew check, the antennas at macro edges, and the simulations of scan
+shift, BIST with and without planted faults, four-state and detect latency on the RTL and the final netlist.
+The clock figures fail on the core insertion above. `make handoff-check` passes. `make own-checks-bad`,
+`make handoff-check-bad` and `make sim-results` were not run on this build; on the build of commit f9a8c01
+(at commit 5f67089) every own check failed its bad input as expected, the read-back failed the three bad
+views, and the six simulations passed.
 
 Listed weaknesses:
 
 - the capture unit's core-domain logic spreads over 2 mm of the 110 um west strip (FIFO read pointers at
-  the south, slot counter and CORDIC at the north), so its `pop` enable was -0.971 ns at placement; repair
-  closes it, but a compact region for the capture logic is the fix;
+  the south, slot counter and CORDIC at the north), so its `pop` enable was -0.971 ns at the placement of
+  the build of commit f9a8c01; this build's placement meets timing (+0.380 ns), which was not traced to
+  the capture unit, and a compact region for the capture logic is still the fix;
 - the per-channel level estimate and gain tag of the capture unit reach no output: the tag is written into
   the history words and read by nobody, so a fault there is not visible at the pins (mutant
   `rx_capture.sv` line 183, traced in [runs/mutants.rst](runs/mutants.rst));
 - the ECO rounds' test sessions can put hold delay cells on the `spi_cs_n` trunk ahead of its branch to
-  `spi_miso`, whose one-period bound only the mission constraints carry; in release 1.1 that left real
-  setup misses of -0.945 and -1.578 ns at the second and third rounds' inputs. This build's rounds had no
-  such miss, but the sessions do not guard against it;
-- the Liberty views carry late delays only, and the host bus slacks from them read 0.13 to 0.35 ns below
+  `spi_miso`, whose one-period bound only the mission constraints carry. In this build the third round's
+  last session did so with no round left to see the setup miss; the port bypass stage after the rounds
+  mends such an input-to-output path, but the sessions still do not guard against it, and the stage does
+  not act on a path that ends at a register;
+- the ECO rounds' slow flow sessions add their slew buffers after their hold repair, so the faster nets can
+  leave a hold miss (-0.192 ns on the session's estimate in this build's first round, which the second
+  round's sessions did not find again); in the last round no later session would repair it, and only
+  sign-off would see it;
+- the Liberty views carry late delays only, and the host bus slacks from them read 0.13 to 0.36 ns below
   sign-off's, which credits the clock path shared inside the chip;
 - the three other surviving mutants (`rx_demapper.sv` lines 90 and 189, `rx_demod.sv` line 436) are traced,
   not caught;
 - the Viterbi decoder's step pipeline clears about 80 registers on one select (`step_hold || state == S_IDLE`),
   whose tree of eight buffers and inverters in a row no copy of the hold can shorten (+2.126 ns at the
-  placement of [runs/place_copies.rst](runs/place_copies.rst)); `rx_fft`'s `y_bank[1]` still reaches its
-  16 multiplexers through a run of four.
+  placement of [runs/place_copies.rst](runs/place_copies.rst); not traced in this build, whose worst path
+  from the step registers is +1.297 ns); `rx_fft`'s `y_bank[1]` reaches its 16 multiplexers through a run
+  of four at the placement trial, and its worst path in this build is +1.178 ns;
+- the stages that edit the routed database (the ECO routing, the clock sink stage and the port bypass)
+  each carry their own copy of the legalization of new cells; a shared procedure in `flow/eco_common.tcl`
+  would change the input of every one of those stages, and was left for a build that reruns them.
 
 `model/fault_trials.py` puts its decoder faults into the model through two hooks of `model/fec.py` (the
 compare's cost and the traceback's start state), in place of the copy of the decoder that it carried up to
@@ -172,34 +178,33 @@ vector files equal to the model's.
 
 ## Releases
 
-**Release 1.1** (tag `v1.1`) is the declared release: the build of commit 097b552, with the hand-off views
-and pending rows of commit 56f3624 ([runs/signoff_seventh.rst](runs/signoff_seventh.rst)). Its release run
-(`make release SIGNOFF_JOBS=10`) ended, as recorded:
-
-    SIGNOFF FAIL cashew_rx (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults
-
-It failed only on the bond pads' `tool:` row, and its `record` check found every recorded figure within 2%
-of the seventh whole run's (16 of 16). A clean `make signoff` of that design gave the same layout but failed
-`rebuilt` on the fast Liberty view, whose two `host_clk` arcs came out in the other order; the views are
-now written in a fixed order. Release 1.0 was the build of commit d511e0c
-([runs/signoff_sixth.rst](runs/signoff_sixth.rst)).
-
-**Release 1.2** is not declared. Its candidate, commit 5f67089, was built from a clean checkout with an
-empty build folder and run through `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10` (the ninth whole
-run: SIGNOFF OPEN, open only on the bond pads' `tool:` row) and `make release SIGNOFF_JOBS=10`, which
+**Release 1.2** (tag `v1.2`) is the declared release: the build of commit dc0852c, with the hand-off views
+of commit e822d46 and the records of the commit that declares it ([runs/signoff_tenth.rst](runs/signoff_tenth.rst)).
+It was built from an empty build folder in a fresh clone, as the Results section says, and run through
+`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` (the tenth whole run: SIGNOFF OPEN, open only on the
+bond pads' `tool:` row; the own checks; `make handoff-check`) and `make release SIGNOFF_JOBS=10`, which
 ended:
 
     SIGNOFF FAIL cashew_rx (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults
 
-The build reproduced that of commit f9a8c01 exactly ([runs/signoff_ninth.rst](runs/signoff_ninth.rst)).
-Reading the open `electrical` item pin by pin, though, showed three slew misses at the slow corner that are
-no bond pad and that the bond pads' row covers with the rest of each slew item. A release would carry them
-hidden under a `tool:` row, so the release waits for a new build with the ECO rounds' slew buffers, which
-will also carry the RTL changes since (FFT and Viterbi control copies). `make check-slew` now fails on the
-three misses beside sign-off, and must pass on that build.
+It failed only on `electrical`, whose pending row a release run does not accept, on the 18 bond pads in
+each mode and corner and no other pin, and its `record` check found all 16 recorded figures within 2% of
+the tenth whole run's (22:16 to 23:07). The release carries one miss of the project's own targets, the core
+clock insertion of 3.104 ns against 3.0 ns (Status), which release 1.0 also carried and release 1.1 did not. Because that own check fails, `make signoff`
+exits with an error although its whole run ends SIGNOFF OPEN.
 
-`make test` (the CI command) passed on clean clones with an empty home of commits 5f67089 (586 s), the
-release 1.2 candidate, 4089e54 (730 s), 342ceb5 (488 s) and 4bf863a (468 s); the commit after it changes only this sentence.
+**Release 1.1** (tag `v1.1`) was the build of commit 097b552, with the hand-off views and pending rows of
+commit 56f3624 ([runs/signoff_seventh.rst](runs/signoff_seventh.rst)). Its release run ended SIGNOFF FAIL
+on the bond pads' `tool:` row alone, with `record` 16 of 16. A clean `make signoff` of that design gave the
+same layout but failed `rebuilt` on the fast Liberty view, whose two `host_clk` arcs came out in the other
+order; the views are now written in a fixed order. The clean rebuild of commit 5f67089, the first release
+1.2 candidate ([runs/signoff_ninth.rst](runs/signoff_ninth.rst)), reproduced the build of commit f9a8c01
+exactly, but was not declared, because three slow-corner slew misses lay under the bond pads' row. Release
+1.0 was the build of commit d511e0c ([runs/signoff_sixth.rst](runs/signoff_sixth.rst)).
+
+`make test` (the CI command) passed on a clean clone with an empty home of commit e822d46 (701 s), whose
+files differ from the release commit's only in the records, the documents, the host bus table script and its
+`make` target.
 
 ## Building
 
@@ -212,7 +217,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy
 | `make` | Every stage from synthesis to the GDS, with the timing reports at placement and global route |
 | `make test` | The project's test: the model vectors and sign-off's function checks with coverage and mutants, beside the flow through global placement with its checks, the bad-floorplan check and an early sign-off run |
 | `make place` | Synthesis, floorplan with pad ring and macros, scan replacement, power grid, spare cells, global placement, scan stitching, detailed placement, timing in every mode |
-| `make cts`, `make route`, `make final` | Clock tree and timing repair, global and detailed routing, the timing ECO in three rounds (extraction, repair sessions by corner and constraints, replayed routing), the clock sink stage, the final database, netlists and parasitics |
+| `make cts`, `make route`, `make final` | Clock tree and timing repair, global and detailed routing, the timing ECO in three rounds (extraction, repair sessions by corner and constraints, replayed routing), the port bypass stage (input-to-output paths moved ahead of hold delay cells), the clock sink stage, the final database, netlists and parasitics |
 | `make gds` | DEF, stream with every cell layout, seal ring and fill |
 | `make handoff` | Hand-off views of the final build in `build/cashew_rx/handoff/`: the GDS, a LEF abstract, Liberty models in func mode and SPEF at the slow, typical and fast corners, the netlist with and without supply pins, SDC for each mode with propagated clocks, and the test pin map tables |
 | `make handoff-commit` | Copies the LEF, Liberty and SDC views to `handoff/` and the pin map tables to `doc/`, where sign-off compares them with the rebuilt ones |
@@ -225,6 +230,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy
 | `make release` | The release run (`signoff run signoff/cashew_rx.toml --release`) on the same build, after a whole run with `SIGNOFF_FLAGS=--record`, since the release run compares its figures with `runs/signoff.csv` |
 | `make own-checks`, `make own-checks-bad` | BIST with and without planted macro faults, four-state and scan shift simulations of the final netlist, clock figures, chain check and detect latency on the RTL and the final netlist, the bond pad nets, the slew of every other pin at the slow corner (`make check-slew`) and the antennas at macro edges, and each check on its bad input |
 | `make sim-results` | The simulation results of a build (scan shift, BIST, planted faults, four-state, detect latency on the RTL and the final netlist), summarized in `reports/sim_results.txt` of the build folder |
+| `make host-bus-table` | The host bus rows of the integration notes' timing table, from the committed Liberty views (`scripts/host_bus_table.py`) |
 | `make size-split` | The specification's logic cells by unit (`doc/size_split.inc`) from the build's synthesis statistics |
 | `python3 model/cases.py --out tests/cases` | Regenerates the bench vectors from the model |
 | `signoff run signoff/cashew_rx.toml` | The whole sign-off; `-D build=FOLDER` judges another build folder |
