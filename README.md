@@ -202,9 +202,8 @@ order; the views are now written in a fixed order. The clean rebuild of commit 5
 exactly, but was not declared, because three slow-corner slew misses lay under the bond pads' row. Release
 1.0 was the build of commit d511e0c ([runs/signoff_sixth.rst](runs/signoff_sixth.rst)).
 
-`make test` (the CI command) passed on a clean clone with an empty home of commit e822d46 (701 s), whose
-files differ from the release commit's only in the records, the documents, the host bus table script and its
-`make` target.
+`make test` (the CI command) passed on clean clones with an empty home of commits e822d46 (701 s) and
+0e6ce8e (438 s), the commit that declares release 1.2; the commit after it changes only this sentence.
 
 ## Building
 
