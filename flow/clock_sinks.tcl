@@ -31,29 +31,9 @@ remove_fillers
 global_route -start_incremental
 lassign [make_clock_sink_moves $moves clock_sink] new_cells touched
 
-# Legalize the new buffers alone: every other cell stays where it is
-if {[llength $new_cells] > 0} {
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  foreach buffer $new_cells {
-    puts "Clock sink buffer [$buffer getName] placed at [$buffer getLocation]"
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+# Legalize the new buffers alone and route the touched nets again
+eco_legalize_new_cells $new_cells "Clock sink buffer"
+eco_destroy_wires $touched
 global_route -end_incremental -allow_congestion
 if {[llength $moves] > 0} {
   eco_route_detail $::env(CLOCK_SINK_OUTPUT)

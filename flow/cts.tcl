@@ -810,6 +810,35 @@ detailed_placement
 estimate_parasitics -placement
 report_corner_slack "Tree balanced"
 
+# Keep the timing repairs off the clock tree. With both corners loaded the host bus outputs read about -11 ns
+# of setup here (the forwarded clock's latency mixes the corners), and on the build of commit dc0852c setup
+# repair put four buffers on tree nets for them: rebuffer16288 (buf_4) between the core clock root and the
+# register tree, and rebuffer15337, 15338 and 15339 ahead of seven branch buffers of clknet_4_15_0. They took
+# the routed core clock insertion to 3.104 ns at the slow corner. The resizer leaves dont_touch nets alone;
+# the flag is taken off again after the repairs, since the stages after this one connect clock pins by odb,
+# which refuses a dont_touch net. A cell that the repairs put on a clock net all the same stops the stage.
+proc clock_net_cells {block} {
+  set cells [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      dict set cells [[$pin getInst] getName] [$net getName]
+    }
+  }
+  return $cells
+}
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+set clock_cells_before [clock_net_cells $block]
+puts "Clock nets held from the repairs: [llength $clock_nets], with [dict size $clock_cells_before] cells on them"
+
 # Repair setup, then hold at both corners with a margin. Setup repair is bounded, because it cannot
 # close paths that miss by several nanoseconds and would only string buffers on them.
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp
@@ -827,6 +856,21 @@ report_corner_slack "Hold repaired"
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_corner_slack "Setup and hold repaired again"
+
+# Release the clock nets and stop on any cell that the repairs put on one
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+set added {}
+dict for {name net} [clock_net_cells $block] {
+  if {![dict exists $clock_cells_before $name]} {
+    lappend added "$name on $net"
+  }
+}
+if {[llength $added] > 0} {
+  error "cts: the timing repairs put [llength $added] cells on clock nets: [lrange $added 0 9]"
+}
+puts "Cells put on clock nets by the repairs: 0"
 
 # Legalize
 detailed_placement

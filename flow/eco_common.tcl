@@ -1,4 +1,5 @@
-# Procedures shared by the stages that edit the routed database (flow/eco_route.tcl, flow/clock_sinks.tcl)
+# Procedures shared by the stages that edit the routed database (flow/eco_route.tcl, flow/port_bypass.tcl,
+# flow/clock_sinks.tcl)
 
 # Detailed routing of the nets whose wires were destroyed, with the violations written to
 # reports/OUTPUT_drc.rpt
@@ -26,4 +27,37 @@ proc eco_fill {} {
   filler_placement $::env(FILL_CELLS)
   source $::env(FLOW_DIR)/global_connect.tcl
   check_placement -verbose
+}
+
+# Legalize the new cells alone, with every other placed cell held where it is, and print where each went
+proc eco_legalize_new_cells {new_cells kind} {
+  if {[llength $new_cells] == 0} {
+    return
+  }
+  source $::env(FLOW_DIR)/global_connect.tcl
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach cell $new_cells {
+    puts "$kind [$cell getName] placed at [$cell getLocation]"
+  }
+}
+
+# Destroy the wires of the touched nets, given as a dictionary of names to nets, so that the incremental
+# global route and the detailed router route them again
+proc eco_destroy_wires {touched} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 }

@@ -146,6 +146,12 @@ if {$slew_repair} {
   report_corner_slack "Slew repaired after hold"
   buffer_slew_violators
   report_corner_slack "Slew buffers added"
+
+  # Repair hold once more, since the slew repairs above come after the hold repair and speed up the paths
+  # whose slews they mend: in the first round of the build of commit dc0852c they left a hold miss of
+  # -0.192 ns on this session's estimate, which no later session of that round repairs.
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  report_corner_slack "Hold repaired after the slew repairs"
 }
 
 # Legalize only the new and resized cells

@@ -73,6 +73,7 @@ proc reaches_outputs_only {inst} {
 }
 
 set moves {}
+set moved [dict create]
 set failing [find_timing_paths -from [all_inputs] -to [all_outputs] -path_delay max -slack_max 0 \
   -group_path_count 100 -endpoint_path_count 1]
 puts "port_bypass: [llength $failing] failing paths from input to output ports in func mode at the slow corner"
@@ -126,11 +127,21 @@ foreach path_end $failing {
     puts "port_bypass: $start to $end: [[$target getInst] getName] reaches a register or macro; left"
     continue
   }
+  set target_name "[[$target getInst] getName]/[[$target getMTerm] getName]"
+  if {[dict exists $moved $target_name]} {
+    puts "port_bypass: $start to $end: $target_name already moves for an earlier path"
+    continue
+  }
+  dict set moved $target_name 1
   puts "port_bypass: $start to $end, slack [get_property $path_end slack] ns: [[$target getInst] getName]/[[$target getMTerm] getName] moves from [[$target getNet] getName] to [$head_net getName], ahead of [$first_delay getName]"
   lappend moves [list $target $head_net $first_delay]
 }
 
 # Make the moves: a buffer beside the first delay cell, on the trunk's head net, drives the moved pin
+set bypass_master [[ord::get_db] findMaster $::env(BYPASS_BUFFER)]
+if {$bypass_master eq "NULL"} {
+  error "port_bypass: no cell $::env(BYPASS_BUFFER) (BYPASS_BUFFER) in the libraries"
+}
 remove_fillers
 global_route -start_incremental
 set new_cells {}
@@ -139,9 +150,8 @@ set count 0
 foreach move $moves {
   lassign $move target head_net first_delay
   set old_net [$target getNet]
-  set master [[ord::get_db] findMaster $::env(BYPASS_BUFFER)]
   set name port_bypass_$count
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block $bypass_master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType SIGNAL
   [$buffer findITerm A] connect $head_net
@@ -160,30 +170,9 @@ foreach move $moves {
 }
 puts "Pins moved ahead of hold delay cells: $count"
 
-# Legalize the new buffers alone: every other cell stays where it is
-if {$count > 0} {
-  source $::env(FLOW_DIR)/global_connect.tcl
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  foreach buffer $new_cells {
-    puts "Bypass buffer [$buffer getName] placed at [$buffer getLocation]"
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+# Legalize the new buffers alone and route the touched nets again
+eco_legalize_new_cells $new_cells "Bypass buffer"
+eco_destroy_wires $touched
 global_route -end_incremental -allow_congestion
 if {$count > 0} {
   eco_route_detail $::env(BYPASS_OUTPUT)
