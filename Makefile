@@ -132,6 +132,13 @@ $(STAMPS)/clock_sinks.hash: $(BUILD_DIR)/port_bypass.odb FORCE
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  CLOCK_MIN_ROUTING_LAYER=$(CLOCK_MIN_ROUTING_LAYER) CLOCK_MAX_ROUTING_LAYER=$(CLOCK_MAX_ROUTING_LAYER) ROUTE_CORES=$(ROUTE_CORES)
 
+$(STAMPS)/antenna_buffers.hash: $(BUILD_DIR)/clock_sinks.odb FORCE
+	@$(STAMP) $@ $< flow/antenna_buffers.tcl flow/eco_common.tcl flow/read_libraries.tcl flow/global_connect.tcl \
+	  ANTENNA_BUFFER=$(ANTENNA_BUFFER) DIODE_CELL=$(DIODE_CELL) \
+	  "FILL_CELLS=$(FILL_CELLS)" DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  CLOCK_MIN_ROUTING_LAYER=$(CLOCK_MIN_ROUTING_LAYER) CLOCK_MAX_ROUTING_LAYER=$(CLOCK_MAX_ROUTING_LAYER) ROUTE_CORES=$(ROUTE_CORES)
+
 $(STAMPS)/final.hash: $(BUILD_DIR)/$(FINAL_INPUT).odb FORCE
 	@$(STAMP) $@ $< FINAL_INPUT=$(FINAL_INPUT) flow/final.tcl flow/read_libraries.tcl flow/read_constraints.tcl flow/corner_slack.tcl $(ALL_SDC)
 
@@ -156,6 +163,13 @@ $(BUILD_DIR)/clock_sinks.odb: $(STAMPS)/clock_sinks.hash
 	mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	CLOCK_SINK_INPUT=port_bypass CLOCK_SINK_OUTPUT=clock_sinks \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/clock_sinks.log flow/clock_sinks.tcl
+
+# Macro inputs that still break the antenna rules after the clock sink stage get a buffer beside them
+# (flow/antenna_buffers.tcl)
+$(BUILD_DIR)/antenna_buffers.odb: $(STAMPS)/antenna_buffers.hash
+	mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	ANTENNA_BUFFER_INPUT=clock_sinks ANTENNA_BUFFER_OUTPUT=antenna_buffers \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/antenna_buffers.log flow/antenna_buffers.tcl
 
 # The detailed router alone gets more threads
 $(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash

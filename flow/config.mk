@@ -137,6 +137,9 @@ export BYPASS_BUFFER = sg13g2_buf_8
 # its leaf buffer (um, Manhattan) moves to a nearer leaf, or gets a buffer halfway along its wire
 export CLOCK_SINK_MAX_DISTANCE = 400
 export CLOCK_SINK_BUFFER = sg13g2_buf_8
+# Macro inputs that still break the antenna rules after the clock sink stage get a buffer of this cell
+# beside them (flow/antenna_buffers.tcl)
+export ANTENNA_BUFFER = sg13g2_buf_2
 # The database that the final stage reads
-export FINAL_INPUT = clock_sinks
+export FINAL_INPUT = antenna_buffers
 export ROUTE_CORES                 ?= 12
