@@ -256,7 +256,7 @@ their delays into the 10 pF board load and the figures at the pins that follow f
 outputs. They are late delays without the 5% on-chip variation derate that sign-off adds, and the views
 carry no separate early delays.
 
-.. list-table:: Host bus at the pins, from the Liberty views of the build of commit dc0852c (``make host-bus-table``)
+.. list-table:: Host bus at the pins, from the Liberty views of the build of commit 0c68f98 (``make host-bus-table``)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -266,22 +266,22 @@ carry no separate early delays.
      - Bus after falling ``host_clk``
      - Bus valid before the next rising ``host_clk``
    * - slow
-     - 7.96 ns, 7.74 ns
-     - 8.62 to 9.15 ns
-     - 0.87 to 1.41 ns
-     - 15.76 ns
+     - 7.83 ns, 7.62 ns
+     - 8.49 to 9.01 ns
+     - 0.88 to 1.40 ns
+     - 15.77 ns
    * - typical
-     - 4.92 ns, 4.58 ns
-     - 5.15 to 5.65 ns
-     - 0.56 to 1.07 ns
+     - 4.85 ns, 4.52 ns
+     - 5.09 to 5.59 ns
+     - 0.57 to 1.07 ns
      - 16.22 ns
    * - fast
-     - 3.38 ns, 3.05 ns
-     - 3.43 to 3.86 ns
+     - 3.35 ns, 3.03 ns
+     - 3.41 to 3.83 ns
      - 0.38 to 0.81 ns
      - 16.47 ns
 
-The bus is therefore valid at least 15.76 ns before the rising ``host_clk`` edge that captures it, against
+The bus is therefore valid at least 15.77 ns before the rising ``host_clk`` edge that captures it, against
 the 13.56 ns of the pin budget. The views of the build of commit dc0852c, committed with this document, give the
 host bus a worst setup slack of 1.095 ns against the pin budget at the slow corner (``make handoff-check``),
 within 0.36 ns of sign-off's figure for the same outputs. The last column is half the host period (two core periods, 16.948 ns) plus
@@ -484,10 +484,10 @@ controls, so those captures must be masked, and the memory contents are lost aft
 Layout figures
 --------------
 
-Every figure in this table comes from the tenth whole sign-off run on the build of commit dc0852c
-(runs/signoff_tenth.rst, runs/signoff.csv) or from the build folder of that layout, as its row says.
+Every figure in this table comes from the eleventh whole sign-off run on the build of commit 0c68f98
+(runs/signoff_eleventh.rst, runs/signoff.csv) or from the build folder of that layout, as its row says.
 
-.. list-table:: Figures of the tenth whole sign-off run, build of commit dc0852c
+.. list-table:: Figures of the eleventh whole sign-off run, build of commit 0c68f98
    :header-rows: 1
    :widths: 40 30 30
 
@@ -495,37 +495,37 @@ Every figure in this table comes from the tenth whole sign-off run on the build 
      - Value
      - Source
    * - Static drop of the core grid on VDD (V_grid), self-test load, typical corner
-     - 0.618% of 1.2 V (7.41 mV)
+     - 0.615% of 1.2 V (7.38 mV)
      - sign-off ``ir``
    * - Static drop of the core grid on VSS (V_grid)
-     - 0.532% of 1.2 V (6.38 mV)
+     - 0.537% of 1.2 V (6.44 mV)
      - sign-off ``ir``
    * - Core power at the self-test load, typical corner (P)
-     - 106.23 mW, 88.5 mA at 1.2 V
+     - 106.25 mW, 88.5 mA at 1.2 V
      - sign-off ``power``
    * - Left for bond wires, package and board on VDD (V_board, R_board)
-     - 11.8 mV (0.98%), 0.133 ohm
+     - 11.8 mV (0.99%), 0.134 ohm
      - derived from the rows above
    * - Left for bond wires, package and board on VSS (V_board, R_board)
-     - 12.8 mV (1.07%), 0.145 ohm
+     - 12.8 mV (1.06%), 0.144 ohm
      - derived from the rows above
    * - Output transition at the bond pads into 10 pF, 20% to 80%, slow, typical, fast
      - 2.811 ns, 1.834 ns, 1.298 ns
      - sign-off ``electrical``
    * - Setup slack at the slow corner in func, bist and jtag
-     - +0.470 ns
+     - +0.410 ns
      - sign-off ``slack``
    * - Setup slack at the typical and fast corners
      - +2.064 ns, +2.426 ns
      - sign-off ``slack``
    * - Hold slack, worst of every mode and corner
-     - +0.035 ns (fast)
+     - +0.050 ns (fast)
      - sign-off ``slack``
    * - Port register skew, worst of every mode and corner
-     - 0.861 ns, within its limit in every mode at every corner
+     - 0.878 ns, within its limit in every mode at every corner
      - sign-off ``clocks``
    * - Core clock insertion delay at the slow corner
-     - 2.129 to 3.104 ns (mean 2.399 ns), over the 3.0 ns limit at a group of FFT registers
+     - 2.360 to 2.760 ns (mean 2.445 ns), within the 3.0 ns limit
      - ``scripts/clock_figures.tcl`` on the build
    * - Scan chains
      - 8 chains of 1,580 or 1,581 flip-flops, 6 lockup latches
@@ -537,14 +537,11 @@ left out, and IOVDD and IOVSS were not analysed.
 Open items and what is not delivered
 ------------------------------------
 
-The chip is not signed off. The tenth whole run ended SIGNOFF OPEN with one check open, and one of the
-project's own checks fails on the same build.
+The chip is not signed off. The eleventh whole run ended SIGNOFF OPEN with one check open; the project's
+own checks pass on the same build.
 
 - The output pads cannot meet sign-off's 0.75 ns slew limit on the 10 pF board load at any corner, since
   the pad's own edge is slower (`Output edges`_). No pin inside the core misses its slew limit.
-- The core clock reaches a group of FFT registers 3.104 ns after the ``clk_core`` pad at the slow corner,
-  over the specification's 3.0 ns. Setup and hold are signed off with that insertion, and the hand-off
-  views carry it.
 
 The following is not delivered at all:
 

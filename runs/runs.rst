@@ -335,6 +335,16 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0
      - clean
      - 1.76
+   * - Tree repair off the clock nets, antenna buffer stage, eleventh whole sign-off run (signoff_eleventh.rst)
+     - 0c68f98
+     - GDS; sign-off OPEN: 29 pass, open electrical (bond pads alone); own checks all pass, core clock
+       insertion 2.760 ns
+     - +0.410 (signed off, extracted); +0.016 at global route; +0.380 at placement
+     - 0
+     - +0.050 (every mode)
+     - 0
+     - clean
+     - 1.75
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global

@@ -356,7 +356,9 @@ so at 300 um there are at most three splits, and eight loads, between buffers on
 After the builder, the stage splits every clock net over 8 loads in two behind two buffers, moves each
 register that hangs on a trunk net onto a nearby leaf net or gives it a buffer of its own, because on a
 trunk net it takes the slew at the end of a long wire, and gives the five SPI registers one branch of their
-own so that their skew does not depend on where the tree split them (runs/cts_tree.rst). It then moves
+own so that their skew does not depend on where the tree split them (runs/cts_tree.rst), when they lie
+within 1,000 um of each other; in the placements of the builds of commits dc0852c and 0c68f98 they lie
+1,021 um apart, and the stage leaves them in the tree's own clusters with a warning. It then moves
 each register clock pin that lies more than 400 um from its leaf buffer, as described for the clock sink
 stage below.
 
@@ -386,7 +388,11 @@ amount from the setup of the macro inputs, which have negative setup times on th
 
 After the tree the stage reads the constraints again with propagated clocks, repairs setup for a bounded
 number of passes (``SETUP_REPAIR_PASSES``), repairs hold at the slow and fast corners together with a
-margin of 0.05 ns (``HOLD_SLACK_MARGIN``), legalizes and writes ``cts.odb``. The log reports the slack at
+margin of 0.05 ns (``HOLD_SLACK_MARGIN``), legalizes and writes ``cts.odb``. Every clock net is
+``dont_touch`` through these repairs, and the stage stops if a repair has put a cell on a clock net: with
+both corners loaded the host bus outputs read about -11 ns of setup here, and on the build of commit
+dc0852c the setup repair had put four buffers on tree nets for them, which took the core clock insertion to
+3.104 ns (runs/signoff_eleventh.rst). The log reports the slack at
 each step, the latency and skew of every clock at each corner and the tree's buffer count.
 
 Routing
@@ -480,7 +486,15 @@ the timer no wire parasitics at all, which the first ECO did not notice (runs/ec
 repair also covers the nets that detailed routing left over the rule, so it runs even when timing needs no
 change.
 
-A clock sink stage (``flow/clock_sinks.tcl``) follows the last round. The tree builder can cluster a
+A port bypass stage (``flow/port_bypass.tcl``) follows the last round. The rounds' test sessions can put hold
+delay cells on an input pad's net ahead of its branch to logic that reaches an output port, which the
+mission constraints bound by one core period (``spi_cs_n`` to ``spi_miso``). The stage extracts the last
+round's database at the slow corner, times func mode, and for each failing input-to-output path through
+delay cells moves the path's first logic pin after them onto the net ahead of the first delay cell through
+a ``sg13g2_buf_8`` (``BYPASS_BUFFER``), when that pin's cell reaches output ports alone; it then routes,
+repairs antennas and fills the rows.
+
+A clock sink stage (``flow/clock_sinks.tcl``) follows the port bypass stage. The tree builder can cluster a
 register that lies far from the rest of its cluster onto that cluster's leaf buffer: on the build of commit
 1a06942, ``u_capture/u_fifo/entry[175]`` hung 1,213 um from its ``clk_sample`` leaf buffer, and its
 clock-pin slew at the typical corner was 298 ps against the 150 ps limit. ``flow/clock_sink_moves.tcl``
@@ -489,9 +503,17 @@ nearest leaf of the same clock with a free fanout place, or, where no such leaf 
 puts a ``sg13g2_buf_8`` (``CLOCK_SINK_BUFFER``) halfway along the wire to drive that pin alone. The tree
 stage makes these moves once the tree is built, before timing repair. The clock sink stage looks again on
 the routed database after the last round, makes any moves that the repairs call for, routes the touched
-nets again, repairs antennas, fills the rows and writes ``clock_sinks.odb`` (``FINAL_INPUT``).
+nets again, repairs antennas, fills the rows and writes ``clock_sinks.odb``.
 
-``flow/final.tcl`` reads ``clock_sinks.odb``, stops on any unrouted net, writes ``final.odb``, the netlist
+An antenna buffer stage (``flow/antenna_buffers.tcl``) follows it. The diode repair cannot mend a macro input
+whose LEF gives its gate area from Metal2 up when a long Metal3 run reaches the pin before any diffusion:
+on the build of commit 12f5da9 one history macro's ``A_DIN[12]`` kept a ratio of 260 against 200 through
+every round with 13 diodes on its net. The stage reads ``check_antennas``'s report, stops on a violating pin
+that is not a macro input, puts a ``sg13g2_buf_2`` (``ANTENNA_BUFFER``) beside each violating macro input and
+moves the pin onto its output, then routes, repairs antennas and fills as the clock sink stage does, and
+writes ``antenna_buffers.odb`` (``FINAL_INPUT``).
+
+``flow/final.tcl`` reads ``antenna_buffers.odb``, stops on any unrouted net, writes ``final.odb``, the netlist
 ``final.v`` without physical cells and ``final_pg.v`` with every cell and its supply pins, then extracts
 parasitics, writes ``final.spef`` and reports timing with the flow constraints.
 

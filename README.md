@@ -8,7 +8,7 @@ and the FSK preamble, a detector picks peaks and schedules frames, and one demod
 them. Detect events, headers and payload bytes leave on the east pads. The core clock is 118 MHz at the
 slow corner, with twelve SRAM macros and a 76-pad ring.
 
-![Routed chip, signal metals Metal2 to Metal5, build of commit dc0852c](runs/layout.png)
+![Routed chip, signal metals Metal2 to Metal5, build of commit 0c68f98](runs/layout.png)
 
 The placement of the same build, with the macros and the supply straps, is [runs/placement.png](runs/placement.png).
 
@@ -19,55 +19,76 @@ the test pin map in [doc/test_pins.rst](doc/test_pins.rst), and the plan review 
 
 ## Results
 
-The figures below come from the build of commit dc0852c and its whole sign-off run (the tenth, at commit
-e822d46, [runs/signoff_tenth.rst](runs/signoff_tenth.rst), figures in [runs/signoff.csv](runs/signoff.csv)),
+The figures below come from the build of commit 0c68f98 and its whole sign-off run (the eleventh, at commit
+d0ca8c9, [runs/signoff_eleventh.rst](runs/signoff_eleventh.rst), figures in [runs/signoff.csv](runs/signoff.csv)),
 unless the source column names another. The build was made from an empty build folder in a fresh clone:
-`make all handoff` at commit 32b1415 (17:29 to 20:01, 8 flow and 12 router threads), then `make all handoff`
-at commit dc0852c in the same folder, which ran the new port bypass stage and the stages after it (20:44
-to 20:59). Commit dc0852c changes no input of the stages before the port bypass, so that folder holds a
-clean build of it.
+`make place` at commit b00890a (23:30 to 23:49, 8 flow and 12 router threads), `make all handoff` at commit
+12f5da9 through the clock sink stage (to 03:23), then `make all handoff` at commit 0c68f98, which ran the new
+antenna buffer stage and the stages after it (to 03:43). Neither later commit changes an input of a stage
+that had already run, so the folder holds a clean build of commit 0c68f98.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained sample rate | at least 10.65 MS/s | 10.667 MS/s | bench run `test=workload`, tenth whole run |
-| Bench runs passing on RTL | all | 16 of 16 items (eleven runs) | tenth whole run |
-| Mutants caught | 26 of 30, 14 of 20 | 93.3% of all, 90.0% in control logic; the four survivors are traced in [runs/mutants.rst](runs/mutants.rst) | tenth whole run |
-| Coverage over all runs | 90% of lines and branches | 98.0% of lines, 97.0% of branches | tenth whole run |
-| Logic cells, `LANE_COUNT` = 8 | at most 99,000 in the size check, 1.5 times the `cells` setting of 66,000 in `signoff/cashew_rx.limits.toml` (the requirements estimate about 33,000) | 79,685 in the size check (85,838 synthesized cells) | sign-off `size`, tenth whole run |
-| Die area | at most 10,120,000 um² | 10,112,448 um² (2,976 x 3,398 um) | goal `die_area_um2`, tenth whole run |
+| Sustained sample rate | at least 10.65 MS/s | 10.667 MS/s | bench run `test=workload`, eleventh whole run |
+| Bench runs passing on RTL | all | 16 of 16 items (eleven runs) | eleventh whole run |
+| Mutants caught | 26 of 30, 14 of 20 | 93.3% of all, 90.0% in control logic; the four survivors are traced in [runs/mutants.rst](runs/mutants.rst) | eleventh whole run |
+| Coverage over all runs | 90% of lines and branches | 98.0% of lines, 97.0% of branches | eleventh whole run |
+| Logic cells, `LANE_COUNT` = 8 | at most 99,000 in the size check, 1.5 times the `cells` setting of 66,000 in `signoff/cashew_rx.limits.toml` (the requirements estimate about 33,000) | 79,685 in the size check (85,838 synthesized cells) | sign-off `size`, eleventh whole run |
+| Die area | at most 10,120,000 um² | 10,112,448 um² (2,976 x 3,398 um) | goal `die_area_um2`, eleventh whole run |
 | Core outline | 1.2:1, west and east long, fixed at RTL freeze | 2,095.68 x 2,517.48 um, starting utilization 52.1% | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
 | Spare cells | a group within about 150 um of every logic cell, about 1% of the area | 139 groups of 11 cells and 3 tie cells, 24,211 um² (0.69% of the rows, 1.7% of the synthesized cell area), farthest logic cell 147.1 um from a group | `flow/spares.tcl`, `scripts/check_floorplan.tcl` in CI, [runs/spare_cells.rst](runs/spare_cells.rst) |
 | Setup at placement, func and bist, slow corner | WNS no worse than -0.42 ns | +0.380 ns, TNS 0, ideal clocks (-0.971 ns in the build of commit f9a8c01, on the capture unit's `pop` enable) | `flow/report_timing.tcl` on `detail_place.odb` |
-| Setup at global route, func and bist, slow corner | nearly met before detailed routing | +0.023 ns, TNS 0, 0 overflow | `reports/global_route_timing.rpt` |
-| Setup, signed off | no negative slack | **+0.470 ns** at the slow corner in func, bist and jtag; +2.064 ns typical, +2.426 ns fast; shift and capture +12.765 ns at the slow corner | tenth whole run |
-| Hold, signed off | no negative slack | met in every mode at every corner, +0.035 ns worst (fast), +0.069 ns at the slow corner | tenth whole run |
-| Worst paths | the capture hold off the buffer trees; none of the ten worst on a buffer tree | the capture hold and the FFT and Viterbi control copies are on none of the ten worst (their worst paths +1.18 to +2.47 ns); **each of the ten worst** (+0.470 to +0.487 ns, correlator `seen_ch[2]` to the gain registers, within 278 um) **runs through two short fanout trees** of `buf_1` and `buf_2`, four stages in a row with an inverter | `make path-table`, [runs/signoff_tenth.rst](runs/signoff_tenth.rst) |
-| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed core insertion 2.129 to **3.104 ns** (mean 2.399 ns, skew 0.975 ns), over the limit at a group of FFT registers behind two repair buffers on a tree net (Status); every port group within its skew, utilization 62.35%; longest clock net 1,171.9 um at the tree stage | `make clock-figures`, [runs/signoff_tenth.rst](runs/signoff_tenth.rst) |
-| Clocks, signed off | clock-pin slew at most 150 ps typical; port register skew 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | pass in every mode at every corner (43 of 43 items), clock-pin slew 50.0 ps, port register skew 0.861 ns worst | sign-off `clocks`, tenth whole run |
-| Slew, capacitance, fanout | Liberty and SDC limits | **the 18 output bond pads** over the slew limit on the 10 pF board load (2.811 ns slow, 1.834 ns typical, 1.298 ns fast), which sign-off cannot list; no other pin over its slew limit, and no capacitance or fanout miss | sign-off `electrical`, tenth whole run; `make check-bond-pads`, `make check-slew` |
+| Setup at global route, func and bist, slow corner | nearly met before detailed routing | +0.016 ns, TNS 0, 0 overflow | `reports/global_route_timing.rpt` |
+| Setup, signed off | no negative slack | **+0.410 ns** at the slow corner in func, bist and jtag; +2.064 ns typical, +2.426 ns fast; shift and capture +12.783 ns at the slow corner | eleventh whole run |
+| Hold, signed off | no negative slack | met in every mode at every corner, +0.050 ns worst (fast), +0.074 ns at the slow corner | eleventh whole run |
+| Worst paths | the capture hold off the buffer trees; none of the ten worst on a buffer tree | the capture hold and the FFT and Viterbi control copies are on none of the ten worst (their worst paths +1.18 to +2.47 ns in the build of commit dc0852c); **each of the ten worst** (+0.410 to +0.433 ns, correlator `seen_ch[2]` to the gain registers, within 239 um) **runs through two short fanout trees** of `buf_1` and `buf_2`, four stages in a row with an inverter | `make path-table`, [runs/signoff_eleventh.rst](runs/signoff_eleventh.rst) |
+| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed core insertion 2.360 to 2.760 ns (mean 2.445 ns, skew 0.400 ns; 3.104 ns in release 1.2); every port group within its skew, utilization 62.16%; longest clock net 1,171.9 um at the tree stage | `make clock-figures`, [runs/signoff_eleventh.rst](runs/signoff_eleventh.rst) |
+| Clocks, signed off | clock-pin slew at most 150 ps typical; port register skew 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | pass in every mode at every corner (43 of 43 items), clock-pin slew 60.1 ps, port register skew 0.878 ns worst | sign-off `clocks`, eleventh whole run |
+| Slew, capacitance, fanout | Liberty and SDC limits | **the 18 output bond pads** over the slew limit on the 10 pF board load (2.811 ns slow, 1.834 ns typical, 1.298 ns fast), which sign-off cannot list; no other pin over its slew limit, and no capacitance or fanout miss | sign-off `electrical`, eleventh whole run; `make check-bond-pads`, `make check-slew` |
 | Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,580 to 1,581 flops, 6 lockup latches, spare flops on no chain, the chain check passes on the final database | `make check-scan-final` |
 | Global routing | no overflow | 0 after every route, 8.62 m | `logs/global_route.log` |
-| Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 6.643 m of wire, 760,450 vias | sign-off `routing` and `antenna`, tenth whole run |
-| ECO rounds' own view | within 2% of the core period of sign-off on the same database | each round's worst setup and hold in all five modes at the slow and fast corners equal to sign-off's on the same database, 60 of 60 figures to 0.1 ps (round 1 starts at +0.432 ns setup and -0.221 ns hold in func at the slow corner, round 2 at +0.470 ns, round 3 at -0.426 ns on `spi_cs_n` to `spi_miso`) | `make eco-round-check`, [runs/signoff_tenth.rst](runs/signoff_tenth.rst) |
+| Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets (one macro input given a buffer by the antenna buffer stage), 6.629 m of wire, 757,827 vias | sign-off `routing` and `antenna`, eleventh whole run |
+| ECO rounds' own view | within 2% of the core period of sign-off on the same database | each round's worst setup and hold in all five modes at the slow and fast corners equal to sign-off's on the same database, 60 of 60 figures to 0.1 ps (round 1 starts at +0.432 ns setup and -0.221 ns hold in func at the slow corner, round 2 at +0.470 ns, round 3 at -0.426 ns on `spi_cs_n` to `spi_miso`) | `make eco-round-check` on the build of commit dc0852c, [runs/signoff_tenth.rst](runs/signoff_tenth.rst); not finished on this build when these figures were written |
 | Simulations of the final netlist | pass | scan shift through all eight chains (1,580 to 1,581 cycles, each exact), BIST 20 of 20 results, the planted macro faults read back at their result and first failing address, no unknown control output to 179.5 us | `make own-checks` |
 | Detect latency to the east pads | at most 16 core cycles | at most 15 cycles over 28 detect events in three scenarios, on the RTL and on the final netlist | `make own-checks` |
-| Power at the signed-off period | measured for the IR drop | 106.23 mW with the all-macro BIST workload at the typical corner (46.78 mW of it in the clock network) | sign-off `power`, tenth whole run |
-| Static IR drop | 1.6% per rail | 0.618% (7.41 mV) on the worse rail, fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, tenth whole run |
-| DRC and LVS | clean | both clean (DRC 0 markers; LVS 288,650 instances, 103,398 nets, 0 opens, 0 shorts) | tenth whole run |
-| Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | one net at 200.4 (`u_capture/count[97]`), which may stand; none over 220 | `make macro-antennas` |
+| Power at the signed-off period | measured for the IR drop | 106.25 mW with the all-macro BIST workload at the typical corner (46.86 mW of it in the clock network) | sign-off `power`, eleventh whole run |
+| Static IR drop | 1.6% per rail | 0.615% (7.38 mV) on the worse rail, fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, eleventh whole run |
+| DRC and LVS | clean | both clean (DRC 0 markers; LVS 288,661 instances, 102,811 nets, 0 opens, 0 shorts) | eleventh whole run |
+| Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | two nets at 202.5 and 201.8 (a hold delay cell's input in the capture FIFO and a history output register's scan input), which may stand; none over 220 | `make macro-antennas` |
 | Hand-off views | read back within 2% of the whole run, reproduced exactly by a clean build | LEF, netlists and Liberty at three corners read back; worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the tenth whole run's within 0.1 ps; the host bus timed from each Liberty view within 0.13 to 0.36 ns of sign-off's (bound 0.678 ns); the `rebuilt` check passes on the committed views (11 of 11 items) | `make handoff-check`, [runs/handoff_views.rst](runs/handoff_views.rst) |
 
 ## Status
 
-The design is **not signed off**. The tenth whole sign-off run, on the build of commit dc0852c, ends
+The design is **not signed off**. The eleventh whole sign-off run, on the build of commit 0c68f98, ends
 **SIGNOFF OPEN**: 29 checks pass, among them slack, clocks, DRC, LVS, antenna, routing, IR drop, power,
 equivalence, the RTL comparison, gate-level simulation, crossings, structure, mutants, coverage, the rebuilt
 hand-off views and the die-area goal. One check is open, on its row in [signoff/pending](signoff/pending):
 the output bond pads' slew, whose reason starts with `tool:`. That row covers each slew item whole; in this
 build those items hold the 18 bond pads alone, and `make check-slew` finds no other pin over its limit. The
-run took 76 minutes.
+run took 93 minutes. The release run has not yet been made on this build, so release 1.2 stays the
+declared release (Releases).
 
 Closed in this build:
+
+- **Core clock insertion.** The tree stage now holds every clock net `dont_touch` through its timing
+  repairs and stops if a repair puts a cell on one. On the build of commit dc0852c its setup repair, working
+  on the host bus outputs (about -11 ns with both corners loaded, where the forwarded clock's latency mixes
+  the corners), had put four buffers on tree nets, one of them between the root feed and the register
+  tree, and the routed insertion was 2.129 to 3.104 ns. It is now **2.360 to 2.760 ns** (mean 2.445 ns,
+  skew 0.400 ns) at the slow corner, and `make clock-figures` passes
+  ([runs/signoff_eleventh.rst](runs/signoff_eleventh.rst)).
+- **An antenna at a macro input.** One net into a history macro's `A_DIN[12]` kept a Metal3 ratio of 260
+  against 200 through every ECO round, with 13 diodes on it, because the macro's LEF gives that pin its gate
+  area from Metal2 up. The new antenna buffer stage (`flow/antenna_buffers.tcl`) puts a buffer beside each
+  macro input that `check_antennas` still reports; sign-off's `antenna` check passes.
+- **Hold after the ECO slew buffers.** The rounds' slow flow sessions repair hold once more after their
+  slew buffers. In this build's first round the six slew buffers left -0.211 ns of hold on the session's
+  estimate, and that repair mended it.
+- **Shared code of the routed-database stages.** The port bypass, clock sink and antenna buffer stages share
+  the legalization of new cells and the removal of touched wires (`flow/eco_common.tcl`). The port bypass
+  stage looks its buffer up once, fails on an unknown cell, and skips a pin that an earlier path moved.
+
+Closed in release 1.2 and held in this build:
 
 - **Spare cells.** 139 groups, each of one `sg13g2_sdfrbpq_1`, two NAND2, two NOR2, two inverters, an AOI21,
   an XOR2, a MUX2 and a buffer with three tie cells, are placed as fixed cells before global placement
@@ -79,25 +100,26 @@ Closed in this build:
   crossings pass with them in.
 - **The capture hold path and the long control trees.** The capture unit takes ten registered copies of
   the hold, and the FFT's phase flags and bank select and the Viterbi decoder's hold have a copy for each
-  group of loads (commit f00c039). Their worst paths are now +1.18 to +2.47 ns, where release 1.1's worst
-  path ran through 16 buffers at +0.018 ns and the build of commit f9a8c01's through 12 at +0.083 ns.
-- **The SPI port branch** is on a feed like the clock gates', and the 1.3 mm root wire has a buffer
-  halfway. The longest clock net at the tree stage is 1,171.9 um, within the feeds' bound of 1.2 mm
-  (1,874 um in release 1.1; [runs/cts_feeds.rst](runs/cts_feeds.rst)).
-- **ECO rounds' own timing.** Each round's view of its input equals sign-off's on the same database, in
-  this build as in that of commit f9a8c01 ([runs/eco_timing.rst](runs/eco_timing.rst),
-  [runs/signoff_tenth.rst](runs/signoff_tenth.rst)).
-- **Slew.** The three slow-corner slew misses of the builds of commits f9a8c01 and 5f67089, which the bond
-  pads' row had covered, are gone: the ECO rounds buffer each net still over its limit on the extracted
-  wires (three nets in this build's first round), and `make check-slew` passes.
-- **`spi_cs_n` to `spi_miso`.** The first whole run of this build failed `slack` by 0.235 ns on that path,
-  behind two hold delay cells that the ECO rounds' test sessions had put on the pad's trunk. The new port
-  bypass stage after the last round (`flow/port_bypass.tcl`) moves such a path's logic pin ahead of the
-  delay cells through a buffer, when that logic reaches output ports alone; sign-off now reads +1.507 ns
-  on the path.
+  group of loads (commit f00c039). In the build of commit dc0852c their worst paths were +1.18 to +2.47 ns,
+  where release 1.1's worst path ran through 16 buffers at +0.018 ns; none of this build's ten worst paths
+  starts at them.
+- **No long wire in the core tree.** No clock net is longer than 1,171.9 um at the tree stage, within the
+  feeds' bound of 1.2 mm (1,874 um on release 1.1's SPI branch), and the root wire has a buffer halfway.
+  The README of release 1.2 said that the SPI port branch was on a feed; it was not, in that build or in
+  this one: the five SPI registers lie 1,021 um apart in this placement, over the 1,000 um within which the
+  tree stage gives a port group a branch of its own, so they stay in the tree's clusters (skew 0.080 ns).
+  The branch and its feed were built in the builds of commits 5dc8998 and f9a8c01
+  ([runs/cts_feeds.rst](runs/cts_feeds.rst)).
+- **ECO rounds' own timing.** Each round's view of its input equals sign-off's on the same database
+  (shown on the build of commit dc0852c; `make eco-round-check` was still running on this build when these records were written; [runs/eco_timing.rst](runs/eco_timing.rst)).
+- **Slew.** The ECO rounds buffer each net still over its limit on the extracted wires (six nets in this
+  build's first round), and `make check-slew` passes.
+- **`spi_cs_n` to `spi_miso`.** The port bypass stage after the last round (`flow/port_bypass.tcl`) moved
+  that path's logic pin ahead of a hold delay cell that a test session had put on the pad's trunk (-0.270 ns
+  on its input in this build); sign-off reads a met slack on the path.
 - **Liberty views.** `host_clk` and the host bus have arcs from `clk_core` with positive delays, every
-  view is written in a fixed order, and `make handoff-check` reads the host bus back from each view. The
-  integration notes give the host bus timing ([doc/integration.rst](doc/integration.rst)).
+  view is written in a fixed order and in a session of its own corner, and `make handoff-check` reads the
+  host bus back from each view. The integration notes give the host bus timing ([doc/integration.rst](doc/integration.rst)).
 - **Surviving mutants.** New bench scenarios (`lowsnr` with channel 0 a pass ahead and frames under noise
   bursts, and a new `load` run) catch the correlator, Viterbi, detector CORDIC and demapper bank mutants
   of release 1.1. Four mutants survive, each with a trace of why no output can change
@@ -107,21 +129,16 @@ Open:
 
 - the 18 output bond pads on the 10 pF board load: `[[timing.macro_pin]]` refuses bond pad pins, which are
   neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name, last on the build of
-  commit 5f67089), so the row's reason starts with `tool:`. `scripts/check_bond_pads.py`
+  commit dc0852c), so the row's reason starts with `tool:`. `scripts/check_bond_pads.py`
   (`make check-bond-pads`) stands in.
-- **core clock insertion 3.104 ns** at the slow corner against the specification's 3.0 ns
-  (`make clock-figures`, the one own check that fails on this build): a group of FFT registers sits behind
-  two cells, `rebuffer15338` (`sg13g2_buf_2`) and `rebuffer15337` (`sg13g2_buf_4`), that the clock tree
-  stage's setup repair put on the clock net `clknet_4_15_0_clk_core_in_regs`, ahead of seven of its branch
-  buffers. They are already in `cts.odb`. Setup and hold are signed off with this insertion. Taking the two
-  cells out of the routed tree would move those registers' clock earlier by the two cells' delay, against
-  the paths that the ECO rounds repaired, so the fix is at the tree stage (keep the repair off the tree's nets) and needs the
-  build to be made again from there;
-- each of the ten worst setup paths (+0.470 to +0.487 ns) runs from the correlator's `seen_ch[2]` to a gain
+- the release run on this build (`make release` after the eleventh whole run, which recorded its figures
+  in [runs/signoff.csv](runs/signoff.csv)) has not been made; until it is, release 1.2 stays the declared
+  release and this build is its successor's candidate.
+- each of the ten worst setup paths (+0.410 to +0.433 ns) runs from the correlator's `seen_ch[2]` to a gain
   register of channel 3 through two short fanout trees of `sg13g2_buf_1` and `buf_2` (seven buffers, four
-  stages in a row with an inverter, within 278 um). No path of the ten worst rests on a tree that spans
+  stages in a row with an inverter, within 239 um). No path of the ten worst rests on a tree that spans
   the die, but these short trees remain; sizing their buffers up is what to try next
-  ([runs/signoff_tenth.rst](runs/signoff_tenth.rst)).
+  ([runs/signoff_eleventh.rst](runs/signoff_eleventh.rst)).
 
 RTL freeze is declared at commit 601744c. Five later RTL changes were made for reports: commit 640a937 for
 the RTL comparison, commits 6126da4 and 1ce2449 for the fourth and fifth whole runs' setup reports, and
@@ -131,10 +148,10 @@ FFT's phase flags and bank select and of the Viterbi decoder's hold) is the sixt
 worst paths, and `make equiv-rtl` proves `rx_fft`, `rx_viterbi` and `rx_core` equal to those of commit
 5f67089.
 
-The project's own checks on the same build (`make own-checks` inside `make signoff`) pass 10 of 11: the
-chain check, the bond pad nets, the slew check, the antennas at macro edges, and the simulations of scan
-shift, BIST with and without planted faults, four-state and detect latency on the RTL and the final netlist.
-The clock figures fail on the core insertion above. `make handoff-check` passes. `make own-checks-bad`,
+The project's own checks on the same build (`make own-checks`, run beside the whole run) pass 11 of 11: the
+clock figures, the chain check, the bond pad nets, the slew check, the antennas at macro edges, and the
+simulations of scan shift, BIST with and without planted faults, four-state and detect latency on the RTL
+and the final netlist. `make handoff-check` after the whole run passes. `make own-checks-bad`,
 `make handoff-check-bad` and `make sim-results` were not run on this build; on the build of commit f9a8c01
 (at commit 5f67089) every own check failed its bad input as expected, the read-back failed the three bad
 views, and the six simulations passed.
@@ -149,26 +166,26 @@ Listed weaknesses:
   the history words and read by nobody, so a fault there is not visible at the pins (mutant
   `rx_capture.sv` line 183, traced in [runs/mutants.rst](runs/mutants.rst));
 - the ECO rounds' test sessions can put hold delay cells on the `spi_cs_n` trunk ahead of its branch to
-  `spi_miso`, whose one-period bound only the mission constraints carry. In this build the third round's
-  last session did so with no round left to see the setup miss; the port bypass stage after the rounds
-  mends such an input-to-output path, but the sessions still do not guard against it, and the stage does
-  not act on a path that ends at a register;
-- the ECO rounds' slow flow sessions add their slew buffers after their hold repair, so the faster nets can
-  leave a hold miss (-0.192 ns on the session's estimate in this build's first round, which the second
-  round's sessions did not find again); in the last round no later session would repair it, and only
-  sign-off would see it;
+  `spi_miso`, whose one-period bound only the mission constraints carry. In this build and the one before
+  it the rounds did so; the port bypass stage after the rounds mends such an input-to-output path, but the
+  sessions still do not guard against it, and the stage does not act on a path that ends at a register;
+- the tree stage's timing repair reads the host bus outputs about 11 ns short with both corners loaded,
+  and now leaves the clock nets alone, but it still spends its bounded setup passes on those paths; sign-off
+  times them one corner at a time and passes them;
+- the antenna buffer stage mends macro inputs alone, and stops on any other pin that the diode repair
+  leaves over the rule; the buffer it adds is placed after the ECO rounds, which do not see it;
+- the ECO sessions legalize new and resized cells by their own rule (every unchanged cell locked) and keep
+  their own copy of it, apart from the three stages that share `flow/eco_common.tcl`;
 - the Liberty views carry late delays only, and the host bus slacks from them read 0.13 to 0.36 ns below
-  sign-off's, which credits the clock path shared inside the chip;
+  sign-off's (build of commit dc0852c), which credits the clock path shared inside the chip;
 - the three other surviving mutants (`rx_demapper.sv` lines 90 and 189, `rx_demod.sv` line 436) are traced,
   not caught;
 - the Viterbi decoder's step pipeline clears about 80 registers on one select (`step_hold || state == S_IDLE`),
   whose tree of eight buffers and inverters in a row no copy of the hold can shorten (+2.126 ns at the
-  placement of [runs/place_copies.rst](runs/place_copies.rst); not traced in this build, whose worst path
-  from the step registers is +1.297 ns); `rx_fft`'s `y_bank[1]` reaches its 16 multiplexers through a run
-  of four at the placement trial, and its worst path in this build is +1.178 ns;
-- the stages that edit the routed database (the ECO routing, the clock sink stage and the port bypass)
-  each carry their own copy of the legalization of new cells; a shared procedure in `flow/eco_common.tcl`
-  would change the input of every one of those stages, and was left for a build that reruns them.
+  placement of [runs/place_copies.rst](runs/place_copies.rst); not traced in this build; its worst path
+  from the step registers was +1.297 ns in the build of commit dc0852c); `rx_fft`'s `y_bank[1]` reaches its
+  16 multiplexers through a run of four at the placement trial, and its worst path in the build of commit
+  dc0852c was +1.178 ns.
 
 `model/fault_trials.py` puts its decoder faults into the model through two hooks of `model/fec.py` (the
 compare's cost and the traceback's start state), in place of the copy of the decoder that it carried up to
@@ -177,6 +194,11 @@ fault on channel 1), fails when the hooks are left empty, and `model/check_cases
 vector files equal to the model's.
 
 ## Releases
+
+**Release 1.3 candidate.** The build of commit 0c68f98 (the eleventh whole run: SIGNOFF OPEN on the bond
+pads' `tool:` row alone, own checks 11 of 11) closes release 1.2's core clock insertion miss. Its release run
+(`make release`, which compares its figures with the eleventh run's in `runs/signoff.csv`) has not been made,
+so it is not declared.
 
 **Release 1.2** (tag `v1.2`) is the declared release: the build of commit dc0852c, with the hand-off views
 of commit e822d46 and the records of the commit that declares it ([runs/signoff_tenth.rst](runs/signoff_tenth.rst)).
