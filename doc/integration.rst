@@ -282,9 +282,9 @@ carry no separate early delays.
      - 16.47 ns
 
 The bus is therefore valid at least 15.77 ns before the rising ``host_clk`` edge that captures it, against
-the 13.56 ns of the pin budget. The views of the build of commit dc0852c, committed with this document, give the
-host bus a worst setup slack of 1.095 ns against the pin budget at the slow corner (``make handoff-check``),
-within 0.36 ns of sign-off's figure for the same outputs. The last column is half the host period (two core periods, 16.948 ns) plus
+the 13.56 ns of the pin budget. The views of the build of commit 0c68f98, committed with this document, give the
+host bus a worst setup slack of 1.116 ns against the pin budget at the slow corner (``make handoff-check``),
+within 0.35 ns of sign-off's figure for the same outputs. The last column is half the host period (two core periods, 16.948 ns) plus
 the ``host_clk`` rise delay less the latest bus delay. Because the bus changes only after the falling edge,
 it stays stable across the rising edge by about half a host period.
 
@@ -301,9 +301,9 @@ and its hold is checked against the ``host_clk`` edge half a host period before 
    set_multicycle_path -hold -start 3 -from [get_clocks clk_core] -to [get_clocks host_clk]
 
 ``make handoff-check`` times the bus in this way from each view, with the budget, loads, margins and derates
-of the func constraints, and compares every output's slack with the whole sign-off run. Against the tenth
-whole run, on the build of commit dc0852c, the views read 0.13 to 0.36 ns less slack than sign-off, setup and
-hold, at every corner (worst setup 1.095 ns from the views against 1.382 ns at the slow corner). The difference is the credit that sign-off
+of the func constraints, and compares every output's slack with the whole sign-off run. Against the eleventh
+whole run, on the build of commit 0c68f98, the views read 0.12 to 0.35 ns less slack than sign-off, setup and
+hold, at every corner (worst setup 1.116 ns from the views against 1.388 ns at the slow corner). The difference is the credit that sign-off
 gives for the clock path that launch and capture share inside the chip, from the ``clk_core`` pad through the
 divider and the host clock mux, which two separate arcs cannot share.
 

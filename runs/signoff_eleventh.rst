@@ -338,7 +338,10 @@ on the final netlist, the bond pad nets, the slew check, and the antennas at mac
 read 202.5 (Metal2, a hold delay cell's input in the capture FIFO) and 201.8 (Metal4, a history output
 register's scan input) against 200 and may stand, with none over 220.
 
-``make handoff-check`` was started after the whole run; its result is in the README.
+``make handoff-check`` after the whole run (05:20 to 05:25) passed: every view read back, the worst setup and
+hold of every mode and corner from the netlist, SPEF and SDC equal to the whole run's within 0.1 ps, and
+the host bus timed from each Liberty view 0.12 to 0.35 ns below sign-off's (worst setup 1.116 ns from the
+views against 1.388 ns, on ``host_data[7]``), within the bound of 0.678 ns.
 
 ``make eco-round-check`` ran beside the whole run at low priority and had not finished when this record was
 written. Not run on this build: ``make own-checks-bad``, ``make handoff-check-bad``, ``make sim-results``,

@@ -55,7 +55,7 @@ that had already run, so the folder holds a clean build of commit 0c68f98.
 | Static IR drop | 1.6% per rail | 0.615% (7.38 mV) on the worse rail, fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, eleventh whole run |
 | DRC and LVS | clean | both clean (DRC 0 markers; LVS 288,661 instances, 102,811 nets, 0 opens, 0 shorts) | eleventh whole run |
 | Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | two nets at 202.5 and 201.8 (a hold delay cell's input in the capture FIFO and a history output register's scan input), which may stand; none over 220 | `make macro-antennas` |
-| Hand-off views | read back within 2% of the whole run, reproduced exactly by a clean build | LEF, netlists and Liberty at three corners read back; worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the tenth whole run's within 0.1 ps; the host bus timed from each Liberty view within 0.13 to 0.36 ns of sign-off's (bound 0.678 ns); the `rebuilt` check passes on the committed views (11 of 11 items) | `make handoff-check`, [runs/handoff_views.rst](runs/handoff_views.rst) |
+| Hand-off views | read back within 2% of the whole run, reproduced exactly by a clean build | LEF, netlists and Liberty at three corners read back; worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the eleventh whole run's within 0.1 ps; the host bus timed from each Liberty view within 0.12 to 0.35 ns of sign-off's (bound 0.678 ns); the `rebuilt` check passes on the committed views (11 of 11 items) | `make handoff-check`, [runs/handoff_views.rst](runs/handoff_views.rst) |
 
 ## Status
 
@@ -176,8 +176,8 @@ Listed weaknesses:
   leaves over the rule; the buffer it adds is placed after the ECO rounds, which do not see it;
 - the ECO sessions legalize new and resized cells by their own rule (every unchanged cell locked) and keep
   their own copy of it, apart from the three stages that share `flow/eco_common.tcl`;
-- the Liberty views carry late delays only, and the host bus slacks from them read 0.13 to 0.36 ns below
-  sign-off's (build of commit dc0852c), which credits the clock path shared inside the chip;
+- the Liberty views carry late delays only, and the host bus slacks from them read 0.12 to 0.35 ns below
+  sign-off's, which credits the clock path shared inside the chip;
 - the three other surviving mutants (`rx_demapper.sv` lines 90 and 189, `rx_demod.sv` line 436) are traced,
   not caught;
 - the Viterbi decoder's step pipeline clears about 80 registers on one select (`step_hold || state == S_IDLE`),
