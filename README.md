@@ -225,7 +225,8 @@ exactly, but was not declared, because three slow-corner slew misses lay under t
 1.0 was the build of commit d511e0c ([runs/signoff_sixth.rst](runs/signoff_sixth.rst)).
 
 `make test` (the CI command) passed on clean clones with an empty home of commits e822d46 (701 s) and
-0e6ce8e (438 s), the commit that declares release 1.2; the commit after it changes only this sentence.
+0e6ce8e (438 s), the commit that declares release 1.2, and of commit 0c68f98 (600 s), the flow of the
+release 1.3 candidate; the commits after it change hand-off views and records only.
 
 ## Building
 
@@ -238,7 +239,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy
 | `make` | Every stage from synthesis to the GDS, with the timing reports at placement and global route |
 | `make test` | The project's test: the model vectors and sign-off's function checks with coverage and mutants, beside the flow through global placement with its checks, the bad-floorplan check and an early sign-off run |
 | `make place` | Synthesis, floorplan with pad ring and macros, scan replacement, power grid, spare cells, global placement, scan stitching, detailed placement, timing in every mode |
-| `make cts`, `make route`, `make final` | Clock tree and timing repair, global and detailed routing, the timing ECO in three rounds (extraction, repair sessions by corner and constraints, replayed routing), the port bypass stage (input-to-output paths moved ahead of hold delay cells), the clock sink stage, the final database, netlists and parasitics |
+| `make cts`, `make route`, `make final` | Clock tree and timing repair, global and detailed routing, the timing ECO in three rounds (extraction, repair sessions by corner and constraints, replayed routing), the port bypass stage (input-to-output paths moved ahead of hold delay cells), the clock sink stage, the antenna buffer stage (a buffer beside each macro input still over the antenna rules), the final database, netlists and parasitics |
 | `make gds` | DEF, stream with every cell layout, seal ring and fill |
 | `make handoff` | Hand-off views of the final build in `build/cashew_rx/handoff/`: the GDS, a LEF abstract, Liberty models in func mode and SPEF at the slow, typical and fast corners, the netlist with and without supply pins, SDC for each mode with propagated clocks, and the test pin map tables |
 | `make handoff-commit` | Copies the LEF, Liberty and SDC views to `handoff/` and the pin map tables to `doc/`, where sign-off compares them with the rebuilt ones |
