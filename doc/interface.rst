@@ -290,7 +290,7 @@ Registers are 16 bits wide. Unused bits read 0. Addresses not listed read 0 and 
      - W
      - none
      - Bits 1:0 are the signs of I and Q of the tap (1 for negative). A write stores the tap and increments
-       REF_INDEX bits 7:0, from 255 to 0 with bit 8 unchanged.
+       REF_INDEX bits 7:0, from 255 to 0 with bit 8 unchanged. Reads 0.
    * - 0x0B
      - DETECT_COUNT
      - R
@@ -388,7 +388,8 @@ Where requests meet
        reset too and resumes at the next ``smp_frame``. Registers keep their values.
    * - BIST_START during traffic
      - Accepted. The receiver is held in reset for the run (about 87 us), samples are not taken, and the
-       receiver restarts from reset afterwards with a new blind interval.
+       receiver restarts from reset afterwards with a new blind interval. Register and reference tap
+       writes made during the run are stored and apply after it.
    * - BIST_START with ``rst_n`` low, during a soft reset or during a run
      - Refused, refused reads 1, and no run starts. The core counts as in reset while the receiver is held.
    * - ``rst_n`` low during a BIST run

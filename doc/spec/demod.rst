@@ -72,7 +72,7 @@ samples are written, and the frame is lost when its oldest sample may already be
      - 512
    * - FSK block
      - up to 427
-     - 427
+     - 427, the last block too
      - 496
 
 The lost ages leave 16 samples of margin against the 512-word history after the first sample that the

@@ -169,8 +169,8 @@ with metric 0 for state 0 and 32 for every other state, which keeps every differ
 below 128. A branch costs the sum over its two coded bits of s for an expected 0 and 7 - s for an
 expected 1.
 
-The traceback of a job that ends its frame starts in state 0. Any other job starts in the state with the
-lowest metric, the lowest state number on a tie. The K = 4 code runs on states 0 to 7 of the array. Units 4
+The traceback of a job that ends its frame, and of the OFDM PHR job, starts in state 0. Any other job
+starts in the state with the lowest metric, the lowest state number on a tie. The K = 4 code runs on states 0 to 7 of the array. Units 4
 to 7 then take their predecessors from states 0 to 7.
 
 When a job does not end its frame, the decoder saves the 64 metrics as they stood after step D and the

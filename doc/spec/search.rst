@@ -92,7 +92,8 @@ design reads it as follows and sends no PSDU after it.
    * - b3
      - new mode FEC
    * - b4 to b10
-     - new mode: page bit (b4), modulation scheme (b5, b6: 0 SUN FSK, 1 SUN OFDM), mode (b7 to b10)
+     - new mode: page bit (b4), modulation scheme (b5 and b6, b5 the more significant, with 0 SUN FSK
+       and 1 SUN OFDM), mode (b7 to b10)
    * - b11 to b14
      - BCH(15,11) check bits of b0 to b10 with generator x^4 + x + 1, b0 the highest power
    * - b15
@@ -143,7 +144,8 @@ that was not written since the reset.
    * - STF
      - 16 taps, one period of the STF, used for tap t as entry t mod 16
    * - FSK
-     - K taps, the preamble from a bit boundary with a 0 bit, start phase pi/4
+     - K taps, the preamble from a bit boundary with a 0 bit, start phase pi/4. Tap t is taken t + 1
+       sample periods after the bit boundary, and a part that is exactly 0 counts as positive.
    * - Tap value
      - {I sign, Q sign}, 1 negative, the signs of the reference waveform
    * - Loading
@@ -255,7 +257,9 @@ tie. Every channel has its own state, and a detect event is sent at most once fo
 The mode is decided after the detect event. The detector takes the largest level codes of both
 waveforms over results 2 B + 1 to 2 B + 64 after the detection (the first 2 B results may hold the
 onset of the burst, whose gain is still that of the noise). FSK wins when its margin is larger, or when
-the search allows FSK only. The decided mode can differ from the detect record's.
+the search allows FSK only, and OFDM wins when the search allows OFDM only. The decision uses the search
+that is in force when it is made (``CH_MODE``, or a mode switch). The decided mode can differ from the
+detect record's.
 
 OFDM frames
 ~~~~~~~~~~~
@@ -278,13 +282,19 @@ samples early in 589 of 594 frames at 30 dB SNR and in 587 of 594 at 20 dB. The 
 samples late, where the last STF segments still rose above the edge. At 10 dB and below the estimate
 can also fall 32 samples early.
 
-``job_cfo`` comes from the angle of R at the reference level's result. A vectoring CORDIC with 12
-steps measures the angle a of R in units of 2 pi/16384 (R first shifted right until both parts lie
-below 2^14), and ``job_cfo`` = (1424 a + 145556) / 65536, rounded down. The factor 1424 includes a
+``job_cfo`` comes from the angle of R at the reference level's result. R is first shifted right by the
+least s (0 to 2) for which both parts have a magnitude below 2^(14 + s). A vectoring CORDIC then
+measures the angle a of R in units of 2 pi/16384, as the pilot phase CORDIC of the demodulation chapter
+does. A vector with a negative real part is first turned by pi (8192), then steps i = 0 to 11 turn it
+towards the real axis by atan(2^-i) (2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5, 3, 1), in the
+direction of the sign of the imaginary part (zero counts as positive). The shifts are arithmetic, and
+a is kept as a signed 14-bit value.
+``job_cfo`` = (1424 a + 145556) / 65536, rounded down. The factor 1424 includes a
 correction of the slope (1.046) and the offset that the sign references give. In the model the
 residual error is within about 2 units (650 Hz) over -40 to 40 kHz. A job's channel is then held in an
 idle interval until the result index reaches ``job_start`` + 320 + K, so the STF tail and the LTF
-cannot raise a second detection. A track that has not ended after 1536 results is dropped.
+cannot raise a second detection. A track that has not ended 1536 results after its detection is
+dropped, and the channel searches again from the next result.
 
 FSK frames
 ~~~~~~~~~~
