@@ -252,8 +252,10 @@ record of 2 octets, ``dm_fsk_phr`` bits 15:8 first.
 Payload octets leave in order as each job decides them, up to L octets in all. The job that ends the frame
 fills the record up to L octets with zeros if the frame held fewer bits, and ``rec_last`` marks octet L.
 ``frame_pulse`` follows the frame's last octet, and also ends a frame with L = 0, which sends no payload
-record. A frame that ``rx_demod`` drops for an overrun never gets its last job, so its payload record stops
-without ``rec_last``, and the status record of code 1 on that channel tells the host why.
+record. An uncoded FSK frame with L = 0 has no bits to demodulate, but it still sends its 2-octet header
+record and counts as a finished frame (FRAME_COUNT, IRQ_STATUS bit 1). A frame that ``rx_demod`` drops
+for an overrun never gets its last job, so its payload record stops without ``rec_last``, and the status
+record of code 1 on that channel tells the host why.
 
 ``rec_valid`` holds each octet until ``rec_ready``. The decoder sends nothing else while it waits, so a
 slow host slows the decoder but loses nothing.
