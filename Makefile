@@ -366,7 +366,8 @@ HANDOFF_SCRIPT := flow/handoff.tcl flow/corner_libraries.tcl flow/read_constrain
 
 TEST_PINS_TABLES := $(addprefix $(HANDOFF_DIR)/,test_pins_pads.inc test_pins_chains.inc)
 
-.PHONY: handoff handoff-commit handoff-check handoff-check-bad test-pins host-bus-table
+.PHONY: handoff handoff-commit handoff-check handoff-check-bad test-pins host-bus-table check-spi-read \
+  check-spi-read-build check-spi-read-bad
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(TEST_PINS_TABLES)
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/final.gds
@@ -420,6 +421,19 @@ host-bus-table:
 	python3 scripts/host_bus_table.py 10 $(shell python3 -c "print(4 * $(ABC_CLOCK_PERIOD_IN_PS) / 1000)") \
 	  $(foreach corner,$(HANDOFF_CORNERS),handoff/$(DESIGN_NAME)_$(corner).lib)
 
+# SPI read timing at the pins from the slow Liberty view, against the bounds of the mission constraints: the
+# committed view in CI, the build's own view among the own checks
+check-spi-read:
+	python3 scripts/check_spi_read.py constraints/mission.sdc handoff/$(DESIGN_NAME)_slow_1p08V_125C.lib
+
+check-spi-read-build: $(HANDOFF_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.lib
+	python3 scripts/check_spi_read.py constraints/mission.sdc $<
+
+check-spi-read-bad:
+	status=0; out=$$(python3 scripts/check_spi_read.py constraints/mission.sdc tests/cases/spi_read_bad.lib) || status=$$?; \
+	echo "$$out"; \
+	test $$status -ne 0 && echo "$$out" | grep -q "^SPI READ CHECK FAIL: falling SCLK to MISO .*, eighth rising SCLK"
+
 # Read every view back in the tool that uses it, and compare its slack in every mode and corner, and the
 # output slack of the host bus timed from each Liberty view, with the figures of a whole sign-off run
 HANDOFF_REFERENCE ?= $(SIGNOFF_OUT)/whole/report.json
@@ -456,7 +470,7 @@ FORCE:
 # Project test: sign-off's function checks, the model vectors, the flow through placement and its checks
 SIGNOFF_CONFIG := signoff/cashew_rx.toml
 SIGNOFF_OUT := build/signoff
-TEST_CHECK_STEPS := test-vectors test-size-split-bad test-function
+TEST_CHECK_STEPS := test-vectors test-size-split-bad check-spi-read check-spi-read-bad test-function
 TEST_FLOW_STEPS := test-flow test-floorplan-bad test-early
 TEST_STEPS := $(TEST_CHECK_STEPS) $(TEST_FLOW_STEPS)
 
@@ -547,7 +561,7 @@ equiv-rtl-bad:
 # The project's own checks beside sign-off, on the final netlist and the tree database
 OWN_NETLIST ?= $(BUILD_DIR)/final.v
 OWN_CHECKS := bist-sim bist-fault-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency \
-  detect-latency-netlist check-bond-pads check-slew macro-antennas
+  detect-latency-netlist check-bond-pads check-slew macro-antennas check-spi-read-build
 SIM_CHECKS := scan-sim bist-sim bist-fault-sim xprop-sim detect-latency detect-latency-netlist
 .PHONY: own-checks own-checks-bad sim-results signoff release path-table path-table-place $(OWN_CHECKS)
 
@@ -638,6 +652,7 @@ own-checks-bad: $(OWN_NETLIST) $(BUILD_DIR)/cts.odb $(BUILD_DIR)/final_slow_chec
 	  $(OPENROAD) -log $(BUILD_DIR)/bad/check_slew.log scripts/check_slew.tcl
 	grep -q "^SLEW CHECK FAIL: .* pins over their slew limit" $(BUILD_DIR)/bad/check_slew.log
 	! python3 scripts/check_bond_pads.py tests/cases/bond_pads_bad.v constraints/mission.sdc $(IO_CORNER_LIBS)
+	$(MAKE) --no-print-directory check-spi-read-bad
 	awk -v cell=RM_IHPSG13_2P_512x32_c2_bm_bist -v 'instance=g_hist[5]' -v pin=B_BIST_WEN -v "value=1'b0" \
 	  -f tests/cases/cut_pin.awk $(OWN_NETLIST) > $(BUILD_DIR)/bad/bist_cut.v
 	! BIST_DIR=$(BUILD_DIR)/bad/bist scripts/bist_sim.sh $(BUILD_DIR)/bad/bist_cut.v

@@ -54,17 +54,36 @@ set_input_delay -clock clk_tck -min 0.0 $jtag_inputs
 set_output_delay -clock clk_tck -max [expr {0.40 * $tck_period}] [get_ports jtag_tdo]
 set_output_delay -clock clk_tck -min 0.0 [get_ports jtag_tdo]
 
-# The resets and the SPI pins are asynchronous and pass two-flop synchronizers. Bound each path to one core
-# period and drop the hold check, which has no meaning without a clock.
-set async_inputs [get_ports {rst_n jtag_trst_n spi_sclk spi_cs_n spi_mosi}]
-set_max_delay $core_period -ignore_clock_latency -from $async_inputs
-set_false_path -hold -from $async_inputs
+# The resets are asynchronous and pass two-flop synchronizers. Bound each path to one core period and drop
+# the hold check, which has no meaning without a clock.
+set reset_inputs [get_ports {rst_n jtag_trst_n}]
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
 
-# SPI data out and the interrupt are levels that the host samples with its own clock. Bound them to one core
-# period, with no hold check for the same reason.
-set async_outputs [get_ports {spi_miso irq}]
-set_max_delay $core_period -ignore_clock_latency -to $async_outputs
-set_false_path -hold -to $async_outputs
+# The interrupt is a level that the host samples with its own clock. Bound it to one core period, with no
+# hold check for the same reason.
+set_max_delay $core_period -ignore_clock_latency -to [get_ports irq]
+set_false_path -hold -to [get_ports irq]
+
+# SPI inputs, oversampled through two-flop synchronizers. A falling SCLK edge moves the spi_miso register at
+# most 3 core periods after the set-up it just missed, and the eighth rising edge loads bit 15 within 4, so the
+# read timing at the pins is the input set-up plus those periods plus the clk_core to spi_miso delay. Bound the
+# set-up with the clock insertion counted, which -ignore_clock_latency would leave out. No hold check applies.
+set spi_input_setup 3.0
+set spi_inputs [get_ports {spi_sclk spi_cs_n spi_mosi}]
+set_max_delay $spi_input_setup -from $spi_inputs
+set_false_path -hold -from $spi_inputs
+
+# SPI data out, from the rising clk_core edge at its pin into the board load. With the set-up above, MISO is
+# valid within 3.0 + 3 x 8.474 + 9.5 = 37.9 ns of a falling SCLK edge and bit 15 within 46.4 ns of the eighth
+# rising edge. No hold check applies, because the host samples a level.
+set spi_miso_delay 9.5
+set_max_delay $spi_miso_delay -to [get_ports spi_miso]
+set_false_path -hold -to [get_ports spi_miso]
+
+# The spi_cs_n pad also forces spi_miso to 0 through a gate, a path that no clock starts. Hold it to one core
+# period, which this pair of ports needs in place of the two bounds above.
+set_max_delay $core_period -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
 # Sample FIFO: Gray pointers and the FIFO words cross between the sample and core clocks, the words qualified
 # by a synchronized pointer. Bound every crossing to one core period, so that pointer bits arrive within a

@@ -234,12 +234,21 @@ corner.
      - Changes after the falling edge and is valid at least 40 ns before the next rising edge
    * - ``spi_miso``
      - falling ``spi_sclk``
-     - 34 ns
-     - Valid at most 34 ns after the falling edge (after the eighth rising edge for bit 15)
+     - 37.9 ns
+     - Valid at most 37.9 ns after the falling edge, and bit 15 at most 46.4 ns after the eighth rising
+       edge
    * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``rst_n``, ``jtag_trst_n``, ``irq``
      - none
      - asynchronous
      - Inputs pass two-flop synchronizers in their domain. ``irq`` is a level.
+
+The ``spi_miso`` figures follow from the bounds that the mission constraints put on the SPI pins, with the
+core clock insertion counted: 3.0 ns of set-up for each SPI input against ``clk_core`` and 9.5 ns from
+``clk_core`` to ``spi_miso`` into 10 pF. The host chapter of the specification derives them. They hold
+once a layout made under these bounds is signed off. Until then, take the figures of the build of commit
+0c68f98 as estimates: its slow Liberty view gives 35.5 ns and 43.2 ns (``make check-spi-read``), and it was
+timed only against the older bound of one core period without the clock insertion. ``spi_miso`` falls to
+0 at most one core period (8.47 ns) after ``spi_cs_n`` rises.
 
 Sign-off times ``jtag_tms`` and ``jtag_tdi`` as settling 40 ns after the rising edge of TCK. A controller
 that changes them on the falling edge, as most do, is 10 ns later at 10 MHz, plus its own output delay and
@@ -542,6 +551,8 @@ own checks pass on the same build.
 
 - The output pads cannot meet sign-off's 0.75 ns slew limit on the 10 pF board load at any corner, since
   the pad's own edge is slower (`Output edges`_). No pin inside the core misses its slew limit.
+- No signed-off layout has yet been made under the SPI bounds that give the ``spi_miso`` figures
+  (`Pin timing`_).
 
 The following is not delivered at all:
 

@@ -214,11 +214,12 @@ The SPI slave uses mode 0 (clock idle low, data taken on the rising edge), most 
      - Write data, or read data shifted out on ``spi_miso``
 
 For a read, ``spi_miso`` carries the register value during the 16 data clocks. It changes after the falling
-edge of ``spi_sclk`` and is valid at the rising edge. The register value is taken when the eighth rising
-edge is seen. A write takes effect at most 4 core cycles after the core sees the 24th rising edge, which is
-at most about 60 ns after that edge. A transfer that ends before its 24th rising edge is ignored. Clocks
-after the 24th are ignored, and a write that they follow stands. Keep ``spi_cs_n`` high for at least
-200 ns between transfers, and keep each phase of ``spi_sclk`` at least 17 ns long.
+edge of ``spi_sclk`` and is valid at the rising edge if each low phase of ``spi_sclk`` lasts at least 37.9 ns
+plus your set-up time and the board delay of ``spi_miso``. The register value is taken when the eighth rising
+edge is seen. A write takes effect at most 4 core cycles after the core sees the 24th rising edge, which is at
+most about 60 ns after that edge. A transfer that ends before its 24th rising edge is ignored. Clocks after
+the 24th are ignored, and a write that they follow stands. Keep ``spi_cs_n`` high for at least 200 ns between
+transfers, and keep each phase of ``spi_sclk`` at least 17 ns long.
 
 Registers
 ---------

@@ -130,10 +130,38 @@ less than the 50 ns of a 10 MHz clock. While the synchronized ``spi_cs_n`` is hi
 Each rising edge shifts MOSI into a 24-bit register and counts, up to 31.
 
 A read takes the register value one core cycle after the eighth rising edge has been seen, that is once
-the R/nW bit and the address are in. Bit 15 is on ``spi_miso`` at most 34 ns after the eighth rising
-edge, and each falling edge from the ninth on shifts the next bit out. A falling edge reaches the
-``spi_miso`` register 2 to 3 core cycles later (at most 25.4 ns). At 10 MHz this leaves about 20 ns before
-the next rising edge for the output pad (about 4.2 ns into 10 pF), the board and the master's set-up.
+the R/nW bit and the address are in, and each falling edge from the ninth on shifts the next bit out. An
+SCLK edge is taken by the first core edge whose set-up window it meets at the synchronizer, which is at
+most one core period plus the input set-up after it reaches the pin. A falling edge then moves the
+``spi_miso`` register two core cycles later, and the eighth rising edge loads bit 15 three cycles later.
+The pin follows the register by the ``clk_core`` to ``spi_miso`` delay. The input set-up and that delay
+both count the core clock insertion, and the mission constraints bound them at the pins to 3.0 ns for
+every SPI input and 9.5 ns into 10 pF.
+
+.. list-table:: SPI read timing at the pins
+   :header-rows: 1
+   :widths: 34 36 15 15
+
+   * - Path
+     - Sum
+     - Bound
+     - Estimate
+   * - Falling SCLK edge to the next bit valid
+     - set-up + 3 x 8.474 ns + ``spi_miso`` delay
+     - 37.9 ns
+     - 35.5 ns
+   * - Eighth rising SCLK edge to bit 15 valid
+     - set-up + 4 x 8.474 ns + ``spi_miso`` delay
+     - 46.4 ns
+     - 43.2 ns
+
+The estimates come from the slow Liberty view of the build of commit 0c68f98 (1.82 ns of set-up for a
+falling SCLK edge, 1.09 ns for a rising one, 8.24 ns to ``spi_miso``), which ``make check-spi-read`` reads
+and holds to the bounds. Each SCLK low phase of a read must therefore last at least 37.9 ns plus the
+master's set-up and the board delay of ``spi_miso``. With the high phase at its least of 17 ns, the eighth
+and ninth rising edges are then at least 54.9 ns apart, which covers bit 15. A 10 MHz clock with a 50 ns
+low phase leaves 12.1 ns for the master and the board.
+
 ``spi_miso`` is gated in ``cashew_rx`` with the ``spi_cs_n`` pad itself, so it is 0 as soon as
 ``spi_cs_n`` rises. The gate is open in test mode, because a path from one pad to another cannot meet the
 tester's 45% budgets at both ends. They leave 4 ns of the 40 ns period, and the output pad alone takes

@@ -253,6 +253,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy
 | `make own-checks`, `make own-checks-bad` | BIST with and without planted macro faults, four-state and scan shift simulations of the final netlist, clock figures, chain check and detect latency on the RTL and the final netlist, the bond pad nets, the slew of every other pin at the slow corner (`make check-slew`) and the antennas at macro edges, and each check on its bad input |
 | `make sim-results` | The simulation results of a build (scan shift, BIST, planted faults, four-state, detect latency on the RTL and the final netlist), summarized in `reports/sim_results.txt` of the build folder |
 | `make host-bus-table` | The host bus rows of the integration notes' timing table, from the committed Liberty views (`scripts/host_bus_table.py`) |
+| `make check-spi-read`, `make check-spi-read-bad` | The SPI read timing at the pins (falling SCLK to MISO, eighth rising SCLK to bit 15) from the committed slow Liberty view, held to the bounds that the mission constraints give, then the same check on a bad view, which must fail (`scripts/check_spi_read.py`) |
 | `make size-split` | The specification's logic cells by unit (`doc/size_split.inc`) from the build's synthesis statistics |
 | `python3 model/cases.py --out tests/cases` | Regenerates the bench vectors from the model |
 | `signoff run signoff/cashew_rx.toml` | The whole sign-off; `-D build=FOLDER` judges another build folder |
