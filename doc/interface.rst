@@ -157,8 +157,9 @@ while ``host_valid`` is 0. The output delay budget is 40% of the host period (13
      - 0
      - A frame was lost because its samples were overwritten in the history before they were read.
    * - 1
-     - 0xFF
-     - A frame was lost because the demodulation path had not taken the frames already waiting.
+     - 1
+     - A frame was dropped because its channel was still receiving an earlier frame, which goes on. This
+       happens when a collision or noise raises a detection during a frame.
    * - 2
      - 0
      - A header failed its check and the frame is dropped. This is an OFDM PHR with a wrong header check

@@ -17,6 +17,15 @@ REC_STATUS = 3
 STATUS_FRAME_LOST = 1
 STATUS_DETECT_LOST = 4
 
+# Written samples between the result or sample that issues a job and the cycle in which rx_demod takes it.
+# An OFDM job follows the pass schedule, which lags the writes by up to about three passes.
+OFFER_EXTRA = 16
+FSK_OFFER_LATE = 4
+
+# Samples past the lost age of a frame's last step by which its context is free: a scan pass, an LTF step
+# and a symbol step of other channels, and the step itself
+FREE_EXTRA = 64
+
 # An OFDM PHR error is known once the LTF (320 samples) and the PHR symbol (160) are in
 PHR_END = 480
 
@@ -87,6 +96,23 @@ def status_time(job, record):
     return job["start"] + PHR_END
 
 
+def offer_window(job, lane_count):
+    """First and last written count of the channel at which rx_demod can take a job."""
+    if job["mode"] == 1:
+        return job["issue"] + 1, job["issue"] + FSK_OFFER_LATE
+    return job["issue"] + 1, job["issue"] + 3 * lane_count + OFFER_EXTRA
+
+
+def busy_window(units, words, job):
+    """Written counts from which the frame of a taken job may have ended, and by which it has ended."""
+    demod = units["demod"]
+    phr = None
+    if job["mode"] == 0:
+        phr = units["fec"].decode_phr(demod.demod_items(words, job)[0])
+    position, ready_age, lost_age = demod.last_step(job, phr)
+    return position + ready_age, position + lost_age + FREE_EXTRA
+
+
 def run_channel(units, channel, samples, registers, lane_count):
     """Host records of one channel: dict of record type to byte list, and a log of what happened."""
     # capture and search the channel
@@ -102,7 +128,21 @@ def run_channel(units, channel, samples, registers, lane_count):
     # run every job to its end within the stream
     timed_status = [(record["index"], [record["code"], record["arg"]]) for record in status]
     frames = []
+    dropped = []
+    busy = None
     for job in jobs:
+        # drop a job whose channel is still receiving a frame
+        offer_first, offer_last = offer_window(job, lane_count)
+        if busy is not None and offer_first <= busy[1]:
+            if offer_last >= busy[0]:
+                raise ModelError("ch%d: the job issued at sample %d reaches rx_demod at written count %d to %d, "
+                                 "while the frame before it ends between %d and %d, so whether it is taken "
+                                 "depends on cycle timing" % (channel, job["issue"], offer_first, offer_last,
+                                                              busy[0], busy[1]))
+            record = [STATUS_FRAME_LOST, units["demod"].LOST_BUSY]
+            timed_status.append((job["issue"], record))
+            dropped.append(job)
+            continue
         try:
             records = units["demod"].demod_frame(words, job, units["fec"])
         except IndexError:
@@ -124,12 +164,14 @@ def run_channel(units, channel, samples, registers, lane_count):
         streams[REC_HEADER] += decoded["header"]
         streams[REC_PAYLOAD] += decoded["payload"]
         frames.append(decoded)
+        busy = busy_window(units, words, job)
 
     # merge status records by sample
     for _, record in sorted(timed_status, key=lambda entry: entry[0]):
         streams[REC_STATUS] += record
 
-    log = {"words": words, "events": events, "jobs": jobs, "status": timed_status, "frames": frames}
+    log = {"words": words, "events": events, "jobs": jobs, "status": timed_status, "frames": frames,
+           "dropped": dropped}
     return streams, log
 
 
@@ -175,6 +217,9 @@ def describe(result):
             print("  ch%d job %s start %d cfo %d: header %s, %d payload bytes, status %s"
                   % (channel, "FSK" if job["mode"] else "OFDM", job["start"], cfo,
                      bytes(frame["header"]).hex(), len(frame["payload"]), frame["status"]))
+        for job in log["dropped"]:
+            print("  ch%d job %s start %d dropped, the channel's frame is still under way"
+                  % (channel, "FSK" if job["mode"] else "OFDM", job["start"]))
         for index, record in log["status"]:
             print("  ch%d status code %d argument %d near sample %d" % (channel, record[0], record[1], index))
     print("  counters " + ", ".join("%s %d" % item for item in result["registers"].items()))

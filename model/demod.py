@@ -15,6 +15,14 @@ LOST_LIMIT = 496
 TURN_SAMPLES = 128
 STATUS_LOST = 1
 STATUS_PHR_ERROR = 2
+LOST_OVERWRITTEN = 0
+LOST_BUSY = 1
+
+# Ready and lost ages of the steps, in samples
+FSK_READY_AGE = 427
+FSK_LOST_AGE = LOST_LIMIT
+SYMBOL_READY_AGE = ofdm.SYMBOL_LEN
+SYMBOL_LOST_AGE = 512
 
 # Quarter-wave sine in units of 1/256, saturated at 255
 SINE_TABLE = [min(255, math.floor(256 * math.sin(2 * math.pi * i / 128) + 0.5)) for i in range(33)]
@@ -243,6 +251,22 @@ def lost_on_arrival(job, written):
     return written is not None and ((written - job["start"]) & 0xFFFFFF) > LOST_LIMIT + oldest
 
 
+def last_step(job, phr_result=None):
+    """Sample index, ready age and lost age of the step that ends a frame.
+
+    For OFDM, phr_result is (ok, length, qpsk) of the decoded PHR. A frame whose PHR fails ends with its
+    PHR step.
+    """
+    if job["mode"] == 1:
+        blocks = max(1, -(-fsk_bit_count(job["length"], job["coded"]) // FSK_BLOCK_BITS))
+        position = job["start"] + (80 * FSK_BLOCK_BITS * (blocks - 1)) // 3
+        return position, FSK_READY_AGE, FSK_LOST_AGE
+    ok, length, qpsk = phr_result[:3]
+    symbols = ofdm.data_symbol_count(length, qpsk) if ok else 0
+    position = job["start"] + ofdm.LTF_LEN + ofdm.SYMBOL_LEN * symbols
+    return position, SYMBOL_READY_AGE, SYMBOL_LOST_AGE
+
+
 def demod_items(words, job, phr_result=None, written=None):
     """Item stream and status records of one frame.
 
@@ -250,7 +274,7 @@ def demod_items(words, job, phr_result=None, written=None):
     """
     frame = Frame(words, job)
     if lost_on_arrival(job, written):
-        return [], [status(frame.ch, STATUS_LOST, 0)]
+        return [], [status(frame.ch, STATUS_LOST, LOST_OVERWRITTEN)]
 
     if job["mode"] == 1:
         return fsk_items(frame, job), []
@@ -274,7 +298,7 @@ def demod_items(words, job, phr_result=None, written=None):
 def demod_frame(words, job, fec, written=None):
     frame = Frame(words, job)
     if lost_on_arrival(job, written):
-        return [status(frame.ch, STATUS_LOST, 0)]
+        return [status(frame.ch, STATUS_LOST, LOST_OVERWRITTEN)]
 
     if job["mode"] == 1:
         items, _ = demod_items(words, job)

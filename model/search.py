@@ -54,7 +54,6 @@ FSK_CFO_SCALE = 273
 FSK_CFO_SHIFT = 10
 
 # Status codes
-STATUS_JOB_LOST = 1
 STATUS_PHR_ERROR = 2
 STATUS_MODE_SWITCH = 3
 
@@ -478,7 +477,7 @@ class Channel:
             start = (index - gap - stf_end_offset(self.lane_count)) & 0xFFFFFF
             self.jobs.append({"ch": None, "mode": 0, "start": start,
                               "cfo": cordic_cfo(*self.peak) & 0xFFF,
-                              "coded": 0, "length": 0, "phr": 0})
+                              "coded": 0, "length": 0, "phr": 0, "issue": index})
             self.leave_switch()
             self.state = IDLE
             self.mark = (start + LTF_GUARD + self.taps) & ((1 << MARK_W) - 1)
@@ -541,7 +540,7 @@ class Channel:
         if self.state == PHR:
             self.bits += 1
             if self.bits == preamble.PHR_BITS:
-                self.phr_done((index + int(distance != 0)) & 0xFFFFFF, self.shift)
+                self.phr_done(index, (index + int(distance != 0)) & 0xFFFFFF, self.shift)
             return
         self.count -= 1
         if self.count == 0:
@@ -553,7 +552,7 @@ class Channel:
         self.state = IDLE
         self.mark = (index + self.taps) & ((1 << MARK_W) - 1)
 
-    def phr_done(self, start, phr):
+    def phr_done(self, index, start, phr):
         if phr >> 15:
             self.state = IDLE
             self.mark = (start + self.taps) & ((1 << MARK_W) - 1)
@@ -573,7 +572,7 @@ class Channel:
             return
         length = phr & 0x7FF
         self.jobs.append({"ch": None, "mode": 1, "start": start, "cfo": fsk_cfo(self.dc) & 0xFFF,
-                          "coded": self.coded, "length": length, "phr": phr})
+                          "coded": self.coded, "length": length, "phr": phr, "issue": index})
         self.count = fsk_bit_count(length, self.coded)
         if self.count == 0:
             self.frame_done(start)
@@ -586,10 +585,11 @@ def search_channel(words, lane_count, cfg, ch=0):
 
     words are the channel's history words in write order from reset. Returns
     (events, jobs, status): events are (sample index, [four record bytes]), jobs
-    are dicts with the job_* fields, status records are dicts with the sample
-    index, code and argument. Results of a pass reach the detector after its
-    last sample is written, so a result with index n is taken after the writes
-    up to n + B - 1 and before those from n + DC_START on.
+    are dicts with the job_* fields and the index of the result or sample that
+    issued them ("issue"), status records are dicts with the sample index, code
+    and argument. Results of a pass reach the detector after its last sample is
+    written, so a result with index n is taken after the writes up to n + B - 1
+    and before those from n + DC_START on.
     """
     channel = Channel(lane_count, cfg)
     results = correlate(words, lane_count, cfg)

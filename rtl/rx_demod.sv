@@ -105,6 +105,8 @@ module rx_demod
   localparam logic [4:0]  FSK_BLOCK_BITS = 5'd16;
   localparam logic [7:0]  STATUS_LOST = 8'd1;
   localparam logic [7:0]  STATUS_PHR_ERROR = 8'd2;
+  localparam logic [7:0]  LOST_OVERWRITTEN = 8'd0;
+  localparam logic [7:0]  LOST_BUSY = 8'd1;
   localparam int          ITEM_W = 77;
   localparam int          CONTEXT_W = 112;
 
@@ -157,7 +159,13 @@ module rx_demod
   logic        candidate_lost;
   logic        training;
   logic        feedback_take;
+  logic        phr_error;
   logic        status_lost;
+  logic        job_busy;
+  logic        job_take;
+  logic        job_drop;
+  logic        drop_pending;
+  logic [2:0]  drop_ch;
   logic        eligible;
   logic        step_ready;
   logic        start_step;
@@ -173,10 +181,11 @@ module rx_demod
   assign candidate_ready = !candidate_age[23] && candidate_age >= ready_age;
   assign candidate_lost = !candidate_age[23] && candidate_age > lost_age;
   assign feedback_take = phr_valid && ctx_active[phr_ch] && ctx_wait[phr_ch];
+  assign phr_error = feedback_take && !phr_ok;
   assign eligible = candidate_active && selected_active && !selected_wait;
   assign step_ready = eligible && !candidate_lost && candidate_ready;
   assign start_step = state == D_SCAN_CHECK && step_ready && (selected_mode == MODE_FSK || ofdm_take);
-  assign status_lost = state == D_SCAN_CHECK && eligible && candidate_lost && !feedback_take;
+  assign status_lost = state == D_SCAN_CHECK && eligible && candidate_lost && !feedback_take && !drop_pending;
 
   // step registers
   logic        step_busy;
@@ -316,15 +325,20 @@ module rx_demod
     end
   end
 
-  // Accept a job one cycle after it is offered, when its channel is free. The ready register drops after
-  // every accepted job, because the next job may be for another channel.
+  // Accept every job one cycle after it is offered, so that a channel with a frame under way never holds
+  // the jobs of the others. Such a channel drops its new job with a status record and keeps its frame.
+  // The ready register waits while a drop record is pending, because the record register has one slot.
+  assign job_busy = ctx_active[job_ch] || (step_busy && step_ch == job_ch);
+  assign job_take = job_valid && job_ready && !job_busy;
+  assign job_drop = job_valid && job_ready && job_busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_ready <= 1'b0;
     end else if (rx_hold) begin
       job_ready <= 1'b0;
     end else begin
-      job_ready <= job_valid && !job_ready && !ctx_active[job_ch] && !(step_busy && step_ch == job_ch);
+      job_ready <= job_valid && !job_ready && !drop_pending;
     end
   end
 
@@ -684,7 +698,7 @@ module rx_demod
       end
     end else begin
       // new frame
-      if (job_valid && job_ready) begin
+      if (job_take) begin
         ctx_active[job_ch] <= 1'b1;
         ctx_wait[job_ch] <= 1'b0;
         ctx_kind[job_ch] <= (job_mode == MODE_FSK) ? KIND_LTF : KIND_FINE;
@@ -761,7 +775,7 @@ module rx_demod
     logic [1:0]  third;
     logic [23:0] samples;
 
-    assign take = job_valid && job_ready && job_ch == 3'(c);
+    assign take = job_take && job_ch == 3'(c);
     assign feedback = feedback_take && phr_ch == 3'(c);
     assign finish = step_end && step_ch == 3'(c);
     assign count = reset_pending || rx_hold || (wr_valid && wr_ch == 3'(c));
@@ -1082,7 +1096,24 @@ module rx_demod
   assign {dm_ch, dm_mode, dm_phr, dm_first, dm_sym_last, dm_frame_last, dm_qpsk, dm_coded, dm_y_re, dm_y_im,
           dm_h_re, dm_h_im, dm_fsk_phr, dm_fsk_length} = item_out;
 
-  // status records
+  // hold a dropped job's record until the record register is free
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_pending <= 1'b0;
+      drop_ch <= '0;
+    end else if (rx_hold) begin
+      drop_pending <= 1'b0;
+      drop_ch <= '0;
+    end else if (job_drop) begin
+      drop_pending <= 1'b1;
+      drop_ch <= job_ch;
+    end else if (!phr_error) begin
+      drop_pending <= 1'b0;
+    end
+  end
+
+  // Send status records. An overrun waits while a PHR error or a drop is sent, and the scan finds it
+  // again on its next pass.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_valid <= 1'b0;
@@ -1093,13 +1124,16 @@ module rx_demod
       stat_ch <= '0;
       stat_record <= '0;
     end else begin
-      stat_valid <= status_lost || (feedback_take && !phr_ok);
-      if (feedback_take && !phr_ok) begin
+      stat_valid <= status_lost || phr_error || drop_pending;
+      if (phr_error) begin
         stat_ch <= phr_ch;
         stat_record <= {STATUS_PHR_ERROR, 8'd0};
+      end else if (drop_pending) begin
+        stat_ch <= drop_ch;
+        stat_record <= {STATUS_LOST, LOST_BUSY};
       end else if (status_lost) begin
         stat_ch <= pointer;
-        stat_record <= {STATUS_LOST, 8'd0};
+        stat_record <= {STATUS_LOST, LOST_OVERWRITTEN};
       end
     end
   end

@@ -136,7 +136,6 @@ module rx_detector
   localparam logic [1:0] SEARCH_OFDM = 2'd1;
   localparam logic [1:0] SEARCH_FSK  = 2'd2;
 
-  localparam logic [7:0] STATUS_JOB_LOST    = 8'd1;
   localparam logic [7:0] STATUS_PHR_ERROR   = 8'd2;
   localparam logic [7:0] STATUS_MODE_SWITCH = 8'd3;
 
@@ -383,8 +382,6 @@ module rx_detector
   logic [15:0]             fsk_phr;
   logic [11:0]             fsk_cfo;
   logic                    job_free;
-  logic                    lost_pending;
-  logic [2:0]              lost_ch;
 
   // Register the settings as level codes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1350,7 +1347,9 @@ module rx_detector
   // Scale the FSK carrier offset to job_cfo units, 128 D / 480
   assign fsk_cfo_value = 12'((20'(signed'(s3_dc)) * 20'sd273 + 20'sd512) >>> 10);
 
-  // Queue jobs: one waiting OFDM job, one waiting FSK job and the output register
+  // Queue jobs: one waiting OFDM job, one waiting FSK job and the output register. rx_demod takes every
+  // job within a few cycles, while OFDM jobs come at least a pass (about 130 cycles) apart and FSK jobs
+  // at least 11 cycles apart, so no job finds its waiting register full.
   assign job_free = !job_valid || job_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1375,8 +1374,6 @@ module rx_detector
       job_coded       <= 1'b0;
       job_length      <= 11'd0;
       job_phr         <= 16'd0;
-      lost_pending    <= 1'b0;
-      lost_ch         <= 3'd0;
     end else if (rx_hold) begin
       ofdm_wait_ch    <= 3'd0;
       ofdm_wait_start <= 24'd0;
@@ -1398,8 +1395,6 @@ module rx_detector
       job_coded       <= 1'b0;
       job_length      <= 11'd0;
       job_phr         <= 16'd0;
-      lost_pending    <= 1'b0;
-      lost_ch         <= 3'd0;
     end else begin
       if (job_issue) begin
         ofdm_wait_ch    <= job_issue_ch;
@@ -1433,34 +1428,30 @@ module rx_detector
         end
       end
 
-      // a job that finds its waiting register full is lost
+      // take new jobs into their waiting registers
       if (cordic_done && !cordic_fsk) begin
-        if (ofdm_pending && !(job_free)) begin
-          lost_pending <= 1'b1;
-          lost_ch      <= ofdm_wait_ch;
-        end else begin
-          ofdm_pending <= 1'b1;
-          ofdm_ch      <= ofdm_wait_ch;
-          ofdm_start   <= ofdm_wait_start;
-          ofdm_cfo     <= cordic_cfo;
-        end
+        ofdm_pending <= 1'b1;
+        ofdm_ch      <= ofdm_wait_ch;
+        ofdm_start   <= ofdm_wait_start;
+        ofdm_cfo     <= cordic_cfo;
       end
       if (fsk_issue) begin
-        if (fsk_pending && !(job_free && !ofdm_pending)) begin
-          lost_pending <= 1'b1;
-          lost_ch      <= s0_ch;
-        end else begin
-          fsk_pending <= 1'b1;
-          fsk_ch      <= s0_ch;
-          fsk_start   <= frame_start;
-          fsk_coded   <= s3_coded;
-          fsk_phr     <= frame_word;
-          fsk_cfo     <= fsk_cfo_value;
-        end
+        fsk_pending <= 1'b1;
+        fsk_ch      <= s0_ch;
+        fsk_start   <= frame_start;
+        fsk_coded   <= s3_coded;
+        fsk_phr     <= frame_word;
+        fsk_cfo     <= fsk_cfo_value;
       end
-      if (lost_pending && !frame_status) begin
-        lost_pending <= 1'b0;
-      end
+    end
+  end
+
+  // Check that no job overwrites a waiting one
+  always_ff @(posedge clk) begin
+    if (rst_n && !rx_hold) begin
+      assert (!(cordic_done && !cordic_fsk && ofdm_pending && !job_free)
+              && !(fsk_issue && fsk_pending && !(job_free && !ofdm_pending)))
+        else $error("%m: a job found its waiting register full");
     end
   end
 
@@ -1478,10 +1469,6 @@ module rx_detector
       stat_valid  <= 1'b1;
       stat_ch     <= s0_ch;
       stat_record <= frame_status_record;
-    end else if (lost_pending) begin
-      stat_valid  <= 1'b1;
-      stat_ch     <= lost_ch;
-      stat_record <= {STATUS_JOB_LOST, 8'hFF};
     end else begin
       stat_valid  <= 1'b0;
       stat_ch     <= 3'd0;

@@ -17,9 +17,18 @@ for item and bit for bit.
 Frame jobs
 ~~~~~~~~~~
 
-The detector hands over a frame with a job. ``rx_demod`` takes it (``job_ready`` is 1) when the
-channel's context is free and no step of the channel is running. A job for a busy channel waits, and the
-jobs behind it wait too.
+The detector hands over a frame with a job. ``rx_demod`` takes every job one cycle after it is offered
+(``job_ready`` is 1 for one cycle), whatever its channel. If the channel is free, the job starts a frame
+in the channel's context. If the channel still has a frame under way (its context is active or one of its
+steps is running), the job is dropped with a status record of code 1 and argument 1, and the frame under
+way goes on. A detection during a frame, such as a collision gives, therefore costs only the new frame of
+that channel and never delays the jobs of other channels. ``job_ready`` stays 0 while the record of a
+dropped job waits to be sent.
+
+A frame is under way from its job until its last step has ended, its PHR has failed or it has been lost.
+A job that arrives after the last step of the channel's frame is ready, but before that frame would be
+lost, can find the channel free or busy. The outcome depends on the cycle timing of the steps and is
+free.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +86,7 @@ samples are written, and the frame is lost when its oldest sample may already be
 
 The lost ages leave 16 samples of margin against the 512-word history after the first sample that the
 step reads (offset 48 in the fine offset and LTF steps, 16 in a symbol, 0 in an FSK block). A lost frame
-gives a status record with code 1 and its context is freed.
+gives a status record with code 1 and argument 0, and its context is freed.
 
 The scheduler visits the channels in turn, three cycles each: the first copies the channel's context
 into registers, from which the scan and the step take it. A ready FSK block starts at once. A ready
@@ -92,8 +101,27 @@ takes ``phr_length`` and ``phr_qpsk``, and the frame has ceil((8 L + 6) / N) dat
 ``phr_valid`` for a channel that is not waiting is ignored.
 
 Status records (``stat_valid``, ``stat_ch``, ``stat_record``) carry the code in bits 15:8 and the
-argument, which is 0 for both codes, in bits 7:0. If a PHR error and an overrun fall in one cycle, the
-PHR error is sent and the overrun is found again on the next pass.
+argument in bits 7:0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Code
+     - Argument
+     - Meaning
+   * - 1
+     - 0
+     - the frame was lost because its samples were overwritten before they were read (overrun)
+   * - 1
+     - 1
+     - the job was dropped because its channel still had a frame under way
+   * - 2
+     - 0
+     - PHR error
+
+One record is sent in a cycle. When records meet, a PHR error is sent first and a dropped job's record
+next, and the overrun is found again on the next pass.
 
 History reads
 ~~~~~~~~~~~~~

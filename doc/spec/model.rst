@@ -43,6 +43,12 @@ the sample at which they arise. At the end, DETECT_COUNT is the number of detect
 number of jobs that ended without a status record, and LOST_COUNT the number of status records with code 1
 or 4.
 
+A job that reaches the demodulation path while the channel's frame before it is still under way is
+dropped with a status record of code 1 and argument 1. The model takes a job to arrive 1 to 3 B + 16
+samples after the result that issued it (1 to 4 samples after the sample, for FSK), and a frame to end
+between the ready age of its last step and its lost age plus 64 samples. If the two ranges overlap, the
+outcome depends on cycle timing, and ``chip.py`` stops with an error that names the job.
+
 The channels are modelled one at a time, so the model does not decide how the demodulation path and the
 host port share their time between channels. It therefore never predicts a frame lost on history overrun
 (code 1), a detect event lost (code 4) or a lost sample, and it gives no order between different streams.

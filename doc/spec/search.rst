@@ -365,9 +365,6 @@ status record with code 2 and argument 0, and the channel keeps its configured s
    * - Code
      - Argument
      - Meaning
-   * - 1
-     - 0xFF
-     - a job was lost because the demodulation path did not take the waiting jobs
    * - 2
      - 0
      - mode-switch PHR with wrong check bits or parity
@@ -376,7 +373,9 @@ status record with code 2 and argument 0, and the channel keeps its configured s
      - mode switch announced
 
 Jobs wait in one register for OFDM and one for FSK ahead of the output register, and OFDM jobs go
-first. The bank and the detector never stall the capture stream.
+first. ``rx_demod`` takes every job within a few cycles, whatever its channel, while OFDM jobs come at
+least a pass apart and FSK jobs at least 11 cycles apart. No job therefore finds its waiting register
+full, and the detector loses no job. The bank and the detector never stall the capture stream.
 
 Settings
 ~~~~~~~~

@@ -359,7 +359,8 @@ the demodulator's stall and history-overrun paths and a failing March compare ne
 memory, which the specified clocks and the memory models cannot give. The saturation branches of the FFT
 outputs, the carrier offset pre-shift and the largest gain code need more level than a frame can have
 without clipping at the pins. The detector's mode-switch header with a failing check, a switch to an
-unsupported mode, the FSK time-out and a full job queue need frames that the scenarios do not contain.
+unsupported mode and the FSK time-out, and a job that the demodulator drops because its channel is busy,
+need frames that the scenarios do not contain.
 The rest are ``default`` arms of complete case statements, a few hold and tail paths of the demapper and
 the Viterbi decoder, and the SPI bit counter at its limit of 31 clocks. The sign-off run lists every point
 in ``coverage/uncovered.txt``.
