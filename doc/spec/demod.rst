@@ -85,8 +85,10 @@ samples are written, and the frame is lost when its oldest sample may already be
      - 496
 
 The lost ages leave 16 samples of margin against the 512-word history after the first sample that the
-step reads (offset 48 in the fine offset and LTF steps, 16 in a symbol, 0 in an FSK block). A lost frame
-gives a status record with code 1 and argument 0, and its context is freed.
+step reads (offset 48 in the fine offset and LTF steps, 16 in a symbol, 0 in an FSK block). When several
+frames wait for the path together and it cannot serve them all in time, which of them are lost depends on
+the cycle timing of the steps and is free. Each lost frame gives its own status record with code 1 and
+argument 0, and its context is freed.
 
 The scheduler visits the channels in turn, three cycles each: the first copies the channel's context
 into registers, from which the scan and the step take it. A ready FSK block starts at once. A ready
