@@ -122,8 +122,8 @@ argument in bits 7:0:
      - 0
      - PHR error
 
-One record is sent in a cycle. When records meet, a PHR error is sent first and a dropped job's record
-next, and the overrun is found again on the next pass.
+One record is sent in a cycle. A PHR error goes before a dropped job's record, which goes before an
+overrun. An overrun that has to wait is found again on the next pass.
 
 History reads
 ~~~~~~~~~~~~~
