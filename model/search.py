@@ -41,9 +41,11 @@ DC_START = 40
 DC_SPAN = 480
 DC_BITS = 18
 TIMING_WAIT = 8
+HUNT_BITS = DC_START + DC_SPAN + TIMING_WAIT
 TIMING_W = 13
 TIMING_SCALE = 7
 HUNT_LIMIT = 4000
+PREAMBLE_PATTERNS = (0x5555, 0xAAAA)
 
 # Bit clock from the angle of the timing sum: a quarter period less half a
 # sample (38.5 thirds), in units of 2*pi/16384 of the two-bit period
@@ -224,10 +226,11 @@ def next_gain(gain, settle, hold, seen):
 
 
 def correlate(words, lane_count, cfg):
-    """Lane results of one channel: list of (index, stf_re, stf_im, fsk_re, fsk_im).
+    """Lane results of one channel: list of (index, stf_re, stf_im, fsk_re, fsk_im, jump).
 
     Passes cover lane_count new samples each, and the first covers the window
-    that ends at sample K + B - 2, so results start at index K - 1.
+    that ends at sample K + B - 2, so results start at index K - 1. jump is 1 on
+    the first result of a pass whose gain rose by GAIN_JUMP or more at once.
     """
     taps_count = lane_taps(lane_count)
     window = taps_count + lane_count - 1
@@ -241,12 +244,14 @@ def correlate(words, lane_count, cfg):
     base = gain_base(lane_count)
     shifts = np.zeros((len(words), 1), dtype=np.int64)
     fractions = np.zeros(len(words), dtype=np.int64)
+    jumps = np.zeros(len(words), dtype=np.int64)
     gain, settle, hold = GAIN_RESET, 0, 0
     for number in range(passes):
         first = taps_count - 1 + number * lane_count
         if number > 0:
             start = first - lane_count - taps_count + 1
             seen = level_code(int(level[start:start + window].sum()), cap=False)
+            jumps[first] = seen - gain >= GAIN_JUMP
             gain, settle, hold = next_gain(gain, settle, hold, seen)
         scaled = min(max(0, gain - base), GAIN_SCALED_MAX)
         shifts[first:first + lane_count, 0] = scaled >> 3
@@ -273,7 +278,7 @@ def correlate(words, lane_count, cfg):
     results = []
     for index in range(taps_count - 1, taps_count - 1 + passes * lane_count):
         results.append((index, int(stf_re[index]), int(stf_im[index]),
-                        int(fsk_re[index]), int(fsk_im[index])))
+                        int(fsk_re[index]), int(fsk_im[index]), int(jumps[index])))
     return results
 
 
@@ -394,6 +399,8 @@ class Channel:
         self.phase = 0
         self.coded = 0
         self.bits = 0
+        self.cut = False
+        self.cut_mark = 0
 
     def search_mode(self):
         if self.ms_active:
@@ -406,7 +413,7 @@ class Channel:
 
     # result side
 
-    def result(self, index, stf_re, stf_im, fsk_re, fsk_im):
+    def result(self, index, stf_re, stf_im, fsk_re, fsk_im, jump=0):
         if not self.cfg["ch_enable"]:
             self.state = SEARCH
             self.ms_active = False
@@ -415,6 +422,8 @@ class Channel:
         fsk_mag = magnitude(fsk_re, fsk_im)
         if self.state == IDLE and mark_after(index, self.mark):
             self.state = SEARCH
+        if jump:
+            self.new_burst(index)
         if self.state == SEARCH:
             self.search(index, stf_mag, fsk_mag, (stf_re, stf_im))
         elif self.state == TRACK:
@@ -445,6 +454,21 @@ class Channel:
         self.peak = stf
         self.mark = index & ((1 << MARK_W) - 1)
 
+    def new_burst(self, index):
+        """Give up a hunt, or a track that has decided its mode, when the gain jumps.
+
+        A track ends at once and the result is searched. A hunt ends DC_START
+        samples later on the write side, as on a time-out, because the write
+        side may already have handled samples up to that point. A track still
+        deciding is kept, since the jump may come from the onset of its own burst.
+        """
+        if self.state == TRACK and self.count >= DECIDE_SKIP * self.lane_count + DECIDE_SPAN:
+            self.leave_switch()
+            self.state = SEARCH
+        elif self.state == HUNT:
+            self.cut = True
+            self.cut_mark = (index + DC_START) & ((1 << MARK_W) - 1)
+
     def decide(self, index, stf_code, fsk_code):
         """Pick the mode from the peaks of both waveforms over the decision span."""
         if self.count > DECIDE_SKIP * self.lane_count:
@@ -460,6 +484,7 @@ class Channel:
         if fsk:
             self.state = HUNT
             self.mark = index & ((1 << MARK_W) - 1)
+            self.cut = False
 
     def track(self, index, stf_mag, fsk_mag, stf):
         code = level_code(stf_mag)
@@ -502,7 +527,7 @@ class Channel:
         # carrier offset and bit clock over eighteen preamble bits
         if self.state == HUNT:
             since = mark_distance(index, self.mark)
-            if since >= HUNT_LIMIT:
+            if since >= HUNT_LIMIT or (self.cut and mark_after(index, self.cut_mark)):
                 self.leave_switch()
                 self.state = IDLE
                 self.mark = index & ((1 << MARK_W) - 1)
@@ -519,7 +544,7 @@ class Channel:
                     cos, sin = timing_table(position)
                     self.timing = (signed(self.timing[0] + phase_step * cos, TIMING_W),
                                    signed(self.timing[1] - phase_step * sin, TIMING_W))
-                elif since >= DC_START + DC_SPAN + TIMING_WAIT and crossing:
+                elif since >= HUNT_BITS and crossing:
                     self.bit_step(index, distance)
         elif self.state in (PHR, HOLD) and crossing:
             self.bit_step(index, distance)
@@ -537,6 +562,8 @@ class Channel:
                 self.state = PHR
                 self.coded = int(self.shift == preamble.SFD_CODED)
                 self.bits = 0
+            elif self.shift in PREAMBLE_PATTERNS:
+                self.mark = (index - HUNT_BITS) & ((1 << MARK_W) - 1)
             return
         if self.state == PHR:
             self.bits += 1

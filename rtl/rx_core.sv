@@ -110,6 +110,7 @@ module rx_core
   logic signed [15:0]      res_stf_im;
   logic signed [15:0]      res_fsk_re;
   logic signed [15:0]      res_fsk_im;
+  logic                    res_jump;
 
   // detect events, jobs and status
   logic                    det_valid;
@@ -360,7 +361,8 @@ module rx_core
     .res_stf_re  (res_stf_re),
     .res_stf_im  (res_stf_im),
     .res_fsk_re  (res_fsk_re),
-    .res_fsk_im  (res_fsk_im)
+    .res_fsk_im  (res_fsk_im),
+    .res_jump    (res_jump)
   );
 
   rx_detector #(
@@ -377,6 +379,7 @@ module rx_core
     .res_stf_im    (res_stf_im),
     .res_fsk_re    (res_fsk_re),
     .res_fsk_im    (res_fsk_im),
+    .res_jump      (res_jump),
     .wr_valid      (wr_valid),
     .wr_ch         (wr_ch),
     .wr_count      (wr_count),

@@ -34,7 +34,8 @@ module rx_correlator
   output logic signed [15:0]       res_stf_re,
   output logic signed [15:0]       res_stf_im,
   output logic signed [15:0]       res_fsk_re,
-  output logic signed [15:0]       res_fsk_im
+  output logic signed [15:0]       res_fsk_im,
+  output logic                     res_jump
 );
 
   localparam int TAPS        = 11 * LANE_COUNT;
@@ -131,6 +132,8 @@ module rx_correlator
   logic [6:0]              update_gain;
   logic [3:0]              update_settle;
   logic [3:0]              update_hold;
+  logic                    seen_jump;
+  logic [7:0]              jump;
 
   // next pass, chosen two cycles ahead
   logic [2:0]              choice_ch;
@@ -140,6 +143,7 @@ module rx_correlator
   logic [2:0]              next_ch;
   logic [23:0]             next_target;
   logic [6:0]              next_gain;
+  logic                    next_jump;
 
   // lead tap counter of lane 0, in read timing
   logic                    lead_active;
@@ -163,6 +167,7 @@ module rx_correlator
   logic [1:0][19:0]        pass_upper;
   logic [1:0][2:0]         pass_shift;
   logic [1:0][2:0]         pass_fraction;
+  logic [1:0]              pass_jump;
 
   // bus pipeline
   logic [7:0][11:0]        dout_i;
@@ -331,6 +336,24 @@ module rx_correlator
     end
   end
 
+  // Note a rise of an octave or more, which the detector takes as a new burst
+  always_comb begin
+    logic signed [7:0] rise;
+
+    rise      = 8'(seen) - 8'(gain[seen_ch]);
+    seen_jump = rise >= 8'(GAIN_JUMP);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jump <= '0;
+    end else if (hold_bank) begin
+      jump <= '0;
+    end else if (seen_valid) begin
+      jump[seen_ch] <= seen_jump;
+    end
+  end
+
   // Load the gated registers' reset values again at the first clock edge
   // after reset. A simulator applies an asynchronous reset only at an edge,
   // and rst_n can be low from power-up without ever falling, which would
@@ -435,6 +458,14 @@ module rx_correlator
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_jump <= 1'b0;
+    end else begin
+      next_jump <= jump[chosen_ch];
+    end
+  end
+
   // Start a pass when lane 0 is free. start_ok is registered one compare ahead, equal to
   // !lead_active || lead_tap == TAPS - 1 in every cycle, because start enables about 150 registers of
   // both passes and the compare in front of their buffer tree cost 2.5 ns at placement.
@@ -515,6 +546,19 @@ module rx_correlator
         end else if (rd_active[p]) begin
           rd_addr[p]  <= rd_addr[p] + 9'd1;
           rd_count[p] <= rd_count[p] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // Carry the jump with its pass
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_jump <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (start && parity != 1'(p)) begin
+          pass_jump[p] <= next_jump;
         end
       end
     end
@@ -999,6 +1043,15 @@ module rx_correlator
       res_stf_im <= stf_b_valid ? stf_b_im : stf_a_im;
       res_fsk_re <= fsk_b_valid ? fsk_b_re : fsk_a_re;
       res_fsk_im <= fsk_b_valid ? fsk_b_im : fsk_a_im;
+    end
+  end
+
+  // Flag the first result of a pass that follows a jump
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_jump <= 1'b0;
+    end else begin
+      res_jump <= pass_jump[out_parity] && out_lane == 4'd0;
     end
   end
 

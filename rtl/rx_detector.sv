@@ -18,6 +18,7 @@ module rx_detector
   input  logic signed [15:0]       res_stf_im,
   input  logic signed [15:0]       res_fsk_re,
   input  logic signed [15:0]       res_fsk_im,
+  input  logic                     res_jump,
 
   // capture write stream
   input  logic                     wr_valid,
@@ -68,6 +69,7 @@ module rx_detector
   localparam int DC_END       = DC_START + 480;
   localparam int BITS_START   = DC_END + 8;
   localparam int HUNT_LIMIT   = 4000;
+  localparam int CUT_DELAY    = DC_START;
   localparam int JOB_IDLE     = LTF_GUARD + TAPS - STF_END;
 
   // Bit clock from the FSK timing sum, from model/search.py: a quarter of the
@@ -124,6 +126,8 @@ module rx_detector
 
   localparam logic [15:0] SFD_UNCODED = 16'h904E;
   localparam logic [15:0] SFD_CODED   = 16'h6F4E;
+  localparam logic [15:0] PREAMBLE_A  = 16'h5555;
+  localparam logic [15:0] PREAMBLE_B  = 16'hAAAA;
 
   localparam logic [2:0] ST_SEARCH = 3'd0;
   localparam logic [2:0] ST_TRACK  = 3'd1;
@@ -204,6 +208,10 @@ module rx_detector
   logic [7:0]        coded;
   logic [7:0][4:0]   bits;
 
+  // per-channel hunt cut, armed by the result side
+  logic [7:0]        cut_armed;
+  logic [7:0][11:0]  cut_mark;
+
   // settings in level codes
   logic [6:0]              stf_thr_code;
   logic [6:0]              fsk_thr_code;
@@ -219,6 +227,7 @@ module rx_detector
   logic [15:0]             r1_fsk_abs_im;
   logic signed [15:0]      r1_stf_re;
   logic signed [15:0]      r1_stf_im;
+  logic                    r1_jump;
   logic                    r2_valid;
   logic [2:0]              r2_ch;
   logic [23:0]             r2_index;
@@ -226,6 +235,7 @@ module rx_detector
   logic [16:0]             r2_fsk_mag;
   logic signed [15:0]      r2_stf_re;
   logic signed [15:0]      r2_stf_im;
+  logic                    r2_jump;
   logic [6:0]              r2_stf_code;
   logic [6:0]              r2_fsk_code;
   logic [1:0]              r2_setting;
@@ -240,6 +250,7 @@ module rx_detector
   logic                    r3_fsk_ahead;
   logic signed [15:0]      r3_stf_re;
   logic signed [15:0]      r3_stf_im;
+  logic                    r3_jump;
   logic                    r3_enabled;
   logic [1:0]              r3_setting;
 
@@ -268,6 +279,8 @@ module rx_detector
   logic                    res_event_fsk;
   logic [6:0]              res_event_code;
   logic                    res_job;
+  logic                    res_hunt;
+  logic                    res_cut;
 
   // write side
   logic                    s0_valid;
@@ -293,6 +306,8 @@ module rx_detector
   logic [6:0]              s1_distance;
   logic                    s1_hunting;
   logic                    s1_timeout;
+  logic                    s1_cut_armed;
+  logic [11:0]             s1_cut_mark;
   logic signed [3:0]       s1_cos;
   logic signed [3:0]       s1_sin;
   logic                    s2_valid;
@@ -426,6 +441,7 @@ module rx_detector
       r1_fsk_abs_im <= 16'd0;
       r1_stf_re     <= '0;
       r1_stf_im     <= '0;
+      r1_jump       <= 1'b0;
     end else begin
       r1_ch         <= res_ch;
       r1_index      <= res_index;
@@ -435,6 +451,7 @@ module rx_detector
       r1_fsk_abs_im <= res_fsk_im[15] ? 16'(-res_fsk_im) : 16'(res_fsk_im);
       r1_stf_re     <= res_stf_re;
       r1_stf_im     <= res_stf_im;
+      r1_jump       <= res_jump;
     end
   end
 
@@ -446,6 +463,7 @@ module rx_detector
       r2_fsk_mag <= 17'd0;
       r2_stf_re  <= '0;
       r2_stf_im  <= '0;
+      r2_jump    <= 1'b0;
     end else begin
       r2_ch      <= r1_ch;
       r2_index   <= r1_index;
@@ -453,6 +471,7 @@ module rx_detector
       r2_fsk_mag <= magnitude(r1_fsk_abs_re, r1_fsk_abs_im);
       r2_stf_re  <= r1_stf_re;
       r2_stf_im  <= r1_stf_im;
+      r2_jump    <= r1_jump;
     end
   end
 
@@ -483,6 +502,7 @@ module rx_detector
       r3_fsk_ahead <= 1'b0;
       r3_stf_re    <= '0;
       r3_stf_im    <= '0;
+      r3_jump      <= 1'b0;
       r3_enabled   <= 1'b0;
       r3_setting   <= SEARCH_BOTH;
     end else begin
@@ -495,6 +515,7 @@ module rx_detector
       r3_fsk_ahead <= signed'(8'(r2_fsk_code) - 8'(fsk_thr_code)) > signed'(8'(r2_stf_code) - 8'(stf_thr_code));
       r3_stf_re    <= r2_stf_re;
       r3_stf_im    <= r2_stf_im;
+      r3_jump      <= r2_jump;
       r3_enabled   <= ch_enable[r2_ch];
       r3_setting   <= r2_setting;
     end
@@ -564,6 +585,8 @@ module rx_detector
     res_event_fsk  = 1'b0;
     res_event_code = 7'd0;
     res_job        = 1'b0;
+    res_hunt       = 1'b0;
+    res_cut        = 1'b0;
     current        = r3_state;
     stf_hit        = 1'b0;
     fsk_hit        = 1'b0;
@@ -585,11 +608,24 @@ module rx_detector
         res_state = ST_SEARCH;
       end
 
+      // A jump of the gain means a new burst. Drop a track that has decided its
+      // mode and search this result. A hunt is cut on the write side instead,
+      // CUT_DELAY samples on, because that side may have taken samples up to there.
+      if (r3_jump && current == ST_TRACK && r3_count >= 16'(DECIDE_END)) begin
+        current       = ST_SEARCH;
+        res_write     = 1'b1;
+        res_state     = ST_SEARCH;
+        res_ms_active = 1'b0;
+      end
+      if (r3_jump && current == ST_HUNT) begin
+        res_cut = 1'b1;
+      end
+
       if (current == ST_SEARCH) begin
         res_write = 1'b1;
 
         // count the mode switch timeout
-        if (r3_ms_active) begin
+        if (res_ms_active) begin
           if (r3_count >= timeout_limit) begin
             res_ms_active = 1'b0;
           end else begin
@@ -636,6 +672,7 @@ module rx_detector
             if (pick_fsk) begin
               res_state = ST_HUNT;
               res_mark  = r3_index_low;
+              res_hunt  = 1'b1;
             end
           end
         end else begin
@@ -745,6 +782,8 @@ module rx_detector
       s1_dc        <= 10'd0;
       s1_timing_re <= 13'd0;
       s1_timing_im <= 13'd0;
+      s1_cut_armed <= 1'b0;
+      s1_cut_mark  <= 12'd0;
     end else begin
       s1_enabled   <= ch_enable[s0_ch];
       s1_state     <= state[s0_ch];
@@ -757,6 +796,8 @@ module rx_detector
       s1_dc        <= dc[s0_ch];
       s1_timing_re <= timing_re[s0_ch];
       s1_timing_im <= timing_im[s0_ch];
+      s1_cut_armed <= cut_armed[s0_ch];
+      s1_cut_mark  <= cut_mark[s0_ch];
     end
   end
 
@@ -767,7 +808,8 @@ module rx_detector
   // Find where the channel stands in its hunt
   assign s1_since   = s0_index[11:0] - s1_mark;
   assign s1_hunting = s1_enabled && s1_state == ST_HUNT;
-  assign s1_timeout = s1_hunting && s1_since >= 12'(HUNT_LIMIT);
+  assign s1_timeout = s1_hunting && (s1_since >= 12'(HUNT_LIMIT) ||
+                                     (s1_cut_armed && mark_after(s0_index[11:0], s1_cut_mark)));
 
   // Look up the timing reference at the sample's place in the two-bit period
   always_comb begin
@@ -919,6 +961,20 @@ module rx_detector
       state_clear <= 1'b1;
     end else begin
       state_clear <= rx_hold;
+    end
+  end
+
+  // Arm a hunt cut from the result side, and disarm it when a hunt starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_armed <= '0;
+      cut_mark  <= '0;
+    end else if (state_clear) begin
+      cut_armed <= '0;
+      cut_mark  <= '0;
+    end else if (res_cut || res_hunt) begin
+      cut_armed[r3_ch] <= res_cut;
+      cut_mark[r3_ch]  <= r3_index_low + 12'(CUT_DELAY);
     end
   end
 
@@ -1195,6 +1251,10 @@ module rx_detector
           frame_state = ST_PHR;
           frame_coded = frame_word == SFD_CODED;
           frame_bits  = 5'd0;
+        end else if (frame_word == PREAMBLE_A || frame_word == PREAMBLE_B) begin
+          // restart the time-out while the preamble lasts, keeping the bit decisions on
+          frame_write = 1'b1;
+          frame_mark  = s0_index_low - 12'(BITS_START);
         end
       end else if (s3_state == ST_PHR) begin
         frame_write = 1'b1;

@@ -168,6 +168,8 @@ that was not written since the reset.
      - R against the STF, signed 16 bits
    * - ``res_fsk_re``, ``res_fsk_im``
      - R against the FSK preamble, signed 16 bits
+   * - ``res_jump``
+     - 1 on the first result of a pass whose gain was raised by rule 1 of the pass gain (New bursts)
 
 A channel's results arrive in index order, every index once.
 
@@ -315,7 +317,14 @@ From then on, the sample in which a boundary falls (phi - t modulo 80 is 0, 1 or
 integral I is C before this sample less C at the last boundary (or at the end of the window), and the
 bit is 1 when 18 I > D. The bits enter one 16-bit shift register, which the window clears. A register
 that equals 0x904E or 0x6F4E ends the hunt and says whether the PSDU is coded, and the next 16 bits are
-the PHR. A hunt that finds no SFD within 4000 samples of n ends and the channel searches again.
+the PHR.
+
+The hunt keeps a start sample, which is n at first. A bit that leaves 0x5555 or 0xAAAA in the register
+moves the start to 528 samples before the sample that ends the bit. Bits are still decided after the
+move, and the hunt follows a preamble of any length to its SFD. Without an SFD the hunt times out in
+sample s, 4000 samples after its start. The channel is then idle up to the result with index s, which is
+the first result that it searches again. A hunt on noise moves its start only when its bits happen to
+form the pattern.
 
 After a normal PHR the job is queued with ``job_coded`` from the SFD, ``job_length`` from the PHR and
 ``job_phr`` as received. ``job_start`` is the sample that ends the last PHR bit when the boundary lies at
@@ -347,6 +356,36 @@ to 34.7 kHz), ``job_start`` was the first PSDU sample in 168 of 180 frames at 30
 and 137 at 10 dB, and one sample off in all the others. The place phi has a spread of about 0.6 thirds
 at 30 dB. Where a boundary falls exactly at the start of a sample, an error of half a third moves
 ``job_start`` by one sample.
+
+New bursts
+~~~~~~~~~~
+
+A detection on noise, on the tail of a frame or on a DC offset or CW tone in the samples starts a track
+or a hunt, and the channel does not search until it ends. So that a frame that arrives meanwhile is not
+lost, the bank sets ``res_jump`` on the first result of each pass whose gain rule 1 raised. A level one
+octave above G means that a new burst has arrived. A result with ``res_jump`` set and index n acts as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - State of the channel
+     - Action
+   * - Track, mode decided at an earlier result
+     - The track is dropped as after 1536 results, and result n is searched at once.
+   * - Track, mode not yet decided
+     - None, because the rise can come from the onset of the burst that was detected.
+   * - Hunt
+     - The hunt ends in sample n + 40 as on a time-out, unless it has found its SFD or timed out
+       before.
+   * - Any other
+     - None.
+
+The hunt ends 40 samples after n, and not at result n, because the bit-rate matcher can have taken the
+samples up to n + 39 by the time result n arrives, and the outcome must not depend on the pass schedule.
+A false detection on a DC offset or a tone thus blinds the channel only until a burst raises the level
+by an octave, apart from the 2 B + 64 results in which its track decides the mode.
 
 Mode switch
 ~~~~~~~~~~~
