@@ -322,9 +322,9 @@ the PHR.
 The hunt keeps a start sample, which is n at first. A bit that leaves 0x5555 or 0xAAAA in the register
 moves the start to 528 samples before the sample that ends the bit. Bits are still decided after the
 move, and the hunt follows a preamble of any length to its SFD. Without an SFD the hunt times out in
-sample s, 4000 samples after its start. The channel is then idle up to the result with index s, which is
-the first result that it searches again. A hunt on noise moves its start only when its bits happen to
-form the pattern.
+sample s, 4000 samples after its start. The channel is then idle until the result with index s, and
+that result is the first that it searches again, whatever the pass schedule. A hunt on noise moves its
+start only when its bits happen to form the pattern.
 
 After a normal PHR the job is queued with ``job_coded`` from the SFD, ``job_length`` from the PHR and
 ``job_phr`` as received. ``job_start`` is the sample that ends the last PHR bit when the boundary lies at
