@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ALL_SDC := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/mission.sdc constraints/flow.sdc
 
-.PHONY: all synth floorplan spares place cts route final gds final-timing check-io-fill-bad check-gds-via-bad ci check-floorplan check-floorplan-bad check-scan picture layout-picture run clean size-split FORCE
+.PHONY: all synth floorplan spares place cts route final gds final-timing check-io-fill-bad check-gds-via-bad ci check-floorplan check-floorplan-bad check-scan scan-gate-bad picture layout-picture run clean size-split FORCE
 # Every stage to the GDS, with the timing reports at placement and global route that judge the run
 all: gds place route
 
@@ -342,6 +342,20 @@ check-floorplan-bad: $(BUILD_DIR)/global_place.odb
 	grep -q "FAIL spare group .* has 0 xor2, planned 1" $(LOGS)/check_floorplan_bad.log
 	grep -q "FAIL spare spread" $(LOGS)/check_floorplan_bad.log
 	echo "check_floorplan failed the bad floorplan as expected"
+
+# The stitching stage and the chain check must both stop on clock gates whose test enable takes test_mode
+SCAN_GATE_BAD := $(BUILD_DIR)/bad/gate_enable
+scan-gate-bad: $(BUILD_DIR)/global_place.odb $(SCAN_DB)
+	mkdir -p $(SCAN_GATE_BAD)/reports $(LOGS)
+	CHECK_DB=$< BAD_DB=$(SCAN_GATE_BAD)/global_place.odb $(OPENROAD) -log $(LOGS)/gate_enable_bad.log \
+	  tests/cases/gate_enable_bad.tcl
+	! BUILD_DIR=$(SCAN_GATE_BAD) $(OPENROAD) flow/scan_stitch.tcl > $(SCAN_GATE_BAD)/scan_stitch.log 2>&1
+	grep -q "test enable of clock gate .* not from the scan_en pad alone" $(SCAN_GATE_BAD)/scan_stitch.log
+	CHECK_DB=$(SCAN_DB) BAD_DB=$(SCAN_GATE_BAD)/stitched.odb $(OPENROAD) -log $(LOGS)/gate_enable_bad_stitched.log \
+	  tests/cases/gate_enable_bad.tcl
+	! CHECK_DB=$(SCAN_GATE_BAD)/stitched.odb $(OPENROAD) -log $(SCAN_GATE_BAD)/check_scan.log scripts/check_scan.tcl
+	grep -q "FAIL: clock gate .* not the scan_en pad alone" $(SCAN_GATE_BAD)/check_scan.log
+	echo "the stitching stage and the chain check stopped on the clock gates as expected"
 
 picture: $(BUILD_DIR)/detail_place.odb
 	$(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl

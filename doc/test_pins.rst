@@ -246,7 +246,9 @@ Scan sequence
 3. Set ``scan_en`` to 1 and shift the pattern in for the shift cycles of the longest chain, comparing the
    previous response on ``host_data[7:0]``.
 4. Set ``scan_en`` to 0 and apply the capture cycles. Mask the captures of the memory output registers,
-   because no pattern controls the macro outputs.
+   because no pattern controls the macro outputs. In capture each clock gate passes the clock only when its
+   own enable is high, so generate the patterns with the gates modelled as clock gates and not as open
+   wires (test specification, Scan).
 5. Repeat from step 3 with the next pattern. The last unload needs a final shift with ``scan_en`` at 1.
 
 Ending a scan test

@@ -127,42 +127,31 @@ foreach inst [$block getInsts] {
 set flop_count [llength $flops]
 puts "Scan flops: $flop_count, spare flops left out: $spares"
 
-# Check the scan enable and the clock gates' test enable
+# Check the scan enable
 foreach inst $flops {
   if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
     error "scan: SCE of [$inst getName] is not on the scan_en pad"
   }
 }
+
+# Capture must clock each gate through its functional enable, so the test enable may repeat scan_en and
+# nothing else. A term of test_mode there would hold every gate open through capture.
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
     continue
   }
-  set cone [list [[$inst findITerm SCE] getNet]]
-  set seen $cone
-  while {[llength $cone] > 0 && [llength $seen] < 16} {
-    set next {}
-    foreach net $cone {
-      foreach term [$net getITerms] {
-        if {![$term isOutputSignal] || [[[$term getInst] getMaster] isPad]} {
-          continue
-        }
-        foreach input [[$term getInst] getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [$input getNet] ni $seen} {
-            lappend seen [$input getNet]
-            lappend next [$input getNet]
-          }
-        }
-      }
-    }
-    set cone $next
-  }
-  if {$scan_enable ni $seen || $test_mode ni $seen} {
-    error "scan: test enable of clock gate [$inst getName] does not come from test_mode and scan_en"
+  set source [buffered_from [[$inst findITerm SCE] getNet]]
+  if {$source ne $scan_enable} {
+    set name [expr {$source eq "NULL" ? "no net" : "net [$source getName]"}]
+    error "scan: test enable of clock gate [$inst getName] comes from $name, not from the scan_en pad alone"
   }
   incr gates
 }
-puts "Clock gates with test_mode | scan_en on their test enable: $gates"
+if {$gates == 0} {
+  error "scan: no clock gate found"
+}
+puts "Clock gates with scan_en alone on their test enable: $gates"
 
 # Pair each synchronizer first stage with its second stage, so that the pair is never split
 set follower [dict create]

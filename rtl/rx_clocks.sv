@@ -32,7 +32,7 @@ module rx_clocks (
   logic       rst_sample_source_n;
   logic       rst_tck_source_n;
 
-  assign test_en = test_mode | scan_en;
+  assign test_en = scan_en;
 
   // select test clocks
   rx_clock_mux u_sample_mux (

@@ -121,35 +121,19 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: [dict size $scan_flops], spare flops left out: $spare_flops"
 
-# Check that every clock gate is open whenever test_mode or scan_en is high
+# Check that every clock gate's test enable repeats scan_en alone, so that capture tests its enable
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
     continue
   }
-  set seen [list [buffered_from [[$inst findITerm SCE] getNet]]]
-  set frontier $seen
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      set driver [odb::dbNet_getFirstOutput $net]
-      if {$net eq "NULL" || $driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} {
-        continue
-      }
-      foreach input [[$driver getInst] getITerms] {
-        set source [buffered_from [$input getNet]]
-        if {[$input isInputSignal] && $source ni $seen} {
-          lappend seen $source
-          lappend next $source
-        }
-      }
-    }
-    set frontier $next
-  }
-  if {$scan_enable ni $seen || $test_mode ni $seen} {
-    fail "clock gate [$inst getName] has a test enable without test_mode and scan_en"
+  if {[buffered_from [[$inst findITerm SCE] getNet]] ne $scan_enable} {
+    fail "clock gate [$inst getName] has a test enable that is not the scan_en pad alone"
   }
   incr gates
+}
+if {$gates == 0} {
+  fail "no clock gate found"
 }
 puts "Clock gates checked: $gates"
 

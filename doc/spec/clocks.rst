@@ -63,8 +63,8 @@ boundary.
      - second cycle of the low phase
 
 The divider is reset by ``rst_core_n``, so ``clk_host`` stays low while the core is in reset and its first
-rising edge comes two core cycles after ``rst_core_n`` is released. ``test_en`` is ``test_mode`` OR
-``scan_en`` and goes to the test pin of every clock gate.
+rising edge comes two core cycles after ``rst_core_n`` is released. ``test_en`` is ``scan_en`` and goes
+to the test pin of every clock gate, so the gates are open in shift and follow their enables in capture.
 
 Resets
 ~~~~~~

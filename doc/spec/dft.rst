@@ -44,7 +44,7 @@ check and the clock tree therefore leave them out, and the eight chains hold eve
 ten flip-flops of each other.
 
 The script stops with an error if a flip-flop has no scan twin, an SCE pin is not on ``scan_en``, a
-clock gate's test enable does not come from both ``test_mode`` and ``scan_en``, a clock passes a cell
+clock gate's test enable is anything but the ``scan_en`` pad through buffers, a clock passes a cell
 that is not a buffer, inverter, clock gate or clock multiplexer, a clock mux is not selected by
 ``test_mode``, or a clock does not reach the ``clk_core`` pad.
 
@@ -83,8 +83,9 @@ failure. Run them from the repository root.
        flip-flop at every change of clock (none where a falling-edge flip-flop feeds a rising-edge one),
        with clocks and edges traced as in the stitching,
        falling-edge flip-flops only ahead of rising-edge ones, synchronizer first stages followed by their
-       own second stage, every SCE pin on ``scan_en`` and every clock gate's test enable driven from
-       ``test_mode`` and ``scan_en``. If ``SCAN_REPORT`` is set, the report must list the same chains.
+       own second stage, every SCE pin on ``scan_en`` and every clock gate's test enable on the
+       ``scan_en`` pad through buffers alone. If ``SCAN_REPORT`` is set, the report must list the same
+       chains.
    * - ``scripts/scan_sim.sh``
      - Shifts random bits through all eight chains of a netlist written by ``write_verilog``, in Verilator
        with cell models read from the kit's Liberty and the clock gate model in ``scripts/sim_cells.v``.
@@ -143,6 +144,10 @@ Every check has an input under ``tests/cases`` on which it must fail.
      - The first lockup latch is bypassed, the inputs of the TDO clock mux are swapped and the hundredth
        flip-flop of chain 5 is taken out, so the check reports the missing latch, the falling-edge TDO
        register behind a rising-edge flip-flop and the unstitched flip-flop
+   * - ``make scan-gate-bad``, where ``tests/cases/gate_enable_bad.tcl`` drives the test enable of every
+       clock gate from ``test_mode`` OR ``scan_en``, first on ``global_place.odb`` and then on the stitched
+       database
+     - The stitching stage stops on the first clock gate, and ``scripts/check_scan.tcl`` reports all 103
    * - ``scripts/scan_sim.sh BAD.v REPORT``
      - Chains 0 and 5 give their patterns back one cycle early
    * - ``scripts/xprop_sim.sh BAD.v``, where ``tests/cases/cut_pin.awk`` ties the ``RESET_B`` pin of the host

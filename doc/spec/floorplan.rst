@@ -337,7 +337,7 @@ these rules with::
      - 11,624, 1,453 on every chain
    * - Lockup latches
      - 9 (none on chain 4, three on chain 1)
-   * - Clock gates with ``test_mode | scan_en`` on their test enable
+   * - Clock gates with ``scan_en`` alone on their test enable
      - 103
 
 Clock tree

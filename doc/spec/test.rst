@@ -279,7 +279,7 @@ and joins one of eight chains.
    * - ``host_data[7:0]``
      - Scan outputs of chains 0 to 7, through the ``test_mode`` output mux in ``cashew_rx``
    * - ``scan_en``
-     - High for shift, low for capture
+     - High for shift, low for capture. It is also the test input of every clock gate.
    * - ``clk_core``
      - Shift and capture clock, 25 MHz
    * - ``rst_n``
@@ -305,9 +305,11 @@ other is not balanced. The rules below keep shift safe across them.
 * No flip-flop is active on the falling edge in test mode. The host boundary registers see the rising
   edge of ``clk_core`` through the inverted test clock of the host mux, and the TDO register takes TCK
   itself through ``u_tdo_mux``.
-* The clock gates (sg13g2_slgcp_1 behind ``rx_clock_gate``) stay in the design. Their test input is
-  ``test_mode`` or ``scan_en``, so every gate is open for the whole of test mode and every flip-flop behind
-  a gate shifts and captures. The enable logic ahead of a gate is not observed by capture.
+* The clock gates (sg13g2_slgcp_1 behind ``rx_clock_gate``) stay in the design, and their test input is
+  ``scan_en`` alone. Every gate is therefore open in shift, so every flip-flop behind a gate shifts. In
+  capture a gate passes the clock only when its functional enable is high, so capture tests each enable
+  and the logic ahead of it. A pattern generator must model each gate as a latch on the low phase of the
+  clock followed by an AND gate, with ``scan_en`` ORed into the enable.
 * The macros are not in the chains. The output registers in the wrappers capture the macro outputs, which
   a scan pattern does not control, so their captured values must be masked. The macro contents are lost
   after a scan test, because the memory enables toggle during shift.
