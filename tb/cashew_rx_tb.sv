@@ -184,10 +184,16 @@ module cashew_rx_tb;
     forever #(SAMPLE_PERIOD / 2.0) smp_clk = ~smp_clk;
   end
 
+  // TCK can be stopped low and started again on its own grid of edges
+  bit tck_stopped;
+
   initial begin
     jtag_tck = 1'b0;
     #37.93;
-    forever #(TCK_PERIOD / 2.0) jtag_tck = ~jtag_tck;
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      if (jtag_tck || !tck_stopped) jtag_tck = ~jtag_tck;
+    end
   end
 
   // Edge and reset times for the output timing checks
@@ -1098,6 +1104,9 @@ module cashew_rx_tb;
     logic [255:0] data;
     logic [255:0] unused;
     logic [3:0] others [3];
+    logic tdo;
+    real stop_gaps [2];
+    stop_gaps = '{1000.0, 3900.0};
     power_up();
     noise_only = 1'b1;
     source_set(SOURCE_NOISE);
@@ -1162,6 +1171,52 @@ module cashew_rx_tb;
     bist_expect(status, 1'b0, 1'b0, 1'b0, 1'b0, "after jtag_trst_n");
     end_step("refused flag cleared");
 
+    foreach (stop_gaps[i]) begin
+      note($sformatf("BIST_START held in Update-DR with TCK stopped while rst_n falls, %0.1f us to the next edge",
+                     stop_gaps[i] / 1000.0));
+      tap_instruction(IR_BIST_START);
+
+      // shift a 1 to Exit1-DR, then set TMS for Update-DR
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
+      tap_cycle(1'b1, 1'b1, tdo);
+      tap_move(1'b1);
+
+      // stop TCK low in Update-DR
+      @(posedge jtag_tck);
+      tck_stopped = 1'b1;
+      #(0.3 * TCK_PERIOD);
+      jtag_tms = 1'b0;
+      @(negedge jtag_tck);
+      #(0.2 * TCK_PERIOD);
+
+      // lower rst_n, then leave Update-DR and release rst_n 300 ns after that edge
+      rst_n = 1'b0;
+      host_framing_clear();
+      quiet_start();
+      count_exact = 1'b0;
+      #(stop_gaps[i] + 0.1 * TCK_PERIOD);
+      tck_stopped = 1'b0;
+      @(posedge jtag_tck);
+      note($sformatf("TCK edge out of Update-DR %0.3f us after rst_n fell", ($realtime - rst_fall_time) / 1000.0));
+      #300.0;
+      rst_n = 1'b1;
+      quiet_start();
+
+      bist_status(status);
+      bist_expect(status, 1'b0, 1'b0, 1'b1, 1'b0, "after a request that left Update-DR in reset");
+      spi_expect(REG_STATUS, 16'h0000, "STATUS after a request that left Update-DR in reset");
+      end_step("request across a stopped TCK refused");
+
+      // clear refused with jtag_trst_n
+      @(posedge jtag_tck);
+      #(0.3 * TCK_PERIOD);
+      pulse_trst(TRST_MIN);
+      tap_move(1'b1);
+      tap_move(1'b0);
+    end
+
     note("BIST_START with 0 shifted in");
     bist_request(1'b0);
     #2000.0;
@@ -1174,6 +1229,15 @@ module cashew_rx_tb;
     bist_expect(status, 1'b1, 1'b0, 1'b0, 1'b0, "during the run");
     spi_expect(REG_STATUS, 16'h0003, "STATUS during BIST");
     end_step("status during the run");
+
+    note("BIST_START during the run, then Test-Logic-Reset by TMS");
+    bist_request(1'b1);
+    bist_status(status);
+    bist_expect(status, 1'b1, 1'b0, 1'b1, 1'b0, "after a request during the run");
+    tap_reset_by_tms();
+    bist_status(status);
+    bist_expect(status, 1'b1, 1'b0, 1'b0, 1'b0, "after Test-Logic-Reset by TMS");
+    end_step("refused flag cleared by TMS");
 
     note("rst_n pulse during the run");
     pulse_rst(RST_MIN);
