@@ -560,10 +560,10 @@ equiv-rtl-bad:
 
 # The project's own checks beside sign-off, on the final netlist and the tree database
 OWN_NETLIST ?= $(BUILD_DIR)/final.v
-OWN_CHECKS := bist-sim bist-fault-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency \
+OWN_CHECKS := bist-sim bist-fault-sim bist-status-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency \
   detect-latency-netlist check-bond-pads check-slew macro-antennas
 SIM_CHECKS := scan-sim bist-sim bist-fault-sim xprop-sim detect-latency detect-latency-netlist
-.PHONY: own-checks own-checks-bad sim-results signoff release path-table path-table-place $(OWN_CHECKS)
+.PHONY: own-checks own-checks-bad bist-status-sim-bad sim-results signoff release path-table path-table-place $(OWN_CHECKS)
 
 bist-sim: $(OWN_NETLIST)
 	BIST_DIR=$(BUILD_DIR)/bist_sim scripts/bist_sim.sh $<
@@ -576,6 +576,10 @@ bist-fault-sim: $(OWN_NETLIST)
 	BIST_DIR=$(BUILD_DIR)/bist_bad_word \
 	  BIST_PLUSARGS="+fault_address=$(BIST_BAD_WORD) +fail_result=19 +fail_address=$(BIST_BAD_WORD)" \
 	  scripts/bist_sim.sh $< tests/cases/bist_bad_word.v
+
+# BIST_STATUS polled over the TAP on the RTL, with synchronizers that resolve one edge late at random
+bist-status-sim:
+	BIST_STATUS_DIR=$(BUILD_DIR)/bist_status scripts/bist_status_sim.sh
 
 xprop-sim: $(OWN_NETLIST)
 	XPROP_DIR=$(BUILD_DIR)/xprop scripts/xprop_sim.sh $<
@@ -675,7 +679,18 @@ own-checks-bad: $(OWN_NETLIST) $(BUILD_DIR)/cts.odb $(BUILD_DIR)/final_slow_chec
 	cat $(BUILD_DIR)/bad/antenna.log; \
 	test $$status -ne 0 && grep -q "^MACRO ANTENNAS FAIL: 2 nets over" $(BUILD_DIR)/bad/antenna.log
 	! scripts/macro_antennas.sh $(BUILD_DIR)/bad/missing.gds $(BUILD_DIR)/bad/antenna_missing
+	$(MAKE) --no-print-directory bist-status-sim-bad
 	echo "every own check failed its bad input as expected"
+
+# The RTL of commit a948872, whose TAP takes busy and done through separate synchronizers and qualifies the
+# results on a done that a core reset does not clear
+BIST_STATUS_BAD_COMMIT := a948872
+bist-status-sim-bad:
+	rm -rf $(BUILD_DIR)/bad/bist_status_rtl
+	mkdir -p $(BUILD_DIR)/bad/bist_status_rtl
+	git archive $(BIST_STATUS_BAD_COMMIT) rtl | tar -x -C $(BUILD_DIR)/bad/bist_status_rtl
+	! BIST_STATUS_DIR=$(BUILD_DIR)/bad/bist_status scripts/bist_status_sim.sh -r $(BUILD_DIR)/bad/bist_status_rtl/rtl
+	grep -q "FAULT rst_n .* before the capture: busy 0 done 1" $(BUILD_DIR)/bad/bist_status/run.log
 
 # Rebuild the chip to GDS and its hand-off views, then run the whole sign-off, the own checks and the
 # read-back of the views against the whole run

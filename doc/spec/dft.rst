@@ -107,6 +107,18 @@ failure. Run them from the repository root.
      - Runs BIST_START and polls BIST_STATUS over the TAP on a netlist in Verilator, with the kit's SRAM
        models or the replacements named after the netlist. Every one of the 20 results must pass, unless
        ``BIST_PLUSARGS`` names a planted fault (``tests/cases/README.rst``).
+   * - ``scripts/bist_status_sim.sh``
+     - Builds the RTL in Verilator with ``scripts/sync_late.sv`` in place of ``rx_sync``. In that model the
+       first stage of a synchronizer bit whose input has changed keeps its old value for one more edge, at
+       random one time in two, as a flop that resolves metastability the wrong way does. The testbench
+       makes 48 BIST runs (``BIST_STATUS_RUNS``). Through each run it captures BIST_STATUS every six TCK
+       cycles and reads busy and done, starting the loop at each of its six phases in turn, and then reads
+       the whole register. After the runs of every other round of six it lowers ``rst_n`` 0.05 to 1.95
+       TCK periods before a capture and reads the register again after the reset, so the other runs start
+       from done. A capture fails if busy and done are both 1, if busy and done are 0 after busy in a run
+       that no reset ended, if busy returns after done, or if it is neither of the two settled states: done
+       with every result passing at address 0, and the reset state with every field 0. ``-r DIR`` takes
+       the RTL from another folder.
    * - ``scripts/sim_results.sh``
      - Runs the simulation checks of a build one after another (``make sim-results``) and writes their
        results and key figures to ``reports/sim_results.txt`` in the build folder. It fails if any check
@@ -153,6 +165,11 @@ Every check has an input under ``tests/cases`` on which it must fail.
    * - ``scripts/xprop_sim.sh BAD.v``, where ``tests/cases/cut_pin.awk`` ties the ``RESET_B`` pin of the host
        clock divider's ``divider[1]`` register to 1
      - The divider never resets, so the host clock and the host outputs stay unknown
+   * - ``make bist-status-sim-bad``, which runs ``scripts/bist_status_sim.sh`` on the RTL of commit
+       a948872, where busy and done cross as separate bits and the results are qualified by a done that a
+       core reset does not clear
+     - Captures just after ``rst_n`` falls read done 1 with the results cleared, and a few polls at the end
+       of a run read busy 0 and done 0 or busy 1 and done 1
    * - ``scripts/detect_latency.sh noise``
      - No detect record reaches the pads
    * - ``scripts/detect_latency.sh -n BAD.v alldetect``, where ``tests/cases/delay_pin.awk`` delays the
