@@ -214,11 +214,12 @@ The SPI slave uses mode 0 (clock idle low, data taken on the rising edge), most 
      - Write data, or read data shifted out on ``spi_miso``
 
 For a read, ``spi_miso`` carries the register value during the 16 data clocks. It changes after the falling
-edge of ``spi_sclk`` and is valid at the rising edge. The register value is taken when the eighth rising
-edge is seen. A write takes effect at most 4 core cycles after the core sees the 24th rising edge, which is
-at most about 60 ns after that edge. A transfer that ends before its 24th rising edge is ignored. Clocks
-after the 24th are ignored, and a write that they follow stands. Keep ``spi_cs_n`` high for at least
-200 ns between transfers, and keep each phase of ``spi_sclk`` at least 17 ns long.
+edge of ``spi_sclk`` and is valid at the rising edge if each low phase of ``spi_sclk`` lasts at least 37.9 ns
+plus your set-up time and the board delay of ``spi_miso``. The register value is taken when the eighth rising
+edge is seen. A write takes effect at most 4 core cycles after the core sees the 24th rising edge, which is at
+most about 60 ns after that edge. A transfer that ends before its 24th rising edge is ignored. Clocks after
+the 24th are ignored, and a write that they follow stands. Keep ``spi_cs_n`` high for at least 200 ns between
+transfers, and keep each phase of ``spi_sclk`` at least 17 ns long.
 
 Registers
 ---------
@@ -290,7 +291,7 @@ Registers are 16 bits wide. Unused bits read 0. Addresses not listed read 0 and 
      - W
      - none
      - Bits 1:0 are the signs of I and Q of the tap (1 for negative). A write stores the tap and increments
-       REF_INDEX bits 7:0, from 255 to 0 with bit 8 unchanged.
+       REF_INDEX bits 7:0, from 255 to 0 with bit 8 unchanged. Reads 0.
    * - 0x0B
      - DETECT_COUNT
      - R
@@ -388,7 +389,8 @@ Where requests meet
        reset too and resumes at the next ``smp_frame``. Registers keep their values.
    * - BIST_START during traffic
      - Accepted. The receiver is held in reset for the run (about 87 us), samples are not taken, and the
-       receiver restarts from reset afterwards with a new blind interval.
+       receiver restarts from reset afterwards with a new blind interval. Register and reference tap
+       writes made during the run are stored and apply after it.
    * - BIST_START with ``rst_n`` low, during a soft reset or during a run
      - Refused, refused reads 1, and no run starts. The core counts as in reset while the receiver is held.
    * - ``rst_n`` low during a BIST run

@@ -169,8 +169,8 @@ with metric 0 for state 0 and 32 for every other state, which keeps every differ
 below 128. A branch costs the sum over its two coded bits of s for an expected 0 and 7 - s for an
 expected 1.
 
-The traceback of a job that ends its frame starts in state 0. Any other job starts in the state with the
-lowest metric, the lowest state number on a tie. The K = 4 code runs on states 0 to 7 of the array. Units 4
+The traceback of a job that ends its frame, and of the OFDM PHR job, starts in state 0. Any other job
+starts in the state with the lowest metric, the lowest state number on a tie. The K = 4 code runs on states 0 to 7 of the array. Units 4
 to 7 then take their predecessors from states 0 to 7.
 
 When a job does not end its frame, the decoder saves the 64 metrics as they stood after step D and the
@@ -252,8 +252,10 @@ record of 2 octets, ``dm_fsk_phr`` bits 15:8 first.
 Payload octets leave in order as each job decides them, up to L octets in all. The job that ends the frame
 fills the record up to L octets with zeros if the frame held fewer bits, and ``rec_last`` marks octet L.
 ``frame_pulse`` follows the frame's last octet, and also ends a frame with L = 0, which sends no payload
-record. A frame that ``rx_demod`` drops for an overrun never gets its last job, so its payload record stops
-without ``rec_last``, and the status record of code 1 on that channel tells the host why.
+record. An uncoded FSK frame with L = 0 has no bits to demodulate, but it still sends its 2-octet header
+record and counts as a finished frame (FRAME_COUNT, IRQ_STATUS bit 1). A frame that ``rx_demod`` drops
+for an overrun never gets its last job, so its payload record stops without ``rec_last``, and the status
+record of code 1 on that channel tells the host why.
 
 ``rec_valid`` holds each octet until ``rec_ready``. The decoder sends nothing else while it waits, so a
 slow host slows the decoder but loses nothing.
