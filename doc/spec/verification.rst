@@ -27,7 +27,8 @@ The clocks run at their specified periods with phases that are not related to ea
      - Free-running. Samples change 28 ns after the rising edge, inside the 45% input budget
    * - ``jtag_tck``
      - 100 ns
-     - Free-running. TMS and TDI change 30 ns after the rising edge, TDO is sampled 5 ns before it
+     - Free-running, except that the ``jtag`` run stops it low for a while and restarts it on the same
+       grid of edges. TMS and TDI change 30 ns after the rising edge, TDO is sampled 5 ns before it
    * - ``spi_sclk``
      - 100 ns
      - Runs only during a transfer. MOSI changes on the falling edge, MISO is sampled 1 ns before the rising
@@ -165,8 +166,12 @@ Each run is selected with ``+test=NAME``. The sample rate of the workload run is
        load that stop in Pause-DR and Pause-IR come out whole, with ``jtag_tdo`` at 0 in the pause. A DR
        scan without a shift leaves IDCODE selected, and an IR scan without a shift loads 0001, which acts
        as BYPASS. BIST_START with ``rst_n`` low is refused and starts no run, and a TAP reset clears the
-       flag. BIST_START with 0 starts nothing. During a run a status read gives busy 1, done 0 and zero
-       results, and STATUS reads 3. A ``rst_n`` pulse aborts the run (busy 0, done 0, every pass 0).
+       flag. A BIST_START that enters Update-DR and waits there with TCK stopped low while ``rst_n`` falls
+       is refused when TCK leaves Update-DR 1.0 or 3.9 us later, 300 ns before ``rst_n`` rises: refused
+       reads 1, busy and done 0, and STATUS 0. BIST_START with 0 starts nothing. During a run a status
+       read gives busy 1, done 0 and zero results, and STATUS reads 3. A second request during the run is
+       refused, and five TCK cycles with TMS high clear the refused flag while the run goes on. A ``rst_n``
+       pulse aborts the run (busy 0, done 0, every pass 0).
      - R8, TAP rules (Test)
    * - ``spi``
      - SPI transfers at 10 MHz with noise on every channel, then the ``alldetect`` scenario three times
