@@ -345,6 +345,15 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0
      - clean
      - 1.75
+   * - Placement with the clock gates on ``scan_en`` alone (scan_gate_enable.rst)
+     - 070b3bc
+     - detailed placement; a948872 from an empty folder gives +0.380 at the same stage
+     - -3.411
+     - -101.2
+     - -0.563
+     - not routed
+     -
+     -
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global
