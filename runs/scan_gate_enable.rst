@@ -51,9 +51,9 @@ differs. Setup in func, bist and jtag, which the change does not touch logically
      - 6
      - 7
 
-Of the 73 register endpoints that fail in func, 56 are reached at a copy of the hold for the capture unit
+Of the 73 register endpoints that fail in func, 56 are reached from a copy of the hold for the capture unit
 (``u_core/hold_capture``, worst -3.411 ns) and 17 from the detector's ``r3_count[11]`` (worst -0.134 ns), as
-listed by ``find_timing_paths`` on the same database and constraints. The worst runs from
+listed by ``find_timing_paths`` on the same database. The worst runs from
 ``u_core/hold_capture[0]`` to ``u_core/u_capture/sample_q[11]``. Its
 ``fanout10073`` (sg13g2_buf_4, 0.786 pF) is placed at y = 499 um and drives ``_4213_`` (sg13g2_nand3_1) at
 y = 2,895 um, and that stage alone takes 4.437 ns::
