@@ -13,7 +13,10 @@ Both builds below were made by ``make place NUM_CORES=4`` from an empty build fo
    Clock gates with scan_en alone on their test enable: 103
    Scan chains: 8, 12644 flops, 7 lockup latches, report .../reports/scan_chains.rpt
 
-``make check-scan`` passes on its ``detail_place.odb`` (chains of 1,580 to 1,581 flops). ``make
+``make check-scan`` passes on its ``detail_place.odb`` (chains of 1,580 to 1,581 flops). The scan shift
+simulation of its ``scan_stitch.v`` (``scripts/scan_sim.sh`` with the stitch report) passes, every chain
+giving its pattern back after exactly its shift cycles, so the gated flip-flops shift with ``scan_en``
+alone holding their gates open. Capture was not simulated. ``make
 scan-gate-bad`` gives both checks gates whose test enable is ``test_mode | scan_en`` again, through one OR
 gate. The stitching stage stops on the first gate and the chain check reports all 103::
 
