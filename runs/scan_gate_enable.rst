@@ -65,6 +65,12 @@ y = 2,895 um, and that stage alone takes 4.437 ns::
    2    0.022    1.100    4.437    6.644 v u_core/u_capture/_4213_/Y (sg13g2_nand3_1)
                                   -3.411   slack (VIOLATED)
 
-The cause is the spread of the capture unit's core-domain logic along the west strip, which the README
-lists as a weakness. The detector paths were not traced. The flow after placement was not run on this build, so it is not known whether the
+The same hold copy also reaches the clock gating check of ``u_core/u_demod/u_request_gate`` at -0.474 ns
+through ``_4164_`` (sg13g2_nand2_1, 4.416 ns), and no gate of the older build misses its check. The cause is
+the spread of the capture unit's core-domain logic along the west strip, which the README lists as a
+weakness. The detector paths were not traced.
+
+In capture, OpenSTA times the GATE pin of all 103 clock gates in both builds (worst setup +31.052 ns on the
+new one, +33.111 ns on the older one at slow), because the Liberty gating check on GATE does not depend on
+SCE. The capture constraints therefore needed no change but their comment. The flow after placement was not run on this build, so it is not known whether the
 timing repair after the tree recovers these paths. A compact region for the capture logic remains the fix.
