@@ -56,10 +56,9 @@ differs. Setup in func, bist and jtag, which the change does not touch logically
 
 Of the 73 register endpoints that fail in func, 56 are reached from a copy of the hold for the capture unit
 (``u_core/hold_capture``, worst -3.411 ns) and 17 from the detector's ``r3_count[11]`` (worst -0.134 ns), as
-listed by ``find_timing_paths`` on the same database. The worst runs from
-``u_core/hold_capture[0]`` to ``u_core/u_capture/sample_q[11]``. Its
-``fanout10073`` (sg13g2_buf_4, 0.786 pF) is placed at y = 499 um and drives ``_4213_`` (sg13g2_nand3_1) at
-y = 2,895 um, and that stage alone takes 4.437 ns::
+listed by ``find_timing_paths`` on the same database. The worst runs from ``u_core/hold_capture[0]`` to
+``u_core/u_capture/sample_q[11]``. Its ``fanout10073`` (sg13g2_buf_4, 0.786 pF) is placed at y = 499 um
+and drives ``_4213_`` (sg13g2_nand3_1) at y = 2,895 um, and that stage alone takes 4.437 ns::
 
    8    0.786    0.365    0.622    2.207 ^ u_core/u_capture/fanout10073/X (sg13g2_buf_4)
    2    0.022    1.100    4.437    6.644 v u_core/u_capture/_4213_/Y (sg13g2_nand3_1)
@@ -68,9 +67,10 @@ y = 2,895 um, and that stage alone takes 4.437 ns::
 The same hold copy also reaches the clock gating check of ``u_core/u_demod/u_request_gate`` at -0.474 ns
 through ``_4164_`` (sg13g2_nand2_1, 4.416 ns), and no gate of the older build misses its check. The cause is
 the spread of the capture unit's core-domain logic along the west strip, which the README lists as a
-weakness. The detector paths were not traced.
+weakness. The detector paths were not traced. The flow after placement was not run on this build, so it is
+not known whether the timing repair after the tree recovers these paths. A compact region for the capture
+logic remains the fix.
 
-In capture, OpenSTA times the GATE pin of all 103 clock gates in both builds (worst setup +31.052 ns on the
-new one, +33.111 ns on the older one at slow), because the Liberty gating check on GATE does not depend on
-SCE. The capture constraints therefore needed no change but their comment. The flow after placement was not run on this build, so it is not known whether the
-timing repair after the tree recovers these paths. A compact region for the capture logic remains the fix.
+In capture, OpenSTA times the GATE pin of all 103 clock gates in both builds (worst setup at the slow corner
++31.052 ns on the new one and +33.111 ns on the older one), because the Liberty gating check on GATE does
+not depend on SCE. The capture constraints therefore needed no change but their comment.
