@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ALL_SDC := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/mission.sdc constraints/flow.sdc
 
-.PHONY: all synth floorplan spares place cts route final gds final-timing check-io-fill-bad check-gds-via-bad ci check-floorplan check-floorplan-bad check-scan picture layout-picture run clean size-split FORCE
+.PHONY: all synth floorplan spares place cts route final gds final-timing check-io-fill-bad check-gds-via-bad ci check-floorplan check-floorplan-bad check-scan scan-gate-bad picture layout-picture run clean size-split FORCE
 # Every stage to the GDS, with the timing reports at placement and global route that judge the run
 all: gds place route
 
@@ -343,6 +343,20 @@ check-floorplan-bad: $(BUILD_DIR)/global_place.odb
 	grep -q "FAIL spare spread" $(LOGS)/check_floorplan_bad.log
 	echo "check_floorplan failed the bad floorplan as expected"
 
+# The stitching stage and the chain check must both stop on clock gates whose test enable takes test_mode
+SCAN_GATE_BAD := $(BUILD_DIR)/bad/gate_enable
+scan-gate-bad: $(BUILD_DIR)/global_place.odb $(SCAN_DB)
+	mkdir -p $(SCAN_GATE_BAD)/reports $(LOGS)
+	CHECK_DB=$< BAD_DB=$(SCAN_GATE_BAD)/global_place.odb $(OPENROAD) -log $(LOGS)/gate_enable_bad.log \
+	  tests/cases/gate_enable_bad.tcl
+	! BUILD_DIR=$(SCAN_GATE_BAD) $(OPENROAD) flow/scan_stitch.tcl > $(SCAN_GATE_BAD)/scan_stitch.log 2>&1
+	grep -q "test enable of clock gate .* not from the scan_en pad alone" $(SCAN_GATE_BAD)/scan_stitch.log
+	CHECK_DB=$(SCAN_DB) BAD_DB=$(SCAN_GATE_BAD)/stitched.odb $(OPENROAD) -log $(LOGS)/gate_enable_bad_stitched.log \
+	  tests/cases/gate_enable_bad.tcl
+	! CHECK_DB=$(SCAN_GATE_BAD)/stitched.odb $(OPENROAD) -log $(SCAN_GATE_BAD)/check_scan.log scripts/check_scan.tcl
+	grep -q "FAIL: clock gate .* not the scan_en pad alone" $(SCAN_GATE_BAD)/check_scan.log
+	echo "the stitching stage and the chain check stopped on the clock gates as expected"
+
 picture: $(BUILD_DIR)/detail_place.odb
 	$(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl
 	klayout -zz -r flow/picture.py -rd shapes_file=$(BUILD_DIR)/reports/place_shapes.txt \
@@ -560,10 +574,10 @@ equiv-rtl-bad:
 
 # The project's own checks beside sign-off, on the final netlist and the tree database
 OWN_NETLIST ?= $(BUILD_DIR)/final.v
-OWN_CHECKS := bist-sim bist-fault-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency \
+OWN_CHECKS := bist-sim bist-fault-sim bist-status-sim xprop-sim scan-sim clock-figures check-scan-final detect-latency \
   detect-latency-netlist check-bond-pads check-slew macro-antennas check-spi-read-build
 SIM_CHECKS := scan-sim bist-sim bist-fault-sim xprop-sim detect-latency detect-latency-netlist
-.PHONY: own-checks own-checks-bad sim-results signoff release path-table path-table-place $(OWN_CHECKS)
+.PHONY: own-checks own-checks-bad bist-status-sim-bad sim-results signoff release path-table path-table-place $(OWN_CHECKS)
 
 bist-sim: $(OWN_NETLIST)
 	BIST_DIR=$(BUILD_DIR)/bist_sim scripts/bist_sim.sh $<
@@ -576,6 +590,10 @@ bist-fault-sim: $(OWN_NETLIST)
 	BIST_DIR=$(BUILD_DIR)/bist_bad_word \
 	  BIST_PLUSARGS="+fault_address=$(BIST_BAD_WORD) +fail_result=19 +fail_address=$(BIST_BAD_WORD)" \
 	  scripts/bist_sim.sh $< tests/cases/bist_bad_word.v
+
+# BIST_STATUS polled over the TAP on the RTL, with synchronizers that resolve one edge late at random
+bist-status-sim:
+	BIST_STATUS_DIR=$(BUILD_DIR)/bist_status scripts/bist_status_sim.sh
 
 xprop-sim: $(OWN_NETLIST)
 	XPROP_DIR=$(BUILD_DIR)/xprop scripts/xprop_sim.sh $<
@@ -676,7 +694,18 @@ own-checks-bad: $(OWN_NETLIST) $(BUILD_DIR)/cts.odb $(BUILD_DIR)/final_slow_chec
 	cat $(BUILD_DIR)/bad/antenna.log; \
 	test $$status -ne 0 && grep -q "^MACRO ANTENNAS FAIL: 2 nets over" $(BUILD_DIR)/bad/antenna.log
 	! scripts/macro_antennas.sh $(BUILD_DIR)/bad/missing.gds $(BUILD_DIR)/bad/antenna_missing
+	$(MAKE) --no-print-directory bist-status-sim-bad
 	echo "every own check failed its bad input as expected"
+
+# The RTL of commit a948872, whose TAP takes busy and done through separate synchronizers and qualifies the
+# results on a done that a core reset does not clear
+BIST_STATUS_BAD_COMMIT := a948872
+bist-status-sim-bad:
+	rm -rf $(BUILD_DIR)/bad/bist_status_rtl
+	mkdir -p $(BUILD_DIR)/bad/bist_status_rtl
+	git archive $(BIST_STATUS_BAD_COMMIT) rtl | tar -x -C $(BUILD_DIR)/bad/bist_status_rtl
+	! BIST_STATUS_DIR=$(BUILD_DIR)/bad/bist_status scripts/bist_status_sim.sh -r $(BUILD_DIR)/bad/bist_status_rtl/rtl
+	grep -q "FAULT rst_n .* before the capture: busy 0 done 1" $(BUILD_DIR)/bad/bist_status/run.log
 
 # Rebuild the chip to GDS and its hand-off views, then run the whole sign-off, the own checks and the
 # read-back of the views against the whole run

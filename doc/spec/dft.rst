@@ -44,7 +44,7 @@ check and the clock tree therefore leave them out, and the eight chains hold eve
 ten flip-flops of each other.
 
 The script stops with an error if a flip-flop has no scan twin, an SCE pin is not on ``scan_en``, a
-clock gate's test enable does not come from both ``test_mode`` and ``scan_en``, a clock passes a cell
+clock gate's test enable is anything but the ``scan_en`` pad through buffers, a clock passes a cell
 that is not a buffer, inverter, clock gate or clock multiplexer, a clock mux is not selected by
 ``test_mode``, or a clock does not reach the ``clk_core`` pad.
 
@@ -83,8 +83,9 @@ failure. Run them from the repository root.
        flip-flop at every change of clock (none where a falling-edge flip-flop feeds a rising-edge one),
        with clocks and edges traced as in the stitching,
        falling-edge flip-flops only ahead of rising-edge ones, synchronizer first stages followed by their
-       own second stage, every SCE pin on ``scan_en`` and every clock gate's test enable driven from
-       ``test_mode`` and ``scan_en``. If ``SCAN_REPORT`` is set, the report must list the same chains.
+       own second stage, every SCE pin on ``scan_en`` and every clock gate's test enable on the
+       ``scan_en`` pad through buffers alone. If ``SCAN_REPORT`` is set, the report must list the same
+       chains.
    * - ``scripts/scan_sim.sh``
      - Shifts random bits through all eight chains of a netlist written by ``write_verilog``, in Verilator
        with cell models read from the kit's Liberty and the clock gate model in ``scripts/sim_cells.v``.
@@ -106,6 +107,18 @@ failure. Run them from the repository root.
      - Runs BIST_START and polls BIST_STATUS over the TAP on a netlist in Verilator, with the kit's SRAM
        models or the replacements named after the netlist. Every one of the 20 results must pass, unless
        ``BIST_PLUSARGS`` names a planted fault (``tests/cases/README.rst``).
+   * - ``scripts/bist_status_sim.sh``
+     - Builds the RTL in Verilator with ``scripts/sync_late.sv`` in place of ``rx_sync``. In that model the
+       first stage of a synchronizer bit whose input has changed keeps its old value for one more edge, at
+       random one time in two, as a flop that resolves metastability the wrong way does. The testbench
+       makes 48 BIST runs (``BIST_STATUS_RUNS``). Through each run it captures BIST_STATUS every six TCK
+       cycles and reads busy and done, starting the loop at each of its six phases in turn, and then reads
+       the whole register. After the runs of every other round of six it lowers ``rst_n`` 0.05 to 1.95
+       TCK periods before a capture and reads the register again after the reset, so the other runs start
+       from done. A capture fails if busy and done are both 1, if busy and done are 0 after busy in a run
+       that no reset ended, if busy returns after done, or if it is neither of the two settled states: done
+       with every result passing at address 0, and the reset state with every field 0. ``-r DIR`` takes
+       the RTL from another folder.
    * - ``scripts/sim_results.sh``
      - Runs the simulation checks of a build one after another (``make sim-results``) and writes their
        results and key figures to ``reports/sim_results.txt`` in the build folder. It fails if any check
@@ -143,11 +156,20 @@ Every check has an input under ``tests/cases`` on which it must fail.
      - The first lockup latch is bypassed, the inputs of the TDO clock mux are swapped and the hundredth
        flip-flop of chain 5 is taken out, so the check reports the missing latch, the falling-edge TDO
        register behind a rising-edge flip-flop and the unstitched flip-flop
+   * - ``make scan-gate-bad``, where ``tests/cases/gate_enable_bad.tcl`` drives the test enable of every
+       clock gate from ``test_mode`` OR ``scan_en``, first on ``global_place.odb`` and then on the stitched
+       database
+     - The stitching stage stops on the first clock gate, and ``scripts/check_scan.tcl`` reports all 103
    * - ``scripts/scan_sim.sh BAD.v REPORT``
      - Chains 0 and 5 give their patterns back one cycle early
    * - ``scripts/xprop_sim.sh BAD.v``, where ``tests/cases/cut_pin.awk`` ties the ``RESET_B`` pin of the host
        clock divider's ``divider[1]`` register to 1
      - The divider never resets, so the host clock and the host outputs stay unknown
+   * - ``make bist-status-sim-bad``, which runs ``scripts/bist_status_sim.sh`` on the RTL of commit
+       a948872, where busy and done cross as separate bits and the results are qualified by a done that a
+       core reset does not clear
+     - Captures just after ``rst_n`` falls read done 1 with the results cleared, and a few polls at the end
+       of a run read busy 0 and done 0 or busy 1 and done 1
    * - ``scripts/detect_latency.sh noise``
      - No detect record reaches the pads
    * - ``scripts/detect_latency.sh -n BAD.v alldetect``, where ``tests/cases/delay_pin.awk`` delays the
