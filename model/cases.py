@@ -333,7 +333,7 @@ def build(scenario):
     # leave every frame room to finish before the stream ends
     for channel, bursts in enumerate(scenario.bursts):
         for item in bursts:
-            if item.start + item.frame.length > channel_length(scenario, channel) - TAIL_SAMPLES:
+            if item.start + item.length > channel_length(scenario, channel) - TAIL_SAMPLES:
                 raise chip.ModelError("%s ch%d: the frame at sample %d ends less than %d samples before the end"
                                       % (scenario.name, channel, item.start, TAIL_SAMPLES))
 

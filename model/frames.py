@@ -15,6 +15,8 @@ SAMPLE_MIN = -2048
 SAMPLE_MAX = 2047
 FULL_SCALE = 2048.0
 FSK_TEST_PREAMBLE_OCTETS = preamble.FSK_MIN_PREAMBLE_OCTETS
+RESAMPLE_HALF_TAPS = 32
+RESAMPLE_BETA = 8.0
 
 
 @dataclass
@@ -44,6 +46,56 @@ class Burst:
     offset_hz: float = 0.0
     phase: float = 0.0
     ignored: bool = False
+    ppm: float = 0.0
+
+    @property
+    def length(self):
+        return received_length(self.frame.length, self.ppm)
+
+
+@dataclass
+class Tone:
+    """A CW component of one channel, in LSB, with its phase at the channel's first sample.
+
+    A DC offset is a tone at 0 Hz.
+    """
+    amplitude: float
+    frequency_hz: float = 0.0
+    phase: float = 0.0
+
+
+def clock_offset_hz(ppm):
+    """Carrier offset of a transmitter whose reference is ppm off, at the specified carrier."""
+    return ppm * 1.0e-6 * CARRIER_HZ
+
+
+def received_length(length, ppm):
+    return int(np.floor((length - 1) / (1.0 + ppm * 1.0e-6))) + 1
+
+
+def resample(waveform, ppm):
+    """The waveform as sampled by the receiver when the transmitter clock is ppm fast.
+
+    A positive ppm means a fast transmitter. Received sample n then lies at transmitted time
+    n (1 + ppm 1e-6), so the samples are ppm closer together and the frame arrives shorter.
+    """
+    if ppm == 0.0:
+        return waveform
+    times = np.arange(received_length(len(waveform), ppm)) * (1.0 + ppm * 1.0e-6)
+    base = np.floor(times).astype(np.int64)
+    fraction = times - base
+
+    # Interpolate with a Kaiser-windowed sinc over 64 samples. A cubic interpolator loses up to 7 dB on
+    # the outer OFDM tones (0.41 of the sample rate) at a half-sample shift, which would add its own errors.
+    taps = np.arange(-RESAMPLE_HALF_TAPS + 1, RESAMPLE_HALF_TAPS + 1)
+    distance = fraction[:, None] - taps[None, :]
+    window = np.i0(RESAMPLE_BETA * np.sqrt(np.clip(1.0 - (distance / RESAMPLE_HALF_TAPS) ** 2, 0.0, None)))
+    weights = np.sinc(distance) * window / np.i0(RESAMPLE_BETA)
+
+    # read zeros outside the frame
+    padded = np.concatenate([np.zeros(RESAMPLE_HALF_TAPS, complex), waveform, np.zeros(RESAMPLE_HALF_TAPS, complex)])
+    indices = base[:, None] + taps[None, :] + RESAMPLE_HALF_TAPS
+    return np.sum(padded[indices] * weights, axis=1)
 
 
 def unit_power(waveform):
@@ -96,22 +148,27 @@ def dbfs_to_rms(level_dbfs):
     return FULL_SCALE * 10.0 ** (level_dbfs / 20.0)
 
 
-def render_channel(length, bursts, noise_dbfs, rng):
+def render_channel(length, bursts, noise_dbfs, rng, tones=()):
     """Received samples of one channel, before quantization, in LSB.
 
     The noise floor is fixed for the channel and every burst is scaled to its SNR
-    against it, then rotated by its carrier offset and phase from its own first sample.
+    against it, resampled for its transmitter clock offset, then rotated by its carrier
+    offset and phase from its own first sample. Tones are added last.
     """
     floor = dbfs_to_rms(noise_dbfs)
     signal = noise(rng, length, floor)
     for burst in bursts:
-        end = burst.start + burst.frame.length
+        end = burst.start + burst.length
         if burst.start < 0 or end > length:
             raise ValueError("burst at %d..%d outside the %d-sample stream" % (burst.start, end, length))
         amplitude = floor * 10.0 ** (burst.snr_db / 20.0)
-        time = np.arange(burst.frame.length)
+        time = np.arange(burst.length)
         rotation = np.exp(1j * (2.0 * np.pi * burst.offset_hz * time / SAMPLE_RATE + burst.phase))
-        signal[burst.start:end] += amplitude * unit_power(burst.frame.waveform) * rotation
+        received = resample(unit_power(burst.frame.waveform), burst.ppm)
+        signal[burst.start:end] += amplitude * received * rotation
+    time = np.arange(length)
+    for tone in tones:
+        signal += tone.amplitude * np.exp(1j * (2.0 * np.pi * tone.frequency_hz * time / SAMPLE_RATE + tone.phase))
     return signal
 
 
@@ -126,12 +183,13 @@ def clipped_fraction(signal):
     return float(np.mean((pairs < SAMPLE_MIN) | (pairs > SAMPLE_MAX)))
 
 
-def render_channels(channel_bursts, length, noise_dbfs, seed):
+def render_channels(channel_bursts, length, noise_dbfs, seed, channel_tones=None):
     """Quantized samples of every channel, each with its own noise drawn from (seed, channel)."""
     streams = []
     for channel, bursts in enumerate(channel_bursts):
         rng = np.random.default_rng([seed, channel])
-        signal = render_channel(length, bursts, noise_dbfs, rng)
+        tones = (channel_tones or {}).get(channel, ())
+        signal = render_channel(length, bursts, noise_dbfs, rng, tones)
         if clipped_fraction(signal) > 0.0:
             raise ValueError("channel %d clips, lower the signal level" % channel)
         streams.append(quantize(signal))
