@@ -88,7 +88,8 @@
       "+test=spi",
       "+test=resets",
       "+test=blind",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=faults"
     ]
   },
   "spec": "doc/spec.rst",

@@ -26,6 +26,43 @@ LOWSNR_TIMING_SEED = 352
 LOAD_SEED = 20
 WORKLOAD_CH7_START = 1470
 
+# Fault scenario, levels in LSB rms
+FAULTS_SEED = 31
+FAULTS_LENGTH = 12800
+FAULTS_START = 300
+DRIFT_SEED = 41
+DRIFT_OCTETS = 800
+DRIFT_PPM = 40.0
+DRIFT_LEVEL = 300.0
+DRIFT_NOISE = 4.0
+STAIRCASE_SEED = 86
+STAIRCASE_LEVEL = 285.0
+STAIRCASE_BLOCKS = 60
+STAIRCASE_SPIKE = (5, 4.0)
+STAIRCASE_STEP = (9, 1.09)
+STAIRCASE_HZ = 500.0e3
+COLLISION_SEED = 1
+COLLISION_START = 2600
+COLLISION_OCTETS = 100
+COLLISION_AFTER = 1300
+COLLISION_LEVEL = 300.0
+COLLISION_NOISE = 6.0
+COLLISION_OFFSET_HZ = 5.0e3
+PAIR_SEEDS = (22, 12)
+PAIR_NOISE = 10.0
+PAIR_LEVEL = 300.0
+VICTIM_SEED = 5
+VICTIM_START = 4500
+BLIND_NOISE = 20.0
+BLIND_LEVEL = 20.0
+BLIND_FRAME_LEVEL = 280.0
+BLIND_TONE_HZ = -40.0e3
+BLIND_SEEDS = (3, 4)
+LONG_PREAMBLE_SEED = 7
+LONG_PREAMBLE_LEVEL = 500.0
+LONG_PREAMBLE_NOISE = 4.0
+LONG_PREAMBLE_START = 6500
+
 
 @dataclass
 class Scenario:
@@ -38,6 +75,8 @@ class Scenario:
     noise_dbfs: float = NOISE_DBFS
     channel_noise_dbfs: dict = field(default_factory=dict)
     solo_samples: int = 0
+    tones: dict = field(default_factory=dict)
+    strict: bool = False
 
 
 def channel_length(scenario, channel):
@@ -255,12 +294,135 @@ def load():
                     bursts)
 
 
+# Fault scenario
+
+def lsb_dbfs(rms):
+    return 20.0 * np.log10(rms / frames.FULL_SCALE)
+
+
+def lsb_snr(level, noise_rms):
+    return 20.0 * np.log10(level / noise_rms)
+
+
+def drifting_ofdm(channel, ppm):
+    """A long QPSK frame from a transmitter whose clock and carrier are ppm off."""
+    rng = np.random.default_rng([DRIFT_SEED, channel])
+    frame = frames.ofdm_frame(frames.psdu_bytes(rng, DRIFT_OCTETS), qpsk=True)
+    return [frames.Burst(frame, FAULTS_START, lsb_snr(DRIFT_LEVEL, DRIFT_NOISE), frames.clock_offset_hz(ppm),
+                         phase(rng), ppm=ppm)]
+
+
+def staircase():
+    """A tone whose amplitude steps on pass boundaries, then a BPSK frame at the tone's last level.
+
+    The spike block leaves the window while the gain is still settling, so the level falls two steps
+    below G for two passes. The step after it brings the level back within one step of G, and the
+    settling count then decides whether G follows it.
+    """
+    rng = np.random.default_rng(STAIRCASE_SEED)
+    profile = np.ones(STAIRCASE_BLOCKS * LANE_COUNT)
+    block, factor = STAIRCASE_SPIKE
+    profile[block * LANE_COUNT:(block + 1) * LANE_COUNT] *= factor
+    block, factor = STAIRCASE_STEP
+    profile[block * LANE_COUNT:] *= factor
+    time = np.arange(len(profile))
+    waveform = profile * np.exp(2j * np.pi * STAIRCASE_HZ * time / frames.SAMPLE_RATE)
+    rms = float(np.sqrt(np.mean(profile ** 2)))
+    tone = frames.Frame("tone", waveform, [], 0)
+    sent = [frames.Burst(tone, FAULTS_START, lsb_snr(STAIRCASE_LEVEL * rms, COLLISION_NOISE), 0.0, 0.0,
+                         ignored=True)]
+
+    # the frame takes over from the tone at the same level
+    frame = frames.ofdm_frame(frames.psdu_bytes(rng, 10))
+    level = STAIRCASE_LEVEL * profile[-1]
+    sent.append(burst(rng, frame, FAULTS_START + len(profile), snr_db=lsb_snr(level, COLLISION_NOISE)))
+    return sent
+
+
+def collision():
+    """A BPSK frame with a second transmitter's STF over its data symbols."""
+    rng = np.random.default_rng(COLLISION_SEED)
+    frame = frames.ofdm_frame(frames.psdu_bytes(rng, COLLISION_OCTETS))
+    snr_db = lsb_snr(COLLISION_LEVEL, COLLISION_NOISE)
+    stf = preamble.ofdm_stf()
+    intruder = frames.Frame("collision", stf, [], len(stf))
+    return [burst(rng, frame, COLLISION_START, snr_db=snr_db, offset_hz=0.0),
+            burst(rng, intruder, COLLISION_START + COLLISION_AFTER, snr_db=snr_db, offset_hz=COLLISION_OFFSET_HZ)]
+
+
+def frame_pair(seed, start, octets, qpsk, level, offset_hz, gap):
+    """An OFDM frame and a 10-octet BPSK frame gap samples after its end, at one level and offset."""
+    rng = np.random.default_rng(seed)
+    snr_db = lsb_snr(level, PAIR_NOISE)
+    first = frames.ofdm_frame(frames.psdu_bytes(rng, octets), qpsk=qpsk)
+    second = frames.ofdm_frame(frames.psdu_bytes(rng, 10))
+    return [burst(rng, first, start, snr_db=snr_db, offset_hz=offset_hz),
+            burst(rng, second, start + first.length + gap, snr_db=snr_db, offset_hz=offset_hz)]
+
+
+def blinded(seed, fsk_octets, ofdm_octets, first_fsk, first_start, gap):
+    """Two frames over a DC offset or a tone: one FSK and one OFDM, in either order."""
+    rng = np.random.default_rng(seed)
+    snr_db = lsb_snr(BLIND_FRAME_LEVEL, BLIND_NOISE)
+    fsk = frames.fsk_frame(frames.psdu_bytes(rng, fsk_octets))
+    ofdm_frame = frames.ofdm_frame(frames.psdu_bytes(rng, ofdm_octets))
+    first, second = (fsk, ofdm_frame) if first_fsk else (ofdm_frame, fsk)
+    return [burst(rng, first, first_start, snr_db=snr_db),
+            burst(rng, second, first_start + first.length + gap, snr_db=snr_db)]
+
+
+def long_preamble(channel, octets, coded, start):
+    """An FSK frame with a long preamble. A coded frame carries one octet, as long as four uncoded."""
+    rng = np.random.default_rng([LONG_PREAMBLE_SEED, channel, octets])
+    frame = frames.fsk_frame(frames.psdu_bytes(rng, 1 if coded else 4), coded=coded, preamble_octets=octets)
+    return [burst(rng, frame, start, snr_db=lsb_snr(LONG_PREAMBLE_LEVEL, LONG_PREAMBLE_NOISE), offset_hz=0.0)]
+
+
+def faults():
+    """One item of the receiver's search, scheduling and timing on each channel or pair of channels."""
+    seed = FAULTS_SEED
+    rng = np.random.default_rng(seed)
+    bursts = [[] for _ in range(chip.CHANNELS)]
+    noise_rms = [DRIFT_NOISE, DRIFT_NOISE, COLLISION_NOISE, PAIR_NOISE, BLIND_NOISE, BLIND_NOISE,
+                 LONG_PREAMBLE_NOISE, LONG_PREAMBLE_NOISE]
+
+    # long QPSK frames from a fast and a slow transmitter
+    bursts[0] = drifting_ofdm(0, DRIFT_PPM)
+    bursts[1] = drifting_ofdm(1, -DRIFT_PPM)
+
+    # gain staircase, a frame whose data meet another transmitter's STF, and a long FSK preamble
+    bursts[2] = staircase() + collision() + long_preamble(2, 20, True, LONG_PREAMBLE_START)
+
+    # Two pairs of frames whose first frame ends with a detection in its tail. The victim frame in between
+    # is one of those whose jobs come while the collision job of channel 2 waits.
+    bursts[3] = frame_pair(PAIR_SEEDS[0], FAULTS_START, 41, True, PAIR_LEVEL, 11.5e3, 640)
+    victim = np.random.default_rng(VICTIM_SEED)
+    bursts[3].append(burst(victim, frames.ofdm_frame(frames.psdu_bytes(victim, 10), qpsk=True), VICTIM_START,
+                           snr_db=lsb_snr(COLLISION_LEVEL, PAIR_NOISE)))
+    bursts[3] += frame_pair(PAIR_SEEDS[1], 6300, 20, False, PAIR_LEVEL, -10.8e3, 704)
+
+    # DC offset and a tone
+    tones = {4: [frames.Tone(BLIND_LEVEL, 0.0, phase(rng))],
+             5: [frames.Tone(BLIND_LEVEL, BLIND_TONE_HZ, phase(rng))]}
+    bursts[4] = blinded(BLIND_SEEDS[0], 5, 10, True, 3000, 4700)
+    bursts[5] = blinded(BLIND_SEEDS[1], 3, 8, False, 2500, 4500)
+
+    # FSK preambles of 18 to 21 octets
+    bursts[6] = long_preamble(6, 18, False, FAULTS_START)
+    bursts[7] = long_preamble(7, 19, True, FAULTS_START + 50) + long_preamble(7, 21, False, 6300)
+
+    noise_dbfs = {channel: lsb_dbfs(rms) for channel, rms in enumerate(noise_rms)}
+    return Scenario("faults", seed, "frames lost by the search, the job scheduling and transmitter clock offsets",
+                    FAULTS_LENGTH, bursts, noise_dbfs=noise_dbfs[0], channel_noise_dbfs=noise_dbfs, tones=tones,
+                    strict=True)
+
+
 def noise():
     seed = 14
     return Scenario("noise", seed, "noise alone, no detection from any start", 2000, [[] for _ in range(chip.CHANNELS)])
 
 
-SCENARIOS = (workload, mixed, alldetect, lowsnr, load, noise)
+SCENARIOS = (workload, mixed, alldetect, lowsnr, load, noise, faults)
 
 
 # Files
@@ -322,11 +484,51 @@ def render(scenario):
     for channel, bursts in enumerate(scenario.bursts):
         rng = np.random.default_rng([scenario.seed, channel])
         level = scenario.channel_noise_dbfs.get(channel, scenario.noise_dbfs)
-        signal = frames.render_channel(channel_length(scenario, channel), bursts, level, rng)
+        signal = frames.render_channel(channel_length(scenario, channel), bursts, level, rng,
+                                       scenario.tones.get(channel, ()))
         if frames.clipped_fraction(signal) > 0.0:
             raise chip.ModelError("%s ch%d clips, lower its level" % (scenario.name, channel))
         streams.append(frames.quantize(signal))
     return streams
+
+
+def caused_by(intruder, index):
+    """True for a sample index at which a detection or job can still come from an intruding STF."""
+    return intruder.start <= index < intruder.start + intruder.length + LANE_COUNT * 12
+
+
+def leading_events(events, bursts):
+    """For each frame, the last detect event after the frame before it and ahead of its own job start."""
+    kept = []
+    previous_end = 0
+    for item in sorted((item for item in bursts if not item.ignored), key=lambda item: item.start):
+        ahead = [event for event in events if previous_end <= event[0] < chip.expected_job_start(item)]
+        kept += ahead[-1:]
+        previous_end = item.start + item.length
+    return kept
+
+
+def check_received(result, channel_bursts, tone_channels=()):
+    """chip.check_frames, after the events that no frame explains are taken out.
+
+    A colliding STF is a real preamble, so it raises its own detection and job, but it carries no
+    frame. On a channel with a DC offset or a tone, only the detection that leads to each frame is
+    counted, because the specification does not say whether such a component may raise one. Both are
+    left to the exact records.
+    """
+    faults = []
+    for channel, bursts in enumerate(channel_bursts):
+        log = dict(result["logs"][channel])
+        intruders = [item for item in bursts if item.frame.mode == "collision"]
+        log["events"] = [event for event in log["events"]
+                         if not any(caused_by(item, event[0]) for item in intruders)]
+        log["frames"] = [decoded for decoded in log["frames"]
+                         if not any(caused_by(item, decoded["job"]["start"]) for item in intruders)]
+        sent = [item for item in bursts if item.frame.mode != "collision"]
+        if channel in tone_channels:
+            log["events"] = leading_events(log["events"], sent)
+        faults += chip.check_channel(channel, log, sent)
+    return faults
 
 
 def build(scenario):
@@ -340,15 +542,17 @@ def build(scenario):
     # render, then run the model and compare with what was sent
     channel_samples = render(scenario)
     result = chip.run_chip(channel_samples, scenario.registers, LANE_COUNT)
-    faults = chip.check_frames(result, scenario.bursts)
+    faults = check_received(result, scenario.bursts, scenario.tones)
     if scenario.name == "noise":
         faults += ["ch%d: detect at sample %d after a restart at %d" % (channel, index, restart)
                    for channel, restart, index in quiet_restarts(scenario, channel_samples)]
     return channel_samples, result, faults
 
 
-def write_case(folder, scenario, channel_samples, result):
+def write_case(folder, scenario, channel_samples, result, faults=()):
     header = "model/cases.py: %s (seed %d), %s" % (scenario.name, scenario.seed, scenario.summary)
+    if scenario.strict and faults:
+        header += "; written with --allow-faults, %d faults against the frames sent" % len(faults)
     words = sample_words(channel_samples, scenario.solo_samples)
     entries = expect_entries(result["streams"])
     writes = spi_writes(scenario.registers)
@@ -365,11 +569,16 @@ def write_case(folder, scenario, channel_samples, result):
     return paths
 
 
-def generate(folder, names=None, verbose=True):
-    """Write every scenario's files into folder; returns (paths, faults)."""
+def generate(folder, names=None, verbose=True, allow_faults=False):
+    """Write every scenario's files into folder; returns (paths, faults).
+
+    A strict scenario is written only when every frame is received as sent, unless allow_faults is set.
+    The others are written first, and a refusal then raises ModelError.
+    """
     os.makedirs(folder, exist_ok=True)
     paths = []
     all_faults = []
+    refused = []
     for make in SCENARIOS:
         scenario = make()
         if names and scenario.name not in names:
@@ -377,12 +586,20 @@ def generate(folder, names=None, verbose=True):
         if verbose:
             print("%s: seed %d, %d samples a channel" % (scenario.name, scenario.seed, scenario.length), flush=True)
         channel_samples, result, faults = build(scenario)
-        paths += write_case(folder, scenario, channel_samples, result)
         if verbose:
             chip.describe(result)
+        if verbose or scenario.strict:
             for fault in faults:
-                print("  note: " + fault)
+                print("  %s: %s" % ("fault" if scenario.strict else "note", fault))
         all_faults += ["%s %s" % (scenario.name, fault) for fault in faults]
+        if scenario.strict and faults and not allow_faults:
+            print("  %s not written: %d frames not received as sent" % (scenario.name, len(faults)), flush=True)
+            refused.append(scenario.name)
+            continue
+        paths += write_case(folder, scenario, channel_samples, result, faults)
+    if refused:
+        raise chip.ModelError("%s: frames not received as sent, files not written (--allow-faults writes them)"
+                              % ", ".join(refused))
     return paths, all_faults
 
 
@@ -391,9 +608,11 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
                                                       "cases"))
     parser.add_argument("--only", nargs="+", help="scenario names")
+    parser.add_argument("--allow-faults", action="store_true",
+                        help="write strict scenarios even when the model does not receive their frames as sent")
     arguments = parser.parse_args()
     try:
-        paths, faults = generate(arguments.out, arguments.only)
+        paths, faults = generate(arguments.out, arguments.only, allow_faults=arguments.allow_faults)
     except chip.ModelError as error:
         print("FAIL: %s" % error)
         return 1

@@ -255,7 +255,7 @@ module cashew_rx_tb;
   end
 
   // Case files
-  localparam int CASE_WORDS = 1 << 16;
+  localparam int CASE_WORDS = 1 << 17;
   localparam int NOISE_WORDS = 1 << 14;
   localparam int CASE_BYTES = 1 << 14;
   localparam int CASE_WRITES = 256;
@@ -1034,6 +1034,17 @@ module cashew_rx_tb;
     end_step("QPSK and FSK frames at once");
   endtask
 
+  task automatic test_faults();
+    logic [15:0] data;
+    load_case("faults");
+    power_up();
+    note("long frames at 40 ppm, gain staircase, colliding STF, frame tails, DC and tone, long FSK preambles");
+    play_case(50.0, 11000.0);
+    spi_read(REG_IRQ_STATUS, data);
+    if (data[3] !== 1'b0) fail("IRQ_STATUS has bit 3 (sample lost) set after the frames");
+    end_step("frames past the search, scheduling and timing faults");
+  endtask
+
   task automatic test_bist();
     logic [255:0] status;
     int polls;
@@ -1650,6 +1661,10 @@ module cashew_rx_tb;
       "load": begin
         watchdog_us = 4000.0;
         test_load();
+      end
+      "faults": begin
+        watchdog_us = 11500.0;
+        test_faults();
       end
       "bist": begin
         watchdog_us = 2500.0;
