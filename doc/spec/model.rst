@@ -64,6 +64,14 @@ Every channel carries white Gaussian noise for the whole stream. Each frame is s
 that noise, rotated by its carrier offset and a random phase, and added from its start sample. The result
 is rounded to 12-bit I and Q. Levels are the RMS of the complex sample in dB relative to 2048 LSB (dBFS).
 
+A scenario can also give a frame a transmitter clock offset in ppm (``Burst.ppm``) and a channel a DC
+offset or CW tones (``frames.Tone``, a DC offset being a tone at 0 Hz). A positive offset is a fast
+transmitter, whose samples arrive ppm closer together, so received sample n lies at transmitted time
+n (1 + ppm 10^-6). The waveform is resampled with a 64-tap Kaiser-windowed sinc, because a cubic
+interpolator loses several dB on the outer OFDM tones (0.41 of the sample rate). The carrier offset that
+comes with the clock offset is ``frames.clock_offset_hz(ppm)``, taken at 868 MHz, and the scenario sets
+it.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 66
@@ -124,6 +132,11 @@ Scenarios
      - 2,000
      - Noise alone. Generation also restarts the model at 16 points of each channel's stream and requires
        that no detection is found from any of them.
+   * - ``faults``
+     - 31
+     - 12,800
+     - Frames that the search, the job scheduling and transmitter clock offsets can lose, one kind on each
+       channel, at noise levels of 4 to 20 LSB (table in the verification chapter)
 
 The file layout is given in ``tests/cases/README.rst``.
 
@@ -144,8 +157,10 @@ model changes.
 ``cases.py`` also compares what the model receives with what was sent and prints each difference as a
 note: a missed or extra detection, a job start away from the LTF or PSDU start, or wrong header or payload
 bytes. The files hold what the model receives in every case, because the bench checks the RTL against the
-model and not against the transmitter. To run clean frames of every kind through the unit models on their
-own, use::
+model and not against the transmitter. The ``faults`` scenario is strict. Its differences are faults, and
+its files are written only when there are none, or with ``--allow-faults``.
+
+To run clean frames of every kind through the unit models on their own, use::
 
     python3 model/chip.py --seeds 1 2 3 --level -30 --snr 30 --offset 34700
 

@@ -207,6 +207,12 @@ Each run is selected with ``+test=NAME``. The sample rate of the workload run is
      - ``host_clk`` has the core period in test mode. After it the registers read their reset values and
        IDCODE reads correctly.
      - Test mode clocking (Clocks and resets)
+   * - ``faults``
+     - The ``faults`` scenario (12,800 samples a channel, table below)
+     - Every stream and counter equals the model, and IRQ_STATUS bit 3 reads 0 at the end. The scenario
+       is strict, so the model receives every frame of it as sent.
+     - Frame tails, the pass gain settling count, jobs of a busy channel, DC and tones, long FSK
+       preambles, transmitter clock offsets (Search, Demodulation)
 
 The ``lowsnr`` scenario puts its frames near the point where a small change in a soft value, a phase
 difference, a job start or a scale moves decoded bits. Its frames are placed as follows, with the SNR
@@ -283,6 +289,87 @@ under each of three small faults: a traceback start from a wrong best state, a p
 ``python3 model/fault_trials.py`` after the vectors are regenerated. It plays ``lowsnr`` through the
 model with each fault in turn and fails when one of them changes no stream.
 
+Fault scenario
+~~~~~~~~~~~~~~
+
+The ``faults`` scenario places on each channel frames that the search, the job scheduling or a
+transmitter's clock can lose, although the specification asks for them to be received. Levels are RMS
+values in LSB, and every frame and the noise come from fixed seeds. The OFDM frames are kept near
+300 LSB, because an OFDM frame peaks at about 6.5 times its RMS value and the model refuses samples that
+clip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 55 32
+
+   * - Ch
+     - Noise
+     - Frames
+     - Covers
+   * - 0, 1
+     - 4
+     - An 800-octet QPSK frame at 300 from sample 300, sent by a transmitter whose clock is 40 ppm fast
+       (channel 0) or slow (channel 1), with the carrier offset that comes with it (+34.72 and
+       -34.72 kHz)
+     - Symbol windows of a long frame under a timing drift, which reaches 0.47 samples at the frame's end
+   * - 2
+     - 6
+     - A 500 kHz tone of 285 over samples 300 to 779, then a 10-octet BPSK frame at the tone's last level.
+       One block of eight samples (340 to 347) has four times the amplitude, and the tone rises by 9% from
+       block 9 on.
+     - Pass gain settling (rule 2). The spike leaves the window while G settles, so the level lies two
+       steps below G for two passes and then comes back within one step. Whether G follows it decides
+       the frame's detect record.
+   * - 2
+     -
+     - A 100-octet BPSK frame at 300 from sample 2,600, with the STF of another transmitter (300,
+       +5 kHz) added from sample 3,900, over its data
+     - A job for a busy channel. The STF raises a detection and a job on channel 2 while its frame still
+       runs for about 1,900 samples, and the jobs of channels 3, 4, 6 and 7 follow within 700 samples.
+   * - 2
+     -
+     - A coded FSK frame (1 octet) with a 20-octet preamble at 500 from sample 6,500
+     - Long FSK preambles
+   * - 3
+     - 10
+     - A 41-octet QPSK frame at +11.5 kHz from sample 300 and a 10-octet BPSK frame 640 samples after
+       its end. A 10-octet QPSK frame from sample 4,500. A 20-octet BPSK frame at -10.8 kHz from sample
+       6,300 and a 10-octet BPSK frame 704 samples after its end. All at 300.
+     - The tail of each pair's first frame must raise no detection that loses the second frame. The
+       frame at 4,500 is one of those whose jobs come while the collision job of channel 2 waits.
+   * - 4
+     - 20
+     - A DC offset of 20 at a fixed phase. An uncoded FSK frame (5 octets) from sample 3,000 and a
+       10-octet BPSK frame 4,700 samples after its end, both at 280.
+     - DC content. The FSK frame's job also comes while the collision job of channel 2 waits.
+   * - 5
+     - 20
+     - A tone of 20 at -40 kHz. An 8-octet BPSK frame from sample 2,500 and an uncoded FSK frame (3
+       octets) 4,500 samples after its end, both at 280.
+     - Tone content
+   * - 6
+     - 4
+     - An uncoded FSK frame (4 octets) with an 18-octet preamble at 500 from sample 300
+     - Long FSK preambles, and a job behind the collision job of channel 2
+   * - 7
+     - 4
+     - A coded FSK frame (1 octet) with a 19-octet preamble from sample 350 and an uncoded one (4 octets)
+       with a 21-octet preamble from sample 6,300, both at 500
+     - Long FSK preambles, and a job behind the collision job of channel 2
+
+A coded FSK frame with a 1-octet PSDU is as long as an uncoded one with 4 octets. The FSK frames of
+channels 2, 6 and 7 and the 100-octet frame carry no carrier offset. Frames whose offset the table does
+not give take one drawn as in the other scenarios.
+
+The generator checks that the model receives every frame as sent, with two exceptions. The colliding STF
+is a real preamble, so its own detection and job are not counted as frames. On channels 4 and 5 only the
+last detection ahead of each frame is counted, since the specification does not say whether a DC offset
+or a tone may raise a detection. The bench compares every record of both exactly.
+
+An FSK frame under a clock offset is not in the scenario. The FSK bit boundaries move by one sample in
+25,000 samples at 40 ppm, and a bit is 26.7 samples long, so a loss would need a frame far longer than
+the run can afford.
+
 Run times
 ~~~~~~~~~
 
@@ -298,28 +385,28 @@ because its window must hold at least 2,000 samples for the rate figure.
      - Wall time (s)
    * - ``workload``
      - 2,391
-     - 2.8
+     - 2.7
    * - ``mixed``
      - 3,298
-     - 4.7
+     - 4.0
    * - ``alldetect``
      - 1,386
-     - 1.6
+     - 1.8
    * - ``lowsnr``
      - 2,691
-     - 2.9
+     - 3.2
    * - ``load``
      - 2,541
-     - 2.8
+     - 3.0
    * - ``bist``
      - 1,520
-     - 2.1
+     - 2.0
    * - ``jtag``
      - 247
      - 0.3
    * - ``spi``
      - 2,789
-     - 3.0
+     - 3.8
    * - ``resets``
      - 844
      - 1.0
@@ -329,16 +416,21 @@ because its window must hold at least 2,000 samples for the rate figure.
    * - ``testmode``
      - 47
      - 0.1
+   * - ``faults``
+     - 9,813
+     - 11.9
 
-The times come from the sign-off run on commit 0e81a50, with two runs side by side on a shared machine.
-Its figure for all eleven runs on the RTL (``rtl_simulation_s``) was 22.1 s against the limit of 40 s,
-and it moves with the load of the machine.
+The times come from the run ``signoff run signoff/cashew_rx.toml --only design,bench -j 2`` on commit
+9d025de, with two runs side by side on a shared machine. Its figure for all twelve runs on the RTL
+(``rtl_simulation_s``) was 34.5 s against the limit of 40 s, and it moves with the load of the machine.
+The ``faults`` run failed there at its end, as ``signoff/pending`` says, and a run that passes takes
+about as long.
 
 Coverage
 ~~~~~~~~
 
-Run ``signoff run signoff/cashew_rx.toml --only coverage`` to measure the eleven runs together. The
-figures below are from commit fba2a88, with no exclusion.
+Run ``signoff run signoff/cashew_rx.toml --only coverage`` to measure the runs together. The figures
+below are from commit fba2a88, with no exclusion, when the bench had eleven runs.
 
 .. list-table::
    :header-rows: 1
@@ -385,9 +477,9 @@ channel therefore change no output, and the bench cannot check them.
 Mutants
 ~~~~~~~
 
-Run ``signoff run signoff/cashew_rx.toml --only mutants`` to play the eleven runs against single-bit
-faults drawn from the RTL. A mutant is caught when a run fails or hangs. The run on commit fba2a88 gave
-these figures.
+Run ``signoff run signoff/cashew_rx.toml --only mutants`` to play the runs against single-bit faults
+drawn from the RTL. A mutant is caught when a run fails or hangs. The run on commit fba2a88, with eleven
+runs, gave these figures.
 
 .. list-table::
    :header-rows: 1
@@ -435,4 +527,4 @@ Running the bench
 Build with Verilator from the repository root, with the RTL, the memory models of the PDK and
 ``+define+FUNCTIONAL``, and run each test with ``+test=NAME +period_ns=8.474`` from the root, where
 ``tests/cases`` is found. Runs that fail on the present RTL are listed with their reason in
-``tb/pending``.
+``signoff/pending``.
