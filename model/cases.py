@@ -593,7 +593,7 @@ def generate(folder, names=None, verbose=True, allow_faults=False):
                 print("  %s: %s" % ("fault" if scenario.strict else "note", fault))
         all_faults += ["%s %s" % (scenario.name, fault) for fault in faults]
         if scenario.strict and faults and not allow_faults:
-            print("  %s not written: %d frames not received as sent" % (scenario.name, len(faults)), flush=True)
+            print("  %s not written: %d faults against the frames sent" % (scenario.name, len(faults)), flush=True)
             refused.append(scenario.name)
             continue
         paths += write_case(folder, scenario, channel_samples, result, faults)
