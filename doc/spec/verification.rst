@@ -357,7 +357,9 @@ clip.
        with a 21-octet preamble from sample 6,300, both at 500
      - Long FSK preambles, and a job behind the collision job of channel 2
 
-A coded FSK frame with a 1-octet PSDU is as long as an uncoded one with 4 octets. The FSK frames of
+The colliding STF has the level of the frame that it meets, so that the frame still decodes under it
+and the STF still raises its own detection. A coded FSK frame with a 1-octet PSDU is as long as an
+uncoded one with 4 octets. The FSK frames of
 channels 2, 6 and 7 and the 100-octet frame carry no carrier offset. Frames whose offset the table does
 not give take one drawn as in the other scenarios.
 
