@@ -13,6 +13,9 @@ FSK_TAIL_BITS = 3
 FSK_PAD_BITS = 5
 LOST_LIMIT = 496
 TURN_SAMPLES = 128
+DRIFT_BITS = 22
+DRIFT_SYMBOL = 252
+PILOT_CENTRE = 4
 STATUS_LOST = 1
 STATUS_PHR_ERROR = 2
 
@@ -108,10 +111,6 @@ def cordic_phase(x, y):
     return z & 4095
 
 
-def cordic_angle(p_re, p_im):
-    return ((cordic_phase(p_re >> 8, p_im >> 8) + 16) >> 5) & 127
-
-
 def sign(value):
     return -1 if value < 0 else 1
 
@@ -141,6 +140,20 @@ class Frame:
         self.ch = job["ch"]
         self.start = job["start"]
         self.cfo = signed(job["cfo"], 12)
+        self.drift = 0
+        self.shift = 0
+
+    def advance_drift(self, increment):
+        """Add the clock drift of one step; returns the whole samples (or thirds) that the timing moved."""
+        total = self.drift + increment * self.cfo
+        half = 1 << (DRIFT_BITS - 1)
+        carry = 1 if total >= half else -1 if total < -half else 0
+        self.drift = total - (carry << DRIFT_BITS)
+        return carry
+
+    def drift_slope(self):
+        """Remaining timing offset in units of 1/32 sample, -16 to 16."""
+        return (self.drift + (1 << (DRIFT_BITS - 6))) >> (DRIFT_BITS - 5)
 
     def measure_offset(self):
         self.cfo = refine_cfo(self.cfo, *ltf_correlation(self.words, self.start))
@@ -179,7 +192,10 @@ class Frame:
         return estimate, exponent
 
     def symbol_tones(self, index, estimate, exponent):
-        base = ofdm.LTF_LEN + ofdm.SYMBOL_LEN * index + SYMBOL_WINDOW
+        # move the window by whole samples of drift, then turn each tone by the rest
+        self.shift -= self.advance_drift(DRIFT_SYMBOL)
+        slope = self.drift_slope()
+        base = ofdm.LTF_LEN + ofdm.SYMBOL_LEN * index + SYMBOL_WINDOW + self.shift
         spectrum = fft_fixed(self.derotated(base + n) for n in range(128))
 
         # common phase from the pilots
@@ -191,11 +207,12 @@ class Frame:
             term = cmul(y_re, y_im, h_re, h_im, 0)
             p_re += term[0]
             p_im += term[1]
-        c, s = cos_sin(cordic_angle(p_re, p_im))
+        common = cordic_phase(p_re >> 8, p_im >> 8)
 
         tones = []
         for tone in ofdm.DATA_TONES:
             y_re, y_im = tone_value(spectrum, tone)
+            c, s = cos_sin(phase_index(common + (tone - PILOT_CENTRE) * slope))
             r_re, r_im = cmul(y_re, y_im, c, s, 8 + exponent)
             tones.append((saturate(r_re, 12), saturate(r_im, 12)) + estimate[tone])
         return tones

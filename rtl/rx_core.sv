@@ -137,6 +137,7 @@ module rx_core
   logic signed [11:0]      fft_in_re;
   logic signed [11:0]      fft_in_im;
   logic [6:0]              fft_in_phase;
+  logic signed [5:0]       fft_slope;
   logic                    fft_done;
   logic                    fft_out_valid;
   logic                    fft_out_ready;
@@ -434,6 +435,7 @@ module rx_core
     .fft_in_re     (fft_in_re),
     .fft_in_im     (fft_in_im),
     .fft_in_phase  (fft_in_phase),
+    .fft_slope     (fft_slope),
     .fft_done      (fft_done),
     .fft_out_valid (fft_out_valid),
     .fft_out_ready (fft_out_ready),
@@ -479,6 +481,7 @@ module rx_core
     .fft_in_re     (fft_in_re),
     .fft_in_im     (fft_in_im),
     .fft_in_phase  (fft_in_phase),
+    .fft_slope     (fft_slope),
     .fft_done      (fft_done),
     .fft_out_valid (fft_out_valid),
     .fft_out_ready (fft_out_ready),

@@ -42,6 +42,7 @@ module rx_demod
   output logic signed [11:0] fft_in_re,
   output logic signed [11:0] fft_in_im,
   output logic [6:0]         fft_in_phase,
+  output logic signed [5:0]  fft_slope,
   input  logic               fft_done,
 
   // tone items from rx_fft
@@ -106,7 +107,7 @@ module rx_demod
   localparam logic [7:0]  STATUS_LOST = 8'd1;
   localparam logic [7:0]  STATUS_PHR_ERROR = 8'd2;
   localparam int          ITEM_W = 77;
-  localparam int          CONTEXT_W = 112;
+  localparam int          CONTEXT_W = 134;
 
   // Frame contexts, one per channel. The info field holds the OFDM phase, or the FSK PHR and length.
   logic        ctx_active [8];
@@ -121,6 +122,7 @@ module rx_demod
   logic        ctx_coded [8];
   logic [1:0]  ctx_third [8];
   logic        ctx_first [8];
+  logic [21:0] ctx_drift [8];
   logic [23:0] written [8];
 
   // The context at the pointer is copied into registers in D_SCAN_SELECT and used from there on, so that
@@ -143,6 +145,7 @@ module rx_demod
   logic [1:0]  selected_third;
   logic        selected_first;
   logic [11:0] selected_cfo;
+  logic [21:0] selected_drift;
   logic [23:0] selected_written;
   logic [11:0] selected_phase;
 
@@ -222,6 +225,13 @@ module rx_demod
   logic        spare_bit_long;
   logic [23:0] finish_pos;
   logic [11:0] finish_phase;
+
+  // clock drift of the running symbol, with the whole samples it moves the window by
+  logic               step_drifts;
+  logic signed [19:0] drift_step;
+  logic signed [22:0] drift_next;
+  logic signed [1:0]  drift_carry;
+  logic [11:0]        drift_phase;
   logic [14:0] finish_left;
   logic [23:0] fsk_position;
   logic [1:0]  fsk_third;
@@ -288,7 +298,7 @@ module rx_demod
     for (int c = 0; c < 8; c++) begin
       context_word[c] = {ctx_active[c], ctx_mode[c], ctx_wait[c], ctx_kind[c], ctx_pos[c], ctx_info[c],
                          ctx_left[c], ctx_qpsk[c], ctx_coded[c], ctx_third[c], ctx_first[c], ctx_cfo[c],
-                         written[c]};
+                         ctx_drift[c], written[c]};
       context_choice = context_choice | ({CONTEXT_W{pointer_hot[c]}} & context_word[c]);
     end
   end
@@ -308,11 +318,12 @@ module rx_demod
       selected_third <= '0;
       selected_first <= 1'b0;
       selected_cfo <= '0;
+      selected_drift <= '0;
       selected_written <= '0;
     end else if (state == D_SCAN_SELECT) begin
       {selected_active, selected_mode, selected_wait, selected_kind, selected_pos, selected_info, selected_left,
-       selected_qpsk, selected_coded, selected_third, selected_first, selected_cfo, selected_written}
-        <= context_choice;
+       selected_qpsk, selected_coded, selected_third, selected_first, selected_cfo, selected_drift,
+       selected_written} <= context_choice;
     end
   end
 
@@ -530,9 +541,14 @@ module rx_demod
       fsk_sample <= '0;
       fsk_bit <= '0;
       fsk_block_bits <= '0;
+      step_drifts <= 1'b0;
+      drift_step <= '0;
+      drift_next <= '0;
+      fft_slope <= '0;
     end else begin
       if (state == D_SCAN_LOAD) begin
         candidate_age <= selected_written - selected_pos;
+        drift_step <= (20'(signed'(selected_cfo)) <<< 8) - (20'(signed'(selected_cfo)) <<< 2);
       end
       if (state == D_SCAN_CHECK) begin
         step_ch <= pointer;
@@ -553,6 +569,15 @@ module rx_demod
         fsk_sample <= '0;
         fsk_bit <= '0;
         fsk_block_bits <= (selected_left < 15'(FSK_BLOCK_BITS)) ? selected_left[4:0] : FSK_BLOCK_BITS;
+        step_drifts <= selected_mode == MODE_OFDM && (selected_kind == KIND_PHR || selected_kind == KIND_DATA);
+        drift_next <= 23'(signed'(selected_drift)) + 23'(drift_step);
+      end
+
+      // move the window by the whole samples of drift, and send the rest as a tone slope
+      if (state == D_SETUP) begin
+        read_base <= read_base - 9'(drift_carry);
+        read_phase <= read_phase + drift_phase;
+        fft_slope <= step_drifts ? 6'((23'(signed'(drift_next[21:0])) + 23'sd65536) >>> 17) : 6'sd0;
       end
       if (push && state == D_FINE_READ) begin
         read_count <= read_count + 9'd1;
@@ -577,6 +602,27 @@ module rx_demod
   end
 
   assign fft_ch = step_ch;
+
+  // A drift of 2^21 or more either way moves the window one sample earlier or later, and wraps.
+  always_comb begin
+    drift_carry = 2'sd0;
+    if (step_drifts && drift_next[22:21] == 2'b01) begin
+      drift_carry = 2'sd1;
+    end else if (step_drifts && drift_next[22:21] == 2'b10) begin
+      drift_carry = -2'sd1;
+    end
+  end
+
+  // phase change of the moved window
+  always_comb begin
+    if (drift_carry == 2'sd1) begin
+      drift_phase = -selected_cfo;
+    end else if (drift_carry == -2'sd1) begin
+      drift_phase = selected_cfo;
+    end else begin
+      drift_phase = '0;
+    end
+  end
 
   // request fields of the next read
   assign next_index = 7'((sample_phase + 12'd16) >> 5);
@@ -659,8 +705,9 @@ module rx_demod
       finish_left <= '0;
     end else begin
       finish_pos <= (step_mode == MODE_FSK) ? fsk_position
-                                            : selected_pos + ((step_kind == KIND_LTF) ? 24'd320 : 24'd160);
-      finish_phase <= selected_phase + advance_phase;
+                                            : selected_pos + ((step_kind == KIND_LTF) ? 24'd320 : 24'd160)
+                                              - 24'(drift_carry);
+      finish_phase <= selected_phase + advance_phase + drift_phase;
       finish_left <= selected_left - ((step_mode == MODE_FSK) ? {10'd0, fsk_block_bits}
                                                               : step_qpsk ? 15'd96 : 15'd48);
     end
@@ -759,6 +806,7 @@ module rx_demod
     logic        qpsk;
     logic        coded;
     logic [1:0]  third;
+    logic [21:0] drift;
     logic [23:0] samples;
 
     assign take = job_valid && job_ready && job_ch == 3'(c);
@@ -802,6 +850,7 @@ module rx_demod
         qpsk <= 1'b0;
         coded <= 1'b0;
         third <= '0;
+        drift <= '0;
       end else if (take) begin
         mode <= job_mode;
         pos <= job_start;
@@ -811,6 +860,7 @@ module rx_demod
         qpsk <= 1'b0;
         coded <= job_coded;
         third <= '0;
+        drift <= '0;
       end else begin
         if (feedback) begin
           left <= {1'b0, phr_length, 3'd0} + 15'd6;
@@ -831,6 +881,9 @@ module rx_demod
         if (finish && step_fft) begin
           info[11:0] <= finish_phase;
         end
+        if (finish && step_drifts) begin
+          drift <= drift_next[21:0];
+        end
       end
     end
 
@@ -843,6 +896,7 @@ module rx_demod
     assign ctx_qpsk[c] = qpsk;
     assign ctx_coded[c] = coded;
     assign ctx_third[c] = third;
+    assign ctx_drift[c] = drift;
   end
 
   // history words return three cycles after the grant

@@ -15,6 +15,7 @@ module rx_fft
   input  logic signed [11:0]     fft_in_re,
   input  logic signed [11:0]     fft_in_im,
   input  logic [6:0]             fft_in_phase,
+  input  logic signed [5:0]      fft_slope,
   output logic                   fft_done,
 
   // tone items to rx_demod
@@ -252,7 +253,11 @@ module rx_fft
   logic               angle_start;
   logic               angle_done;
   logic [11:0]        angle;
-  logic [6:0]         theta;
+  logic signed [5:0]  slope;
+  logic [11:0]        slope_start;
+  logic [11:0]        tone_angle;
+  logic [6:0]         tone_theta;
+  logic               tone_step;
 
   // phase-corrected data tones
   logic               tone_issue;
@@ -290,7 +295,9 @@ module rx_fft
       issue_gap <= 1'b0;
       issued_all <= 1'b0;
       fft_done <= 1'b0;
-      theta <= '0;
+      slope <= '0;
+      slope_start <= '0;
+      tone_angle <= '0;
     end else if (rx_hold) begin
       state <= S_IDLE;
       channel <= '0;
@@ -304,7 +311,9 @@ module rx_fft
       issue_gap <= 1'b0;
       issued_all <= 1'b0;
       fft_done <= 1'b0;
-      theta <= '0;
+      slope <= '0;
+      slope_start <= '0;
+      tone_angle <= '0;
     end else begin
       fft_done <= 1'b0;
       issue_gap <= 1'b0;
@@ -314,6 +323,8 @@ module rx_fft
             channel <= fft_ch;
             ltf <= fft_ltf;
             estimate_base <= 8'd128 + 8'd26 * {6'd0, fft_ch[2:1]};
+            slope <= fft_slope;
+            slope_start <= (12'(fft_slope) <<< 6) - (12'(fft_slope) <<< 3);
             state <= S_LOAD;
           end
         end
@@ -393,7 +404,7 @@ module rx_fft
 
         S_ANGLE: begin
           if (angle_done) begin
-            theta <= 7'((angle + 12'd16) >> 5);
+            tone_angle <= angle - slope_start;
             active <= '0;
             issued_all <= 1'b0;
             state <= S_TONES;
@@ -401,6 +412,9 @@ module rx_fft
         end
 
         S_TONES: begin
+          if (tone_step) begin
+            tone_angle <= tone_angle + ((active == 7'd51) ? 12'(slope) <<< 1 : 12'(slope));
+          end
           if (!issued_all) begin
             if (is_pilot(active)) begin
               active <= active + 7'd1;
@@ -606,6 +620,19 @@ module rx_fft
       end
       sum_late_re <= sum_re;
       sum_late_im <= sum_im;
+    end
+  end
+
+  // Turn each data tone by the common phase plus the slope of the remaining timing offset. The slope is
+  // taken about tone 4, the centre of the pilots, because the common phase already holds the slope there.
+  assign tone_step = state == S_TONES && !issued_all
+                     && (is_pilot(active) || (tone_issue && active != LAST_ACTIVE));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_theta <= '0;
+    end else if (tone_issue) begin
+      tone_theta <= 7'((tone_angle + 12'd16) >> 5);
     end
   end
 
@@ -953,7 +980,7 @@ module rx_fft
     end else if (in_stage[INDEX]) begin
       twiddle_index = {1'b0, stage_twiddles[2]};
     end else begin
-      twiddle_index = theta;
+      twiddle_index = tone_theta;
     end
   end
 

@@ -76,7 +76,8 @@ samples are written, and the frame is lost when its oldest sample may already be
      - 496
 
 The lost ages leave 16 samples of margin against the 512-word history after the first sample that the
-step reads (offset 48 in the fine offset and LTF steps, 16 in a symbol, 0 in an FSK block). A lost frame
+step reads (offset 48 in the fine offset and LTF steps, 16 in a symbol, 0 in an FSK block). The clock
+drift can move a symbol's window by one sample either way, which leaves 15 to 17 samples. A lost frame
 gives a status record with code 1 and its context is freed.
 
 The scheduler visits the channels in turn, three cycles each: the first copies the channel's context
@@ -164,12 +165,44 @@ are:
    * - LTF, second repetition
      - s + 176 + n
    * - Symbol k (k = 0 is the PHR)
-     - s + 320 + 160 k + 16 + n
+     - s + 320 + 160 k + 16 + w(k) + n
 
-The early start turns tone f by -2 pi f d/128 for an advance of d samples. The LTF and every symbol
-share d, so the channel estimate takes this slope in, and no timing correction is made. In the model,
-frames of 5, 11 and 60 octets at +-34.7 kHz and 6 to 30 dB SNR decoded at every ``job_start`` from 0 to
-16 samples early, with ``job_cfo`` from the search model (6,120 runs).
+w(k) is the window shift of symbol k from the clock drift, given below, and is 0 for a transmitter
+without clock offset. The early start turns tone f by -2 pi f d/128 for an advance of d samples. The LTF
+and every symbol share d, so the channel estimate takes this slope in. In the model, frames of 5, 11 and
+60 octets at +-34.7 kHz and 6 to 30 dB SNR decoded at every ``job_start`` from 0 to 16 samples early,
+with ``job_cfo`` from the search model (6,120 runs).
+
+Clock drift
+~~~~~~~~~~~
+
+A transmitter derives its carrier and its sample clock from one reference, so its carrier offset tells
+you its timing offset. At 868 MHz an offset of v units of 2 pi/4096 rad per sample is a clock offset of
+v x 1.3333 MHz / (4096 x 868 MHz), and the frame drifts by 6.0 x 10^-5 v samples per symbol. At 40 ppm a
+2,047-octet BPSK frame (343 symbols) has drifted 2.2 samples by its last symbol, which would turn tone 52
+by 5.6 rad. ``rx_demod`` therefore moves the window by whole samples and ``rx_fft`` removes the rest as a
+phase slope over the tones.
+
+Each OFDM frame has a drift accumulator a, a 22-bit two's complement number in units of 2^-22 sample,
+which the job clears. Before each PHR or data symbol the frame adds 252 v', where v' is the offset from
+the fine offset step. A sum of 2^21 or more is reduced by 2^22 and gives a carry c = +1, a sum below
+-2^21 is raised by 2^22 and gives c = -1, and otherwise c = 0. The carry moves the window of this symbol
+and of every later one by -c samples, so w(k) is minus the sum of the carries of symbols 0 to k. The
+derotation phase follows the sample index as before. The offset that remains,
+
+- r = (a + 2^16) >> 17, from -16 to 16 in units of 1/32 sample,
+
+is passed with the step as ``fft_slope`` and turns the tones as given under Pilot phase correction. At
+symbol k the accumulator holds 160 (k + 1) samples of drift, while the window centre lies 224 + 160 k
+samples after the midpoint of the two LTF repetitions that the estimate holds. The 64 samples of drift
+left out come to 0.003 sample at 40 ppm.
+
+The factor 252 gives the drift at 868 MHz within 0.13%. A receiver on another band sees the carrier
+offset scaled by its own carrier frequency, so the drift is misjudged by that ratio. On 902 to 928 MHz it
+is overestimated by 4 to 7%, which leaves 0.15 sample at the end of the longest frame at 40 ppm (0.4 rad
+on tone 52). In the model, 2,047-octet BPSK and QPSK frames at +-40 ppm with a 915 MHz carrier
+(+-36.6 kHz) were received at 42 dB SNR. Far from 868 MHz the error grows: with a 470 MHz carrier the
+drift is underestimated by 46%, and the same frames at 40 ppm were lost.
 
 Fine carrier offset
 ~~~~~~~~~~~~~~~~~~~
@@ -260,12 +293,18 @@ tones are read first and summed to P = sum of Y conj(h) (full precision, 28 bits
 taken by a vectoring CORDIC on (P_re >> 8, P_im >> 8): a vector with negative real part is first turned
 by pi (angle 2048), then nine steps i = 0 to 8 turn it towards the real axis by atan(2^-i) in units of
 2 pi/4096 (512, 302, 160, 81, 41, 20, 10, 5, 3), in the direction of the sign of the imaginary part
-(zero counts as positive). The shifts are arithmetic and the angle z is kept modulo 4096. It gives the
-correction index q = ((z + 16) >> 5) mod 128.
+(zero counts as positive). The shifts are arithmetic and the angle z is kept modulo 4096. With the
+symbol's remaining timing offset r (see Clock drift), data tone f gets the correction index
 
-Every data tone Y is then turned by W(q) and scaled by the frame exponent:
+- q(f) = ((z + (f - 4) r + 16) >> 5) mod 128
 
-- y = sat12((Y W(q) + 2^(7+e)) >> (8 + e)), per component
+and is turned by W(q(f)) and scaled by the frame exponent:
+
+- y = sat12((Y W(q(f)) + 2^(7+e)) >> (8 + e)), per component
+
+The term (f - 4) r removes the phase slope 2 pi f r/4096 of the timing offset. It is taken about tone 4
+because the pilots lie in pairs about tone 4 (-38 and 46, -26 and 34, -14 and 22, -2 and 10), so the
+pilot sum already holds the slope's phase at tone 4. The pilots themselves are not turned.
 
 and sent with the tone's estimate h. The demapper forms y conj(h). Each symbol measures its own common
 phase, so the error that remains in v' does not build up over long frames.
@@ -335,6 +374,10 @@ Interface between rx_demod and rx_fft
    * - ``fft_start``, ``fft_ch``, ``fft_ltf``
      - rx_demod
      - Start a step for the channel, LTF or symbol. Sent only while rx_fft is idle.
+   * - ``fft_slope``
+     - rx_demod
+     - Remaining timing offset r of the symbol in units of 1/32 sample, signed 6 bits, valid with
+       ``fft_start``. 0 for the LTF.
    * - ``fft_in_valid``, ``fft_in_re``, ``fft_in_im``, ``fft_in_phase``
      - rx_demod
      - One sample with its derotation index k, at most every other cycle. A symbol has 128 samples, the
