@@ -198,6 +198,11 @@ At the nominal 10.667 MHz sample clock the lower bound is 117.33 MHz, which leav
 slower than 11 times ``smp_clk``, the sample FIFO overflows, IRQ_STATUS bit 3 is set and LOST_COUNT counts
 the dropped samples.
 
+The demodulator takes the timing drift of an OFDM frame from its carrier offset (demodulation chapter,
+Clock drift). This assumes that the front end's local oscillator and ``smp_clk`` come from one
+reference, as the transmitter's do, and a carrier near 868 MHz. If they come from separate references,
+every x ppm between them leaves 0.055 x samples of timing error at the end of a 2,047-octet BPSK frame.
+
 No phase relation is needed between ``clk_core``, ``smp_clk`` and ``jtag_tck``. ``host_clk`` stays low
 while the core is in reset. In test mode it is the inverted ``clk_core``.
 

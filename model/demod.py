@@ -16,6 +16,8 @@ TURN_SAMPLES = 128
 DRIFT_BITS = 22
 DRIFT_SYMBOL = 252
 PILOT_CENTRE = 4
+FSK_EDGE_SAMPLES = 4
+FSK_LOOP_LIMIT = 64
 STATUS_LOST = 1
 STATUS_PHR_ERROR = 2
 
@@ -144,7 +146,7 @@ class Frame:
         self.shift = 0
 
     def advance_drift(self, increment):
-        """Add the clock drift of one step; returns the whole samples (or thirds) that the timing moved."""
+        """Add the clock drift of one symbol; returns the carry, the whole samples that the window moves back."""
         total = self.drift + increment * self.cfo
         half = 1 << (DRIFT_BITS - 1)
         carry = 1 if total >= half else -1 if total < -half else 0
@@ -236,17 +238,42 @@ def fsk_bit_count(length, coded):
 
 def fsk_items(frame, job):
     count = fsk_bit_count(job["length"], job["coded"])
+    edge_offset = (2 * FSK_EDGE_SAMPLES * frame.cfo + 64) >> 7
     items = []
+    begin = 0
+    third = 0
+    move = 0
+    loop = 0
+    tail = 0
+    previous = None
     for bit in range(count):
-        begin = (80 * bit) // 3
-        end = (80 * (bit + 1)) // 3
-        total = sum(frame.sample(offset)[2] for offset in range(begin, end))
-        total -= ((end - begin) * frame.cfo + 64) >> 7
+        # the boundary at the end of this bit moves by the pending step, in thirds
+        length = 26 + int(third - move >= 1)
+        third = (third + 2 - move) % 3
+        values = [frame.sample(offset)[2] for offset in range(begin, begin + length)]
+        total = sum(values) - ((length * frame.cfo + 64) >> 7)
+
+        # track the boundary before this bit on a change of bit value
+        move = 0
+        decision = total >= 0
+        if previous is not None and decision != previous:
+            edge = tail + sum(values[:FSK_EDGE_SAMPLES]) - edge_offset
+            loop += edge if previous else -edge
+            if loop >= FSK_LOOP_LIMIT:
+                move = -1
+                loop = 0
+            elif loop <= -FSK_LOOP_LIMIT:
+                move = 1
+                loop = 0
+        previous = decision
+        tail = sum(values[-FSK_EDGE_SAMPLES:])
+
         items.append(Item(frame.ch, 1, 0, int(bit == 0),
                           int(bit % FSK_BLOCK_BITS == FSK_BLOCK_BITS - 1 or bit == count - 1),
                           int(bit == count - 1), 0, int(job["coded"]),
                           total, 0, 0, 0,
                           job["phr"] if bit == 0 else 0, job["length"] if bit == 0 else 0))
+        begin += length
     return items
 
 

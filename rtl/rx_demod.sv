@@ -109,7 +109,15 @@ module rx_demod
   localparam int          ITEM_W = 77;
   localparam int          CONTEXT_W = 134;
 
-  // Frame contexts, one per channel. The info field holds the OFDM phase, or the FSK PHR and length.
+  // place of the next FSK bit boundary within its sample, in thirds
+  function automatic logic [1:0] next_third(input logic [1:0] third, input logic signed [1:0] move);
+    logic [2:0] sum;
+    sum = 3'(third) + 3'd2 - 3'(move);
+    next_third = (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
+  // Frame contexts, one per channel. The info field holds the OFDM phase, or the FSK PHR and length, and the
+  // drift field the OFDM timing drift, or the FSK bit timing loop.
   logic        ctx_active [8];
   logic        ctx_mode [8];
   logic        ctx_wait [8];
@@ -171,7 +179,7 @@ module rx_demod
   logic        ofdm_take;
 
   assign training = selected_kind == KIND_FINE || selected_kind == KIND_LTF;
-  assign ready_age = (selected_mode == MODE_FSK) ? 24'd427 : training ? 24'd320 : 24'd160;
+  assign ready_age = (selected_mode == MODE_FSK) ? 24'd432 : training ? 24'd320 : 24'd160;
   assign lost_age = (selected_mode == MODE_FSK) ? 24'd496 : training ? 24'd544 : 24'd512;
   assign candidate_ready = !candidate_age[23] && candidate_age >= ready_age;
   assign candidate_lost = !candidate_age[23] && candidate_age > lost_age;
@@ -214,19 +222,25 @@ module rx_demod
   logic        next_bit_end;
   logic        next_block_end;
   logic        next_bit_long;
+  logic        next_head;
+  logic        next_tail;
   logic [6:0]  request_index;
   logic        request_bit_end;
   logic        request_block_end;
   logic        request_bit_long;
+  logic        request_head;
+  logic        request_tail;
   logic [8:0]  spare_addr;
   logic [6:0]  spare_index;
   logic        spare_bit_end;
   logic        spare_block_end;
   logic        spare_bit_long;
+  logic        spare_head;
+  logic        spare_tail;
   logic [23:0] finish_pos;
   logic [11:0] finish_phase;
 
-  // clock drift of the running symbol, with the whole samples it moves the window by
+  // clock drift of the symbol
   logic               step_drifts;
   logic signed [19:0] drift_step;
   logic signed [22:0] drift_next;
@@ -248,12 +262,16 @@ module rx_demod
   logic [2:0]         return_bit_end;
   logic [2:0]         return_block_end;
   logic [2:0]         return_bit_long;
+  logic [2:0]         return_head;
+  logic [2:0]         return_tail;
   logic               sample_valid;
   logic [31:3]        sample_word;
   logic [6:0]         sample_index;
   logic               sample_bit_end;
   logic               sample_block_end;
   logic               sample_bit_long;
+  logic               sample_head;
+  logic               sample_tail;
   logic signed [11:0] fsk_sum;
   logic signed [11:0] fsk_total;
   logic signed [11:0] fsk_cfo;
@@ -265,6 +283,24 @@ module rx_demod
   logic signed [11:0] fsk_out_y;
   logic               fsk_out_block_end;
   logic               fsk_out_frame_end;
+
+  // FSK bit timing
+  logic               fsk_long;
+  logic signed [7:0]  fsk_value;
+  logic signed [7:0]  fsk_head;
+  logic signed [7:0]  fsk_tail_sum;
+  logic signed [7:0]  fsk_tail;
+  logic signed [9:0]  fsk_edge;
+  logic signed [9:0]  fsk_edge_offset;
+  logic signed [16:0] fsk_edge_product;
+  logic signed [9:0]  fsk_loop;
+  logic signed [9:0]  fsk_loop_sum;
+  logic               fsk_previous;
+  logic               fsk_previous_valid;
+  logic               fsk_decision;
+  logic signed [1:0]  fsk_move;
+  logic               track_pending;
+  logic [21:0]        fsk_track;
 
   // item buffer towards rx_demapper
   logic               item_in_valid;
@@ -374,13 +410,16 @@ module rx_demod
   end
 
   assign read_last = read_count == ((step_kind == KIND_LTF || step_kind == KIND_FINE) ? 9'd255 : 9'd127);
-  assign fsk_bit_end = fsk_sample == ((fsk_third == 2'd0) ? 5'd25 : 5'd26);
+  // A bit has 27 samples when its start boundary, less the move, lies a third or more into its sample.
+  assign fsk_long = fsk_move == -2'sd1 || (fsk_move == 2'sd0 && fsk_third != 2'd0)
+                    || (fsk_move == 2'sd1 && fsk_third == 2'd2);
+  assign fsk_bit_end = fsk_sample == (fsk_long ? 5'd26 : 5'd25);
   assign fsk_block_end = fsk_bit_end && fsk_bit == fsk_block_bits - 5'd1;
 
   // An FSK bit may only end while no other bit end is under way and the output register is free, because
   // history reads cannot stall.
   assign fsk_pending = fsk_out_valid || (dem_rd_req && request_bit_end) || (!request_ready && spare_bit_end)
-                       || return_bit_end != 3'b000 || (sample_valid && sample_bit_end);
+                       || return_bit_end != 3'b000 || (sample_valid && sample_bit_end) || track_pending;
 
   // OFDM reads come every other cycle at most, so that rx_fft can derotate each sample in two cycles.
   assign read_ready = (state == D_OFDM_READ && !dem_rd_req)
@@ -393,7 +432,7 @@ module rx_demod
   assign step_end = (state == D_OFDM_WAIT && fft_done)
                     || (state == D_FINE_ANGLE && fine_done)
                     || (state == D_FSK_WAIT && !dem_rd_req && request_ready && return_valid == 3'b000
-                        && !sample_valid && !fsk_out_valid);
+                        && !sample_valid && !fsk_out_valid && !track_pending);
   assign fine_start = state == D_FINE_WAIT && !dem_rd_req && request_ready && return_valid == 3'b000
                       && !sample_valid;
 
@@ -592,7 +631,7 @@ module rx_demod
         fsk_position <= fsk_position + 24'd1;
         if (fsk_bit_end) begin
           fsk_sample <= '0;
-          fsk_third <= (fsk_third == 2'd2) ? 2'd0 : fsk_third + 2'd1;
+          fsk_third <= next_third(fsk_third, fsk_move);
           fsk_bit <= fsk_bit + 5'd1;
         end else begin
           fsk_sample <= fsk_sample + 5'd1;
@@ -628,7 +667,9 @@ module rx_demod
   assign next_index = 7'((sample_phase + 12'd16) >> 5);
   assign next_bit_end = state == D_FSK_READ && fsk_bit_end;
   assign next_block_end = state == D_FSK_READ && fsk_block_end;
-  assign next_bit_long = fsk_third != 2'd0;
+  assign next_bit_long = fsk_long;
+  assign next_head = fsk_sample < 5'd4;
+  assign next_tail = fsk_sample >= (fsk_long ? 5'd23 : 5'd22);
 
   // Hold a read request in registers until it is granted, with the derotation index and the FSK bit marks
   // of its sample beside it. A spare register takes the next read while the request waits, so that the
@@ -663,6 +704,8 @@ module rx_demod
       request_bit_end <= 1'b0;
       request_block_end <= 1'b0;
       request_bit_long <= 1'b0;
+      request_head <= 1'b0;
+      request_tail <= 1'b0;
     end else if (!request_ready) begin
       dem_rd_ch <= step_ch;
       dem_rd_addr <= spare_addr;
@@ -670,6 +713,8 @@ module rx_demod
       request_bit_end <= spare_bit_end;
       request_block_end <= spare_block_end;
       request_bit_long <= spare_bit_long;
+      request_head <= spare_head;
+      request_tail <= spare_tail;
     end else begin
       dem_rd_ch <= step_ch;
       dem_rd_addr <= read_address;
@@ -677,6 +722,8 @@ module rx_demod
       request_bit_end <= next_bit_end;
       request_block_end <= next_block_end;
       request_bit_long <= next_bit_long;
+      request_head <= next_head;
+      request_tail <= next_tail;
     end
   end
 
@@ -687,12 +734,16 @@ module rx_demod
       spare_bit_end <= 1'b0;
       spare_block_end <= 1'b0;
       spare_bit_long <= 1'b0;
+      spare_head <= 1'b0;
+      spare_tail <= 1'b0;
     end else if (request_ready) begin
       spare_addr <= read_address;
       spare_index <= next_index;
       spare_bit_end <= next_bit_end;
       spare_block_end <= next_block_end;
       spare_bit_long <= next_bit_long;
+      spare_head <= next_head;
+      spare_tail <= next_tail;
     end
   end
 
@@ -884,6 +935,9 @@ module rx_demod
         if (finish && step_drifts) begin
           drift <= drift_next[21:0];
         end
+        if (finish && step_mode == MODE_FSK) begin
+          drift <= fsk_track;
+        end
       end
     end
 
@@ -924,11 +978,15 @@ module rx_demod
       return_bit_end <= '0;
       return_block_end <= '0;
       return_bit_long <= '0;
+      return_head <= '0;
+      return_tail <= '0;
       sample_word <= '0;
       sample_index <= '0;
       sample_bit_end <= 1'b0;
       sample_block_end <= 1'b0;
       sample_bit_long <= 1'b0;
+      sample_head <= 1'b0;
+      sample_tail <= 1'b0;
     end else begin
       return_index[0] <= request_index;
       return_index[1] <= return_index[0];
@@ -936,12 +994,16 @@ module rx_demod
       return_bit_end <= {return_bit_end[1:0], read_grant && request_bit_end};
       return_block_end <= {return_block_end[1:0], read_grant && request_block_end};
       return_bit_long <= {return_bit_long[1:0], request_bit_long};
+      return_head <= {return_head[1:0], request_head};
+      return_tail <= {return_tail[1:0], request_tail};
       if (dem_rd_valid) begin
         sample_word <= dem_rd_data[31:3];
         sample_index <= return_index[2];
         sample_bit_end <= return_bit_end[2];
         sample_block_end <= return_block_end[2];
         sample_bit_long <= return_bit_long[2];
+        sample_head <= return_head[2];
+        sample_tail <= return_tail[2];
       end
     end
   end
@@ -957,14 +1019,17 @@ module rx_demod
   assign fsk_cfo = selected_cfo;
   assign fsk_short_product = (17'(fsk_cfo) <<< 4) + (17'(fsk_cfo) <<< 3) + (17'(fsk_cfo) <<< 1);
   assign fsk_long_product = fsk_short_product + 17'(fsk_cfo);
+  assign fsk_edge_product = 17'(fsk_cfo) <<< 3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fsk_short_offset <= '0;
       fsk_long_offset <= '0;
+      fsk_edge_offset <= '0;
     end else if (state == D_SETUP) begin
       fsk_short_offset <= 10'((fsk_short_product + 17'sd64) >>> 7);
       fsk_long_offset <= 10'((fsk_long_product + 17'sd64) >>> 7);
+      fsk_edge_offset <= 10'((fsk_edge_product + 17'sd64) >>> 7);
     end
   end
 
@@ -997,6 +1062,77 @@ module rx_demod
       fsk_out_y <= fsk_total - (sample_bit_long ? 12'(fsk_long_offset) : 12'(fsk_short_offset));
       fsk_out_block_end <= sample_block_end;
       fsk_out_frame_end <= sample_block_end && selected_left == {10'd0, fsk_block_bits};
+    end
+  end
+
+  // Sum the first and the last four samples of each bit. Where the bit value changes, the last four of one
+  // bit and the first four of the next cancel when the boundary is in place, and their sum tells whether
+  // it is early or late. The loop moves the boundary after the next bit by a third of a sample once the
+  // sums reach 64 either way. The read side runs at most six samples ahead, so each move arrives before
+  // the bit that it shortens or lengthens can end.
+  assign fsk_value = 8'(signed'(sample_word[7:3]));
+  assign fsk_decision = !fsk_out_y[11];
+  assign fsk_loop_sum = fsk_loop + (fsk_previous ? fsk_edge : -fsk_edge);
+  assign fsk_track = {fsk_move, fsk_previous_valid, fsk_previous, fsk_tail, fsk_loop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_pending <= 1'b0;
+      fsk_head <= '0;
+      fsk_tail_sum <= '0;
+      fsk_tail <= '0;
+      fsk_edge <= '0;
+      fsk_loop <= '0;
+      fsk_previous <= 1'b0;
+      fsk_previous_valid <= 1'b0;
+      fsk_move <= '0;
+    end else if (rx_hold) begin
+      track_pending <= 1'b0;
+    end else begin
+      track_pending <= 1'b0;
+
+      // take the tracker state of the block
+      if (state == D_SCAN_CHECK) begin
+        {fsk_move, fsk_previous_valid, fsk_previous, fsk_tail, fsk_loop} <= selected_drift;
+        fsk_head <= '0;
+        fsk_tail_sum <= '0;
+      end
+
+      // sum the edges of the bit
+      if (sample_valid && step_mode == MODE_FSK) begin
+        if (sample_bit_end) begin
+          fsk_head <= '0;
+          fsk_tail_sum <= '0;
+          fsk_tail <= fsk_tail_sum + fsk_value;
+          fsk_edge <= 10'(fsk_tail) + 10'(fsk_head) - fsk_edge_offset;
+          track_pending <= 1'b1;
+        end else begin
+          if (sample_head) begin
+            fsk_head <= fsk_head + fsk_value;
+          end
+          if (sample_tail) begin
+            fsk_tail_sum <= fsk_tail_sum + fsk_value;
+          end
+        end
+      end
+
+      // update the loop one cycle after the bit's value is known
+      if (track_pending) begin
+        fsk_move <= 2'sd0;
+        fsk_previous <= fsk_decision;
+        fsk_previous_valid <= 1'b1;
+        if (fsk_previous_valid && fsk_decision != fsk_previous) begin
+          if (fsk_loop_sum >= 10'sd64) begin
+            fsk_move <= -2'sd1;
+            fsk_loop <= '0;
+          end else if (fsk_loop_sum <= -10'sd64) begin
+            fsk_move <= 2'sd1;
+            fsk_loop <= '0;
+          end else begin
+            fsk_loop <= fsk_loop_sum;
+          end
+        end
+      end
     end
   end
 

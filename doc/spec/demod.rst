@@ -71,20 +71,21 @@ samples are written, and the frame is lost when its oldest sample may already be
      - 160
      - 512
    * - FSK block
-     - up to 427
-     - 427
+     - up to 432
+     - 432
      - 496
 
 The lost ages leave 16 samples of margin against the 512-word history after the first sample that the
 step reads (offset 48 in the fine offset and LTF steps, 16 in a symbol, 0 in an FSK block). The clock
-drift can move a symbol's window by one sample either way, which leaves 15 to 17 samples. A lost frame
+drift can move a symbol's window by one sample either way, which leaves 15 to 17 samples. An FSK block of
+16 bits spans 426 or 427 samples, and up to 432 when the bit timing loop lengthens its bits. A lost frame
 gives a status record with code 1 and its context is freed.
 
 The scheduler visits the channels in turn, three cycles each: the first copies the channel's context
 into registers, from which the scan and the step take it. A ready FSK block starts at once. A ready
 OFDM step starts only after a full pass of eight channels has found no ready FSK block, and then the
 first ready OFDM channel after the one served last is taken. FSK blocks go first because their window
-between ready and lost is the shortest (69 samples, about 6,100 cycles). Steps never overlap: the next
+between ready and lost is the shortest (64 samples, about 5,600 cycles). Steps never overlap: the next
 step starts after the previous one has delivered its last item.
 
 After the PHR step the frame waits for ``phr_valid`` from the decoder. With ``phr_ok`` = 1 the context
@@ -313,9 +314,12 @@ Items to the demapper
 ~~~~~~~~~~~~~~~~~~~~~
 
 An OFDM symbol gives one item for each of its 96 data tones, in increasing tone order. An FSK block gives
-one item per bit. Bit n of an FSK frame covers the samples from s + floor(80 n / 3) to
-s + floor(80 (n + 1) / 3) - 1 (N = 26 or 27 samples). Its item carries the sum of their phase
-differences (history word bits 7:3) less the carrier offset of the bit:
+one item per bit. The bits of an FSK frame follow one another from s, each N = 26 or 27 samples long. The
+boundary at the start of a bit lies t thirds into its first sample (t = 0, 1 or 2, with t = 0 at s).
+With the bit's move m (-1, 0 or +1, given under FSK bit timing), the bit has N = 27 samples when
+t - m >= 1 and 26 otherwise, and the next boundary lies at t' = (t + 2 - m) mod 3. While m stays 0, bit n
+covers the samples from s + floor(80 n / 3) to s + floor(80 (n + 1) / 3) - 1. The item carries the sum
+of the bit's phase differences (history word bits 7:3) less the carrier offset of the bit:
 
 - y = sum - ((N v + 64) >> 7), with v = ``job_cfo``
 
@@ -360,6 +364,34 @@ FSK frame has 8 L bits and a coded one 2 (8 L + 3 + 5) bits (tail and pad includ
 
 A frame that ends on a PHR error or an overrun has no item with ``dm_frame_last``. Its next frame on the
 channel starts with ``dm_first``. The items of one step are never mixed with those of another step.
+
+FSK bit timing
+~~~~~~~~~~~~~~
+
+The FSK bit boundaries follow the transmitter clock with a loop on the bit edges. Let h(n) be the sum of
+the phase differences of the first four samples of bit n and g(n) that of its last four, and let bit n be
+1 when its y is 0 or more. When bit n differs from bit n - 1, the edge sum
+
+- E = g(n - 1) + h(n) - ((8 v + 64) >> 7)
+
+is near 0 with the boundary between them in place. A boundary that is early gives E the sign of bit
+n - 1, one that is late the sign of bit n. The loop sum L, 10 bits wide, takes L + E when bit n - 1 is 1
+and L - E when it is 0. A result of 64 or more gives bit n + 1 the move m = -1, which puts its end and
+every later boundary one third of a sample later, and a result of -64 or less gives m = +1. L restarts at
+0 after a move and otherwise keeps the result. The first bit of a frame, and a bit equal to the one
+before, leave L as it is and give the next bit m = 0. L, the last bit value, g of the last bit and the
+move for the next bit are kept in the frame's context between blocks, and the job clears them.
+
+The loop is used in place of the carrier offset because ``job_cfo`` of an FSK job is the mean of the
+phase difference after its rounding to pi/16, which does not scale with the offset. At 10 kHz (30.7
+units) it was 59 to 63 at 42 dB SNR and 25 to 41 at 14 to 24 dB in the model, so it cannot give the
+drift as the OFDM offset does. At the FSK limit of +-10 kHz (11.5 ppm at 868 MHz) the boundaries drift
+one third of a sample every 1,090 bits, 0.38 bit over a 2,047-octet coded PSDU (32,768 bits), and the
+loop moves them about 30 times. The sums of four samples cover the part of each bit where a misplaced
+boundary shows, and the limit of 64 keeps the moves from noise rare. In the model at 4.4 dB SNR (noise
+300 LSB rms, signal 500 LSB), 2,047-octet coded frames at +11.5 ppm were received in 3 of 4 runs with
+the loop and in none of 4 without it, at 0 ppm in 2 of 4 and 1 of 4, and at -11.5 ppm in none of 2
+either way.
 
 Interface between rx_demod and rx_fft
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
