@@ -246,6 +246,7 @@ module rx_demod
   logic signed [22:0] drift_next;
   logic signed [1:0]  drift_carry;
   logic [11:0]        drift_phase;
+  logic [21:0]        finish_drift;
   logic [14:0] finish_left;
   logic [23:0] fsk_position;
   logic [1:0]  fsk_third;
@@ -932,11 +933,8 @@ module rx_demod
         if (finish && step_fft) begin
           info[11:0] <= finish_phase;
         end
-        if (finish && step_drifts) begin
-          drift <= drift_next[21:0];
-        end
-        if (finish && step_mode == MODE_FSK) begin
-          drift <= fsk_track;
+        if (finish && (step_drifts || step_mode == MODE_FSK)) begin
+          drift <= finish_drift;
         end
       end
     end
@@ -1074,6 +1072,7 @@ module rx_demod
   assign fsk_decision = !fsk_out_y[11];
   assign fsk_loop_sum = fsk_loop + (fsk_previous ? fsk_edge : -fsk_edge);
   assign fsk_track = {fsk_move, fsk_previous_valid, fsk_previous, fsk_tail, fsk_loop};
+  assign finish_drift = (step_mode == MODE_FSK) ? fsk_track : drift_next[21:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

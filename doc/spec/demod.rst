@@ -388,8 +388,8 @@ units) it was 59 to 63 at 42 dB SNR and 25 to 41 at 14 to 24 dB in the model, so
 drift as the OFDM offset does. At the FSK limit of +-10 kHz (11.5 ppm at 868 MHz) the boundaries drift
 one third of a sample every 1,090 bits, 0.38 bit over a 2,047-octet coded PSDU (32,768 bits), and the
 loop moves them about 30 times. The sums of four samples cover the part of each bit where a misplaced
-boundary shows, and the limit of 64 keeps the moves from noise rare. In the model at 4.4 dB SNR (noise
-300 LSB rms, signal 500 LSB), 2,047-octet coded frames at +11.5 ppm were received in 3 of 4 runs with
+boundary shows, and the limit of 64 holds the moves that noise causes to about one in 350 bits at 4.4 dB
+SNR. In the model at that SNR (noise 300 LSB rms, signal 500 LSB), 2,047-octet coded frames at +11.5 ppm were received in 3 of 4 runs with
 the loop and in none of 4 without it, at 0 ppm in 2 of 4 and 1 of 4, and at -11.5 ppm in none of 2
 either way.
 
