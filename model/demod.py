@@ -13,13 +13,18 @@ FSK_TAIL_BITS = 3
 FSK_PAD_BITS = 5
 LOST_LIMIT = 496
 TURN_SAMPLES = 128
+DRIFT_BITS = 22
+DRIFT_SYMBOL = 252
+PILOT_CENTRE = 4
+FSK_EDGE_SAMPLES = 4
+FSK_LOOP_LIMIT = 64
 STATUS_LOST = 1
 STATUS_PHR_ERROR = 2
 LOST_OVERWRITTEN = 0
 LOST_BUSY = 1
 
 # Ready and lost ages of the steps, in samples
-FSK_READY_AGE = 427
+FSK_READY_AGE = 432
 FSK_LOST_AGE = LOST_LIMIT
 SYMBOL_READY_AGE = ofdm.SYMBOL_LEN
 SYMBOL_LOST_AGE = 512
@@ -116,10 +121,6 @@ def cordic_phase(x, y):
     return z & 4095
 
 
-def cordic_angle(p_re, p_im):
-    return ((cordic_phase(p_re >> 8, p_im >> 8) + 16) >> 5) & 127
-
-
 def sign(value):
     return -1 if value < 0 else 1
 
@@ -149,6 +150,20 @@ class Frame:
         self.ch = job["ch"]
         self.start = job["start"]
         self.cfo = signed(job["cfo"], 12)
+        self.drift = 0
+        self.shift = 0
+
+    def advance_drift(self, increment):
+        """Add the clock drift of one symbol; returns the carry, the whole samples that the window moves back."""
+        total = self.drift + increment * self.cfo
+        half = 1 << (DRIFT_BITS - 1)
+        carry = 1 if total >= half else -1 if total < -half else 0
+        self.drift = total - (carry << DRIFT_BITS)
+        return carry
+
+    def drift_slope(self):
+        """Remaining timing offset in units of 1/32 sample, -16 to 16."""
+        return (self.drift + (1 << (DRIFT_BITS - 6))) >> (DRIFT_BITS - 5)
 
     def measure_offset(self):
         self.cfo = refine_cfo(self.cfo, *ltf_correlation(self.words, self.start))
@@ -187,7 +202,10 @@ class Frame:
         return estimate, exponent
 
     def symbol_tones(self, index, estimate, exponent):
-        base = ofdm.LTF_LEN + ofdm.SYMBOL_LEN * index + SYMBOL_WINDOW
+        # move the window by whole samples of drift, then turn each tone by the rest
+        self.shift -= self.advance_drift(DRIFT_SYMBOL)
+        slope = self.drift_slope()
+        base = ofdm.LTF_LEN + ofdm.SYMBOL_LEN * index + SYMBOL_WINDOW + self.shift
         spectrum = fft_fixed(self.derotated(base + n) for n in range(128))
 
         # common phase from the pilots
@@ -199,11 +217,12 @@ class Frame:
             term = cmul(y_re, y_im, h_re, h_im, 0)
             p_re += term[0]
             p_im += term[1]
-        c, s = cos_sin(cordic_angle(p_re, p_im))
+        common = cordic_phase(p_re >> 8, p_im >> 8)
 
         tones = []
         for tone in ofdm.DATA_TONES:
             y_re, y_im = tone_value(spectrum, tone)
+            c, s = cos_sin(phase_index(common + (tone - PILOT_CENTRE) * slope))
             r_re, r_im = cmul(y_re, y_im, c, s, 8 + exponent)
             tones.append((saturate(r_re, 12), saturate(r_im, 12)) + estimate[tone])
         return tones
@@ -227,17 +246,42 @@ def fsk_bit_count(length, coded):
 
 def fsk_items(frame, job):
     count = fsk_bit_count(job["length"], job["coded"])
+    edge_offset = (2 * FSK_EDGE_SAMPLES * frame.cfo + 64) >> 7
     items = []
+    begin = 0
+    third = 0
+    move = 0
+    loop = 0
+    tail = 0
+    previous = None
     for bit in range(count):
-        begin = (80 * bit) // 3
-        end = (80 * (bit + 1)) // 3
-        total = sum(frame.sample(offset)[2] for offset in range(begin, end))
-        total -= ((end - begin) * frame.cfo + 64) >> 7
+        # the boundary at the end of this bit moves by the pending step, in thirds
+        length = 26 + int(third - move >= 1)
+        third = (third + 2 - move) % 3
+        values = [frame.sample(offset)[2] for offset in range(begin, begin + length)]
+        total = sum(values) - ((length * frame.cfo + 64) >> 7)
+
+        # track the boundary before this bit on a change of bit value
+        move = 0
+        decision = total >= 0
+        if previous is not None and decision != previous:
+            edge = tail + sum(values[:FSK_EDGE_SAMPLES]) - edge_offset
+            loop += edge if previous else -edge
+            if loop >= FSK_LOOP_LIMIT:
+                move = -1
+                loop = 0
+            elif loop <= -FSK_LOOP_LIMIT:
+                move = 1
+                loop = 0
+        previous = decision
+        tail = sum(values[-FSK_EDGE_SAMPLES:])
+
         items.append(Item(frame.ch, 1, 0, int(bit == 0),
                           int(bit % FSK_BLOCK_BITS == FSK_BLOCK_BITS - 1 or bit == count - 1),
                           int(bit == count - 1), 0, int(job["coded"]),
                           total, 0, 0, 0,
                           job["phr"] if bit == 0 else 0, job["length"] if bit == 0 else 0))
+        begin += length
     return items
 
 

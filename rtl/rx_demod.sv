@@ -42,6 +42,7 @@ module rx_demod
   output logic signed [11:0] fft_in_re,
   output logic signed [11:0] fft_in_im,
   output logic [6:0]         fft_in_phase,
+  output logic signed [5:0]  fft_slope,
   input  logic               fft_done,
 
   // tone items from rx_fft
@@ -108,9 +109,17 @@ module rx_demod
   localparam logic [7:0]  LOST_OVERWRITTEN = 8'd0;
   localparam logic [7:0]  LOST_BUSY = 8'd1;
   localparam int          ITEM_W = 77;
-  localparam int          CONTEXT_W = 112;
+  localparam int          CONTEXT_W = 134;
 
-  // Frame contexts, one per channel. The info field holds the OFDM phase, or the FSK PHR and length.
+  // place of the next FSK bit boundary within its sample, in thirds
+  function automatic logic [1:0] next_third(input logic [1:0] third, input logic signed [1:0] move);
+    logic [2:0] sum;
+    sum = 3'(third) + 3'd2 - 3'(move);
+    next_third = (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
+  // Frame contexts, one per channel. The info field holds the OFDM phase, or the FSK PHR and length, and the
+  // drift field the OFDM timing drift, or the FSK bit timing loop.
   logic        ctx_active [8];
   logic        ctx_mode [8];
   logic        ctx_wait [8];
@@ -123,6 +132,7 @@ module rx_demod
   logic        ctx_coded [8];
   logic [1:0]  ctx_third [8];
   logic        ctx_first [8];
+  logic [21:0] ctx_drift [8];
   logic [23:0] written [8];
 
   // The context at the pointer is copied into registers in D_SCAN_SELECT and used from there on, so that
@@ -145,6 +155,7 @@ module rx_demod
   logic [1:0]  selected_third;
   logic        selected_first;
   logic [11:0] selected_cfo;
+  logic [21:0] selected_drift;
   logic [23:0] selected_written;
   logic [11:0] selected_phase;
 
@@ -176,7 +187,7 @@ module rx_demod
   logic        ofdm_take;
 
   assign training = selected_kind == KIND_FINE || selected_kind == KIND_LTF;
-  assign ready_age = (selected_mode == MODE_FSK) ? 24'd427 : training ? 24'd320 : 24'd160;
+  assign ready_age = (selected_mode == MODE_FSK) ? 24'd432 : training ? 24'd320 : 24'd160;
   assign lost_age = (selected_mode == MODE_FSK) ? 24'd496 : training ? 24'd544 : 24'd512;
   assign candidate_ready = !candidate_age[23] && candidate_age >= ready_age;
   assign candidate_lost = !candidate_age[23] && candidate_age > lost_age;
@@ -220,17 +231,31 @@ module rx_demod
   logic        next_bit_end;
   logic        next_block_end;
   logic        next_bit_long;
+  logic        next_head;
+  logic        next_tail;
   logic [6:0]  request_index;
   logic        request_bit_end;
   logic        request_block_end;
   logic        request_bit_long;
+  logic        request_head;
+  logic        request_tail;
   logic [8:0]  spare_addr;
   logic [6:0]  spare_index;
   logic        spare_bit_end;
   logic        spare_block_end;
   logic        spare_bit_long;
+  logic        spare_head;
+  logic        spare_tail;
   logic [23:0] finish_pos;
   logic [11:0] finish_phase;
+
+  // clock drift of the symbol
+  logic               step_drifts;
+  logic signed [19:0] drift_step;
+  logic signed [22:0] drift_next;
+  logic signed [1:0]  drift_carry;
+  logic [11:0]        drift_phase;
+  logic [21:0]        finish_drift;
   logic [14:0] finish_left;
   logic [23:0] fsk_position;
   logic [1:0]  fsk_third;
@@ -247,12 +272,16 @@ module rx_demod
   logic [2:0]         return_bit_end;
   logic [2:0]         return_block_end;
   logic [2:0]         return_bit_long;
+  logic [2:0]         return_head;
+  logic [2:0]         return_tail;
   logic               sample_valid;
   logic [31:3]        sample_word;
   logic [6:0]         sample_index;
   logic               sample_bit_end;
   logic               sample_block_end;
   logic               sample_bit_long;
+  logic               sample_head;
+  logic               sample_tail;
   logic signed [11:0] fsk_sum;
   logic signed [11:0] fsk_total;
   logic signed [11:0] fsk_cfo;
@@ -264,6 +293,24 @@ module rx_demod
   logic signed [11:0] fsk_out_y;
   logic               fsk_out_block_end;
   logic               fsk_out_frame_end;
+
+  // FSK bit timing
+  logic               fsk_long;
+  logic signed [7:0]  fsk_value;
+  logic signed [7:0]  fsk_head;
+  logic signed [7:0]  fsk_tail_sum;
+  logic signed [7:0]  fsk_tail;
+  logic signed [9:0]  fsk_edge;
+  logic signed [9:0]  fsk_edge_offset;
+  logic signed [16:0] fsk_edge_product;
+  logic signed [9:0]  fsk_loop;
+  logic signed [9:0]  fsk_loop_sum;
+  logic               fsk_previous;
+  logic               fsk_previous_valid;
+  logic               fsk_decision;
+  logic signed [1:0]  fsk_move;
+  logic               track_pending;
+  logic [21:0]        fsk_track;
 
   // item buffer towards rx_demapper
   logic               item_in_valid;
@@ -297,7 +344,7 @@ module rx_demod
     for (int c = 0; c < 8; c++) begin
       context_word[c] = {ctx_active[c], ctx_mode[c], ctx_wait[c], ctx_kind[c], ctx_pos[c], ctx_info[c],
                          ctx_left[c], ctx_qpsk[c], ctx_coded[c], ctx_third[c], ctx_first[c], ctx_cfo[c],
-                         written[c]};
+                         ctx_drift[c], written[c]};
       context_choice = context_choice | ({CONTEXT_W{pointer_hot[c]}} & context_word[c]);
     end
   end
@@ -317,11 +364,12 @@ module rx_demod
       selected_third <= '0;
       selected_first <= 1'b0;
       selected_cfo <= '0;
+      selected_drift <= '0;
       selected_written <= '0;
     end else if (state == D_SCAN_SELECT) begin
       {selected_active, selected_mode, selected_wait, selected_kind, selected_pos, selected_info, selected_left,
-       selected_qpsk, selected_coded, selected_third, selected_first, selected_cfo, selected_written}
-        <= context_choice;
+       selected_qpsk, selected_coded, selected_third, selected_first, selected_cfo, selected_drift,
+       selected_written} <= context_choice;
     end
   end
 
@@ -377,13 +425,16 @@ module rx_demod
   end
 
   assign read_last = read_count == ((step_kind == KIND_LTF || step_kind == KIND_FINE) ? 9'd255 : 9'd127);
-  assign fsk_bit_end = fsk_sample == ((fsk_third == 2'd0) ? 5'd25 : 5'd26);
+  // A bit has 27 samples when its start boundary, less the move, lies a third or more into its sample.
+  assign fsk_long = fsk_move == -2'sd1 || (fsk_move == 2'sd0 && fsk_third != 2'd0)
+                    || (fsk_move == 2'sd1 && fsk_third == 2'd2);
+  assign fsk_bit_end = fsk_sample == (fsk_long ? 5'd26 : 5'd25);
   assign fsk_block_end = fsk_bit_end && fsk_bit == fsk_block_bits - 5'd1;
 
   // An FSK bit may only end while no other bit end is under way and the output register is free, because
   // history reads cannot stall.
   assign fsk_pending = fsk_out_valid || (dem_rd_req && request_bit_end) || (!request_ready && spare_bit_end)
-                       || return_bit_end != 3'b000 || (sample_valid && sample_bit_end);
+                       || return_bit_end != 3'b000 || (sample_valid && sample_bit_end) || track_pending;
 
   // OFDM reads come every other cycle at most, so that rx_fft can derotate each sample in two cycles.
   assign read_ready = (state == D_OFDM_READ && !dem_rd_req)
@@ -396,7 +447,7 @@ module rx_demod
   assign step_end = (state == D_OFDM_WAIT && fft_done)
                     || (state == D_FINE_ANGLE && fine_done)
                     || (state == D_FSK_WAIT && !dem_rd_req && request_ready && return_valid == 3'b000
-                        && !sample_valid && !fsk_out_valid);
+                        && !sample_valid && !fsk_out_valid && !track_pending);
   assign fine_start = state == D_FINE_WAIT && !dem_rd_req && request_ready && return_valid == 3'b000
                       && !sample_valid;
 
@@ -544,9 +595,14 @@ module rx_demod
       fsk_sample <= '0;
       fsk_bit <= '0;
       fsk_block_bits <= '0;
+      step_drifts <= 1'b0;
+      drift_step <= '0;
+      drift_next <= '0;
+      fft_slope <= '0;
     end else begin
       if (state == D_SCAN_LOAD) begin
         candidate_age <= selected_written - selected_pos;
+        drift_step <= (20'(signed'(selected_cfo)) <<< 8) - (20'(signed'(selected_cfo)) <<< 2);
       end
       if (state == D_SCAN_CHECK) begin
         step_ch <= pointer;
@@ -567,6 +623,15 @@ module rx_demod
         fsk_sample <= '0;
         fsk_bit <= '0;
         fsk_block_bits <= (selected_left < 15'(FSK_BLOCK_BITS)) ? selected_left[4:0] : FSK_BLOCK_BITS;
+        step_drifts <= selected_mode == MODE_OFDM && (selected_kind == KIND_PHR || selected_kind == KIND_DATA);
+        drift_next <= 23'(signed'(selected_drift)) + 23'(drift_step);
+      end
+
+      // move the window by the whole samples of drift, and send the rest as a tone slope
+      if (state == D_SETUP) begin
+        read_base <= read_base - 9'(drift_carry);
+        read_phase <= read_phase + drift_phase;
+        fft_slope <= step_drifts ? 6'((23'(signed'(drift_next[21:0])) + 23'sd65536) >>> 17) : 6'sd0;
       end
       if (push && state == D_FINE_READ) begin
         read_count <= read_count + 9'd1;
@@ -581,7 +646,7 @@ module rx_demod
         fsk_position <= fsk_position + 24'd1;
         if (fsk_bit_end) begin
           fsk_sample <= '0;
-          fsk_third <= (fsk_third == 2'd2) ? 2'd0 : fsk_third + 2'd1;
+          fsk_third <= next_third(fsk_third, fsk_move);
           fsk_bit <= fsk_bit + 5'd1;
         end else begin
           fsk_sample <= fsk_sample + 5'd1;
@@ -592,11 +657,34 @@ module rx_demod
 
   assign fft_ch = step_ch;
 
+  // A drift of 2^21 or more either way moves the window one sample earlier or later, and wraps.
+  always_comb begin
+    drift_carry = 2'sd0;
+    if (step_drifts && drift_next[22:21] == 2'b01) begin
+      drift_carry = 2'sd1;
+    end else if (step_drifts && drift_next[22:21] == 2'b10) begin
+      drift_carry = -2'sd1;
+    end
+  end
+
+  // phase change of the moved window
+  always_comb begin
+    if (drift_carry == 2'sd1) begin
+      drift_phase = -selected_cfo;
+    end else if (drift_carry == -2'sd1) begin
+      drift_phase = selected_cfo;
+    end else begin
+      drift_phase = '0;
+    end
+  end
+
   // request fields of the next read
   assign next_index = 7'((sample_phase + 12'd16) >> 5);
   assign next_bit_end = state == D_FSK_READ && fsk_bit_end;
   assign next_block_end = state == D_FSK_READ && fsk_block_end;
-  assign next_bit_long = fsk_third != 2'd0;
+  assign next_bit_long = fsk_long;
+  assign next_head = fsk_sample < 5'd4;
+  assign next_tail = fsk_sample >= (fsk_long ? 5'd23 : 5'd22);
 
   // Hold a read request in registers until it is granted, with the derotation index and the FSK bit marks
   // of its sample beside it. A spare register takes the next read while the request waits, so that the
@@ -631,6 +719,8 @@ module rx_demod
       request_bit_end <= 1'b0;
       request_block_end <= 1'b0;
       request_bit_long <= 1'b0;
+      request_head <= 1'b0;
+      request_tail <= 1'b0;
     end else if (!request_ready) begin
       dem_rd_ch <= step_ch;
       dem_rd_addr <= spare_addr;
@@ -638,6 +728,8 @@ module rx_demod
       request_bit_end <= spare_bit_end;
       request_block_end <= spare_block_end;
       request_bit_long <= spare_bit_long;
+      request_head <= spare_head;
+      request_tail <= spare_tail;
     end else begin
       dem_rd_ch <= step_ch;
       dem_rd_addr <= read_address;
@@ -645,6 +737,8 @@ module rx_demod
       request_bit_end <= next_bit_end;
       request_block_end <= next_block_end;
       request_bit_long <= next_bit_long;
+      request_head <= next_head;
+      request_tail <= next_tail;
     end
   end
 
@@ -655,12 +749,16 @@ module rx_demod
       spare_bit_end <= 1'b0;
       spare_block_end <= 1'b0;
       spare_bit_long <= 1'b0;
+      spare_head <= 1'b0;
+      spare_tail <= 1'b0;
     end else if (request_ready) begin
       spare_addr <= read_address;
       spare_index <= next_index;
       spare_bit_end <= next_bit_end;
       spare_block_end <= next_block_end;
       spare_bit_long <= next_bit_long;
+      spare_head <= next_head;
+      spare_tail <= next_tail;
     end
   end
 
@@ -673,8 +771,9 @@ module rx_demod
       finish_left <= '0;
     end else begin
       finish_pos <= (step_mode == MODE_FSK) ? fsk_position
-                                            : selected_pos + ((step_kind == KIND_LTF) ? 24'd320 : 24'd160);
-      finish_phase <= selected_phase + advance_phase;
+                                            : selected_pos + ((step_kind == KIND_LTF) ? 24'd320 : 24'd160)
+                                              - 24'(drift_carry);
+      finish_phase <= selected_phase + advance_phase + drift_phase;
       finish_left <= selected_left - ((step_mode == MODE_FSK) ? {10'd0, fsk_block_bits}
                                                               : step_qpsk ? 15'd96 : 15'd48);
     end
@@ -773,6 +872,7 @@ module rx_demod
     logic        qpsk;
     logic        coded;
     logic [1:0]  third;
+    logic [21:0] drift;
     logic [23:0] samples;
 
     assign take = job_take && job_ch == 3'(c);
@@ -816,6 +916,7 @@ module rx_demod
         qpsk <= 1'b0;
         coded <= 1'b0;
         third <= '0;
+        drift <= '0;
       end else if (take) begin
         mode <= job_mode;
         pos <= job_start;
@@ -825,6 +926,7 @@ module rx_demod
         qpsk <= 1'b0;
         coded <= job_coded;
         third <= '0;
+        drift <= '0;
       end else begin
         if (feedback) begin
           left <= {1'b0, phr_length, 3'd0} + 15'd6;
@@ -845,6 +947,9 @@ module rx_demod
         if (finish && step_fft) begin
           info[11:0] <= finish_phase;
         end
+        if (finish && (step_drifts || step_mode == MODE_FSK)) begin
+          drift <= finish_drift;
+        end
       end
     end
 
@@ -857,6 +962,7 @@ module rx_demod
     assign ctx_qpsk[c] = qpsk;
     assign ctx_coded[c] = coded;
     assign ctx_third[c] = third;
+    assign ctx_drift[c] = drift;
   end
 
   // history words return three cycles after the grant
@@ -884,11 +990,15 @@ module rx_demod
       return_bit_end <= '0;
       return_block_end <= '0;
       return_bit_long <= '0;
+      return_head <= '0;
+      return_tail <= '0;
       sample_word <= '0;
       sample_index <= '0;
       sample_bit_end <= 1'b0;
       sample_block_end <= 1'b0;
       sample_bit_long <= 1'b0;
+      sample_head <= 1'b0;
+      sample_tail <= 1'b0;
     end else begin
       return_index[0] <= request_index;
       return_index[1] <= return_index[0];
@@ -896,12 +1006,16 @@ module rx_demod
       return_bit_end <= {return_bit_end[1:0], read_grant && request_bit_end};
       return_block_end <= {return_block_end[1:0], read_grant && request_block_end};
       return_bit_long <= {return_bit_long[1:0], request_bit_long};
+      return_head <= {return_head[1:0], request_head};
+      return_tail <= {return_tail[1:0], request_tail};
       if (dem_rd_valid) begin
         sample_word <= dem_rd_data[31:3];
         sample_index <= return_index[2];
         sample_bit_end <= return_bit_end[2];
         sample_block_end <= return_block_end[2];
         sample_bit_long <= return_bit_long[2];
+        sample_head <= return_head[2];
+        sample_tail <= return_tail[2];
       end
     end
   end
@@ -917,14 +1031,17 @@ module rx_demod
   assign fsk_cfo = selected_cfo;
   assign fsk_short_product = (17'(fsk_cfo) <<< 4) + (17'(fsk_cfo) <<< 3) + (17'(fsk_cfo) <<< 1);
   assign fsk_long_product = fsk_short_product + 17'(fsk_cfo);
+  assign fsk_edge_product = 17'(fsk_cfo) <<< 3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fsk_short_offset <= '0;
       fsk_long_offset <= '0;
+      fsk_edge_offset <= '0;
     end else if (state == D_SETUP) begin
       fsk_short_offset <= 10'((fsk_short_product + 17'sd64) >>> 7);
       fsk_long_offset <= 10'((fsk_long_product + 17'sd64) >>> 7);
+      fsk_edge_offset <= 10'((fsk_edge_product + 17'sd64) >>> 7);
     end
   end
 
@@ -957,6 +1074,78 @@ module rx_demod
       fsk_out_y <= fsk_total - (sample_bit_long ? 12'(fsk_long_offset) : 12'(fsk_short_offset));
       fsk_out_block_end <= sample_block_end;
       fsk_out_frame_end <= sample_block_end && selected_left == {10'd0, fsk_block_bits};
+    end
+  end
+
+  // Sum the first and the last four samples of each bit. Where the bit value changes, the last four of one
+  // bit and the first four of the next cancel when the boundary is in place, and their sum tells whether
+  // it is early or late. The loop moves the boundary after the next bit by a third of a sample once the
+  // sums reach 64 either way. The read side runs at most six samples ahead, so each move arrives before
+  // the bit that it shortens or lengthens can end.
+  assign fsk_value = 8'(signed'(sample_word[7:3]));
+  assign fsk_decision = !fsk_out_y[11];
+  assign fsk_loop_sum = fsk_loop + (fsk_previous ? fsk_edge : -fsk_edge);
+  assign fsk_track = {fsk_move, fsk_previous_valid, fsk_previous, fsk_tail, fsk_loop};
+  assign finish_drift = (step_mode == MODE_FSK) ? fsk_track : drift_next[21:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_pending <= 1'b0;
+      fsk_head <= '0;
+      fsk_tail_sum <= '0;
+      fsk_tail <= '0;
+      fsk_edge <= '0;
+      fsk_loop <= '0;
+      fsk_previous <= 1'b0;
+      fsk_previous_valid <= 1'b0;
+      fsk_move <= '0;
+    end else if (rx_hold) begin
+      track_pending <= 1'b0;
+    end else begin
+      track_pending <= 1'b0;
+
+      // take the tracker state of the block
+      if (state == D_SCAN_CHECK) begin
+        {fsk_move, fsk_previous_valid, fsk_previous, fsk_tail, fsk_loop} <= selected_drift;
+        fsk_head <= '0;
+        fsk_tail_sum <= '0;
+      end
+
+      // sum the edges of the bit
+      if (sample_valid && step_mode == MODE_FSK) begin
+        if (sample_bit_end) begin
+          fsk_head <= '0;
+          fsk_tail_sum <= '0;
+          fsk_tail <= fsk_tail_sum + fsk_value;
+          fsk_edge <= 10'(fsk_tail) + 10'(fsk_head) - fsk_edge_offset;
+          track_pending <= 1'b1;
+        end else begin
+          if (sample_head) begin
+            fsk_head <= fsk_head + fsk_value;
+          end
+          if (sample_tail) begin
+            fsk_tail_sum <= fsk_tail_sum + fsk_value;
+          end
+        end
+      end
+
+      // update the loop one cycle after the bit's value is known
+      if (track_pending) begin
+        fsk_move <= 2'sd0;
+        fsk_previous <= fsk_decision;
+        fsk_previous_valid <= 1'b1;
+        if (fsk_previous_valid && fsk_decision != fsk_previous) begin
+          if (fsk_loop_sum >= 10'sd64) begin
+            fsk_move <= -2'sd1;
+            fsk_loop <= '0;
+          end else if (fsk_loop_sum <= -10'sd64) begin
+            fsk_move <= 2'sd1;
+            fsk_loop <= '0;
+          end else begin
+            fsk_loop <= fsk_loop_sum;
+          end
+        end
+      end
     end
   end
 

@@ -80,12 +80,14 @@ samples are written, and the frame is lost when its oldest sample may already be
      - 160
      - 512
    * - FSK block
-     - up to 427
-     - 427, the last block too
+     - up to 432
+     - 432, the last block too
      - 496
 
 The lost ages leave 16 samples of margin against the 512-word history after the first sample that the
-step reads (offset 48 in the fine offset and LTF steps, 16 in a symbol, 0 in an FSK block). When several
+step reads (offset 48 in the fine offset and LTF steps, 16 in a symbol, 0 in an FSK block). The clock
+drift can move a symbol's window by one sample either way, which leaves 15 to 17 samples. An FSK block of
+16 bits spans 426 or 427 samples, and up to 432 when the bit timing loop lengthens its bits. When several
 frames wait for the path together and it cannot serve them all in time, which of them are lost depends on
 the cycle timing of the steps and is free. Each lost frame gives its own status record with code 1 and
 argument 0, and its context is freed.
@@ -94,7 +96,7 @@ The scheduler visits the channels in turn, three cycles each: the first copies t
 into registers, from which the scan and the step take it. A ready FSK block starts at once. A ready
 OFDM step starts only after a full pass of eight channels has found no ready FSK block, and then the
 first ready OFDM channel after the one served last is taken. FSK blocks go first because their window
-between ready and lost is the shortest (69 samples, about 6,100 cycles). Steps never overlap: the next
+between ready and lost is the shortest (64 samples, about 5,600 cycles). Steps never overlap: the next
 step starts after the previous one has delivered its last item.
 
 After the PHR step the frame waits for ``phr_valid`` from the decoder. With ``phr_ok`` = 1 the context
@@ -194,12 +196,44 @@ are:
    * - LTF, second repetition
      - s + 176 + n
    * - Symbol k (k = 0 is the PHR)
-     - s + 320 + 160 k + 16 + n
+     - s + 320 + 160 k + 16 + w(k) + n
 
-The early start turns tone f by -2 pi f d/128 for an advance of d samples. The LTF and every symbol
-share d, so the channel estimate takes this slope in, and no timing correction is made. In the model,
-frames of 5, 11 and 60 octets at +-34.7 kHz and 6 to 30 dB SNR decoded at every ``job_start`` from 0 to
-16 samples early, with ``job_cfo`` from the search model (6,120 runs).
+w(k) is the window shift of symbol k from the clock drift, given below, and is 0 for a transmitter
+without clock offset. The early start turns tone f by -2 pi f d/128 for an advance of d samples. The LTF
+and every symbol share d, so the channel estimate takes this slope in. In the model, frames of 5, 11 and
+60 octets at +-34.7 kHz and 6 to 30 dB SNR decoded at every ``job_start`` from 0 to 16 samples early,
+with ``job_cfo`` from the search model (6,120 runs).
+
+Clock drift
+~~~~~~~~~~~
+
+A transmitter derives its carrier and its sample clock from one reference, so its carrier offset tells
+you its timing offset. At 868 MHz an offset of v units of 2 pi/4096 rad per sample is a clock offset of
+v x 1.3333 MHz / (4096 x 868 MHz), and the frame drifts by 6.0 x 10^-5 v samples per symbol. At 40 ppm a
+2,047-octet BPSK frame (343 symbols) has drifted 2.2 samples by its last symbol, which would turn tone 52
+by 5.6 rad. ``rx_demod`` therefore moves the window by whole samples and ``rx_fft`` removes the rest as a
+phase slope over the tones.
+
+Each OFDM frame has a drift accumulator a, a 22-bit two's complement number in units of 2^-22 sample,
+which the job clears. Before each PHR or data symbol the frame adds 252 v', where v' is the offset from
+the fine offset step. A sum of 2^21 or more is reduced by 2^22 and gives a carry c = +1, a sum below
+-2^21 is raised by 2^22 and gives c = -1, and otherwise c = 0. The carry moves the window of this symbol
+and of every later one by -c samples, so w(k) is minus the sum of the carries of symbols 0 to k. The
+derotation phase follows the sample index as before. The offset that remains,
+
+- r = (a + 2^16) >> 17, from -16 to 16 in units of 1/32 sample,
+
+is passed with the step as ``fft_slope`` and turns the tones as given under Pilot phase correction. At
+symbol k the accumulator holds 160 (k + 1) samples of drift, while the window centre lies 224 + 160 k
+samples after the midpoint of the two LTF repetitions that the estimate holds. The 64 samples of drift
+left out come to 0.003 sample at 40 ppm.
+
+The factor 252 gives the drift at 868 MHz within 0.13%. A receiver on another band sees the carrier
+offset scaled by its own carrier frequency, so the drift is misjudged by that ratio. On 902 to 928 MHz it
+is overestimated by 4 to 7%, which leaves 0.15 sample at the end of the longest frame at 40 ppm (0.4 rad
+on tone 52). In the model, 2,047-octet BPSK and QPSK frames at +-40 ppm with a 915 MHz carrier
+(+-36.6 kHz) were received at 42 dB SNR. Far from 868 MHz the error grows: with a 470 MHz carrier the
+drift is underestimated by 46%, and the same frames at 40 ppm were lost.
 
 Fine carrier offset
 ~~~~~~~~~~~~~~~~~~~
@@ -290,12 +324,18 @@ tones are read first and summed to P = sum of Y conj(h) (full precision, 28 bits
 taken by a vectoring CORDIC on (P_re >> 8, P_im >> 8): a vector with negative real part is first turned
 by pi (angle 2048), then nine steps i = 0 to 8 turn it towards the real axis by atan(2^-i) in units of
 2 pi/4096 (512, 302, 160, 81, 41, 20, 10, 5, 3), in the direction of the sign of the imaginary part
-(zero counts as positive). The shifts are arithmetic and the angle z is kept modulo 4096. It gives the
-correction index q = ((z + 16) >> 5) mod 128.
+(zero counts as positive). The shifts are arithmetic and the angle z is kept modulo 4096. With the
+symbol's remaining timing offset r (see Clock drift), data tone f gets the correction index
 
-Every data tone Y is then turned by W(q) and scaled by the frame exponent:
+- q(f) = ((z + (f - 4) r + 16) >> 5) mod 128
 
-- y = sat12((Y W(q) + 2^(7+e)) >> (8 + e)), per component
+and is turned by W(q(f)) and scaled by the frame exponent:
+
+- y = sat12((Y W(q(f)) + 2^(7+e)) >> (8 + e)), per component
+
+The term (f - 4) r removes the phase slope 2 pi f r/4096 of the timing offset. It is taken about tone 4
+because the pilots lie in pairs about tone 4 (-38 and 46, -26 and 34, -14 and 22, -2 and 10), so the
+pilot sum already holds the slope's phase at tone 4. The pilots themselves are not turned.
 
 and sent with the tone's estimate h. The demapper forms y conj(h). Each symbol measures its own common
 phase, so the error that remains in v' does not build up over long frames.
@@ -304,9 +344,12 @@ Items to the demapper
 ~~~~~~~~~~~~~~~~~~~~~
 
 An OFDM symbol gives one item for each of its 96 data tones, in increasing tone order. An FSK block gives
-one item per bit. Bit n of an FSK frame covers the samples from s + floor(80 n / 3) to
-s + floor(80 (n + 1) / 3) - 1 (N = 26 or 27 samples). Its item carries the sum of their phase
-differences (history word bits 7:3) less the carrier offset of the bit:
+one item per bit. The bits of an FSK frame follow one another from s, each N = 26 or 27 samples long. The
+boundary at the start of a bit lies t thirds into its first sample (t = 0, 1 or 2, with t = 0 at s).
+With the bit's move m (-1, 0 or +1, given under FSK bit timing), the bit has N = 27 samples when
+t - m >= 1 and 26 otherwise, and the next boundary lies at t' = (t + 2 - m) mod 3. While m stays 0, bit n
+covers the samples from s + floor(80 n / 3) to s + floor(80 (n + 1) / 3) - 1. The item carries the sum
+of the bit's phase differences (history word bits 7:3) less the carrier offset of the bit:
 
 - y = sum - ((N v + 64) >> 7), with v = ``job_cfo``
 
@@ -352,6 +395,34 @@ FSK frame has 8 L bits and a coded one 2 (8 L + 3 + 5) bits (tail and pad includ
 A frame that ends on a PHR error or an overrun has no item with ``dm_frame_last``. Its next frame on the
 channel starts with ``dm_first``. The items of one step are never mixed with those of another step.
 
+FSK bit timing
+~~~~~~~~~~~~~~
+
+The FSK bit boundaries follow the transmitter clock with a loop on the bit edges. Let h(n) be the sum of
+the phase differences of the first four samples of bit n and g(n) that of its last four, and let bit n be
+1 when its y is 0 or more. When bit n differs from bit n - 1, the edge sum
+
+- E = g(n - 1) + h(n) - ((8 v + 64) >> 7)
+
+is near 0 with the boundary between them in place. A boundary that is early gives E the sign of bit
+n - 1, one that is late the sign of bit n. The loop sum L, 10 bits wide, takes L + E when bit n - 1 is 1
+and L - E when it is 0. A result of 64 or more gives bit n + 1 the move m = -1, which puts its end and
+every later boundary one third of a sample later, and a result of -64 or less gives m = +1. L restarts at
+0 after a move and otherwise keeps the result. The first bit of a frame, and a bit equal to the one
+before, leave L as it is and give the next bit m = 0. L, the last bit value, g of the last bit and the
+move for the next bit are kept in the frame's context between blocks, and the job clears them.
+
+The loop is used in place of the carrier offset because ``job_cfo`` of an FSK job is the mean of the
+phase difference after its rounding to pi/16, which does not scale with the offset. At 10 kHz (30.7
+units) it was 59 to 63 at 42 dB SNR and 25 to 41 at 14 to 24 dB in the model, so it cannot give the
+drift as the OFDM offset does. At the FSK limit of +-10 kHz (11.5 ppm at 868 MHz) the boundaries drift
+one third of a sample every 1,090 bits, 0.38 bit over a 2,047-octet coded PSDU (32,768 bits), and the
+loop moves them about 30 times. The sums of four samples cover the part of each bit where a misplaced
+boundary shows, and the limit of 64 holds the moves that noise causes to about one in 350 bits at 4.4 dB
+SNR. In the model at that SNR (noise 300 LSB rms, signal 500 LSB), 2,047-octet coded frames at +11.5 ppm were received in 3 of 4 runs with
+the loop and in none of 4 without it, at 0 ppm in 2 of 4 and 1 of 4, and at -11.5 ppm in none of 2
+either way.
+
 Interface between rx_demod and rx_fft
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -365,6 +436,10 @@ Interface between rx_demod and rx_fft
    * - ``fft_start``, ``fft_ch``, ``fft_ltf``
      - rx_demod
      - Start a step for the channel, LTF or symbol. Sent only while rx_fft is idle.
+   * - ``fft_slope``
+     - rx_demod
+     - Remaining timing offset r of the symbol in units of 1/32 sample, signed 6 bits, valid with
+       ``fft_start``. 0 for the LTF.
    * - ``fft_in_valid``, ``fft_in_re``, ``fft_in_im``, ``fft_in_phase``
      - rx_demod
      - One sample with its derotation index k, at most every other cycle. A symbol has 128 samples, the
