@@ -358,7 +358,8 @@ BIST_STATUS is shifted out from bit 0:
      - done: a complete run has ended since the last request
    * - 2
      - refused: the last request came while the core was in reset or held, or while a run was requested or
-       running. Cleared by the next accepted request and by a TAP reset.
+       running. Cleared by the next accepted request, by ``jtag_trst_n`` and in Test-Logic-Reset, so five
+       TCK cycles with TMS high also clear it.
    * - 3 + 10 r
      - pass of result r
    * - 12 + 10 r : 4 + 10 r
@@ -397,6 +398,8 @@ Where requests meet
      - busy reads 1, done 0 and the result fields 0.
    * - ``jtag_trst_n`` low during a BIST run
      - The run goes on, and its result can be read once the TAP has left reset.
+   * - TAP reset by TMS (five TCK cycles with TMS high) after a refused request
+     - refused reads 0 at the next BIST_STATUS read, as after ``jtag_trst_n``. A run in progress goes on.
    * - SPI transfer under way when ``rst_n`` falls or rises
      - Ignored.
    * - Capture write and demodulation read on port A of one history memory in one cycle

@@ -174,6 +174,8 @@ module rx_tap (
         refused <= 1'b0;
       end else if (start_write) begin
         refused <= 1'b1;
+      end else if (state == TEST_LOGIC_RESET) begin
+        refused <= 1'b0;
       end
       if (start_ack_sync) begin
         bist_start_req <= 1'b0;

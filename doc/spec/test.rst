@@ -53,13 +53,13 @@ Test access port
 ~~~~~~~~~~~~~~~~
 
 The TAP follows the IEEE 1149.1 state machine. It is reset by ``jtag_trst_n`` (through its synchronizer) and
-by five TCK cycles with TMS high. Test-Logic-Reset selects IDCODE. All DR instructions share one 203-bit
-shift register. TDI enters at bit 202 for BIST_STATUS, at bit 31 for IDCODE and at bit 0 for the one-bit
-registers, and bit 0 drives TDO. TDO changes on the falling edge of TCK and is 0 outside Shift-IR and
-Shift-DR, because the pad has no high-impedance state. The instruction register and the BIST_START request
-take their new values at the rising edge of TCK that leaves Update-IR or Update-DR, half a cycle later than
-the standard's falling edge. This is not visible at the pins, because the next capture comes at least two
-TCK cycles later.
+by five TCK cycles with TMS high. Test-Logic-Reset selects IDCODE and clears the refused flag at every TCK
+edge spent in it. All DR instructions share one 203-bit shift register. TDI enters at bit 202 for BIST_STATUS,
+at bit 31 for IDCODE and at bit 0 for the one-bit registers, and bit 0 drives TDO. TDO changes on the falling
+edge of TCK and is 0 outside Shift-IR and Shift-DR, because the pad has no high-impedance state. The
+instruction register and the BIST_START request take their new values at the rising edge of TCK that leaves
+Update-IR or Update-DR, half a cycle later than the standard's falling edge. This is not visible at the pins,
+because the next capture comes at least two TCK cycles later.
 
 The chip top holds the ``jtag_tdo`` pad at 0 in test mode. In scan test ``clk_tck`` is the core clock, and
 the TDO register is clocked through ``u_tdo_mux``, which passes the inverted TCK in function and TCK itself
@@ -104,7 +104,7 @@ in flight. The TAP then raises ``bist_start_req`` and holds it until it sees the
 ``bist_start_ack``. Otherwise the request is refused and the refused flag is set. Because ``core_ready``
 falls while ``rx_hold`` is high, a request is also refused during a self-test run and during an SPI soft
 reset, and the run that is in progress is not disturbed. The refused flag clears on the next accepted
-request and on a TAP reset.
+request, on ``rst_tck_n`` and in Test-Logic-Reset.
 
 Memory self-test
 ~~~~~~~~~~~~~~~~
