@@ -137,7 +137,8 @@ it is low. Each domain leaves reset through a two-flop synchronizer on its own c
      - Release
    * - ``rst_n`` low
      - 200 ns
-     - Core, host and sample domains, including the registers, reference taps and BIST controller
+     - Core, host and sample domains, including the registers, reference taps and BIST controller, and the
+       TAP's copies of the core flags
      - Core after 2 ``clk_core`` edges, host after 2 falling ``host_clk`` edges, sample side after 2
        ``smp_clk`` edges, first sample at the next ``smp_frame``
    * - ``jtag_trst_n`` low
@@ -425,13 +426,17 @@ The receiver is held in reset for the run and takes no samples. It restarts from
 new blind interval, registers and taps keep their values, and every macro holds zeros.
 
 1. Keep ``rst_n`` high and ``test_mode`` low, and run ``clk_core`` at 118 MHz and ``jtag_tck`` at 10 MHz
-   at most. The core must be out of reset and not in a soft reset.
+   at most. The core must be out of reset and not in a soft reset, and the TAP needs four TCK cycles after
+   ``rst_n`` rises to see that.
 2. Reset the TAP. IDCODE (32 bits, 0x1C154001) is then selected, and you can read it to check the TAP.
 3. Shift 1000 (BIST_START) into the instruction register, then shift a 1 through the one-bit data register.
    The request is taken at Update-DR.
 4. Shift 1001 (BIST_STATUS) into the instruction register and read the 203-bit status, bit 0 first. Repeat
    until busy (bit 0) is 0 and done (bit 1) is 1. One status read takes about 22 us at 10 MHz, so a run
-   ends within five reads. STATUS bit 1 over SPI also shows the run.
+   ends within five reads. The TAP samples the core on TCK, and each read shows busy and done as they stood
+   two TCK edges before Capture-DR, so keep TCK running while you poll. If refused (bit 2) reads 1, the
+   core was not ready, and if busy, done and refused all read 0, ``rst_n`` has aborted the run. In either
+   case start again from step 3. STATUS bit 1 over SPI also shows the run.
 5. For each result r, bit 3 + 10 r is the pass flag and bits 12 + 10 r to 4 + 10 r the first failing
    address. A good die reads every pass flag as 1.
 

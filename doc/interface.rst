@@ -353,13 +353,13 @@ BIST_STATUS is shifted out from bit 0:
    * - Bits
      - Content
    * - 0
-     - busy
+     - busy: a run is in progress
    * - 1
-     - done: a complete run has ended since the last request
+     - done: a complete run has ended since the last accepted request, and ``rst_n`` has not been low since
    * - 2
-     - refused: the last request came while the core was in reset or held, or while a run was requested or
-       running. Cleared by the next accepted request, by ``jtag_trst_n`` and in Test-Logic-Reset, so five
-       TCK cycles with TMS high also clear it.
+     - refused: the last request came while the TAP saw the core in reset or held, or while a run was
+       requested or running. Cleared by the next accepted request, by ``jtag_trst_n`` and in
+       Test-Logic-Reset, so five TCK cycles with TMS high also clear it.
    * - 3 + 10 r
      - pass of result r
    * - 12 + 10 r : 4 + 10 r
@@ -368,6 +368,38 @@ BIST_STATUS is shifted out from bit 0:
 Results 0 to 7 are port A of history memories 0 to 7, results 8 to 15 their port B, 16 and 17 the two FFT
 buffers, 18 the survivor memory and 19 the context memory. The result fields read 0 until done is 1, so a
 pass flag can only read 1 after a complete run.
+
+The TAP learns the state of the self-test through two-flop synchronizers on TCK. BIST_STATUS shows busy and
+done as they stood at the rising TCK edge two edges before the capture edge, which is the edge that enters
+Select-DR-Scan. TCK must therefore run while you poll. Busy and done cross as one code in which a single bit
+changes at a time, so a capture reads one of three pairs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - busy
+     - done
+     - Meaning
+   * - 0
+     - 0
+     - No run since ``rst_n`` rose, or a run aborted by ``rst_n``. Every result field reads 0.
+   * - 1
+     - 0
+     - A run is in progress. Every result field reads 0.
+   * - 0
+     - 1
+     - A complete run has ended, and the result fields hold its results.
+
+Busy 1 with done 1 never reads, and the results never change while done reads 1. ``rst_n`` clears the
+TAP's copy of busy and done as soon as it falls, with no TCK edge, so a capture from then on reads busy 0,
+done 0 and every result field 0.
+
+A BIST_START request is decided at the rising TCK edge that leaves Update-DR. It is accepted if the TAP's
+copy of the core ready flag is 1 at that edge and no earlier request is still in flight, and refused
+otherwise. The ready flag is low while the core is in reset, and it follows the receiver hold (a soft reset
+or a run) one core cycle late. The TAP's copy holds the flag as it stood two rising TCK edges before, and
+``rst_n`` clears it as soon as it falls.
 
 Where requests meet
 -------------------
@@ -392,10 +424,25 @@ Where requests meet
        receiver restarts from reset afterwards with a new blind interval.
    * - BIST_START with ``rst_n`` low, during a soft reset or during a run
      - Refused, refused reads 1, and no run starts. The core counts as in reset while the receiver is held.
+   * - BIST_START after ``rst_n`` rises
+     - Refused unless at least four rising TCK edges come between the rise of ``rst_n`` and the edge that
+       leaves Update-DR, with ``clk_core`` running. The first two release the reset of the TAP's copy of
+       the ready flag, and the next two carry the flag across.
+   * - BIST_START around a soft reset
+     - Refused if the ready flag was low at the rising TCK edge two edges before the edge that leaves
+       Update-DR. A request made within two TCK cycles of the start of the 16-cycle hold is therefore either
+       refused or starts a complete run, which begins at once if the receiver is still held.
+   * - ``rst_n`` low after BIST_START was accepted
+     - The run is aborted, or does not start if the controller had not yet seen the request. Either way
+       busy, done and refused read 0 after the reset, and every pass flag reads 0.
    * - ``rst_n`` low during a BIST run
      - The run is aborted. busy and done read 0 and every pass flag reads 0.
+   * - ``rst_n`` low after a run has ended
+     - The results are lost, and done and every result field read 0.
    * - BIST_STATUS read during a run
      - busy reads 1, done 0 and the result fields 0.
+   * - BIST_STATUS read as a run ends
+     - busy 1 with done 0, or busy 0 with done 1 and the results of the run. No other pair reads.
    * - ``jtag_trst_n`` low during a BIST run
      - The run goes on, and its result can be read once the TAP has left reset.
    * - TAP reset by TMS (five TCK cycles with TMS high) after a refused request

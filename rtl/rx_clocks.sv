@@ -20,6 +20,7 @@ module rx_clocks (
   output logic       rst_host_n,
   output logic       rst_sample_n,
   output logic       rst_tck_n,
+  output logic       rst_core_tck_n,
   output logic       rx_hold,
   output logic       core_ready,
   output logic       test_en
@@ -31,6 +32,7 @@ module rx_clocks (
   logic       hold_sample;
   logic       rst_sample_source_n;
   logic       rst_tck_source_n;
+  logic       rst_core_tck_source_n;
 
   assign test_en = test_mode | scan_en;
 
@@ -121,6 +123,17 @@ module rx_clocks (
     .rst_in_n  (rst_tck_source_n),
     .test_mode (test_mode),
     .rst_out_n (rst_tck_n)
+  );
+
+  // The TAP's copies of the core flags are cleared by rst_n as well as by the TAP reset, so that the TAP
+  // stops trusting the core as soon as rst_n falls and not two TCK edges later. Release is on TCK.
+  assign rst_core_tck_source_n = rst_n & rst_tck_source_n;
+
+  rx_sync_reset u_core_tck_reset (
+    .clk       (clk_tck),
+    .rst_in_n  (rst_core_tck_source_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_core_tck_n)
   );
 
   // hold the receiver for a soft reset or a BIST run

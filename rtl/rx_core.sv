@@ -52,6 +52,7 @@ module rx_core
   logic                    rst_host_n;
   logic                    rst_sample_n;
   logic                    rst_tck_n;
+  logic                    rst_core_tck_n;
   logic                    rx_hold;
   logic                    core_ready;
   logic                    test_en;
@@ -231,7 +232,7 @@ module rx_core
   logic                    bist_start_ack;
   logic                    bist_hold;
   logic                    bist_busy;
-  logic                    bist_done;
+  logic [1:0]              bist_code;
   logic [19:0]             bist_pass;
   logic [19:0][8:0]        bist_fail_addr;
   logic                    bist_en;
@@ -254,27 +255,28 @@ module rx_core
   assign scan_out = '0;
 
   rx_clocks u_clocks (
-    .clk_core     (clk_core),
-    .smp_clk      (smp_clk),
-    .jtag_tck     (jtag_tck),
-    .rst_n        (rst_n),
-    .jtag_trst_n  (jtag_trst_n),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .soft_hold    (soft_hold),
-    .bist_hold    (bist_hold),
-    .clk_sample   (clk_sample),
-    .clk_tck      (clk_tck),
-    .clk_host     (clk_host),
-    .clk_host_out (clk_host_out),
-    .host_phase   (host_phase),
-    .rst_core_n   (rst_core_n),
-    .rst_host_n   (rst_host_n),
-    .rst_sample_n (rst_sample_n),
-    .rst_tck_n    (rst_tck_n),
-    .rx_hold      (rx_hold),
-    .core_ready   (core_ready),
-    .test_en      (test_en)
+    .clk_core       (clk_core),
+    .smp_clk        (smp_clk),
+    .jtag_tck       (jtag_tck),
+    .rst_n          (rst_n),
+    .jtag_trst_n    (jtag_trst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .soft_hold      (soft_hold),
+    .bist_hold      (bist_hold),
+    .clk_sample     (clk_sample),
+    .clk_tck        (clk_tck),
+    .clk_host       (clk_host),
+    .clk_host_out   (clk_host_out),
+    .host_phase     (host_phase),
+    .rst_core_n     (rst_core_n),
+    .rst_host_n     (rst_host_n),
+    .rst_sample_n   (rst_sample_n),
+    .rst_tck_n      (rst_tck_n),
+    .rst_core_tck_n (rst_core_tck_n),
+    .rx_hold        (rx_hold),
+    .core_ready     (core_ready),
+    .test_en        (test_en)
   );
 
   assign clk = clk_core;
@@ -653,6 +655,7 @@ module rx_core
   rx_tap u_tap (
     .clk_tck        (clk_tck),
     .rst_tck_n      (rst_tck_n),
+    .rst_core_tck_n (rst_core_tck_n),
     .test_mode      (test_mode),
     .jtag_tms       (jtag_tms),
     .jtag_tdi       (jtag_tdi),
@@ -660,8 +663,7 @@ module rx_core
     .core_ready     (core_ready),
     .bist_start_req (bist_start_req),
     .bist_start_ack (bist_start_ack),
-    .bist_busy      (bist_busy),
-    .bist_done      (bist_done),
+    .bist_code      (bist_code),
     .bist_pass      (bist_pass),
     .bist_fail_addr (bist_fail_addr)
   );
@@ -674,7 +676,7 @@ module rx_core
     .bist_start_ack   (bist_start_ack),
     .bist_hold        (bist_hold),
     .bist_busy        (bist_busy),
-    .bist_done        (bist_done),
+    .bist_code        (bist_code),
     .bist_pass        (bist_pass),
     .bist_fail_addr   (bist_fail_addr),
     .bist_en          (bist_en),

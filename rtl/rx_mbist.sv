@@ -12,7 +12,7 @@ module rx_mbist (
   // report hold and results
   output logic             bist_hold,
   output logic             bist_busy,
-  output logic             bist_done,
+  output logic [1:0]       bist_code,
   output logic [19:0]      bist_pass,
   output logic [19:0][8:0] bist_fail_addr,
 
@@ -46,6 +46,12 @@ module rx_mbist (
   } state_t;
 
   state_t state;
+
+  // Code the run state for the TAP so that every change flips one bit, because the two bits cross to TCK
+  // through separate synchronizer flops.
+  localparam logic [1:0] CODE_IDLE = 2'b00;
+  localparam logic [1:0] CODE_BUSY = 2'b01;
+  localparam logic [1:0] CODE_DONE = 2'b11;
 
   // synchronize the request from the TCK domain
   logic request;
@@ -270,15 +276,15 @@ module rx_mbist (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_busy <= 1'b0;
-      bist_done <= 1'b0;
+      bist_code <= CODE_IDLE;
       bist_pass <= '0;
     end else if (start) begin
       bist_busy <= 1'b1;
-      bist_done <= 1'b0;
+      bist_code <= CODE_BUSY;
       bist_pass <= '0;
     end else if (state == FINISH) begin
       bist_busy <= 1'b0;
-      bist_done <= 1'b1;
+      bist_code <= CODE_DONE;
       bist_pass <= ~(fail_seen | fail_now);
     end
   end

@@ -3,6 +3,7 @@
 module rx_tap (
   input  logic             clk_tck,
   input  logic             rst_tck_n,
+  input  logic             rst_core_tck_n,
   input  logic             test_mode,
   input  logic             jtag_tms,
   input  logic             jtag_tdi,
@@ -12,8 +13,7 @@ module rx_tap (
   input  logic             core_ready,
   output logic             bist_start_req,
   input  logic             bist_start_ack,
-  input  logic             bist_busy,
-  input  logic             bist_done,
+  input  logic [1:0]       bist_code,
   input  logic [19:0]      bist_pass,
   input  logic [19:0][8:0] bist_fail_addr
 );
@@ -25,6 +25,10 @@ module rx_tap (
   localparam logic [3:0]  BIST_STATUS = 4'b1001;
   localparam logic [31:0] IDCODE_VALUE = 32'h1C15_4001;
   localparam int          STATUS_BITS  = 203;
+
+  // name the run state codes
+  localparam logic [1:0]  CODE_BUSY = 2'b01;
+  localparam logic [1:0]  CODE_DONE = 2'b11;
 
   // number the controller states
   localparam logic [3:0] TEST_LOGIC_RESET = 4'd0;
@@ -98,21 +102,25 @@ module rx_tap (
   end
 
   // synchronize the core-domain flags
-  logic core_ready_sync;
-  logic start_ack_sync;
-  logic busy_sync;
-  logic done_sync;
-  logic refused;
+  logic       core_ready_sync;
+  logic       start_ack_sync;
+  logic [1:0] code_sync;
+  logic       busy_sync;
+  logic       done_sync;
+  logic       refused;
 
   rx_sync #(.WIDTH(4)) u_core_sync (
     .clk   (clk_tck),
-    .rst_n (rst_tck_n),
-    .d     ({core_ready, bist_start_ack, bist_busy, bist_done}),
-    .q     ({core_ready_sync, start_ack_sync, busy_sync, done_sync})
+    .rst_n (rst_core_tck_n),
+    .d     ({core_ready, bist_start_ack, bist_code}),
+    .q     ({core_ready_sync, start_ack_sync, code_sync})
   );
 
-  // Take the results only while the synchronized done is high. They are held stable in the
-  // core domain from the end of a run until the next start, so this is a qualified crossing.
+  assign busy_sync = (code_sync == CODE_BUSY);
+  assign done_sync = (code_sync == CODE_DONE);
+
+  // The results cross without a synchronizer. They are held in the core from the end of a run until the next
+  // start, and rst_n clears done_sync at the moment it clears them, so the fields load only settled values.
   logic [STATUS_BITS-1:0] status;
 
   always_comb begin

@@ -97,7 +97,7 @@ reason = "test mode bypasses every reset synchronizer, so rst_n drives the async
 scheme = "reset"
 from = ["rst_n", "jtag_trst_n", "u_core.u_clocks.hold_sample"]
 modes = ["func", "bist", "jtag"]
-reason = "pad resets, and the core-domain hold of the sample side, enter only the rx_sync_reset chains of each domain"
+reason = "pad resets, and the core-domain hold of the sample side, enter only the rx_sync_reset chains of each domain; rst_n also enters the TCK-domain chain that clears the TAP copies of the core flags"
 
 # SPI, oversampled in the core domain
 [[crossing]]
@@ -120,14 +120,29 @@ reason = "FIFO words, read only after the synchronized write pointer shows them 
 # TAP and BIST controller
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_tap.bist_start_req", "u_core.u_clocks.core_ready", "u_core.u_mbist.bist_start_ack", "u_core.u_mbist.bist_busy", "u_core.u_mbist.bist_done"]
-reason = "the BIST request handshake, core readiness and the run state are single register bits, one rx_sync bit each"
+from = ["u_core.u_tap.bist_start_req"]
+reason = "the BIST request is a single TCK-domain register bit, held until the synchronized acknowledge returns, and passes one rx_sync bit in rx_mbist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clocks.core_ready"]
+reason = "core readiness is a single core-domain register bit and passes one rx_sync bit in rx_tap, which rst_core_tck_n clears as soon as rst_n falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.bist_start_ack"]
+reason = "the acknowledge is a single core-domain register bit that follows the synchronized request, and passes one rx_sync bit in rx_tap, which rst_core_tck_n clears as soon as rst_n falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.bist_code"]
+reason = "the run state is a two-bit register code (00 idle, 01 busy, 11 done) in which every change flips one bit, so its two rx_sync bits in rx_tap show the old or the new state and never a mix; rst_core_tck_n clears them as soon as rst_n falls, as rst_core_n clears the code"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_mbist.bist_pass", "u_core.u_mbist.bist_fail_addr"]
 to = ["u_core.u_tap.dr"]
-reason = "BIST results are held from the end of a run until the next start, and Capture-DR loads them only while the synchronized done is high"
+reason = "BIST results are held from the end of a run until the next start or a core reset, and Capture-DR loads them only while the synchronized run code reads done. rst_n clears that copy of done at the moment it clears the results, and the synchronized done falls two TCK edges after a start clears the results, while the next Capture-DR of BIST_STATUS comes at least eleven TCK edges after the request"
 
 # Hand-off views and test pin map tables, written by make handoff and copied into the repository by make
 # handoff-commit

@@ -101,6 +101,11 @@ clock of its domain. ``rx_hold`` is a synchronous hold of the receiver datapath 
      - 2 ``clk_tck`` edges
      - ``jtag_trst_n`` low 100 ns
      - the TAP
+   * - ``rst_core_tck_n``
+     - pads ``rst_n`` and ``jtag_trst_n``
+     - 2 ``clk_tck`` edges
+     - either pulse
+     - the TAP's synchronizers of ``core_ready``, ``bist_start_ack`` and ``bist_code``
    * - ``rx_hold``
      - SPI SOFT_RESET (16 cycles) or the BIST controller
      - its last cycle
@@ -134,9 +139,9 @@ When ``rst_n`` rises, the domains leave reset in this order:
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pad ``rst_n`` resets the core, host and sample domains together, and the TAP is reset only by
-``jtag_trst_n``. ``rx_hold`` is the only way to reset the receiver without the registers. The table
-gives what each reset does when it is applied alone.
+The pad ``rst_n`` resets the core, host and sample domains together, with the TAP's copies of the core
+flags. The rest of the TAP is reset only by ``jtag_trst_n``. ``rx_hold`` is the only way to reset the
+receiver without the registers. The table gives what each reset does when it is applied alone.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +153,9 @@ gives what each reset does when it is applied alone.
      - Every register, counter and queue of the core returns to its reset value, including the SPI
        registers and the BIST controller. A BIST run is aborted. ``host_valid`` is 0 from the assertion
        until the first record after reset. An SPI transfer under way is lost. The TAP keeps its state,
-       and it refuses BIST_START until the core is out of reset.
+       instruction and refused flag, but its copies of the core flags are cleared at once. It refuses every
+       BIST_START that leaves Update-DR from the fall of ``rst_n`` up to the fourth rising TCK edge after
+       its rise.
    * - ``jtag_trst_n``
      - The TAP returns to Test-Logic-Reset with IDCODE selected. A BIST run in the core goes on, and its
        result can be read once the TAP has left reset. The receiver is not affected.
@@ -167,17 +174,18 @@ No port accepts a transfer while the logic behind it is in reset. The sample por
 ``rst_sample_n`` is low, and after it is released nothing before the next ``smp_frame``. The capture
 unit grants no history read and writes no history word while ``rx_hold`` is 1. The host interface takes
 no detect event, status event or record byte during ``rx_hold``. An SPI transfer that is under way when
-``rst_core_n`` is released counts fewer than 24 clocks, so it is ignored.
+``rst_core_n`` is released counts fewer than 24 clocks, so it is ignored. The TAP refuses BIST_START while
+``rst_n`` is low and while its copy of ``core_ready`` is low.
 
 Test mode
 ~~~~~~~~~
 
 With ``test_mode`` at 1 every ``rx_sync_reset`` passes its reset input straight through, the sample
-reset takes ``rst_n`` alone (without ``hold_sample``), and ``rst_tck_n`` takes ``rst_n`` in place of
-``jtag_trst_n``. ``rst_n`` then controls every asynchronous reset directly, and no flop drives an
-asynchronous reset during scan. The host synchronizer and the boundary registers both see the rising
-edge of ``clk_core`` in test mode. The TDO register takes TCK itself through ``u_tdo_mux`` in test mode,
-so every flop shifts on the rising edge during scan.
+reset takes ``rst_n`` alone (without ``hold_sample``), and ``rst_tck_n`` and ``rst_core_tck_n`` take
+``rst_n`` in place of ``jtag_trst_n``. ``rst_n`` then controls every asynchronous reset directly, and no
+flop drives an asynchronous reset during scan. The host synchronizer and the boundary registers both see
+the rising edge of ``clk_core`` in test mode. The TDO register takes TCK itself through ``u_tdo_mux`` in
+test mode, so every flop shifts on the rising edge during scan.
 
 Ready flag
 ~~~~~~~~~~
@@ -185,7 +193,8 @@ Ready flag
 ``core_ready`` tells the TAP that the core can start a self-test. It is a register on ``clk_core``,
 cleared by ``rst_core_n`` and loaded with the inverse of ``rx_hold`` in every cycle, so it follows
 ``rx_hold`` one core cycle late. It is registered because it crosses into the TCK domain, where its
-synchronizer must see one flop and no gate.
+synchronizer must see one flop and no gate. That synchronizer is cleared by ``rst_core_tck_n``, so the TAP's
+copy falls with ``rst_n`` and not two TCK edges after ``core_ready``.
 
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~

@@ -77,6 +77,10 @@ end of the tester's 45% input budget. The TDO register itself is shifted out thr
    * - ``clk_tck``, ``rst_tck_n``
      - in
      - TCK (the core clock in test mode) and the TCK-domain reset
+   * - ``rst_core_tck_n``
+     - in
+     - Reset of the synchronizers of the core flags, asserted by ``rst_n`` or ``jtag_trst_n`` and released
+       on TCK
    * - ``jtag_tms``, ``jtag_tdi``
      - in
      - TAP inputs from the pads
@@ -92,19 +96,27 @@ end of the tester's 45% input budget. The TDO register itself is shifted out thr
    * - ``bist_start_ack``
      - in
      - Core domain, acknowledges the request
-   * - ``bist_busy``, ``bist_done``
+   * - ``bist_code[1:0]``
      - in
-     - Core domain, run state
+     - Core domain, run state: 00 idle, 01 busy, 11 done
    * - ``bist_pass[19:0]``, ``bist_fail_addr[19:0][8:0]``
      - in
-     - Core domain, results held from the end of a run until the next start
+     - Core domain, results held from the end of a run until the next start or a core reset
 
-A BIST_START with 1 shifted in is accepted when the synchronized ``core_ready`` is high and no request is
-in flight. The TAP then raises ``bist_start_req`` and holds it until it sees the synchronized
-``bist_start_ack``. Otherwise the request is refused and the refused flag is set. Because ``core_ready``
-falls while ``rx_hold`` is high, a request is also refused during a self-test run and during an SPI soft
-reset, and the run that is in progress is not disturbed. The refused flag clears on the next accepted
-request, on ``rst_tck_n`` and in Test-Logic-Reset.
+A BIST_START with 1 shifted in is accepted at the edge that leaves Update-DR when the synchronized
+``core_ready`` is high and no request is in flight. The TAP then raises ``bist_start_req`` and holds it until
+it sees the synchronized ``bist_start_ack``. Otherwise the request is refused and the refused flag is set.
+Because ``core_ready`` falls while ``rx_hold`` is high, a request is also refused during a self-test run and
+during an SPI soft reset, and the run that is in progress is not disturbed. The refused flag clears on the
+next accepted request, on ``rst_tck_n`` and in Test-Logic-Reset.
+
+The synchronizer of ``core_ready``, ``bist_start_ack`` and ``bist_code`` is cleared by ``rst_core_tck_n``,
+which ``rst_n`` asserts at once. The TAP therefore refuses a request from the moment ``rst_n`` falls, with
+no TCK edge between, and sees busy 0 and done 0 from then on. ``rst_core_tck_n`` is released at the second
+TCK edge after ``rst_n`` and ``jtag_trst_n`` are both high, and the synchronized ``core_ready`` rises two
+TCK edges later, so the first request that can be accepted after ``rst_n`` leaves Update-DR at the fifth
+rising TCK edge after ``rst_n`` rises. A request that is accepted just before ``rst_n`` falls is aborted or
+dropped by the controller (below), and reads as a run aborted by the reset.
 
 Memory self-test
 ~~~~~~~~~~~~~~~~
@@ -158,7 +170,8 @@ over their own address range during the port A pass. The run ends with every mac
    * - Cycle
      - Event
    * - 0
-     - ``bist_hold`` high, so ``rx_hold`` is high and every functional memory enable is low
+     - ``bist_hold`` high, so ``rx_hold`` is high and every functional memory enable is low. ``bist_code``
+       reads busy
    * - 1
      - ``bist_en`` high, no access
    * - 2 to 5,121
@@ -172,7 +185,7 @@ over their own address range during the port A pass. The run ends with every mac
    * - 10,244
      - ``bist_hold`` low, the receiver restarts from reset. The last compare result arrives
    * - 10,245
-     - ``bist_done`` high, ``bist_busy`` low, pass flags valid
+     - ``bist_code`` reads done, ``bist_busy`` low, pass flags valid
 
 A run therefore takes 10,245 core cycles, which is 86.8 us at 118 MHz. The controller leaves cycle 0 for
 cycle 1 only when it sees ``rx_hold`` high, so the sequence stays correct if ``rx_hold`` lags ``bist_hold``.
@@ -203,9 +216,12 @@ result without a failing read. The failing address reads 0 for a passing result.
    * - ``bist_hold``
      - out
      - Holds the receiver in reset for the run, ORed into ``rx_hold``
-   * - ``bist_busy``, ``bist_done``
+   * - ``bist_busy``
      - out
-     - Run state, ``bist_busy`` is also STATUS bit 1
+     - High for the run, STATUS bit 1
+   * - ``bist_code[1:0]``
+     - out
+     - Run state for the TAP: 00 idle, 01 busy, 11 done
    * - ``bist_pass[19:0]``, ``bist_fail_addr[19:0][8:0]``
      - out
      - Results in the order of BIST_STATUS
@@ -229,7 +245,7 @@ result without a failing read. The failing address reads 0 for a passing result.
      - Fail bits from the wrappers (small: FFT buffer 0, FFT buffer 1, survivor, context)
 
 A core reset in a run aborts it. Every controller register is cleared at once, so ``bist_busy``,
-``bist_done`` and every pass flag read 0, and the receiver leaves reset with the core. For three cycles
+``bist_code`` and every pass flag read 0, and the receiver leaves reset with the core. For three cycles
 after the core reset ends, the controller copies the synchronized request into ``bist_start_ack`` without
 starting. A request that was in flight across the reset is therefore acknowledged and dropped, and a TAP
 reset, which lowers the request, never starts a run.
@@ -247,20 +263,27 @@ Clock-domain crossings
    * - ``bist_start_req``
      - core
      - Two-flop ``rx_sync`` in ``rx_mbist``
-   * - ``core_ready``, ``bist_start_ack``, ``bist_busy``, ``bist_done``
+   * - ``core_ready``, ``bist_start_ack``, ``bist_code[1:0]``
      - TCK
-     - Two-flop ``rx_sync`` in ``rx_tap``, one flop pair per bit
+     - Two-flop ``rx_sync`` in ``rx_tap``, one flop pair per bit, cleared by ``rst_core_tck_n``
    * - ``bist_pass``, ``bist_fail_addr``
      - TCK
-     - Qualified by the synchronized ``bist_done``
+     - Qualified by the synchronized done code
 
-The results are held in the core domain from the end of a run until the next start. Capture-DR of
-BIST_STATUS loads them only while the synchronized done is high, and loads zeros otherwise. After a start,
-done falls in the core at the third core clock edge after the request and in the TCK domain within three
-TCK cycles, while the next Capture-DR of BIST_STATUS needs at least seven TCK cycles to reach through
-Update-DR, the IR scan and Capture-DR. A core reset clears the results and done at the same moment, and for
-up to two TCK cycles the TAP can still see done high. A capture in that window returns the reset values of
-the results, which read as failed.
+The run state crosses as a two-bit code in which every change flips one bit: idle to busy and done to busy
+at a start (``bist_code[0]`` rises or ``bist_code[1]`` falls) and busy to done at the end of a run
+(``bist_code[1]`` rises). The two bits may be taken at different TCK edges, so a capture sees either the old
+or the new state, never a mix. The TAP decodes 01 as busy and 11 as done, and 00 and the unused 10 as
+neither. A core reset clears the code in the core and its copy in the TAP together, through
+``rst_core_n`` and ``rst_core_tck_n``, which both fall with ``rst_n``.
+
+The results are held in the core domain from the end of a run until the next start or a core reset. Capture-DR
+of BIST_STATUS loads them only while the synchronized code reads done, and loads zeros otherwise. A core reset
+clears the results and the TAP's copy of done at the same moment, so done never reads 1 over cleared results.
+At a start the results clear in the core while the TAP still sees done at the next two TCK edges. This cannot
+reach a capture. The code changes at the third core clock edge after the request, inside the TCK cycle that
+follows Update-DR, and the IR scan that selects BIST_STATUS puts the next capture edge at least eleven TCK
+edges after the edge that raised the request.
 
 Scan
 ~~~~
