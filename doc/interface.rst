@@ -422,16 +422,16 @@ Where requests meet
    * - BIST_START during traffic
      - Accepted. The receiver is held in reset for the run (about 87 us), samples are not taken, and the
        receiver restarts from reset afterwards with a new blind interval.
-   * - BIST_START with ``rst_n`` low, during a soft reset or during a run
+   * - BIST_START with ``rst_n`` low or during a run
      - Refused, refused reads 1, and no run starts. The core counts as in reset while the receiver is held.
    * - BIST_START after ``rst_n`` rises
      - Refused unless at least four rising TCK edges come between the rise of ``rst_n`` and the edge that
        leaves Update-DR, with ``clk_core`` running. The first two release the reset of the TAP's copy of
        the ready flag, and the next two carry the flag across.
    * - BIST_START around a soft reset
-     - Refused if the ready flag was low at the rising TCK edge two edges before the edge that leaves
-       Update-DR. A request made within two TCK cycles of the start of the 16-cycle hold is therefore either
-       refused or starts a complete run, which begins at once if the receiver is still held.
+     - Refused, as above, if the ready flag was low at the rising TCK edge two edges before the edge that
+       leaves Update-DR. A request made within two TCK cycles of the start of the 16-cycle hold is therefore
+       either refused or starts a complete run, which begins at once if the receiver is still held.
    * - ``rst_n`` low after BIST_START was accepted
      - The run is aborted, or does not start if the controller had not yet seen the request. Either way
        busy, done and refused read 0 after the reset, and every pass flag reads 0.
