@@ -71,7 +71,7 @@ set_false_path -hold -to [get_ports irq]
 # set-up with the clock insertion counted, which -ignore_clock_latency would leave out. No hold check applies.
 set spi_input_setup 3.0
 set spi_inputs [get_ports {spi_sclk spi_cs_n spi_mosi}]
-set_max_delay $spi_input_setup -from $spi_inputs
+set_max_delay $spi_input_setup -from $spi_inputs -to [all_registers -data_pins]
 set_false_path -hold -from $spi_inputs
 
 # SPI data out, from the rising clk_core edge at its pin into the board load. With the set-up above, MISO is

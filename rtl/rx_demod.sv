@@ -376,17 +376,22 @@ module rx_demod
   // Accept every job one cycle after it is offered, so that a channel with a frame under way never holds
   // the jobs of the others. Such a channel drops its new job with a status record and keeps its frame.
   // The ready register waits while a drop record is pending, because the record register has one slot.
-  assign job_busy = ctx_active[job_ch] || (step_busy && step_ch == job_ch);
+  // The busy flag is registered with it, which keeps the context lookup off the context enables. A frame
+  // that ends in that cycle still counts as busy, and only a job that the model marks as timing-dependent
+  // can meet it.
   assign job_take = job_valid && job_ready && !job_busy;
   assign job_drop = job_valid && job_ready && job_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_ready <= 1'b0;
+      job_busy <= 1'b0;
     end else if (rx_hold) begin
       job_ready <= 1'b0;
+      job_busy <= 1'b0;
     end else begin
       job_ready <= job_valid && !job_ready && !drop_pending;
+      job_busy <= ctx_active[job_ch] || (step_busy && step_ch == job_ch);
     end
   end
 

@@ -278,7 +278,6 @@ module rx_detector
   logic                    res_event_fsk;
   logic [6:0]              res_event_code;
   logic                    res_job;
-  logic                    res_hunt;
   logic                    res_cut;
 
   // write side
@@ -582,7 +581,6 @@ module rx_detector
     res_event_fsk  = 1'b0;
     res_event_code = 7'd0;
     res_job        = 1'b0;
-    res_hunt       = 1'b0;
     res_cut        = 1'b0;
     current        = r3_state;
     stf_hit        = 1'b0;
@@ -669,7 +667,6 @@ module rx_detector
             if (pick_fsk) begin
               res_state = ST_HUNT;
               res_mark  = r3_index_low;
-              res_hunt  = 1'b1;
             end
           end
         end else begin
@@ -961,7 +958,32 @@ module rx_detector
     end
   end
 
-  // Arm a hunt cut from the result side, and disarm it when a hunt starts
+  // Arm a hunt cut from the result side, and disarm it at the detection that starts the channel's next
+  // track, which comes at least DECIDE_END results before any hunt. The request is registered to keep the
+  // mode decision off the enables of the cut registers. A cut one cycle late still acts at its mark, which
+  // lies CUT_DELAY samples ahead.
+  logic        cut_set;
+  logic        cut_clear;
+  logic [2:0]  cut_ch;
+  logic [11:0] cut_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_set   <= 1'b0;
+      cut_clear <= 1'b0;
+      cut_ch    <= 3'd0;
+      cut_index <= 12'd0;
+    end else if (state_clear) begin
+      cut_set   <= 1'b0;
+      cut_clear <= 1'b0;
+    end else begin
+      cut_set   <= res_cut;
+      cut_clear <= res_event;
+      cut_ch    <= r3_ch;
+      cut_index <= r3_index_low + 12'(CUT_DELAY);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cut_armed <= '0;
@@ -969,9 +991,9 @@ module rx_detector
     end else if (state_clear) begin
       cut_armed <= '0;
       cut_mark  <= '0;
-    end else if (res_cut || res_hunt) begin
-      cut_armed[r3_ch] <= res_cut;
-      cut_mark[r3_ch]  <= r3_index_low + 12'(CUT_DELAY);
+    end else if (cut_set || cut_clear) begin
+      cut_armed[cut_ch] <= cut_set;
+      cut_mark[cut_ch]  <= cut_index;
     end
   end
 
