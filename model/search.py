@@ -206,21 +206,22 @@ def next_gain(gain, settle, hold, seen):
     """One pass of the gain rule: returns (gain, settle, hold).
 
     The gain jumps to a level at least GAIN_JUMP higher at once. While it
-    settles it follows every rise and small fall, and it settles once the
-    level has stayed within the dead band for GAIN_SETTLE passes. Any other
-    change beyond the dead band is taken only after GAIN_HOLD passes, when
-    the window holds nothing of the old level.
+    settles it follows every rise and small fall, and it settles once
+    GAIN_SETTLE passes have gone by without a rise beyond the dead band. Any
+    other change beyond the dead band is taken only after GAIN_HOLD passes in
+    a row, settling or not.
     """
     difference = seen - gain
+    moved = abs(difference) >= GAIN_DEADBAND
     if difference >= GAIN_JUMP:
         return seen, 0, 0
     if settle < GAIN_SETTLE and difference > -GAIN_DEADBAND:
-        return seen, 0 if difference >= GAIN_DEADBAND else settle + 1, 0
-    if abs(difference) >= GAIN_DEADBAND:
-        if hold + 1 >= GAIN_HOLD:
-            return seen, 0, 0
-        return gain, settle, hold + 1
-    return gain, settle, 0
+        return seen, 0 if moved else settle + 1, 0
+    if not moved:
+        return gain, settle, 0
+    if hold + 1 >= GAIN_HOLD:
+        return seen, 0, 0
+    return gain, min(settle + 1, GAIN_SETTLE), hold + 1
 
 
 def correlate(words, lane_count, cfg):

@@ -311,23 +311,26 @@ module rx_correlator
   always_comb begin
     logic signed [7:0] difference;
     logic              moved;
+    logic              settling;
 
     difference    = 8'(seen) - 8'(gain[seen_ch]);
     moved         = difference >= 8'(GAIN_DEADBAND) || difference <= -8'(GAIN_DEADBAND);
+    settling      = settle[seen_ch] < 4'(GAIN_SETTLE);
     update_gain   = gain[seen_ch];
     update_settle = settle[seen_ch];
     update_hold   = 4'd0;
     if (difference >= 8'(GAIN_JUMP)) begin
       update_gain   = seen;
       update_settle = 4'd0;
-    end else if (settle[seen_ch] < 4'(GAIN_SETTLE) && difference > -8'(GAIN_DEADBAND)) begin
+    end else if (settling && difference > -8'(GAIN_DEADBAND)) begin
       update_gain   = seen;
       update_settle = moved ? 4'd0 : settle[seen_ch] + 4'd1;
     end else if (moved && hold[seen_ch] == 4'(GAIN_HOLD - 1)) begin
       update_gain   = seen;
       update_settle = 4'd0;
     end else if (moved) begin
-      update_hold = hold[seen_ch] + 4'd1;
+      update_settle = settling ? settle[seen_ch] + 4'd1 : settle[seen_ch];
+      update_hold   = hold[seen_ch] + 4'd1;
     end
   end
 

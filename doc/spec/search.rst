@@ -113,11 +113,10 @@ go round the channels that are ready, starting after the channel served last. Ei
 88 B cycles against 88.5 B cycles for B samples on every channel.
 
 Each history word is put on the bus as u = I + Q and v = I - Q, both rounded to eighths, multiplied by
-the pass mantissa M / 64 and rounded again, that is (((u + 4) >> 3) M + 32) >> 6, limited to 255 (9
-bits). A tap multiplies the sample by the
-conjugate of its 2-bit reference, which only swaps and negates these two. Every lane keeps two complex
-accumulators, one for the STF reference and one for the FSK reference, and dumps each every 11 taps,
-so a window gives B segment sums s_0 to s_(B-1).
+the pass mantissa M / 64 and rounded again, that is (((u + 4) >> 3) M + 32) >> 6, limited to -256 to
+255 (9 bits). A tap multiplies the sample by the conjugate of its 2-bit reference, which only swaps and
+negates these two. Every lane keeps two complex accumulators, one for the STF reference and one for the
+FSK reference, and dumps each every 11 taps, so a window gives B segment sums s_0 to s_(B-1).
 
 The segments are normalised and combined differentially in shared combiners. Lanes j and j + 11 dump
 in the same cycle, so each waveform has two combiners, one for lanes 0 to 10 and one for lanes 11 and
@@ -180,19 +179,21 @@ the level itself, in steps of an eighth of an octave, because the capture's gain
 octaves and would let R change fourfold within an octave.
 
 While a pass reads its words, the bank sums a magnitude over them. For each word it takes
-a = (u + 8) >> 4 and b = (v + 8) >> 4, each limited to 255, and adds max(\|a\|, \|b\|, (181 (\|a\| +
-\|b\|)) >> 8), which is within 3% of the true magnitude at any phase. The level code of the sum (eight
-steps an octave, as in the detector, without the limit of 127) is the level that the channel's next
-pass sees. Each channel keeps a gain G (7 bits), a settling count and a hold count, which are updated
-once per pass in this order:
+a = (u + 8) >> 4 and b = (v + 8) >> 4, each limited to -256 to 255, and adds max(\|a\|, \|b\|,
+(181 (\|a\| + \|b\|)) >> 8), which is within 3% of the true magnitude at any phase. The level code of
+the sum (eight steps an octave, as in the detector, without the limit of 127) is the level that the
+channel's next pass sees. Each channel keeps a gain G (7 bits), a settling count and a hold count, which
+are updated once per pass in this order:
 
 1. A level at least 8 above G (one octave) is taken at once and restarts the settling.
 2. While the settling count is below 12, G takes any level that is not 2 or more below it. The count
-   restarts when the level is 2 or more above G and otherwise goes up by one.
-3. Otherwise G changes only when the level has been 2 or more from it for 12 passes in a row, and then
-   takes the level and restarts the settling.
+   restarts when the level is 2 or more above G and otherwise goes up by one, on a level 2 or more
+   below G as well. Once at 12 it stays there.
+3. A level 2 or more from G that neither rule takes advances the hold count, while settling too, and
+   any other level clears it. When the count reaches 12, that is after 12 such passes in a row, G
+   takes the level and both counts restart.
 
-After a reset G is 127 and the settling count 0. A pass scales by g = G - G0, limited to 0 to 63, with
+After a reset G is 127 and both counts are 0. A pass scales by g = G - G0, limited to 0 to 63, with
 shift g >> 3 and mantissa M = round(32 2^(-(g mod 8) / 8)), that is 32, 29, 27, 25, 23, 21, 19 or 17.
 The base G0 is round(8 log2(K + B - 1) - 2 log2((B - 1) / 7)) - 11.
 
