@@ -81,6 +81,7 @@ module rx_correlator
   localparam int              GAIN_SETTLE   = 12;
   localparam int              GAIN_DEADBAND = 2;
   localparam int              GAIN_HOLD     = 12;
+  localparam int              GAIN_BLANK    = 12;
 
   // Reset values of the references, from model/preamble.py ref_taps(): one STF
   // period and the FSK preamble from a bit boundary, {I sign, Q sign} with 1 negative,
@@ -127,10 +128,12 @@ module rx_correlator
   logic [7:0][6:0]         gain;
   logic [7:0][3:0]         settle;
   logic [7:0][3:0]         hold;
+  logic [7:0][3:0]         blank;
   logic [6:0]              start_scaled;
   logic [6:0]              update_gain;
   logic [3:0]              update_settle;
   logic [3:0]              update_hold;
+  logic [3:0]              update_blank;
 
   // next pass, chosen two cycles ahead
   logic [2:0]              choice_ch;
@@ -140,6 +143,7 @@ module rx_correlator
   logic [2:0]              next_ch;
   logic [23:0]             next_target;
   logic [6:0]              next_gain;
+  logic                    next_blank;
 
   // lead tap counter of lane 0, in read timing
   logic                    lead_active;
@@ -163,6 +167,7 @@ module rx_correlator
   logic [1:0][19:0]        pass_upper;
   logic [1:0][2:0]         pass_shift;
   logic [1:0][2:0]         pass_fraction;
+  logic [1:0]              pass_blank;
 
   // bus pipeline
   logic [7:0][11:0]        dout_i;
@@ -253,6 +258,7 @@ module rx_correlator
   logic [23:0]             out_first;
   logic [19:0]             out_upper;
   logic [4:0]              out_low;
+  logic                    out_blank;
 
   // Level code with eight steps an octave, as in the detector
   function automatic logic [6:0] level_code(input logic [16:0] value);
@@ -307,7 +313,9 @@ module rx_correlator
     end
   end
 
-  // Update the channel's gain from the level of the pass that has just been read
+  // Update the channel's gain from the level of the pass that has just been read. A fall taken after
+  // the hold count zeroes the results of the channel's next GAIN_BLANK passes, except the first fall
+  // after a reset, which comes from GAIN_RESET and not from a measured level.
   always_comb begin
     logic signed [7:0] difference;
     logic              moved;
@@ -319,15 +327,20 @@ module rx_correlator
     update_gain   = gain[seen_ch];
     update_settle = settle[seen_ch];
     update_hold   = 4'd0;
+    update_blank  = (blank[seen_ch] != 4'd0) ? blank[seen_ch] - 4'd1 : 4'd0;
     if (difference >= 8'(GAIN_JUMP)) begin
       update_gain   = seen;
       update_settle = 4'd0;
+      update_blank  = 4'd0;
     end else if (settling && difference > -8'(GAIN_DEADBAND)) begin
       update_gain   = seen;
       update_settle = moved ? 4'd0 : settle[seen_ch] + 4'd1;
     end else if (moved && hold[seen_ch] == 4'(GAIN_HOLD - 1)) begin
       update_gain   = seen;
       update_settle = 4'd0;
+      if (difference < 0 && gain[seen_ch] != GAIN_RESET) begin
+        update_blank = 4'(GAIN_BLANK);
+      end
     end else if (moved) begin
       update_settle = settling ? settle[seen_ch] + 4'd1 : settle[seen_ch];
       update_hold   = hold[seen_ch] + 4'd1;
@@ -387,14 +400,17 @@ module rx_correlator
         gain[c]   <= GAIN_RESET;
         settle[c] <= 4'd0;
         hold[c]   <= 4'd0;
+        blank[c]  <= 4'd0;
       end else if (hold_bank || reset_pending) begin
         gain[c]   <= GAIN_RESET;
         settle[c] <= 4'd0;
         hold[c]   <= 4'd0;
+        blank[c]  <= 4'd0;
       end else begin
         gain[c]   <= update_gain;
         settle[c] <= update_settle;
         hold[c]   <= update_hold;
+        blank[c]  <= update_blank;
       end
     end
   end
@@ -430,11 +446,13 @@ module rx_correlator
       next_ch     <= 3'd0;
       next_target <= 24'd0;
       next_gain   <= 7'd0;
+      next_blank  <= 1'b0;
     end else begin
       chosen_ch   <= choice_ch;
       next_ch     <= chosen_ch;
       next_target <= target[chosen_ch];
       next_gain   <= gain[chosen_ch];
+      next_blank  <= blank[chosen_ch] != 4'd0;
     end
   end
 
@@ -506,6 +524,7 @@ module rx_correlator
       pass_upper    <= '0;
       pass_shift    <= '0;
       pass_fraction <= '0;
+      pass_blank    <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (start && parity != 1'(p)) begin
@@ -515,6 +534,7 @@ module rx_correlator
           pass_upper[p]    <= 20'((next_target + 24'(17 - LANE_COUNT)) >> 4);
           pass_shift[p]    <= start_scaled[5:3];
           pass_fraction[p] <= start_scaled[2:0];
+          pass_blank[p]    <= next_blank;
         end else if (rd_active[p]) begin
           rd_addr[p]  <= rd_addr[p] + 9'd1;
           rd_count[p] <= rd_count[p] + 8'd1;
@@ -977,6 +997,10 @@ module rx_correlator
   assign out_upper = pass_upper[out_parity];
   assign out_low   = {1'b0, out_first[3:0]} + {1'b0, out_lane};
 
+  // Send R = 0 for the passes that follow a fall of their channel's gain. Their windows still hold
+  // samples from before the fall, such as the tail of a burst, which the lower gain scales as noise.
+  assign out_blank = pass_blank[out_parity];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
@@ -998,10 +1022,10 @@ module rx_correlator
     end else begin
       res_ch     <= pass_ch[out_parity];
       res_index  <= {out_low[4] ? out_upper : out_first[23:4], out_low[3:0]};
-      res_stf_re <= stf_b_valid ? stf_b_re : stf_a_re;
-      res_stf_im <= stf_b_valid ? stf_b_im : stf_a_im;
-      res_fsk_re <= fsk_b_valid ? fsk_b_re : fsk_a_re;
-      res_fsk_im <= fsk_b_valid ? fsk_b_im : fsk_a_im;
+      res_stf_re <= out_blank ? '0 : stf_b_valid ? stf_b_re : stf_a_re;
+      res_stf_im <= out_blank ? '0 : stf_b_valid ? stf_b_im : stf_a_im;
+      res_fsk_re <= out_blank ? '0 : fsk_b_valid ? fsk_b_re : fsk_a_re;
+      res_fsk_im <= out_blank ? '0 : fsk_b_valid ? fsk_b_im : fsk_a_im;
     end
   end
 

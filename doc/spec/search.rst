@@ -182,18 +182,22 @@ While a pass reads its words, the bank sums a magnitude over them. For each word
 a = (u + 8) >> 4 and b = (v + 8) >> 4, each limited to -256 to 255, and adds max(\|a\|, \|b\|,
 (181 (\|a\| + \|b\|)) >> 8), which is within 3% of the true magnitude at any phase. The level code of
 the sum (eight steps an octave, as in the detector, without the limit of 127) is the level that the
-channel's next pass sees. Each channel keeps a gain G (7 bits), a settling count and a hold count, which
-are updated once per pass in this order:
+channel's next pass sees. Each channel keeps a gain G (7 bits), a settling count, a hold count and a
+zeroing count, which are updated once per pass in this order:
 
-1. A level at least 8 above G (one octave) is taken at once and restarts the settling.
+1. A level at least 8 above G (one octave) is taken at once, restarts the settling and clears the
+   zeroing count.
 2. While the settling count is below 12, G takes any level that is not 2 or more below it. The count
    restarts when the level is 2 or more above G and otherwise goes up by one, on a level 2 or more
    below G as well. Once at 12 it stays there.
-3. A level 2 or more from G that neither rule takes advances the hold count, while settling too, and
-   any other level clears it. When the count reaches 12, that is after 12 such passes in a row, G
-   takes the level and both counts restart.
+3. A level 2 or more from G that neither rule takes advances the hold count, and any other level clears
+   it. The hold count therefore also runs while settling, on levels 2 or more below G. When it reaches
+   12, that is after 12 such passes in a row, G takes the level and both counts restart.
+4. When rule 3 lowers G, the zeroing count is set to 12, and otherwise it goes down by one to 0. A pass
+   whose zeroing count is not 0 after the update sends R = 0 for all its results. The fall from the
+   reset value 127 leaves the count at 0.
 
-After a reset G is 127 and both counts are 0. A pass scales by g = G - G0, limited to 0 to 63, with
+After a reset G is 127 and all three counts are 0. A pass scales by g = G - G0, limited to 0 to 63, with
 shift g >> 3 and mantissa M = round(32 2^(-(g mod 8) / 8)), that is 32, 29, 27, 25, 23, 21, 19 or 17.
 The base G0 is round(8 log2(K + B - 1) - 2 log2((B - 1) / 7)) - 11.
 
@@ -224,12 +228,19 @@ The base G0 is round(8 log2(K + B - 1) - 2 log2((B - 1) / 7)) - 11.
 
 The rules keep G fixed during a frame, which the STF tracking below needs. At the start of a burst the
 level rises while the window fills, over about 12 passes and at the end by one step a pass, so G
-follows it until it has held within one step for 12 passes. The first term of G0 removes the window
-length from the sum. The second lowers the scale by a quarter octave for each doubling of the segment
-pairs, so the noise in R is about the same at every lane count and one threshold serves them all. A
-fall of G waits 12 passes, by which time the window holds nothing of the burst, so the tail of a strong
-burst is never scaled as noise. Full-scale samples give g of about 62, so the limit of 63 is not
-reached in use.
+follows it until 12 passes have gone by without a rise of 2 or more. The first term of G0 removes the
+window length from the sum. The second lowers the scale by a quarter octave for each doubling of the
+segment pairs, so the noise in R is about the same at every lane count and one threshold serves them
+all. Full-scale samples give g of about 62, so the limit of 63 is not reached in use.
+
+The level of OFDM data varies by a few steps, so it can stay 2 or more below G for 12 passes while the
+window still holds the end of a frame. G then falls, and the lower gain would scale the frame's tail as
+noise and raise a false detection, which costs the channel its next frame. Rule 4 prevents this. A pass
+reads K + B - 1 = 12 B - 1 words, so the results of the twelfth pass after the first pass at the lower
+gain hold no sample that this first pass read, and the zeroed results are those whose windows can. A
+rise by rule 1 ends the zeroing because a new burst has then arrived and its preamble must be detected.
+The fall from 127 after a reset is exempt because no level has set that value, and zeroing after it
+would delay the first detection after every reset by 12 passes.
 
 Detection
 ~~~~~~~~~
