@@ -21,7 +21,7 @@ GAIN_JUMP = 8
 GAIN_SETTLE = 12
 GAIN_DEADBAND = 2
 GAIN_HOLD = 12
-GAIN_BLANK = 12
+GAIN_LAG = 12
 
 # OFDM tracking, in samples
 SETTLE_EXTRA = 16
@@ -203,31 +203,38 @@ def gain_base(lane_count):
     return int(round(8 * np.log2(window) - 2 * np.log2(pairs / 7))) + GAIN_OFFSET
 
 
-def next_gain(gain, settle, hold, blank, seen):
-    """One pass of the gain rule: returns (gain, settle, hold, blank).
+def next_gain(gain, settle, hold, lag, lag_gain, seen):
+    """One pass of the gain rule: returns (gain, settle, hold, lag, lag_gain).
 
     The gain jumps to a level at least GAIN_JUMP higher at once. While it
     settles it follows every rise and small fall, and it settles once
     GAIN_SETTLE passes have gone by without a rise beyond the dead band. Any
     other change beyond the dead band is taken only after GAIN_HOLD passes in
-    a row, settling or not. A fall taken that way zeroes the results of the
-    next GAIN_BLANK passes, whose windows still hold samples from before it,
-    and a jump ends the zeroing; blank counts the passes still to zero. The
+    a row, settling or not. After a fall taken that way, lag counts the
+    GAIN_LAG passes whose windows still hold samples from before the fall,
+    and lag_gain keeps the gain from before it. A jump ends the lag. The
     first fall after a reset comes from GAIN_RESET, which no level set, and
-    zeroes nothing.
+    starts no lag.
     """
     difference = seen - gain
     moved = abs(difference) >= GAIN_DEADBAND
-    blank = max(0, blank - 1)
+    lag = max(0, lag - 1)
     if difference >= GAIN_JUMP:
-        return seen, 0, 0, 0
+        return seen, 0, 0, 0, lag_gain
     if settle < GAIN_SETTLE and difference > -GAIN_DEADBAND:
-        return seen, 0 if moved else settle + 1, 0, blank
+        return seen, 0 if moved else settle + 1, 0, lag, lag_gain
     if not moved:
-        return gain, settle, 0, blank
+        return gain, settle, 0, lag, lag_gain
     if hold + 1 >= GAIN_HOLD:
-        return seen, 0, 0, GAIN_BLANK if difference < 0 and gain != GAIN_RESET else blank
-    return gain, min(settle + 1, GAIN_SETTLE), hold + 1, blank
+        if difference < 0 and gain != GAIN_RESET:
+            return seen, 0, 0, GAIN_LAG, gain
+        return seen, 0, 0, lag, lag_gain
+    return gain, min(settle + 1, GAIN_SETTLE), hold + 1, lag, lag_gain
+
+
+def scale_gain(gain, lag, lag_gain):
+    """Gain that scales a pass: the gain from before a fall while the lag lasts, if it is larger."""
+    return max(gain, lag_gain) if lag else gain
 
 
 def correlate(words, lane_count, cfg):
@@ -248,16 +255,14 @@ def correlate(words, lane_count, cfg):
     base = gain_base(lane_count)
     shifts = np.zeros((len(words), 1), dtype=np.int64)
     fractions = np.zeros(len(words), dtype=np.int64)
-    blanked = np.zeros(len(words), dtype=bool)
-    gain, settle, hold, blank = GAIN_RESET, 0, 0, 0
+    gain, settle, hold, lag, lag_gain = GAIN_RESET, 0, 0, 0, 0
     for number in range(passes):
         first = taps_count - 1 + number * lane_count
         if number > 0:
             start = first - lane_count - taps_count + 1
             seen = level_code(int(level[start:start + window].sum()), cap=False)
-            gain, settle, hold, blank = next_gain(gain, settle, hold, blank, seen)
-        blanked[first:first + lane_count] = blank > 0
-        scaled = min(max(0, gain - base), GAIN_SCALED_MAX)
+            gain, settle, hold, lag, lag_gain = next_gain(gain, settle, hold, lag, lag_gain, seen)
+        scaled = min(max(0, scale_gain(gain, lag, lag_gain) - base), GAIN_SCALED_MAX)
         shifts[first:first + lane_count, 0] = scaled >> 3
         fractions[first:first + lane_count] = scaled & 7
 
@@ -278,10 +283,6 @@ def correlate(words, lane_count, cfg):
             fsk[part][rows] = fsk_parts[part][rows]
     stf_re, stf_im = _combine(stf[0], stf[1], shifts)
     fsk_re, fsk_im = _combine(fsk[0], fsk[1], shifts)
-
-    # zero the passes after a fall
-    for part in (stf_re, stf_im, fsk_re, fsk_im):
-        part[blanked] = 0
 
     results = []
     for index in range(taps_count - 1, taps_count - 1 + passes * lane_count):

@@ -81,7 +81,7 @@ module rx_correlator
   localparam int              GAIN_SETTLE   = 12;
   localparam int              GAIN_DEADBAND = 2;
   localparam int              GAIN_HOLD     = 12;
-  localparam int              GAIN_BLANK    = 12;
+  localparam int              GAIN_LAG      = 12;
 
   // Reset values of the references, from model/preamble.py ref_taps(): one STF
   // period and the FSK preamble from a bit boundary, {I sign, Q sign} with 1 negative,
@@ -128,22 +128,26 @@ module rx_correlator
   logic [7:0][6:0]         gain;
   logic [7:0][3:0]         settle;
   logic [7:0][3:0]         hold;
-  logic [7:0][3:0]         blank;
+  logic [7:0][3:0]         lag;
+  logic [7:0][6:0]         lag_gain;
   logic [6:0]              start_scaled;
   logic [6:0]              update_gain;
   logic [3:0]              update_settle;
   logic [3:0]              update_hold;
-  logic [3:0]              update_blank;
+  logic [3:0]              update_lag;
+  logic [6:0]              update_lag_gain;
 
   // next pass, chosen two cycles ahead
   logic [2:0]              choice_ch;
   logic                    chosen_valid;
   logic [2:0]              chosen_ch;
+  logic [6:0]              chosen_gain;
+  logic [6:0]              chosen_lag_gain;
+  logic                    chosen_lagged;
   logic                    next_valid;
   logic [2:0]              next_ch;
   logic [23:0]             next_target;
   logic [6:0]              next_gain;
-  logic                    next_blank;
 
   // lead tap counter of lane 0, in read timing
   logic                    lead_active;
@@ -167,7 +171,6 @@ module rx_correlator
   logic [1:0][19:0]        pass_upper;
   logic [1:0][2:0]         pass_shift;
   logic [1:0][2:0]         pass_fraction;
-  logic [1:0]              pass_blank;
 
   // bus pipeline
   logic [7:0][11:0]        dout_i;
@@ -258,7 +261,6 @@ module rx_correlator
   logic [23:0]             out_first;
   logic [19:0]             out_upper;
   logic [4:0]              out_low;
-  logic                    out_blank;
 
   // Level code with eight steps an octave, as in the detector
   function automatic logic [6:0] level_code(input logic [16:0] value);
@@ -314,24 +316,25 @@ module rx_correlator
   end
 
   // Update the channel's gain from the level of the pass that has just been read. A fall taken after
-  // the hold count zeroes the results of the channel's next GAIN_BLANK passes, except the first fall
-  // after a reset, which comes from GAIN_RESET and not from a measured level.
+  // the hold count starts a lag of GAIN_LAG passes that keep the gain from before it, except the first
+  // fall after a reset, which comes from GAIN_RESET and not from a measured level.
   always_comb begin
     logic signed [7:0] difference;
     logic              moved;
     logic              settling;
 
-    difference    = 8'(seen) - 8'(gain[seen_ch]);
-    moved         = difference >= 8'(GAIN_DEADBAND) || difference <= -8'(GAIN_DEADBAND);
-    settling      = settle[seen_ch] < 4'(GAIN_SETTLE);
-    update_gain   = gain[seen_ch];
-    update_settle = settle[seen_ch];
-    update_hold   = 4'd0;
-    update_blank  = (blank[seen_ch] != 4'd0) ? blank[seen_ch] - 4'd1 : 4'd0;
+    difference      = 8'(seen) - 8'(gain[seen_ch]);
+    moved           = difference >= 8'(GAIN_DEADBAND) || difference <= -8'(GAIN_DEADBAND);
+    settling        = settle[seen_ch] < 4'(GAIN_SETTLE);
+    update_gain     = gain[seen_ch];
+    update_settle   = settle[seen_ch];
+    update_hold     = 4'd0;
+    update_lag      = (lag[seen_ch] != 4'd0) ? lag[seen_ch] - 4'd1 : 4'd0;
+    update_lag_gain = lag_gain[seen_ch];
     if (difference >= 8'(GAIN_JUMP)) begin
       update_gain   = seen;
       update_settle = 4'd0;
-      update_blank  = 4'd0;
+      update_lag    = 4'd0;
     end else if (settling && difference > -8'(GAIN_DEADBAND)) begin
       update_gain   = seen;
       update_settle = moved ? 4'd0 : settle[seen_ch] + 4'd1;
@@ -339,7 +342,8 @@ module rx_correlator
       update_gain   = seen;
       update_settle = 4'd0;
       if (difference < 0 && gain[seen_ch] != GAIN_RESET) begin
-        update_blank = 4'(GAIN_BLANK);
+        update_lag      = 4'(GAIN_LAG);
+        update_lag_gain = gain[seen_ch];
       end
     end else if (moved) begin
       update_settle = settling ? settle[seen_ch] + 4'd1 : settle[seen_ch];
@@ -397,20 +401,23 @@ module rx_correlator
 
     always_ff @(posedge gain_clk or negedge rst_n) begin
       if (!rst_n) begin
-        gain[c]   <= GAIN_RESET;
-        settle[c] <= 4'd0;
-        hold[c]   <= 4'd0;
-        blank[c]  <= 4'd0;
+        gain[c]     <= GAIN_RESET;
+        settle[c]   <= 4'd0;
+        hold[c]     <= 4'd0;
+        lag[c]      <= 4'd0;
+        lag_gain[c] <= 7'd0;
       end else if (hold_bank || reset_pending) begin
-        gain[c]   <= GAIN_RESET;
-        settle[c] <= 4'd0;
-        hold[c]   <= 4'd0;
-        blank[c]  <= 4'd0;
+        gain[c]     <= GAIN_RESET;
+        settle[c]   <= 4'd0;
+        hold[c]     <= 4'd0;
+        lag[c]      <= 4'd0;
+        lag_gain[c] <= 7'd0;
       end else begin
-        gain[c]   <= update_gain;
-        settle[c] <= update_settle;
-        hold[c]   <= update_hold;
-        blank[c]  <= update_blank;
+        gain[c]     <= update_gain;
+        settle[c]   <= update_settle;
+        hold[c]     <= update_hold;
+        lag[c]      <= update_lag;
+        lag_gain[c] <= update_lag_gain;
       end
     end
   end
@@ -424,6 +431,13 @@ module rx_correlator
       end
     end
   end
+
+  // Scale a pass by the gain from before a fall while the lag lasts, if that is larger. The windows of
+  // these passes still hold samples from before the fall, such as the tail of a burst, which the lower
+  // gain would scale as noise.
+  assign chosen_gain     = gain[chosen_ch];
+  assign chosen_lag_gain = lag_gain[chosen_ch];
+  assign chosen_lagged   = lag[chosen_ch] != 4'd0 && chosen_lag_gain > chosen_gain;
 
   // Register the choice, then its target and gain. The choices made in the two cycles after a start
   // still name the channel just started, which is harmless because no start follows within TAPS cycles.
@@ -446,13 +460,11 @@ module rx_correlator
       next_ch     <= 3'd0;
       next_target <= 24'd0;
       next_gain   <= 7'd0;
-      next_blank  <= 1'b0;
     end else begin
       chosen_ch   <= choice_ch;
       next_ch     <= chosen_ch;
       next_target <= target[chosen_ch];
-      next_gain   <= gain[chosen_ch];
-      next_blank  <= blank[chosen_ch] != 4'd0;
+      next_gain   <= chosen_lagged ? chosen_lag_gain : chosen_gain;
     end
   end
 
@@ -524,7 +536,6 @@ module rx_correlator
       pass_upper    <= '0;
       pass_shift    <= '0;
       pass_fraction <= '0;
-      pass_blank    <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (start && parity != 1'(p)) begin
@@ -534,7 +545,6 @@ module rx_correlator
           pass_upper[p]    <= 20'((next_target + 24'(17 - LANE_COUNT)) >> 4);
           pass_shift[p]    <= start_scaled[5:3];
           pass_fraction[p] <= start_scaled[2:0];
-          pass_blank[p]    <= next_blank;
         end else if (rd_active[p]) begin
           rd_addr[p]  <= rd_addr[p] + 9'd1;
           rd_count[p] <= rd_count[p] + 8'd1;
@@ -997,10 +1007,6 @@ module rx_correlator
   assign out_upper = pass_upper[out_parity];
   assign out_low   = {1'b0, out_first[3:0]} + {1'b0, out_lane};
 
-  // Send R = 0 for the passes that follow a fall of their channel's gain. Their windows still hold
-  // samples from before the fall, such as the tail of a burst, which the lower gain scales as noise.
-  assign out_blank = pass_blank[out_parity];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
@@ -1022,10 +1028,10 @@ module rx_correlator
     end else begin
       res_ch     <= pass_ch[out_parity];
       res_index  <= {out_low[4] ? out_upper : out_first[23:4], out_low[3:0]};
-      res_stf_re <= out_blank ? '0 : stf_b_valid ? stf_b_re : stf_a_re;
-      res_stf_im <= out_blank ? '0 : stf_b_valid ? stf_b_im : stf_a_im;
-      res_fsk_re <= out_blank ? '0 : fsk_b_valid ? fsk_b_re : fsk_a_re;
-      res_fsk_im <= out_blank ? '0 : fsk_b_valid ? fsk_b_im : fsk_a_im;
+      res_stf_re <= stf_b_valid ? stf_b_re : stf_a_re;
+      res_stf_im <= stf_b_valid ? stf_b_im : stf_a_im;
+      res_fsk_re <= fsk_b_valid ? fsk_b_re : fsk_a_re;
+      res_fsk_im <= fsk_b_valid ? fsk_b_im : fsk_a_im;
     end
   end
 

@@ -182,24 +182,24 @@ While a pass reads its words, the bank sums a magnitude over them. For each word
 a = (u + 8) >> 4 and b = (v + 8) >> 4, each limited to -256 to 255, and adds max(\|a\|, \|b\|,
 (181 (\|a\| + \|b\|)) >> 8), which is within 3% of the true magnitude at any phase. The level code of
 the sum (eight steps an octave, as in the detector, without the limit of 127) is the level that the
-channel's next pass sees. Each channel keeps a gain G (7 bits), a settling count, a hold count and a
-zeroing count, which are updated once per pass in this order:
+channel's next pass sees. Each channel keeps a gain G (7 bits), a settling count, a hold count, a lag
+count and the gain from before its last fall (7 bits), which are updated once per pass in this order:
 
-1. A level at least 8 above G (one octave) is taken at once, restarts the settling and clears the
-   zeroing count.
+1. A level at least 8 above G (one octave) is taken at once, restarts the settling and clears the lag
+   count.
 2. While the settling count is below 12, G takes any level that is not 2 or more below it. The count
    restarts when the level is 2 or more above G and otherwise goes up by one, on a level 2 or more
    below G as well. Once at 12 it stays there.
 3. A level 2 or more from G that neither rule takes advances the hold count, and any other level clears
    it. The hold count therefore also runs while settling, on levels 2 or more below G. When it reaches
    12, that is after 12 such passes in a row, G takes the level and both counts restart.
-4. When rule 3 lowers G, the zeroing count is set to 12, and otherwise it goes down by one to 0. A pass
-   whose zeroing count is not 0 after the update sends R = 0 for all its results. The fall from the
-   reset value 127 leaves the count at 0.
+4. When rule 3 lowers G, the lag count is set to 12 and the gain from before the fall is kept.
+   Otherwise the lag count goes down by one to 0. The fall from the reset value 127 sets no lag.
 
-After a reset G is 127 and all three counts are 0. A pass scales by g = G - G0, limited to 0 to 63, with
-shift g >> 3 and mantissa M = round(32 2^(-(g mod 8) / 8)), that is 32, 29, 27, 25, 23, 21, 19 or 17.
-The base G0 is round(8 log2(K + B - 1) - 2 log2((B - 1) / 7)) - 11.
+After a reset G is 127, the kept gain 0 and all three counts 0. A pass scales by its scale gain S, which
+is G, or the larger of G and the kept gain while the lag count is not 0 after the update. The scale is
+g = S - G0, limited to 0 to 63, with shift g >> 3 and mantissa M = round(32 2^(-(g mod 8) / 8)), that is
+32, 29, 27, 25, 23, 21, 19 or 17. The base G0 is round(8 log2(K + B - 1) - 2 log2((B - 1) / 7)) - 11.
 
 .. list-table:: Gain base
    :header-rows: 1
@@ -235,12 +235,14 @@ all. Full-scale samples give g of about 62, so the limit of 63 is not reached in
 
 The level of OFDM data varies by a few steps, so it can stay 2 or more below G for 12 passes while the
 window still holds the end of a frame. G then falls, and the lower gain would scale the frame's tail as
-noise and raise a false detection, which costs the channel its next frame. Rule 4 prevents this. A pass
-reads K + B - 1 = 12 B - 1 words, so the results of the twelfth pass after the first pass at the lower
-gain hold no sample that this first pass read, and the zeroed results are those whose windows can. A
-rise by rule 1 ends the zeroing because a new burst has then arrived and its preamble must be detected.
-The fall from 127 after a reset is exempt because no level has set that value, and zeroing after it
-would delay the first detection after every reset by 12 passes.
+noise and raise a false detection, which costs the channel its next frame. The lag of rule 4 prevents
+this, so the scale follows a fall of G 12 passes late. A pass reads K + B - 1 = 12 B - 1 words, so the
+twelfth pass after the first one at the lower G holds no sample that this first pass read, and every
+pass before it keeps at least the gain that those samples had before the fall. A weak frame whose level wanders can
+also lower G during its STF, and the lag then moves the track's scale only 12 passes later, by the same
+few steps. A rise by rule 1 ends the lag because a new burst has then arrived and its preamble must be
+detected. The fall from 127 after a reset is exempt because no level has set that value, and a lag after
+it would delay the first detection after every reset by 12 passes.
 
 Detection
 ~~~~~~~~~
