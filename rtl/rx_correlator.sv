@@ -82,6 +82,7 @@ module rx_correlator
   localparam int              GAIN_SETTLE   = 12;
   localparam int              GAIN_DEADBAND = 2;
   localparam int              GAIN_HOLD     = 12;
+  localparam int              GAIN_LAG      = 12;
 
   // Reset values of the references, from model/preamble.py ref_taps(): one STF
   // period and the FSK preamble from a bit boundary, {I sign, Q sign} with 1 negative,
@@ -128,17 +129,24 @@ module rx_correlator
   logic [7:0][6:0]         gain;
   logic [7:0][3:0]         settle;
   logic [7:0][3:0]         hold;
+  logic [7:0][3:0]         lag;
+  logic [7:0][6:0]         lag_gain;
   logic [6:0]              start_scaled;
   logic [6:0]              update_gain;
   logic [3:0]              update_settle;
   logic [3:0]              update_hold;
   logic                    seen_jump;
   logic [7:0]              jump;
+  logic [3:0]              update_lag;
+  logic [6:0]              update_lag_gain;
 
   // next pass, chosen two cycles ahead
   logic [2:0]              choice_ch;
   logic                    chosen_valid;
   logic [2:0]              chosen_ch;
+  logic [6:0]              chosen_gain;
+  logic [6:0]              chosen_lag_gain;
+  logic                    chosen_lagged;
   logic                    next_valid;
   logic [2:0]              next_ch;
   logic [23:0]             next_target;
@@ -312,27 +320,39 @@ module rx_correlator
     end
   end
 
-  // Update the channel's gain from the level of the pass that has just been read
+  // Update the channel's gain from the level of the pass that has just been read. A fall taken after
+  // the hold count starts a lag of GAIN_LAG passes that keep the gain from before it, except the first
+  // fall after a reset, which comes from GAIN_RESET and not from a measured level.
   always_comb begin
     logic signed [7:0] difference;
     logic              moved;
+    logic              settling;
 
-    difference    = 8'(seen) - 8'(gain[seen_ch]);
-    moved         = difference >= 8'(GAIN_DEADBAND) || difference <= -8'(GAIN_DEADBAND);
-    update_gain   = gain[seen_ch];
-    update_settle = settle[seen_ch];
-    update_hold   = 4'd0;
+    difference      = 8'(seen) - 8'(gain[seen_ch]);
+    moved           = difference >= 8'(GAIN_DEADBAND) || difference <= -8'(GAIN_DEADBAND);
+    settling        = settle[seen_ch] < 4'(GAIN_SETTLE);
+    update_gain     = gain[seen_ch];
+    update_settle   = settle[seen_ch];
+    update_hold     = 4'd0;
+    update_lag      = (lag[seen_ch] != 4'd0) ? lag[seen_ch] - 4'd1 : 4'd0;
+    update_lag_gain = lag_gain[seen_ch];
     if (difference >= 8'(GAIN_JUMP)) begin
       update_gain   = seen;
       update_settle = 4'd0;
-    end else if (settle[seen_ch] < 4'(GAIN_SETTLE) && difference > -8'(GAIN_DEADBAND)) begin
+      update_lag    = 4'd0;
+    end else if (settling && difference > -8'(GAIN_DEADBAND)) begin
       update_gain   = seen;
       update_settle = moved ? 4'd0 : settle[seen_ch] + 4'd1;
     end else if (moved && hold[seen_ch] == 4'(GAIN_HOLD - 1)) begin
       update_gain   = seen;
       update_settle = 4'd0;
+      if (difference < 0 && gain[seen_ch] != GAIN_RESET) begin
+        update_lag      = 4'(GAIN_LAG);
+        update_lag_gain = gain[seen_ch];
+      end
     end else if (moved) begin
-      update_hold = hold[seen_ch] + 4'd1;
+      update_settle = settling ? settle[seen_ch] + 4'd1 : settle[seen_ch];
+      update_hold   = hold[seen_ch] + 4'd1;
     end
   end
 
@@ -404,17 +424,23 @@ module rx_correlator
 
     always_ff @(posedge gain_clk or negedge rst_n) begin
       if (!rst_n) begin
-        gain[c]   <= GAIN_RESET;
-        settle[c] <= 4'd0;
-        hold[c]   <= 4'd0;
+        gain[c]     <= GAIN_RESET;
+        settle[c]   <= 4'd0;
+        hold[c]     <= 4'd0;
+        lag[c]      <= 4'd0;
+        lag_gain[c] <= 7'd0;
       end else if (hold_bank || reset_pending) begin
-        gain[c]   <= GAIN_RESET;
-        settle[c] <= 4'd0;
-        hold[c]   <= 4'd0;
+        gain[c]     <= GAIN_RESET;
+        settle[c]   <= 4'd0;
+        hold[c]     <= 4'd0;
+        lag[c]      <= 4'd0;
+        lag_gain[c] <= 7'd0;
       end else begin
-        gain[c]   <= update_gain;
-        settle[c] <= update_settle;
-        hold[c]   <= update_hold;
+        gain[c]     <= update_gain;
+        settle[c]   <= update_settle;
+        hold[c]     <= update_hold;
+        lag[c]      <= update_lag;
+        lag_gain[c] <= update_lag_gain;
       end
     end
   end
@@ -428,6 +454,13 @@ module rx_correlator
       end
     end
   end
+
+  // Scale a pass by the gain from before a fall while the lag lasts, if that is larger. The windows of
+  // these passes still hold samples from before the fall, such as the tail of a burst, which the lower
+  // gain would scale as noise.
+  assign chosen_gain     = gain[chosen_ch];
+  assign chosen_lag_gain = lag_gain[chosen_ch];
+  assign chosen_lagged   = lag[chosen_ch] != 4'd0 && chosen_lag_gain > chosen_gain;
 
   // Register the choice, then its target and gain. The choices made in the two cycles after a start
   // still name the channel just started, which is harmless because no start follows within TAPS cycles.
@@ -454,7 +487,7 @@ module rx_correlator
       chosen_ch   <= choice_ch;
       next_ch     <= chosen_ch;
       next_target <= target[chosen_ch];
-      next_gain   <= gain[chosen_ch];
+      next_gain   <= chosen_lagged ? chosen_lag_gain : chosen_gain;
     end
   end
 

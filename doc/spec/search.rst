@@ -114,11 +114,10 @@ go round the channels that are ready, starting after the channel served last. Ei
 88 B cycles against 88.5 B cycles for B samples on every channel.
 
 Each history word is put on the bus as u = I + Q and v = I - Q, both rounded to eighths, multiplied by
-the pass mantissa M / 64 and rounded again, that is (((u + 4) >> 3) M + 32) >> 6, limited to 255 (9
-bits). A tap multiplies the sample by the
-conjugate of its 2-bit reference, which only swaps and negates these two. Every lane keeps two complex
-accumulators, one for the STF reference and one for the FSK reference, and dumps each every 11 taps,
-so a window gives B segment sums s_0 to s_(B-1).
+the pass mantissa M / 64 and rounded again, that is (((u + 4) >> 3) M + 32) >> 6, limited to -256 to
+255 (9 bits). A tap multiplies the sample by the conjugate of its 2-bit reference, which only swaps and
+negates these two. Every lane keeps two complex accumulators, one for the STF reference and one for the
+FSK reference, and dumps each every 11 taps, so a window gives B segment sums s_0 to s_(B-1).
 
 The segments are normalised and combined differentially in shared combiners. Lanes j and j + 11 dump
 in the same cycle, so each waveform has two combiners, one for lanes 0 to 10 and one for lanes 11 and
@@ -184,21 +183,27 @@ the level itself, in steps of an eighth of an octave, because the capture's gain
 octaves and would let R change fourfold within an octave.
 
 While a pass reads its words, the bank sums a magnitude over them. For each word it takes
-a = (u + 8) >> 4 and b = (v + 8) >> 4, each limited to 255, and adds max(\|a\|, \|b\|, (181 (\|a\| +
-\|b\|)) >> 8), which is within 3% of the true magnitude at any phase. The level code of the sum (eight
-steps an octave, as in the detector, without the limit of 127) is the level that the channel's next
-pass sees. Each channel keeps a gain G (7 bits), a settling count and a hold count, which are updated
-once per pass in this order:
+a = (u + 8) >> 4 and b = (v + 8) >> 4, each limited to -256 to 255, and adds max(\|a\|, \|b\|,
+(181 (\|a\| + \|b\|)) >> 8), which is within 3% of the true magnitude at any phase. The level code of
+the sum (eight steps an octave, as in the detector, without the limit of 127) is the level that the
+channel's next pass sees. Each channel keeps a gain G (7 bits), a settling count, a hold count, a lag
+count and the gain from before its last fall (7 bits), which are updated once per pass in this order:
 
-1. A level at least 8 above G (one octave) is taken at once and restarts the settling.
+1. A level at least 8 above G (one octave) is taken at once, restarts the settling and clears the lag
+   count.
 2. While the settling count is below 12, G takes any level that is not 2 or more below it. The count
-   restarts when the level is 2 or more above G and otherwise goes up by one.
-3. Otherwise G changes only when the level has been 2 or more from it for 12 passes in a row, and then
-   takes the level and restarts the settling.
+   restarts when the level is 2 or more above G and otherwise goes up by one, on a level 2 or more
+   below G as well. Once at 12 it stays there.
+3. A level 2 or more from G that neither rule takes advances the hold count, and any other level clears
+   it. The hold count therefore also runs while settling, on levels 2 or more below G. When it reaches
+   12, that is after 12 such passes in a row, G takes the level and both counts restart.
+4. When rule 3 lowers G, the lag count is set to 12 and the gain from before the fall is kept.
+   Otherwise the lag count goes down by one to 0. The fall from the reset value 127 sets no lag.
 
-After a reset G is 127 and the settling count 0. A pass scales by g = G - G0, limited to 0 to 63, with
-shift g >> 3 and mantissa M = round(32 2^(-(g mod 8) / 8)), that is 32, 29, 27, 25, 23, 21, 19 or 17.
-The base G0 is round(8 log2(K + B - 1) - 2 log2((B - 1) / 7)) - 11.
+After a reset G is 127, the kept gain 0 and all three counts 0. A pass scales by its scale gain S, which
+is G, or the larger of G and the kept gain while the lag count is not 0 after the update. The scale is
+g = S - G0, limited to 0 to 63, with shift g >> 3 and mantissa M = round(32 2^(-(g mod 8) / 8)), that is
+32, 29, 27, 25, 23, 21, 19 or 17. The base G0 is round(8 log2(K + B - 1) - 2 log2((B - 1) / 7)) - 11.
 
 .. list-table:: Gain base
    :header-rows: 1
@@ -227,12 +232,21 @@ The base G0 is round(8 log2(K + B - 1) - 2 log2((B - 1) / 7)) - 11.
 
 The rules keep G fixed during a frame, which the STF tracking below needs. At the start of a burst the
 level rises while the window fills, over about 12 passes and at the end by one step a pass, so G
-follows it until it has held within one step for 12 passes. The first term of G0 removes the window
-length from the sum. The second lowers the scale by a quarter octave for each doubling of the segment
-pairs, so the noise in R is about the same at every lane count and one threshold serves them all. A
-fall of G waits 12 passes, by which time the window holds nothing of the burst, so the tail of a strong
-burst is never scaled as noise. Full-scale samples give g of about 62, so the limit of 63 is not
-reached in use.
+follows it until 12 passes have gone by without a rise of 2 or more. The first term of G0 removes the
+window length from the sum. The second lowers the scale by a quarter octave for each doubling of the
+segment pairs, so the noise in R is about the same at every lane count and one threshold serves them
+all. Full-scale samples give g of about 62, so the limit of 63 is not reached in use.
+
+The level of OFDM data varies by a few steps, so it can stay 2 or more below G for 12 passes while the
+window still holds the end of a frame. G then falls, and the lower gain would scale the frame's tail as
+noise and raise a false detection, which costs the channel its next frame. The lag of rule 4 prevents
+this, so the scale follows a fall of G 12 passes late. A pass reads K + B - 1 = 12 B - 1 words, so the
+twelfth pass after the first one at the lower G holds no sample that this first pass read, and every
+pass before it keeps at least the gain that those samples had before the fall. A weak frame whose level wanders can
+also lower G during its STF, and the lag then moves the track's scale only 12 passes later, by the same
+few steps. A rise by rule 1 ends the lag because a new burst has then arrived and its preamble must be
+detected. The fall from 127 after a reset is exempt because no level has set that value, and a lag after
+it would delay the first detection after every reset by 12 passes.
 
 Detection
 ~~~~~~~~~
