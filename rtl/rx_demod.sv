@@ -251,6 +251,8 @@ module rx_demod
 
   // clock drift of the symbol
   logic               step_drifts;
+  logic               step_tracks;
+  logic [14:0]        step_used;
   logic signed [19:0] drift_step;
   logic signed [22:0] drift_next;
   logic signed [1:0]  drift_carry;
@@ -601,6 +603,8 @@ module rx_demod
       fsk_bit <= '0;
       fsk_block_bits <= '0;
       step_drifts <= 1'b0;
+      step_tracks <= 1'b0;
+      step_used <= '0;
       drift_step <= '0;
       drift_next <= '0;
       fft_slope <= '0;
@@ -629,6 +633,14 @@ module rx_demod
         fsk_bit <= '0;
         fsk_block_bits <= (selected_left < 15'(FSK_BLOCK_BITS)) ? selected_left[4:0] : FSK_BLOCK_BITS;
         step_drifts <= selected_mode == MODE_OFDM && (selected_kind == KIND_PHR || selected_kind == KIND_DATA);
+        step_tracks <= selected_mode == MODE_FSK || selected_kind == KIND_PHR || selected_kind == KIND_DATA;
+
+        // bits that the step consumes, ready ahead of its end
+        if (selected_mode == MODE_FSK) begin
+          step_used <= (selected_left < 15'(FSK_BLOCK_BITS)) ? selected_left : 15'(FSK_BLOCK_BITS);
+        end else begin
+          step_used <= (selected_qpsk && selected_kind == KIND_DATA) ? 15'd96 : 15'd48;
+        end
         drift_next <= 23'(signed'(selected_drift)) + 23'(drift_step);
       end
 
@@ -779,8 +791,7 @@ module rx_demod
                                             : selected_pos + ((step_kind == KIND_LTF) ? 24'd320 : 24'd160)
                                               - 24'(drift_carry);
       finish_phase <= selected_phase + advance_phase + drift_phase;
-      finish_left <= selected_left - ((step_mode == MODE_FSK) ? {10'd0, fsk_block_bits}
-                                                              : step_qpsk ? 15'd96 : 15'd48);
+      finish_left <= selected_left - step_used;
     end
   end
 
@@ -952,7 +963,7 @@ module rx_demod
         if (finish && step_fft) begin
           info[11:0] <= finish_phase;
         end
-        if (finish && (step_drifts || step_mode == MODE_FSK)) begin
+        if (finish && step_tracks) begin
           drift <= finish_drift;
         end
       end
@@ -1091,7 +1102,7 @@ module rx_demod
   assign fsk_decision = !fsk_out_y[11];
   assign fsk_loop_sum = fsk_loop + (fsk_previous ? fsk_edge : -fsk_edge);
   assign fsk_track = {fsk_move, fsk_previous_valid, fsk_previous, fsk_tail, fsk_loop};
-  assign finish_drift = (step_mode == MODE_FSK) ? fsk_track : drift_next[21:0];
+  assign finish_drift = step_drifts ? drift_next[21:0] : fsk_track;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
