@@ -110,13 +110,15 @@ module rx_capture
   end
 
   // Data registers below skip the rx_hold clear, because slot and wr_valid
-  // qualify them and both clear on rx_hold.
+  // qualify them and both clear on rx_hold. They follow the FIFO head while
+  // the slot counter idles, so they hold the popped sample from slot 1 on and
+  // the FIFO's empty flag and the hold stay off their enables.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_ch <= '0;
       sample_i  <= '0;
       sample_q  <= '0;
-    end else if (pop) begin
+    end else if (slot == 4'd0) begin
       sample_ch <= fifo_ch;
       sample_i  <= fifo_data[23:12];
       sample_q  <= fifo_data[11:0];

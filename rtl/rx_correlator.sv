@@ -206,6 +206,11 @@ module rx_correlator
   logic                    seen_valid;
   logic [2:0]              seen_ch;
   logic [6:0]              seen;
+  logic [6:0]              seen_gain;
+  logic [3:0]              seen_settle;
+  logic [3:0]              seen_hold;
+  logic [3:0]              seen_lag;
+  logic [6:0]              seen_lag_gain;
 
   // tap control of lane 0
   logic [3:0]              start_delay;
@@ -328,31 +333,31 @@ module rx_correlator
     logic              moved;
     logic              settling;
 
-    difference      = 8'(seen) - 8'(gain[seen_ch]);
+    difference      = 8'(seen) - 8'(seen_gain);
     moved           = difference >= 8'(GAIN_DEADBAND) || difference <= -8'(GAIN_DEADBAND);
-    settling        = settle[seen_ch] < 4'(GAIN_SETTLE);
-    update_gain     = gain[seen_ch];
-    update_settle   = settle[seen_ch];
+    settling        = seen_settle < 4'(GAIN_SETTLE);
+    update_gain     = seen_gain;
+    update_settle   = seen_settle;
     update_hold     = 4'd0;
-    update_lag      = (lag[seen_ch] != 4'd0) ? lag[seen_ch] - 4'd1 : 4'd0;
-    update_lag_gain = lag_gain[seen_ch];
+    update_lag      = (seen_lag != 4'd0) ? seen_lag - 4'd1 : 4'd0;
+    update_lag_gain = seen_lag_gain;
     if (difference >= 8'(GAIN_JUMP)) begin
       update_gain   = seen;
       update_settle = 4'd0;
       update_lag    = 4'd0;
     end else if (settling && difference > -8'(GAIN_DEADBAND)) begin
       update_gain   = seen;
-      update_settle = moved ? 4'd0 : settle[seen_ch] + 4'd1;
-    end else if (moved && hold[seen_ch] == 4'(GAIN_HOLD - 1)) begin
+      update_settle = moved ? 4'd0 : seen_settle + 4'd1;
+    end else if (moved && seen_hold == 4'(GAIN_HOLD - 1)) begin
       update_gain   = seen;
       update_settle = 4'd0;
-      if (difference < 0 && gain[seen_ch] != GAIN_RESET) begin
+      if (difference < 0 && seen_gain != GAIN_RESET) begin
         update_lag      = 4'(GAIN_LAG);
-        update_lag_gain = gain[seen_ch];
+        update_lag_gain = seen_gain;
       end
     end else if (moved) begin
-      update_settle = settling ? settle[seen_ch] + 4'd1 : settle[seen_ch];
-      update_hold   = hold[seen_ch] + 4'd1;
+      update_settle = settling ? seen_settle + 4'd1 : seen_settle;
+      update_hold   = seen_hold + 4'd1;
     end
   end
 
@@ -360,7 +365,7 @@ module rx_correlator
   always_comb begin
     logic signed [7:0] rise;
 
-    rise      = 8'(seen) - 8'(gain[seen_ch]);
+    rise      = 8'(seen) - 8'(seen_gain);
     seen_jump = rise >= 8'(GAIN_JUMP);
   end
 
@@ -803,6 +808,24 @@ module rx_correlator
     end else begin
       seen_ch <= pass_ch[0];
       seen    <= level_code(level_total[0]);
+    end
+  end
+
+  // Fetch the gain state of the pass's channel with its level. No update of that channel can fall
+  // between, since its passes end at least K cycles apart and a hold clears seen_valid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_gain     <= 7'd0;
+      seen_settle   <= 4'd0;
+      seen_hold     <= 4'd0;
+      seen_lag      <= 4'd0;
+      seen_lag_gain <= 7'd0;
+    end else begin
+      seen_gain     <= gain[(level_valid[1] && level_last[1]) ? pass_ch[1] : pass_ch[0]];
+      seen_settle   <= settle[(level_valid[1] && level_last[1]) ? pass_ch[1] : pass_ch[0]];
+      seen_hold     <= hold[(level_valid[1] && level_last[1]) ? pass_ch[1] : pass_ch[0]];
+      seen_lag      <= lag[(level_valid[1] && level_last[1]) ? pass_ch[1] : pass_ch[0]];
+      seen_lag_gain <= lag_gain[(level_valid[1] && level_last[1]) ? pass_ch[1] : pass_ch[0]];
     end
   end
 

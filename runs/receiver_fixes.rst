@@ -1,0 +1,133 @@
+Receiver fixes after the eleventh run
+=====================================
+
+Directed simulation at the pins found frames that the receiver of commit 0c68f98 loses although the
+specification asks for them, and four faults of the test logic. Each was traced to its cause in the RTL or
+the constraints, mended there together with the model and the specification, and given a test that fails on
+the RTL of commit a948872 (the RTL of the build of commit 0c68f98) and passes on the mended RTL. None of
+these changes has been laid out yet.
+
+Causes and fixes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Fault
+     - Cause
+     - Fix
+   * - A frame's tail raises a detection that loses the next frame on the channel
+     - OFDM data lies several level steps below G, so the 12-pass hold count could expire while the window
+       still held the frame's end, and the tail was then scaled as noise
+     - After a fall of G the bank scales by the gain from before the fall for 12 passes (pass gain rule 4).
+       A hunt or a decided track ends when G rises by an octave, since a new burst has then arrived
+   * - Pass gain settling count
+     - A level 2 or more below G while settling left the count unchanged
+     - The count goes up by one on such a level too
+   * - A job for a busy channel stops the jobs of every channel
+     - ``rx_demod`` took a job only when its channel was free, and the detector's output and waiting
+       registers held every later job behind it
+     - Every job is taken at once. A job for a channel whose frame still runs is dropped with status
+       record 1/1, and the detector's lost-job path (1/0xFF) is gone
+   * - A DC offset or a weak tone blinds a channel
+     - Such a component keeps R above the FSK threshold, and each detection started a 4,000-sample hunt
+       during which the channel did not search
+     - The new-burst rule above ends the hunt when a frame arrives
+   * - FSK preambles of 18 to 21 octets
+     - The hunt ended 4,000 samples after the detection, before the SFD of such a preamble
+     - A bit that leaves the alternating preamble pattern in the register restarts the time-out
+   * - Long frames from a transmitter whose clock is off
+     - FFT windows and FSK bit boundaries stayed where the job put them
+     - The OFDM windows follow the drift taken from the carrier offset, with a tone phase slope for the
+       rest, and the FSK bit boundaries follow an edge timing loop
+   * - TAP reset by TMS leaves refused set
+     - Test-Logic-Reset did not clear the flag
+     - Every TCK edge in Test-Logic-Reset clears it
+   * - BIST_START with ``rst_n`` low accepted and lost
+     - The TAP learnt of the core reset only two TCK edges after it
+     - A TCK-domain reset that ``rst_n`` asserts at once clears the TAP's copy of the ready flag
+   * - BIST busy and done crossed as two bits
+     - A capture between their arrivals read a state that the run never had
+     - A two-bit run code in which one bit changes at a time, and results qualified on a done that
+       ``rst_n`` clears
+   * - Clock-gate enables untested by scan
+     - The gates' test enable was ``test_mode | scan_en``, so they were open through capture
+     - ``scan_en`` alone, held by the stitching stage and the chain check
+   * - SPI read timing neither met nor constrained
+     - The SPI pins were bounded to one core period with the clock insertion left out
+     - Set-up and output bounds with the insertion counted, and ``make check-spi-read`` on the slow view
+
+Model trials
+------------
+
+Trial scripts outside the repository played the faults' inputs through the model before and after each
+change (B = 8 unless given).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Input
+     - Before
+     - After
+   * - Pairs of OFDM frames on one channel, the second 200 to 1,500 samples after the first, 500 pairs
+     - 21 second frames lost
+     - 0
+   * - The same, B = 16, 300 pairs
+     - 33 lost
+     - 0
+   * - DC offset or tone of 20 LSB over 20 LSB of noise, four cases of 16 frames, at B = 8, 12 and 16
+     - 27, 33 and 25 of 64 received
+     - 64 of 64
+   * - FSK preambles of 18 to 21 octets, four cases of 8 frames, B = 8 and 16
+     - 0 of 32
+     - 32 of 32
+   * - A 2,047-octet BPSK frame at +20 ppm, a 1,000-octet QPSK frame at -40 ppm
+     - both lost (669 and 170 bytes wrong)
+     - both received
+   * - A colliding STF during a 300-octet frame, frames on the seven other channels (six seeds)
+     - lost on the other channels in the RTL, which the model, running channels apart, cannot show
+     - every frame of the seven other channels received in five seeds; the sixth stops the model at a
+       job whose fate depends on cycle timing
+
+Noise alone at 20 to 452 LSB rms (40,000 samples a channel at B = 8, 12 and 16) raised no detection before
+or after the changes. Single frames at 3 to 40 dB SNR gave the same detections and jobs before and after the
+new-burst rule.
+
+Tests
+-----
+
+The bench has a twelfth run, ``faults`` (doc/spec/verification.rst), whose channels carry the inputs
+above, and the ``jtag`` run has two new steps. The item 9 crossing is checked by ``make bist-status-sim``
+(RTL with synchronizers that resolve late at random), and the gate wiring by the stitching stage and
+``make check-scan`` (bad input ``make scan-gate-bad``). The bench of commit 0aa13d6, with its tests and
+vectors, was run on the RTL of commit a948872 (``signoff run signoff/cashew_rx.toml --only design,bench
+-j 4``). A failing run stops at its first wrong record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Result on the RTL of commit a948872
+   * - ``faults``
+     - BENCH FAIL: channel 0, byte 781 of the 800-octet payload of the +40 ppm frame
+   * - ``jtag``
+     - BENCH FAIL: busy 0, done 0 and refused 0 after a request that left Update-DR in reset, expected
+       refused 1
+   * - ``mixed``
+     - BENCH FAIL: channel 7's detect record (index byte 0xe5 against 0xf1), which the settling rule moves
+   * - the other nine runs
+     - pass
+
+On the mended RTL all twelve runs pass (17 of 17 items), with coverage of 98.1% of lines and 97.1% of
+branches and mutants caught at 93.3% and 90.0%, the same four survivors as before
+(``signoff run signoff/cashew_rx.toml --only lock,design,bench,coverage,mutants -j 10``, commit 0aa13d6's
+RTL and vectors). ``make bist-status-sim`` reports 27 bad captures in 48 runs on the RTL of commit a948872
+and none on the mended RTL. ``python3 model/fault_trials.py`` passes with the new seed of ``lowsnr``
+channel 0.
+
+Not covered by the bench: OFDM window moves and FSK boundary moves (the ``faults`` frames stay below the
+half-sample drift at which a window moves), FSK frames at a clock offset, preambles of 38 to 40 octets,
+and B = 16. These were checked in the model only.
