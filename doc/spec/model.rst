@@ -99,8 +99,9 @@ it.
    * - Clipping
      - none. Generation stops if a sample would clip.
 
-FSK frames stay within ±10 kHz because the FSK path integrates the phase difference with no carrier offset
-removal, and an offset near the 25 kHz deviation turns the bits of one sign into the other.
+FSK frames stay within ±10 kHz because the FSK path removes only the coarse offset of ``job_cfo``, which
+the rounding of the phase differences biases, and an offset near the 25 kHz deviation turns the bits of one
+sign into the other.
 
 Every draw comes from a fixed seed, so every file is reproduced exactly. The frame contents, start samples,
 SNRs, offsets and phases of a scenario come from ``numpy.random.default_rng(seed)`` in a fixed order, and

@@ -361,8 +361,9 @@ its start (phi = t), and the next sample otherwise, which is the first sample wh
    * - Property
      - Value
    * - Meaning
-     - the mean phase difference per sample over the window, the carrier offset that the demodulator
-       subtracts during bit integration
+     - the mean phase difference per sample over the window, which the demodulator subtracts during bit
+       integration. The phase differences are rounded to pi/16 before the sum, so this is a coarse and
+       biased estimate of the carrier offset (59 to 63 units against a true 30.7 at 10 kHz in the model)
    * - Unit
      - (pi/16)/128, that is 1/128 of the LSB of the history word's phase difference (2 pi/4096 rad)
    * - Format

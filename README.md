@@ -19,7 +19,8 @@ the test pin map in [doc/test_pins.rst](doc/test_pins.rst), and the plan review 
 
 ## Results
 
-The figures below come from the build of commit 0c68f98 and its whole sign-off run (the eleventh, at commit
+The figures below describe the last laid-out build, whose RTL is that of commit a948872. The RTL has
+changed since (Status), and no build of the present RTL has been signed off. They come from the build of commit 0c68f98 and its whole sign-off run (the eleventh, at commit
 d0ca8c9, [runs/signoff_eleventh.rst](runs/signoff_eleventh.rst), figures in [runs/signoff.csv](runs/signoff.csv)),
 unless the source column names another. The build was made from an empty build folder in a fresh clone:
 `make place` at commit b00890a (23:30 to 23:49, 8 flow and 12 router threads), `make all handoff` at commit
@@ -59,7 +60,38 @@ that had already run, so the folder holds a clean build of commit 0c68f98.
 
 ## Status
 
-The design is **not signed off**. The eleventh whole sign-off run, on the build of commit 0c68f98, ends
+The design is **not signed off**, and the RTL at this commit has **not been laid out and signed off**.
+The commits after a948872 mend eleven faults of the receiver and its test logic, each with a test that fails
+on the RTL of commit a948872 and passes on the mended RTL
+([runs/receiver_fixes.rst](runs/receiver_fixes.rst)):
+
+- **Frame tails.** A fall of the pass gain keeps the gain from before it for 12 passes, so the end of a
+  frame is no longer scaled as noise and raises no detection that loses the next frame on the channel.
+  The settling count also advances on a level 2 or more below G, as the rule says.
+- **New bursts.** A rise of the pass gain by an octave ends a decided track or an SFD hunt, so a false
+  detection on a DC offset, a tone or a frame's tail no longer blinds the channel to the next frame. A hunt
+  follows an FSK preamble of any length to its SFD.
+- **Jobs for a busy channel** are dropped at once with status record 1/1 and no longer hold the jobs of
+  the other channels.
+- **Transmitter clock offset.** The OFDM windows and a tone phase slope follow the drift taken from the
+  carrier offset, and the FSK bit boundaries follow an edge timing loop, so long frames are received at
+  the accepted offsets.
+- **Test logic.** Test-Logic-Reset clears the refused flag, a BIST_START made with `rst_n` low is refused,
+  the BIST run state crosses to TCK as a code in which one bit changes at a time, and the clock gates take
+  `scan_en` alone as their test enable, so capture tests their enables.
+- **SPI read timing.** The mission constraints bound the SPI inputs and `spi_miso` with the clock insertion
+  counted, and `make check-spi-read` holds the read timing at the pins to them (estimates from the Liberty
+  view of the build of commit 0c68f98 until a new layout is signed off).
+
+The specification and the interface now also state the rules that a reader could not settle before, among
+them the FSK reference taps' sampling, the mode decision under a one-mode search, the `job_cfo` CORDIC and
+the BIST request rules across resets. The bench has a twelfth run, `faults`. All twelve runs pass (17 of 17
+items), with 98.1% of lines and 97.1% of branches covered and mutants caught at 93.3% and 90.0% (the same
+four traced survivors), in `signoff run signoff/cashew_rx.toml --only lock,design,bench,coverage,mutants`
+at commit 0aa13d6.
+
+The sections below describe the last laid-out build, that of commit 0c68f98, whose RTL is that of commit
+a948872. The eleventh whole sign-off run, on the build of commit 0c68f98, ends
 **SIGNOFF OPEN**: 29 checks pass, among them slack, clocks, DRC, LVS, antenna, routing, IR drop, power,
 equivalence, the RTL comparison, gate-level simulation, crossings, structure, mutants, coverage, the rebuilt
 hand-off views and the die-area goal. One check is open, on its row in [signoff/pending](signoff/pending):
@@ -127,13 +159,16 @@ Closed in release 1.2 and held in this build:
 
 Open:
 
+- the layout and the whole sign-off run of the present RTL. Placement trials of the merged RTL found the
+  new logic on paths that missed by up to 2.16 ns with ideal clocks (the demodulator's busy lookup and
+  context length, the detector's hunt cut, the gain update and the capture unit's `pop` enable); each was
+  given a register stage or a shorter enable ([runs/receiver_fixes.rst](runs/receiver_fixes.rst)).
 - the 18 output bond pads on the 10 pF board load: `[[timing.macro_pin]]` refuses bond pad pins, which are
   neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name, last on the build of
   commit dc0852c), so the row's reason starts with `tool:`. `scripts/check_bond_pads.py`
   (`make check-bond-pads`) stands in.
-- the release run on this build (`make release` after the eleventh whole run, which recorded its figures
-  in [runs/signoff.csv](runs/signoff.csv)) has not been made; until it is, release 1.2 stays the declared
-  release and this build is its successor's candidate.
+- the release run on the build of commit 0c68f98 was not made, and that build's folder is gone; the next
+  release will be a build of the present RTL. Release 1.2 stays the declared release.
 - each of the ten worst setup paths (+0.410 to +0.433 ns) runs from the correlator's `seen_ch[2]` to a gain
   register of channel 3 through two short fanout trees of `sg13g2_buf_1` and `buf_2` (seven buffers, four
   stages in a row with an inverter, within 239 um). No path of the ten worst rests on a tree that spans
@@ -145,8 +180,10 @@ the RTL comparison, commits 6126da4 and 1ce2449 for the fourth and fifth whole r
 commits 5dc8998 (capture hold copies) and c11c318 (correlator `start_ok`, proved equal to the one before by
 Yosys `equiv_induct`) for release 1.1's worst path and a placement trial's. Commit f00c039 (copies of the
 FFT's phase flags and bank select and of the Viterbi decoder's hold) is the sixth, for release 1.2's ten
-worst paths, and `make equiv-rtl` proves `rx_fft`, `rx_viterbi` and `rx_core` equal to those of commit
-5f67089.
+worst paths, and `make equiv-rtl` proves `rx_fft`, `rx_viterbi` and `rx_core` of commit a948872 equal to
+those of commit 5f67089. The receiver fixes after commit a948872 change `rx_fft`, `rx_core` and the units
+that the proof holds unchanged, so `make equiv-rtl` runs at commit a948872 and fails on later commits; it is
+outside the build and CI.
 
 The project's own checks on the same build (`make own-checks`, run beside the whole run) pass 11 of 11: the
 clock figures, the chain check, the bond pad nets, the slew check, the antennas at macro edges, and the
@@ -158,6 +195,33 @@ views, and the six simulations passed.
 
 Listed weaknesses:
 
+- the bench does not move an OFDM window or an FSK bit boundary: the `faults` frames stay below the half
+  sample of drift at which a window moves, and FSK frames at a clock offset, preambles of 38 to 40 octets
+  and B = 16 were checked in the model only;
+- the OFDM drift rule takes the carrier at 868 MHz, so a receiver on 902 to 928 MHz sees a 4 to 7% error
+  in the drift, and long frames at high offsets far from 868 MHz are lost (doc/spec/demod.rst);
+- the FSK `job_cfo` is the mean of the phase difference after rounding to pi/16, which is a poor carrier
+  estimate (59 to 63 units at 42 dB SNR for a true 30.7), so the FSK path still accepts only 10 kHz;
+- the detector counts an FSK PSDU's bits on nominal boundaries, so a slow transmitter's frame can end up to
+  10 samples after its channel searches again;
+- a false detection less than 2 B + 64 results before a frame still loses that frame, since a track that
+  has not decided its mode is kept; DC and tone channels raise extra detect records between frames, and
+  without a new burst a hunt on such a channel still keeps it from searching for 4,000 samples;
+- with the settling rule as specified, G can settle while the level still falls, and a weaker frame close
+  behind a stronger one can lose its detection (1 of 150 such pairs at B = 8 in the model);
+- noise alone reached m of 954 and 981 at B = 8 with other seeds than those of the search chapter's
+  figure of 882, so the margin to the reset thresholds is smaller than stated there;
+- `model/chip.py` stops on a job that arrives while its channel's frame may or may not have ended, a
+  window it derives from the pass schedule and the step lengths and not from the RTL, and without the
+  clock drift's few samples;
+- the model sends no header for an uncoded FSK frame with L = 0, while the RTL sends its 2-octet header
+  (the decoder chapter follows the RTL); no bench case has such a frame;
+- `rx_host` holds one status record for each source, so a second record from the same source before the
+  first leaves (several overruns in a row) is dropped and counted in LOST_COUNT;
+- a BIST request accepted just before `rst_n` falls reads afterwards as an aborted run, not as refused, and
+  a TCK capture within a few ns of `rst_n` falling could catch the TAP's copy of done and the results on
+  their separate reset trees; `make bist-status-sim` finds the end-of-run race by chance of its seed (three
+  times with seed 3), while it finds the reset case every time;
 - the capture unit's core-domain logic spreads over 2 mm of the 110 um west strip (FIFO read pointers at
   the south, slot counter and CORDIC at the north), so its `pop` enable was -0.971 ns at the placement of
   the build of commit f9a8c01; this build's placement meets timing (+0.380 ns), which was not traced to
@@ -195,10 +259,9 @@ vector files equal to the model's.
 
 ## Releases
 
-**Release 1.3 candidate.** The build of commit 0c68f98 (the eleventh whole run: SIGNOFF OPEN on the bond
-pads' `tool:` row alone, own checks 11 of 11) closes release 1.2's core clock insertion miss. Its release run
-(`make release`, which compares its figures with the eleventh run's in `runs/signoff.csv`) has not been made,
-so it is not declared.
+**The build of commit 0c68f98** (the eleventh whole run: SIGNOFF OPEN on the bond pads' `tool:` row alone,
+own checks 11 of 11) closed release 1.2's core clock insertion miss, but its release run was not made and it
+is not declared. The RTL has changed since, so the next release will be a build of the present RTL.
 
 **Release 1.2** (tag `v1.2`) is the declared release: the build of commit dc0852c, with the hand-off views
 of commit e822d46 and the records of the commit that declares it ([runs/signoff_tenth.rst](runs/signoff_tenth.rst)).
@@ -225,8 +288,8 @@ exactly, but was not declared, because three slow-corner slew misses lay under t
 1.0 was the build of commit d511e0c ([runs/signoff_sixth.rst](runs/signoff_sixth.rst)).
 
 `make test` (the CI command) passed on clean clones with an empty home of commits e822d46 (701 s) and
-0e6ce8e (438 s), the commit that declares release 1.2, and of commit 0c68f98 (600 s), the flow of the
-release 1.3 candidate; the commits after it change hand-off views and records only.
+0e6ce8e (438 s), the commit that declares release 1.2, of commit 0c68f98 (600 s), the flow of the last
+laid-out build, and of commit a948872 (about 12 minutes, on a fresh machine).
 
 ## Building
 
