@@ -409,8 +409,8 @@ because its window must hold at least 2,000 samples for the rate figure.
      - 1,520
      - 2.0
    * - ``jtag``
-     - 247
-     - 0.3
+     - 354
+     - 0.4
    * - ``spi``
      - 2,789
      - 3.8
@@ -424,14 +424,14 @@ because its window must hold at least 2,000 samples for the rate figure.
      - 47
      - 0.1
    * - ``faults``
-     - 9,813
-     - 11.9
+     - 9,663
+     - 10.6
 
-The times come from the run ``signoff run signoff/cashew_rx.toml --only design,bench -j 2`` on commit
-9d025de, with two runs side by side on a shared machine. Its figure for all twelve runs on the RTL
-(``rtl_simulation_s``) was 34.5 s against the limit of 40 s, and it moves with the load of the machine.
-The ``faults`` run failed there at its end, as ``signoff/pending`` says, and a run that passes takes
-about as long.
+The times of the ``jtag`` and ``faults`` runs come from the run ``signoff run signoff/cashew_rx.toml
+--only lock,design,bench,coverage,mutants -j 6`` on the RTL of commit 5b5f72b, whose figure for all twelve
+runs on the RTL (``rtl_simulation_s``) was 31.2 s against the limit of 40 s. The others come from the run
+``signoff run signoff/cashew_rx.toml --only design,bench -j 2`` on commit 9d025de, which took 34.5 s with
+two runs side by side on a shared machine. The figure moves with the load of the machine.
 
 Coverage
 ~~~~~~~~
