@@ -131,3 +131,40 @@ channel 0.
 Not covered by the bench: OFDM window moves and FSK boundary moves (the ``faults`` frames stay below the
 half-sample drift at which a window moves), FSK frames at a clock offset, preambles of 38 to 40 octets,
 and B = 16. These were checked in the model only.
+
+Timing at placement
+-------------------
+
+Each placement below was made by ``make place NUM_CORES=8`` in one build folder, with placement parasitics
+and ideal clocks at the slow corner (``reports/place_timing.rpt`` and ``make path-table-place``). The new
+logic first stood on four paths that the RTL could shorten, and each was given a register stage or a
+shorter enable before the flow went on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Commit
+     - Setup WNS, func
+     - Worst paths and the change that followed
+   * - cafc0dc
+     - -3.958 ns
+     - The new SPI input bound also reached the bond pad of ``spi_miso`` (3.0 ns against 6.96 ns), so it
+       now ends at register data pins. The context length registers missed by 2.079 ns through the busy
+       lookup (``step_ch`` and ``ctx_active`` by ``job_ch``) into the take enables, so the busy flag is
+       registered with the ready flag. The hunt cut registers missed by 1.02 ns through the mode decision,
+       so the cut request is registered and disarmed at the detection instead.
+   * - 55d4043
+     - -2.018 ns
+     - ``finish_left`` hung on the fanout tree of ``step_mode``, which the drift updates had grown, so the
+       consumed bits and the drift enable became step registers of their own.
+   * - 0aa13d6
+     - -2.159 ns
+     - The capture sample registers took ``pop`` from the capture hold copy through the FIFO's empty flag
+       over 2,468 um, and the gain update ran 25 levels from ``seen_ch`` into the lag registers. The
+       sample registers now load while the slot counter idles, and the channel's gain state is fetched
+       with its level.
+   * - 5b5f72b
+     - -0.598 ns (TNS -21.8 ns)
+     - The detector's ``r3_ref_code`` is the worst, as in earlier builds' placements, and the flow goes on
+       from here.

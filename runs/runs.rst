@@ -354,6 +354,42 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - not routed
      -
      -
+   * - Placement of the merged receiver fixes (receiver_fixes.rst)
+     - cafc0dc
+     - detailed placement
+     - -3.958 (SPI input bound at a bond pad), -2.079 (demodulator busy lookup)
+     - -210.7
+     - -0.538
+     - not routed
+     -
+     -
+   * - Placement after the busy flag and hunt cut registers
+     - 55d4043
+     - detailed placement
+     - -2.018 (demodulator context length behind ``step_mode``), -1.27 (capture ``pop`` enable)
+     - -157.3
+     - -0.555
+     - not routed
+     -
+     -
+   * - Placement after the step registers of the demodulator
+     - 0aa13d6
+     - detailed placement (``make path-table-place``)
+     - -2.159 (capture ``pop`` enable), -0.650 (gain update), -0.643 (demodulator)
+     - not read
+     - not read
+     - not routed
+     -
+     -
+   * - Placement of the gain state fetch and the capture sample enable
+     - 5b5f72b
+     - detailed placement, then the flow on
+     - -0.598 (detector ``r3_ref_code``)
+     - -21.8
+     - -0.531
+     -
+     -
+     -
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global
