@@ -166,5 +166,5 @@ shorter enable before the flow went on.
        with its level.
    * - 5b5f72b
      - -0.598 ns (TNS -21.8 ns)
-     - The detector's ``r3_ref_code`` is the worst (a path through the mode decision), and the flow goes on
+     - The detector's ``r3_ref_code`` is the worst (the result stage's reference level), and the flow goes on
        from here.
