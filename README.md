@@ -307,7 +307,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy
 | `make handoff` | Hand-off views of the final build in `build/cashew_rx/handoff/`: the GDS, a LEF abstract, Liberty models in func mode and SPEF at the slow, typical and fast corners, the netlist with and without supply pins, SDC for each mode with propagated clocks, and the test pin map tables |
 | `make handoff-commit` | Copies the LEF, Liberty and SDC views to `handoff/` and the pin map tables to `doc/`, where sign-off compares them with the rebuilt ones |
 | `make handoff-check`, `make handoff-check-bad` | Reads every view back in OpenROAD or OpenSTA and compares the slack of each mode and corner with a whole sign-off run (`HANDOFF_REFERENCE`, by default `build/signoff/whole/report.json`), then the same check on a wrong Liberty arc and a truncated SPEF |
-| `make equiv-rtl`, `make equiv-rtl-bad` | Proves the modules changed for the FFT and Viterbi control copies equal to those of commit 5f67089 with Yosys (`scripts/equiv_rtl.sh`), then the same proof on an FFT and a core with a planted fault, which must fail |
+| `make equiv-rtl`, `make equiv-rtl-bad` | At commit a948872: proves the modules changed for the FFT and Viterbi control copies equal to those of commit 5f67089 with Yosys (`scripts/equiv_rtl.sh`), then the same proof on an FFT and a core with a planted fault, which must fail. Later commits change these modules, so the proof fails there; it is outside the build and CI |
 | `make path-table-place` | The worst setup paths of func and bist on the detailed placement with estimated parasitics and ideal core clocks (`PLACE_PATH_COUNT` a mode) |
 | `make path-table` | The ten worst setup paths of func and bist at the slow corner and the five worst hold paths at the fast corner, with their logic cells, buffer runs and place, on the parasitics of the whole sign-off run (logs `path_table_*.log` of the build folder) |
 | `make eco-round-check`, `make eco-round-check-bad` | Times each ECO round's input database with the round's own SPEF, as its repair sessions read it, in every mode at the slow and fast corners, and compares the worst setup and hold with a sign-off run on that database (`--only slack`, in `eco_check/` of the build folder), within 2% of the core period; then the same check on the second round with the first round's SPEF |
