@@ -128,9 +128,9 @@ commit 5b5f72b with the vectors of commit 0aa13d6). ``make bist-status-sim`` rep
 and none on the mended RTL. ``python3 model/fault_trials.py`` passes with the new seed of ``lowsnr``
 channel 0.
 
-Not covered by the bench: OFDM window moves and FSK boundary moves (the ``faults`` frames stay below the
-half-sample drift at which a window moves), FSK frames at a clock offset, preambles of 38 to 40 octets,
-and B = 16. These were checked in the model only.
+The 1,000-octet frames of channels 0 and 1 pass half a sample of drift near their end, so each moves its
+window once (counted in the model). Not covered by the bench: FSK boundary moves, FSK frames at a clock
+offset, preambles of 38 to 40 octets, and B = 16. These were checked in the model only.
 
 Timing at placement
 -------------------

@@ -1045,7 +1045,7 @@ module cashew_rx_tb;
     load_case("faults");
     power_up();
     note("long frames at 40 ppm, gain staircase, colliding STF, frame tails, DC and tone, long FSK preambles");
-    play_case(50.0, 11000.0);
+    play_case(50.0, 12000.0);
     spi_read(REG_IRQ_STATUS, data);
     if (data[3] !== 1'b0) fail("IRQ_STATUS has bit 3 (sample lost) set after the frames");
     end_step("frames past the search, scheduling and timing faults");
@@ -1727,7 +1727,7 @@ module cashew_rx_tb;
         test_load();
       end
       "faults": begin
-        watchdog_us = 11500.0;
+        watchdog_us = 12500.0;
         test_faults();
       end
       "bist": begin

@@ -141,7 +141,7 @@ Scenarios
        that no detection is found from any of them.
    * - ``faults``
      - 31
-     - 12,800
+     - 15,200
      - Frames that the search, the job scheduling and transmitter clock offsets can lose, one kind on each
        channel, at noise levels of 4 to 20 LSB (table in the verification chapter)
 

@@ -213,7 +213,7 @@ Each run is selected with ``+test=NAME``. The sample rate of the workload run is
        IDCODE reads correctly.
      - Test mode clocking (Clocks and resets)
    * - ``faults``
-     - The ``faults`` scenario (12,800 samples a channel, table below)
+     - The ``faults`` scenario (15,200 samples a channel, table below)
      - Every stream and counter equals the model, and IRQ_STATUS bit 3 reads 0 at the end. The scenario
        is strict, so the model receives every frame of it as sent.
      - Frame tails, the pass gain settling count, jobs of a busy channel, DC and tones, long FSK
@@ -313,10 +313,12 @@ clip.
      - Covers
    * - 0, 1
      - 4
-     - An 800-octet QPSK frame at 300 from sample 300, sent by a transmitter whose clock is 40 ppm fast
+     - A 1,000-octet QPSK frame at 300 from sample 300, sent by a transmitter whose clock is 40 ppm fast
        (channel 0) or slow (channel 1), with the carrier offset that comes with it (+34.72 and
        -34.72 kHz)
-     - Symbol windows of a long frame under a timing drift, which reaches 0.47 samples at the frame's end
+     - Symbol windows of a long frame under a timing drift. The drift passes half a sample near symbol 78
+       of 84, so each frame's window moves by one sample once, earlier on channel 0 and later on
+       channel 1, and the tone slope carries the rest
    * - 2
      - 6
      - A 500 kHz tone of 285 over samples 300 to 779, then a 10-octet BPSK frame at the tone's last level.

@@ -195,9 +195,9 @@ views, and the six simulations passed.
 
 Listed weaknesses:
 
-- the bench does not move an OFDM window or an FSK bit boundary: the `faults` frames stay below the half
-  sample of drift at which a window moves, and FSK frames at a clock offset, preambles of 38 to 40 octets
-  and B = 16 were checked in the model only;
+- the bench moves each drifting OFDM frame's window once (the `faults` frames at 40 ppm pass half a
+  sample near their end) but never an FSK bit boundary: FSK frames at a clock offset, preambles of 38 to
+  40 octets and B = 16 were checked in the model only;
 - the OFDM drift rule takes the carrier at 868 MHz, so a receiver on 902 to 928 MHz sees a 4 to 7% error
   in the drift, and long frames at high offsets far from 868 MHz are lost (doc/spec/demod.rst);
 - the FSK `job_cfo` is the mean of the phase difference after rounding to pi/16, which is a poor carrier
