@@ -26,20 +26,6 @@ module bist_sim_tb;
     $fatal(1);
   end
 
-  // Load an instruction from Run-Test/Idle and return there
-  task automatic load_instruction(input logic [3:0] instruction);
-    logic tdo;
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    for (int index = 0; index < 4; index++) begin
-      tap_step(index == 3, instruction[index], tdo);
-    end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-  endtask
-
   // Capture and shift a data register from Run-Test/Idle, bit 0 first, and return there
   task automatic scan_data(input int length, input logic [STATUS_BITS-1:0] data_in,
                            output logic [STATUS_BITS-1:0] data_out);

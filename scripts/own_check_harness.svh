@@ -140,4 +140,18 @@
     @(posedge jtag_tck);
     tdo = jtag_tdo;
   endtask
+
+  // Load an instruction from Run-Test/Idle and return there
+  task automatic load_instruction(input logic [3:0] instruction);
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int index = 0; index < 4; index++) begin
+      tap_step(index == 3, instruction[index], tdo);
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
 `endif
