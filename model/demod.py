@@ -345,6 +345,9 @@ def demod_frame(words, job, fec, written=None):
         return [status(frame.ch, STATUS_LOST, LOST_OVERWRITTEN)]
 
     if job["mode"] == 1:
+        # An uncoded frame with L = 0 has no bits, and the chip still sends its header.
+        if fsk_bit_count(job["length"], job["coded"]) == 0:
+            return [{"ch": frame.ch, "type": "header", "bytes": [job["phr"] >> 8 & 0xFF, job["phr"] & 0xFF]}]
         items, _ = demod_items(words, job)
         return fec.decode_payload(items, job)
 

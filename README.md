@@ -214,8 +214,9 @@ Listed weaknesses:
 - `model/chip.py` stops on a job that arrives while its channel's frame may or may not have ended, a
   window it derives from the pass schedule and the step lengths and not from the RTL, and without the
   clock drift's few samples;
-- the model sends no header for an uncoded FSK frame with L = 0, while the RTL sends its 2-octet header
-  (the decoder chapter follows the RTL); no bench case has such a frame;
+- an uncoded FSK frame with L = 0 runs one block of 32 bits in the RTL (its block length wraps from 0),
+  reading history words that are not yet written, before the decoder drops its output and sends the
+  2-octet header, which the model also sends; no bench case has such a frame;
 - `rx_host` holds one status record for each source, so a second record from the same source before the
   first leaves (several overruns in a row) is dropped and counted in LOST_COUNT;
 - a BIST request accepted just before `rst_n` falls reads afterwards as an aborted run, not as refused, and
