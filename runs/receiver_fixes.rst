@@ -121,10 +121,9 @@ vectors, was run on the RTL of commit a948872 (``signoff run signoff/cashew_rx.t
    * - the other nine runs
      - pass
 
-On the mended RTL all twelve runs pass (17 of 17 items), with coverage of 98.1% of lines and 97.1% of
+On the mended RTL all twelve runs pass (17 of 17 items), with coverage of 98.3% of lines and 97.3% of
 branches and mutants caught at 93.3% and 90.0%, the same four survivors as before
-(``signoff run signoff/cashew_rx.toml --only lock,design,bench,coverage,mutants -j 6``, on the RTL of
-commit 5b5f72b with the vectors of commit 0aa13d6). ``make bist-status-sim`` reports 27 bad captures in 48 runs on the RTL of commit a948872
+(``signoff run signoff/cashew_rx.toml --only lock,design,bench,coverage,mutants -j 6`` at commit ded3a1b). ``make bist-status-sim`` reports 27 bad captures in 48 runs on the RTL of commit a948872
 and none on the mended RTL. ``python3 model/fault_trials.py`` passes with the new seed of ``lowsnr``
 channel 0.
 

@@ -426,12 +426,14 @@ because its window must hold at least 2,000 samples for the rate figure.
      - 47
      - 0.1
    * - ``faults``
-     - 9,663
-     - 10.6
+     - 11,463
+     - 14.0
 
-The times of the ``jtag`` and ``faults`` runs come from the run ``signoff run signoff/cashew_rx.toml
---only lock,design,bench,coverage,mutants -j 6`` on the RTL of commit 5b5f72b, whose figure for all twelve
-runs on the RTL (``rtl_simulation_s``) was 31.2 s against the limit of 40 s. The others come from the run
+The time of the ``jtag`` run comes from the run ``signoff run signoff/cashew_rx.toml --only
+lock,design,bench,coverage,mutants -j 6`` on the RTL of commit 5b5f72b, whose figure for all twelve runs on
+the RTL (``rtl_simulation_s``) was 31.2 s against the limit of 40 s. The ``faults`` run, with its longer case
+of commit ded3a1b, comes from the same command at that commit, where the figure was 40.8 s with a detailed
+route of 12 threads running beside it. The others come from the run
 ``signoff run signoff/cashew_rx.toml --only design,bench -j 2`` on commit 9d025de, which took 34.5 s with
 two runs side by side on a shared machine. The figure moves with the load of the machine.
 

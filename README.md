@@ -86,9 +86,10 @@ on the RTL of commit a948872 and passes on the mended RTL
 The specification and the interface now also state the rules that a reader could not settle before, among
 them the FSK reference taps' sampling, the mode decision under a one-mode search, the `job_cfo` CORDIC and
 the BIST request rules across resets. The bench has a twelfth run, `faults`. All twelve runs pass (17 of 17
-items), with 98.1% of lines and 97.1% of branches covered and mutants caught at 93.3% and 90.0% (the same
+items), with 98.3% of lines and 97.3% of branches covered and mutants caught at 93.3% and 90.0% (the same
 four traced survivors), in `signoff run signoff/cashew_rx.toml --only lock,design,bench,coverage,mutants`
-on the RTL of commit 5b5f72b (31.2 s for the twelve runs).
+at commit ded3a1b. The twelve runs took 40.8 s there, with a detailed route of 12 threads beside them, and
+31.2 s with the shorter `faults` case of commit 0aa13d6 on a lighter load.
 
 The sections below describe the last laid-out build, that of commit 0c68f98, whose RTL is that of commit
 a948872. The eleventh whole sign-off run, on the build of commit 0c68f98, ends
