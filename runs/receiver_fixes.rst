@@ -101,9 +101,9 @@ Tests
 The bench has a twelfth run, ``faults`` (doc/spec/verification.rst), whose channels carry the inputs
 above, and the ``jtag`` run has two new steps. The item 9 crossing is checked by ``make bist-status-sim``
 (RTL with synchronizers that resolve late at random), and the gate wiring by the stitching stage and
-``make check-scan`` (bad input ``make scan-gate-bad``). The bench of commit 0aa13d6, with its tests and
+``make check-scan`` (bad input ``make scan-gate-bad``). The bench of commit a184bd4, with its tests and
 vectors, was run on the RTL of commit a948872 (``signoff run signoff/cashew_rx.toml --only design,bench
--j 4``). A failing run stops at its first wrong record:
+-j 4``). A failing run stops at its first wrong record, and the run ends on the host port's byte count:
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,8 @@ vectors, was run on the RTL of commit a948872 (``signoff run signoff/cashew_rx.t
    * - Run
      - Result on the RTL of commit a948872
    * - ``faults``
-     - BENCH FAIL: channel 0, byte 781 of the 800-octet payload of the +40 ppm frame
+     - BENCH FAIL: channel 0, byte 773 of the 1,000-octet payload of the +40 ppm frame (0x42 against
+       0x8e), and 2,312 host bytes against 2,392
    * - ``jtag``
      - BENCH FAIL: busy 0, done 0 and refused 0 after a request that left Update-DR in reset, expected
        refused 1
