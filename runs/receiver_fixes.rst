@@ -168,3 +168,30 @@ shorter enable before the flow went on.
      - -0.598 ns (TNS -21.8 ns)
      - The detector's ``r3_ref_code`` is the worst (the result stage's reference level), and the flow goes on
        from here.
+
+Build and early sign-off
+------------------------
+
+``make all handoff NUM_CORES=8`` from an empty build folder at commit 5b5f72b (18:19) went through global
+route with 0 overflow and -0.040 ns of setup at the slow corner, detailed route with 0 violations and three
+ECO rounds, whose inputs read -0.061, -0.005 and -0.508 ns of setup in func at the slow corner on their own
+extraction (host outputs aside), each repaired to 0. The port bypass stage moved the ``spi_miso`` gate's
+input ahead of a hold delay cell on the ``spi_cs_n`` trunk (-1.173 ns before), the clock sink stage moved
+nothing, and the antenna buffer stage found no violating pin. The final database was written at 21:30 and
+the GDS at 21:35.
+
+``signoff run signoff/cashew_rx.toml --only slack,routing,antenna -j 6`` on that database::
+
+   PASS  antenna      1 of 1 items passed, 69 s
+   FAIL  slack        96 of 99 items passed, 319 s
+           fail setup/func/slow_1p08V_125C: -0.46015 ns (at least 0), spi_cs_n to
+           u_core/u_spi/u_pad_sync/meta[1]$_DFF_PN1_/D; 1 of 15053 endpoints miss, by 0.4601 ns in all
+   PASS  routing      6 of 6 items passed, 482 s
+
+The same endpoint fails in bist and jtag. The new 3.0 ns set-up bound of the SPI inputs sees the hold
+delay cell that an ECO round's test session put on the ``spi_cs_n`` trunk, which the old one-period bound
+let through. The port bypass stage mends only input-to-output paths, so the next build needs the stage, or
+the test sessions, to keep such cells off the SPI inputs' register paths. Every other endpoint meets setup,
+the typical and fast corners read +0.866 and +1.563 ns, and hold is met everywhere (+0.043 ns worst, fast
+corner, shift and capture). The routed wire is 7.061 m with 796,005 vias. DRC, LVS, power, IR drop, the
+other sign-off checks, the own checks and the hand-off views were not run on this build.

@@ -381,15 +381,16 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - not routed
      -
      -
-   * - Placement of the gain state fetch and the capture sample enable
+   * - Build of the receiver fixes, sign-off of slack, routing and antenna only (receiver_fixes.rst)
      - 5b5f72b
-     - detailed placement, then the flow on
-     - -0.598 (detector ``r3_ref_code``)
-     - -21.8
-     - -0.531
-     -
-     -
-     -
+     - GDS; sign-off slack fails on one endpoint (``spi_cs_n`` to its synchronizer, -0.460 behind a hold
+       delay cell), routing and antenna pass
+     - -0.460 (signed off, that endpoint alone); -0.040 at global route; -0.598 at placement
+     - -0.460
+     - +0.043 (every mode)
+     - 0
+     - not run
+     - not read
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global

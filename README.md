@@ -163,7 +163,21 @@ Open:
 - the layout and the whole sign-off run of the present RTL. Placement trials of the merged RTL found the
   new logic on paths that missed by up to 2.16 ns with ideal clocks (the demodulator's busy lookup and
   context length, the detector's hunt cut, the gain update and the capture unit's `pop` enable); each was
-  given a register stage or a shorter enable ([runs/receiver_fixes.rst](runs/receiver_fixes.rst)).
+  given a register stage or a shorter enable ([runs/receiver_fixes.rst](runs/receiver_fixes.rst)). A
+  build of commit 5b5f72b (no flow input has changed since) was started with `make all handoff
+  NUM_CORES=8` from an empty build folder at 18:19. Placement read -0.598 ns (TNS -21.8 ns, ideal clocks),
+  global route -0.040 ns with 0 overflow, and detailed route ended with 0 violations. The first ECO round
+  read -0.061 ns setup and -0.332 ns hold on its extracted input (func, slow corner, host outputs aside)
+  and repaired both; the second read -0.005 ns and 0.000 ns. The flow wrote the final database at 21:30
+  and the GDS at 21:35, and was writing the hand-off views at this stop. A sign-off run of three checks on
+  that database (`signoff run signoff/cashew_rx.toml --only slack,routing,antenna -j 6`, from 21:31)
+  passed routing (0 router violations, 7.061 m of wire, 796,005 vias) and antenna, and failed slack on one
+  endpoint of 15,053: `spi_cs_n` to the SPI pad synchronizer (`u_core/u_spi/u_pad_sync/meta[1]`) misses its
+  3.0 ns set-up bound by 0.460 ns in func, bist and jtag at the slow corner, through a hold delay cell that
+  an ECO round's test session put on the `spi_cs_n` trunk. Every other endpoint meets setup at the slow
+  corner, the typical and fast corners read +0.866 ns and +1.563 ns, and hold is met in every mode at
+  every corner (+0.043 ns worst). DRC,
+  LVS, the other sign-off checks, the own checks and the hand-off views of this build were not run.
 - the 18 output bond pads on the 10 pF board load: `[[timing.macro_pin]]` refuses bond pad pins, which are
   neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name, last on the build of
   commit dc0852c), so the row's reason starts with `tool:`. `scripts/check_bond_pads.py`
@@ -234,7 +248,12 @@ Listed weaknesses:
 - the ECO rounds' test sessions can put hold delay cells on the `spi_cs_n` trunk ahead of its branch to
   `spi_miso`, whose one-period bound only the mission constraints carry. In this build and the one before
   it the rounds did so; the port bypass stage after the rounds mends such an input-to-output path, but the
-  sessions still do not guard against it, and the stage does not act on a path that ends at a register;
+  sessions still do not guard against it, and the stage does not act on a path that ends at a register.
+  The mission constraints now hold the SPI inputs to a 3.0 ns set-up at their synchronizers, so such a
+  delay cell there shows at sign-off; in the build under way an ECO round's test session put
+  `hold17859` on the `spi_cs_n` trunk again (the port bypass stage moved `spi_miso`'s gate ahead of it,
+  from -1.173 ns), and the synchronizer path behind it misses its bound by 0.460 ns; the stage, or the
+  sessions, must also keep such cells off the SPI inputs' register paths;
 - the tree stage's timing repair reads the host bus outputs about 11 ns short with both corners loaded,
   and now leaves the clock nets alone, but it still spends its bounded setup passes on those paths; sign-off
   times them one corner at a time and passes them;
@@ -291,7 +310,8 @@ exactly, but was not declared, because three slow-corner slew misses lay under t
 
 `make test` (the CI command) passed on clean clones with an empty home of commits e822d46 (701 s) and
 0e6ce8e (438 s), the commit that declares release 1.2, of commit 0c68f98 (600 s), the flow of the last
-laid-out build, and of commit a948872 (about 12 minutes, on a fresh machine).
+laid-out build, of commit a948872 (about 12 minutes, on a fresh machine), and of commit ea53df8 (about
+10 minutes, beside an ECO round of the build), whose tests and RTL are those of this commit.
 
 ## Building
 
