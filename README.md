@@ -19,8 +19,8 @@ the test pin map in [doc/test_pins.rst](doc/test_pins.rst), and the plan review 
 
 ## Results
 
-The figures below describe the last laid-out build, whose RTL is that of commit a948872. The RTL has
-changed since (Status), and no build of the present RTL has been signed off. They come from the build of commit 0c68f98 and its whole sign-off run (the eleventh, at commit
+The figures below describe the last signed-off build, whose RTL is that of commit a948872. The RTL has
+changed since (Status), and the build of the present RTL has not been signed off. They come from the build of commit 0c68f98 and its whole sign-off run (the eleventh, at commit
 d0ca8c9, [runs/signoff_eleventh.rst](runs/signoff_eleventh.rst), figures in [runs/signoff.csv](runs/signoff.csv)),
 unless the source column names another. The build was made from an empty build folder in a fresh clone:
 `make place` at commit b00890a (23:30 to 23:49, 8 flow and 12 router threads), `make all handoff` at commit
@@ -60,7 +60,9 @@ that had already run, so the folder holds a clean build of commit 0c68f98.
 
 ## Status
 
-The design is **not signed off**, and the RTL at this commit has **not been laid out and signed off**.
+The design is **not signed off**. The RTL at this commit has been laid out to a GDS (the build of commit
+5b5f72b, Open below), but that build has had only a sign-off run of slack, routing and antenna, which fails
+on one SPI input path.
 The commits after a948872 mend eleven faults of the receiver and its test logic, each with a test that fails
 on the RTL of commit a948872 and passes on the mended RTL
 ([runs/receiver_fixes.rst](runs/receiver_fixes.rst)):
@@ -91,7 +93,7 @@ four traced survivors), in `signoff run signoff/cashew_rx.toml --only lock,desig
 at commit ded3a1b. The twelve runs took 40.8 s there, with a detailed route of 12 threads beside them, and
 31.2 s with the shorter `faults` case of commit 0aa13d6 on a lighter load.
 
-The sections below describe the last laid-out build, that of commit 0c68f98, whose RTL is that of commit
+The sections below describe the last signed-off build, that of commit 0c68f98, whose RTL is that of commit
 a948872. The eleventh whole sign-off run, on the build of commit 0c68f98, ends
 **SIGNOFF OPEN**: 29 checks pass, among them slack, clocks, DRC, LVS, antenna, routing, IR drop, power,
 equivalence, the RTL comparison, gate-level simulation, crossings, structure, mutants, coverage, the rebuilt
@@ -309,8 +311,8 @@ exactly, but was not declared, because three slow-corner slew misses lay under t
 1.0 was the build of commit d511e0c ([runs/signoff_sixth.rst](runs/signoff_sixth.rst)).
 
 `make test` (the CI command) passed on clean clones with an empty home of commits e822d46 (701 s) and
-0e6ce8e (438 s), the commit that declares release 1.2, of commit 0c68f98 (600 s), the flow of the last
-laid-out build, of commit a948872 (about 12 minutes, on a fresh machine), and of commit ea53df8 (about
+0e6ce8e (438 s), the commit that declares release 1.2, of commit 0c68f98 (600 s), the flow of the last signed-off
+build, of commit a948872 (about 12 minutes, on a fresh machine), and of commit ea53df8 (about
 10 minutes, beside an ECO round of the build), whose tests and RTL are those of this commit.
 
 ## Building
