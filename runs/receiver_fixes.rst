@@ -193,5 +193,10 @@ delay cell that an ECO round's test session put on the ``spi_cs_n`` trunk, which
 let through. The port bypass stage mends only input-to-output paths, so the next build needs the stage, or
 the test sessions, to keep such cells off the SPI inputs' register paths. Every other endpoint meets setup,
 the typical and fast corners read +0.866 and +1.563 ns, and hold is met everywhere (+0.043 ns worst, fast
-corner, shift and capture). The routed wire is 7.061 m with 796,005 vias. DRC, LVS, power, IR drop, the
-other sign-off checks, the own checks and the hand-off views were not run on this build.
+corner, shift and capture). The routed wire is 7.061 m with 796,005 vias. ``make handoff`` ended at 21:44,
+and ``make check-spi-read-build`` on its slow view passed with 36.110 ns from a falling SCLK edge to MISO
+and 43.871 ns from the eighth rising edge to bit 15, against 37.922 and 46.396 ns. That view's set-up of
+``spi_cs_n`` (2.734 ns falling) lies 0.73 ns below the 3.460 ns that sign-off reads on the same path, and
+the cause of that gap was not traced, so the check's pass does not stand against sign-off's fail. DRC, LVS,
+power, IR drop, the other sign-off checks, the other own checks and the read-back of the hand-off views
+were not run on this build, and its views are not committed.

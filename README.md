@@ -171,7 +171,11 @@ Open:
   global route -0.040 ns with 0 overflow, and detailed route ended with 0 violations. The first ECO round
   read -0.061 ns setup and -0.332 ns hold on its extracted input (func, slow corner, host outputs aside)
   and repaired both; the second read -0.005 ns and 0.000 ns. The flow wrote the final database at 21:30
-  and the GDS at 21:35, and was writing the hand-off views at this stop. A sign-off run of three checks on
+  and the GDS at 21:35, and `make handoff` ended at 21:44; its views are not committed (`make
+  handoff-commit`), so `handoff/` still holds those of the build of commit 0c68f98. From this build's own
+  slow view, `make check-spi-read-build` gives 36.110 ns from a falling SCLK edge and 43.871 ns to bit 15,
+  within its bounds, although its `spi_cs_n` set-up (2.734 ns) lies 0.73 ns below what sign-off reads on
+  that path (3.460 ns against 3.0 ns, below); the cause of that gap was not traced. A sign-off run of three checks on
   that database (`signoff run signoff/cashew_rx.toml --only slack,routing,antenna -j 6`, from 21:31)
   passed routing (0 router violations, 7.061 m of wire, 796,005 vias) and antenna, and failed slack on one
   endpoint of 15,053: `spi_cs_n` to the SPI pad synchronizer (`u_core/u_spi/u_pad_sync/meta[1]`) misses its
@@ -179,7 +183,8 @@ Open:
   an ECO round's test session put on the `spi_cs_n` trunk. Every other endpoint meets setup at the slow
   corner, the typical and fast corners read +0.866 ns and +1.563 ns, and hold is met in every mode at
   every corner (+0.043 ns worst). DRC,
-  LVS, the other sign-off checks, the own checks and the hand-off views of this build were not run.
+  LVS, the other sign-off checks, the own checks but the SPI read check, and the read-back of the hand-off
+  views were not run on this build.
 - the 18 output bond pads on the 10 pF board load: `[[timing.macro_pin]]` refuses bond pad pins, which are
   neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name, last on the build of
   commit dc0852c), so the row's reason starts with `tool:`. `scripts/check_bond_pads.py`
