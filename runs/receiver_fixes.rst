@@ -200,3 +200,5 @@ and 43.871 ns from the eighth rising edge to bit 15, against 37.922 and 46.396 n
 the cause of that gap was not traced, so the check's pass does not stand against sign-off's fail. DRC, LVS,
 power, IR drop, the other sign-off checks, the other own checks and the read-back of the hand-off views
 were not run on this build, and its views are not committed.
+
+``runs/layout.png`` now shows this build (``make layout-picture`` on its sealed GDS).

@@ -8,9 +8,10 @@ and the FSK preamble, a detector picks peaks and schedules frames, and one demod
 them. Detect events, headers and payload bytes leave on the east pads. The core clock is 118 MHz at the
 slow corner, with twelve SRAM macros and a 76-pad ring.
 
-![Routed chip, signal metals Metal2 to Metal5, build of commit 0c68f98](runs/layout.png)
+![Routed chip, signal metals Metal2 to Metal5, build of commit 5b5f72b (not signed off)](runs/layout.png)
 
-The placement of the same build, with the macros and the supply straps, is [runs/placement.png](runs/placement.png).
+The placement of the build of commit 0c68f98, with the macros and the supply straps, is
+[runs/placement.png](runs/placement.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the pins and registers are in
 [doc/interface.rst](doc/interface.rst), board and test integration in [doc/integration.rst](doc/integration.rst),
@@ -184,7 +185,9 @@ Open:
   corner, the typical and fast corners read +0.866 ns and +1.563 ns, and hold is met in every mode at
   every corner (+0.043 ns worst). DRC,
   LVS, the other sign-off checks, the own checks but the SPI read check, and the read-back of the hand-off
-  views were not run on this build.
+  views were not run on this build. The miss stands in [signoff/pending](signoff/pending), one row for each
+  of func, bist and jtag at the slow corner, with its figure; the layout picture above is of this build
+  (`make layout-picture`).
 - the 18 output bond pads on the 10 pF board load: `[[timing.macro_pin]]` refuses bond pad pins, which are
   neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name, last on the build of
   commit dc0852c), so the row's reason starts with `tool:`. `scripts/check_bond_pads.py`
