@@ -320,8 +320,9 @@ exactly, but was not declared, because three slow-corner slew misses lay under t
 
 `make test` (the CI command) passed on clean clones with an empty home of commits e822d46 (701 s) and
 0e6ce8e (438 s), the commit that declares release 1.2, of commit 0c68f98 (600 s), the flow of the last signed-off
-build, of commit a948872 (about 12 minutes, on a fresh machine), and of commit ea53df8 (about
-10 minutes, beside an ECO round of the build), whose tests and RTL are those of this commit.
+build, of commit a948872 (about 12 minutes, on a fresh machine), of commit ea53df8 (about
+10 minutes, beside an ECO round of the build), and of commit 020774e (about 9 minutes), whose tests, RTL and
+pending rows are those of this commit.
 
 ## Building
 
