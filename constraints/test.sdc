@@ -33,15 +33,6 @@ set tester_inputs [get_ports {smp_data[8] smp_data[9] smp_data[10] smp_data[11] 
   smp_data[22] smp_data[23] smp_frame smp_valid spi_sclk spi_cs_n spi_mosi jtag_tms jtag_tdi jtag_trst_n}]
 set_input_delay -clock clk_core -max [expr {0.45 * $test_period}] $tester_inputs
 set_input_delay -clock clk_core -min 0.0 $tester_inputs
-
-# The SPI inputs reach only their pad synchronizers, which the mission constraints bound to a 3.0 ns set-up
-# with the clock insertion counted (constraints/mission.sdc). A hold delay cell on these paths for the
-# tester's sake breaks that bound: on the build of commit 5b5f72b, cells that the ECO rounds' test sessions
-# put on the spi_cs_n trunk left it at -0.460 ns at the slow corner. The tester keeps their hold instead,
-# changing them no sooner than 10% of the period (4 ns) after the rising edge of clk_core at its pin, which
-# covers the test clock's insertion at its synchronizers (2.5 ns at the slow corner).
-set spi_tester_inputs [get_ports {spi_sclk spi_cs_n spi_mosi}]
-set_input_delay -clock clk_core -min [expr {0.10 * $test_period}] $spi_tester_inputs
 set tester_outputs [get_ports {host_tag[*] host_valid spi_miso irq jtag_tdo}]
 set_output_delay -clock clk_core -max [expr {0.45 * $test_period}] $tester_outputs
 set_output_delay -clock clk_core -min 0.0 $tester_outputs

@@ -493,9 +493,7 @@ asynchronous reset directly, bypassing the synchronizers. Eight chains run from 
    `Power-up and reset`_ before you use it.
 
 Drive every input so that it settles within 45% of the period (18 ns) after a rising edge of ``clk_core``
-at the pin and stays until the next rising edge. Change ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` no
-sooner than 4 ns after the rising edge: their synchronizers have no hold delay cells, since the mission
-bound of 3.0 ns leaves no room for them. Outputs are valid from 22 ns after a rising edge until the
+at the pin and stays until the next rising edge. Outputs are valid from 22 ns after a rising edge until the
 next rising edge, so strobe them in that window. Change ``scan_en`` just after a rising edge, because the
 flow bounds its paths inside the chip to 20 ns. ``jtag_tdo`` is held at 0 in test mode.
 

@@ -201,8 +201,7 @@ Tester timing
 ~~~~~~~~~~~~~
 
 The test clock is ``clk_core`` at 25 MHz, a period of 40 ns. Every timed tester pin has 45% of the period
-each way, taken at the pins against the rising edge of ``clk_core``, with a minimum delay of 0, except
-for the SPI inputs, whose minimum delay is 10% of the period (4 ns).
+each way, taken at the pins against the rising edge of ``clk_core``, with a minimum delay of 0.
 
 .. list-table::
    :header-rows: 1
@@ -214,9 +213,6 @@ for the SPI inputs, whose minimum delay is 10% of the period (4 ns).
    * - Inputs may change
      - 0 ns
      - Scan inputs, pattern inputs, ``scan_en``
-   * - SPI inputs may change
-     - 4 ns
-     - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
    * - Inputs must have settled
      - 18 ns
      - Scan inputs, pattern inputs, ``scan_en``
@@ -228,11 +224,8 @@ for the SPI inputs, whose minimum delay is 10% of the period (4 ns).
      - As above
 
 Strobe the outputs between 22 ns and 40 ns, and drive the inputs within 18 ns of the edge, holding them
-until the next rising edge. The SPI inputs reach only their pad synchronizers, whose paths the mission
-constraints bound to a 3.0 ns set-up (integration notes, Pin timing), so no hold delay cell may stand on
-them. The tester keeps their hold instead: it changes them no sooner than 4 ns after the rising edge,
-later than the test clock reaches the synchronizers (about 2.5 ns at the slow corner). The scan shift
-simulation of the final netlist drives each bit 18 ns after the rising edge and reads the outputs 5 ns before the next one. In the seventh whole sign-off run, on the build
+until the next rising edge. The scan shift simulation of the final netlist drives each bit 18 ns after
+the rising edge and reads the outputs 5 ns before the next one. In the seventh whole sign-off run, on the build
 of commit 097b552, the worst setup slack of any path in shift mode is 13.06 ns (slow corner) and the worst
 hold slack 0.050 ns (fast corner).
 

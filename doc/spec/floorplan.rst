@@ -438,9 +438,7 @@ RC, about 12% from nominal) and writes a SPEF. ``flow/eco_edit.tcl`` then runs, 
 - slow corner, test constraints (``constraints/test.sdc`` with test mode on and scan enable free): hold
   only. The flow constraints drop the pad paths of the scan modes (``constraints/flow.sdc``), so the hold
   from the tester's inputs, at 0 ns minimum input delay against some 3 ns of clock insertion, is repaired
-  here. The SPI inputs have 4 ns of minimum input delay in test mode, so that no delay cell lands on the
-  paths that the mission constraints bound to a 3.0 ns set-up (on the build of commit 5b5f72b, five such
-  cells left spi_cs_n to its synchronizer at -0.460 ns);
+  here;
 - fast corner, flow constraints: hold;
 - fast corner, test constraints: hold.
 

@@ -187,11 +187,7 @@ Open:
   LVS, the other sign-off checks, the own checks but the SPI read check, and the read-back of the hand-off
   views were not run on this build. The miss stands in [signoff/pending](signoff/pending), one row for each
   of func, bist and jtag at the slow corner, with its figure; the layout picture above is of this build
-  (`make layout-picture`). The cells were five `sg13g2_dlygate4sd3_1` (3.85 ns at the slow corner), put
-  there by the test sessions of all three ECO rounds to mend the hold from the tester's input at 0 ns
-  minimum delay, and they left that hold 0.490 ns over its need. The test constraints now give the three
-  SPI inputs 4 ns (10% of the test period) of minimum input delay, which the tester chapter states, so the
-  test sessions need no cell on them; the ECO rounds and the stages after them are being run again.
+  (`make layout-picture`).
 - the 18 output bond pads on the 10 pF board load: `[[timing.macro_pin]]` refuses bond pad pins, which are
   neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name, last on the build of
   commit dc0852c), so the row's reason starts with `tool:`. `scripts/check_bond_pads.py`
