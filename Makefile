@@ -124,7 +124,7 @@ $(STAMPS)/port_bypass.hash: $(BUILD_DIR)/$(ECO_LAST).odb $(STAMPS)/port_bypass_s
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  CLOCK_MIN_ROUTING_LAYER=$(CLOCK_MIN_ROUTING_LAYER) CLOCK_MAX_ROUTING_LAYER=$(CLOCK_MAX_ROUTING_LAYER) ROUTE_CORES=$(ROUTE_CORES)
 
-$(STAMPS)/clock_sinks.hash: $(BUILD_DIR)/port_bypass.odb FORCE
+$(STAMPS)/clock_sinks.hash: $(BUILD_DIR)/input_trim.odb FORCE
 	@$(STAMP) $@ $< flow/clock_sinks.tcl flow/clock_sink_moves.tcl flow/eco_common.tcl \
 	  flow/read_libraries.tcl flow/global_connect.tcl \
 	  CLOCK_SINK_MAX_DISTANCE=$(CLOCK_SINK_MAX_DISTANCE) CLOCK_SINK_BUFFER=$(CLOCK_SINK_BUFFER) DIODE_CELL=$(DIODE_CELL) \
@@ -158,10 +158,57 @@ $(BUILD_DIR)/port_bypass.odb: $(STAMPS)/port_bypass.hash $(BUILD_DIR)/port_bypas
 	BYPASS_INPUT=$(ECO_LAST) BYPASS_OUTPUT=port_bypass BYPASS_SPEF=$(BUILD_DIR)/port_bypass_slow.spef CORNERS=slow \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/port_bypass.log flow/port_bypass.tcl
 
-# Clock sinks far from their leaf buffer, after the port bypass stage (flow/clock_sinks.tcl)
+# Hold delay cells off the input-to-register paths that miss their mission bound, after the port bypass
+# stage (flow/input_trim.tcl). The database is extracted at the slow and fast corners, and one session for
+# each mode and corner writes the hold slack through every delay cell (flow/input_trim_report.tcl); five
+# sessions of two threads run side by side.
+TRIM_MODES := func bist jtag shift capture
+TRIM_CORNERS := slow fast
+TRIM_SLACK := $(foreach corner,$(TRIM_CORNERS),$(foreach mode,$(TRIM_MODES),$(BUILD_DIR)/input_trim_$(mode)_$(corner).txt))
+.PRECIOUS: $(STAMPS)/input_trim_spef_%.hash
+$(STAMPS)/input_trim_spef_%.hash: $(BUILD_DIR)/port_bypass.odb FORCE
+	@$(STAMP) $@ $< flow/extract.tcl flow/read_libraries.tcl ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_C_SCALE=$(ECO_C_SCALE_$*)
+
+$(BUILD_DIR)/input_trim_%.spef: $(STAMPS)/input_trim_spef_%.hash
+	mkdir -p $(LOGS)
+	EXTRACT_INPUT=$(BUILD_DIR)/port_bypass.odb EXTRACT_SPEF=$@ CORNERS=$* \
+	  $(OPENROAD) -log $(LOGS)/input_trim_$*_extract.log flow/extract.tcl
+
+$(STAMPS)/input_trim_slack.hash: $(BUILD_DIR)/port_bypass.odb $(foreach corner,$(TRIM_CORNERS),$(BUILD_DIR)/input_trim_$(corner).spef) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/input_trim_report.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
+	  $(ALL_SDC) "TRIM_MODES=$(TRIM_MODES)"
+
+$(TRIM_SLACK) &: $(STAMPS)/input_trim_slack.hash
+	mkdir -p $(LOGS)
+	for corner in $(TRIM_CORNERS); do \
+	  pids=""; \
+	  for mode in $(TRIM_MODES); do \
+	    TRIM_INPUT=port_bypass MODE=$$mode CORNERS=$$corner SPEF=$(BUILD_DIR)/input_trim_$$corner.spef \
+	      TRIM_REPORT=$(BUILD_DIR)/input_trim_$${mode}_$$corner.txt \
+	      openroad -no_init -no_splash -exit -threads 2 -log $(LOGS)/input_trim_$${mode}_$$corner.log \
+	      flow/input_trim_report.tcl > /dev/null & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || exit 1; done; \
+	done
+
+$(STAMPS)/input_trim.hash: $(BUILD_DIR)/port_bypass.odb $(BUILD_DIR)/input_trim_slow.spef $(TRIM_SLACK) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/input_trim.tcl flow/eco_common.tcl flow/read_libraries.tcl \
+	  flow/read_constraints.tcl flow/global_connect.tcl $(FLOW_SDC) constraints/func.sdc constraints/test_off.sdc \
+	  TRIM_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) DIODE_CELL=$(DIODE_CELL) \
+	  "FILL_CELLS=$(FILL_CELLS)" DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  CLOCK_MIN_ROUTING_LAYER=$(CLOCK_MIN_ROUTING_LAYER) CLOCK_MAX_ROUTING_LAYER=$(CLOCK_MAX_ROUTING_LAYER) ROUTE_CORES=$(ROUTE_CORES)
+
+$(BUILD_DIR)/input_trim.odb: $(STAMPS)/input_trim.hash
+	mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	TRIM_INPUT=port_bypass TRIM_OUTPUT=input_trim TRIM_SPEF=$(BUILD_DIR)/input_trim_slow.spef \
+	  TRIM_SLACK="$(TRIM_SLACK)" CORNERS=slow \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/input_trim.log flow/input_trim.tcl
+
+# Clock sinks far from their leaf buffer, after the input trim stage (flow/clock_sinks.tcl)
 $(BUILD_DIR)/clock_sinks.odb: $(STAMPS)/clock_sinks.hash
 	mkdir -p $(LOGS) $(BUILD_DIR)/reports
-	CLOCK_SINK_INPUT=port_bypass CLOCK_SINK_OUTPUT=clock_sinks \
+	CLOCK_SINK_INPUT=input_trim CLOCK_SINK_OUTPUT=clock_sinks \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/clock_sinks.log flow/clock_sinks.tcl
 
 # Macro inputs that still break the antenna rules after the clock sink stage get a buffer beside them

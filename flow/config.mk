@@ -131,8 +131,14 @@ export ECO_ESTIMATE_eco3 = placement
 # The last round (the Makefile defines the rounds eco, eco2, eco3), which the port bypass stage reads
 export ECO_LAST = eco3
 # Port-to-port paths moved ahead of the hold delay cells of an input trunk, after the last round
-# (flow/port_bypass.tcl), through a buffer of this cell; the clock sink stage reads its database
+# (flow/port_bypass.tcl), through a buffer of this cell
 export BYPASS_BUFFER = sg13g2_buf_8
+# Hold delay cells taken off input-to-register paths that miss their mission bound, after the port bypass
+# stage (flow/input_trim.tcl): a path is mended to this setup slack (ns), and a cell goes only if every
+# path through it keeps this hold slack (ns) in every mode at every corner; the clock sink stage reads its
+# database
+export TRIM_SETUP_MARGIN = 0.05
+export TRIM_HOLD_MARGIN  = 0.10
 # Clock sink ECO after the last round (flow/clock_sinks.tcl): a register clock pin farther than this from
 # its leaf buffer (um, Manhattan) moves to a nearer leaf, or gets a buffer halfway along its wire
 export CLOCK_SINK_MAX_DISTANCE = 400

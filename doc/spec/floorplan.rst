@@ -494,7 +494,22 @@ delay cells moves the path's first logic pin after them onto the net ahead of th
 a ``sg13g2_buf_8`` (``BYPASS_BUFFER``), when that pin's cell reaches output ports alone; it then routes,
 repairs antennas and fills the rows.
 
-A clock sink stage (``flow/clock_sinks.tcl``) follows the port bypass stage. The tree builder can cluster a
+An input trim stage (``flow/input_trim.tcl``) follows it. The mission constraints bound each SPI input to
+its synchronizer by a 3.0 ns set-up with the clock insertion counted, a bound that the test sessions do not
+see, and each round's test sessions add hold delay cells to what the rounds before left: on the build of
+commit 5b5f72b the three rounds left five ``sg13g2_dlygate4sd3_1`` (3.85 ns at the slow corner) on the
+``spi_cs_n`` trunk, and the path missed its bound by 0.460 ns while the test-mode hold they serve was met
+by 0.490 ns at the fast corner. The tester's inputs keep a minimum input delay of 0 in test mode, as
+sign-off's port budgets require, so the cells cannot simply be left out. The stage extracts the port bypass
+database at the slow and fast corners, and ``flow/input_trim_report.tcl`` writes, for each mode and corner,
+the worst hold slack through every delay cell and the cell's largest delay. The stage then times func mode
+at the slow corner and takes delay cells off each failing input-to-register path, the slowest first, until
+the path meets its bound with ``TRIM_SETUP_MARGIN`` (0.05 ns) to spare. A cell goes only if every path
+through it keeps ``TRIM_HOLD_MARGIN`` (0.10 ns) of hold slack in every mode at every corner, counting the
+cells already taken off the same path against it. The loads of a cell that goes move to its input net; the
+stage then routes the touched nets again, repairs antennas and fills the rows.
+
+A clock sink stage (``flow/clock_sinks.tcl``) follows the input trim stage. The tree builder can cluster a
 register that lies far from the rest of its cluster onto that cluster's leaf buffer: on the build of commit
 1a06942, ``u_capture/u_fifo/entry[175]`` hung 1,213 um from its ``clk_sample`` leaf buffer, and its
 clock-pin slew at the typical corner was 298 ps against the 150 ps limit. ``flow/clock_sink_moves.tcl``

@@ -187,7 +187,16 @@ Open:
   LVS, the other sign-off checks, the own checks but the SPI read check, and the read-back of the hand-off
   views were not run on this build. The miss stands in [signoff/pending](signoff/pending), one row for each
   of func, bist and jtag at the slow corner, with its figure; the layout picture above is of this build
-  (`make layout-picture`).
+  (`make layout-picture`). The cells were five `sg13g2_dlygate4sd3_1` (3.85 ns at the slow corner), put
+  there by the test sessions of all three ECO rounds to mend the hold from the tester's input at 0 ns
+  minimum delay, and they left that hold 0.490 ns over its need at the fast corner. A minimum input delay
+  of 4 ns on the SPI inputs in test mode was tried and dropped: sign-off's `sdc` check holds every tester
+  input to a minimum delay of at most 0 (it failed capture and shift on [4, 18] ns). A new input trim
+  stage after the port bypass (`flow/input_trim.tcl`) now takes delay cells off such a path while every
+  path through them keeps 0.10 ns of hold slack in every mode at every corner. Tried on this build's port
+  bypass database, it took one cell (`hold17861`, 0.936 ns) off the `spi_cs_n` trunk; extracted again,
+  that path read +0.218 ns in func and bist at the slow corner and its test-mode hold +0.241 ns at the fast
+  corner and +0.995 ns at the slow one. The stages from it on are being run again in the build folder.
 - the 18 output bond pads on the 10 pF board load: `[[timing.macro_pin]]` refuses bond pad pins, which are
   neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name, last on the build of
   commit dc0852c), so the row's reason starts with `tool:`. `scripts/check_bond_pads.py`
