@@ -218,6 +218,29 @@ $(BUILD_DIR)/antenna_buffers.odb: $(STAMPS)/antenna_buffers.hash
 	ANTENNA_BUFFER_INPUT=clock_sinks ANTENNA_BUFFER_OUTPUT=antenna_buffers \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/antenna_buffers.log flow/antenna_buffers.tcl
 
+# Macro outputs over their capacitance limit after the antenna buffer stage get a buffer beside them,
+# timed on that stage's database extracted at the slow corner (flow/macro_loads.tcl)
+$(STAMPS)/macro_loads_spef.hash: $(BUILD_DIR)/antenna_buffers.odb FORCE
+	@$(STAMP) $@ $< flow/extract.tcl flow/read_libraries.tcl ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_C_SCALE=$(ECO_C_SCALE_slow)
+
+$(BUILD_DIR)/macro_loads_slow.spef: $(STAMPS)/macro_loads_spef.hash
+	mkdir -p $(LOGS)
+	EXTRACT_INPUT=$(BUILD_DIR)/antenna_buffers.odb EXTRACT_SPEF=$@ CORNERS=slow \
+	  $(OPENROAD) -log $(LOGS)/macro_loads_extract.log flow/extract.tcl
+
+$(STAMPS)/macro_loads.hash: $(BUILD_DIR)/antenna_buffers.odb $(BUILD_DIR)/macro_loads_slow.spef FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/macro_loads.tcl flow/eco_common.tcl flow/read_libraries.tcl \
+	  flow/read_constraints.tcl flow/global_connect.tcl $(FLOW_SDC) constraints/func.sdc constraints/test_off.sdc \
+	  MACRO_LOAD_BUFFER=$(MACRO_LOAD_BUFFER) DIODE_CELL=$(DIODE_CELL) \
+	  "FILL_CELLS=$(FILL_CELLS)" DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  CLOCK_MIN_ROUTING_LAYER=$(CLOCK_MIN_ROUTING_LAYER) CLOCK_MAX_ROUTING_LAYER=$(CLOCK_MAX_ROUTING_LAYER) ROUTE_CORES=$(ROUTE_CORES)
+
+$(BUILD_DIR)/macro_loads.odb: $(STAMPS)/macro_loads.hash
+	mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	MACRO_LOAD_INPUT=antenna_buffers MACRO_LOAD_OUTPUT=macro_loads MACRO_LOAD_SPEF=$(BUILD_DIR)/macro_loads_slow.spef \
+	  CORNERS=slow openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(LOGS)/macro_loads.log flow/macro_loads.tcl
+
 # The detailed router alone gets more threads
 $(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash
 	mkdir -p $(LOGS) $(BUILD_DIR)/reports

@@ -146,6 +146,9 @@ export CLOCK_SINK_BUFFER = sg13g2_buf_8
 # Macro inputs that still break the antenna rules after the clock sink stage get a buffer of this cell
 # beside them (flow/antenna_buffers.tcl)
 export ANTENNA_BUFFER = sg13g2_buf_2
+# Macro outputs over their capacitance limit after the antenna buffer stage get a buffer of this cell
+# beside them (flow/macro_loads.tcl)
+export MACRO_LOAD_BUFFER = sg13g2_buf_4
 # The database that the final stage reads
-export FINAL_INPUT = antenna_buffers
+export FINAL_INPUT = macro_loads
 export ROUTE_CORES                 ?= 12

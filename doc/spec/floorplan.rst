@@ -526,9 +526,18 @@ on the build of commit 12f5da9 one history macro's ``A_DIN[12]`` kept a ratio of
 every round with 13 diodes on its net. The stage reads ``check_antennas``'s report, stops on a violating pin
 that is not a macro input, puts a ``sg13g2_buf_2`` (``ANTENNA_BUFFER``) beside each violating macro input and
 moves the pin onto its output, then routes, repairs antennas and fills as the clock sink stage does, and
-writes ``antenna_buffers.odb`` (``FINAL_INPUT``).
+writes ``antenna_buffers.odb``.
 
-``flow/final.tcl`` reads ``antenna_buffers.odb``, stops on any unrouted net, writes ``final.odb``, the netlist
+A macro load stage (``flow/macro_loads.tcl``) follows it. The survivor memory's read data registers lie
+some 250 um from its pins, and on the build of commit 5eaeb79 five of its ``A_DOUT`` nets carried 66 to
+74.5 fF at the slow corner against the macro's 64 fF limit, which the ECO rounds' repair sessions did not
+mend (twelfth whole run, sign-off ``electrical``). The stage extracts the antenna buffer database at the
+slow corner, times func mode, puts a ``sg13g2_buf_4`` (``MACRO_LOAD_BUFFER``) just outside the macro beside
+each macro output pin over its capacitance limit, moves the pin's loads onto the buffer's output, then
+routes, repairs antennas and fills as the stages before it do, and writes ``macro_loads.odb``
+(``FINAL_INPUT``).
+
+``flow/final.tcl`` reads ``macro_loads.odb``, stops on any unrouted net, writes ``final.odb``, the netlist
 ``final.v`` without physical cells and ``final_pg.v`` with every cell and its supply pins, then extracts
 parasitics, writes ``final.spef`` and reports timing with the flow constraints.
 
