@@ -250,10 +250,10 @@ corner.
 
 The ``spi_miso`` figures follow from the bounds that the mission constraints put on the SPI pins, with the
 core clock insertion counted: 3.0 ns of set-up for each SPI input against ``clk_core`` and 9.5 ns from
-``clk_core`` to ``spi_miso`` into 10 pF. The host chapter of the specification derives them. They hold
-once a layout made under these bounds is signed off. Until then, take the figures of the build of commit
-0c68f98 as estimates: its slow Liberty view gives 35.5 ns and 43.2 ns (``make check-spi-read``), and it was
-timed only against the older bound of one core period without the clock insertion. ``spi_miso`` falls to
+``clk_core`` to ``spi_miso`` into 10 pF. The host chapter of the specification derives them. The layout of
+the build of commit 02d7b27 meets both bounds in the twelfth whole sign-off run. Its slow Liberty view
+gives 36.1 ns and 43.9 ns (``make check-spi-read-build``), estimates that leave out the clock uncertainty
+and derates that sign-off counts. ``spi_miso`` falls to
 0 at most one core period (8.47 ns) after ``spi_cs_n`` rises.
 
 Sign-off times ``jtag_tms`` and ``jtag_tdi`` as settling 40 ns after the rising edge of TCK. A controller
@@ -271,7 +271,7 @@ their delays into the 10 pF board load and the figures at the pins that follow f
 outputs. They are late delays without the 5% on-chip variation derate that sign-off adds, and the views
 carry no separate early delays.
 
-.. list-table:: Host bus at the pins, from the Liberty views of the build of commit 0c68f98 (``make host-bus-table``)
+.. list-table:: Host bus at the pins, from the Liberty views of the build of commit 02d7b27 (``make host-bus-table``)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -281,25 +281,25 @@ carry no separate early delays.
      - Bus after falling ``host_clk``
      - Bus valid before the next rising ``host_clk``
    * - slow
-     - 7.83 ns, 7.62 ns
-     - 8.49 to 9.01 ns
-     - 0.88 to 1.40 ns
-     - 15.77 ns
+     - 7.84 ns, 7.62 ns
+     - 8.49 to 8.83 ns
+     - 0.87 to 1.21 ns
+     - 15.96 ns
    * - typical
      - 4.85 ns, 4.52 ns
-     - 5.09 to 5.59 ns
-     - 0.57 to 1.07 ns
-     - 16.22 ns
+     - 5.08 to 5.47 ns
+     - 0.56 to 0.96 ns
+     - 16.33 ns
    * - fast
-     - 3.35 ns, 3.03 ns
-     - 3.41 to 3.83 ns
-     - 0.38 to 0.81 ns
-     - 16.47 ns
+     - 3.35 ns, 3.02 ns
+     - 3.40 to 3.76 ns
+     - 0.38 to 0.75 ns
+     - 16.53 ns
 
-The bus is therefore valid at least 15.77 ns before the rising ``host_clk`` edge that captures it, against
-the 13.56 ns of the pin budget. The views of the build of commit 0c68f98, committed with this document, give the
-host bus a worst setup slack of 1.116 ns against the pin budget at the slow corner (``make handoff-check``),
-within 0.35 ns of sign-off's figure for the same outputs. The last column is half the host period (two core periods, 16.948 ns) plus
+The bus is therefore valid at least 15.96 ns before the rising ``host_clk`` edge that captures it, against
+the 13.56 ns of the pin budget. The views of the build of commit 02d7b27, committed with this document, give the
+host bus a worst setup slack of 1.316 ns against the pin budget at the slow corner (``make handoff-check``),
+within 0.34 ns of sign-off's figure for the same outputs. The last column is half the host period (two core periods, 16.948 ns) plus
 the ``host_clk`` rise delay less the latest bus delay. Because the bus changes only after the falling edge,
 it stays stable across the rising edge by about half a host period.
 
@@ -316,9 +316,9 @@ and its hold is checked against the ``host_clk`` edge half a host period before 
    set_multicycle_path -hold -start 3 -from [get_clocks clk_core] -to [get_clocks host_clk]
 
 ``make handoff-check`` times the bus in this way from each view, with the budget, loads, margins and derates
-of the func constraints, and compares every output's slack with the whole sign-off run. Against the eleventh
-whole run, on the build of commit 0c68f98, the views read 0.12 to 0.35 ns less slack than sign-off, setup and
-hold, at every corner (worst setup 1.116 ns from the views against 1.388 ns at the slow corner). The difference is the credit that sign-off
+of the func constraints, and compares every output's slack with the whole sign-off run. Against the twelfth
+whole run, on the build of commit 02d7b27, the views read 0.12 to 0.34 ns less slack than sign-off, setup and
+hold, at every corner (worst setup 1.316 ns from the views against 1.611 ns at the slow corner). The difference is the credit that sign-off
 gives for the clock path that launch and capture share inside the chip, from the ``clk_core`` pad through the
 divider and the host clock mux, which two separate arcs cannot share.
 
@@ -503,10 +503,10 @@ controls, so those captures must be masked, and the memory contents are lost aft
 Layout figures
 --------------
 
-Every figure in this table comes from the eleventh whole sign-off run on the build of commit 0c68f98
-(runs/signoff_eleventh.rst, runs/signoff.csv) or from the build folder of that layout, as its row says.
+Every figure in this table comes from the twelfth whole sign-off run on the build of commit 02d7b27
+(runs/signoff_twelfth.rst, runs/signoff.csv) or from the build folder of that layout, as its row says.
 
-.. list-table:: Figures of the eleventh whole sign-off run, build of commit 0c68f98
+.. list-table:: Figures of the twelfth whole sign-off run, build of commit 02d7b27
    :header-rows: 1
    :widths: 40 30 30
 
@@ -514,40 +514,40 @@ Every figure in this table comes from the eleventh whole sign-off run on the bui
      - Value
      - Source
    * - Static drop of the core grid on VDD (V_grid), self-test load, typical corner
-     - 0.615% of 1.2 V (7.38 mV)
+     - 0.587% of 1.2 V (7.04 mV)
      - sign-off ``ir``
    * - Static drop of the core grid on VSS (V_grid)
-     - 0.537% of 1.2 V (6.44 mV)
+     - 0.518% of 1.2 V (6.21 mV)
      - sign-off ``ir``
    * - Core power at the self-test load, typical corner (P)
-     - 106.25 mW, 88.5 mA at 1.2 V
+     - 109.62 mW, 91.4 mA at 1.2 V
      - sign-off ``power``
    * - Left for bond wires, package and board on VDD (V_board, R_board)
-     - 11.8 mV (0.99%), 0.134 ohm
+     - 12.2 mV (1.01%), 0.133 ohm
      - derived from the rows above
    * - Left for bond wires, package and board on VSS (V_board, R_board)
-     - 12.8 mV (1.06%), 0.144 ohm
+     - 13.0 mV (1.08%), 0.142 ohm
      - derived from the rows above
    * - Output transition at the bond pads into 10 pF, 20% to 80%, slow, typical, fast
      - 2.811 ns, 1.834 ns, 1.298 ns
      - sign-off ``electrical``
    * - Setup slack at the slow corner in func, bist and jtag
-     - +0.410 ns
+     - +0.107 ns
      - sign-off ``slack``
    * - Setup slack at the typical and fast corners
-     - +2.064 ns, +2.426 ns
+     - +1.223 ns, +1.816 ns
      - sign-off ``slack``
    * - Hold slack, worst of every mode and corner
-     - +0.050 ns (fast)
+     - +0.043 ns (fast)
      - sign-off ``slack``
    * - Port register skew, worst of every mode and corner
-     - 0.878 ns, within its limit in every mode at every corner
+     - 0.692 ns, within its limit in every mode at every corner
      - sign-off ``clocks``
    * - Core clock insertion delay at the slow corner
-     - 2.360 to 2.760 ns (mean 2.445 ns), within the 3.0 ns limit
+     - 2.309 to 2.842 ns (mean 2.459 ns), within the 3.0 ns limit
      - ``scripts/clock_figures.tcl`` on the build
    * - Scan chains
-     - 8 chains of 1,580 or 1,581 flip-flops, 6 lockup latches
+     - 8 chains of 1,657 or 1,658 flip-flops, 10 lockup latches
      - ``reports/scan_chains.rpt`` of the build
 
 The drop figures come from a static analysis with ideal supplies at the pads. The pads' own current is
@@ -556,13 +556,11 @@ left out, and IOVDD and IOVSS were not analysed.
 Open items and what is not delivered
 ------------------------------------
 
-The chip is not signed off. The eleventh whole run ended SIGNOFF OPEN with one check open; the project's
+The chip is not signed off. The twelfth whole run ended SIGNOFF OPEN with one check open; the project's
 own checks pass on the same build.
 
 - The output pads cannot meet sign-off's 0.75 ns slew limit on the 10 pF board load at any corner, since
   the pad's own edge is slower (`Output edges`_). No pin inside the core misses its slew limit.
-- No signed-off layout has yet been made under the SPI bounds that give the ``spi_miso`` figures
-  (`Pin timing`_).
 
 The following is not delivered at all:
 

@@ -391,6 +391,35 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0
      - not run
      - not read
+   * - Tester timing for the SPI inputs (4 ns minimum input delay in test mode), sign-off of sdc,
+       constrained and exceptions only (signoff_twelfth.rst)
+     - bb0e3b2
+     - sign-off's ``sdc`` check fails the minimum input delay in shift and capture; constraint reverted
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - Whole sign-off run on the build with the input trim stage, stopped in DRC (signoff_twelfth.rst)
+     - 5eaeb79
+     - GDS; slack passes in every mode at every corner, electrical fails on five survivor memory outputs
+       over 64 fF
+     - +0.107 (signed off)
+     - 0
+     - +0.043 (every mode)
+     - 0
+     - not run
+     - 1.82
+   * - Twelfth whole sign-off run, input trim and macro load stages (signoff_twelfth.rst)
+     - 02d7b27
+     - SIGNOFF OPEN on the bond pads' ``tool:`` row alone; own checks pass
+     - +0.107 (signed off); -0.040 at global route; -0.598 at placement
+     - 0
+     - +0.043 (every mode)
+     - 0
+     - clean
+     - 1.82
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global

@@ -119,6 +119,112 @@ them, past the macro halo. ``make all handoff NUM_CORES=8`` from 00:03 ran it an
 The folder therefore holds a build of commit 02d7b27 in which every stage up to the port bypass was made
 by the flow inputs of commit 5b5f72b, which no later commit changes.
 
+Whole run
+---------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 NUM_CORES=8`` at commit 6f5814f (the hand-off views
+of this build committed by ``make handoff-commit``, and the pending rows of the ``spi_cs_n`` miss removed),
+from 00:24 to 01:51::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      11 of 11 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 23 s
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  placement    3 of 3 items passed, 118 s
+   PASS  bench        17 of 17 items passed, 165 s
+   PASS  antenna      1 of 1 items passed, 191 s
+   PASS  equiv        6 of 6 items passed, 208 s
+   PASS  coverage     3 of 3 items passed, 244 s
+   PASS  grid         11 of 11 items passed, 269 s
+   PASS  crossings    18 of 18 items passed, 315 s
+   PASS  parasitics   3 of 3 items passed, 563 s
+   OPEN  electrical   31 of 46 items passed, 697 s
+   PASS  macros       15 of 15 items passed, 723 s
+   PASS  slack        99 of 99 items passed, 738 s
+   PASS  corners      21 of 21 items passed, 740 s
+   PASS  exceptions   3 of 3 items passed, 898 s
+   PASS  clocks       43 of 43 items passed, 899 s
+   PASS  constrained  40 of 40 items passed, 899 s
+   PASS  sdc          49 of 49 items passed, 899 s
+   PASS  power        5 of 5 items passed, 933 s
+   PASS  ir           2 of 2 items passed, 1163 s
+   PASS  routing      6 of 6 items passed, 1507 s
+   PASS  gatesim      24 of 24 items passed, 1869 s
+   PASS  rtl          6 of 6 items passed, 1920 s
+   PASS  mutants      2 of 2 items passed, 2036 s
+   PASS  lvs          26 of 26 items passed, 3326 s
+   PASS  drc          3 of 3 items passed, 5242 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN cashew_rx (not signed off): 29 passed; open: electrical; not applicable: frozen, levels, faults, record
+
+The one open check is the bond pads' slew, whose pending row's reason starts with ``tool:``; in every mode
+and corner its slew items hold the 18 output bond pads alone (2.811 ns slow, 1.834 ns typical, 1.298 ns
+fast, against 0.75 ns). The capacitance items now pass. Figures from the run (``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Setup slack, slow corner, func, bist and jtag
+     - +0.107 ns (typical +1.223 ns, fast +1.816 ns; shift and capture +12.496 ns slow)
+   * - Hold slack, worst
+     - +0.043 ns (fast, shift and capture); +0.058 ns at the slow corner
+   * - Clock-pin slew, port register skew
+     - 76.7 ps; 0.692 ns
+   * - Logic cells in the size check, synthesized cells, registers
+     - 83,322; 89,861; 13,260
+   * - Cell area, utilization
+     - 1,824,553 um² with the macros' 1,534,231 um²; 63.66%
+   * - Wire, vias, router violations
+     - 7.061 m, 796,036, 0
+   * - Power at the BIST workload, typical corner
+     - 109.62 mW (47.97 mW in the clock network)
+   * - Static IR drop
+     - 0.587% (7.04 mV) on VDD, 0.518% (6.21 mV) on VSS
+   * - Bench, coverage, mutants
+     - 17 of 17 items in 51.7 s; 98.3% of lines, 97.3% of branches; 93.3% of all mutants, 90.0% in control
+       logic, the four traced survivors of runs/mutants.rst
+   * - DRC, LVS
+     - 0 markers outside the kit's cells (912 where a bond pad meets its I/O cell, inside the kit's black
+       boxes, not counted by sign-off); LVS 26 of 26 items
+
+The release run was not made on this build.
+
+After the run
+-------------
+
+``make signoff`` goes on to the own checks and the read-back of the views. They were run apart instead:
+``make own-checks NUM_CORES=4`` from 01:25, beside the run's DRC, and ``make handoff-check`` from 02:00;
+the copy of the own checks that ``make signoff`` began after the run was stopped, since the first had
+passed its simulations by then. The own checks passed 10 of 11 (``bist-sim``, ``bist-fault-sim``,
+``bist-status-sim``, ``xprop-sim``, ``scan-sim``, ``clock-figures``, ``check-scan-final``, ``detect-latency``,
+``detect-latency-netlist``, ``check-bond-pads``, ``check-slew``); ``macro-antennas`` was still running when
+this record was written. ``make handoff-check`` passed: every mode and corner read the same worst setup and
+hold from the views as from sign-off, to 0.1 ps, and the host bus from the Liberty views 0.12 to 0.34 ns
+below sign-off's. ``make check-spi-read-build`` passed (36.110 and 43.870 ns against 37.922 and 46.396 ns).
+
+``make path-table`` on the run's parasitics: the worst setup path of func and bist (+0.107 ns) runs from
+``u_core/u_capture/u_fifo/rd_bin[1]`` at (27, 53) um to ``u_core/u_capture/sample_q[8]`` at (48, 1319) um
+through 5 logic cells and 16 buffers, seven of them in a row; ``sample_q[4]`` behind the same pointer is
+fourth (+0.251 ns). The SPI synchronizer paths of ``spi_sclk`` (+0.131 ns) and ``spi_cs_n`` (+0.217 ns) are
+second and sixth, ``shift_out[15]`` to ``spi_miso`` seventh (+0.246 ns), and the FFT's ``stage_re`` to
+``sum_re`` (+0.149 ns), the demodulator's ``step_drifts`` to ``finish_pos`` (+0.151 and +0.204 ns), the
+correlator's ``ctl_tap`` (+0.293 ns) and the demodulator's ``request_ready`` (+0.313 ns) the rest. The five
+worst hold paths at the fast corner (+0.051 to +0.056 ns) end at macro data and address inputs.
+
+``make clock-figures``: ``clk_core`` 12,738 registers at 2.309 to 2.842 ns (mean 2.459 ns, skew 0.532 ns),
+its 20 macro clock pins at 2.296 to 2.610 ns, ``clk_sample`` 1.444 to 1.800 ns, ``clk_tck`` 2.004 to 2.849
+ns; the SPI port registers within 0.004 ns of each other; utilization 63.66%. At the tree stage the longest
+clock net was ``clknet_2_1_0_clk_core_in`` at 1,382.0 um, over the 1.2 mm to which the feeds hold the
+register tree's nets (1,171.9 um in the build of commit 0c68f98); it was not traced.
+
 The SPI read check and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -149,15 +149,19 @@ every SPI input and 9.5 ns into 10 pF.
    * - Falling SCLK edge to the next bit valid
      - set-up + 3 x 8.474 ns + ``spi_miso`` delay
      - 37.9 ns
-     - 35.5 ns
+     - 36.1 ns
    * - Eighth rising SCLK edge to bit 15 valid
      - set-up + 4 x 8.474 ns + ``spi_miso`` delay
      - 46.4 ns
-     - 43.2 ns
+     - 43.9 ns
 
-The estimates come from the slow Liberty view of the build of commit 0c68f98 (1.82 ns of set-up for a
-falling SCLK edge, 1.09 ns for a rising one, 8.24 ns to ``spi_miso``), which ``make check-spi-read`` reads
-and holds to the bounds. Each SCLK low phase of a read must therefore last at least 37.9 ns plus the
+Sign-off holds the layout to the bounds: in the twelfth whole run, on the build of commit 02d7b27, every
+SPI input meets its 3.0 ns set-up and ``spi_miso`` its 9.5 ns in func, bist and jtag at every corner. The
+estimates come from that build's slow Liberty view (2.17 ns of set-up for a falling SCLK edge, 1.46 ns for
+a rising one, 8.52 ns to ``spi_miso``), which ``make check-spi-read-build`` reads and holds to the bounds.
+The view leaves out the clock uncertainty (0.25 ns) and the 5% derates that sign-off counts, which on the
+``spi_cs_n`` path of the build of commit 5b5f72b came to 0.61 ns of set-up, so the estimates lie below
+what sign-off reads. Each SCLK low phase of a read must last at least 37.9 ns plus the
 master's set-up and the board delay of ``spi_miso``. With the high phase at its least of 17 ns, the eighth
 and ninth rising edges are then at least 54.9 ns apart, which covers bit 15. A 10 MHz clock with a 50 ns
 low phase leaves 12.1 ns for the master and the board.
