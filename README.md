@@ -251,6 +251,10 @@ Listed weaknesses:
   leaves over the rule; the buffer it adds is placed after the ECO rounds, which do not see it;
 - the ECO sessions legalize new and resized cells by their own rule (every unchanged cell locked) and keep
   their own copy of it, apart from the three stages that share `flow/eco_common.tcl`;
+- the macro load stage repeats the antenna buffer stage's code that puts a buffer beside a macro pin, and
+  the five stages after the ECO rounds repeat their opening lines (database, libraries, routing layers).
+  Moving them into `flow/eco_common.tcl` waits for the next flow change, since that file is an input of
+  every one of those stages and a change to it runs them all again;
 - the Liberty views carry late delays only, and the host bus slacks from them read 0.12 to 0.34 ns below
   sign-off's, which credits the clock path shared inside the chip;
 - the three other surviving mutants (`rx_demapper.sv` lines 90 and 189, `rx_demod.sv` line 436) are traced,
