@@ -203,10 +203,10 @@ After the run
 ``make signoff`` goes on to the own checks and the read-back of the views. They were run apart instead:
 ``make own-checks NUM_CORES=4`` from 01:25, beside the run's DRC, and ``make handoff-check`` from 02:00;
 the copy of the own checks that ``make signoff`` began after the run was stopped, since the first had
-passed its simulations by then. The own checks passed 10 of 11 (``bist-sim``, ``bist-fault-sim``,
+passed its simulations by then. The own checks passed 13 of 13 (``bist-sim``, ``bist-fault-sim``,
 ``bist-status-sim``, ``xprop-sim``, ``scan-sim``, ``clock-figures``, ``check-scan-final``, ``detect-latency``,
-``detect-latency-netlist``, ``check-bond-pads``, ``check-slew``); ``macro-antennas`` was still running when
-this record was written. ``make handoff-check`` passed: every mode and corner read the same worst setup and
+``detect-latency-netlist``, ``check-bond-pads``, ``check-slew``, ``macro-antennas``, ``check-spi-read-build``),
+ending at 02:33; the strict antenna deck found 0 markers in its 31 rules at the macro edges. ``make handoff-check`` passed: every mode and corner read the same worst setup and
 hold from the views as from sign-off, to 0.1 ps, and the host bus from the Liberty views 0.12 to 0.34 ns
 below sign-off's. ``make check-spi-read-build`` passed (36.110 and 43.870 ns against 37.922 and 46.396 ns).
 

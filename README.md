@@ -55,7 +55,7 @@ No later commit changes an input of a stage that had already run, so the folder 
 | Power at the signed-off period | measured for the IR drop | 109.62 mW with the all-macro BIST workload at the typical corner (47.97 mW of it in the clock network) | sign-off `power`, twelfth whole run |
 | Static IR drop | 1.6% per rail | 0.587% (7.04 mV) on VDD and 0.518% (6.21 mV) on VSS, fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, twelfth whole run |
 | DRC and LVS | clean | both clean (DRC 0 markers; LVS 26 of 26 items) | twelfth whole run |
-| Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | still running when these figures were written (two nets at 202.5 and 201.8, none over 220, on the build of commit 0c68f98) | `make macro-antennas` |
+| Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | no net over the ratio: 0 markers in the strict deck's 31 rules | `make macro-antennas` |
 | Hand-off views | read back within 2% of the whole run, reproduced exactly by the build | LEF, netlists and Liberty at three corners; the `rebuilt` check passes on the committed views (11 of 11 items); the worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the twelfth run's within 0.1 ps; the host bus timed from each Liberty view 0.12 to 0.34 ns below sign-off's (bound 0.678 ns) | `make handoff-check`, sign-off `rebuilt` |
 
 ## Status
@@ -67,7 +67,7 @@ One check is open, on its row in [signoff/pending](signoff/pending): the output 
 reason starts with `tool:`. The design is therefore **not signed off**; that row covers each slew item
 whole, in this build those items hold the 18 bond pads alone, and `make check-slew` finds no other pin over
 its limit. The run took 87 minutes (00:24 to 01:51). The project's own checks on the same build
-pass, but for the antennas at macro edges, which were still running when this was written (below).
+pass 13 of 13, and the hand-off views read back within 0.1 ps of the run (below).
 
 This build is the first of the mended RTL to pass every check but that row.
 The commits after a948872 mend eleven faults of the receiver and its test logic, each with a test that fails
@@ -182,9 +182,10 @@ that the proof holds unchanged, so `make equiv-rtl` runs at commit a948872 and f
 outside the build and CI.
 
 The project's own checks on the same build (`make own-checks NUM_CORES=4`, run beside the whole run's DRC)
-pass 10 of 11, and the eleventh, the antennas at macro edges, was still running when this was written: the clock figures, the chain check, the bond pad nets, the slew check, the antennas at macro
-edges, and the simulations of scan shift, BIST with and without planted faults, the BIST status over the
-TAP, four-state and detect latency on the RTL and the final netlist. `make handoff-check` after the whole
+pass 13 of 13: the clock figures, the chain check, the bond pad nets, the slew check, the antennas at macro
+edges, the SPI read check from the slow view, and the simulations of scan shift, BIST with and without
+planted faults, the BIST status over the TAP, four-state and detect latency on the RTL and the final
+netlist. `make handoff-check` after the whole
 run passes. `make own-checks-bad`, `make handoff-check-bad` and `make sim-results` were not run on this
 build; on the build of commit f9a8c01 (at commit 5f67089) every own check failed its bad input as
 expected, the read-back failed the three bad views, and the six simulations passed.
