@@ -206,7 +206,9 @@ the copy of the own checks that ``make signoff`` began after the run was stopped
 passed its simulations by then. The own checks passed 13 of 13 (``bist-sim``, ``bist-fault-sim``,
 ``bist-status-sim``, ``xprop-sim``, ``scan-sim``, ``clock-figures``, ``check-scan-final``, ``detect-latency``,
 ``detect-latency-netlist``, ``check-bond-pads``, ``check-slew``, ``macro-antennas``, ``check-spi-read-build``),
-ending at 02:33; the strict antenna deck found 0 markers in its 31 rules at the macro edges. ``make handoff-check`` passed: every mode and corner read the same worst setup and
+ending at 02:33; the strict antenna deck found 0 markers in its 31 rules at the macro edges. ``make own-checks-bad``
+(02:35 to 02:50) then saw every own check fail its bad input as expected, and ``make handoff-check-bad``
+saw the read-back fail the three bad views. ``make handoff-check`` passed: every mode and corner read the same worst setup and
 hold from the views as from sign-off, to 0.1 ps, and the host bus from the Liberty views 0.12 to 0.34 ns
 below sign-off's. ``make check-spi-read-build`` passed (36.110 and 43.870 ns against 37.922 and 46.396 ns).
 

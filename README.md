@@ -186,9 +186,8 @@ pass 13 of 13: the clock figures, the chain check, the bond pad nets, the slew c
 edges, the SPI read check from the slow view, and the simulations of scan shift, BIST with and without
 planted faults, the BIST status over the TAP, four-state and detect latency on the RTL and the final
 netlist. `make handoff-check` after the whole
-run passes. `make own-checks-bad`, `make handoff-check-bad` and `make sim-results` were not run on this
-build; on the build of commit f9a8c01 (at commit 5f67089) every own check failed its bad input as
-expected, the read-back failed the three bad views, and the six simulations passed.
+run passes. On this build `make own-checks-bad` saw every own check fail its bad input as expected, and
+`make handoff-check-bad` saw the read-back fail the three bad views. `make sim-results` was not run.
 
 Listed weaknesses:
 
