@@ -165,7 +165,8 @@ Open:
   neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name, last on the build of
   commit 02d7b27 with `IO_BOND_u_pad_host_data_*/pad`: "matches no macro or pad pin"), so the row's reason
   starts with `tool:`. `scripts/check_bond_pads.py` (`make check-bond-pads`) stands in.
-- the release run on this build was not made, so release 1.2 stays the declared release (Releases).
+- the release run on this build fails on the bond pads' row alone, as release 1.2's did; the build is
+  declared as release 1.3 (Releases).
 - the placement target: this build's placement read -0.598 ns against -0.42 ns (ideal clocks), and the
   layout met setup only after the tree, routing and the ECO rounds.
 - the worst path of the chip runs through 16 buffers across the capture unit's 1.3 mm spread (Listed
@@ -274,13 +275,27 @@ vector files equal to the model's.
 
 ## Releases
 
-**The build of commit 02d7b27** (the twelfth whole run: SIGNOFF OPEN on the bond pads' `tool:` row alone,
-with the own checks and the read-back of the views) is the first of the mended RTL to pass every other
-check. Its release run was not made, so it is not declared. **The build of commit 0c68f98** (the eleventh
-whole run, on the RTL of commit a948872) closed release 1.2's core clock insertion miss, but its release run
-was not made either, and its build folder is gone.
+**Release 1.3** (tag `v1.3`) is the declared release: the build of commit 02d7b27, the first of the
+mended RTL, with the hand-off views of commit 6f5814f and the records of the commit that declares it
+([runs/signoff_twelfth.rst](runs/signoff_twelfth.rst)). Its stages through the port bypass were made from an
+empty build folder by the flow inputs of commit 5b5f72b, which no later commit changes, and the stages
+after them at commits 5eaeb79 and 02d7b27 in the same folder (Results); it was not rebuilt whole from one
+commit in a fresh clone. The twelfth whole run ended SIGNOFF OPEN on the bond pads' `tool:` row alone, the
+own checks passed 13 of 13 and `make handoff-check` passed. `make release SIGNOFF_JOBS=10` (02:25 to 03:22)
+ended:
 
-**Release 1.2** (tag `v1.2`) is the declared release: the build of commit dc0852c, with the hand-off views
+    SIGNOFF FAIL cashew_rx (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults
+
+It failed only on `electrical`, whose pending row a release run does not accept, on the 18 bond pads in
+each mode and corner and no other pin, and its `record` check found all 16 recorded figures within 2% of
+the twelfth whole run's. The release carries two misses of the project's own targets: setup at placement
+(-0.598 ns against -0.42 ns with ideal clocks) and a clock net over the feeds' 1.2 mm at the tree stage;
+its worst path also runs through 16 buffers (Status).
+
+**The build of commit 0c68f98** (the eleventh whole run, on the RTL of commit a948872) closed release 1.2's
+core clock insertion miss, but its release run was not made, and its build folder is gone.
+
+**Release 1.2** (tag `v1.2`) was the build of commit dc0852c, with the hand-off views
 of commit e822d46 and the records of the commit that declares it ([runs/signoff_tenth.rst](runs/signoff_tenth.rst)).
 It was built from an empty build folder in a fresh clone, as the Results section says, and run through
 `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` (the tenth whole run: SIGNOFF OPEN, open only on the
@@ -292,7 +307,7 @@ ended:
 It failed only on `electrical`, whose pending row a release run does not accept, on the 18 bond pads in
 each mode and corner and no other pin, and its `record` check found all 16 recorded figures within 2% of
 the tenth whole run's (22:16 to 23:07). The release carries one miss of the project's own targets, the core
-clock insertion of 3.104 ns against 3.0 ns (Status), which release 1.0 also carried and release 1.1 did not. Because that own check fails, `make signoff`
+clock insertion of 3.104 ns against 3.0 ns, which release 1.0 also carried and release 1.1 did not. Because that own check fails, `make signoff`
 exits with an error although its whole run ends SIGNOFF OPEN.
 
 **Release 1.1** (tag `v1.1`) was the build of commit 097b552, with the hand-off views and pending rows of
