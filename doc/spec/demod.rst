@@ -215,8 +215,8 @@ by 5.6 rad. ``rx_demod`` therefore moves the window by whole samples and ``rx_ff
 phase slope over the tones.
 
 Each OFDM frame has a drift accumulator a, a 22-bit two's complement number in units of 2^-22 sample,
-which the job clears. Before each PHR or data symbol the frame adds 252 v', where v' is the offset from
-the fine offset step. A sum of 2^21 or more is reduced by 2^22 and gives a carry c = +1, a sum below
+which the job clears. Before each PHR or data symbol the frame adds 252 v', with v' read as a signed
+12-bit number, where v' is the offset from the fine offset step. A sum of 2^21 or more is reduced by 2^22 and gives a carry c = +1, a sum below
 -2^21 is raised by 2^22 and gives c = -1, and otherwise c = 0. The carry moves the window of this symbol
 and of every later one by -c samples, so w(k) is minus the sum of the carries of symbols 0 to k. The
 derotation phase follows the sample index as before. The offset that remains,
