@@ -63,6 +63,30 @@ LONG_PREAMBLE_LEVEL = 500.0
 LONG_PREAMBLE_NOISE = 4.0
 LONG_PREAMBLE_START = 6500
 
+# Weak OFDM frames over DC offsets and tones, levels in LSB rms
+OFFSETS_SEED = 2
+OFFSETS_NOISE = 20.0
+OFFSETS_TONE = 20.0
+OFFSETS_TONES_HZ = (0.0, 0.0, 0.0, 0.0, -40.0e3, 20.0e3)
+OFFSETS_FRAMES = 2
+OFFSETS_OCTETS = (8, 16)
+OFFSETS_LEVEL = (40.0, 44.0)
+OFFSETS_OFFSET_HZ = 10.0e3
+OFFSETS_FIRST = (1500, 2500)
+OFFSETS_GAP = (1500, 3000)
+
+# An OFDM job may start up to this many samples before the LTF (search chapter, OFDM frames)
+OFDM_START_EARLY = 16
+
+# Two gain jumps in one SFD hunt, the same samples on every channel
+JUMPS_SEED = 1
+JUMPS_NOISE = 20.0
+JUMPS_DC = 20.0
+JUMPS_DC_PHASE = 1.0
+JUMPS_LEVEL = 1500.0
+JUMPS_START = 1496
+JUMPS_LENGTH = 3400
+
 
 @dataclass
 class Scenario:
@@ -77,6 +101,9 @@ class Scenario:
     solo_samples: int = 0
     tones: dict = field(default_factory=dict)
     strict: bool = False
+    found_only: bool = False
+    same_samples: bool = False
+    clipping: bool = False
 
 
 def channel_length(scenario, channel):
@@ -417,12 +444,58 @@ def faults():
                     strict=True)
 
 
+def offsets():
+    """Three weak OFDM frames on every channel, six of them with a DC offset or a tone at the noise level.
+
+    The frames lie 6.0 to 6.8 dB over the noise. Channels 0 to 3 carry a DC offset, channel 4 a tone at
+    -40 kHz and channel 5 one at +20 kHz, each as strong as the noise, and channels 6 and 7 carry none. The
+    offset and the tones keep raising FSK detections, whose SFD hunts must not hide the frames.
+    """
+    seed = OFFSETS_SEED
+    rng = np.random.default_rng(seed)
+    bursts = []
+    tones = {}
+    for channel in range(chip.CHANNELS):
+        start = int(rng.integers(OFFSETS_FIRST[0], OFFSETS_FIRST[1] + 1))
+        sent = []
+        for _ in range(OFFSETS_FRAMES):
+            octets = int(rng.integers(OFFSETS_OCTETS[0], OFFSETS_OCTETS[1] + 1))
+            frame = frames.ofdm_frame(frames.psdu_bytes(rng, octets), qpsk=bool(rng.integers(0, 2)))
+            level = float(rng.uniform(*OFFSETS_LEVEL))
+            sent.append(burst(rng, frame, start, snr_db=lsb_snr(level, OFFSETS_NOISE),
+                              offset_hz=float(rng.uniform(-OFFSETS_OFFSET_HZ, OFFSETS_OFFSET_HZ))))
+            start += frame.length + int(rng.integers(OFFSETS_GAP[0], OFFSETS_GAP[1] + 1))
+        bursts.append(sent)
+        if channel < len(OFFSETS_TONES_HZ):
+            tones[channel] = [frames.Tone(OFFSETS_TONE, OFFSETS_TONES_HZ[channel], phase(rng))]
+    length = max(item.start + item.length for sent in bursts for item in sent) + TAIL_SAMPLES
+    return Scenario("offsets", seed, "weak OFDM frames over DC offsets and tones as strong as the noise", length,
+                    bursts, noise_dbfs=lsb_dbfs(OFFSETS_NOISE), tones=tones, strict=True, found_only=True)
+
+
+def jumps():
+    """One strong OFDM frame during an SFD hunt on a DC offset, the same samples on every channel.
+
+    The DC offset raises an FSK detection, and the channel hunts. The frame's onset then raises the gain by
+    rule 1 on two passes in a row, and the first of these jumps must end the hunt on every channel.
+    """
+    seed = JUMPS_SEED
+    rng = np.random.default_rng(seed)
+    frame = frames.ofdm_frame(frames.psdu_bytes(rng, 10))
+    sent = [burst(rng, frame, JUMPS_START, snr_db=lsb_snr(JUMPS_LEVEL, JUMPS_NOISE))]
+    tone = [frames.Tone(JUMPS_DC, 0.0, JUMPS_DC_PHASE)]
+    return Scenario("jumps", seed, "two gain jumps in one SFD hunt, the same samples on every channel",
+                    JUMPS_LENGTH, [list(sent) for _ in range(chip.CHANNELS)], noise_dbfs=lsb_dbfs(JUMPS_NOISE),
+                    tones={channel: tone for channel in range(chip.CHANNELS)}, strict=True, same_samples=True,
+                    clipping=True)
+
+
 def noise():
     seed = 14
     return Scenario("noise", seed, "noise alone, no detection from any start", 2000, [[] for _ in range(chip.CHANNELS)])
 
 
-SCENARIOS = (workload, mixed, alldetect, lowsnr, load, noise, faults)
+SCENARIOS = (workload, mixed, alldetect, lowsnr, load, noise, faults, offsets, jumps)
 
 
 # Files
@@ -479,14 +552,20 @@ def quiet_restarts(scenario, channel_samples):
 
 
 def render(scenario):
-    """Quantized samples of every channel, each over the scenario's noise floor or its own."""
+    """Quantized samples of every channel, each over the scenario's noise floor or its own.
+
+    A scenario with same_samples gives every channel the samples of channel 0.
+    """
     streams = []
     for channel, bursts in enumerate(scenario.bursts):
+        if scenario.same_samples and channel > 0:
+            streams.append(streams[0].copy())
+            continue
         rng = np.random.default_rng([scenario.seed, channel])
         level = scenario.channel_noise_dbfs.get(channel, scenario.noise_dbfs)
         signal = frames.render_channel(channel_length(scenario, channel), bursts, level, rng,
                                        scenario.tones.get(channel, ()))
-        if frames.clipped_fraction(signal) > 0.0:
+        if frames.clipped_fraction(signal) > 0.0 and not scenario.clipping:
             raise chip.ModelError("%s ch%d clips, lower its level" % (scenario.name, channel))
         streams.append(frames.quantize(signal))
     return streams
@@ -531,6 +610,24 @@ def check_received(result, channel_bursts, tone_channels=()):
     return faults
 
 
+def check_found(result, channel_bursts):
+    """Frames that the search did not find: no OFDM job at the LTF start or up to 16 samples before it.
+
+    At low SNR a frame that the search finds can still decode with errors, as it would over noise of the same
+    power, so a scenario with found_only asks this of the search alone and leaves the decoded bytes to the
+    exact records.
+    """
+    faults = []
+    for channel, bursts in enumerate(channel_bursts):
+        jobs = [job for job in result["logs"][channel]["jobs"] if job["mode"] == 0]
+        for item in bursts:
+            target = chip.expected_job_start(item)
+            if not any(0 <= target - job["start"] <= OFDM_START_EARLY for job in jobs):
+                faults.append("ch%d: no OFDM job for the frame at sample %d, whose LTF starts at %d"
+                              % (channel, item.start, target))
+    return faults
+
+
 def build(scenario):
     # leave every frame room to finish before the stream ends
     for channel, bursts in enumerate(scenario.bursts):
@@ -542,7 +639,10 @@ def build(scenario):
     # render, then run the model and compare with what was sent
     channel_samples = render(scenario)
     result = chip.run_chip(channel_samples, scenario.registers, LANE_COUNT)
-    faults = check_received(result, scenario.bursts, scenario.tones)
+    if scenario.found_only:
+        faults = check_found(result, scenario.bursts)
+    else:
+        faults = check_received(result, scenario.bursts, scenario.tones)
     if scenario.name == "noise":
         faults += ["ch%d: detect at sample %d after a restart at %d" % (channel, index, restart)
                    for channel, restart, index in quiet_restarts(scenario, channel_samples)]

@@ -437,6 +437,8 @@ class Channel:
             self.state = SEARCH
         if jump:
             self.new_burst(index)
+        if self.state == HUNT and self.waveform(stf_mag, fsk_mag) == "stf":
+            self.arm_cut(index)
         if self.state == SEARCH:
             self.search(index, stf_mag, fsk_mag, (stf_re, stf_im))
         elif self.state == TRACK:
@@ -448,17 +450,11 @@ class Channel:
                 self.ms_active = False
             else:
                 self.count += 1
-        mode = self.search_mode()
-        stf_hit = mode != MODE_FSK_ONLY and stf_mag >= self.cfg["stf_threshold"]
-        fsk_hit = mode != MODE_OFDM_ONLY and fsk_mag >= self.cfg["fsk_threshold"]
-        if not (stf_hit or fsk_hit):
+        found = self.waveform(stf_mag, fsk_mag)
+        if found is None:
             return
-        stf_code = level_code(stf_mag)
-        fsk_code = level_code(fsk_mag)
-        stf_margin = stf_code - level_code(self.cfg["stf_threshold"])
-        fsk_margin = fsk_code - level_code(self.cfg["fsk_threshold"])
-        fsk = fsk_hit and (not stf_hit or fsk_margin > stf_margin)
-        code = fsk_code if fsk else stf_code
+        fsk = found == "fsk"
+        code = level_code(fsk_mag if fsk else stf_mag)
         self.events.append((index, [(int(fsk) << 7) | code, (index >> 16) & 255, (index >> 8) & 255, index & 255]))
         self.state = TRACK
         self.count = 0
@@ -467,18 +463,43 @@ class Channel:
         self.peak = stf
         self.mark = index & ((1 << MARK_W) - 1)
 
+    def waveform(self, stf_mag, fsk_mag):
+        """The waveform that a result would detect in search: "stf", "fsk" or None.
+
+        Both must reach their thresholds in a mode that the search allows, and
+        when both do, the larger margin over the threshold's code wins, the STF
+        on a tie.
+        """
+        mode = self.search_mode()
+        stf_hit = mode != MODE_FSK_ONLY and stf_mag >= self.cfg["stf_threshold"]
+        fsk_hit = mode != MODE_OFDM_ONLY and fsk_mag >= self.cfg["fsk_threshold"]
+        if not (stf_hit or fsk_hit):
+            return None
+        stf_margin = level_code(stf_mag) - level_code(self.cfg["stf_threshold"])
+        fsk_margin = level_code(fsk_mag) - level_code(self.cfg["fsk_threshold"])
+        return "fsk" if fsk_hit and (not stf_hit or fsk_margin > stf_margin) else "stf"
+
     def new_burst(self, index):
         """Give up a hunt, or a track that has decided its mode, when the gain jumps.
 
-        A track ends at once and the result is searched. A hunt ends DC_START
-        samples later on the write side, as on a time-out, because the write
-        side may already have handled samples up to that point. A track still
-        deciding is kept, since the jump may come from the onset of its own burst.
+        A track ends at once and the result is searched. A hunt is cut (arm_cut).
+        A track still deciding is kept, since the jump may come from the onset of
+        its own burst.
         """
         if self.state == TRACK and self.count >= DECIDE_SKIP * self.lane_count + DECIDE_SPAN:
             self.leave_switch()
             self.state = SEARCH
         elif self.state == HUNT:
+            self.arm_cut(index)
+
+    def arm_cut(self, index):
+        """End the hunt DC_START samples after this result, on the write side, as on a time-out.
+
+        The write side may already have handled samples up to that point. The first
+        cut of a hunt stays, so that its end does not depend on when the write side
+        passes the mark.
+        """
+        if not self.cut:
             self.cut = True
             self.cut_mark = (index + DC_START) & ((1 << MARK_W) - 1)
 

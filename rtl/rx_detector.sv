@@ -612,8 +612,15 @@ module rx_detector
         res_state     = ST_SEARCH;
         res_ms_active = 1'b0;
       end
-      if (r3_jump && current == ST_HUNT) begin
-        res_cut = 1'b1;
+
+      // A hunt goes on searching for the STF: a result that would send an STF
+      // detect event in search cuts it as a jump does.
+      if (current == ST_HUNT) begin
+        mode     = r3_ms_active ? r3_ms_mode : r3_setting;
+        stf_hit  = mode != SEARCH_FSK && r3_stf_over;
+        fsk_hit  = mode != SEARCH_OFDM && r3_fsk_over;
+        pick_fsk = fsk_hit && (!stf_hit || r3_fsk_ahead);
+        res_cut  = r3_jump || (stf_hit && !pick_fsk);
       end
 
       if (current == ST_SEARCH) begin
@@ -961,7 +968,8 @@ module rx_detector
   // Arm a hunt cut from the result side, and disarm it at the detection that starts the channel's next
   // track, which comes at least DECIDE_END results before any hunt. The request is registered to keep the
   // mode decision off the enables of the cut registers. A cut one cycle late still acts at its mark, which
-  // lies CUT_DELAY samples ahead.
+  // lies CUT_DELAY samples ahead. The first cut of a hunt stays: a later request for an armed channel
+  // leaves its mark, so the end of the hunt does not depend on when the write side passes that mark.
   logic        cut_set;
   logic        cut_clear;
   logic [2:0]  cut_ch;
@@ -991,7 +999,7 @@ module rx_detector
     end else if (state_clear) begin
       cut_armed <= '0;
       cut_mark  <= '0;
-    end else if (cut_set || cut_clear) begin
+    end else if (cut_clear || (cut_set && !cut_armed[cut_ch])) begin
       cut_armed[cut_ch] <= cut_set;
       cut_mark[cut_ch]  <= cut_index;
     end

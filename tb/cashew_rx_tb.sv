@@ -1020,6 +1020,13 @@ module cashew_rx_tb;
     end
     expect_no_loss("after eight detect events");
     end_step("eight detect events");
+
+    load_case("jumps");
+    power_up();
+    note("two gain jumps in one SFD hunt, the same samples on every channel");
+    play_case(50.0, 3000.0);
+    expect_no_loss("after the frame");
+    end_step("the first jump of a hunt ends it on every channel");
   endtask
 
   task automatic test_lowsnr();
@@ -1029,6 +1036,13 @@ module cashew_rx_tb;
     play_case(50.0, 3000.0);
     expect_no_loss("after the frames");
     end_step("weak and strong frames");
+
+    load_case("offsets");
+    power_up();
+    note("weak OFDM frames on DC offsets and tones at the noise level, which keep raising FSK detections");
+    play_case(50.0, 6500.0);
+    expect_no_loss("after the frames");
+    end_step("weak frames past the hunts of DC offsets and tones");
   endtask
 
   task automatic test_load();
@@ -1715,11 +1729,11 @@ module cashew_rx_tb;
         test_mixed();
       end
       "alldetect": begin
-        watchdog_us = 2500.0;
+        watchdog_us = 5500.0;
         test_alldetect();
       end
       "lowsnr": begin
-        watchdog_us = 4000.0;
+        watchdog_us = 10500.0;
         test_lowsnr();
       end
       "load": begin

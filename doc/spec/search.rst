@@ -386,10 +386,10 @@ New bursts
 ~~~~~~~~~~
 
 A detection on noise, on the tail of a frame or on a DC offset or CW tone in the samples starts a track
-or a hunt, and the channel does not search until it ends. So that a frame that arrives meanwhile is not
-lost, the bank sets ``res_jump`` on the first result of each pass whose gain rule 1 raised. A level one
-octave above G means that a new burst has arrived. A result with ``res_jump`` set and index n acts as
-follows.
+or a hunt, and the channel does not search until it ends, apart from the STF search of a hunt below. So
+that a frame that arrives meanwhile is not lost, the bank sets ``res_jump`` on the first result of each
+pass whose gain rule 1 raised. A level one octave above G means that a new burst has arrived. A result
+with ``res_jump`` set and index n acts as follows.
 
 .. list-table::
    :header-rows: 1
@@ -402,15 +402,58 @@ follows.
    * - Track, mode not yet decided
      - None, because the rise can come from the onset of the burst that was detected.
    * - Hunt
-     - The hunt ends in sample n + 40 as on a time-out, unless it has found its SFD or timed out
-       before.
+     - The hunt is cut: it ends in sample n + 40 as on a time-out, unless it has found its SFD or timed
+       out before.
    * - Any other
      - None.
 
-The hunt ends 40 samples after n, and not at result n, because the bit-rate matcher can have taken the
-samples up to n + 39 by the time result n arrives, and the outcome must not depend on the pass schedule.
-A false detection on a DC offset or a tone thus blinds the channel only until a burst raises the level
-by an octave, apart from the 2 B + 64 results in which its track decides the mode.
+A hunt also goes on searching for the STF. A result with index n that would send an STF detect event
+in search (its m reaches ``STF_THRESHOLD`` in a search that allows OFDM, and the FSK result does not take
+the detection by a larger margin, as under Detection) cuts the hunt in the same way. An FSK frame
+keeps m against the STF far below the threshold, so it does not cut its own hunt. Over 30 FSK frames at
+3 to 40 dB SNR for each of 8, 12 and 16 lanes, ``python3 model/offset_trials.py`` gives at most 520.
+
+The first cut of a hunt decides its end. A later jump or STF result of the same hunt leaves the end
+where the first one put it, and the next detection clears the cut. The hunt ends 40 samples after n,
+and not at result n, because the bit-rate matcher can have taken the samples up to n + 39 by the time
+result n arrives, and the outcome must not depend on the pass schedule. After the end, the channel is
+idle until the result with index n + 40, which is the first that it searches again.
+
+A DC offset or a tone about as strong as the noise keeps raising FSK detections, because the FSK
+preamble has a non-zero mean, which a DC offset meets, and a tone near one of its spectral lines meets it
+likewise. An OFDM frame that arrives during the hunt of such a detection cuts it with its STF, is
+detected 40 samples later and decides the mode in its own track. The offset or tone still adds its power
+to the noise of the frame in the demodulator. An FSK frame during such a hunt cuts it only by a jump, so
+an FSK frame that raises the level by less than an octave is lost.
+
+``model/offset_trials.py`` plays the ``offsets`` scenario's draw with three frames a channel at seeds 1
+to 4, that is 72 OFDM frames of 8 to 16 octets at 6.0 to 6.8 dB SNR on channels 0 to 5. It compares them
+with the same frames without the offset and the tones, and with the frames over noise that has the power
+of the noise and the offset together.
+
+.. list-table:: OFDM frames found by the search and decoded without error, of 72
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Lanes
+     - Offset or tone
+     - Neither
+     - Noise of equal power
+   * - 8
+     - 71 found, 59 decoded
+     - 72 found, 72 decoded
+     - 66 found, 59 decoded
+   * - 16
+     - 71 found, 57 decoded
+     - 67 found, 67 decoded
+     - 57 found, 53 decoded
+
+A frame counts as found when its job starts at the LTF or up to 16 samples before it. The two frames not
+found with an offset or tone have jobs 16 and 73 samples late, errors of the STF edge that this SNR also
+gives without an offset (five frames at 16 lanes). At 8 lanes one channel of the last column is counted as not decoded, because its second job
+reaches ``rx_demod`` while the frame before may or may not have ended, which the model does not decide.
+So the search finds the frames, and the offset or tone then costs their decoding about what noise of its
+power costs.
 
 Mode switch
 ~~~~~~~~~~~

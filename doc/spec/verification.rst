@@ -132,17 +132,20 @@ Each run is selected with ``+test=NAME``. The sample rate of the workload run is
        No sample is lost.
      - R2, R3, R4, A2, reference loading (Search)
    * - ``alldetect``
-     - The ``alldetect`` scenario, whose frames start on all eight channels at one sample
-     - Every stream and counter equals the model, every channel sends its detect event, no status record
-       with code 4 appears and no sample is lost
-     - Detect events of several channels, A1
+     - The ``alldetect`` scenario, whose frames start on all eight channels at one sample, then after a
+       reset the ``jumps`` scenario (Hunts over offsets and tones, below)
+     - Every stream and counter equals the model in both, every channel sends its detect event, no status
+       record with code 4 appears and no sample is lost. In ``jumps`` every channel ends its SFD hunt at
+       the first of two gain jumps, so all eight send the frame's detect record at one index.
+     - Detect events of several channels, A1, the end of a hunt with two jumps (Search, New bursts)
    * - ``lowsnr``
      - The ``lowsnr`` scenario: eight samples of channel 0 alone, then one frame a channel near the
-       decoding threshold (table below)
+       decoding threshold (table below), then after a reset the ``offsets`` scenario (Hunts over offsets
+       and tones, below)
      - Every stream and counter equals the model, byte errors included, and no sample is lost
      - Soft demapping, traceback start and path compare (FEC), frame exponent 1 and 2 (Demodulation), FSK
        bit sums and top gain tag (Capture), the detector's CORDIC angle and passes of channels whose sample
-       counts differ (Search)
+       counts differ, STF results that cut SFD hunts on DC offsets and tones (Search)
    * - ``load``
      - The ``load`` scenario: QPSK frames of 60 octets on channels 0 to 3 and FSK frames on channels 4 to
        7, whose PSDU blocks fall among the QPSK data symbols (3,300 samples a channel)
@@ -379,6 +382,39 @@ An FSK frame under a clock offset is not in the scenario. The FSK bit boundaries
 25,000 samples at 40 ppm, and a bit is 26.7 samples long, so a loss would need a frame far longer than
 the run can afford.
 
+Hunts over offsets and tones
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two scenarios hold SFD hunts that a DC offset or a tone raises. In both the noise is 20 LSB rms, and a
+DC offset or a tone of 20 LSB keeps raising FSK detections, each of which starts a hunt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Scenario
+     - Content
+     - Checks
+   * - ``offsets``
+     - 8,148 samples a channel. Two OFDM frames a channel (8 to 16 octets, BPSK or QPSK, offsets within
+       +-10 kHz) at 40 to 44 LSB, 6.0 to 6.8 dB over the noise. The first starts between samples 1,500 and
+       2,500 and the second 1,500 to 3,000 samples after the first ends. Channels 0 to 3 carry a DC offset,
+       channel 4 a tone at -40 kHz and channel 5 one at +20 kHz, each at a drawn phase; channels 6 and 7
+       carry none.
+     - The generator writes the scenario only when the model finds every frame: an OFDM job that starts
+       at the LTF or up to 16 samples before it. Frames at this SNR can still decode with byte errors, as
+       they would over noise alone, so their bytes are left to the exact records; in this draw two of the
+       16 (on channels 1 and 5) decode with two wrong bytes each. The bench compares every record
+       exactly.
+   * - ``jumps``
+     - 3,400 samples, the same on every channel, with a DC offset at a fixed phase. The offset raises an
+       FSK detect record at 443 and the channel hunts. A 10-octet BPSK frame at 1,500 LSB starts at
+       sample 1,496, and its onset raises ``res_jump`` on the first results of two passes in a row (1,503
+       and 1,511). The frame clips at full scale, which this scenario allows.
+     - The hunt ends at the first jump, so every channel searches again from result 1,543 and sends the
+       frame's STF detect record at 1,549, where a hunt ended by the second jump would give 1,551. The
+       frame is received on every channel.
+
 Run times
 ~~~~~~~~~
 
@@ -399,11 +435,11 @@ because its window must hold at least 2,000 samples for the rate figure.
      - 3,298
      - 4.0
    * - ``alldetect``
-     - 1,386
-     - 1.8
+     - 4,002
+     - 10.1
    * - ``lowsnr``
-     - 2,691
-     - 3.2
+     - 8,868
+     - 15.4
    * - ``load``
      - 2,541
      - 3.0
@@ -435,7 +471,10 @@ the RTL (``rtl_simulation_s``) was 31.2 s against the limit of 40 s. The ``fault
 of commit ded3a1b, comes from the same command at that commit, where the figure was 40.8 s with a detailed
 route of 12 threads running beside it. The others come from the run
 ``signoff run signoff/cashew_rx.toml --only design,bench -j 2`` on commit 9d025de, which took 34.5 s with
-two runs side by side on a shared machine. The figure moves with the load of the machine.
+two runs side by side on a shared machine. The ``alldetect`` and ``lowsnr`` runs, which now also play the
+``jumps`` and ``offsets`` scenarios, come from ``signoff run signoff/cashew_rx.toml --only design,bench`` on
+the RTL of the commit that added those scenarios, with a layout run beside it, where all twelve runs took
+75.2 s. The figure moves with the load of the machine.
 
 Coverage
 ~~~~~~~~
