@@ -82,23 +82,13 @@ set index 0
 foreach pin $targets {
   set old_net [$pin getNet]
   set name antenna_buffer_$index
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffer [eco_buffer_beside_pin $buffer_master $name $pin]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType SIGNAL
   [$buffer findITerm A] connect $old_net
   [$buffer findITerm X] connect $net
   $pin disconnect
   $pin connect $net
-  set box [$pin getBBox]
-  set macro_box [[$pin getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax]} {
-    set y [expr {[$macro_box yMin] - [$buffer_master getHeight]}]
-  } else {
-    set y [$macro_box yMax]
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
   lappend new_cells $buffer
   dict set touched [$old_net getName] $old_net
   dict set touched [$net getName] $net
@@ -107,12 +97,4 @@ foreach pin $targets {
 }
 puts "Macro inputs given an antenna buffer: $index"
 
-eco_legalize_new_cells $new_cells "Antenna buffer"
-eco_destroy_wires $touched
-global_route -end_incremental -allow_congestion
-if {$index > 0} {
-  eco_route_detail $output
-}
-eco_repair_antennas $output
-eco_fill
-write_db $::env(BUILD_DIR)/$output.odb
+eco_route_buffers $new_cells "Antenna buffer" $touched $output

@@ -1,5 +1,5 @@
 # Procedures shared by the stages that edit the routed database (flow/eco_route.tcl, flow/port_bypass.tcl,
-# flow/clock_sinks.tcl)
+# flow/clock_sinks.tcl, flow/antenna_buffers.tcl, flow/macro_loads.tcl)
 
 # Detailed routing of the nets whose wires were destroyed, with the violations written to
 # reports/OUTPUT_drc.rpt
@@ -60,4 +60,35 @@ proc eco_destroy_wires {touched} {
       odb::dbWire_destroy $wire
     }
   }
+}
+
+# Create a buffer just outside a macro beside one of its pins, below the macro for a pin nearer its bottom
+# edge and above it otherwise, and return the instance. The caller connects it.
+proc eco_buffer_beside_pin {master name pin} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  set box [$pin getBBox]
+  set macro_box [[$pin getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax]} {
+    set y [expr {[$macro_box yMin] - [$master getHeight]}]
+  } else {
+    set y [$macro_box yMax]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Legalize the buffers of a stage, route the touched nets again, repair antennas, fill the rows and write
+# BUILD_DIR/OUTPUT.odb. The caller has started the incremental global route before its edits.
+proc eco_route_buffers {new_cells kind touched output} {
+  eco_legalize_new_cells $new_cells $kind
+  eco_destroy_wires $touched
+  global_route -end_incremental -allow_congestion
+  if {[llength $new_cells] > 0} {
+    eco_route_detail $output
+  }
+  eco_repair_antennas $output
+  eco_fill
+  write_db $::env(BUILD_DIR)/$output.odb
 }

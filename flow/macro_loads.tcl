@@ -60,6 +60,9 @@ foreach line $lines {
   if {$pin eq "NULL" || ![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
     error "macro_loads: $pin_name over its capacitance limit is no connected macro output"
   }
+  if {[llength [[$pin getNet] getBTerms]] > 0} {
+    error "macro_loads: [[$pin getNet] getName] reaches a port"
+  }
   puts "macro_loads: $pin_name drives $load pF against $limit pF"
   lappend over $pin
 }
@@ -74,7 +77,7 @@ set index 0
 foreach pin $over {
   set old_net [$pin getNet]
   set name macro_load_$index
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffer [eco_buffer_beside_pin $buffer_master $name $pin]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType SIGNAL
   foreach load [$old_net getITerms] {
@@ -83,21 +86,8 @@ foreach pin $over {
       $load connect $net
     }
   }
-  if {[llength [$old_net getBTerms]] > 0} {
-    error "macro_loads: [$old_net getName] reaches a port"
-  }
   [$buffer findITerm A] connect $old_net
   [$buffer findITerm X] connect $net
-  set box [$pin getBBox]
-  set macro_box [[$pin getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax]} {
-    set y [expr {[$macro_box yMin] - [$buffer_master getHeight]}]
-  } else {
-    set y [$macro_box yMax]
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
   lappend new_cells $buffer
   dict set touched [$old_net getName] $old_net
   dict set touched [$net getName] $net
@@ -106,12 +96,4 @@ foreach pin $over {
 }
 puts "Macro outputs given a buffer: $index"
 
-eco_legalize_new_cells $new_cells "Macro load buffer"
-eco_destroy_wires $touched
-global_route -end_incremental -allow_congestion
-if {$index > 0} {
-  eco_route_detail $output
-}
-eco_repair_antennas $output
-eco_fill
-write_db $::env(BUILD_DIR)/$output.odb
+eco_route_buffers $new_cells "Macro load buffer" $touched $output
