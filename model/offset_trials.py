@@ -60,6 +60,38 @@ def scene(seed, variant):
     return scenario
 
 
+def fsk_scene(seed, variant):
+    """The offsets scenario's draw with FSK frames in place of the OFDM frames (4 preamble octets, offsets
+    within +-5 kHz), with or without its tones."""
+    rng = np.random.default_rng([seed, 1])
+    scenario = scene(seed, variant)
+    for sent in scenario.bursts:
+        start = sent[0].start
+        for number, item in enumerate(sent):
+            frame = frames.fsk_frame(frames.psdu_bytes(rng, len(item.frame.psdu)))
+            sent[number] = frames.Burst(frame, start, item.snr_db, item.offset_hz / 2, item.phase)
+            start += frame.length + int(rng.integers(cases.OFFSETS_GAP[0], cases.OFFSETS_GAP[1] + 1))
+    scenario.length = max(item.start + item.length for sent in scenario.bursts for item in sent) + cases.TAIL_SAMPLES
+    return scenario
+
+
+def count_fsk(job):
+    """FSK frames of channels 0 to 5 whose job starts within one sample of the PSDU with the right length."""
+    seed, lane_count, variant = job
+    scenario = fsk_scene(seed, variant)
+    samples = cases.render(scenario)
+    settings = chip.reset_registers(lane_count)
+    found = 0
+    for channel in range(SCENE_CHANNELS):
+        cfg = chip.channel_config(search, settings, channel, lane_count)
+        _, jobs, _ = search.search_channel(capture.capture_channel(samples[channel]), lane_count, cfg, channel)
+        for item in scenario.bursts[channel]:
+            target = chip.expected_job_start(item)
+            found += any(job["mode"] == 1 and abs(job["start"] - target) <= 1 and job["length"] == len(item.frame.psdu)
+                         for job in jobs)
+    return seed, lane_count, variant, found
+
+
 def count(job):
     """(found, received, open) for one scene: frames of channels 0 to 5 with an OFDM job 0 to 16 samples
     early, those whose PSDU also decodes without error, and channels whose reception the model cannot
@@ -92,22 +124,7 @@ def count(job):
     return seed, lane_count, variant, found, received, undecided
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Model trials of SFD hunts over DC offsets and tones.")
-    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4])
-    parser.add_argument("--lanes", type=int, nargs="+", default=[8, 16])
-    parser.add_argument("--jobs", type=int, default=4)
-    arguments = parser.parse_args()
-
-    for lane_count in (8, 12, 16):
-        print("B=%d: largest m against the STF over %d FSK frames: %d (STF_THRESHOLD %d)"
-              % (lane_count, FSK_FRAMES, stf_on_fsk(lane_count), search.default_config(lane_count)["stf_threshold"]),
-              flush=True)
-
-    jobs = [(seed, lanes, variant) for lanes in arguments.lanes for seed in arguments.seeds for variant in VARIANTS]
-    with multiprocessing.Pool(arguments.jobs) as pool:
-        rows = pool.map(count, jobs)
-    total = SCENE_FRAMES * SCENE_CHANNELS
+def print_ofdm(rows, arguments, total):
     print("frames of channels 0 to 5, %d a scene: found (OFDM job 0 to 16 samples early) / received,"
           " and (uN) for N channels that the model could not decide" % total)
     print("%-6s %-5s %-16s %-16s %-16s" % ("lanes", "seed", *VARIANTS))
@@ -126,6 +143,48 @@ def main():
         print("%-6d %-5s %-16s %-16s %-16s" % (lanes, "all", *("%d / %d of %d%s" % (
             sums[(lanes, v)][0], sums[(lanes, v)][1], total * len(arguments.seeds),
             " (u%d)" % sums[(lanes, v)][2] if sums[(lanes, v)][2] else "") for v in VARIANTS)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Model trials of SFD hunts over DC offsets and tones.")
+    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4])
+    parser.add_argument("--lanes", type=int, nargs="+", default=[8, 16])
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--level", type=float, nargs=2, default=list(cases.OFFSETS_LEVEL),
+                        help="frame levels in LSB rms, lowest and highest")
+    parser.add_argument("--fsk-only", action="store_true", help="only the FSK frames")
+    arguments = parser.parse_args()
+    cases.OFFSETS_LEVEL = tuple(arguments.level)
+    print("frame levels %.1f to %.1f LSB rms over %.1f LSB of noise" % (*cases.OFFSETS_LEVEL, cases.OFFSETS_NOISE))
+
+    for lane_count in () if arguments.fsk_only else (8, 12, 16):
+        print("B=%d: largest m against the STF over %d FSK frames: %d (STF_THRESHOLD %d)"
+              % (lane_count, FSK_FRAMES, stf_on_fsk(lane_count), search.default_config(lane_count)["stf_threshold"]),
+              flush=True)
+
+    total = SCENE_FRAMES * SCENE_CHANNELS
+    jobs = [(seed, lanes, variant) for lanes in arguments.lanes for seed in arguments.seeds for variant in VARIANTS]
+    if not arguments.fsk_only:
+        with multiprocessing.Pool(arguments.jobs) as pool:
+            rows = pool.map(count, jobs)
+        print_ofdm(rows, arguments, total)
+    # the same draws with FSK frames, found by the search alone
+    jobs = [(seed, lanes, variant) for lanes in arguments.lanes for seed in arguments.seeds for variant in VARIANTS]
+    with multiprocessing.Pool(arguments.jobs) as pool:
+        rows = pool.map(count_fsk, jobs)
+    print("FSK frames of channels 0 to 5, %d a scene: found (job within one sample, right length)" % total)
+    print("%-6s %-5s %-16s %-16s %-16s" % ("lanes", "seed", *VARIANTS))
+    for lanes in arguments.lanes:
+        sums = [0, 0, 0]
+        for seed in arguments.seeds:
+            cells = []
+            for number, variant in enumerate(VARIANTS):
+                found = next(row for row in rows if row[:3] == (seed, lanes, variant))[3]
+                sums[number] += found
+                cells.append("%d" % found)
+            print("%-6d %-5d %-16s %-16s %-16s" % (lanes, seed, *cells))
+        print("%-6d %-5s %-16s %-16s %-16s" % (lanes, "all", *("%d of %d" % (value, total * len(arguments.seeds))
+                                                                for value in sums)))
     return 0
 
 

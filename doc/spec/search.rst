@@ -423,8 +423,8 @@ A DC offset or a tone about as strong as the noise keeps raising FSK detections,
 preamble has a non-zero mean, which a DC offset meets, and a tone near one of its spectral lines meets it
 likewise. An OFDM frame that arrives during the hunt of such a detection cuts it with its STF, is
 detected 40 samples later and decides the mode in its own track. The offset or tone still adds its power
-to the noise of the frame in the demodulator. An FSK frame during such a hunt cuts it only by a jump, so
-an FSK frame that raises the level by less than an octave is lost.
+to the noise of the frame in the demodulator. An FSK frame during such a hunt cuts it only by a jump, and
+is lost when it raises the level by less than an octave.
 
 ``model/offset_trials.py`` plays the ``offsets`` scenario's draw with three frames a channel at seeds 1
 to 4, that is 72 OFDM frames of 8 to 16 octets at 6.0 to 6.8 dB SNR on channels 0 to 5. It compares them
@@ -454,6 +454,29 @@ gives without an offset (five frames at 16 lanes). At 8 lanes one channel of the
 reaches ``rx_demod`` while the frame before may or may not have ended, which the model does not decide.
 So the search finds the frames, and the offset or tone then costs their decoding about what noise of its
 power costs.
+
+FSK frames in place of the OFDM frames of the same draws (4 preamble octets, offsets within +-5 kHz) show
+the loss that remains. A frame that the demodulator can take over the noise and the offset together
+raises the level by nearly an octave, so the loss falls on a band of levels a few dB wide.
+
+.. list-table:: FSK frames found by the search, of 72 (``model/offset_trials.py``, 8 lanes; 16 lanes within 5)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Frame level
+     - Offset or tone
+     - Neither
+     - Noise of equal power
+   * - 40 to 44 LSB
+     - 17
+     - 69
+     - 18
+   * - 48 to 52 LSB
+     - 46
+     - 69
+     - 55
+
+A frame counts as found when its job starts within one sample of the PSDU with the right length.
 
 Mode switch
 ~~~~~~~~~~~
