@@ -26,7 +26,9 @@ unless the source column names another. `make all handoff NUM_CORES=8` made ever
 bypass from an empty build folder at commit 5b5f72b (18:19 to 21:29); `make all handoff` at commits 5eaeb79
 and 02d7b27 then ran the new input trim and macro load stages and the stages after them in the same folder.
 No later commit changes an input of a stage that had already run, so the folder holds a build of commit
-02d7b27. Its RTL is that of every commit since 5b5f72b.
+02d7b27. Its RTL is that of every commit from 5b5f72b to 4bb91c2. Commit 4d819cf changes the detector
+(SFD hunts on DC offsets and tones, Status), and the build of that RTL is not yet through sign-off, so the
+figures below are not of the RTL at the head of the repository.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -59,6 +61,24 @@ No later commit changes an input of a stage that had already run, so the folder 
 | Hand-off views | read back within 2% of the whole run, reproduced exactly by the build | LEF, netlists and Liberty at three corners; the `rebuilt` check passes on the committed views (11 of 11 items); the worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the twelfth run's within 0.1 ps; the host bus timed from each Liberty view 0.12 to 0.34 ns below sign-off's (bound 0.678 ns) | `make handoff-check`, sign-off `rebuilt` |
 
 ## Status
+
+**RTL after the signed-off build.** Commit 4d819cf mends two faults of the search, each with a bench test
+that fails on the RTL of commit 4bb91c2 and passes on the mended RTL (search chapter, New bursts;
+verification chapter, Hunts over offsets and tones):
+
+- **Hunts on DC offsets and tones.** A DC offset or a tone as strong as the noise keeps raising FSK
+  detections, and each SFD hunt kept the channel from searching for up to 4,000 samples unless a burst
+  raised the level by an octave. A hunt now goes on searching for the STF, and a result that would send an
+  STF detect event cuts it as a gain jump does. In `model/offset_trials.py` the search finds 71 of 72 weak
+  OFDM frames (6.0 to 6.8 dB SNR) over offsets and tones at 8 and at 16 lanes, against 26 and 28 with the
+  RTL of commit 4bb91c2. The `offsets` scenario holds the case in the bench (`lowsnr` run).
+- **Two jumps in one hunt.** An armed hunt cut now keeps its mark until the next detection, so the first
+  jump of a hunt decides its end whatever the pass schedule. The `jumps` scenario holds the case, with the
+  same samples on every channel (`alldetect` run).
+
+The build of this RTL (`make all handoff NUM_CORES=8`, from 05:09) and its whole sign-off run are under
+way; the rest of this section and the Results are of the build of commit 02d7b27.
+
 
 The twelfth whole sign-off run, on the build of commit 02d7b27, ends **SIGNOFF OPEN**: 29 checks pass,
 among them slack, clocks, DRC, LVS, antenna, routing, IR drop, power, equivalence, the RTL comparison,
@@ -202,8 +222,16 @@ Listed weaknesses:
 - the detector counts an FSK PSDU's bits on nominal boundaries, so a slow transmitter's frame can end up to
   10 samples after its channel searches again;
 - a false detection less than 2 B + 64 results before a frame still loses that frame, since a track that
-  has not decided its mode is kept; DC and tone channels raise extra detect records between frames, and
-  without a new burst a hunt on such a channel still keeps it from searching for 4,000 samples;
+  has not decided its mode is kept; DC and tone channels raise extra detect records between frames, and an
+  FSK frame that raises the level by less than an octave during a hunt on such a channel is still lost: in
+  `model/offset_trials.py` the search finds 46 of 72 FSK frames at 48 to 52 LSB over a DC offset or tone
+  of 20 LSB and noise of 20 LSB, against 55 over noise of their power (search chapter, New bursts);
+- a DC offset or a tone costs the decoding of a weak frame about what noise of its power costs, since no
+  unit removes it: 59 of 72 OFDM frames at 6.0 to 6.8 dB SNR decode over an offset or tone as strong as the
+  noise, 59 over noise of equal power and 72 without either (8 lanes, `model/offset_trials.py`);
+- the twelve bench runs took 75.2 s on a machine that also ran a layout, over the 40 s that keeps
+  gate-level simulation and mutants quick, since `lowsnr` and `alldetect` now also play `offsets` and
+  `jumps`;
 - with the settling rule as specified, G can settle while the level still falls, and a weaker frame close
   behind a stronger one can lose its detection (1 of 150 such pairs at B = 8 in the model);
 - noise alone reached m of 954 and 981 at B = 8 with other seeds than those of the search chapter's
@@ -251,11 +279,11 @@ Listed weaknesses:
 - the antenna buffer stage mends macro inputs alone, and stops on any other pin that the diode repair
   leaves over the rule; the buffer it adds is placed after the ECO rounds, which do not see it;
 - the ECO sessions legalize new and resized cells by their own rule (every unchanged cell locked) and keep
-  their own copy of it, apart from the three stages that share `flow/eco_common.tcl`;
-- the macro load stage repeats the antenna buffer stage's code that puts a buffer beside a macro pin, and
-  the five stages after the ECO rounds repeat their opening lines (database, libraries, routing layers).
-  Moving them into `flow/eco_common.tcl` waits for the next flow change, since that file is an input of
-  every one of those stages and a change to it runs them all again;
+  their own copy of it, apart from the stages that share `flow/eco_common.tcl`;
+- the five stages after the ECO rounds repeat their opening lines (database, libraries, routing layers).
+  The antenna buffer and macro load stages share their buffer placement and routing in
+  `flow/eco_common.tcl` from commit 8080eea on, which wrote the same databases as before on the build of
+  commit 02d7b27;
 - the Liberty views carry late delays only, and the host bus slacks from them read 0.12 to 0.34 ns below
   sign-off's, which credits the clock path shared inside the chip;
 - the three other surviving mutants (`rx_demapper.sv` lines 90 and 189, `rx_demod.sv` line 436) are traced,
