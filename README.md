@@ -76,8 +76,15 @@ verification chapter, Hunts over offsets and tones):
   jump of a hunt decides its end whatever the pass schedule. The `jumps` scenario holds the case, with the
   same samples on every channel (`alldetect` run).
 
-The build of this RTL (`make all handoff NUM_CORES=8`, from 05:09) and its whole sign-off run are under
-way; the rest of this section and the Results are of the build of commit 02d7b27.
+The build of this RTL is not finished. `make all handoff NUM_CORES=8` from 05:09, on the flow inputs of
+commit 8080eea in the build folder of the previous build, went through global route (0 overflow, -0.244 ns
+setup at the slow corner), detailed route (0 violations) and the three ECO rounds (inputs at -0.368,
+-0.032 and -0.415 ns in func at the slow corner on their own extraction, host outputs aside, each repaired
+to 0), and was in the port bypass stage when it was stopped at 10:15. The stages after it, the GDS, the
+hand-off views and the whole sign-off run of this RTL have not run, and `make` resumes from the stage that
+did not finish, since the stamps follow the content of the inputs. The bond pads' `tool:` row was not
+tried again, since no final database of this RTL exists. The rest of this section and the Results are of
+the build of commit 02d7b27.
 
 
 The twelfth whole sign-off run, on the build of commit 02d7b27, ends **SIGNOFF OPEN**: 29 checks pass,
@@ -351,7 +358,8 @@ exactly, but was not declared, because three slow-corner slew misses lay under t
 0e6ce8e (438 s), the commit that declares release 1.2, of commit 0c68f98 (600 s), the flow of the last signed-off
 build, of commit a948872 (about 12 minutes, on a fresh machine), of commit ea53df8 (about
 10 minutes, beside an ECO round of the build), of commit 020774e (about 9 minutes), and of commit 6f5814f
-(552 s), whose flow, tests and RTL are those of this commit.
+(552 s). `make test` also passed on clean clones of commit 8080eea (611 s) and of commit 0e49739 (852 s),
+both beside the unfinished build above, whose flow, tests and RTL are those of this commit.
 
 ## Building
 
