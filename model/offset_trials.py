@@ -75,6 +75,12 @@ def fsk_scene(seed, variant):
     return scenario
 
 
+def search_jobs(samples, settings, channel, lane_count):
+    """The search's jobs for one channel's samples."""
+    cfg = chip.channel_config(search, settings, channel, lane_count)
+    return search.search_channel(capture.capture_channel(samples), lane_count, cfg, channel)[1]
+
+
 def count_fsk(job):
     """FSK frames of channels 0 to 5 whose job starts within one sample of the PSDU with the right length."""
     seed, lane_count, variant = job
@@ -83,8 +89,7 @@ def count_fsk(job):
     settings = chip.reset_registers(lane_count)
     found = 0
     for channel in range(SCENE_CHANNELS):
-        cfg = chip.channel_config(search, settings, channel, lane_count)
-        _, jobs, _ = search.search_channel(capture.capture_channel(samples[channel]), lane_count, cfg, channel)
+        jobs = search_jobs(samples[channel], settings, channel, lane_count)
         for item in scenario.bursts[channel]:
             target = chip.expected_job_start(item)
             found += any(job["mode"] == 1 and abs(job["start"] - target) <= 1 and job["length"] == len(item.frame.psdu)
@@ -113,8 +118,7 @@ def count(job):
             decoded = [entry for entry in log["frames"] if entry["job"]["mode"] == 0]
         except chip.ModelError:
             undecided += 1
-            cfg = chip.channel_config(search, settings, channel, lane_count)
-            _, jobs, _ = search.search_channel(capture.capture_channel(samples[channel]), lane_count, cfg, channel)
+            jobs = search_jobs(samples[channel], settings, channel, lane_count)
             decoded = [{"job": job, "payload": None, "status": []} for job in jobs if job["mode"] == 0]
         for item in scenario.bursts[channel]:
             target = chip.expected_job_start(item)
@@ -164,13 +168,11 @@ def main():
 
     total = SCENE_FRAMES * SCENE_CHANNELS
     jobs = [(seed, lanes, variant) for lanes in arguments.lanes for seed in arguments.seeds for variant in VARIANTS]
-    if not arguments.fsk_only:
-        with multiprocessing.Pool(arguments.jobs) as pool:
-            rows = pool.map(count, jobs)
-        print_ofdm(rows, arguments, total)
-    # the same draws with FSK frames, found by the search alone
-    jobs = [(seed, lanes, variant) for lanes in arguments.lanes for seed in arguments.seeds for variant in VARIANTS]
     with multiprocessing.Pool(arguments.jobs) as pool:
+        if not arguments.fsk_only:
+            print_ofdm(pool.map(count, jobs), arguments, total)
+
+        # the same draws with FSK frames, found by the search alone
         rows = pool.map(count_fsk, jobs)
     print("FSK frames of channels 0 to 5, %d a scene: found (job within one sample, right length)" % total)
     print("%-6s %-5s %-16s %-16s %-16s" % ("lanes", "seed", *VARIANTS))
