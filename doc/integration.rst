@@ -271,7 +271,7 @@ their delays into the 10 pF board load and the figures at the pins that follow f
 outputs. They are late delays without the 5% on-chip variation derate that sign-off adds, and the views
 carry no separate early delays.
 
-.. list-table:: Host bus at the pins, from the Liberty views of the build of commit 02d7b27 (``make host-bus-table``)
+.. list-table:: Host bus at the pins, from the Liberty views of the build of commit 8080eea (``make host-bus-table``)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -281,22 +281,22 @@ carry no separate early delays.
      - Bus after falling ``host_clk``
      - Bus valid before the next rising ``host_clk``
    * - slow
-     - 7.84 ns, 7.62 ns
-     - 8.49 to 8.83 ns
-     - 0.87 to 1.21 ns
-     - 15.96 ns
+     - 7.82 ns, 7.60 ns
+     - 8.41 to 8.86 ns
+     - 0.81 to 1.26 ns
+     - 15.90 ns
    * - typical
-     - 4.85 ns, 4.52 ns
-     - 5.08 to 5.47 ns
-     - 0.56 to 0.96 ns
-     - 16.33 ns
+     - 4.84 ns, 4.51 ns
+     - 5.04 to 5.49 ns
+     - 0.53 to 0.98 ns
+     - 16.30 ns
    * - fast
-     - 3.35 ns, 3.02 ns
-     - 3.40 to 3.76 ns
-     - 0.38 to 0.75 ns
-     - 16.53 ns
+     - 3.34 ns, 3.02 ns
+     - 3.38 to 3.77 ns
+     - 0.37 to 0.75 ns
+     - 16.52 ns
 
-The bus is therefore valid at least 15.96 ns before the rising ``host_clk`` edge that captures it, against
+The bus is therefore valid at least 15.90 ns before the rising ``host_clk`` edge that captures it, against
 the 13.56 ns of the pin budget. The views of the build of commit 02d7b27, committed with this document, give the
 host bus a worst setup slack of 1.316 ns against the pin budget at the slow corner (``make handoff-check``),
 within 0.34 ns of sign-off's figure for the same outputs. The last column is half the host period (two core periods, 16.948 ns) plus
