@@ -1,4 +1,5 @@
-# Hold delay cells taken off input-to-register paths that miss their mission bound, after the port bypass
+# Hold delay cells taken off or shortened on input-to-register paths that miss their mission bound, after the
+# port bypass
 #
 # The ECO rounds' test sessions repair hold from the tester's inputs, whose minimum input delay is 0 against
 # the propagated core clock, and each round adds to what the rounds before it left. The mission constraints
@@ -12,9 +13,12 @@
 # off the path, the slowest first, until the path's slack is met with TRIM_SETUP_MARGIN to spare. A cell
 # goes only if every path through it keeps TRIM_HOLD_MARGIN of hold slack in every mode at every corner:
 # the files in TRIM_SLACK (flow/input_trim_report.tcl, one for each mode and corner) give the worst hold
-# slack through each delay cell and the cell's largest delay, and a removal counts against every other cell
-# of the same path, as if all their hold paths ran through it. The cell's loads move to its input net. It
-# then routes the touched nets again, repairs antennas and fills the rows, as the port bypass stage does.
+# slack through each delay cell and the cell's delay. A cell that cannot go is swapped for a shorter delay
+# cell where that keeps the margin; the swap keeps the fraction of the delay that the two cells' arcs give at
+# the slow corner, and the hold check counts that fraction at every corner. What a cell gives up counts
+# against every other cell of the same path, as if all their hold paths ran through it. A removed cell's
+# loads move to its input net. It then routes the touched nets again, repairs antennas and fills the rows,
+# as the port bypass stage does.
 #
 # TRIM_INPUT and TRIM_OUTPUT name the databases.
 
@@ -38,11 +42,11 @@ set delay_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_
 set setup_margin $::env(TRIM_SETUP_MARGIN)
 set hold_margin $::env(TRIM_HOLD_MARGIN)
 
-# Room for removal of each delay cell: the least, over the modes and corners, of its hold slack less its
-# delay, and its largest delay in any file, which every other cell of a path loses from its room when this
-# one goes. A cell that no file lists has no hold check to lose.
-set room [dict create]
+# Hold slack through each delay cell and its delay in each file, and its largest delay in any file. A cell
+# that no file lists has no hold check to lose.
+set checks [dict create]
 set hold_delay [dict create]
+set debit [dict create]
 set files 0
 foreach file $::env(TRIM_SLACK) {
   set in [open $file r]
@@ -56,10 +60,7 @@ foreach file $::env(TRIM_SLACK) {
       error "input_trim: cannot read '$line' in $file"
     }
     lassign $line name slack delay
-    set value [expr {$slack - $delay}]
-    if {![dict exists $room $name] || $value < [dict get $room $name]} {
-      dict set room $name $value
-    }
+    dict lappend checks $name [list $slack $delay]
     if {![dict exists $hold_delay $name] || $delay > [dict get $hold_delay $name]} {
       dict set hold_delay $name $delay
     }
@@ -73,6 +74,23 @@ if {$files == 0} {
   error "input_trim: no hold slack file in TRIM_SLACK"
 }
 
+# Hold room of a cell that keeps the fraction KEPT of its delay: the least over the modes and corners of its
+# hold slack less the delay it gives up, less what other cells of its paths gave up. "none" without a check.
+proc hold_room {name kept} {
+  if {![dict exists $::checks $name]} {
+    return none
+  }
+  set least inf
+  foreach check [dict get $::checks $name] {
+    lassign $check slack delay
+    set least [expr {min($least, $slack - $delay * (1.0 - $kept))}]
+  }
+  if {[dict exists $::debit $name]} {
+    set least [expr {$least - [dict get $::debit $name]}]
+  }
+  return $least
+}
+
 # The smaller of a cell's late rise and fall delays from A to X at this corner, which a path through it
 # gains at least when it goes
 proc arc_gain {name} {
@@ -83,8 +101,21 @@ proc arc_gain {name} {
   return [expr {min([get_property $edge delay_max_rise], [get_property $edge delay_max_fall])}]
 }
 
+# What a swap of a cell for a shorter delay cell gains at this corner and the fraction of its delay it keeps.
+# The swap is undone.
+proc swap_gain {name master} {
+  set cell [get_cells $name]
+  set old_master [get_property $cell ref_name]
+  set before [arc_gain $name]
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  set after [arc_gain $name]
+  replace_cell $cell [lindex [get_lib_cells */$old_master] 0]
+  return [list [expr {$before - $after}] [expr {$after / $before}]]
+}
+
 set removals {}
-set removed [dict create]
+set swaps {}
+set changed [dict create]
 set failing [find_timing_paths -from [all_inputs] -to [all_registers -data_pins] -path_delay max \
   -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
 puts "input_trim: [llength $failing] failing paths from input ports to registers in func mode at the slow corner"
@@ -104,7 +135,7 @@ foreach path_end $failing {
     if {$inst eq "NULL" || [[$inst getMaster] getName] ni $delay_masters} {
       continue
     }
-    lappend cells [list [$inst getName] [arc_gain [$inst getName]]]
+    lappend cells [list [$inst getName] [arc_gain [$inst getName]] [[$inst getMaster] getName]]
   }
   if {[llength $cells] == 0} {
     puts [format "input_trim: %s to %s, slack %.3f ns, has no delay cell; left" $start $end $slack]
@@ -115,27 +146,50 @@ foreach path_end $failing {
     if {$need <= 0} {
       break
     }
-    lassign $cell name gain
-    if {[dict exists $removed $name]} {
-      set need [expr {$need - $gain}]
+    lassign $cell name gain master
+    if {[dict exists $changed $name]} {
+      set need [expr {$need - [dict get $changed $name]}]
       continue
     }
-    set cell_room [expr {[dict exists $room $name] ? [dict get $room $name] : "none"}]
-    if {$cell_room ne "none" && $cell_room < $hold_margin} {
+
+    # Take the cell off, or else swap it for the shortest delay cell that keeps the hold margin
+    set choice {}
+    set cell_room [hold_room $name 0.0]
+    if {$cell_room eq "none" || $cell_room >= $hold_margin} {
+      set choice [list off $gain 0.0 $cell_room]
+    } else {
+      foreach shorter [lrange $delay_masters 0 [expr {[lsearch -exact $delay_masters $master] - 1}]] {
+        lassign [swap_gain $name $shorter] swap_gain kept
+        set swap_room [hold_room $name $kept]
+        if {$swap_room >= $hold_margin} {
+          set choice [list $shorter $swap_gain $kept $swap_room]
+          break
+        }
+      }
+    }
+    if {[llength $choice] == 0} {
       puts [format "input_trim: %s to %s: %s stays, hold room %.3f ns" $start $end $name $cell_room]
       continue
     }
-    dict set removed $name 1
-    lappend removals $name
-    set need [expr {$need - $gain}]
-    set room_text [expr {$cell_room eq "none" ? "no hold check" : [format "hold room %.3f ns" $cell_room]}]
-    puts [format "input_trim: %s to %s, slack %.3f ns: %s goes (gains %.3f ns, %s)" $start $end $slack $name \
-      $gain $room_text]
+    lassign $choice action action_gain kept action_room
+    dict set changed $name $action_gain
+    set need [expr {$need - $action_gain}]
+    set room_text [expr {$action_room eq "none" ? "no hold check" : [format "hold room %.3f ns" $action_room]}]
+    if {$action eq "off"} {
+      lappend removals $name
+      puts [format "input_trim: %s to %s, slack %.3f ns: %s goes (gains %.3f ns, %s)" $start $end $slack $name \
+        $action_gain $room_text]
+    } else {
+      lappend swaps [list $name $action]
+      puts [format "input_trim: %s to %s, slack %.3f ns: %s becomes %s (gains %.3f ns, keeps %.2f of its delay, %s)" \
+        $start $end $slack $name $action $action_gain $kept $room_text]
+    }
     if {[dict exists $hold_delay $name]} {
       foreach other $cells {
         set other_name [lindex $other 0]
-        if {$other_name ne $name && [dict exists $room $other_name]} {
-          dict set room $other_name [expr {[dict get $room $other_name] - [dict get $hold_delay $name]}]
+        if {$other_name ne $name} {
+          set lost [expr {[dict get $hold_delay $name] * (1.0 - $kept)}]
+          dict set debit $other_name [expr {([dict exists $debit $other_name] ? [dict get $debit $other_name] : 0.0) + $lost}]
         }
       }
     }
@@ -173,10 +227,22 @@ foreach name $removals {
 }
 puts "Delay cells taken off input-to-register paths: [llength $removals]"
 
+# Swap the cells that stay for shorter ones, which are no wider, and route their nets again for the new pins
+foreach swap $swaps {
+  lassign $swap name shorter
+  set inst [$block findInst $name]
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$shorter] 0]
+  foreach term {A X} {
+    set net [[$inst findITerm $term] getNet]
+    dict set touched [$net getName] $net
+  }
+}
+puts "Delay cells swapped for shorter ones on input-to-register paths: [llength $swaps]"
+
 # Route the touched nets again
 eco_destroy_wires $touched
 global_route -end_incremental -allow_congestion
-if {[llength $removals] > 0} {
+if {[llength $removals] + [llength $swaps] > 0} {
   eco_route_detail $::env(TRIM_OUTPUT)
 }
 eco_repair_antennas $::env(TRIM_OUTPUT)

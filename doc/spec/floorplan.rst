@@ -506,8 +506,12 @@ the worst hold slack through every delay cell and the cell's largest delay. The 
 at the slow corner and takes delay cells off each failing input-to-register path, the slowest first, until
 the path meets its bound with ``TRIM_SETUP_MARGIN`` (0.05 ns) to spare. A cell goes only if every path
 through it keeps ``TRIM_HOLD_MARGIN`` (0.10 ns) of hold slack in every mode at every corner, counting the
-cells already taken off the same path against it. The loads of a cell that goes move to its input net; the
-stage then routes the touched nets again, repairs antennas and fills the rows.
+cells already taken off the same path against it. A cell that cannot go is swapped for the shortest of
+``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1`` that keeps the same margin. The hold check of a swap
+takes the fraction of the delay that the shorter cell keeps at the slow corner as its fraction at every
+corner, and what a swapped cell gives up counts against the other cells of the path in the same way. The
+loads of a cell that goes move to its input net; the stage then routes the touched nets again, repairs
+antennas and fills the rows.
 
 A clock sink stage (``flow/clock_sinks.tcl``) follows the input trim stage. The tree builder can cluster a
 register that lies far from the rest of its cluster onto that cluster's leaf buffer: on the build of commit

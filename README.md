@@ -268,8 +268,10 @@ Listed weaknesses:
   bounds on the SPI pins, and each round adds to what the rounds before left: in the build of commit
   5b5f72b they put five delay cells on the `spi_cs_n` trunk and left its test-mode hold 0.490 ns over its
   need. Two stages after the rounds mend the results: the port bypass stage moves an input-to-output path's
-  logic pin ahead of such cells, and the input trim stage takes cells off a failing input-to-register path
-  while every path through them keeps 0.10 ns of hold slack in every mode at every corner. The input trim
+  logic pin ahead of such cells, and the input trim stage takes cells off a failing input-to-register path,
+  or swaps them for shorter delay cells, while every path through them keeps 0.10 ns of hold slack in every
+  mode at every corner. The swap's hold check takes the fraction of the delay kept at the slow corner as the
+  fraction at the fast corner, an estimate that sign-off's hold items then judge. The input trim
   stage counts a removal against every other cell of the same path, which is safe but can leave a cell that
   could go, and the path gained 0.677 ns where the removed cell's own delay was 0.936 ns, since the cell
   ahead now drives the long wire (runs/signoff_twelfth.rst);
