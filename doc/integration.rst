@@ -271,7 +271,7 @@ their delays into the 10 pF board load and the figures at the pins that follow f
 outputs. They are late delays without the 5% on-chip variation derate that sign-off adds, and the views
 carry no separate early delays.
 
-.. list-table:: Host bus at the pins, from the Liberty views of the build of commit 8080eea (``make host-bus-table``)
+.. list-table:: Host bus at the pins, from the Liberty views of the build of commit dbda4a7 (``make host-bus-table``)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
