@@ -46,6 +46,7 @@ HUNT_BITS = DC_START + DC_SPAN + TIMING_WAIT
 TIMING_W = 13
 TIMING_SCALE = 7
 HUNT_LIMIT = 4000
+HUNT_RISE = 8
 PREAMBLE_PATTERNS = (0x5555, 0xAAAA)
 
 # Bit clock from the angle of the timing sum: a quarter period less half a
@@ -414,6 +415,8 @@ class Channel:
         self.bits = 0
         self.cut = False
         self.cut_mark = 0
+        self.restart = False
+        self.restart_mark = 0
 
     def search_mode(self):
         if self.ms_active:
@@ -439,6 +442,8 @@ class Channel:
             self.new_burst(index)
         if self.state == HUNT and self.waveform(stf_mag, fsk_mag) == "stf":
             self.arm_cut(index)
+        if self.state == HUNT:
+            self.rise(index, level_code(fsk_mag))
         if self.state == SEARCH:
             self.search(index, stf_mag, fsk_mag, (stf_re, stf_im))
         elif self.state == TRACK:
@@ -503,6 +508,24 @@ class Channel:
             self.cut = True
             self.cut_mark = (index + DC_START) & ((1 << MARK_W) - 1)
 
+    def rise(self, index, code):
+        """Restart the hunt's window DC_START samples after an FSK result an octave above the hunt's level.
+
+        The level is the largest FSK code of the decision span and of the results less
+        than DC_SPAN after the hunt's start, the span that its window measured. A frame
+        that arrives later needs its own bit clock and carrier offset. A pending restart
+        counts as a start, and a pattern move leaves at least DC_SPAN to the start, so
+        the outcome does not depend on how far the write side has got.
+        """
+        if self.cut:
+            return
+        if self.restart or mark_distance(index, self.mark) < DC_SPAN:
+            self.fsk_code = max(self.fsk_code, code)
+        elif code >= self.fsk_code + HUNT_RISE:
+            self.fsk_code = code
+            self.restart = True
+            self.restart_mark = (index + DC_START) & ((1 << MARK_W) - 1)
+
     def decide(self, index, stf_code, fsk_code):
         """Pick the mode from the peaks of both waveforms over the decision span."""
         if self.count > DECIDE_SKIP * self.lane_count:
@@ -519,6 +542,7 @@ class Channel:
             self.state = HUNT
             self.mark = index & ((1 << MARK_W) - 1)
             self.cut = False
+            self.restart = False
 
     def track(self, index, stf_mag, fsk_mag, stf):
         code = level_code(stf_mag)
@@ -566,6 +590,10 @@ class Channel:
                 self.state = IDLE
                 self.mark = index & ((1 << MARK_W) - 1)
             else:
+                if self.restart and (index & ((1 << MARK_W) - 1)) == self.restart_mark:
+                    self.restart = False
+                    self.mark = (index - DC_START) & ((1 << MARK_W) - 1)
+                    since = DC_START
                 if since == DC_START:
                     self.dc = self.cum
                     self.timing = (0, 0)

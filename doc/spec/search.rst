@@ -419,12 +419,31 @@ and not at result n, because the bit-rate matcher can have taken the samples up 
 result n arrives, and the outcome must not depend on the pass schedule. After the end, the channel is
 idle until the result with index n + 40, which is the first that it searches again.
 
+A hunt measures its carrier offset and bit clock once, in its window, and an FSK frame that arrives after
+the window would be sliced with a clock that has nothing to do with its bits. The hunt therefore keeps an
+FSK level L, a level code of m against the FSK reference as under Detection, and restarts its window on a
+new burst:
+
+- L starts as the largest FSK code of the decision span. An FSK result whose index is less than 480
+  after the hunt's start, or that arrives while a restart is pending, raises L to its own code if that is
+  larger.
+- Any other FSK result with index n and a code of at least L + 8 (one octave) requests a restart, and L
+  takes its code. In sample n + 40 the hunt's start moves to n: the window over samples n + 40 to
+  n + 519 measures D and T again, the shift register is cleared, and the time-out counts from n.
+- While a cut is armed, a result neither requests a restart nor changes L. A result that cuts the hunt
+  is such a result. A time-out or a cut that ends the hunt in the sample of a pending restart wins, and
+  the next detection clears a pending restart.
+
+A pending restart counts as the hunt's start, and a pattern move always leaves more than 480 samples to
+the start, so the outcome does not depend on the pass schedule. A restart sends no detect event, and a
+frame found after a restart is queued under the detection that began the hunt.
+
 A DC offset or a tone about as strong as the noise keeps raising FSK detections, because the FSK
 preamble has a non-zero mean, which a DC offset meets, and a tone near one of its spectral lines meets it
 likewise. An OFDM frame that arrives during the hunt of such a detection cuts it with its STF, is
 detected 40 samples later and decides the mode in its own track. The offset or tone still adds its power
-to the noise of the frame in the demodulator. An FSK frame during such a hunt cuts it only by a jump, and
-is lost when it raises the level by less than an octave.
+to the noise of the frame in the demodulator. An FSK frame during such a hunt restarts its window when it
+raises the FSK level by an octave, and is lost when it raises it by less.
 
 ``model/offset_trials.py`` plays the ``offsets`` scenario's draw with three frames a channel at seeds 1
 to 4, that is 72 OFDM frames of 8 to 16 octets at 6.0 to 6.8 dB SNR on channels 0 to 5. It compares them
