@@ -69,6 +69,8 @@ module rx_detector
   localparam int DC_END       = DC_START + 480;
   localparam int BITS_START   = DC_END + 8;
   localparam int HUNT_LIMIT   = 4000;
+  localparam int DC_SPAN      = DC_END - DC_START;
+  localparam int HUNT_RISE    = 8;
   localparam int CUT_DELAY    = DC_START;
   localparam int JOB_IDLE     = LTF_GUARD + TAPS - STF_END;
 
@@ -211,6 +213,10 @@ module rx_detector
   logic [7:0]        cut_armed;
   logic [7:0][11:0]  cut_mark;
 
+  // per-channel hunt restart, requested by the result side
+  logic [7:0]        restart_armed;
+  logic [7:0][11:0]  restart_mark;
+
   // settings in level codes
   logic [6:0]              stf_thr_code;
   logic [6:0]              fsk_thr_code;
@@ -262,6 +268,9 @@ module rx_detector
   logic [6:0]              r3_ref_code;
   logic [6:0]              r3_fsk_peak;
   logic                    r3_idle_over;
+  logic                    r3_cut_armed;
+  logic                    r3_restart_armed;
+  logic                    r2_fsk_forward;
 
   // result side decision
   logic [11:0]             r3_index_low;
@@ -279,6 +288,8 @@ module rx_detector
   logic [6:0]              res_event_code;
   logic                    res_job;
   logic                    res_cut;
+  logic                    res_fsk_write;
+  logic                    res_restart;
 
   // write side
   logic                    s0_valid;
@@ -306,6 +317,8 @@ module rx_detector
   logic                    s1_timeout;
   logic                    s1_cut_armed;
   logic [11:0]             s1_cut_mark;
+  logic                    s1_restart;
+  logic                    s1_restarting;
   logic signed [3:0]       s1_cos;
   logic signed [3:0]       s1_sin;
   logic                    s2_valid;
@@ -314,6 +327,7 @@ module rx_detector
   logic                    s2_window_start;
   logic                    s2_window_end;
   logic                    s2_bit_use;
+  logic                    s2_restart;
   logic                    s2_late;
   logic [6:0]              s2_third;
   logic                    s2_parity;
@@ -352,6 +366,7 @@ module rx_detector
   logic                    frame_coded;
   logic [4:0]              frame_bits;
   logic                    frame_job;
+  logic                    frame_restart;
   logic                    fsk_issue;
   logic [23:0]             frame_start;
   logic [15:0]             frame_length;
@@ -522,7 +537,8 @@ module rx_detector
   // of a pass belong to one channel. The end of the idle interval is found
   // here too. A handed-on idle state comes from a job, whose interval ends
   // more than 100 results later, so it is never over at the next result.
-  assign r2_forward = res_write && r3_ch == r2_ch;
+  assign r2_forward     = res_write && r3_ch == r2_ch;
+  assign r2_fsk_forward = res_fsk_write && r3_ch == r2_ch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -550,7 +566,7 @@ module rx_detector
       r3_ms_active <= ms_active[r2_ch];
       r3_ms_mode   <= ms_mode[r2_ch];
       r3_ref_code  <= ref_code[r2_ch];
-      r3_fsk_peak  <= fsk_code[r2_ch];
+      r3_fsk_peak  <= r2_fsk_forward ? res_fsk_code : fsk_code[r2_ch];
       r3_idle_over <= mark_after(r2_index[11:0], mark[r2_ch]);
     end
   end
@@ -582,6 +598,8 @@ module rx_detector
     res_event_code = 7'd0;
     res_job        = 1'b0;
     res_cut        = 1'b0;
+    res_fsk_write  = 1'b0;
+    res_restart    = 1'b0;
     current        = r3_state;
     stf_hit        = 1'b0;
     fsk_hit        = 1'b0;
@@ -621,6 +639,20 @@ module rx_detector
         fsk_hit  = mode != SEARCH_OFDM && r3_fsk_over;
         pick_fsk = fsk_hit && (!stf_hit || r3_fsk_ahead);
         res_cut  = r3_jump || (stf_hit && !pick_fsk);
+
+        // follow the FSK level, and restart the window on a result an octave above it
+        if (!r3_cut_armed && !res_cut) begin
+          if (r3_restart_armed || r3_gap < 12'(DC_SPAN)) begin
+            if (r3_fsk_code > r3_fsk_peak) begin
+              res_fsk_write = 1'b1;
+              res_fsk_code  = r3_fsk_code;
+            end
+          end else if (8'(r3_fsk_code) >= 8'(r3_fsk_peak) + 8'(HUNT_RISE)) begin
+            res_fsk_write = 1'b1;
+            res_fsk_code  = r3_fsk_code;
+            res_restart   = 1'b1;
+          end
+        end
       end
 
       if (current == ST_SEARCH) begin
@@ -785,6 +817,7 @@ module rx_detector
       s1_timing_im <= 13'd0;
       s1_cut_armed <= 1'b0;
       s1_cut_mark  <= 12'd0;
+      s1_restart   <= 1'b0;
     end else begin
       s1_enabled   <= ch_enable[s0_ch];
       s1_state     <= state[s0_ch];
@@ -799,6 +832,7 @@ module rx_detector
       s1_timing_im <= timing_im[s0_ch];
       s1_cut_armed <= cut_armed[s0_ch];
       s1_cut_mark  <= cut_mark[s0_ch];
+      s1_restart   <= restart_armed[s0_ch] && restart_mark[s0_ch] == s0_index[11:0];
     end
   end
 
@@ -811,6 +845,7 @@ module rx_detector
   assign s1_hunting = s1_enabled && s1_state == ST_HUNT;
   assign s1_timeout = s1_hunting && (s1_since >= 12'(HUNT_LIMIT) ||
                                      (s1_cut_armed && mark_after(s0_index[11:0], s1_cut_mark)));
+  assign s1_restarting = s1_hunting && !s1_timeout && s1_restart;
 
   // Look up the timing reference at the sample's place in the two-bit period
   always_comb begin
@@ -850,6 +885,7 @@ module rx_detector
       s2_window_start <= 1'b0;
       s2_window_end   <= 1'b0;
       s2_bit_use      <= 1'b0;
+      s2_restart      <= 1'b0;
       s2_late         <= 1'b0;
       s2_third        <= 7'd0;
       s2_parity       <= 1'b0;
@@ -857,12 +893,14 @@ module rx_detector
       s2_sin          <= '0;
     end else begin
       s2_timeout      <= s1_timeout;
-      s2_window       <= s1_hunting && !s1_timeout && s1_since >= 12'(DC_START) && s1_since < 12'(DC_END);
-      s2_window_start <= s1_hunting && s1_since == 12'(DC_START);
-      s2_window_end   <= s1_hunting && s1_since == 12'(DC_END);
+      s2_window       <= s1_restarting ||
+                         (s1_hunting && !s1_timeout && s1_since >= 12'(DC_START) && s1_since < 12'(DC_END));
+      s2_window_start <= s1_restarting || (s1_hunting && s1_since == 12'(DC_START));
+      s2_window_end   <= s1_hunting && !s1_restarting && s1_since == 12'(DC_END);
       s2_bit_use      <= s1_distance < 7'd3 && s1_enabled &&
-                         ((s1_hunting && !s1_timeout && s1_since >= 12'(BITS_START)) ||
+                         ((s1_hunting && !s1_timeout && !s1_restarting && s1_since >= 12'(BITS_START)) ||
                           s1_state == ST_PHR || s1_state == ST_HOLD);
+      s2_restart      <= s1_restarting;
       s2_late         <= s1_distance != 7'd0;
       s2_third        <= s1_wrap ? s1_third - 7'd77 : s1_third + 7'd3;
       s2_parity       <= s1_parity ^ s1_wrap;
@@ -971,24 +1009,28 @@ module rx_detector
   // lies CUT_DELAY samples ahead. The first cut of a hunt stays: a later request for an armed channel
   // leaves its mark, so the end of the hunt does not depend on when the write side passes that mark.
   logic        cut_set;
+  logic        restart_set;
   logic        cut_clear;
   logic [2:0]  cut_ch;
   logic [11:0] cut_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cut_set   <= 1'b0;
-      cut_clear <= 1'b0;
-      cut_ch    <= 3'd0;
-      cut_index <= 12'd0;
+      cut_set     <= 1'b0;
+      restart_set <= 1'b0;
+      cut_clear   <= 1'b0;
+      cut_ch      <= 3'd0;
+      cut_index   <= 12'd0;
     end else if (state_clear) begin
-      cut_set   <= 1'b0;
-      cut_clear <= 1'b0;
+      cut_set     <= 1'b0;
+      restart_set <= 1'b0;
+      cut_clear   <= 1'b0;
     end else begin
-      cut_set   <= res_cut;
-      cut_clear <= res_event;
-      cut_ch    <= r3_ch;
-      cut_index <= r3_index_low + 12'(CUT_DELAY);
+      cut_set     <= res_cut;
+      restart_set <= res_restart;
+      cut_clear   <= res_event;
+      cut_ch      <= r3_ch;
+      cut_index   <= r3_index_low + 12'(CUT_DELAY);
     end
   end
 
@@ -1002,6 +1044,42 @@ module rx_detector
     end else if (cut_clear || (cut_set && !cut_armed[cut_ch])) begin
       cut_armed[cut_ch] <= cut_set;
       cut_mark[cut_ch]  <= cut_index;
+    end
+  end
+
+  // Hold a restart of the hunt's window until the write side reaches its mark. The mark lies DC_START
+  // samples after the result, as a cut's does, so the request shares the cut's channel and mark registers.
+  // The restart itself and the next detection clear it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_armed <= '0;
+      restart_mark  <= '0;
+    end else if (state_clear) begin
+      restart_armed <= '0;
+      restart_mark  <= '0;
+    end else begin
+      if (cut_clear || restart_set) begin
+        restart_armed[cut_ch] <= restart_set;
+        restart_mark[cut_ch]  <= cut_index;
+      end
+      for (int c = 0; c < 8; c++) begin
+        if (frame_restart && sample_select[c]) begin
+          restart_armed[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Copy the hunt's cut and restart flags beside the result. A request reaches its flag two cycles after
+  // its result, so the request in flight and the one from the decision stage are added here.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r3_cut_armed     <= 1'b0;
+      r3_restart_armed <= 1'b0;
+    end else begin
+      r3_cut_armed     <= cut_armed[r2_ch] || (cut_set && cut_ch == r2_ch) || (res_cut && r3_ch == r2_ch);
+      r3_restart_armed <= restart_armed[r2_ch] || (restart_set && cut_ch == r2_ch) ||
+                          (res_restart && r3_ch == r2_ch);
     end
   end
 
@@ -1050,7 +1128,7 @@ module rx_detector
     assign sample_enable = state_clear || (s2_valid && sample_select[c]);
     assign shift_enable  = state_clear || (s3_valid && (s3_bit_use || s3_clear) && sample_select[c]);
     assign phase_enable  = state_clear || (cordic_done && cordic_fsk && cordic_ch == 3'(c));
-    assign track_enable  = res_write && r3_ch == 3'(c);
+    assign track_enable  = (res_write || res_fsk_write) && r3_ch == 3'(c);
     assign peak_enable   = res_peak_write && r3_ch == 3'(c);
 
     rx_clock_gate u_sample_gate (
@@ -1259,6 +1337,7 @@ module rx_detector
     frame_coded         = s3_coded;
     frame_bits          = s3_bits;
     frame_job           = 1'b0;
+    frame_restart       = 1'b0;
     frame_status        = 1'b0;
     frame_status_record = 16'd0;
 
@@ -1271,6 +1350,11 @@ module rx_detector
       frame_ms_active = 1'b0;
       frame_state     = ST_IDLE;
       frame_mark      = s0_index_low;
+    end else if (s3_valid && s2_restart) begin
+      // restart the hunt as if it had started DC_START samples ago
+      frame_write   = 1'b1;
+      frame_restart = 1'b1;
+      frame_mark    = s0_index_low - 12'(DC_START);
     end else if (s3_valid && s3_bit_use) begin
       if (s3_state == ST_HUNT) begin
         if (frame_word == SFD_UNCODED || frame_word == SFD_CODED) begin
