@@ -87,6 +87,14 @@ JUMPS_LEVEL = 1500.0
 JUMPS_START = 1496
 JUMPS_LENGTH = 3400
 
+# FSK frames that restart SFD hunts on DC offsets and tones, levels in LSB rms
+RESTARTS_SEED = 501
+RESTARTS_OCTETS = (1, 2)
+RESTARTS_LEVEL = (42.0, 46.0)
+RESTARTS_OFFSET_HZ = 5.0e3
+RESTARTS_START = (900, 1300)
+RESTARTS_CHANNELS = (0, 1, 2, 4, 5)
+
 
 @dataclass
 class Scenario:
@@ -102,6 +110,7 @@ class Scenario:
     tones: dict = field(default_factory=dict)
     strict: bool = False
     found_only: bool = False
+    restart_channels: tuple = ()
     same_samples: bool = False
     clipping: bool = False
 
@@ -490,12 +499,40 @@ def jumps():
                     clipping=True)
 
 
+def restarts():
+    """One weak uncoded FSK frame on every channel, six of them during an SFD hunt on a DC offset or a tone.
+
+    The offset and the tones are those of the offsets scenario. Each raises an FSK detection within 500
+    samples, and its frame reaches its full FSK level after the span that the hunt's window measured. The
+    frames lie 6.4 to 7.2 dB over the noise, too weak to raise a gain jump over the offset or tone, so the
+    hunt finds them only when it restarts its window. The seed was kept because every frame is found and
+    five channels (RESTARTS_CHANNELS) lose theirs without the restart.
+    """
+    seed = RESTARTS_SEED
+    rng = np.random.default_rng(seed)
+    bursts = []
+    tones = {}
+    for channel in range(chip.CHANNELS):
+        start = int(rng.integers(RESTARTS_START[0], RESTARTS_START[1] + 1))
+        octets = int(rng.integers(RESTARTS_OCTETS[0], RESTARTS_OCTETS[1] + 1))
+        frame = frames.fsk_frame(frames.psdu_bytes(rng, octets))
+        level = float(rng.uniform(*RESTARTS_LEVEL))
+        bursts.append([burst(rng, frame, start, snr_db=lsb_snr(level, OFFSETS_NOISE),
+                             offset_hz=float(rng.uniform(-RESTARTS_OFFSET_HZ, RESTARTS_OFFSET_HZ)))])
+        if channel < len(OFFSETS_TONES_HZ):
+            tones[channel] = [frames.Tone(OFFSETS_TONE, OFFSETS_TONES_HZ[channel], phase(rng))]
+    length = max(item.start + item.length for sent in bursts for item in sent) + TAIL_SAMPLES
+    return Scenario("restarts", seed, "weak FSK frames during SFD hunts on DC offsets and tones", length, bursts,
+                    noise_dbfs=lsb_dbfs(OFFSETS_NOISE), tones=tones, strict=True, found_only=True,
+                    restart_channels=RESTARTS_CHANNELS)
+
+
 def noise():
     seed = 14
     return Scenario("noise", seed, "noise alone, no detection from any start", 2000, [[] for _ in range(chip.CHANNELS)])
 
 
-SCENARIOS = (workload, mixed, alldetect, lowsnr, load, noise, faults, offsets, jumps)
+SCENARIOS = (workload, mixed, alldetect, lowsnr, load, noise, faults, offsets, jumps, restarts)
 
 
 # Files
@@ -610,8 +647,18 @@ def check_received(result, channel_bursts, tone_channels=()):
     return faults
 
 
+def frame_found(jobs, item):
+    """True when a job finds the frame: for OFDM, a job that starts at the LTF or up to 16 samples before it,
+    and for FSK, a job of the frame's length that starts within one sample of the PSDU."""
+    target = chip.expected_job_start(item)
+    if item.frame.mode == "fsk":
+        return any(job["mode"] == 1 and abs(job["start"] - target) <= 1 and job["length"] == len(item.frame.psdu)
+                   for job in jobs)
+    return any(job["mode"] == 0 and 0 <= target - job["start"] <= OFDM_START_EARLY for job in jobs)
+
+
 def check_found(result, channel_bursts):
-    """Frames that the search did not find: no OFDM job at the LTF start or up to 16 samples before it.
+    """Frames that the search did not find.
 
     At low SNR a frame that the search finds can still decode with errors, as it would over noise of the same
     power, so a scenario with found_only asks this of the search alone and leaves the decoded bytes to the
@@ -619,13 +666,37 @@ def check_found(result, channel_bursts):
     """
     faults = []
     for channel, bursts in enumerate(channel_bursts):
-        jobs = [job for job in result["logs"][channel]["jobs"] if job["mode"] == 0]
         for item in bursts:
-            target = chip.expected_job_start(item)
-            if not any(0 <= target - job["start"] <= OFDM_START_EARLY for job in jobs):
-                faults.append("ch%d: no OFDM job for the frame at sample %d, whose LTF starts at %d"
-                              % (channel, item.start, target))
+            if not frame_found(result["logs"][channel]["jobs"], item):
+                faults.append("ch%d: no %s job for the frame at sample %d, whose %s starts at %d"
+                              % (channel, item.frame.mode.upper(), item.start,
+                                 "PSDU" if item.frame.mode == "fsk" else "LTF", chip.expected_job_start(item)))
     return faults
+
+
+def without_restarts(channel_samples, registers):
+    """The model's result when an SFD hunt never restarts its window.
+
+    A rise larger than CODE_MAX is never reached, so the hunt's level alone changes.
+    """
+    search = chip.load_units()["search"]
+    saved = search.HUNT_RISE
+    search.HUNT_RISE = search.CODE_MAX + 1
+    try:
+        return chip.run_chip(channel_samples, registers, LANE_COUNT)
+    finally:
+        search.HUNT_RISE = saved
+
+
+def check_restarts(scenario, channel_samples):
+    """Compare the channels that lose a frame when hunts never restart with those that the scenario names."""
+    result = without_restarts(channel_samples, scenario.registers)
+    lost = [channel for channel, bursts in enumerate(scenario.bursts)
+            if not all(frame_found(result["logs"][channel]["jobs"], item) for item in bursts)]
+    if lost == sorted(scenario.restart_channels):
+        return []
+    return ["without restarts the search loses frames on channels %s, the scenario names %s"
+            % (lost, sorted(scenario.restart_channels))]
 
 
 def build(scenario):
@@ -643,6 +714,8 @@ def build(scenario):
         faults = check_found(result, scenario.bursts)
     else:
         faults = check_received(result, scenario.bursts, scenario.tones)
+    if scenario.restart_channels:
+        faults += check_restarts(scenario, channel_samples)
     if scenario.name == "noise":
         faults += ["ch%d: detect at sample %d after a restart at %d" % (channel, index, restart)
                    for channel, restart, index in quiet_restarts(scenario, channel_samples)]

@@ -1027,6 +1027,13 @@ module cashew_rx_tb;
     play_case(50.0, 3000.0);
     expect_no_loss("after the frame");
     end_step("the first jump of a hunt ends it on every channel");
+
+    load_case("restarts");
+    power_up();
+    note("weak FSK frames during SFD hunts on DC offsets and tones, found when a hunt restarts its window");
+    play_case(50.0, 3000.0);
+    expect_no_loss("after the frames");
+    end_step("FSK frames past the hunts of DC offsets and tones");
   endtask
 
   task automatic test_lowsnr();
@@ -1729,7 +1736,7 @@ module cashew_rx_tb;
         test_mixed();
       end
       "alldetect": begin
-        watchdog_us = 5500.0;
+        watchdog_us = 9000.0;
         test_alldetect();
       end
       "lowsnr": begin
