@@ -476,24 +476,40 @@ power costs.
 
 FSK frames in place of the OFDM frames of the same draws (4 preamble octets, offsets within +-5 kHz) show
 the loss that remains. A frame that the demodulator can take over the noise and the offset together
-raises the level by nearly an octave, so the loss falls on a band of levels a few dB wide.
+raises the level by nearly an octave, so the loss falls on a band of levels a few dB wide. With the
+restart an offset or a tone costs at most two frames more than noise of its power. The model of commit
+31ce34a, which has no restart, finds 17 and 46 frames over an offset or a tone at 8 lanes, and 15 and 51
+at 16 lanes.
 
-.. list-table:: FSK frames found by the search, of 72 (``model/offset_trials.py``, 8 lanes; 16 lanes within 5)
+.. list-table:: FSK frames found by the search, of 72 (``model/offset_trials.py --fsk-only``)
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 22 12 22 22 22
 
    * - Frame level
+     - Lanes
      - Offset or tone
      - Neither
      - Noise of equal power
    * - 40 to 44 LSB
-     - 17
+     - 8
+     - 30
      - 69
-     - 18
+     - 17
+   * - 40 to 44 LSB
+     - 16
+     - 23
+     - 68
+     - 22
    * - 48 to 52 LSB
-     - 46
+     - 8
+     - 53
      - 69
      - 55
+   * - 48 to 52 LSB
+     - 16
+     - 55
+     - 69
+     - 53
 
 A frame counts as found when its job starts within one sample of the PSDU with the right length.
 

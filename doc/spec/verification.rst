@@ -133,11 +133,14 @@ Each run is selected with ``+test=NAME``. The sample rate of the workload run is
      - R2, R3, R4, A2, reference loading (Search)
    * - ``alldetect``
      - The ``alldetect`` scenario, whose frames start on all eight channels at one sample, then after a
-       reset the ``jumps`` scenario (Hunts over offsets and tones, below)
-     - Every stream and counter equals the model in both, every channel sends its detect event, no status
-       record with code 4 appears and no sample is lost. In ``jumps`` every channel ends its SFD hunt at
-       the first of two gain jumps, so all eight send the frame's detect record at one index.
-     - Detect events of several channels, A1, the end of a hunt with two jumps (Search, New bursts)
+       reset the ``jumps`` scenario and after another the ``restarts`` scenario (Hunts over offsets and
+       tones, below)
+     - Every stream and counter equals the model in all three, every channel sends its detect event, no
+       status record with code 4 appears and no sample is lost. In ``jumps`` every channel ends its SFD
+       hunt at the first of two gain jumps, so all eight send the frame's detect record at one index. In
+       ``restarts`` five channels receive their FSK frame only because the hunt restarts its window.
+     - Detect events of several channels, A1, the end of a hunt with two jumps, the restart of a hunt on
+       a new FSK burst (Search, New bursts)
    * - ``lowsnr``
      - The ``lowsnr`` scenario: eight samples of channel 0 alone, then one frame a channel near the
        decoding threshold (table below), then after a reset the ``offsets`` scenario (Hunts over offsets
@@ -385,7 +388,7 @@ the run can afford.
 Hunts over offsets and tones
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two scenarios hold SFD hunts that a DC offset or a tone raises. In both the noise is 20 LSB rms, and a
+Three scenarios hold SFD hunts that a DC offset or a tone raises. In each the noise is 20 LSB rms, and a
 DC offset or a tone of 20 LSB keeps raising FSK detections, each of which starts a hunt.
 
 .. list-table::
@@ -414,6 +417,30 @@ DC offset or a tone of 20 LSB keeps raising FSK detections, each of which starts
      - The hunt ends at the first jump, so every channel searches again from result 1,543 and sends the
        frame's STF detect record at 1,549, where a hunt ended by the second jump would give 1,551. The
        frame is received on every channel.
+   * - ``restarts``
+     - 3,694 samples a channel. One uncoded FSK frame a channel (1 or 2 octets, 4 preamble octets,
+       offsets within +-5 kHz) at 42 to 46 LSB, 6.4 to 7.2 dB over the noise, starting between samples 900
+       and 1,300. The offset and the tones are those of ``offsets``, and each raises an FSK detection
+       between samples 186 and 493, so the frames of channels 0 to 5 arrive during a hunt.
+     - The generator writes the scenario only when the model finds every frame (an FSK job of the right
+       length within one sample of the PSDU), and when, with restarts taken out of the model, exactly
+       channels 0, 1, 2, 4 and 5 lose their frame. The bench compares every record exactly.
+
+In ``restarts`` the hunts of channels 0 to 5 measure D and T on the offset or the tone alone, and start
+with an FSK level L of 61 to 65. Each frame raises the FSK code to 73 to 75 between 25 and 84 results
+after it starts, more than 480 results after its hunt's start, and the hunt restarts its window 40
+samples later. No frame of these channels raises a gain jump. The seed was kept because every frame is
+found and five channels need the restart:
+
+- On channels 0, 2, 4 and 5 a hunt without restart never finds the SFD and still runs when the
+  scenario ends, so the frame's header and payload are missing. With the restart the hunt ends with the
+  frame, and the offset or tone raises another FSK detect record after it.
+- On channel 1 a hunt without restart finds the SFD with the bit clock of the offset, two samples early,
+  and misreads the header and the payload.
+- On channel 3 the hunt also restarts, but finds the frame either way.
+
+On the RTL of commit 01e836a, which has no restart, the ``alldetect`` run fails in this scenario on
+channels 0, 1, 2, 4 and 5, and DETECT_COUNT and FRAME_COUNT read 10 and 4 against the model's 14 and 8.
 
 Run times
 ~~~~~~~~~
@@ -435,8 +462,8 @@ because its window must hold at least 2,000 samples for the rate figure.
      - 3,298
      - 4.0
    * - ``alldetect``
-     - 4,002
-     - 10.1
+     - 6,988
+     - 9.7
    * - ``lowsnr``
      - 8,868
      - 15.4
@@ -471,10 +498,14 @@ the RTL (``rtl_simulation_s``) was 31.2 s against the limit of 40 s. The ``fault
 of commit ded3a1b, comes from the same command at that commit, where the figure was 40.8 s with a detailed
 route of 12 threads running beside it. The others come from the run
 ``signoff run signoff/cashew_rx.toml --only design,bench -j 2`` on commit 9d025de, which took 34.5 s with
-two runs side by side on a shared machine. The ``alldetect`` and ``lowsnr`` runs, which now also play the
-``jumps`` and ``offsets`` scenarios, come from ``signoff run signoff/cashew_rx.toml --only design,bench`` on
-the RTL of the commit that added those scenarios, with a layout run beside it, where all twelve runs took
-75.2 s. The figure moves with the load of the machine.
+two runs side by side on a shared machine. The ``lowsnr`` run, which now also plays the ``offsets``
+scenario, comes from ``signoff run signoff/cashew_rx.toml --only design,bench`` on the RTL of the commit
+that added ``offsets`` and ``jumps``, with a layout run beside it, where all twelve runs took 75.2 s. The
+``alldetect`` run, which now also plays ``jumps`` and ``restarts``, comes from ``signoff run
+signoff/cashew_rx.toml --only lock,design,bench -j 3`` on the RTL of commit 01e836a, which fails its last
+step. It ran for the whole scenario and waited up to 150 us longer for the missing bytes than a passing run
+would. The same command on the bench without ``restarts`` gave 4,002 us and 5.9 s for the run, and 55.8 s
+for all twelve runs against 59.4 s with it. The figure moves with the load of the machine.
 
 Coverage
 ~~~~~~~~
