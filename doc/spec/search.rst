@@ -860,9 +860,9 @@ the size table at the start of the specification.
 The pass gain takes about 2,300 cells of the bank at every lane count: about 1,200 for the level sum
 and the gain rule and about 1,100 for the four mantissa multipliers on the bus. In the detector the
 per-channel matcher (94 bits each) and tracking state (80 bits each) take most of the flip-flops, and
-the per-channel registers are clock gated. The hunt cut (13 bits a channel) and the gain jump flags came
-after these counts. They add 132 flip-flops (120 in the detector, 12 in the bank), and the hunt cut
-registers are not gated.
+the per-channel registers are clock gated. The hunt cut (13 bits a channel), the gain jump flags and the
+hunt restart (13 bits a channel) came after these counts. They add 241 flip-flops (229 in the detector, 12
+in the bank), and the hunt cut and restart registers are not gated.
 
 The gated registers that have a reset value also take it synchronously at the first clock edge after
 reset, when a one-cycle flag opens their gates. A simulator applies an asynchronous reset only at an edge
