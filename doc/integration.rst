@@ -297,8 +297,8 @@ carry no separate early delays.
      - 16.52 ns
 
 The bus is therefore valid at least 15.90 ns before the rising ``host_clk`` edge that captures it, against
-the 13.56 ns of the pin budget. The views of the build of commit 02d7b27, committed with this document, give the
-host bus a worst setup slack of 1.316 ns against the pin budget at the slow corner (``make handoff-check``),
+the 13.56 ns of the pin budget. The views of the build of commit dbda4a7, committed with this document, give the
+host bus a worst setup slack of 1.260 ns against the pin budget at the slow corner (``make handoff-check``),
 within 0.34 ns of sign-off's figure for the same outputs. The last column is half the host period (two core periods, 16.948 ns) plus
 the ``host_clk`` rise delay less the latest bus delay. Because the bus changes only after the falling edge,
 it stays stable across the rising edge by about half a host period.

@@ -420,6 +420,24 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0
      - clean
      - 1.82
+   * - First whole run on the build of the search mend, stopped after slack (signoff_thirteenth.rst)
+     - 8080eea
+     - slack fails on ``spi_mosi`` to its synchronizer in func, bist and jtag
+     - -0.048 (signed off)
+     - -0.048
+     - met
+     - 0
+     - not run
+     - 1.82
+   * - Thirteenth whole sign-off run, search mend and the input trim swap (signoff_thirteenth.rst)
+     - dbda4a7
+     - SIGNOFF OPEN on the bond pads' ``tool:`` row alone; own checks pass
+     - +0.0002 (signed off); -0.244 at global route; -1.141 at placement
+     - 0
+     - +0.050 (every mode)
+     - 0
+     - clean
+     - 1.82
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global

@@ -8,7 +8,7 @@ and the FSK preamble, a detector picks peaks and schedules frames, and one demod
 them. Detect events, headers and payload bytes leave on the east pads. The core clock is 118 MHz at the
 slow corner, with twelve SRAM macros and a 76-pad ring.
 
-![Routed chip, signal metals Metal2 to Metal5, build of commit 02d7b27 (twelfth whole sign-off run)](runs/layout.png)
+![Routed chip, signal metals Metal2 to Metal5, build of commit dbda4a7 (thirteenth whole sign-off run)](runs/layout.png)
 
 The placement of the build of commit 0c68f98, with the macros and the supply straps, is
 [runs/placement.png](runs/placement.png).
@@ -20,51 +20,50 @@ the test pin map in [doc/test_pins.rst](doc/test_pins.rst), and the plan review 
 
 ## Results
 
-The figures below come from the build of commit 02d7b27 and its whole sign-off run (the twelfth, at commit
-6f5814f, [runs/signoff_twelfth.rst](runs/signoff_twelfth.rst), figures in [runs/signoff.csv](runs/signoff.csv)),
-unless the source column names another. `make all handoff NUM_CORES=8` made every stage through the port
-bypass from an empty build folder at commit 5b5f72b (18:19 to 21:29); `make all handoff` at commits 5eaeb79
-and 02d7b27 then ran the new input trim and macro load stages and the stages after them in the same folder.
-No later commit changes an input of a stage that had already run, so the folder holds a build of commit
-02d7b27. Its RTL is that of every commit from 5b5f72b to 4bb91c2. Commit 4d819cf changes the detector
-(SFD hunts on DC offsets and tones, Status), and the build of that RTL is not yet through sign-off, so the
-figures below are not of the RTL at the head of the repository.
+The figures below come from the build of commit dbda4a7 and its whole sign-off run (the thirteenth, at
+commit 31ce34a, [runs/signoff_thirteenth.rst](runs/signoff_thirteenth.rst), figures in
+[runs/signoff.csv](runs/signoff.csv)), unless the source column names another. `make all handoff
+NUM_CORES=8` remade every stage for the RTL of commit 4d819cf (the search mend, Status) in the folder of the
+build before, whose stamps follow the content of the inputs (05:09 to 11:39), and again ran the input trim
+stage and the stages after it at commit dbda4a7 (15:11 to 16:22). Every stage's inputs are those of commit
+dbda4a7. The hunt restart of commit 079d355 changes the detector again, and its build has not reached
+sign-off, so the RTL at the head of the repository is not the RTL of these figures (Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained sample rate | at least 10.65 MS/s | 10.667 MS/s | bench run `test=workload`, twelfth whole run |
-| Bench runs passing on RTL | all | 17 of 17 items (twelve runs, 51.7 s) | twelfth whole run |
-| Mutants caught | 26 of 30, 14 of 20 | 93.3% of all, 90.0% in control logic; the four survivors are traced in [runs/mutants.rst](runs/mutants.rst) | twelfth whole run |
-| Coverage over all runs | 90% of lines and branches | 98.3% of lines, 97.3% of branches | twelfth whole run |
-| Logic cells, `LANE_COUNT` = 8 | at most 99,000 in the size check, 1.5 times the `cells` setting of 66,000 in `signoff/cashew_rx.limits.toml` (the requirements estimate about 33,000) | 83,322 in the size check (89,861 synthesized cells, 13,260 registers) | sign-off `size`, twelfth whole run |
-| Die area | at most 10,120,000 um² | 10,112,448 um² (2,976 x 3,398 um) | goal `die_area_um2`, twelfth whole run |
-| Core outline | 1.2:1, west and east long, fixed at RTL freeze | 2,095.68 x 2,517.48 um, final utilization 63.66% | `flow/floorplan.tcl`, `make clock-figures` |
+| Sustained sample rate | at least 10.65 MS/s | 10.667 MS/s | bench run `test=workload`, thirteenth whole run |
+| Bench runs passing on RTL | all | 17 of 17 items (twelve runs, 53.0 s) | thirteenth whole run |
+| Mutants caught | 26 of 30, 14 of 20 | 93.3% of all, 90.0% in control logic; the four survivors (`rx_demapper.sv` lines 90 and 189, `rx_demod.sv` line 508, `rx_capture.sv` line 185, lines of this RTL) are those traced in [runs/mutants.rst](runs/mutants.rst) | thirteenth whole run |
+| Coverage over all runs | 90% of lines and branches | 98.3% of lines, 97.3% of branches | thirteenth whole run |
+| Logic cells, `LANE_COUNT` = 8 | at most 99,000 in the size check, 1.5 times the `cells` setting of 66,000 in `signoff/cashew_rx.limits.toml` (the requirements estimate about 33,000) | 83,431 in the size check (90,058 synthesized cells, 13,260 registers) | sign-off `size`, thirteenth whole run |
+| Die area | at most 10,120,000 um² | 10,112,448 um² (2,976 x 3,398 um) | goal `die_area_um2`, thirteenth whole run |
+| Core outline | 1.2:1, west and east long, fixed at RTL freeze | 2,095.68 x 2,517.48 um, final utilization 63.64% | `flow/floorplan.tcl`, `make clock-figures` |
 | Spare cells | a group within about 150 um of every logic cell, about 1% of the area | 139 groups of 11 cells and 3 tie cells, 24,211 um² (0.69% of the rows), every placeable site within 144.3 um of a group | `flow/spares.tcl` log of this build, `scripts/check_floorplan.tcl` in CI, [runs/spare_cells.rst](runs/spare_cells.rst) |
-| Setup at placement, func and bist, slow corner | WNS no worse than -0.42 ns | **-0.598 ns**, TNS -21.81 ns, ideal clocks: **missed** by 0.18 ns (the receiver fixes' new logic; [runs/receiver_fixes.rst](runs/receiver_fixes.rst)) | `flow/report_timing.tcl` on `detail_place.odb` |
-| Setup at global route, func and bist, slow corner | nearly met before detailed routing | -0.040 ns, TNS -0.041 ns, 0 overflow | `reports/global_route_timing.rpt` |
-| Setup, signed off | no negative slack | **+0.107 ns** at the slow corner in func, bist and jtag; +1.223 ns typical, +1.816 ns fast; shift and capture +12.496 ns at the slow corner | twelfth whole run |
-| Hold, signed off | no negative slack | met in every mode at every corner, +0.043 ns worst (fast, shift and capture), +0.058 ns at the slow corner | twelfth whole run |
-| Worst paths | the capture hold off the buffer trees; none of the ten worst on a buffer tree | **the worst path** (+0.107 ns) runs from the capture FIFO's read pointer to a sample register 1.3 mm away through 16 buffers (a run of seven), and the fourth of func's ten worst is its twin; the SPI synchronizer paths are second (+0.131 ns) and sixth (+0.217 ns); the rest are FFT, demodulator and correlator logic | `make path-table` |
-| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed core insertion 2.309 to 2.842 ns (mean 2.459 ns, skew 0.532 ns); every port group within its skew (SPI 0.004 ns); utilization 63.66%; **longest clock net 1,382.0 um** at the tree stage (`clknet_2_1_0_clk_core_in`), over the feeds' 1.2 mm | `make clock-figures`, `logs/cts.log` |
-| Clocks, signed off | clock-pin slew at most 150 ps typical; port register skew 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | pass in every mode at every corner (43 of 43 items), clock-pin slew 76.7 ps, port register skew 0.692 ns worst | sign-off `clocks`, twelfth whole run |
-| Slew, capacitance, fanout | Liberty and SDC limits | **the 18 output bond pads** over the slew limit on the 10 pF board load (2.811 ns slow, 1.834 ns typical, 1.298 ns fast), which sign-off cannot list; no other pin over its slew limit, no capacitance miss (five survivor memory outputs buffered by the macro load stage) and no fanout miss | sign-off `electrical`, twelfth whole run; `make check-bond-pads`, `make check-slew` |
-| Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,657 to 1,658 flops, 10 lockup latches, spare flops on no chain, the chain check passes on the final database | `make check-scan-final` |
-| Global routing | no overflow | 0, 9.14 m | `logs/global_route.log` |
-| Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 7.061 m of wire, 796,036 vias | sign-off `routing` and `antenna`, twelfth whole run |
+| Setup at placement, func and bist, slow corner | WNS no worse than -0.42 ns | **-1.141 ns**, TNS -17.90 ns, ideal clocks: **missed** by 0.72 ns (worst path into the demodulator's `finish_phase[11]`, not traced) | `flow/report_timing.tcl` on `detail_place.odb` |
+| Setup at global route, func and bist, slow corner | nearly met before detailed routing | -0.244 ns, TNS -0.244 ns, 0 overflow | `reports/global_route_timing.rpt` |
+| Setup, signed off | no negative slack | **+0.0002 ns** at the slow corner in func, bist and jtag (met by 0.2 ps, a Viterbi add-compare-select path); +1.309 ns typical, +1.876 ns fast; shift and capture +13.068 ns at the slow corner | thirteenth whole run |
+| Hold, signed off | no negative slack | met in every mode at every corner, +0.050 ns worst (slow corner, a capture history write into its macro), +0.053 ns at the fast corner | thirteenth whole run |
+| Worst paths | the capture hold off the buffer trees; none of the ten worst on a buffer tree | **the worst path** (+0.0002 ns) closes the Viterbi add-compare-select recursion from `g_unit[17]` to `g_unit[24]` over 634 um (24 logic cells, 6 buffers, a run of three), and the second, third, fourth, sixth and eighth of func's ten worst are its kin (+0.069 to +0.234 ns); the SPI synchronizer paths of `spi_mosi` (+0.201 ns) and `spi_cs_n` (+0.215 ns) are fifth and seventh, and the detector's `r3_count` to `fsk_code_q` (+0.235 ns, 14 buffers) ninth and tenth; the capture FIFO path is no longer among them. The five worst hold paths (+0.054 to +0.055 ns, fast corner) end at macro data and address inputs | `make path-table` |
+| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed core insertion 2.328 to 2.853 ns (mean 2.449 ns, skew 0.524 ns); every port group within its skew (SPI 0.006 ns); utilization 63.64%; longest clock net 1,195.2 um at the tree stage (`clknet_2_1_0_clk_core_in`), within the feeds' 1.2 mm | `make clock-figures`, `logs/cts.log` |
+| Clocks, signed off | clock-pin slew at most 150 ps typical; port register skew 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | pass in every mode at every corner (43 of 43 items), clock-pin slew 91.9 ps, port register skew 0.813 ns worst (`clk_tck`) | sign-off `clocks`, thirteenth whole run |
+| Slew, capacitance, fanout | Liberty and SDC limits | **the 18 output bond pads** over the slew limit on the 10 pF board load (2.811 ns slow, 1.834 ns typical, 1.298 ns fast), which sign-off cannot list; no other pin over its slew limit, no capacitance miss (five survivor memory outputs buffered by the macro load stage) and no fanout miss | sign-off `electrical`, thirteenth whole run; `make check-bond-pads`, `make check-slew` |
+| Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,657 to 1,658 flops, 11 lockup latches, spare flops on no chain, the chain check passes on the final database | `make check-scan-final` |
+| Global routing | no overflow | 0, 9.18 m | `logs/global_route.log` |
+| Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 7.100 m of wire, 796,680 vias | sign-off `routing` and `antenna`, thirteenth whole run |
 | ECO rounds' own view | within 2% of the core period of sign-off on the same database | not run on this build; on the build of commit dc0852c each round's worst setup and hold in all five modes at the slow and fast corners equalled sign-off's on the same database, 60 of 60 figures to 0.1 ps | `make eco-round-check`, [runs/signoff_tenth.rst](runs/signoff_tenth.rst) |
 | Simulations of the final netlist | pass | scan shift through all eight chains (1,657 to 1,658 cycles, each exact), BIST 20 of 20 results, the planted macro faults read back at their result and first failing address, no unknown control output to 179.5 us | `make own-checks` |
-| Detect latency to the east pads | at most 16 core cycles | at most 15 cycles over 28 detect events in three scenarios, on the RTL and on the final netlist | `make own-checks` |
-| Power at the signed-off period | measured for the IR drop | 109.62 mW with the all-macro BIST workload at the typical corner (47.97 mW of it in the clock network) | sign-off `power`, twelfth whole run |
-| Static IR drop | 1.6% per rail | 0.587% (7.04 mV) on VDD and 0.518% (6.21 mV) on VSS, fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, twelfth whole run |
-| DRC and LVS | clean | both clean (DRC 0 markers; LVS 26 of 26 items) | twelfth whole run |
-| Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | no net over the ratio: 0 markers in the strict deck's 31 rules | `make macro-antennas` |
-| Hand-off views | read back within 2% of the whole run, reproduced exactly by the build | LEF, netlists and Liberty at three corners; the `rebuilt` check passes on the committed views (11 of 11 items); the worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the twelfth run's within 0.1 ps; the host bus timed from each Liberty view 0.12 to 0.34 ns below sign-off's (bound 0.678 ns) | `make handoff-check`, sign-off `rebuilt` |
+| Detect latency to the east pads | at most 16 core cycles | at most 15 cycles over 28 detect events in three scenarios, on the RTL of the build and on the final netlist | `make own-checks` |
+| Power at the signed-off period | measured for the IR drop | 109.31 mW with the all-macro BIST workload at the typical corner (47.67 mW of it in the clock network) | sign-off `power`, thirteenth whole run |
+| Static IR drop | 1.6% per rail | 0.589% (7.07 mV) on VDD and 0.516% (6.20 mV) on VSS, fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, thirteenth whole run |
+| DRC and LVS | clean | both clean (DRC 0 markers; LVS 26 of 26 items) | thirteenth whole run |
+| Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | two nets at 200.2, which may stand, none over 220 (16 markers in the strict deck's 31 rules, all on those two nets, neither at a macro pin) | `make macro-antennas` |
+| Hand-off views | read back within 2% of the whole run, reproduced exactly by the build | LEF, netlists and Liberty at three corners; the `rebuilt` check passes on the committed views (11 of 11 items); the worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the thirteenth run's within 0.1 ps; the host bus timed from each Liberty view 0.12 to 0.33 ns below sign-off's (bound 0.678 ns) | `make handoff-check`, sign-off `rebuilt` |
 
 ## Status
 
-**RTL after the signed-off build.** Commit 4d819cf mends two faults of the search, each with a bench test
-that fails on the RTL of commit 4bb91c2 and passes on the mended RTL (search chapter, New bursts;
-verification chapter, Hunts over offsets and tones):
+**Search mend, laid out.** Commit 4d819cf mends two faults of the search, each with a bench test that fails
+on the RTL of commit 4bb91c2 and passes on the mended RTL (search chapter, New bursts; verification
+chapter, Hunts over offsets and tones; [runs/search_hunts.rst](runs/search_hunts.rst)):
 
 - **Hunts on DC offsets and tones.** A DC offset or a tone as strong as the noise keeps raising FSK
   detections, and each SFD hunt kept the channel from searching for up to 4,000 samples unless a burst
@@ -76,57 +75,39 @@ verification chapter, Hunts over offsets and tones):
   jump of a hunt decides its end whatever the pass schedule. The `jumps` scenario holds the case, with the
   same samples on every channel (`alldetect` run).
 
-The build of this RTL is not finished. `make all handoff NUM_CORES=8` from 05:09, on the flow inputs of
-commit 8080eea in the build folder of the previous build, went through global route (0 overflow, -0.244 ns
-setup at the slow corner), detailed route (0 violations) and the three ECO rounds (inputs at -0.368,
--0.032 and -0.415 ns in func at the slow corner on their own extraction, host outputs aside, each repaired
-to 0), and was in the port bypass stage when it was stopped at 10:15. The stages after it, the GDS, the
-hand-off views and the whole sign-off run of this RTL have not run, and `make` resumes from the stage that
-did not finish, since the stamps follow the content of the inputs. The bond pads' `tool:` row was not
-tried again, since no final database of this RTL exists. The rest of this section and the Results are of
-the build of commit 02d7b27.
+The build of commit dbda4a7 is the first of this RTL, and its thirteenth whole sign-off run ends **SIGNOFF
+OPEN**: 29 checks pass, among them slack, clocks, DRC, LVS, antenna, routing, IR drop, power,
+equivalence, the RTL comparison, gate-level simulation, crossings, structure, mutants, coverage, the
+rebuilt hand-off views and the goals. One check is open, on its row in [signoff/pending](signoff/pending):
+the output bond pads' slew, whose reason starts with `tool:` (tried again on this build, Open). The design
+is therefore **not signed off**. The run took 93 minutes (16:23 to 17:56). Setup is met by 0.2 ps at the
+slow corner, on a Viterbi add-compare-select path; the ECO rounds repair to 0 on their own extraction and
+leave no margin.
 
+**Hunt restart, not yet laid out.** Commit 079d355 and the commits around it mend the FSK side of the same
+fault. A false hunt measured its bit clock and carrier offset once, over the offset or tone, and an FSK
+frame that arrived later was sliced with that stale clock and lost unless it raised the level by an
+octave. A hunt now keeps an FSK level and restarts its window on an FSK result an octave above it. In
+`model/offset_trials.py` the search finds 53 of 72 FSK frames at 48 to 52 LSB over offsets and tones at 8
+lanes and 55 at 16 (46 and 51 before), against 55 and 53 over noise of equal power; the OFDM figures are
+unchanged. The new `restarts` scenario (`alldetect` run) fails on the RTL without the restart and passes
+with it; the bench, coverage (98.3% of lines, 97.3% of branches) and mutants (93.3% and 90.0%, the same
+four survivors) pass on that RTL (`signoff run signoff/cashew_rx.toml --only lock,design,bench,coverage,mutants`).
+Its layout was started from synthesis at 16:58 in a build folder of its own: global route 0 overflow and
+-0.065 ns setup at the slow corner, detailed route 0 violations, and the first ECO round's input met setup
+(host outputs aside) with hold at -0.320 ns, when this state was recorded. No sign-off run of this RTL
+exists yet.
 
-The twelfth whole sign-off run, on the build of commit 02d7b27, ends **SIGNOFF OPEN**: 29 checks pass,
-among them slack, clocks, DRC, LVS, antenna, routing, IR drop, power, equivalence, the RTL comparison,
-gate-level simulation, crossings, structure, mutants, coverage, the rebuilt hand-off views and the goals.
-One check is open, on its row in [signoff/pending](signoff/pending): the output bond pads' slew, whose
-reason starts with `tool:`. The design is therefore **not signed off**; that row covers each slew item
-whole, in this build those items hold the 18 bond pads alone, and `make check-slew` finds no other pin over
-its limit. The run took 87 minutes (00:24 to 01:51). The project's own checks on the same build
-pass 13 of 13, and the hand-off views read back within 0.1 ps of the run (below).
+Closed in the build of commit dbda4a7:
 
-This build is the first of the mended RTL to pass every check but that row.
-The commits after a948872 mend eleven faults of the receiver and its test logic, each with a test that fails
-on the RTL of commit a948872 and passes on the mended RTL
-([runs/receiver_fixes.rst](runs/receiver_fixes.rst)):
+- **`spi_mosi` to its synchronizer.** The first whole run on this build read -0.048 ns on that path in func,
+  bist and jtag at the slow corner, behind four hold delay cells that the ECO rounds' test sessions had put
+  on the trunk, none of which could go without breaking the test-mode hold margin. The input trim stage
+  now swaps such a cell for a shorter one that keeps the margin (commit dbda4a7): one
+  `sg13g2_dlygate4sd3_1` became a `sg13g2_dlygate4sd1_1`, the path reads +1.309 ns at the typical corner
+  and passes at the slow one, and every hold item passes ([runs/signoff_thirteenth.rst](runs/signoff_thirteenth.rst)).
 
-- **Frame tails.** A fall of the pass gain keeps the gain from before it for 12 passes, so the end of a
-  frame is no longer scaled as noise and raises no detection that loses the next frame on the channel.
-  The settling count also advances on a level 2 or more below G, as the rule says.
-- **New bursts.** A rise of the pass gain by an octave ends a decided track or an SFD hunt, so a false
-  detection on a DC offset, a tone or a frame's tail no longer blinds the channel to the next frame. A hunt
-  follows an FSK preamble of any length to its SFD.
-- **Jobs for a busy channel** are dropped at once with status record 1/1 and no longer hold the jobs of
-  the other channels.
-- **Transmitter clock offset.** The OFDM windows and a tone phase slope follow the drift taken from the
-  carrier offset, and the FSK bit boundaries follow an edge timing loop, so long frames are received at
-  the accepted offsets.
-- **Test logic.** Test-Logic-Reset clears the refused flag, a BIST_START made with `rst_n` low is refused,
-  the BIST run state crosses to TCK as a code in which one bit changes at a time, and the clock gates take
-  `scan_en` alone as their test enable, so capture tests their enables.
-- **SPI read timing.** The mission constraints bound the SPI inputs and `spi_miso` with the clock insertion
-  counted, sign-off holds the layout to those bounds, and `make check-spi-read` holds the read timing that
-  a Liberty view gives to them.
-
-The specification and the interface now also state the rules that a reader could not settle before, among
-them the FSK reference taps' sampling, the mode decision under a one-mode search, the `job_cfo` CORDIC and
-the BIST request rules across resets. The bench has a twelfth run, `faults`. In the twelfth whole run all
-twelve runs pass (17 of 17 items), with 98.3% of lines and 97.3% of branches covered and mutants caught at
-93.3% and 90.0% (the same four traced survivors); the twelve runs took 51.7 s there, beside the run's other
-checks.
-
-Closed in this build:
+Closed in the build of commit 02d7b27 (release 1.3), and held in this build by the same stages:
 
 - **The SPI synchronizer's set-up.** The mission constraints bound each SPI input to its synchronizer by a
   3.0 ns set-up with the clock insertion counted. In the build of commit 5b5f72b the ECO rounds' test
@@ -147,7 +128,7 @@ Closed in this build:
   0.73 ns by which the view's `spi_cs_n` set-up lay below sign-off's in the build of commit 5b5f72b; the
   rest is the board drivers, which the views drop).
 
-Closed in release 1.2, and how they stand in this build:
+Closed in release 1.2, with the figures of the build of commit 02d7b27 unless a figure of this build is given:
 
 - **Spare cells.** 139 groups, each of one `sg13g2_sdfrbpq_1`, two NAND2, two NOR2, two inverters, an AOI21,
   an XOR2, a MUX2 and a buffer with three tie cells, are placed as fixed cells before global placement
@@ -160,24 +141,28 @@ Closed in release 1.2, and how they stand in this build:
 - **The capture hold path and the long control trees.** The capture unit takes ten registered copies of
   the hold, and the FFT's phase flags and bank select and the Viterbi decoder's hold have a copy for each
   group of loads (commit f00c039). In the build of commit dc0852c their worst paths were +1.18 to +2.47 ns,
-  where release 1.1's worst path ran through 16 buffers at +0.018 ns. None of this build's ten worst paths
-  starts at them either.
+  where release 1.1's worst path ran through 16 buffers at +0.018 ns. None of the ten worst paths of the
+  build of commit 02d7b27 started at them either.
 - **No long wire in the core tree.** In the build of commit 0c68f98 no clock net was longer than
   1,171.9 um at the tree stage, within the feeds' bound of 1.2 mm (1,874 um on release 1.1's SPI branch),
-  and the root wire has a buffer halfway. This build does not hold it: `clknet_2_1_0_clk_core_in` is
-  1,382.0 um at the tree stage (Open). The README of release 1.2 said that the SPI port branch was on a
+  and the root wire has a buffer halfway. The build of commit 02d7b27 did not hold it
+  (`clknet_2_1_0_clk_core_in` was 1,382.0 um at the tree stage); the build of commit dbda4a7 does, with
+  that net at 1,195.2 um, the longest (`logs/cts.log`). The README of release 1.2 said that the SPI port branch was on a
   feed; it was not, in that build or in the build of commit 0c68f98, where the five SPI registers lay
   1,021 um apart, over the 1,000 um within which the tree stage gives a port group a branch of its own.
   The branch and its feed were built in the builds of commits 5dc8998 and f9a8c01
-  ([runs/cts_feeds.rst](runs/cts_feeds.rst)); in this build the SPI registers' skew is 0.004 ns.
+  ([runs/cts_feeds.rst](runs/cts_feeds.rst)); in the build of commit 02d7b27 the SPI registers' skew was
+  0.004 ns.
 - **ECO rounds' own timing.** Each round's view of its input equals sign-off's on the same database
   (shown on the build of commit dc0852c, [runs/eco_timing.rst](runs/eco_timing.rst); `make eco-round-check`
-  was not run on this build).
+  was not run on the builds of commits 02d7b27 and dbda4a7).
 - **Slew.** The ECO rounds buffer each net still over its limit on the extracted wires (six nets in the
-  first round of the build of commit 0c68f98), and `make check-slew` passes on this build too.
+  first round of the build of commit 0c68f98), and `make check-slew` passes on the build of commit dbda4a7
+  too.
 - **`spi_cs_n` to `spi_miso`.** The port bypass stage after the last round (`flow/port_bypass.tcl`) moved
   that path's logic pin ahead of a hold delay cell that a test session had put on the pad's trunk (-1.173 ns
-  on its input in this build); sign-off reads a met slack on the path (+1.154 ns).
+  on its input in the build of commit 02d7b27); sign-off read a met slack on the path (+1.154 ns), and the
+  thirteenth whole run passes every output item.
 - **Liberty views.** `host_clk` and the host bus have arcs from `clk_core` with positive delays, every
   view is written in a fixed order and in a session of its own corner, and `make handoff-check` reads the
   host bus back from each view. The integration notes give the host bus timing ([doc/integration.rst](doc/integration.rst)).
@@ -190,14 +175,14 @@ Open:
 
 - the 18 output bond pads on the 10 pF board load: `[[timing.macro_pin]]` refuses bond pad pins, which are
   neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name, last on the build of
-  commit 02d7b27 with `IO_BOND_u_pad_host_data_*/pad`: "matches no macro or pad pin"), so the row's reason
+  commit dbda4a7 with `IO_BOND_u_pad_host_data_*/pad`: "matches no macro or pad pin"), so the row's reason
   starts with `tool:`. `scripts/check_bond_pads.py` (`make check-bond-pads`) stands in.
-- the release run on this build fails on the bond pads' row alone, as release 1.2's did; the build is
-  declared as release 1.3 (Releases).
-- the placement target: this build's placement read -0.598 ns against -0.42 ns (ideal clocks), and the
-  layout met setup only after the tree, routing and the ECO rounds.
-- the worst path of the chip runs through 16 buffers across the capture unit's 1.3 mm spread (Listed
-  weaknesses), and the longest clock net at the tree stage is 1,382.0 um, over the feeds' 1.2 mm.
+- the hunt restart (commit 079d355) is not laid out: the FSK side of the search mend waits for its build
+  and a whole sign-off run;
+- no release run was made on the build of commit dbda4a7, which is not declared as a release; release 1.3
+  stays the declared release (Releases);
+- the placement target: this build's placement read -1.141 ns against -0.42 ns (ideal clocks), and the
+  layout met setup only after the tree, routing and the ECO rounds, with 0.2 ps to spare at sign-off.
 
 RTL freeze is declared at commit 601744c. Five later RTL changes were made for reports: commit 640a937 for
 the RTL comparison, commits 6126da4 and 1ce2449 for the fourth and fifth whole runs' setup reports, and
@@ -209,13 +194,16 @@ those of commit 5f67089. The receiver fixes after commit a948872 change `rx_fft`
 that the proof holds unchanged, so `make equiv-rtl` runs at commit a948872 and fails on later commits; it is
 outside the build and CI.
 
-The project's own checks on the same build (`make own-checks NUM_CORES=4`, run beside the whole run's DRC)
-pass 13 of 13: the clock figures, the chain check, the bond pad nets, the slew check, the antennas at macro
-edges, the SPI read check from the slow view, and the simulations of scan shift, BIST with and without
-planted faults, the BIST status over the TAP, four-state and detect latency on the RTL and the final
-netlist. `make handoff-check` after the whole
-run passes. On this build `make own-checks-bad` saw every own check fail its bad input as expected, and
-`make handoff-check-bad` saw the read-back fail the three bad views. `make sim-results` was not run.
+The project's own checks on the same build pass 13 of 13: the clock figures, the chain check, the bond pad
+nets, the slew check, the antennas at macro edges, the SPI read check from the slow view (35.373 and
+43.128 ns against 37.922 and 46.396 ns), and the simulations of scan shift, BIST with and without planted
+faults, the BIST status over the TAP, four-state and detect latency on the RTL and the final netlist.
+Twelve ran in `make signoff` after the whole run (17:56 to 19:07); the SPI read check and `make
+handoff-check` were then run apart (`python3 scripts/check_spi_read.py` on the build's slow view, and `make -o
+handoff handoff-check`), because the head of the repository by then held the hunt restart, and `make`
+would have rebuilt the folder for it. `make handoff-check` passes. `make own-checks-bad` and `make
+handoff-check-bad` were not run on this build; on the build of commit 02d7b27 every own check failed its
+bad input and the read-back failed the three bad views, as expected. `make sim-results` was not run.
 
 Listed weaknesses:
 
@@ -229,16 +217,22 @@ Listed weaknesses:
 - the detector counts an FSK PSDU's bits on nominal boundaries, so a slow transmitter's frame can end up to
   10 samples after its channel searches again;
 - a false detection less than 2 B + 64 results before a frame still loses that frame, since a track that
-  has not decided its mode is kept; DC and tone channels raise extra detect records between frames, and an
-  FSK frame that raises the level by less than an octave during a hunt on such a channel is still lost: in
-  `model/offset_trials.py` the search finds 46 of 72 FSK frames at 48 to 52 LSB over a DC offset or tone
-  of 20 LSB and noise of 20 LSB, against 55 over noise of their power (search chapter, New bursts);
+  has not decided its mode is kept; DC and tone channels raise extra detect records between frames. In
+  the signed-off build an FSK frame that raises the level by less than an octave during a hunt on such a
+  channel is still lost: in `model/offset_trials.py` the search finds 46 of 72 FSK frames at 48 to 52 LSB
+  over a DC offset or tone of 20 LSB and noise of 20 LSB, against 55 over noise of their power. The hunt
+  restart at the head of the repository (not laid out) brings this to 53 of 72 at 8 lanes and 55 at 16
+  (53 over noise of equal power), and at 40 to 44 LSB to 30 and 23 (17 and 22 over noise); a frame that
+  raises the FSK level by less than an octave, or that starts within the first 480 samples of a false
+  hunt, is still lost (search chapter, New bursts; [runs/search_hunts.rst](runs/search_hunts.rst));
+- a frame found through a hunt restart sends no detect event of its own, and its job follows the detect
+  record of the false detection that began the hunt, as a hunt that finds a later frame's SFD already did;
 - a DC offset or a tone costs the decoding of a weak frame about what noise of its power costs, since no
   unit removes it: 59 of 72 OFDM frames at 6.0 to 6.8 dB SNR decode over an offset or tone as strong as the
   noise, 59 over noise of equal power and 72 without either (8 lanes, `model/offset_trials.py`);
-- the twelve bench runs took 75.2 s on a machine that also ran a layout, over the 40 s that keeps
-  gate-level simulation and mutants quick, since `lowsnr` and `alldetect` now also play `offsets` and
-  `jumps`;
+- the twelve bench runs took 53.0 s in the thirteenth whole run and 60 s with the `restarts` scenario
+  (beside a layout), over the 40 s that keeps gate-level simulation and mutants quick, since `lowsnr` and
+  `alldetect` now also play `offsets`, `jumps` and `restarts`;
 - with the settling rule as specified, G can settle while the level still falls, and a weaker frame close
   behind a stronger one can lose its detection (1 of 150 such pairs at B = 8 in the model);
 - noise alone reached m of 954 and 981 at B = 8 with other seeds than those of the search chapter's
@@ -257,10 +251,13 @@ Listed weaknesses:
   times with seed 3), while it finds the reset case every time;
 - the capture unit's core-domain logic spreads over 2 mm of the 110 um west strip (FIFO read pointers at
   the south, slot counter and CORDIC at the north), so its `pop` enable was -0.971 ns at the placement of
-  the build of commit f9a8c01, and -2.159 ns at a placement trial of the receiver fixes. In the signed-off
-  build its FIFO read pointer reaches the sample registers 1.3 mm away through 16 buffers (a run of seven):
-  that is the worst setup path of the chip, at +0.107 ns. A compact region for the capture logic is still
-  the fix;
+  the build of commit f9a8c01, and -2.159 ns at a placement trial of the receiver fixes. In the build of
+  commit 02d7b27 its FIFO read pointer reached the sample registers 1.3 mm away through 16 buffers (a run
+  of seven), the worst setup path of that build at +0.107 ns; in the build of commit dbda4a7 that path is
+  not among the ten worst. A compact region for the capture logic is still the fix;
+- setup is met by 0.2 ps at the slow corner, on the Viterbi add-compare-select recursion, whose units
+  spread over about 600 um (24 logic cells and 6 buffers on the worst path); the ECO rounds repair to 0
+  and leave no margin, and a tighter placement of the add-compare-select array was not tried;
 - the per-channel level estimate and gain tag of the capture unit reach no output: the tag is written into
   the history words and read by nobody, so a fault there is not visible at the pins (mutant
   `rx_capture.sv` line 183, traced in [runs/mutants.rst](runs/mutants.rst));
@@ -311,6 +308,9 @@ fault on channel 1), fails when the hooks are left empty, and `model/check_cases
 vector files equal to the model's.
 
 ## Releases
+
+**The build of commit dbda4a7** (the thirteenth whole run, the first of the search mend) is not declared
+as a release, and no release run was made on it, since the hunt restart changes the RTL again.
 
 **Release 1.3** (tag `v1.3`) is the declared release: the build of commit 02d7b27, the first of the
 mended RTL, with the hand-off views of commit 6f5814f and the records of the commit that declares it
@@ -374,7 +374,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy
 | `make` | Every stage from synthesis to the GDS, with the timing reports at placement and global route |
 | `make test` | The project's test: the model vectors and sign-off's function checks with coverage and mutants, beside the flow through global placement with its checks, the bad-floorplan check and an early sign-off run |
 | `make place` | Synthesis, floorplan with pad ring and macros, scan replacement, power grid, spare cells, global placement, scan stitching, detailed placement, timing in every mode |
-| `make cts`, `make route`, `make final` | Clock tree and timing repair, global and detailed routing, the timing ECO in three rounds (extraction, repair sessions by corner and constraints, replayed routing), the port bypass stage (input-to-output paths moved ahead of hold delay cells), the input trim stage (hold delay cells taken off input-to-register paths that miss their bound), the clock sink stage, the antenna buffer stage (a buffer beside each macro input still over the antenna rules), the macro load stage (a buffer beside each macro output over its capacitance limit), the final database, netlists and parasitics |
+| `make cts`, `make route`, `make final` | Clock tree and timing repair, global and detailed routing, the timing ECO in three rounds (extraction, repair sessions by corner and constraints, replayed routing), the port bypass stage (input-to-output paths moved ahead of hold delay cells), the input trim stage (hold delay cells taken off, or swapped for shorter ones, on input-to-register paths that miss their bound), the clock sink stage, the antenna buffer stage (a buffer beside each macro input still over the antenna rules), the macro load stage (a buffer beside each macro output over its capacitance limit), the final database, netlists and parasitics |
 | `make gds` | DEF, stream with every cell layout, seal ring and fill |
 | `make handoff` | Hand-off views of the final build in `build/cashew_rx/handoff/`: the GDS, a LEF abstract, Liberty models in func mode and SPEF at the slow, typical and fast corners, the netlist with and without supply pins, SDC for each mode with propagated clocks, and the test pin map tables |
 | `make handoff-commit` | Copies the LEF, Liberty and SDC views to `handoff/` and the pin map tables to `doc/`, where sign-off compares them with the rebuilt ones |
