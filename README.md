@@ -361,7 +361,8 @@ exactly, but was not declared, because three slow-corner slew misses lay under t
 build, of commit a948872 (about 12 minutes, on a fresh machine), of commit ea53df8 (about
 10 minutes, beside an ECO round of the build), of commit 020774e (about 9 minutes), and of commit 6f5814f
 (552 s). `make test` also passed on clean clones of commit 8080eea (611 s) and of commit 0e49739 (852 s),
-both beside the unfinished build above, whose flow, tests and RTL are those of this commit.
+beside the build of the search mend, and of commit d08dad6 (907 s), which holds the hunt restart, beside
+that RTL's layout.
 
 ## Building
 
