@@ -90,10 +90,7 @@ def count_fsk(job):
     found = 0
     for channel in range(SCENE_CHANNELS):
         jobs = search_jobs(samples[channel], settings, channel, lane_count)
-        for item in scenario.bursts[channel]:
-            target = chip.expected_job_start(item)
-            found += any(job["mode"] == 1 and abs(job["start"] - target) <= 1 and job["length"] == len(item.frame.psdu)
-                         for job in jobs)
+        found += sum(cases.frame_found(jobs, item) for item in scenario.bursts[channel])
     return seed, lane_count, variant, found
 
 
