@@ -197,7 +197,8 @@ At the nominal 10.667 MHz sample clock the lower bound is 117.33 MHz, which leav
 (5,700 ppm) for the tolerances of both oscillators together. Centre ``clk_core`` in that window, at about
 117.67 MHz, so that the two oscillators together may drift by about ±2,800 ppm. If ``clk_core`` runs
 slower than 11 times ``smp_clk``, the sample FIFO overflows, IRQ_STATUS bit 3 is set and LOST_COUNT counts
-the dropped samples.
+the dropped samples, and the search of a channel can then stop until its sample count wraps (2^24 samples,
+12.6 s) or the next reset.
 
 The demodulator takes the timing drift of an OFDM frame from its carrier offset (demodulation chapter,
 Clock drift). This assumes that the front end's local oscillator and ``smp_clk`` come from one

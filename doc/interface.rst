@@ -108,8 +108,9 @@ eight, so the port resynchronizes on the next ``smp_frame``. While the sample si
 takes no sample, and after reset it takes the first sample at the next ``smp_frame``.
 
 The port keeps up with a continuous stream as long as ``clk_core`` runs at least 11 times as fast as
-``smp_clk``. If samples are lost all the same, IRQ_STATUS bit 3 is set and LOST_COUNT counts them. A lost
-sample is not counted in its channel's sample index.
+``smp_clk``. If samples are lost all the same, IRQ_STATUS bit 3 is set and LOST_COUNT counts them, and the
+search of a channel can then stop until its sample count wraps (2^24 samples, 12.6 s) or the next reset. A
+lost sample is not counted in its channel's sample index.
 
 Host port
 ---------
