@@ -252,8 +252,8 @@ corner.
 The ``spi_miso`` figures follow from the bounds that the mission constraints put on the SPI pins, with the
 core clock insertion counted: 3.0 ns of set-up for each SPI input against ``clk_core`` and 9.5 ns from
 ``clk_core`` to ``spi_miso`` into 10 pF. The host chapter of the specification derives them. The layout of
-the build of commit 02d7b27 meets both bounds in the twelfth whole sign-off run. Its slow Liberty view
-gives 36.1 ns and 43.9 ns (``make check-spi-read-build``), estimates that leave out the clock uncertainty
+the build of commit 04498a4 meets both bounds in the fourteenth whole sign-off run. Its slow Liberty view
+gives 35.4 ns and 43.2 ns (``make check-spi-read-build``), estimates that leave out the clock uncertainty
 and derates that sign-off counts. ``spi_miso`` falls to
 0 at most one core period (8.47 ns) after ``spi_cs_n`` rises.
 
@@ -272,7 +272,7 @@ their delays into the 10 pF board load and the figures at the pins that follow f
 outputs. They are late delays without the 5% on-chip variation derate that sign-off adds, and the views
 carry no separate early delays.
 
-.. list-table:: Host bus at the pins, from the Liberty views of the build of commit dbda4a7 (``make host-bus-table``)
+.. list-table:: Host bus at the pins, from the Liberty views of the build of commit 04498a4 (``make host-bus-table``)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -282,25 +282,25 @@ carry no separate early delays.
      - Bus after falling ``host_clk``
      - Bus valid before the next rising ``host_clk``
    * - slow
-     - 7.82 ns, 7.60 ns
-     - 8.41 to 8.86 ns
-     - 0.81 to 1.26 ns
-     - 15.90 ns
+     - 7.91 ns, 7.69 ns
+     - 8.59 to 9.05 ns
+     - 0.90 to 1.36 ns
+     - 15.81 ns
    * - typical
-     - 4.84 ns, 4.51 ns
-     - 5.04 to 5.49 ns
-     - 0.53 to 0.98 ns
-     - 16.30 ns
+     - 4.90 ns, 4.56 ns
+     - 5.13 to 5.61 ns
+     - 0.57 to 1.05 ns
+     - 16.24 ns
    * - fast
-     - 3.34 ns, 3.02 ns
-     - 3.38 to 3.77 ns
-     - 0.37 to 0.75 ns
-     - 16.52 ns
+     - 3.37 ns, 3.04 ns
+     - 3.43 to 3.84 ns
+     - 0.38 to 0.80 ns
+     - 16.48 ns
 
-The bus is therefore valid at least 15.90 ns before the rising ``host_clk`` edge that captures it, against
-the 13.56 ns of the pin budget. The views of the build of commit dbda4a7, committed with this document, give the
-host bus a worst setup slack of 1.260 ns against the pin budget at the slow corner (``make handoff-check``),
-within 0.34 ns of sign-off's figure for the same outputs. The last column is half the host period (two core periods, 16.948 ns) plus
+The bus is therefore valid at least 15.81 ns before the rising ``host_clk`` edge that captures it, against
+the 13.56 ns of the pin budget. The views of the build of commit 04498a4, committed with this document, give the
+host bus a worst setup slack of 1.151 ns against the pin budget at the slow corner (``make handoff-check``),
+within 0.36 ns of sign-off's figure for the same outputs. The last column is half the host period (two core periods, 16.948 ns) plus
 the ``host_clk`` rise delay less the latest bus delay. Because the bus changes only after the falling edge,
 it stays stable across the rising edge by about half a host period.
 
@@ -317,9 +317,9 @@ and its hold is checked against the ``host_clk`` edge half a host period before 
    set_multicycle_path -hold -start 3 -from [get_clocks clk_core] -to [get_clocks host_clk]
 
 ``make handoff-check`` times the bus in this way from each view, with the budget, loads, margins and derates
-of the func constraints, and compares every output's slack with the whole sign-off run. Against the twelfth
-whole run, on the build of commit 02d7b27, the views read 0.12 to 0.34 ns less slack than sign-off, setup and
-hold, at every corner (worst setup 1.316 ns from the views against 1.611 ns at the slow corner). The difference is the credit that sign-off
+of the func constraints, and compares every output's slack with the whole sign-off run. Against the fourteenth
+whole run, on the build of commit 04498a4, the views read 0.13 to 0.36 ns less slack than sign-off, setup and
+hold, at every corner (worst setup 1.151 ns from the views against 1.444 ns at the slow corner). The difference is the credit that sign-off
 gives for the clock path that launch and capture share inside the chip, from the ``clk_core`` pad through the
 divider and the host clock mux, which two separate arcs cannot share.
 
@@ -504,10 +504,10 @@ controls, so those captures must be masked, and the memory contents are lost aft
 Layout figures
 --------------
 
-Every figure in this table comes from the twelfth whole sign-off run on the build of commit 02d7b27
-(runs/signoff_twelfth.rst, runs/signoff.csv) or from the build folder of that layout, as its row says.
+Every figure in this table comes from the fourteenth whole sign-off run on the build of commit 04498a4
+(runs/signoff_fourteenth.rst, runs/signoff.csv) or from the build folder of that layout, as its row says.
 
-.. list-table:: Figures of the twelfth whole sign-off run, build of commit 02d7b27
+.. list-table:: Figures of the fourteenth whole sign-off run, build of commit 04498a4
    :header-rows: 1
    :widths: 40 30 30
 
@@ -515,40 +515,40 @@ Every figure in this table comes from the twelfth whole sign-off run on the buil
      - Value
      - Source
    * - Static drop of the core grid on VDD (V_grid), self-test load, typical corner
-     - 0.587% of 1.2 V (7.04 mV)
+     - 0.599% of 1.2 V (7.18 mV)
      - sign-off ``ir``
    * - Static drop of the core grid on VSS (V_grid)
-     - 0.518% of 1.2 V (6.21 mV)
+     - 0.526% of 1.2 V (6.31 mV)
      - sign-off ``ir``
    * - Core power at the self-test load, typical corner (P)
-     - 109.62 mW, 91.4 mA at 1.2 V
+     - 110.34 mW, 92.0 mA at 1.2 V
      - sign-off ``power``
    * - Left for bond wires, package and board on VDD (V_board, R_board)
-     - 12.2 mV (1.01%), 0.133 ohm
+     - 12.0 mV (1.00%), 0.131 ohm
      - derived from the rows above
    * - Left for bond wires, package and board on VSS (V_board, R_board)
-     - 13.0 mV (1.08%), 0.142 ohm
+     - 12.9 mV (1.07%), 0.140 ohm
      - derived from the rows above
    * - Output transition at the bond pads into 10 pF, 20% to 80%, slow, typical, fast
      - 2.811 ns, 1.834 ns, 1.298 ns
      - sign-off ``electrical``
    * - Setup slack at the slow corner in func, bist and jtag
-     - +0.107 ns
+     - +0.233 ns
      - sign-off ``slack``
    * - Setup slack at the typical and fast corners
-     - +1.223 ns, +1.816 ns
+     - +1.297 ns, +1.840 ns
      - sign-off ``slack``
    * - Hold slack, worst of every mode and corner
-     - +0.043 ns (fast)
+     - +0.050 ns (fast)
      - sign-off ``slack``
    * - Port register skew, worst of every mode and corner
-     - 0.692 ns, within its limit in every mode at every corner
+     - 0.815 ns, within its limit in every mode at every corner
      - sign-off ``clocks``
    * - Core clock insertion delay at the slow corner
-     - 2.309 to 2.842 ns (mean 2.459 ns), within the 3.0 ns limit
+     - 2.309 to 2.722 ns (mean 2.432 ns), within the 3.0 ns limit
      - ``scripts/clock_figures.tcl`` on the build
    * - Scan chains
-     - 8 chains of 1,657 or 1,658 flip-flops, 10 lockup latches
+     - 8 chains of 1,671 or 1,672 flip-flops, 11 lockup latches
      - ``reports/scan_chains.rpt`` of the build
 
 The drop figures come from a static analysis with ideal supplies at the pads. The pads' own current is
@@ -557,7 +557,7 @@ left out, and IOVDD and IOVSS were not analysed.
 Open items and what is not delivered
 ------------------------------------
 
-The chip is not signed off. The twelfth whole run ended SIGNOFF OPEN with one check open; the project's
+The chip is not signed off. The fourteenth whole run ended SIGNOFF OPEN with one check open; the project's
 own checks pass on the same build.
 
 - The output pads cannot meet sign-off's 0.75 ns slew limit on the 10 pF board load at any corner, since

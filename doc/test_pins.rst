@@ -225,9 +225,9 @@ each way, taken at the pins against the rising edge of ``clk_core``, with a mini
 
 Strobe the outputs between 22 ns and 40 ns, and drive the inputs within 18 ns of the edge, holding them
 until the next rising edge. The scan shift simulation of the final netlist drives each bit 18 ns after
-the rising edge and reads the outputs 5 ns before the next one. In the twelfth whole sign-off run, on the
-build of commit 02d7b27, the worst setup slack of any path in shift mode is 12.496 ns (slow corner) and the
-worst hold slack 0.043 ns (fast corner).
+the rising edge and reads the outputs 5 ns before the next one. In the fourteenth whole sign-off run, on the
+build of commit 04498a4, the worst setup slack of any path in shift mode is 12.738 ns (slow corner) and the
+worst hold slack 0.050 ns (fast corner).
 
 ``scan_en`` is driven like the other tester inputs and must settle within 18 ns. Inside the chip its paths
 are bounded to 20 ns by the flow constraints, so it reaches every flip-flop before the next edge. Sign-off

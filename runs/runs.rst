@@ -438,6 +438,15 @@ mode with placement parasitics and ideal clocks. Area is the standard-cell area 
      - 0
      - clean
      - 1.82
+   * - Fourteenth whole sign-off run, the hunt restart (signoff_fourteenth.rst)
+     - 04498a4
+     - SIGNOFF OPEN on the bond pads' ``tool:`` row alone; own checks pass
+     - +0.233 (signed off); -0.065 at global route; -2.128 at placement
+     - 0
+     - +0.050 (every mode)
+     - 0
+     - clean
+     - 1.84
 
 At 601744c the pipelined detector, correlator bank and demodulation path bring func and bist to +0.353 ns at
 placement and -0.191 ns after the tree (slow corner, one corner loaded), within the 0.42 ns target. Global

@@ -8,7 +8,7 @@ and the FSK preamble, a detector picks peaks and schedules frames, and one demod
 them. Detect events, headers and payload bytes leave on the east pads. The core clock is 118 MHz at the
 slow corner, with twelve SRAM macros and a 76-pad ring.
 
-![Routed chip, signal metals Metal2 to Metal5, build of commit dbda4a7 (thirteenth whole sign-off run)](runs/layout.png)
+![Routed chip, signal metals Metal2 to Metal5, build of commit 04498a4 (fourteenth whole sign-off run)](runs/layout.png)
 
 The placement of the build of commit 0c68f98, with the macros and the supply straps, is
 [runs/placement.png](runs/placement.png).
@@ -20,94 +20,86 @@ the test pin map in [doc/test_pins.rst](doc/test_pins.rst), and the plan review 
 
 ## Results
 
-The figures below come from the build of commit dbda4a7 and its whole sign-off run (the thirteenth, at
-commit 31ce34a, [runs/signoff_thirteenth.rst](runs/signoff_thirteenth.rst), figures in
+The figures below come from the build of commit 04498a4 and its whole sign-off run (the fourteenth, at
+commit 0e6a60e, [runs/signoff_fourteenth.rst](runs/signoff_fourteenth.rst), figures in
 [runs/signoff.csv](runs/signoff.csv)), unless the source column names another. `make all handoff
-NUM_CORES=8` remade every stage for the RTL of commit 4d819cf (the search mend, Status) in the folder of the
-build before, whose stamps follow the content of the inputs (05:09 to 11:39), and again ran the input trim
-stage and the stages after it at commit dbda4a7 (15:11 to 16:22). Every stage's inputs are those of commit
-dbda4a7. The hunt restart of commit 079d355 changes the detector again, and its build has not reached
-sign-off, so the RTL at the head of the repository is not the RTL of these figures (Status).
+NUM_CORES=8` built every stage for the RTL of the hunt restart (Status); every stage's inputs are those of
+commit 04498a4, and the RTL is that of the head of the repository.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained sample rate | at least 10.65 MS/s | 10.667 MS/s | bench run `test=workload`, thirteenth whole run |
-| Bench runs passing on RTL | all | 17 of 17 items (twelve runs, 53.0 s) | thirteenth whole run |
-| Mutants caught | 26 of 30, 14 of 20 | 93.3% of all, 90.0% in control logic; the four survivors (`rx_demapper.sv` lines 90 and 189, `rx_demod.sv` line 508, `rx_capture.sv` line 185, lines of this RTL) are those traced in [runs/mutants.rst](runs/mutants.rst) | thirteenth whole run |
-| Coverage over all runs | 90% of lines and branches | 98.3% of lines, 97.3% of branches | thirteenth whole run |
-| Logic cells, `LANE_COUNT` = 8 | at most 99,000 in the size check, 1.5 times the `cells` setting of 66,000 in `signoff/cashew_rx.limits.toml` (the requirements estimate about 33,000) | 83,431 in the size check (90,058 synthesized cells, 13,260 registers) | sign-off `size`, thirteenth whole run |
-| Die area | at most 10,120,000 um² | 10,112,448 um² (2,976 x 3,398 um) | goal `die_area_um2`, thirteenth whole run |
-| Core outline | 1.2:1, west and east long, fixed at RTL freeze | 2,095.68 x 2,517.48 um, final utilization 63.64% | `flow/floorplan.tcl`, `make clock-figures` |
+| Sustained sample rate | at least 10.65 MS/s | 10.667 MS/s | bench run `test=workload`, fourteenth whole run |
+| Bench runs passing on RTL | all | 17 of 17 items (twelve runs, 62 s) | fourteenth whole run |
+| Mutants caught | 26 of 30, 14 of 20 | 93.3% of all, 90.0% in control logic; the four survivors (`rx_demapper.sv` lines 90 and 189, `rx_demod.sv` line 508, `rx_capture.sv` line 185, lines of this RTL) are those traced in [runs/mutants.rst](runs/mutants.rst) | fourteenth whole run |
+| Coverage over all runs | 90% of lines and branches | 98.3% of lines, 97.3% of branches | fourteenth whole run |
+| Logic cells, `LANE_COUNT` = 8 | at most 99,000 in the size check, 1.5 times the `cells` setting of 66,000 in `signoff/cashew_rx.limits.toml` (the requirements estimate about 33,000) | 83,696 in the size check (90,311 synthesized cells, 13,369 registers) | sign-off `size`, fourteenth whole run |
+| Die area | at most 10,120,000 um² | 10,112,448 um² (2,976 x 3,398 um) | goal `die_area_um2`, fourteenth whole run |
+| Core outline | 1.2:1, west and east long, fixed at RTL freeze | 2,095.68 x 2,517.48 um, final utilization 63.92% | `flow/floorplan.tcl`, `make clock-figures` |
 | Spare cells | a group within about 150 um of every logic cell, about 1% of the area | 139 groups of 11 cells and 3 tie cells, 24,211 um² (0.69% of the rows), every placeable site within 144.3 um of a group | `flow/spares.tcl` log of this build, `scripts/check_floorplan.tcl` in CI, [runs/spare_cells.rst](runs/spare_cells.rst) |
-| Setup at placement, func and bist, slow corner | WNS no worse than -0.42 ns | **-1.141 ns**, TNS -17.90 ns, ideal clocks: **missed** by 0.72 ns (worst path into the demodulator's `finish_phase[11]`, not traced) | `flow/report_timing.tcl` on `detail_place.odb` |
-| Setup at global route, func and bist, slow corner | nearly met before detailed routing | -0.244 ns, TNS -0.244 ns, 0 overflow | `reports/global_route_timing.rpt` |
-| Setup, signed off | no negative slack | **+0.0002 ns** at the slow corner in func, bist and jtag (met by 0.2 ps, a Viterbi add-compare-select path); +1.309 ns typical, +1.876 ns fast; shift and capture +13.068 ns at the slow corner | thirteenth whole run |
-| Hold, signed off | no negative slack | met in every mode at every corner, +0.050 ns worst (slow corner, a capture history write into its macro), +0.053 ns at the fast corner | thirteenth whole run |
-| Worst paths | the capture hold off the buffer trees; none of the ten worst on a buffer tree | **the worst path** (+0.0002 ns) closes the Viterbi add-compare-select recursion from `g_unit[17]` to `g_unit[24]` over 634 um (24 logic cells, 6 buffers, a run of three), and the second, third, fourth, sixth and eighth of func's ten worst are its kin (+0.069 to +0.234 ns); the SPI synchronizer paths of `spi_mosi` (+0.201 ns) and `spi_cs_n` (+0.215 ns) are fifth and seventh, and the detector's `r3_count` to `fsk_code_q` (+0.235 ns, 14 buffers) ninth and tenth; the capture FIFO path is no longer among them. The five worst hold paths (+0.054 to +0.055 ns, fast corner) end at macro data and address inputs | `make path-table` |
-| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed core insertion 2.328 to 2.853 ns (mean 2.449 ns, skew 0.524 ns); every port group within its skew (SPI 0.006 ns); utilization 63.64%; longest clock net 1,195.2 um at the tree stage (`clknet_2_1_0_clk_core_in`), within the feeds' 1.2 mm | `make clock-figures`, `logs/cts.log` |
-| Clocks, signed off | clock-pin slew at most 150 ps typical; port register skew 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | pass in every mode at every corner (43 of 43 items), clock-pin slew 91.9 ps, port register skew 0.813 ns worst (`clk_tck`) | sign-off `clocks`, thirteenth whole run |
-| Slew, capacitance, fanout | Liberty and SDC limits | **the 18 output bond pads** over the slew limit on the 10 pF board load (2.811 ns slow, 1.834 ns typical, 1.298 ns fast), which sign-off cannot list; no other pin over its slew limit, no capacitance miss (five survivor memory outputs buffered by the macro load stage) and no fanout miss | sign-off `electrical`, thirteenth whole run; `make check-bond-pads`, `make check-slew` |
-| Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,657 to 1,658 flops, 11 lockup latches, spare flops on no chain, the chain check passes on the final database | `make check-scan-final` |
-| Global routing | no overflow | 0, 9.18 m | `logs/global_route.log` |
-| Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 7.100 m of wire, 796,680 vias | sign-off `routing` and `antenna`, thirteenth whole run |
+| Setup at placement, func and bist, slow corner | WNS no worse than -0.42 ns | **-2.128 ns**, TNS -150.89 ns, ideal clocks: **missed** by 1.71 ns (worst paths into the demodulator's `finish_pos` and `finish_phase`, not traced) | `flow/report_timing.tcl` on `detail_place.odb` |
+| Setup at global route, func and bist, slow corner | nearly met before detailed routing | -0.065 ns, TNS -0.238 ns, 0 overflow | `reports/global_route_timing.rpt` |
+| Setup, signed off | no negative slack | +0.233 ns at the slow corner in func, bist and jtag (a Viterbi add-compare-select path); +1.297 ns typical, +1.840 ns fast; shift and capture +12.738 ns at the slow corner | fourteenth whole run |
+| Hold, signed off | no negative slack | met in every mode at every corner, +0.050 ns worst (fast corner, a capture history write into its macro), +0.074 ns at the slow corner | fourteenth whole run |
+| Worst paths | the capture hold off the buffer trees; none of the ten worst on a buffer tree | the worst path (+0.233 ns) closes the Viterbi add-compare-select recursion from `g_unit[30]` to `g_unit[15]` over 634 um (23 logic cells, 6 buffers, a run of four), and three more of func's ten worst are its kin (+0.256 to +0.309 ns); **four run from the detector's `s3_state[1]` to channel 0's `mark_q` bits through 11 buffers with a run of six** (+0.250 to +0.310 ns), and the SPI synchronizer paths of `spi_cs_n` (+0.263 ns) and `spi_mosi` (+0.320 ns) are fifth and tenth. The five worst hold paths (+0.050 to +0.053 ns, fast corner) end at macro data inputs | `make path-table` |
+| Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed core insertion 2.309 to 2.722 ns (mean 2.432 ns, skew 0.413 ns); every port group within its skew (SPI 0.009 ns); utilization 63.92%; **longest clock net 1,446.2 um at the tree stage** (`clknet_2_2_0_clk_core_in`), **over the feeds' 1.2 mm** | `make clock-figures`, `logs/cts.log` |
+| Clocks, signed off | clock-pin slew at most 150 ps typical; port register skew 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | pass in every mode at every corner (43 of 43 items), clock-pin slew 68.6 ps, port register skew 0.815 ns worst (`clk_tck`) | sign-off `clocks`, fourteenth whole run |
+| Slew, capacitance, fanout | Liberty and SDC limits | **the 18 output bond pads** over the slew limit on the 10 pF board load (2.811 ns slow, 1.834 ns typical, 1.298 ns fast), which sign-off cannot list; no other pin over its slew limit, no capacitance miss (two survivor memory outputs buffered by the macro load stage) and no fanout miss | sign-off `electrical`, fourteenth whole run; `make check-bond-pads`, `make check-slew` |
+| Scan chains | 8, lengths within 10 flops, lockup latches at every domain change | 1,671 to 1,672 flops, 11 lockup latches, spare flops on no chain, the chain check passes on the final database | `make check-scan-final` |
+| Global routing | no overflow | 0, 9.22 m | `logs/global_route.log` |
+| Detailed routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets, 7.126 m of wire, 802,024 vias | sign-off `routing` and `antenna`, fourteenth whole run |
 | ECO rounds' own view | within 2% of the core period of sign-off on the same database | not run on this build; on the build of commit dc0852c each round's worst setup and hold in all five modes at the slow and fast corners equalled sign-off's on the same database, 60 of 60 figures to 0.1 ps | `make eco-round-check`, [runs/signoff_tenth.rst](runs/signoff_tenth.rst) |
-| Simulations of the final netlist | pass | scan shift through all eight chains (1,657 to 1,658 cycles, each exact), BIST 20 of 20 results, the planted macro faults read back at their result and first failing address, no unknown control output to 179.5 us | `make own-checks` |
+| Simulations of the final netlist | pass | scan shift through all eight chains (1,671 to 1,672 cycles, each exact), BIST 20 of 20 results, the planted macro faults read back at their result and first failing address, no unknown control output to 179.5 us | `make own-checks` |
 | Detect latency to the east pads | at most 16 core cycles | at most 15 cycles over 28 detect events in three scenarios, on the RTL of the build and on the final netlist | `make own-checks` |
-| Power at the signed-off period | measured for the IR drop | 109.31 mW with the all-macro BIST workload at the typical corner (47.67 mW of it in the clock network) | sign-off `power`, thirteenth whole run |
-| Static IR drop | 1.6% per rail | 0.589% (7.07 mV) on VDD and 0.516% (6.20 mV) on VSS, fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, thirteenth whole run |
-| DRC and LVS | clean | both clean (DRC 0 markers; LVS 26 of 26 items) | thirteenth whole run |
-| Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | two nets at 200.2, which may stand, none over 220 (16 markers in the strict deck's 31 rules, all on those two nets, neither at a macro pin) | `make macro-antennas` |
-| Hand-off views | read back within 2% of the whole run, reproduced exactly by the build | LEF, netlists and Liberty at three corners; the `rebuilt` check passes on the committed views (11 of 11 items); the worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the thirteenth run's within 0.1 ps; the host bus timed from each Liberty view 0.12 to 0.33 ns below sign-off's (bound 0.678 ns) | `make handoff-check`, sign-off `rebuilt` |
+| Power at the signed-off period | measured for the IR drop | 110.34 mW with the all-macro BIST workload at the typical corner (48.14 mW of it in the clock network) | sign-off `power`, fourteenth whole run |
+| Static IR drop | 1.6% per rail | 0.599% (7.18 mV) on VDD and 0.526% (6.31 mV) on VSS, fed at the six VDD and six VSS pads, at the BIST workload | sign-off `ir`, fourteenth whole run |
+| DRC and LVS | clean | both clean (DRC 0 markers; LVS 26 of 26 items) | fourteenth whole run |
+| Antennas across macro edges, kit deck with the diode counted per metal level | cumulative metal ratio 200, up to 220 may stand | one net at 200.1, which may stand, none over 220 (10 markers in the strict deck's 31 rules, all on that net, not at a macro pin) | `make macro-antennas` |
+| Hand-off views | read back within 2% of the whole run, reproduced exactly by the build | LEF, netlists and Liberty at three corners; the `rebuilt` check passes on the committed views (11 of 11 items); the worst setup and hold of every mode and corner from the netlist, SPEF and SDC equal to the fourteenth run's within 0.1 ps; the host bus timed from each Liberty view 0.13 to 0.36 ns below sign-off's (bound 0.678 ns) | `make handoff-check`, sign-off `rebuilt` |
 
 ## Status
 
-**Search mend, laid out.** Commit 4d819cf mends two faults of the search, each with a bench test that fails
-on the RTL of commit 4bb91c2 and passes on the mended RTL (search chapter, New bursts; verification
+**Search mend and hunt restart, laid out.** Three faults of the search are mended, each with a bench test
+that fails on the RTL before its mend and passes after it (search chapter, New bursts; verification
 chapter, Hunts over offsets and tones; [runs/search_hunts.rst](runs/search_hunts.rst)):
 
-- **Hunts on DC offsets and tones.** A DC offset or a tone as strong as the noise keeps raising FSK
-  detections, and each SFD hunt kept the channel from searching for up to 4,000 samples unless a burst
-  raised the level by an octave. A hunt now goes on searching for the STF, and a result that would send an
-  STF detect event cuts it as a gain jump does. In `model/offset_trials.py` the search finds 71 of 72 weak
-  OFDM frames (6.0 to 6.8 dB SNR) over offsets and tones at 8 and at 16 lanes, against 26 and 28 with the
-  RTL of commit 4bb91c2. The `offsets` scenario holds the case in the bench (`lowsnr` run).
-- **Two jumps in one hunt.** An armed hunt cut now keeps its mark until the next detection, so the first
-  jump of a hunt decides its end whatever the pass schedule. The `jumps` scenario holds the case, with the
-  same samples on every channel (`alldetect` run).
+- **Hunts on DC offsets and tones, OFDM frames** (commit 4d819cf). A DC offset or a tone as strong as the
+  noise keeps raising FSK detections, and each SFD hunt kept the channel from searching for up to 4,000
+  samples unless a burst raised the level by an octave. A hunt now goes on searching for the STF, and a
+  result that would send an STF detect event cuts it as a gain jump does. In `model/offset_trials.py` the
+  search finds 71 of 72 weak OFDM frames (6.0 to 6.8 dB SNR) over offsets and tones at 8 and at 16 lanes,
+  against 26 and 28 with the RTL of commit 4bb91c2. The `offsets` scenario holds the case in the bench
+  (`lowsnr` run).
+- **Two jumps in one hunt** (commit 4d819cf). An armed hunt cut now keeps its mark until the next
+  detection, so the first jump of a hunt decides its end whatever the pass schedule. The `jumps` scenario
+  holds the case, with the same samples on every channel (`alldetect` run).
+- **Hunts on DC offsets and tones, FSK frames** (commit 079d355 and the commits around it). A false hunt
+  measured its bit clock and carrier offset once, over the offset or tone, and an FSK frame that arrived
+  later was sliced with that stale clock and lost unless it raised the level by an octave. A hunt now keeps
+  an FSK level and restarts its window on an FSK result an octave above it. In `model/offset_trials.py`
+  the search finds 53 of 72 FSK frames at 48 to 52 LSB over offsets and tones at 8 lanes and 55 at 16 (46
+  and 51 before), against 55 and 53 over noise of equal power; the OFDM figures are unchanged. The
+  `restarts` scenario (`alldetect` run) fails on the RTL without the restart and passes with it.
 
-The build of commit dbda4a7 is the first of this RTL, and its thirteenth whole sign-off run ends **SIGNOFF
+The build of commit 04498a4 is the first of this RTL, and its fourteenth whole sign-off run ends **SIGNOFF
 OPEN**: 29 checks pass, among them slack, clocks, DRC, LVS, antenna, routing, IR drop, power,
 equivalence, the RTL comparison, gate-level simulation, crossings, structure, mutants, coverage, the
 rebuilt hand-off views and the goals. One check is open, on its row in [signoff/pending](signoff/pending):
 the output bond pads' slew, whose reason starts with `tool:` (tried again on this build, Open). The design
-is therefore **not signed off**. The run took 93 minutes (16:23 to 17:56). Setup is met by 0.2 ps at the
-slow corner, on a Viterbi add-compare-select path; the ECO rounds repair to 0 on their own extraction and
-leave no margin.
+is therefore **not signed off**. The run took 86 minutes (22:24 to 23:50). Setup is met by 0.233 ns at the
+slow corner, on a Viterbi add-compare-select path.
 
-**Hunt restart, not yet laid out.** Commit 079d355 and the commits around it mend the FSK side of the same
-fault. A false hunt measured its bit clock and carrier offset once, over the offset or tone, and an FSK
-frame that arrived later was sliced with that stale clock and lost unless it raised the level by an
-octave. A hunt now keeps an FSK level and restarts its window on an FSK result an octave above it. In
-`model/offset_trials.py` the search finds 53 of 72 FSK frames at 48 to 52 LSB over offsets and tones at 8
-lanes and 55 at 16 (46 and 51 before), against 55 and 53 over noise of equal power; the OFDM figures are
-unchanged. The new `restarts` scenario (`alldetect` run) fails on the RTL without the restart and passes
-with it; the bench, coverage (98.3% of lines, 97.3% of branches) and mutants (93.3% and 90.0%, the same
-four survivors) pass on that RTL (`signoff run signoff/cashew_rx.toml --only lock,design,bench,coverage,mutants`).
-Its layout was started from synthesis at 16:58 in a build folder of its own: global route 0 overflow and
--0.065 ns setup at the slow corner, detailed route 0 violations, and the first ECO round's input met setup
-(host outputs aside) with hold at -0.320 ns, when this state was recorded. No sign-off run of this RTL
-exists yet.
+Held in the build of commit 04498a4 by the stages after the ECO rounds:
 
-Closed in the build of commit dbda4a7:
+- **`spi_mosi` and `spi_cs_n` to their synchronizers.** The input trim stage, which takes hold delay cells
+  off a failing input path or swaps them for shorter ones while the test-mode hold keeps its margin (commit
+  dbda4a7), found no failing input path in this build; the two paths read +0.320 and +0.263 ns at the slow
+  corner.
+- **`spi_cs_n` to `spi_miso`.** The port bypass stage moved that path's logic pin ahead of a hold delay cell
+  (-0.465 ns on its input); sign-off passes every output item.
+- **Survivor memory outputs.** The macro load stage buffered two survivor memory outputs over the macro's
+  64 fF limit (73.3 and 72.3 fF); sign-off's capacitance items pass.
 
-- **`spi_mosi` to its synchronizer.** The first whole run on this build read -0.048 ns on that path in func,
-  bist and jtag at the slow corner, behind four hold delay cells that the ECO rounds' test sessions had put
-  on the trunk, none of which could go without breaking the test-mode hold margin. The input trim stage
-  now swaps such a cell for a shorter one that keeps the margin (commit dbda4a7): one
-  `sg13g2_dlygate4sd3_1` became a `sg13g2_dlygate4sd1_1`, the path reads +1.309 ns at the typical corner
-  and passes at the slow one, and every hold item passes ([runs/signoff_thirteenth.rst](runs/signoff_thirteenth.rst)).
-
-Closed in the build of commit 02d7b27 (release 1.3), and held in this build by the same stages:
+Closed in the build of commit 02d7b27 (release 1.3):
 
 - **The SPI synchronizer's set-up.** The mission constraints bound each SPI input to its synchronizer by a
   3.0 ns set-up with the clock insertion counted. In the build of commit 5b5f72b the ECO rounds' test
@@ -124,7 +116,7 @@ Closed in the build of commit 02d7b27 (release 1.3), and held in this build by t
 - **SPI read timing at the pins.** Sign-off now holds the layout to the bounds that give the `spi_miso`
   figures of the integration notes: falling SCLK to MISO valid within 37.9 ns and bit 15 within 46.4 ns
   of the eighth rising edge. `make check-spi-read-build` reads 36.110 and 43.870 ns from the slow Liberty
-  view; the view leaves out the clock uncertainty and the 5% derates that sign-off counts (0.61 ns of the
+  view (35.387 and 43.180 ns in the build of commit 04498a4); the view leaves out the clock uncertainty and the 5% derates that sign-off counts (0.61 ns of the
   0.73 ns by which the view's `spi_cs_n` set-up lay below sign-off's in the build of commit 5b5f72b; the
   rest is the board drivers, which the views drop).
 
@@ -146,8 +138,9 @@ Closed in release 1.2, with the figures of the build of commit 02d7b27 unless a 
 - **No long wire in the core tree.** In the build of commit 0c68f98 no clock net was longer than
   1,171.9 um at the tree stage, within the feeds' bound of 1.2 mm (1,874 um on release 1.1's SPI branch),
   and the root wire has a buffer halfway. The build of commit 02d7b27 did not hold it
-  (`clknet_2_1_0_clk_core_in` was 1,382.0 um at the tree stage); the build of commit dbda4a7 does, with
-  that net at 1,195.2 um, the longest (`logs/cts.log`). The README of release 1.2 said that the SPI port branch was on a
+  (`clknet_2_1_0_clk_core_in` was 1,382.0 um at the tree stage); the build of commit dbda4a7 held it, with
+  that net at 1,195.2 um, and the build of commit 04498a4 does not: `clknet_2_2_0_clk_core_in` is 1,446.2 um
+  there (`logs/cts.log`, Open). The README of release 1.2 said that the SPI port branch was on a
   feed; it was not, in that build or in the build of commit 0c68f98, where the five SPI registers lay
   1,021 um apart, over the 1,000 um within which the tree stage gives a port group a branch of its own.
   The branch and its feed were built in the builds of commits 5dc8998 and f9a8c01
@@ -155,14 +148,14 @@ Closed in release 1.2, with the figures of the build of commit 02d7b27 unless a 
   0.004 ns.
 - **ECO rounds' own timing.** Each round's view of its input equals sign-off's on the same database
   (shown on the build of commit dc0852c, [runs/eco_timing.rst](runs/eco_timing.rst); `make eco-round-check`
-  was not run on the builds of commits 02d7b27 and dbda4a7).
+  was not run on the builds of commits 02d7b27, dbda4a7 and 04498a4).
 - **Slew.** The ECO rounds buffer each net still over its limit on the extracted wires (six nets in the
-  first round of the build of commit 0c68f98), and `make check-slew` passes on the build of commit dbda4a7
+  first round of the build of commit 0c68f98), and `make check-slew` passes on the build of commit 04498a4
   too.
 - **`spi_cs_n` to `spi_miso`.** The port bypass stage after the last round (`flow/port_bypass.tcl`) moved
   that path's logic pin ahead of a hold delay cell that a test session had put on the pad's trunk (-1.173 ns
   on its input in the build of commit 02d7b27); sign-off read a met slack on the path (+1.154 ns), and the
-  thirteenth whole run passes every output item.
+  fourteenth whole run passes every output item.
 - **Liberty views.** `host_clk` and the host bus have arcs from `clk_core` with positive delays, every
   view is written in a fixed order and in a session of its own corner, and `make handoff-check` reads the
   host bus back from each view. The integration notes give the host bus timing ([doc/integration.rst](doc/integration.rst)).
@@ -175,14 +168,15 @@ Open:
 
 - the 18 output bond pads on the 10 pF board load: `[[timing.macro_pin]]` refuses bond pad pins, which are
   neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name, last on the build of
-  commit dbda4a7 with `IO_BOND_u_pad_host_data_*/pad`: "matches no macro or pad pin"), so the row's reason
+  commit 04498a4 with `IO_BOND_u_pad_host_data_*/pad`: "matches no macro or pad pin"), so the row's reason
   starts with `tool:`. `scripts/check_bond_pads.py` (`make check-bond-pads`) stands in.
-- the hunt restart (commit 079d355) is not laid out: the FSK side of the search mend waits for its build
-  and a whole sign-off run;
-- no release run was made on the build of commit dbda4a7, which is not declared as a release; release 1.3
+- no release run was made on the build of commit 04498a4, which is not declared as a release; release 1.3
   stays the declared release (Releases);
-- the placement target: this build's placement read -1.141 ns against -0.42 ns (ideal clocks), and the
-  layout met setup only after the tree, routing and the ECO rounds, with 0.2 ps to spare at sign-off.
+- the placement target: this build's placement read -2.128 ns against -0.42 ns (ideal clocks), on paths
+  into the demodulator's `finish_pos` and `finish_phase` that were not traced, and the layout met setup
+  only after the tree, routing and the ECO rounds;
+- the tree stage's longest clock net, `clknet_2_2_0_clk_core_in`, is 1,446.2 um, over the feeds' 1.2 mm;
+  sign-off's clock checks pass (clock-pin slew 68.6 ps), and the cause was not traced.
 
 RTL freeze is declared at commit 601744c. Five later RTL changes were made for reports: commit 640a937 for
 the RTL comparison, commits 6126da4 and 1ce2449 for the fourth and fifth whole runs' setup reports, and
@@ -195,15 +189,12 @@ that the proof holds unchanged, so `make equiv-rtl` runs at commit a948872 and f
 outside the build and CI.
 
 The project's own checks on the same build pass 13 of 13: the clock figures, the chain check, the bond pad
-nets, the slew check, the antennas at macro edges, the SPI read check from the slow view (35.373 and
-43.128 ns against 37.922 and 46.396 ns), and the simulations of scan shift, BIST with and without planted
-faults, the BIST status over the TAP, four-state and detect latency on the RTL and the final netlist.
-Twelve ran in `make signoff` after the whole run (17:56 to 19:07); the SPI read check and `make
-handoff-check` were then run apart (`python3 scripts/check_spi_read.py` on the build's slow view, and `make -o
-handoff handoff-check`), because the head of the repository by then held the hunt restart, and `make`
-would have rebuilt the folder for it. `make handoff-check` passes. `make own-checks-bad` and `make
-handoff-check-bad` were not run on this build; on the build of commit 02d7b27 every own check failed its
-bad input and the read-back failed the three bad views, as expected. `make sim-results` was not run.
+nets, the slew check, the antennas at macro edges, the SPI read check from the slow view (35.387 and
+43.180 ns against 37.922 and 46.396 ns), and the simulations of scan shift, BIST with and without planted
+faults, the BIST status over the TAP, four-state and detect latency on the RTL and the final netlist. They
+ran in `make own-checks` beside the whole run (22:24 to 23:40), and `make handoff-check` passes after it.
+`make own-checks-bad` then ran alone, and every own check failed its bad input, as expected; `make
+handoff-check-bad` failed the three bad views, as expected. `make sim-results` was not run on this build.
 
 Listed weaknesses:
 
@@ -217,21 +208,17 @@ Listed weaknesses:
 - the detector counts an FSK PSDU's bits on nominal boundaries, so a slow transmitter's frame can end up to
   10 samples after its channel searches again;
 - a false detection less than 2 B + 64 results before a frame still loses that frame, since a track that
-  has not decided its mode is kept; DC and tone channels raise extra detect records between frames. In
-  the signed-off build an FSK frame that raises the level by less than an octave during a hunt on such a
-  channel is still lost: in `model/offset_trials.py` the search finds 46 of 72 FSK frames at 48 to 52 LSB
-  over a DC offset or tone of 20 LSB and noise of 20 LSB, against 55 over noise of their power. The hunt
-  restart at the head of the repository (not laid out) brings this to 53 of 72 at 8 lanes and 55 at 16
-  (53 over noise of equal power), and at 40 to 44 LSB to 30 and 23 (17 and 22 over noise); a frame that
-  raises the FSK level by less than an octave, or that starts within the first 480 samples of a false
-  hunt, is still lost (search chapter, New bursts; [runs/search_hunts.rst](runs/search_hunts.rst));
+  has not decided its mode is kept; DC and tone channels raise extra detect records between frames. With
+  the hunt restart, `model/offset_trials.py` finds 53 of 72 FSK frames at 48 to 52 LSB over a DC offset
+  or tone of 20 LSB and noise of 20 LSB at 8 lanes and 55 at 16 (55 and 53 over noise of equal power),
+  and at 40 to 44 LSB 30 and 23 (17 and 22 over noise); a frame that raises the FSK level by less than an
+  octave, or that starts within the first 480 samples of a false hunt, is still lost (search chapter, New bursts; [runs/search_hunts.rst](runs/search_hunts.rst));
 - a frame found through a hunt restart sends no detect event of its own, and its job follows the detect
   record of the false detection that began the hunt, as a hunt that finds a later frame's SFD already did;
 - a DC offset or a tone costs the decoding of a weak frame about what noise of its power costs, since no
   unit removes it: 59 of 72 OFDM frames at 6.0 to 6.8 dB SNR decode over an offset or tone as strong as the
   noise, 59 over noise of equal power and 72 without either (8 lanes, `model/offset_trials.py`);
-- the twelve bench runs took 53.0 s in the thirteenth whole run and 60 s with the `restarts` scenario
-  (beside a layout), over the 40 s that keeps gate-level simulation and mutants quick, since `lowsnr` and
+- the twelve bench runs took 62 s in the fourteenth whole run, over the 40 s that keeps gate-level simulation and mutants quick, since `lowsnr` and
   `alldetect` now also play `offsets`, `jumps` and `restarts`;
 - with the settling rule as specified, G can settle while the level still falls, and a weaker frame close
   behind a stronger one can lose its detection (1 of 150 such pairs at B = 8 in the model);
@@ -253,11 +240,15 @@ Listed weaknesses:
   the south, slot counter and CORDIC at the north), so its `pop` enable was -0.971 ns at the placement of
   the build of commit f9a8c01, and -2.159 ns at a placement trial of the receiver fixes. In the build of
   commit 02d7b27 its FIFO read pointer reached the sample registers 1.3 mm away through 16 buffers (a run
-  of seven), the worst setup path of that build at +0.107 ns; in the build of commit dbda4a7 that path is
-  not among the ten worst. A compact region for the capture logic is still the fix;
-- setup is met by 0.2 ps at the slow corner, on the Viterbi add-compare-select recursion, whose units
-  spread over about 600 um (24 logic cells and 6 buffers on the worst path); the ECO rounds repair to 0
-  and leave no margin, and a tighter placement of the add-compare-select array was not tried;
+  of seven), the worst setup path of that build at +0.107 ns; in the builds of commits dbda4a7 and 04498a4
+  that path is not among the ten worst. A compact region for the capture logic is still the fix;
+- the ECO rounds repair each mode and corner to 0 on their own extraction and aim at no margin: the
+  build of commit dbda4a7 met setup by 0.2 ps, and the 0.233 ns of the build of commit 04498a4 is what its
+  routing left, not a target; a tighter placement of the Viterbi add-compare-select array, whose units
+  spread over about 600 um (23 logic cells and 6 buffers on the worst path), was not tried;
+- four of the ten worst setup paths of the build of commit 04498a4 run from the detector's `s3_state[1]`
+  to channel 0's `mark_q` bits through 11 buffers with a run of six (+0.250 to +0.310 ns), a long buffer
+  tree among the ten worst; its cause was not traced;
 - the per-channel level estimate and gain tag of the capture unit reach no output: the tag is written into
   the history words and read by nobody, so a fault there is not visible at the pins (mutant
   `rx_capture.sv` line 183, traced in [runs/mutants.rst](runs/mutants.rst));
@@ -274,8 +265,9 @@ Listed weaknesses:
   ahead now drives the long wire (runs/signoff_twelfth.rst);
 - the mission constraints bound the SPI inputs `-to [all_registers -data_pins]`, so the hand-off SDC
   views of func, bist and jtag list every register data pin of the chip (about 57,000 pins, 4.3 MB each).
-  `-to [get_clocks clk_core]` would bound the same paths in a line; the change waits for the next flow
-  run, since the mission constraints are an input of every stage from global placement on;
+  `-to [get_clocks clk_core]` would bound the same paths in a line; the change was not made, since the
+  mission constraints are an input of every stage from global placement on and the build of commit 04498a4
+  was already under way;
 - the ECO rounds' repair sessions left five survivor memory outputs over the macro's 64 fF limit (up to
   74.5 fF at the slow corner), which the macro load stage now buffers; why the sessions passed them was
   not traced;
@@ -309,8 +301,10 @@ vector files equal to the model's.
 
 ## Releases
 
-**The build of commit dbda4a7** (the thirteenth whole run, the first of the search mend) is not declared
-as a release, and no release run was made on it, since the hunt restart changes the RTL again.
+**The build of commit 04498a4** (the fourteenth whole run, the first of the hunt restart) is not declared
+as a release, and no release run was made on it. **The build of commit dbda4a7** (the thirteenth whole run,
+the first of the search mend) was not declared either, since the hunt restart changed the RTL again; its
+build folder is no longer the project's build folder.
 
 **Release 1.3** (tag `v1.3`) is the declared release: the build of commit 02d7b27, the first of the
 mended RTL, with the hand-off views of commit 6f5814f and the records of the commit that declares it
