@@ -121,7 +121,20 @@ before. Figures from the run (``runs/signoff.csv`` and the run's report):
    * - DRC, LVS
      - 0 markers; LVS 26 of 26 items
 
-No release run was made on this build.
+Release run
+-----------
+
+``make release SIGNOFF_JOBS=10 NUM_CORES=8`` at commit 75df6e0, from 01:25 to 02:27, beside a CI run of that
+commit::
+
+   FAIL  electrical   31 of 46 items passed, 1016 s
+   PASS  lvs          26 of 26 items passed, 3684 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL cashew_rx (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults
+
+Every other check passed, as in the whole run. ``electrical`` failed on the 18 output bond pads in each mode and
+corner and on no other pin; a release run does not accept the pending row. The build is declared as release
+1.4.
 
 After the run
 -------------

@@ -170,8 +170,6 @@ Open:
   neither macro nor pad pins (tried with signoff 1.6d, by pattern and by exact name, last on the build of
   commit 04498a4 with `IO_BOND_u_pad_host_data_*/pad`: "matches no macro or pad pin"), so the row's reason
   starts with `tool:`. `scripts/check_bond_pads.py` (`make check-bond-pads`) stands in.
-- no release run was made on the build of commit 04498a4, which is not declared as a release; release 1.3
-  stays the declared release (Releases);
 - the placement target: this build's placement read -2.128 ns against -0.42 ns (ideal clocks), on paths
   into the demodulator's `finish_pos` and `finish_phase` that were not traced, and the layout met setup
   only after the tree, routing and the ECO rounds;
@@ -301,12 +299,26 @@ vector files equal to the model's.
 
 ## Releases
 
-**The build of commit 04498a4** (the fourteenth whole run, the first of the hunt restart) is not declared
-as a release, and no release run was made on it. **The build of commit dbda4a7** (the thirteenth whole run,
+**Release 1.4** (tag `v1.4`) is the declared release: the build of commit 04498a4, the first of the hunt
+restart, with the hand-off views of commit 0e6a60e and the records of the commit that declares it
+([runs/signoff_fourteenth.rst](runs/signoff_fourteenth.rst)). Its stages were made by `make all handoff
+NUM_CORES=8` in one build folder, whose stamps follow the content of the inputs (Results); it was not
+rebuilt whole from one commit in a fresh clone. The fourteenth whole run ended SIGNOFF OPEN on the bond
+pads' `tool:` row alone, the own checks passed 13 of 13 and `make handoff-check` passed. `make release
+SIGNOFF_JOBS=10 NUM_CORES=8` at commit 75df6e0 (01:25 to 02:27, beside a CI run) ended:
+
+    SIGNOFF FAIL cashew_rx (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults
+
+It failed only on `electrical`, whose pending row a release run does not accept, on the 18 bond pads in
+each mode and corner and no other pin, and its `record` check found all 16 recorded figures within 2% of
+the fourteenth whole run's. The release carries the misses listed under Open: setup at placement (-2.128 ns
+against -0.42 ns with ideal clocks) and a clock net over the feeds' 1.2 mm at the tree stage.
+
+**The build of commit dbda4a7** (the thirteenth whole run,
 the first of the search mend) was not declared either, since the hunt restart changed the RTL again; its
 build folder is no longer the project's build folder.
 
-**Release 1.3** (tag `v1.3`) is the declared release: the build of commit 02d7b27, the first of the
+**Release 1.3** (tag `v1.3`) was the build of commit 02d7b27, the first of the
 mended RTL, with the hand-off views of commit 6f5814f and the records of the commit that declares it
 ([runs/signoff_twelfth.rst](runs/signoff_twelfth.rst)). Its stages through the port bypass were made from an
 empty build folder by the flow inputs of commit 5b5f72b, which no later commit changes, and the stages
