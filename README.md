@@ -40,7 +40,7 @@ commit 04498a4, and the RTL is that of the head of the repository.
 | Setup at global route, func and bist, slow corner | nearly met before detailed routing | -0.065 ns, TNS -0.238 ns, 0 overflow | `reports/global_route_timing.rpt` |
 | Setup, signed off | no negative slack | +0.233 ns at the slow corner in func, bist and jtag (a Viterbi add-compare-select path); +1.297 ns typical, +1.840 ns fast; shift and capture +12.738 ns at the slow corner | fourteenth whole run |
 | Hold, signed off | no negative slack | met in every mode at every corner, +0.050 ns worst (fast corner, a capture history write into its macro), +0.074 ns at the slow corner | fourteenth whole run |
-| Worst paths | the capture hold off the buffer trees; none of the ten worst on a buffer tree | the worst path (+0.233 ns) closes the Viterbi add-compare-select recursion from `g_unit[30]` to `g_unit[15]` over 634 um (23 logic cells, 6 buffers, a run of four), and three more of func's ten worst are its kin (+0.256 to +0.309 ns); **four run from the detector's `s3_state[1]` to channel 0's `mark_q` bits through 11 buffers with a run of six** (+0.250 to +0.310 ns), and the SPI synchronizer paths of `spi_cs_n` (+0.263 ns) and `spi_mosi` (+0.320 ns) are fifth and tenth. The five worst hold paths (+0.050 to +0.053 ns, fast corner) end at macro data inputs | `make path-table` |
+| Worst paths | the capture hold off the buffer trees; none of the ten worst on a buffer tree | the worst path (+0.233 ns) closes the Viterbi add-compare-select recursion from `g_unit[30]` to `g_unit[15]` over 634 um (23 logic cells, 6 buffers, a run of four), and three more of func's ten worst are its kin (+0.256 to +0.309 ns); **missed**: four run from the detector's `s3_state[1]` to channel 0's `mark_q` bits through 11 buffers with a run of six (+0.250 to +0.310 ns), and the SPI synchronizer paths of `spi_cs_n` (+0.263 ns) and `spi_mosi` (+0.320 ns) are fifth and tenth. The five worst hold paths (+0.050 to +0.053 ns, fast corner) end at macro data inputs | `make path-table` |
 | Clock tree | core insertion at most 3.0 ns, port register skew within 1.5% of the period, utilization at most 70% | routed core insertion 2.309 to 2.722 ns (mean 2.432 ns, skew 0.413 ns); every port group within its skew (SPI 0.009 ns); utilization 63.92%; **longest clock net 1,446.2 um at the tree stage** (`clknet_2_2_0_clk_core_in`), **over the feeds' 1.2 mm** | `make clock-figures`, `logs/cts.log` |
 | Clocks, signed off | clock-pin slew at most 150 ps typical; port register skew 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | pass in every mode at every corner (43 of 43 items), clock-pin slew 68.6 ps, port register skew 0.815 ns worst (`clk_tck`) | sign-off `clocks`, fourteenth whole run |
 | Slew, capacitance, fanout | Liberty and SDC limits | **the 18 output bond pads** over the slew limit on the 10 pF board load (2.811 ns slow, 1.834 ns typical, 1.298 ns fast), which sign-off cannot list; no other pin over its slew limit, no capacitance miss (two survivor memory outputs buffered by the macro load stage) and no fanout miss | sign-off `electrical`, fourteenth whole run; `make check-bond-pads`, `make check-slew` |
@@ -116,9 +116,9 @@ Closed in the build of commit 02d7b27 (release 1.3):
 - **SPI read timing at the pins.** Sign-off now holds the layout to the bounds that give the `spi_miso`
   figures of the integration notes: falling SCLK to MISO valid within 37.9 ns and bit 15 within 46.4 ns
   of the eighth rising edge. `make check-spi-read-build` reads 36.110 and 43.870 ns from the slow Liberty
-  view (35.387 and 43.180 ns in the build of commit 04498a4); the view leaves out the clock uncertainty and the 5% derates that sign-off counts (0.61 ns of the
-  0.73 ns by which the view's `spi_cs_n` set-up lay below sign-off's in the build of commit 5b5f72b; the
-  rest is the board drivers, which the views drop).
+  view (35.387 and 43.180 ns in the build of commit 04498a4); the view leaves out the clock uncertainty
+  and the 5% derates that sign-off counts (0.61 ns of the 0.73 ns by which the view's `spi_cs_n` set-up lay
+  below sign-off's in the build of commit 5b5f72b; the rest is the board drivers, which the views drop).
 
 Closed in release 1.2, with the figures of the build of commit 02d7b27 unless a figure of this build is given:
 
@@ -174,7 +174,9 @@ Open:
   into the demodulator's `finish_pos` and `finish_phase` that were not traced, and the layout met setup
   only after the tree, routing and the ECO rounds;
 - the tree stage's longest clock net, `clknet_2_2_0_clk_core_in`, is 1,446.2 um, over the feeds' 1.2 mm;
-  sign-off's clock checks pass (clock-pin slew 68.6 ps), and the cause was not traced.
+  sign-off's clock checks pass (clock-pin slew 68.6 ps), and the cause was not traced;
+- the worst paths target: four of the ten worst setup paths run through a tree of 11 buffers (Listed
+  weaknesses).
 
 RTL freeze is declared at commit 601744c. Five later RTL changes were made for reports: commit 640a937 for
 the RTL comparison, commits 6126da4 and 1ce2449 for the fourth and fifth whole runs' setup reports, and
@@ -210,14 +212,16 @@ Listed weaknesses:
   the hunt restart, `model/offset_trials.py` finds 53 of 72 FSK frames at 48 to 52 LSB over a DC offset
   or tone of 20 LSB and noise of 20 LSB at 8 lanes and 55 at 16 (55 and 53 over noise of equal power),
   and at 40 to 44 LSB 30 and 23 (17 and 22 over noise); a frame that raises the FSK level by less than an
-  octave, or that starts within the first 480 samples of a false hunt, is still lost (search chapter, New bursts; [runs/search_hunts.rst](runs/search_hunts.rst));
+  octave, or that starts within the first 480 samples of a false hunt, is still lost (search chapter, New
+  bursts; [runs/search_hunts.rst](runs/search_hunts.rst));
 - a frame found through a hunt restart sends no detect event of its own, and its job follows the detect
   record of the false detection that began the hunt, as a hunt that finds a later frame's SFD already did;
 - a DC offset or a tone costs the decoding of a weak frame about what noise of its power costs, since no
   unit removes it: 59 of 72 OFDM frames at 6.0 to 6.8 dB SNR decode over an offset or tone as strong as the
   noise, 59 over noise of equal power and 72 without either (8 lanes, `model/offset_trials.py`);
-- the twelve bench runs took 62 s in the fourteenth whole run, over the 40 s that keeps gate-level simulation and mutants quick, since `lowsnr` and
-  `alldetect` now also play `offsets`, `jumps` and `restarts`;
+- the twelve bench runs took 62 s in the fourteenth whole run, over the 40 s that keeps gate-level
+  simulation and mutants quick, since `lowsnr` and `alldetect` now also play `offsets`, `jumps` and
+  `restarts`;
 - with the settling rule as specified, G can settle while the level still falls, and a weaker frame close
   behind a stronger one can lose its detection (1 of 150 such pairs at B = 8 in the model);
 - noise alone reached m of 954 and 981 at B = 8 with other seeds than those of the search chapter's
@@ -312,11 +316,11 @@ SIGNOFF_JOBS=10 NUM_CORES=8` at commit 75df6e0 (01:25 to 02:27, beside a CI run)
 It failed only on `electrical`, whose pending row a release run does not accept, on the 18 bond pads in
 each mode and corner and no other pin, and its `record` check found all 16 recorded figures within 2% of
 the fourteenth whole run's. The release carries the misses listed under Open: setup at placement (-2.128 ns
-against -0.42 ns with ideal clocks) and a clock net over the feeds' 1.2 mm at the tree stage.
+against -0.42 ns with ideal clocks), a clock net over the feeds' 1.2 mm at the tree stage and four of its
+ten worst setup paths on a buffer tree.
 
-**The build of commit dbda4a7** (the thirteenth whole run,
-the first of the search mend) was not declared either, since the hunt restart changed the RTL again; its
-build folder is no longer the project's build folder.
+**The build of commit dbda4a7** (the thirteenth whole run, the first of the search mend) was not declared,
+since the hunt restart changed the RTL again.
 
 **Release 1.3** (tag `v1.3`) was the build of commit 02d7b27, the first of the
 mended RTL, with the hand-off views of commit 6f5814f and the records of the commit that declares it
