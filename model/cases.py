@@ -95,6 +95,20 @@ RESTARTS_OFFSET_HZ = 5.0e3
 RESTARTS_START = (900, 1300)
 RESTARTS_CHANNELS = (0, 1, 2, 4, 5)
 
+# An STF over the preamble of an FSK frame during its SFD hunt, on channels that search for FSK alone, levels
+# in LSB rms
+FSKONLY_SEED = 1
+FSKONLY_LEVEL = 300.0
+FSKONLY_NOISE = 6.0
+FSKONLY_STF_DB = 2.0
+FSKONLY_PREAMBLE_OCTETS = 8
+FSKONLY_OCTETS = (1, 2)
+FSKONLY_OFFSET_HZ = 5.0e3
+FSKONLY_STF_AFTER = (700, 1000)
+FSKONLY_SWITCH_GAP = 150
+FSKONLY_SETTING = (0, 1, 2, 3)
+FSKONLY_CHANNELS = tuple(range(8))
+
 
 @dataclass
 class Scenario:
@@ -111,6 +125,7 @@ class Scenario:
     strict: bool = False
     found_only: bool = False
     restart_channels: tuple = ()
+    mode_channels: tuple = ()
     same_samples: bool = False
     clipping: bool = False
 
@@ -527,12 +542,47 @@ def restarts():
                     restart_channels=RESTARTS_CHANNELS)
 
 
+def fskonly():
+    """An FSK frame on every channel with a second transmitter's STF over its preamble during the SFD hunt.
+
+    Channels 0 to 3 search for FSK alone by CH_MODE. Channels 4 to 7 search for both waveforms and first
+    receive a mode-switch header that announces FSK, so their search is FSK alone through the switch. The
+    STF starts 700 to 1,000 samples after the frame, once the hunt has measured its window, and is 2 dB
+    stronger than the frame, so in a search of both waveforms it would end the hunt. The preamble of 8
+    octets goes on for 700 to 1,000 samples after the STF, and every frame must be received as sent.
+    """
+    seed = FSKONLY_SEED
+    rng = np.random.default_rng(seed)
+    snr_db = lsb_snr(FSKONLY_LEVEL, FSKONLY_NOISE)
+    bursts = []
+    for channel in range(chip.CHANNELS):
+        sent = []
+        start = FIRST_START
+        if channel not in FSKONLY_SETTING:
+            switch = frames.mode_switch_frame(preamble.SCHEME_FSK)
+            sent.append(burst(rng, switch, start, snr_db=snr_db, offset_hz=offset(rng, FSKONLY_OFFSET_HZ)))
+            start += switch.length + FSKONLY_SWITCH_GAP
+        octets = int(rng.integers(FSKONLY_OCTETS[0], FSKONLY_OCTETS[1] + 1))
+        frame = frames.fsk_frame(frames.psdu_bytes(rng, octets), preamble_octets=FSKONLY_PREAMBLE_OCTETS)
+        sent.append(burst(rng, frame, start, snr_db=snr_db, offset_hz=offset(rng, FSKONLY_OFFSET_HZ)))
+        stf = preamble.ofdm_stf()
+        intruder = frames.Frame("collision", stf, [], len(stf))
+        after = int(rng.integers(FSKONLY_STF_AFTER[0], FSKONLY_STF_AFTER[1] + 1))
+        sent.append(burst(rng, intruder, start + after, snr_db=snr_db + FSKONLY_STF_DB))
+        bursts.append(sent)
+    setting = sum(2 << (2 * channel) for channel in FSKONLY_SETTING)
+    length = max(item.start + item.length for sent in bursts for item in sent) + TAIL_SAMPLES
+    return Scenario("fskonly", seed, "an STF over the preamble of FSK frames on FSK-only channels", length,
+                    bursts, registers={chip.REG_CH_MODE: setting}, noise_dbfs=lsb_dbfs(FSKONLY_NOISE),
+                    strict=True, mode_channels=FSKONLY_CHANNELS)
+
+
 def noise():
     seed = 14
     return Scenario("noise", seed, "noise alone, no detection from any start", 2000, [[] for _ in range(chip.CHANNELS)])
 
 
-SCENARIOS = (workload, mixed, alldetect, lowsnr, load, noise, faults, offsets, jumps, restarts)
+SCENARIOS = (workload, mixed, alldetect, lowsnr, load, noise, faults, offsets, jumps, restarts, fskonly)
 
 
 # Files
@@ -699,6 +749,42 @@ def check_restarts(scenario, channel_samples):
             % (lost, sorted(scenario.restart_channels))]
 
 
+class BothModesHunt:
+    """Channel model whose SFD hunt judges the STF as the search of both waveforms does, whatever the mode."""
+
+    def __init__(self, search):
+        self.search = search
+        self.saved = search.Channel
+        base = search.Channel
+
+        class Channel(base):
+            def search_mode(self):
+                if self.state == search.HUNT:
+                    return search.MODE_BOTH
+                return base.search_mode(self)
+
+        self.channel = Channel
+
+    def __enter__(self):
+        self.search.Channel = self.channel
+
+    def __exit__(self, *error):
+        self.search.Channel = self.saved
+
+
+def check_hunt_modes(scenario, channel_samples):
+    """Compare the channels that lose a frame when the hunt ignores the search mode with those named."""
+    with BothModesHunt(chip.load_units()["search"]):
+        result = chip.run_chip(channel_samples, scenario.registers, LANE_COUNT)
+    lost = [channel for channel, bursts in enumerate(scenario.bursts)
+            if not all(frame_found(result["logs"][channel]["jobs"], item) for item in bursts
+                       if item.frame.mode == "fsk")]
+    if lost == sorted(scenario.mode_channels):
+        return []
+    return ["with hunts that ignore the search mode the search loses frames on channels %s, the scenario names %s"
+            % (lost, sorted(scenario.mode_channels))]
+
+
 def build(scenario):
     # leave every frame room to finish before the stream ends
     for channel, bursts in enumerate(scenario.bursts):
@@ -716,6 +802,8 @@ def build(scenario):
         faults = check_received(result, scenario.bursts, scenario.tones)
     if scenario.restart_channels:
         faults += check_restarts(scenario, channel_samples)
+    if scenario.mode_channels:
+        faults += check_hunt_modes(scenario, channel_samples)
     if scenario.name == "noise":
         faults += ["ch%d: detect at sample %d after a restart at %d" % (channel, index, restart)
                    for channel, restart, index in quiet_restarts(scenario, channel_samples)]

@@ -1007,6 +1007,13 @@ module cashew_rx_tb;
     play_case(50.0, 3000.0);
     expect_no_loss("after the mixed frames");
     end_step("mixed frames");
+
+    load_case("fskonly");
+    power_up();
+    note("an STF over FSK preambles during the SFD hunt, on channels set to FSK and switched to FSK");
+    play_case(50.0, 3000.0);
+    expect_no_loss("after the frames");
+    end_step("FSK-only hunts past an STF");
   endtask
 
   task automatic test_alldetect();
@@ -1732,7 +1739,7 @@ module cashew_rx_tb;
         test_workload();
       end
       "mixed": begin
-        watchdog_us = 5000.0;
+        watchdog_us = 9000.0;
         test_mixed();
       end
       "alldetect": begin

@@ -126,7 +126,7 @@ Scenarios
      - 12
      - 3,900
      - Channel 0: a mode switch to OFDM, then the announced OFDM frame. Channel 1: a mode switch to FSK
-       mode 1 whose frame never comes, then an OFDM frame after the time-out (MS_TIMEOUT is 400). Channels
+       mode 1 whose frame never comes, then an OFDM frame after the time-out (MS_TIMEOUT is 300). Channels
        2 and 3: OFDM at +34.72 kHz and -34.72 kHz, then on channel 3 a frame with a failing header check.
        Channels 4 and 5: coded and uncoded FSK. Channel 6: two OFDM frames 150 samples apart. Channel 7:
        set to FSK only (CH_MODE 0x8000), an OFDM frame that must be ignored, then an FSK frame.
@@ -144,8 +144,15 @@ Scenarios
      - 15,200
      - Frames that the search, the job scheduling and transmitter clock offsets can lose, one kind on each
        channel, at noise levels of 4 to 20 LSB (table in the verification chapter)
+   * - ``fskonly``
+     - 1
+     - 5,259
+     - One uncoded FSK frame a channel with an 8-octet preamble and a second transmitter's STF, 2 dB
+       stronger, over that preamble during the SFD hunt. Channels 0 to 3 are set to FSK only (CH_MODE
+       0x00AA), and channels 4 to 7 search for FSK alone after a mode-switch header that announces FSK.
 
-The file layout is given in ``tests/cases/README.rst``.
+The ``lowsnr``, ``load``, ``offsets``, ``jumps`` and ``restarts`` scenarios are described in the
+verification chapter. The file layout of every scenario is given in ``tests/cases/README.rst``.
 
 Regenerating the vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,8 +171,9 @@ model changes.
 ``cases.py`` also compares what the model receives with what was sent and prints each difference as a
 note: a missed or extra detection, a job start away from the LTF or PSDU start, or wrong header or payload
 bytes. The files hold what the model receives in every case, because the bench checks the RTL against the
-model and not against the transmitter. The ``faults`` scenario is strict. Its differences are faults, and
-its files are written only when there are none, or with ``--allow-faults``.
+model and not against the transmitter. The ``faults``, ``offsets``, ``jumps``, ``restarts`` and
+``fskonly`` scenarios are strict. Their differences are faults, and their files are written only when there
+are none, or with ``--allow-faults``.
 
 To run clean frames of every kind through the unit models on their own, use::
 

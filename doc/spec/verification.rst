@@ -124,13 +124,16 @@ Each run is selected with ``+test=NAME``. The sample rate of the workload run is
        (Demodulation). The activity of this run gives the power figure.
    * - ``mixed``
      - Both references written over SPI with their reset values (the FSK taps from tap 1 upwards and tap 0
-       last), then the ``mixed`` scenario with its register writes (CH_MODE, MS_TIMEOUT 300)
-     - REF_INDEX after each reference. Every host stream and counter equals the model, which includes the
-       mode-switch status records, the header check failure and the FSK-only channel. Channel 1 announces
-       an FSK mode that never comes. Its OFDM frame starts 438 samples (K + MS_TIMEOUT + 50) after the
-       mode-switch frame ends, so the time-out has run out and the frame is detected as OFDM and decoded.
-       No sample is lost.
-     - R2, R3, R4, A2, reference loading (Search)
+       last), then the ``mixed`` scenario with its register writes (CH_MODE, MS_TIMEOUT 300), then after a
+       reset the ``fskonly`` scenario with its CH_MODE write (FSK-only hunts, below)
+     - REF_INDEX after each reference. Every host stream and counter equals the model in both scenarios,
+       which includes the mode-switch status records, the header check failure and the FSK-only channel.
+       Channel 1 of ``mixed`` announces an FSK mode that never comes. Its OFDM frame starts 438 samples (K
+       + MS_TIMEOUT + 50) after the mode-switch frame ends, so the time-out has run out and the frame is
+       detected as OFDM and decoded. In ``fskonly`` an STF over the preamble of each FSK frame must leave
+       the SFD hunt going. No sample is lost.
+     - R2, R3, R4, A2, reference loading, an SFD hunt in a search that allows FSK only, by CH_MODE and by
+       a mode switch (Search)
    * - ``alldetect``
      - The ``alldetect`` scenario, whose frames start on all eight channels at one sample, then after a
        reset the ``jumps`` scenario and after another the ``restarts`` scenario (Hunts over offsets and
@@ -441,6 +444,43 @@ found and five channels need the restart:
 
 On the RTL of commit 01e836a, which has no restart, the ``alldetect`` run fails in this scenario on
 channels 0, 1, 2, 4 and 5, and DETECT_COUNT and FRAME_COUNT read 10 and 4 against the model's 14 and 8.
+
+FSK-only hunts
+~~~~~~~~~~~~~~
+
+An SFD hunt goes on searching for the STF only in a search that allows OFDM (search chapter, New
+bursts). The ``fskonly`` scenario (seed 1, 5,259 samples a channel, noise of 6 LSB rms) holds that rule
+for both ways in which a channel can search for FSK alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Channels
+     - Content
+     - Checks
+   * - 0 to 3
+     - Set to FSK only by the CH_MODE write (0x00AA). One uncoded FSK frame (1 or 2 octets, 8 preamble
+       octets, offsets within +-5 kHz) at 300 LSB from sample 115, and an STF of a second transmitter
+       (offsets within +-10 kHz) 2 dB stronger, starting 705 to 947 samples after the frame, once the hunt
+       has measured its window. The FSK detect record is at 189, and the preamble goes on for 120 to 362
+       samples (4 to 13 bits) after the STF ends.
+     - The generator writes the scenario only when the model receives every frame as sent: one detect
+       event and one job a frame, at the PSDU start, with its header and payload bytes.
+   * - 4 to 7
+     - Both waveforms by CH_MODE. A mode-switch header that announces FSK from sample 115, then the same
+       kind of frame and STF as channels 0 to 3, the frame from sample 1,972 and the STF 744 to 942
+       samples after it, which leaves 125 to 323 samples of preamble after the STF.
+     - As for channels 0 to 3, and one mode-switch status record a channel. The frame is hunted while
+       the switch is in force.
+
+With hunts that judge the STF as the search of both waveforms does, whatever the channel's mode, the
+model loses the frame on all eight channels, and the generator requires exactly that. The STF then cuts
+each hunt, and a new hunt needs 2 B + 64 results (80 at B = 8) to decide and 528 samples for its window
+and first bits, more than the preamble left after the STF.
+The bench compares every record exactly. On the RTL with the line that picks the hunt's search mode taken
+out (``rx_detector.sv`` line 637), the ``mixed`` run fails in this scenario on every channel: 20 detect
+bytes on channel 0 against 4, and no header or payload (``runs/mutants.rst``).
 
 Run times
 ~~~~~~~~~
