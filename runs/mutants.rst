@@ -647,3 +647,43 @@ changes only this record and ``doc/spec/verification.rst``. It gave the same dra
 caught, the same four survivors, and 29.4 s for the eleven runs on the RTL, on a busier machine.
 ``python3 model/check_cases.py`` passes on the 24 files, and ``python3 model/fault_trials.py`` passes.
 The gate-level runs were not repeated.
+
+The hunt's search mode
+----------------------
+
+A mutant outside sign-off's draw takes out ``rx_detector.sv`` line 637 (commit d81f9b7), the line that picks
+the search mode of an SFD hunt::
+
+   old: mode     = r3_ms_active ? r3_ms_mode : r3_setting;
+   new: ;
+
+``mode`` then keeps its default, the search of both waveforms, so a hunt on a channel that searches for
+FSK alone (by ``CH_MODE`` or by a mode switch to FSK) is cut by an STF result as a hunt in a search of both
+waveforms is. Every run passed with it, because no run had an STF during a hunt on such a channel: the
+FSK-only channel of ``mixed`` hunts only on its FSK frame, after the ignored OFDM frame has ended.
+
+The ``fskonly`` scenario (verification chapter, FSK-only hunts) puts a second transmitter's STF, 2 dB
+stronger, over the preamble of an FSK frame on every channel during its hunt: channels 0 to 3 set to FSK
+only, channels 4 to 7 switched to FSK by a mode-switch header. ``model/cases.py`` writes it only when the
+model receives every frame as sent and, with hunts that judge the STF whatever the mode (class
+``BothModesHunt``), loses the frame on exactly the channels of ``FSKONLY_CHANNELS``, all eight. That check
+fails on a bad input: with the STF 3 dB weaker than the frame (``FSKONLY_STF_DB = -3.0``) no channel loses
+its frame, and the generator stops::
+
+   fault: with hunts that ignore the search mode the search loses frames on channels [], the scenario names [0, 1, 2, 3, 4, 5, 6, 7]
+   fskonly not written: 1 faults against the frames sent
+
+The ``mixed`` run plays ``fskonly`` after its own scenario and a reset. ``signoff run signoff/cashew_rx.toml
+--only bench`` on the RTL and bench of commit 37fa541 passes 17 of 17 items. The same command on a copy of
+that tree with line 637 replaced by ``;`` fails the ``mixed`` run alone, on every channel of ``fskonly``::
+
+   fail run/test=mixed: BENCH FAIL mixed: case fskonly channel 0 type 0: 20 bytes, expected 4
+
+Channel 0 sent five detect records for the model's one, no channel sent its frame's header or payload,
+channels 4 to 7 sent a second status record, and DETECT_COUNT and FRAME_COUNT read 37 and 0 against the
+model's 12 and 8. The function checks at commit 37fa541 (``signoff run signoff/cashew_rx.toml --only
+lock,design,bench,coverage,mutants -j 6``) passed: 28 of 30 and 18 of 20 of the draw caught (one more
+control mutant proved equivalent), with the four survivors of the fourteenth whole run, 98.3% of lines and
+97.3% of branches covered, and 60.4 s for the twelve runs on the RTL. The ``mixed`` run takes 9.5 s alone
+(3.9 s before). The gate-level runs were not made with the new scenario, since no build of this RTL was on
+the machine.

@@ -499,8 +499,8 @@ because its window must hold at least 2,000 samples for the rate figure.
      - 2,391
      - 2.7
    * - ``mixed``
-     - 3,298
-     - 4.0
+     - 7,311
+     - 9.5
    * - ``alldetect``
      - 6,988
      - 9.7
@@ -545,7 +545,11 @@ that added ``offsets`` and ``jumps``, with a layout run beside it, where all twe
 signoff/cashew_rx.toml --only lock,design,bench -j 3`` on the RTL of commit 01e836a, which fails its last
 step. It ran for the whole scenario and waited up to 150 us longer for the missing bytes than a passing run
 would. The same command on the bench without ``restarts`` gave 4,002 us and 5.9 s for the run, and 55.8 s
-for all twelve runs against 59.4 s with it. The figure moves with the load of the machine.
+for all twelve runs against 59.4 s with it. The ``mixed`` run, which now also plays ``fskonly``, was timed
+alone from the bench binary that ``signoff run signoff/cashew_rx.toml --only bench`` built on the RTL and
+bench of commit 37fa541 (3.9 s and 3,298 us before, from the binary of commit d81f9b7). The function
+checks at commit 37fa541 (``--only lock,design,bench,coverage,mutants -j 6``) gave 60.4 s for all twelve
+runs. The figure moves with the load of the machine.
 
 Coverage
 ~~~~~~~~
@@ -642,6 +646,13 @@ the bench, and ``runs/mutants.rst`` gives the traces.
    * - ``rx_demod.sv`` line 436, ``ofdm_found`` set again when a taken OFDM step does not start (control)
      - Needs a channel that loses its step to a history overrun between the scan that finds it ready and
        the take, which the specified clocks cannot cause. No run reaches the branch.
+
+A mutant outside the draw, ``rx_detector.sv`` line 637 taken out, so that an SFD hunt judges the STF as in
+a search of both waveforms whatever the channel's mode, passed every run before the ``fskonly`` scenario and
+fails the ``mixed`` run with it (FSK-only hunts, above). The function checks at commit 37fa541 caught 28 of
+30 and 18 of 20 (one more control mutant proved equivalent), and the survivors were the four of the
+fourteenth whole run (``rx_demapper.sv`` lines 90 and 189, ``rx_demod.sv`` line 508, ``rx_capture.sv`` line
+185).
 
 Running the bench
 ~~~~~~~~~~~~~~~~~

@@ -29,9 +29,9 @@ commit 04498a4, and the RTL is that of the head of the repository.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained sample rate | at least 10.65 MS/s | 10.667 MS/s | bench run `test=workload`, fourteenth whole run |
-| Bench runs passing on RTL | all | 17 of 17 items (twelve runs, 62 s) | fourteenth whole run |
-| Mutants caught | 26 of 30, 14 of 20 | 93.3% of all, 90.0% in control logic; the four survivors (`rx_demapper.sv` lines 90 and 189, `rx_demod.sv` line 508, `rx_capture.sv` line 185, lines of this RTL) are those traced in [runs/mutants.rst](runs/mutants.rst) | fourteenth whole run |
-| Coverage over all runs | 90% of lines and branches | 98.3% of lines, 97.3% of branches | fourteenth whole run |
+| Bench runs passing on RTL | all | 17 of 17 items (twelve runs, 60.4 s, with `fskonly` in the `mixed` run); 17 of 17 (62 s) in the fourteenth whole run, before `fskonly` | function checks at commit 37fa541 (`--only lock,design,bench,coverage,mutants -j 6`) |
+| Mutants caught | 26 of 30, 14 of 20 | 93.3% of all, 90.0% in control logic; the four survivors (`rx_demapper.sv` lines 90 and 189, `rx_demod.sv` line 508, `rx_capture.sv` line 185, lines of this RTL) are those traced in [runs/mutants.rst](runs/mutants.rst); the same in the fourteenth whole run | function checks at commit 37fa541 |
+| Coverage over all runs | 90% of lines and branches | 98.3% of lines, 97.3% of branches; the same in the fourteenth whole run | function checks at commit 37fa541 |
 | Logic cells, `LANE_COUNT` = 8 | at most 99,000 in the size check, 1.5 times the `cells` setting of 66,000 in `signoff/cashew_rx.limits.toml` (the requirements estimate about 33,000) | 83,696 in the size check (90,311 synthesized cells, 13,369 registers) | sign-off `size`, fourteenth whole run |
 | Die area | at most 10,120,000 um² | 10,112,448 um² (2,976 x 3,398 um) | goal `die_area_um2`, fourteenth whole run |
 | Core outline | 1.2:1, west and east long, fixed at RTL freeze | 2,095.68 x 2,517.48 um, final utilization 63.92% | `flow/floorplan.tcl`, `make clock-figures` |
@@ -79,6 +79,17 @@ chapter, Hunts over offsets and tones; [runs/search_hunts.rst](runs/search_hunts
   the search finds 53 of 72 FSK frames at 48 to 52 LSB over offsets and tones at 8 lanes and 55 at 16 (46
   and 51 before), against 55 and 53 over noise of equal power; the OFDM figures are unchanged. The
   `restarts` scenario (`alldetect` run) fails on the RTL without the restart and passes with it.
+
+**FSK-only hunts in the bench** (commit 37fa541). A hunt goes on searching for the STF only in a search
+that allows OFDM. No run had an STF during a hunt on a channel that searches for FSK alone, so the RTL
+with `rx_detector.sv` line 637 (the line that picks the hunt's search mode) taken out passed every run.
+The new `fskonly` scenario, played in the `mixed` run, puts a stronger STF over the preamble of an FSK
+frame during its hunt on channels set to FSK only and on channels switched to FSK by a mode-switch
+header. The run passes on the RTL, and fails on every channel with that line taken out (verification
+chapter, FSK-only hunts; [runs/mutants.rst](runs/mutants.rst)). The RTL is unchanged. The function checks
+(bench, coverage, mutants) ran at commit 37fa541; gate-level simulation and the rest of a whole run were
+not run with the new scenario, since no build of this RTL was on the machine, so the fourteenth whole
+run's `gatesim` item rests on the bench before it.
 
 The build of commit 04498a4 is the first of this RTL, and its fourteenth whole sign-off run ends **SIGNOFF
 OPEN**: 29 checks pass, among them slack, clocks, DRC, LVS, antenna, routing, IR drop, power,
@@ -216,12 +227,16 @@ Listed weaknesses:
   bursts; [runs/search_hunts.rst](runs/search_hunts.rst));
 - a frame found through a hunt restart sends no detect event of its own, and its job follows the detect
   record of the false detection that began the hunt, as a hunt that finds a later frame's SFD already did;
+- on a channel that searches for both waveforms, an STF stronger than an FSK frame over its preamble cuts
+  the SFD hunt, as the search chapter specifies, and the frame is lost when too little preamble is left:
+  with the samples of `fskonly`, hunts judged as in a search of both waveforms lose all eight frames in the
+  model (`model/cases.py`, class `BothModesHunt`); no bench case plays it on the RTL;
 - a DC offset or a tone costs the decoding of a weak frame about what noise of its power costs, since no
   unit removes it: 59 of 72 OFDM frames at 6.0 to 6.8 dB SNR decode over an offset or tone as strong as the
   noise, 59 over noise of equal power and 72 without either (8 lanes, `model/offset_trials.py`);
-- the twelve bench runs took 62 s in the fourteenth whole run, over the 40 s that keeps gate-level
-  simulation and mutants quick, since `lowsnr` and `alldetect` now also play `offsets`, `jumps` and
-  `restarts`;
+- the twelve bench runs took 60.4 s in the function checks at commit 37fa541 (62 s in the fourteenth whole
+  run), over the 40 s that keeps gate-level simulation and mutants quick, since `lowsnr`, `alldetect` and
+  `mixed` now also play `offsets`, `jumps`, `restarts` and `fskonly` (`mixed` alone 9.5 s, 3.9 s before);
 - with the settling rule as specified, G can settle while the level still falls, and a weaker frame close
   behind a stronger one can lose its detection (1 of 150 such pairs at B = 8 in the model);
 - noise alone reached m of 954 and 981 at B = 8 with other seeds than those of the search chapter's
