@@ -549,7 +549,8 @@ def fskonly():
     receive a mode-switch header that announces FSK, so their search is FSK alone through the switch. The
     STF starts 700 to 1,000 samples after the frame, once the hunt has measured its window, and is 2 dB
     stronger than the frame, so in a search of both waveforms it would end the hunt. The preamble of 8
-    octets goes on for 700 to 1,000 samples after the STF, and every frame must be received as sent.
+    octets goes on for 120 to 362 samples after the STF in this draw, too few for a new hunt, and every
+    frame must be received as sent.
     """
     seed = FSKONLY_SEED
     rng = np.random.default_rng(seed)
