@@ -739,47 +739,42 @@ def without_restarts(channel_samples, registers):
         search.HUNT_RISE = saved
 
 
+def lost_channels(result, channel_bursts):
+    """Channels on which the search does not find every OFDM and FSK frame of a result."""
+    return [channel for channel, bursts in enumerate(channel_bursts)
+            if not all(frame_found(result["logs"][channel]["jobs"], item) for item in bursts
+                       if item.frame.mode in ("ofdm", "fsk"))]
+
+
 def check_restarts(scenario, channel_samples):
     """Compare the channels that lose a frame when hunts never restart with those that the scenario names."""
-    result = without_restarts(channel_samples, scenario.registers)
-    lost = [channel for channel, bursts in enumerate(scenario.bursts)
-            if not all(frame_found(result["logs"][channel]["jobs"], item) for item in bursts)]
+    lost = lost_channels(without_restarts(channel_samples, scenario.registers), scenario.bursts)
     if lost == sorted(scenario.restart_channels):
         return []
     return ["without restarts the search loses frames on channels %s, the scenario names %s"
             % (lost, sorted(scenario.restart_channels))]
 
 
-class BothModesHunt:
-    """Channel model whose SFD hunt judges the STF as the search of both waveforms does, whatever the mode."""
+def hunts_in_both_modes(channel_samples, registers):
+    """The model's result when an SFD hunt judges the STF as the search of both waveforms does, whatever the
+    channel's mode."""
+    search = chip.load_units()["search"]
+    base = search.Channel
 
-    def __init__(self, search):
-        self.search = search
-        self.saved = search.Channel
-        base = search.Channel
+    class Channel(base):
+        def search_mode(self):
+            return search.MODE_BOTH if self.state == search.HUNT else base.search_mode(self)
 
-        class Channel(base):
-            def search_mode(self):
-                if self.state == search.HUNT:
-                    return search.MODE_BOTH
-                return base.search_mode(self)
-
-        self.channel = Channel
-
-    def __enter__(self):
-        self.search.Channel = self.channel
-
-    def __exit__(self, *error):
-        self.search.Channel = self.saved
+    search.Channel = Channel
+    try:
+        return chip.run_chip(channel_samples, registers, LANE_COUNT)
+    finally:
+        search.Channel = base
 
 
 def check_hunt_modes(scenario, channel_samples):
     """Compare the channels that lose a frame when the hunt ignores the search mode with those named."""
-    with BothModesHunt(chip.load_units()["search"]):
-        result = chip.run_chip(channel_samples, scenario.registers, LANE_COUNT)
-    lost = [channel for channel, bursts in enumerate(scenario.bursts)
-            if not all(frame_found(result["logs"][channel]["jobs"], item) for item in bursts
-                       if item.frame.mode == "fsk")]
+    lost = lost_channels(hunts_in_both_modes(channel_samples, scenario.registers), scenario.bursts)
     if lost == sorted(scenario.mode_channels):
         return []
     return ["with hunts that ignore the search mode the search loses frames on channels %s, the scenario names %s"

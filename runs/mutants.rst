@@ -665,10 +665,10 @@ FSK-only channel of ``mixed`` hunts only on its FSK frame, after the ignored OFD
 The ``fskonly`` scenario (verification chapter, FSK-only hunts) puts a second transmitter's STF, 2 dB
 stronger, over the preamble of an FSK frame on every channel during its hunt: channels 0 to 3 set to FSK
 only, channels 4 to 7 switched to FSK by a mode-switch header. ``model/cases.py`` writes it only when the
-model receives every frame as sent and, with hunts that judge the STF whatever the mode (class
-``BothModesHunt``), loses the frame on exactly the channels of ``FSKONLY_CHANNELS``, all eight. That check
-fails on a bad input: with the STF 3 dB weaker than the frame (``FSKONLY_STF_DB = -3.0``) no channel loses
-its frame, and the generator stops::
+model receives every frame as sent and, with hunts that judge the STF whatever the mode
+(``hunts_in_both_modes``), loses the frame on exactly the channels of ``FSKONLY_CHANNELS``, all eight. That
+check fails on a bad input: with the STF 3 dB weaker than the frame (``FSKONLY_STF_DB = -3.0``) no channel
+loses its frame, and the generator stops::
 
    fault: with hunts that ignore the search mode the search loses frames on channels [], the scenario names [0, 1, 2, 3, 4, 5, 6, 7]
    fskonly not written: 1 faults against the frames sent

@@ -230,7 +230,7 @@ Listed weaknesses:
 - on a channel that searches for both waveforms, an STF stronger than an FSK frame over its preamble cuts
   the SFD hunt, as the search chapter specifies, and the frame is lost when too little preamble is left:
   with the samples of `fskonly`, hunts judged as in a search of both waveforms lose all eight frames in the
-  model (`model/cases.py`, class `BothModesHunt`); no bench case plays it on the RTL;
+  model (`model/cases.py`, `hunts_in_both_modes`); no bench case plays it on the RTL;
 - a DC offset or a tone costs the decoding of a weak frame about what noise of its power costs, since no
   unit removes it: 59 of 72 OFDM frames at 6.0 to 6.8 dB SNR decode over an offset or tone as strong as the
   noise, 59 over noise of equal power and 72 without either (8 lanes, `model/offset_trials.py`);
