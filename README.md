@@ -388,7 +388,7 @@ build, of commit a948872 (about 12 minutes, on a fresh machine), of commit ea53d
 (552 s). `make test` also passed on clean clones of commit 8080eea (611 s) and of commit 0e49739 (852 s),
 beside the build of the search mend, and of commit d08dad6 (907 s), which holds the hunt restart, beside
 that RTL's layout, of commit 75df6e0 (about 10 minutes, 01:25 to 01:35), the records of the fourteenth
-whole run, beside the release run of its build, and of commit d17e690 (609 s), with the `fskonly` scenario.
+whole run, beside the release run of its build, of commit d17e690 (609 s), with the `fskonly` scenario, and of commit bff7c38 (545 s).
 
 ## Building
 
